@@ -1,0 +1,281 @@
+Solver numerics and schedule
+============================
+
+The solver computes every result of the lane on one or two complex multiply-accumulators (MACs) and one reciprocal unit.
+Matrix entries and intermediate values are ``cfloat`` numbers with 20-bit mantissas and their own exponent
+(see *Lane units and number formats*), while each accumulation runs in a 58-bit fixed-point accumulator
+whose exponent is fixed before the accumulation starts.
+This page gives the rules bit for bit, so that you can reproduce every result of the solver.
+The value model ``model/apc_solver_model.py`` implements them, and the unit testbench compares the RTL with it.
+Every rounding truncates toward minus infinity.
+
+Multiply-accumulate
+-------------------
+
+An operand is a ``cfloat`` ``(I, Q, E)``.
+Samples and waveform samples enter as ``(I, Q, 0)`` and ``rho`` as ``(M, 0, E)``, without normalization.
+The MAC forms the exact product ``P = a b`` or ``P = conj(a) b`` of the 20-bit mantissas,
+negated for a subtracted term, with exponent ``Ea + Eb``.
+Each part of ``P`` has at most 40 magnitude bits, and an addend's mantissa at most 20.
+
+Every accumulation has an accumulator exponent ``F``, the weight of the accumulator's least significant bit.
+The multiplier's second pipeline stage aligns the product to it by an arithmetic shift of ``Ea + Eb - F`` places
+(to the left when positive), and the addend that opens an accumulation is aligned the same way.
+The aligned value is therefore ``floor(P * 2^(Ea + Eb - F))``.
+An aligned input must fit ``[-2^54, 2^54)``. A non-zero product shifted left by more than 14 places, or a non-zero addend by more than 34,
+saturates to ``2^54 - 1`` or ``-2^54`` with its sign. Shorter shifts always fit, so the rule depends on the shift alone.
+
+The accumulator is 58 bits of two's complement and adds one aligned input a cycle without saturation.
+No accumulation has more than eight inputs, so the sum of saturated inputs still fits and the accumulator cannot wrap.
+At the end the accumulator is normalized with its exponent ``F`` to a ``cfloat``.
+A pivot ``D_j`` keeps the real part only (``Q = 0``).
+
+=========================================== ====================================================
+accumulation                                accumulator exponent ``F``
+=========================================== ====================================================
+single product                              ``Ea + Eb`` (the product is taken exactly)
+matched filter                              0 (exact integer sum)
+``a_ij`` (``i > j``) and ``D_j``            ``max(e_i, e_j) + 20 - 50``
+``z_j`` and ``u_j``                         ``1 + ceil((e_j + 53 - n) / 2) - 50``
+output sum ``t``                            ``35 - n - 50``
+=========================================== ====================================================
+
+Here ``e_i`` is the exponent of the diagonal entry ``C_ii`` as the solver receives it,
+and ``n = E_noise + 18 - offset``, where ``E_noise`` is the exponent of ``col_noise`` and ``offset`` the store's normalization offset.
+``2^n`` is then a lower bound of ``sigma^2`` in the solver's scale.
+Each rule has the form ``F = B - 50``, where ``2^B`` bounds the exact value of every partial sum.
+This leaves a factor of 16 below the saturation level for rounding.
+Because every operand of an accumulation is normalized, its product exceeds ``2^(36 + Ea + Eb)`` in magnitude,
+so a product within the bound is never shifted left by more than 14 places, and an addend within it never by more than 32.
+
+Matrix hand-off
+---------------
+
+When the store copies the builder's matrix into a cell copy, it finds the largest exponent ``offset`` among the non-zero entries
+and subtracts it from the exponent of every non-zero entry. An exponent that falls below -128 gives zero.
+A zero entry stays zero, and an all-zero matrix has ``offset = -128``.
+The largest entry of the cell copy then has exponent 0, and every entry's mantissa is unchanged.
+The builder delivers the upper triangle, and the solver's entry ``(i, j)`` below the diagonal is the exact conjugate ``(I, -Q, E)`` of the builder's ``(j, i)``.
+Its imaginary mantissa can therefore be ``2^19``, which the MAC takes without loss.
+The store keeps ``offset``, ``col_noise``, ``col_rho`` and the diagonal exponents ``e_i`` with the cell copy.
+
+The store also converts the samples ``y(l) .. y(l+7)`` and the waveform sample ``s_0`` to exact normalized ``cfloat`` values:
+a non-zero sample ``(I, Q)`` becomes ``(I 2^k, Q 2^k, -k)`` with ``k = 19 - max(bitlen(I), bitlen(Q))``, and zero stays zero.
+Note that a sample ``(-1, -1)`` becomes ``(-2^19, -2^19, -19)`` here, whereas the general normalization turns an accumulator whose parts are both 0 or -1 into zero.
+The waveform samples ``s_1 .. s_7`` enter the substitution ``z`` as raw addends ``(I, Q, 0)``.
+
+Matched filter
+--------------
+
+``x0(l) = sum over k of conj(s_k) y(l+k)`` is one accumulation of eight exact products with ``F = 0``,
+normalized once to a ``cfloat``.
+Each product is below ``2^31`` in each part, so the sum is exact.
+
+Adaptive cell
+-------------
+
+The solver factors ``C = L D L^H`` column by column and runs both forward substitutions beside the factorization.
+The unscaled entries ``a_ij = L_ij D_j`` are kept long enough to form the last term of each pivot,
+which takes the helper product off the pivot's dependency chain.
+In the table, each row is one accumulation (an addend and its terms) or one single product, rounded to a ``cfloat`` at its end.
+
+========================= ==================================================================== ========
+value                     operation                                                            products
+========================= ==================================================================== ========
+``D_0``                   ``C_00``                                                             0
+``R_j``                   reciprocal of ``D_j``                                                0
+``a_i0``                  ``C_i0``                                                             0
+``L_ij`` (``i > j``)      ``a_ij R_j``                                                         28
+``v_jk`` (``k < j``)      ``conj(L_jk) D_k``                                                   28
+``D_j`` (``j >= 1``)      ``C_jj - sum(k < j-1) L_jk v_jk - conj(a_j,j-1) L_j,j-1``, real part 28
+``a_ij`` (``i > j >= 1``) ``C_ij - sum(k < j) L_ik v_jk``                                      56
+``z_0``                   the converted ``s_0``                                                0
+``z_j`` (``j >= 1``)      ``s_j - sum(k < j) L_jk z_k``                                        28
+``u_0``                   the converted ``y(l)``                                               0
+``u_j`` (``j >= 1``)      ``y_j - sum(k < j) L_jk u_k``, with ``y_j`` the converted ``y(l+j)`` 28
+``w_i`` (``i < 7``)       ``u_i R_i``                                                          7
+``p``                     ``conj(z_7) u_7``                                                    1
+``t``                     ``sum(i < 7) conj(z_i) w_i + p R_7``                                 8
+``x``                     ``t rho``, with exponent ``E_t + E_rho - offset``                    1
+========================= ==================================================================== ========
+
+A cell takes 213 products: 140 for the factorization, 28 for each substitution and 17 for the output.
+The result ``x(l)`` equals ``rho(l) s^H C(l)^-1 y(l)`` in the builder's scale,
+because ``C^-1 = L^-H D^-1 L^-1`` and the offset scaled ``C`` by ``2^-offset``.
+
+Reciprocal
+----------
+
+A positive pivot ``D = (m, 0, E)`` has ``2^18 <= m < 2^19``.
+Its reciprocal is ``R = normalize(floor(2^37 / m), 0, -37 - E)``.
+The quotient lies in ``(2^18, 2^19]``, so ``R`` keeps 19 significant bits.
+A pivot at or below zero sets ``R = (2^19 - 1, 0, 127)``, the largest positive value, and raises ``zero_pivot`` for one cycle.
+The cell's result is then not meaningful, and the lane reports it on ``stat_error``.
+
+Accumulator bounds
+------------------
+
+Take a Hermitian matrix ``C >= sigma^2 I`` in the solver's scale and exact arithmetic.
+Every diagonal entry satisfies ``C_ii < 2^(e_i + 19)`` and ``C_ii >= sigma^2 >= 2^n``.
+
+Factorization.
+Because ``C_ii = D_i + sum(k < i) |L_ik|^2 D_k`` with every term positive, each ``|L_ik|^2 D_k <= C_ii``.
+By the Cauchy-Schwarz inequality every partial sum of ``L_ik conj(L_jk) D_k`` over ``k`` is at most ``sqrt(C_ii C_jj)`` in magnitude,
+and so is ``|C_ij|``. Each part of every partial sum of ``a_ij`` is therefore below ``2 max(C_ii, C_jj) < 2^(max(e_i, e_j) + 20)``.
+The pivot's partial sums lie between ``D_j > 0`` and ``C_jj``.
+
+Substitutions.
+Let ``S = s^H C^-1 s = sum |z_k|^2 / D_k``. Then ``S <= |s|^2 / sigma^2 < 2^(34 - n)``, since eight 16-bit complex samples give ``|s|^2 < 2^34``.
+By the Cauchy-Schwarz inequality every partial sum of ``L_jk z_k`` is at most ``sqrt(C_jj S)``, and ``|s_j| <= |s| <= sqrt(C_jj S)``
+because ``C_jj >= sigma^2``. Every partial sum of ``z_j`` is thus below ``2 sqrt(2^(e_j + 19) 2^(34 - n))``, which is at most ``2^B`` for the table's ``B``.
+The same holds for ``u_j`` with ``y`` in place of ``s``.
+
+Output.
+Every partial sum of ``conj(z_i) u_i / D_i`` is at most ``sqrt(S Y)`` with ``Y = y^H C^-1 y``, and both are below ``2^(34 - n)``.
+
+In every accumulation the exact partial sums stay a factor of 16 below the saturation level.
+The solver's own values differ from the exact ones by their rounding, so a matrix that is barely positive definite
+(for example one whose entries were rounded beside an echo more than 55 dB above the noise) can still drive an input into saturation or a pivot below zero.
+The accumulator never wraps in that case, and a pivot at or below zero is reported.
+
+Word lengths
+------------
+
+The accumulator width was chosen by an error run of the value model against double precision (``tests/unit/solver/error_run.py``).
+The run builds profiles of 96 cells from an eight-chip polyphase waveform of amplitude 12,000 and noise of 3 LSB r.m.s. in each part.
+Each profile holds a point echo, a second echo 25 dB weaker 11 cells later and a tapered storm core of 24 cells,
+with the peak 0 to 70 dB above the noise in 10 dB steps, four profiles a step.
+``rho`` is the echo power plus a floor, rounded to a ``pfloat``, and each builder entry is the exact entry truncated to a ``cfloat``.
+The reference solves the same rounded matrix in double precision.
+The error of a cell is ``|x - x_ref| / max(|x_ref|, A0)``, where ``A0`` is the amplitude of an echo at the noise level.
+The table gives the median, the 99th percentile and the largest error over the cells whose rounded matrix is positive definite,
+for accumulators of ``W`` bits with ``F = B - (W - 8)``.
+
+======= ============================== ============================== ============================== =====================
+peak    ``W = 50``                     ``W = 54``                     ``W = 58``                     indefinite matrices
+======= ============================== ============================== ============================== =====================
+0 dB    9.5e-7, 6.9e-6, 8.5e-6         8.8e-7, 5.4e-6, 7.6e-6         8.8e-7, 5.4e-6, 7.6e-6         0 of 384
+20 dB   1.3e-6, 4.5e-5, 9.9e-5         1.2e-6, 4.5e-5, 9.9e-5         1.1e-6, 4.5e-5, 9.9e-5         0 of 384
+40 dB   1.8e-6, 4.8e-3, 8.8e-3         1.6e-6, 4.8e-3, 8.8e-3         1.5e-6, 4.8e-3, 8.8e-3         0 of 384
+50 dB   1.9e-6, 5.4e-1, 5.4e+9         1.7e-6, 5.4e-1, 5.4e+9         1.6e-6, 5.4e-1, 5.4e+9         0 of 384
+60 dB   1.3e-6, 1.9e-2, 1.4e-1         1.2e-6, 1.9e-2, 1.4e-1         1.1e-6, 1.9e-2, 1.4e-1         45 of 384
+70 dB   1.3e-6, 3.0e-2, 6.5e-2         1.2e-6, 3.0e-2, 6.5e-2         1.2e-6, 3.0e-2, 6.5e-2         51 of 384
+======= ============================== ============================== ============================== =====================
+
+A 62-bit accumulator gave the same figures as 58 bits to two digits, so 58 bits is where the accumulator stops adding to the error of the 20-bit intermediate values.
+Above the median the error does not depend on the width. It comes from the 20-bit rounding of ``L``, ``D`` and the substitutions
+in matrices whose condition number approaches ``2^19``.
+At 50 dB one cell's computed pivot came out at or below zero although its rounded matrix was positive definite, which gives the largest error of that row.
+
+Note that the 20-bit entries limit the lane beside strong echoes.
+Truncating an entry of a matrix whose largest eigenvalue is 60 dB above ``sigma^2`` moves its smallest eigenvalue by several ``sigma^2``,
+so in the run 45 of 384 cells at 60 dB and 51 of 384 at 70 dB received an indefinite matrix, and some of their pivots come out at or below zero.
+The solver cannot repair such a matrix. It reports the pivot and delivers a result without meaning for that cell.
+
+Schedule
+--------
+
+The solver hands a new cell to one of its two cell copies every ``T`` cycles and lets each cell run for up to ``2T`` cycles,
+so two cells are always in flight and the younger one's work fills the gaps in the older one's dependency chain.
+A fixed program, indexed by the phase within the period, says which term each MAC issues and which pivot the reciprocal takes,
+and whether it belongs to the younger or the older cell. ``model/apc_schedule.py`` builds the program by list scheduling
+and writes it as ``rtl/apc_solver_program.sv`` with its constants in ``rtl/apc_solver_schedule_pkg.sv``, so the RTL follows the schedule cycle for cycle.
+
+The schedule uses these latencies, counted from the cycle in which an operation reads its operands:
+
+============================================ ========
+step                                         cycles
+============================================ ========
+MAC result readable by a dependent operation 7 after the last term
+reciprocal result readable                   11
+hand-off to the first read of the copy       1
+============================================ ========
+
+The seven MAC cycles are two levels of registered operand selection in the store, the multiplier, the combination and alignment of the product,
+the accumulator, the magnitude count and the normalization, which writes the store.
+The reciprocal takes one cycle to read the pivot and ten radix-4 steps of two quotient bits each.
+Each MAC keeps one accumulator for each cell copy, so terms of the two cells can alternate on one MAC,
+while the terms of one cell's accumulation stay in order on one MAC with no other accumulation of that cell between them.
+A single product bypasses the accumulator.
+
+A cell's dependency chain is 25 cycles a column (the scaling of ``L_j+1,j``, the last term of ``D_j+1`` and its reciprocal),
+which is why the last term of each pivot uses the unscaled entry instead of the helper product.
+
+=============== ========== ========== ==================== =========================== ===========================
+``SOLVER_MACS`` ``T``      MACs busy  result of a cell     matched filter, 1,024 cells 1,024-cell pulse
+=============== ========== ========== ==================== =========================== ===========================
+2               110        97%        cycle 225            4,096                       230,916
+1               213        100%       cycle 358            8,192                       447,398
+=============== ========== ========== ==================== =========================== ===========================
+
+The pulse column is ``1,024 x 8 / SOLVER_MACS + 2 x (1,024 + 7) x T``, counting the builder's seven priming cells at ``T`` each.
+With two MACs this is 3% above the 225,000 cycles of the plan's estimate of 107 cycles a cell, and 19% below the limit of 285,714 cycles.
+One MAC gives 2.2 kHz instead of 3.5 kHz.
+To search the schedule again after a change of latency, run ``python3 model/apc_schedule.py --search``, which tries 400 seeds a period from ``213 / SOLVER_MACS`` upward,
+and store the period and seed it finds in ``CHOSEN``.
+
+Cells are started at phase 0 of a period, when the builder's copy holds the next cell's matrix, the sample window holds its samples and ``x_hold`` is low.
+Otherwise the period runs with an empty younger slot, whose operations are not issued.
+When neither slot holds a cell, the phase waits at 0.
+The result of each cell leaves in cell order, ``T`` cycles after the one before when the builder keeps up.
+
+The matched filter gives each MAC every other cell, and a new cell starts every ``8 / SOLVER_MACS`` cycles.
+Its eight products issue in eight consecutive cycles, and the result leaves 7 cycles after the last.
+
+Structure
+---------
+
+``apc_solver`` holds the matrix store, the MACs (``apc_cmac``), the reciprocal and the program,
+so the builder's column signals of *Lane units and number formats* are ports of ``apc_solver``.
+It adds one port to that page's list:
+
+============ ========= ===== ===================================================================================
+port         direction width use
+============ ========= ===== ===================================================================================
+``scan_en``  in        1     forces the multiplier operands to zero, so that scan data does not ripple through them
+============ ========= ===== ===================================================================================
+
+Each cell copy is a set of 67 registers of one ``cfloat`` each. The hand-off fills the entries, ``V_0``, ``z_0`` and the samples,
+and the solver overwrites its copy in place.
+
+=========== ======== ===================================================================================
+slots       count    contents
+=========== ======== ===================================================================================
+0 to 27     28       ``C_ij`` (``i > j``) as the builder's conjugate, then ``a_ij``, then ``L_ij``
+28 to 35    8        ``C_jj``, then ``D_j`` (real)
+36 to 42    7        ``V_k``: ``a_k+1,k``, then ``v_k+1,k``, ``v_k+2,k`` and so on
+43 to 50    8        ``R_j`` (real)
+51 to 58    8        ``z_0`` to ``z_7``, then ``p`` in slot 58
+59 to 66    8        ``y_j``, then ``u_j``, then ``w_j``, and ``t`` in slot 66
+=========== ======== ===================================================================================
+
+Each MAC reads three operands (multiplicand, multiplier and addend).
+The first registered level selects, inside each copy, among the slots that the program ever uses on that port,
+and the second selects between the two copies and the waveform.
+The copies are written by each MAC's normalizer, by the reciprocal and by the hand-off, and the schedule never lets two of them meet on one slot.
+The builder's copy finds its largest exponent in three registered steps, so a matrix can be handed off from the fifth cycle after its column arrived.
+
+Unit test
+---------
+
+The unit testbench (``tests/unit/solver/run.sh``) runs the solver in Verilator on vectors that ``tests/unit/solver/gen_cases.py`` writes from the value model,
+and compares every result, its cell number and the count of ``zero_pivot`` pulses with the model.
+It runs each case with ``SOLVER_MACS`` at 2 and at 1, some with ``x_hold`` pulsed at random or with a builder that waits up to 250 cycles between columns,
+and two of them twice in a row, the second pass starting right after the first one's ``pass_done`` without a reset.
+The two 1,024-cell cases run with two MACs only.
+
+======================= ======= ============================================== ============================
+case                    cells   contents                                       cycles a cell (2 / 1 MACs)
+======================= ======= ============================================== ============================
+``matched_small``       24      random samples and waveform                    4.00 / 8.00
+``matched_full``        1,024   random samples and waveform                    4.00 / not run
+``adaptive_small``      48      echoes 40 dB above the noise                   110.00 / 213.00
+``adaptive_strong``     64      echoes 70 dB above the noise, 33 zero pivots   110.00 / 213.00
+``adaptive_full``       1,024   echoes 30 dB above the noise                   110.00 / not run
+``zero_pivot``          8       negative pivots, 48 of them                    110.00 / 213.00
+``conjugate_edge``      16      builder entries with ``Q = -2^19``             110.00 / 213.00
+======================= ======= ============================================== ============================
+
+A 1,024-cell adaptive pass took 112,771 cycles from ``pass_start`` to ``pass_done`` and the matched-filter pass 4,114,
+both with a builder that sends its priming columns at once, so a pulse takes 229,656 cycles in simulation.
+The cycles a cell match the schedule exactly.
