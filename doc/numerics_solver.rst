@@ -34,7 +34,7 @@ A pivot ``D_j`` keeps the real part only (``Q = 0``).
 accumulation                                accumulator exponent ``F``
 =========================================== ====================================================
 single product                              ``Ea + Eb`` (the product is taken exactly)
-matched filter                              0 (exact integer sum)
+matched filter and ``|s|^2``                0 (exact integer sum)
 ``a_ij`` (``i > j``) and ``D_j``            ``max(e_i, e_j) + 20 - 50``
 ``z_j`` and ``u_j``                         ``1 + ceil((e_j + 53 - n) / 2) - 50``
 output sum ``t``                            ``35 - n - 50``
@@ -67,9 +67,17 @@ The waveform samples ``s_1 .. s_7`` enter the substitution ``z`` as raw addends 
 Matched filter
 --------------
 
-``x0(l) = sum over k of conj(s_k) y(l+k)`` is one accumulation of eight exact products with ``F = 0``,
-normalized once to a ``cfloat``.
-Each product is below ``2^31`` in each part, so the sum is exact.
+The matched filter has unit gain, ``x0(l) = s^H y(l) R_s``, where ``R_s`` is the reciprocal of the real value ``|s|^2``.
+At the start of each matched-filter pass (``pass_kind`` 0) the solver forms ``|s|^2 = sum over k of conj(s_k) s_k``
+as one accumulation of eight exact products with ``F = 0``, and normalizes its real part to a ``cfloat`` ``(m, 0, E)``.
+``R_s`` then follows the pivot's rule (see *Reciprocal*), ``R_s = normalize(floor(2^37 / m), 0, -37 - E)``.
+
+For each cell the sum ``S(l) = sum over k of conj(s_k) y(l+k)`` is formed in the same way and normalized once to a ``cfloat``.
+The result is the single product ``x0(l) = S(l) R_s``, rounded as every single product is.
+Each product is below ``2^31`` in each part, so both sums are exact before they are normalized.
+
+When ``|s|^2`` is 0 (the reset waveform), ``R_s`` takes the value ``(2^19 - 1, 0, 127)`` of a pivot at zero,
+and every ``S(l)`` and so every ``x0(l)`` is zero. A matched-filter pass never raises ``zero_pivot``.
 
 Adaptive cell
 -------------
@@ -204,11 +212,11 @@ which is why the last term of each pivot uses the unscaled entry instead of the 
 =============== ========== ========== ==================== =========================== ===========================
 ``SOLVER_MACS`` ``T``      MACs busy  result of a cell     matched filter, 1,024 cells 1,024-cell pulse
 =============== ========== ========== ==================== =========================== ===========================
-2               110        97%        cycle 225            4,096                       230,916
-1               213        100%       cycle 358            8,192                       447,398
+2               110        97%        cycle 225            4,636                       231,456
+1               213        100%       cycle 358            9,240                       448,446
 =============== ========== ========== ==================== =========================== ===========================
 
-The pulse column is ``1,024 x 8 / SOLVER_MACS + 2 x (1,024 + 7) x T``, counting the builder's seven priming cells at ``T`` each.
+The pulse column is the matched-filter pass plus ``2 x (1,024 + 7) x T``, counting the builder's seven priming cells at ``T`` each.
 With two MACs this is 3% above the 225,000 cycles of the plan's estimate of 107 cycles a cell, and 19% below the limit of 285,714 cycles.
 One MAC gives 2.2 kHz instead of 3.5 kHz.
 To search the schedule again after a change of latency, run ``python3 model/apc_schedule.py --search``, which tries 400 seeds a period from ``213 / SOLVER_MACS`` upward,
@@ -219,8 +227,18 @@ Otherwise the period runs with an empty younger slot, whose operations are not i
 When neither slot holds a cell, the phase waits at 0.
 The result of each cell leaves in cell order, ``T`` cycles after the one before when the builder keeps up.
 
-The matched filter gives each MAC every other cell, and a new cell starts every ``8 / SOLVER_MACS`` cycles.
-Its eight products issue in eight consecutive cycles, and the result leaves 7 cycles after the last.
+The matched filter takes nine products a cell and runs each MAC in frames of nine cycles.
+In cycles 0 to 7 of a frame the MAC issues the eight terms of one cell's sum, and in cycle 8 the single product
+that scales the sum of the cell from the frame before by ``R_s``.
+MAC 1's frames start 4 cycles after MAC 0's, so a cell takes 4.5 cycles on average with two MACs and 9 cycles with one
+(``MATCHED_FRAME`` and ``MATCHED_OFFSET`` in the schedule package).
+
+Counting the cycle after ``pass_start`` as cycle 0, MAC 0's first frame forms ``|s|^2``.
+Its sum is readable in cycle 14, when the reciprocal takes it, and ``R_s`` is readable from cycle 25.
+No cell starts before the eight terms of ``|s|^2`` have issued, so cell 0 starts in cycle 9 and its single product issues in cycle 26.
+A frame takes a cell only when the sample window holds its samples and ``x_hold`` is low.
+A cell's single product always issues 17 cycles after its first term, so the results leave in cell order.
+The last result of 1,024 cells is written in cycle 4,635 with two MACs and in cycle 9,239 with one.
 
 Structure
 ---------
@@ -254,6 +272,8 @@ The first registered level selects, inside each copy, among the slots that the p
 and the second selects between the two copies and the waveform.
 The copies are written by each MAC's normalizer, by the reciprocal and by the hand-off, and the schedule never lets two of them meet on one slot.
 The builder's copy finds its largest exponent in three registered steps, so a matrix can be handed off from the fifth cycle after its column arrived.
+The matched filter keeps its values outside the cell copies. Each MAC's latest sum ``S(l)``, ``|s|^2`` and ``R_s`` have registers of their own,
+and the reciprocal takes ``|s|^2`` from its register in place of a pivot.
 
 Unit test
 ---------
@@ -267,8 +287,10 @@ The two 1,024-cell cases run with two MACs only.
 ======================= ======= ============================================== ============================
 case                    cells   contents                                       cycles a cell (2 / 1 MACs)
 ======================= ======= ============================================== ============================
-``matched_small``       24      random samples and waveform                    4.00 / 8.00
-``matched_full``        1,024   random samples and waveform                    4.00 / not run
+``matched_small``       24      random samples and waveform                    4.48 / 9.00
+``matched_weak``        16      waveform parts of -2 to 2, a small ``|s|^2``   4.47 / 9.00
+``matched_zero``        16      the reset waveform, ``|s|^2 = 0``              4.47 / 9.00
+``matched_full``        1,024   random samples and waveform                    4.50 / not run
 ``adaptive_small``      48      echoes 40 dB above the noise                   110.00 / 213.00
 ``adaptive_strong``     64      echoes 70 dB above the noise, 33 zero pivots   110.00 / 213.00
 ``adaptive_full``       1,024   echoes 30 dB above the noise                   110.00 / not run
@@ -276,6 +298,7 @@ case                    cells   contents                                       c
 ``conjugate_edge``      16      builder entries with ``Q = -2^19``             110.00 / 213.00
 ======================= ======= ============================================== ============================
 
-A 1,024-cell adaptive pass took 112,771 cycles from ``pass_start`` to ``pass_done`` and the matched-filter pass 4,114,
-both with a builder that sends its priming columns at once, so a pulse takes 229,656 cycles in simulation.
-The cycles a cell match the schedule exactly.
+A 1,024-cell adaptive pass took 112,771 cycles from ``pass_start`` to ``pass_done`` and the matched-filter pass 4,637,
+both with a builder that sends its priming columns at once, so a pulse takes 230,179 cycles in simulation.
+The cycles a cell match the schedule exactly, and every matched-filter pass ends one cycle after its last result is written
+(4,637 cycles against the schedule's 4,636).

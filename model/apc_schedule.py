@@ -18,8 +18,11 @@ at the end of cycle 0):
   accumulator for each cell copy, so no other accumulation of the same cell
   may run on that MAC between its first and last term. A single product
   bypasses the accumulator.
-* The matched filter gives each MAC every other cell, eight products in eight
-  cycles, so a cell takes 8 / SOLVER_MACS cycles.
+* The matched filter runs each MAC in frames of nine cycles: eight terms of
+  one cell's sum, then the single product that scales the sum of the cell
+  from the frame before by R_s. MAC 1's frames start four cycles after MAC 0's,
+  so a cell takes 9 / SOLVER_MACS cycles. MAC 0's first frame forms |s|^2,
+  whose reciprocal R_s is read by the first single product.
 * A reciprocal issued in cycle c reads its pivot in c, and its result can be
   read from cycle c + 11. One reciprocal issues a cycle.
 * A new cell is handed off every P cycles into the copy freed by the cell
@@ -42,7 +45,9 @@ CHOSEN = {1: (213, 2), 2: (110, 309)}
 CELLS = 1024
 PRIMING_CELLS = 7
 PULSE_LIMIT = 285714
-MATCHED_PRODUCTS = 8
+MATCHED_FRAME = 9
+MATCHED_TERMS = 8
+MATCHED_OFFSETS = {1: [0], 2: [0, 4]}
 
 # Slot numbering inside one cell copy
 M_BASE = 0
@@ -490,12 +495,46 @@ def chosen_schedule(macs):
     return schedule
 
 
-def matched_period(macs):
-    return MATCHED_PRODUCTS // macs
+def matched_starts(macs, cells=CELLS):
+    """Issue cycle of each cell's first term, from the pass's first cycle 0.
+
+    A cell starts in the first free frame of a MAC after |s|^2 has issued.
+    """
+    power_issued = MATCHED_TERMS - 1
+    frames = []
+    for mac, offset in enumerate(MATCHED_OFFSETS[macs]):
+        start = offset + (MATCHED_FRAME if mac == 0 else 0)
+        while start <= power_issued:
+            start += MATCHED_FRAME
+        frames.append(start)
+    starts = []
+    while len(starts) < cells:
+        mac = min(range(macs), key=lambda index: frames[index])
+        starts.append(frames[mac])
+        frames[mac] += MATCHED_FRAME
+    return starts
+
+
+def matched_schedule(macs, cells=CELLS):
+    """Cycles of the matched-filter pass: R_s, and each cell's single product and result."""
+    power_ready = MATCHED_TERMS - 1 + MAC_LATENCY
+    recip_ready = power_ready + RECIP_LATENCY
+    starts = matched_starts(macs, cells)
+    singles = [start + MATCHED_FRAME + MATCHED_TERMS for start in starts]
+    for start, single in zip(starts, singles):
+        assert single >= start + MATCHED_TERMS - 1 + MAC_LATENCY
+        assert single >= recip_ready
+    results = [single + WRITE_DELAY for single in singles]
+    return {"recip_ready": recip_ready, "starts": starts, "singles": singles, "results": results}
+
+
+def matched_cycles(macs, cells=CELLS):
+    """Cycles from the pass's first issue to its last result, inclusive."""
+    return matched_schedule(macs, cells)["results"][-1] + 1
 
 
 def pulse_cycles(period, macs, cells=CELLS):
-    matched = cells * matched_period(macs)
+    matched = matched_cycles(macs, cells)
     adaptive = 2 * (cells + PRIMING_CELLS) * period
     return matched + adaptive
 
@@ -648,6 +687,8 @@ def parameters_text(schedules):
     lines.append(f"    localparam int WAVE_SOURCE = {WAVE_SOURCE};")
     lines.append(f"    localparam int RHO_SOURCE = {RHO_SOURCE};")
     lines.append(f"    localparam int PROGRAM_BITS = {PROGRAM_BITS};")
+    lines.append(f"    localparam int MATCHED_FRAME = {MATCHED_FRAME};")
+    lines.append(f"    localparam int MATCHED_OFFSET = {MATCHED_OFFSETS[2][1]};")
     for port in ("a", "b", "c"):
         lines.append(f"    localparam logic [{SOURCES - 1}:0] SOURCES_{port.upper()} = {SOURCES}'h{masks[port]:x};")
     lines.append("")
@@ -678,6 +719,10 @@ def main():
               f" result at cycle {schedule.result_cycle()}, last copy write at cycle {schedule.last_write()},"
               f" pulse of {CELLS} cells {total} cycles"
               f" ({'within' if total <= PULSE_LIMIT else 'over'} {PULSE_LIMIT})")
+        matched = matched_schedule(macs)
+        print(f"  matched filter: R_s readable at cycle {matched['recip_ready']}, first result at cycle"
+              f" {matched['results'][0]}, {CELLS} cells in {matched_cycles(macs)} cycles"
+              f" ({MATCHED_FRAME / macs:.1f} a cell)")
         if args.table:
             for op in sorted(schedule.ops, key=lambda op: op.start):
                 print(f"  {op.start:4d} mac{op.mac} {op.kind:7s} {op.name} x{op.length}")

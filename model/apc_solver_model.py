@@ -12,7 +12,8 @@ Values
 matched_filter(wave, samples)
    ``wave`` holds the eight waveform samples ``s[0..7]`` and ``samples`` the
    eight samples ``y(l) .. y(l+7)``, with zero for samples at or beyond ``N``.
-   Returns ``x0(l) = s^H y(l)`` as a cfloat.
+   Returns the unit-gain ``x0(l) = s^H y(l) R_s`` as a cfloat, where
+   ``wave_reciprocal(wave)`` gives ``R_s``, the reciprocal of ``|s|^2``.
 
 solve_cell(matrix, rho, wave, samples)
    ``matrix`` is the cell copy that the matrix store hands to the solver, a
@@ -228,7 +229,24 @@ def noise_exponent(noise, offset):
 # Matched filter
 
 
-def matched_filter(wave, samples, width=ACC_WIDTH):
+def wave_power(wave, width=ACC_WIDTH):
+    """|s|^2 as one exact accumulation, normalized to a real cfloat."""
+    terms = []
+    for k in range(SIZE):
+        s = (wave[k][0], wave[k][1], 0)
+        terms.append((s, s, True, False))
+    real, _ = accumulate(terms, None, 0, width)
+    return cf_normalize(real, 0, 0)
+
+
+def wave_reciprocal(wave, width=ACC_WIDTH):
+    """R_s by the pivot rule. |s|^2 = 0 gives the saturated value, but no zero pivot."""
+    recip, _ = reciprocal(wave_power(wave, width))
+    return recip
+
+
+def matched_sum(wave, samples, width=ACC_WIDTH):
+    """s^H y(l) as one exact accumulation, normalized to a cfloat."""
     terms = []
     for k in range(SIZE):
         s = (wave[k][0], wave[k][1], 0)
@@ -236,6 +254,12 @@ def matched_filter(wave, samples, width=ACC_WIDTH):
         terms.append((s, y, True, False))
     real, imag = accumulate(terms, None, 0, width)
     return cf_normalize(real, imag, 0)
+
+
+def matched_filter(wave, samples, width=ACC_WIDTH, recip=None):
+    if recip is None:
+        recip = wave_reciprocal(wave, width)
+    return single(matched_sum(wave, samples, width), recip)
 
 
 # Adaptive cell

@@ -39,8 +39,8 @@ module apc_solver
 );
 
     localparam int PERIOD = (SOLVER_MACS == 1) ? PERIOD_MACS1 : PERIOD_MACS2;
-    localparam int MATCHED_SPACING = (SOLVER_MACS == 1) ? 8 : 4;
-    localparam int TAG_BITS = 19;
+    localparam int SINGLE_TAP = MATCHED_FRAME - 1;
+    localparam int TAG_BITS = 21;
     localparam int R_BASE = 43;
 
     // Rule codes of the program
@@ -244,6 +244,7 @@ module apc_solver
     // Adaptive sequencing: a cell is handed off at phase 0 of each period
     logic [7:0]  phase;
     logic [7:0]  phase_next;
+    logic [7:0]  phase_advance;
     logic [1:0]  live;
     logic [10:0] next_cell;
     logic        at_start;
@@ -297,7 +298,6 @@ module apc_solver
 
     // Program for the next cycle. The table is read at the following phase and at phase 0,
     // so that the hand-off decision only selects between two words.
-    logic [7:0]  phase_advance;
     logic [PROGRAM_BITS-1:0] advance_word [2];
     logic [PROGRAM_BITS-1:0] first_word [2];
     logic [4:0]  advance_recip;
@@ -341,56 +341,85 @@ module apc_solver
         end
     end
 
-    // Matched filter: cells alternate between the MACs
+    // Matched filter: frames of nine cycles on each MAC. Taps 0 to 7 issue one cell's sum,
+    // and tap 8 scales the sum of the cell from the frame before by R_s.
+    // MAC 0's first frame forms |s|^2, and no cell starts before it has issued.
+    logic        matched;
     logic [10:0] matched_next;
-    logic [3:0]  matched_spacing;
-    logic        matched_mac;
-    logic        matched_start;
+    logic        power_issued;
+    logic [3:0]  frame_tap [2];
+    logic        frame_end [2];
+    logic        burst_start [2];
     logic        burst_active [2];
+    logic        burst_power [2];
     logic [9:0]  burst_cell [2];
     logic [2:0]  burst_tap [2];
+    logic        frame_cell [2];
+    logic        waiting [2];
+    logic [9:0]  waiting_cell [2];
+    logic        single_issue [2];
 
-    assign matched_start = active & ~adaptive & window_ready & ~x_hold & (matched_next < cells)
-                         & (matched_spacing == '0) & (~burst_active[matched_mac] | (burst_tap[matched_mac] == 3'd7));
+    assign matched = active & ~adaptive;
+
+    // Decide at the end of a frame whether the next one takes a cell. MAC 1's frame is offset,
+    // so at most one MAC takes a cell in a cycle.
+    always_comb begin
+        for (int mac = 0; mac < 2; mac++) begin
+            frame_end[mac] = (mac < SOLVER_MACS) && matched && (frame_tap[mac] == 4'(SINGLE_TAP));
+            burst_start[mac] = frame_end[mac] && power_issued && window_ready && !x_hold && (matched_next < cells);
+            single_issue[mac] = frame_end[mac] && waiting[mac];
+        end
+    end
 
     always_ff @(posedge clk) begin
-        if (!rst_n) begin
+        if (!rst_n || pass_start) begin
             matched_next <= '0;
-            matched_spacing <= '0;
-            matched_mac <= 1'b0;
-            burst_active[0] <= 1'b0;
+            power_issued <= 1'b0;
+            frame_tap[0] <= '0;
+            frame_tap[1] <= 4'(MATCHED_FRAME - MATCHED_OFFSET);
+            burst_active[0] <= rst_n && (pass_kind == 2'd0);
             burst_active[1] <= 1'b0;
-        end else if (pass_start) begin
-            matched_next <= '0;
-            matched_spacing <= '0;
-            matched_mac <= 1'b0;
-            burst_active[0] <= 1'b0;
-            burst_active[1] <= 1'b0;
-        end else begin
-            if (matched_spacing != '0) begin
-                matched_spacing <= matched_spacing - 4'd1;
+            for (int mac = 0; mac < 2; mac++) begin
+                frame_cell[mac] <= 1'b0;
+                waiting[mac] <= 1'b0;
+            end
+        end else if (matched) begin
+            if (burst_active[0] && burst_power[0] && burst_tap[0] == 3'd7) begin
+                power_issued <= 1'b1;
+            end
+            if (burst_start[0] || burst_start[1]) begin
+                matched_next <= matched_next + 11'd1;
             end
             for (int mac = 0; mac < 2; mac++) begin
+                frame_tap[mac] <= frame_end[mac] ? '0 : frame_tap[mac] + 4'd1;
                 if (burst_active[mac] && burst_tap[mac] == 3'd7) begin
                     burst_active[mac] <= 1'b0;
                 end
-            end
-            if (matched_start) begin
-                burst_active[matched_mac] <= 1'b1;
-                matched_next <= matched_next + 11'd1;
-                matched_spacing <= 4'(MATCHED_SPACING - 1);
-                matched_mac <= (SOLVER_MACS == 2) ? ~matched_mac : 1'b0;
+                if (burst_start[mac]) begin
+                    burst_active[mac] <= 1'b1;
+                end
+                if (frame_end[mac]) begin
+                    waiting[mac] <= frame_cell[mac];
+                    frame_cell[mac] <= burst_start[mac];
+                end
             end
         end
     end
 
     always_ff @(posedge clk) begin
         for (int mac = 0; mac < 2; mac++) begin
-            if (matched_start && matched_mac == 1'(mac)) begin
+            if (pass_start) begin
+                burst_power[mac] <= (mac == 0);
+                burst_tap[mac] <= '0;
+            end else if (burst_start[mac]) begin
+                burst_power[mac] <= 1'b0;
                 burst_cell[mac] <= matched_next[9:0];
                 burst_tap[mac] <= '0;
             end else if (burst_active[mac]) begin
                 burst_tap[mac] <= burst_tap[mac] + 3'd1;
+            end
+            if (frame_end[mac]) begin
+                waiting_cell[mac] <= burst_cell[mac];
             end
         end
     end
@@ -400,13 +429,24 @@ module apc_solver
     always_comb begin
         matched_first_of_row = 1'b0;
         for (int mac = 0; mac < 2; mac++) begin
-            if (burst_active[mac] && burst_tap[mac] == '0 && burst_cell[mac][1:0] == 2'd0 && burst_cell[mac] != '0) begin
+            if (burst_active[mac] && !burst_power[mac] && burst_tap[mac] == '0 && burst_cell[mac][1:0] == 2'd0
+                    && burst_cell[mac] != '0) begin
                 matched_first_of_row = 1'b1;
             end
         end
     end
 
     assign window_shift = (handoff & (next_cell[1:0] == 2'd0) & (next_cell != '0)) | matched_first_of_row;
+
+    // Matched-filter values: each MAC's latest sum, |s|^2 and R_s
+    localparam int KIND_SUM = 19;
+    localparam int KIND_POWER = 20;
+
+    logic [47:0] matched_sum [2];
+    logic [19:0] power_mantissa;
+    logic [7:0]  power_exp;
+    logic        power_ready;
+    logic [47:0] wave_recip;
 
     // Issue: level 1 of the store and the exponents of each copy
     logic        issue_valid [2];
@@ -424,7 +464,7 @@ module apc_solver
         end
         pivot_copy = recip_record[3] ? ~toggle : toggle;
         pivot_index = recip_record[2:0];
-        recip_valid_in = recip_record[4] & active & adaptive & live[pivot_copy];
+        recip_valid_in = (recip_record[4] & active & adaptive & live[pivot_copy]) | power_ready;
     end
 
     issue_t      stage1 [2];
@@ -436,11 +476,16 @@ module apc_solver
     logic signed [7:0] stage1_offset [2];
     logic [9:0]  stage1_cell [2];
     logic        stage1_matched [2];
+    logic [1:0]  stage1_kind [2];
     logic [49:0] matched_a1 [2];
     logic [49:0] matched_b1 [2];
 
     function automatic logic [49:0] raw_sample(input logic [31:0] word);
         return {10'h0, {{4{word[31]}}, word[31:16]}, {{4{word[15]}}, word[15:0]}};
+    endfunction
+
+    function automatic logic [49:0] widen(input logic [47:0] value);
+        return {{2{value[47]}}, value};
     endfunction
 
     always_ff @(posedge clk) begin
@@ -450,32 +495,48 @@ module apc_solver
             end
         end else begin
             for (int mac = 0; mac < 2; mac++) begin
-                stage1_valid[mac] <= issue_valid[mac] | ((mac < SOLVER_MACS) && burst_active[mac]);
+                stage1_valid[mac] <= issue_valid[mac] | ((mac < SOLVER_MACS) && burst_active[mac]) | single_issue[mac];
             end
         end
     end
 
     always_ff @(posedge clk) begin
         for (int mac = 0; mac < 2; mac++) begin
-            stage1_matched[mac] <= burst_active[mac];
+            stage1_matched[mac] <= burst_active[mac] | single_issue[mac];
+            stage1_kind[mac] <= {burst_active[mac] & burst_power[mac], burst_active[mac] & ~burst_power[mac]};
             stage1_copy[mac] <= issue_copy[mac];
             stage1_exp_i[mac] <= copy_diag_exp[issue_copy[mac]][8*record[mac].rule_i +: 8];
             stage1_exp_j[mac] <= copy_diag_exp[issue_copy[mac]][8*record[mac].rule_j +: 8];
             stage1_noise[mac] <= copy_noise_exp[issue_copy[mac]];
             stage1_offset[mac] <= copy_offset[issue_copy[mac]];
-            if (burst_active[mac]) begin
+            if (single_issue[mac]) begin
+                stage1[mac] <= '{valid: 1'b1, older: 1'b0, a: '0, b: '0, c: '0, has_addend: 1'b0, conj_a: 1'b0,
+                                 conj_c: 1'b0, negate: 1'b0, first: 1'b1, last: 1'b1, single: 1'b1, real_part: 1'b0,
+                                 rule: '0, rule_i: '0, rule_j: '0, dest: '0, result: 1'b1};
+                stage1_cell[mac] <= waiting_cell[mac];
+            end else if (burst_active[mac]) begin
                 stage1[mac] <= '{valid: 1'b1, older: 1'b0, a: '0, b: '0, c: '0, has_addend: 1'b0, conj_a: 1'b1,
                                  conj_c: 1'b0, negate: 1'b0, first: (burst_tap[mac] == '0),
-                                 last: (burst_tap[mac] == 3'd7), single: 1'b0, real_part: 1'b0, rule: '0,
-                                 rule_i: '0, rule_j: '0, dest: '0, result: 1'b1};
+                                 last: (burst_tap[mac] == 3'd7), single: 1'b0, real_part: burst_power[mac], rule: '0,
+                                 rule_i: '0, rule_j: '0, dest: '0, result: 1'b0};
                 stage1_cell[mac] <= burst_cell[mac];
             end else begin
                 stage1[mac] <= record[mac];
                 stage1_cell[mac] <= copy_cell[issue_copy[mac]];
             end
-            matched_a1[mac] <= raw_sample(wave[32*burst_tap[mac] +: 32]);
-            matched_b1[mac] <= raw_sample(window_sample(window_row,
-                                   4'(burst_cell[mac] + 10'(burst_tap[mac]) - {window_base[7:0], 2'b00})));
+
+            // select the matched operands: sum and R_s, the waveform twice, or the waveform and a sample
+            if (single_issue[mac]) begin
+                matched_a1[mac] <= widen(matched_sum[mac]);
+                matched_b1[mac] <= widen(wave_recip);
+            end else if (burst_power[mac]) begin
+                matched_a1[mac] <= raw_sample(wave[32*burst_tap[mac] +: 32]);
+                matched_b1[mac] <= raw_sample(wave[32*burst_tap[mac] +: 32]);
+            end else begin
+                matched_a1[mac] <= raw_sample(wave[32*burst_tap[mac] +: 32]);
+                matched_b1[mac] <= raw_sample(window_sample(window_row,
+                                       4'(burst_cell[mac] + 10'(burst_tap[mac]) - {window_base[7:0], 2'b00})));
+            end
         end
     end
 
@@ -484,6 +545,7 @@ module apc_solver
     logic        stage2_valid [2];
     logic        stage2_copy [2];
     logic        stage2_matched [2];
+    logic [1:0]  stage2_kind [2];
     logic signed [11:0] stage2_acc_exp [2];
     logic signed [11:0] stage2_adjust [2];
     logic [9:0]  stage2_cell [2];
@@ -522,6 +584,7 @@ module apc_solver
             stage2[mac] <= stage1[mac];
             stage2_copy[mac] <= stage1_copy[mac];
             stage2_matched[mac] <= stage1_matched[mac];
+            stage2_kind[mac] <= stage1_kind[mac];
             stage2_cell[mac] <= stage1_cell[mac];
             stage2_acc_exp[mac] <= stage1_matched[mac] ? '0 :
                                    accumulator_exp(stage1[mac].rule, stage1_exp_i[mac], stage1_exp_j[mac], stage1_noise[mac]);
@@ -559,7 +622,8 @@ module apc_solver
                 .acc_select   (stage2_copy[mac]),
                 .acc_exp      (stage2_acc_exp[mac]),
                 .exp_adjust   (stage2_adjust[mac]),
-                .tag_in       ({stage2_cell[mac], stage2[mac].result, stage2_copy[mac], stage2[mac].dest}),
+                .tag_in       ({stage2_kind[mac], stage2_cell[mac], stage2[mac].result, stage2_copy[mac],
+                                stage2[mac].dest}),
                 .result_valid (result_valid[mac]),
                 .result_value (result_value[mac]),
                 .tag_out      (result_tag[mac])
@@ -575,17 +639,22 @@ module apc_solver
     logic        recip_valid;
     logic [47:0] recip_value;
     logic        recip_zero;
-    logic [3:0]  recip_tag;
+    logic [4:0]  recip_tag;
+    logic [19:0] recip_mantissa;
+    logic [7:0]  recip_exp;
+
+    assign recip_mantissa = power_ready ? power_mantissa : pivot_mantissa;
+    assign recip_exp = power_ready ? power_exp : pivot_exp;
 
     apc_reciprocal #(
-        .TAG_BITS (4)
+        .TAG_BITS (5)
     ) u_reciprocal (
         .clk            (clk),
         .rst_n          (rst_n),
         .pivot_valid    (recip_valid_in),
-        .pivot_mantissa (pivot_mantissa),
-        .pivot_exp      (pivot_exp),
-        .pivot_tag      ({pivot_copy, pivot_index}),
+        .pivot_mantissa (recip_mantissa),
+        .pivot_exp      (recip_exp),
+        .pivot_tag      ({power_ready, pivot_copy, pivot_index}),
         .recip_valid    (recip_valid),
         .recip_value    (recip_value),
         .recip_zero     (recip_zero),
@@ -595,15 +664,40 @@ module apc_solver
     // Write-back into the cell copies
     always_comb begin
         for (int mac = 0; mac < 2; mac++) begin
-            write_valid[mac] = result_valid[mac] & ~result_tag[mac][8];
+            write_valid[mac] = result_valid[mac] & ~result_tag[mac][8] & ~result_tag[mac][KIND_SUM]
+                             & ~result_tag[mac][KIND_POWER];
             write_copy[mac] = result_tag[mac][7];
             write_slot[mac] = result_tag[mac][6:0];
             write_value[mac] = result_value[mac];
         end
-        write_valid[2] = recip_valid;
+        write_valid[2] = recip_valid & ~recip_tag[4];
         write_copy[2] = recip_tag[3];
         write_slot[2] = 7'(R_BASE) + 7'(recip_tag[2:0]);
         write_value[2] = recip_value;
+    end
+
+    // Matched-filter sums, |s|^2 and R_s. An |s|^2 of zero raises no zero_pivot.
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            power_ready <= 1'b0;
+        end else begin
+            power_ready <= result_valid[0] & result_tag[0][KIND_POWER];
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        for (int mac = 0; mac < 2; mac++) begin
+            if (result_valid[mac] && result_tag[mac][KIND_SUM]) begin
+                matched_sum[mac] <= result_value[mac];
+            end
+        end
+        if (result_valid[0] && result_tag[0][KIND_POWER]) begin
+            power_mantissa <= result_value[0][19:0];
+            power_exp <= result_value[0][47:40];
+        end
+        if (recip_valid && recip_tag[4]) begin
+            wave_recip <= recip_value;
+        end
     end
 
     // Results leave in cell order, one a cycle at most
@@ -613,7 +707,7 @@ module apc_solver
             zero_pivot <= 1'b0;
         end else begin
             x_valid <= (result_valid[0] & result_tag[0][8]) | (result_valid[1] & result_tag[1][8]);
-            zero_pivot <= recip_valid & recip_zero;
+            zero_pivot <= recip_valid & recip_zero & ~recip_tag[4];
         end
     end
 

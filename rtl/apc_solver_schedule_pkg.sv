@@ -10,6 +10,8 @@ package apc_solver_schedule_pkg;
     localparam int WAVE_SOURCE = 67;
     localparam int RHO_SOURCE = 75;
     localparam int PROGRAM_BITS = 48;
+    localparam int MATCHED_FRAME = 9;
+    localparam int MATCHED_OFFSET = 4;
     localparam logic [75:0] SOURCES_A = 76'h7fff807f00fffffff;
     localparam logic [75:0] SOURCES_B = 76'h807fbfffbf7f8104225;
     localparam logic [75:0] SOURCES_C = 76'h7f7f000000fefdf7bb4;

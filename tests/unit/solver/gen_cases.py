@@ -46,9 +46,11 @@ def write_case(name, kind, wave, samples, noise, columns, expected, pivots):
     print(f"  {name}: {len(samples)} cells, {len(columns)} columns, {pivots} zero pivots")
 
 
-def matched_case(name, cells, seed):
+def matched_case(name, cells, seed, wave_limit=32768):
+    """Random samples and waveform; a limit of 0 gives the reset waveform, whose |s|^2 is 0."""
     rng = np.random.default_rng(seed)
-    wave = [(int(rng.integers(-32768, 32768)), int(rng.integers(-32768, 32768))) for _ in range(SIZE)]
+    wave = [(int(rng.integers(-wave_limit, wave_limit + 1)), int(rng.integers(-wave_limit, wave_limit + 1)))
+            if wave_limit else (0, 0) for _ in range(SIZE)]
     samples = [(int(rng.integers(-32768, 32768)), int(rng.integers(-32768, 32768))) for _ in range(cells)]
     expected = [solver.matched_filter(wave, window(samples, cell)) for cell in range(cells)]
     write_case(name, 0, wave, samples, numerics.CF_ZERO, [], expected, 0)
@@ -178,6 +180,8 @@ def main():
     print("generating solver cases")
     matched_case("matched_small", 24, 1)
     matched_case("matched_full", 1024, 2)
+    matched_case("matched_weak", 16, 8, wave_limit=2)
+    matched_case("matched_zero", 16, 9, wave_limit=0)
     adaptive_case("adaptive_small", 48, 40, 3)
     adaptive_case("adaptive_strong", 64, 70, 4)
     adaptive_case("adaptive_full", 1024, 30, 5)

@@ -57,6 +57,8 @@ for macs in 2 1; do
         continue
     fi
     run_case $macs matched_small
+    run_case $macs matched_weak
+    run_case $macs matched_zero
     run_case $macs adaptive_small
     run_case $macs zero_pivot
     run_case $macs conjugate_edge

@@ -1,0 +1,168 @@
+Reference model
+===============
+
+The reference model gives every result of the design bit for bit, from the beats of a pulse and the configuration set that the pulse takes.
+It is plain Python with NumPy, in ``model/``, and it is built from one value model for each unit of the lane, joined in the order that the lane runs them.
+The testbench takes its expected results from the vectors that the model writes (*Test vectors* below).
+
+Modules
+-------
+
+============================ ======================================================================================
+module                       contents
+============================ ======================================================================================
+``apc_numerics.py``          ``cfloat`` and ``pfloat`` formats, normalization and packing
+``apc_solver_model.py``      matched filter, store hand-off and the solution of one adaptive cell
+``apc_covariance_model.py``  noise power and the new column of each cell
+``apc_power_model.py``       power of a result, floor, power rows and result beats
+``apc_lane_model.py``        one pulse through the lane's three passes
+``apc_top_model.py``         steering by ``beam_id``, configuration registers and the commit rule
+``apc_reference.py``         double-precision RMMSE
+``apc_scenes.py``            waveforms, echo scenes and noise for the error run and the vectors
+============================ ======================================================================================
+
+The numeric rules behind the first four are in *Lane units and number formats* and in the numerics pages of the solver, the covariance builder and the power unit.
+
+Lane
+----
+
+``lane_pulse(config, beats)`` in ``apc_lane_model.py`` takes the ten words ``CFG0`` to ``CFG9`` and the ``beam_data`` of each beat.
+It returns the result beats as ``(result_exp, result_data)`` pairs and whether a pivot at or below zero was seen in either adaptive pass.
+``run_pulse`` gives the same run with every intermediate value, for the error run.
+A pulse runs as follows:
+
+1. The beats are written to bank rows as the ingress writes them (beat ``b`` fills rows ``2b`` and ``2b+1``, four samples a row), and the samples are read back from the rows. Samples at or beyond ``N`` are zero.
+2. Pass 0 forms the unit-gain ``x0(l)`` for every cell with the solver's matched filter, from one ``R_s`` for the pulse.
+3. The power unit's rules turn the results into power rows, which stand for P0. The next pass reads them decoded, so it sees each power after the floor and the row encoding.
+4. Pass 1 loads the builder's copy with ``sigma^2 I`` and shifts in the columns of cells -7 to ``N-1``. For each cell from 0 on, the copy is handed to the solver as the store does it, normalized to its largest exponent, and the solver gives ``x1(l)``.
+5. The results of pass 1 become the rows of P1, and pass 2 repeats step 4 on them.
+6. The results of pass 2 are packed eight to a beat.
+
+The builder's copy holds the upper triangle (column 7 is the new column, entry ``(i,7)``), and the solver takes the lower triangle.
+The model forms each lower entry ``C[j][i]`` as the exact conjugate ``(I, -Q, E)`` of the upper entry ``C[i][j]``, without renormalization, as the store does.
+An upper entry with ``Q = -2^19`` therefore gives ``Q = 2^19`` below the diagonal, which the solver's MAC takes without loss.
+
+Top
+---
+
+``Top`` in ``apc_top_model.py`` takes the register writes and the accepted beam beats in the order that they happen at the pins.
+A write to ``COMMIT`` copies the shadow set and marks every beam.
+The first beat of a pulse of a marked beam takes the committed set and clears the mark, and every later pulse of that beam keeps it until the next commit.
+A pulse ends at ``beam_last`` or at its 128th beat.
+The model keeps the result beats of each beam in a list of their own, since the merge order between beams is free. Beats of one beam keep their order.
+A pulse that meets a zero pivot sets its lane's bit in ``ERROR``.
+``python3 model/apc_top_model_test.py`` checks these rules, and also checks that a model taking the set at a pulse's last beat fails them.
+
+Checks
+------
+
+These commands check the model's own parts. Each of the first three also runs a wrong variant that it must reject.
+
+========================================= ============================================================
+command                                   checks
+========================================= ============================================================
+``python3 model/apc_power_model_test.py`` floor, row encoding, the 50 dB step and result beats. The 14-bit format and an encoder without the floor code must fail
+``python3 model/apc_lane_model_test.py``  bank rows, beat count, and one adaptive pass against double precision on the same powers (-89.9 dB). A lower triangle without the conjugate must fail
+``python3 model/apc_top_model_test.py``   commit rule, shadow and active sets, steering, the 128-beat limit and ``ERROR``. A model that takes the set at the last beat must fail
+``python3 model/gen_cases.py --check``    the committed cases against a fresh run of the model
+========================================= ============================================================
+
+Double-precision reference
+--------------------------
+
+``apc_reference.py`` runs RMMSE in complex double precision on the same samples and waveform:
+
+.. code-block:: text
+
+   x0(l) = s^H y(l) / (s^H s)
+   rho(m) = max(|x(m)|^2, FLOOR), with rho = 0 outside the pulse
+   C(l) = sigma^2 I + sum over n = -7..7 of rho(l+n) s_n s_n^H
+   w = rho(l) C(l)^-1 s,   x(l) = w^H y(l)
+
+It takes ``sigma^2`` as ``max(NOISE, 1.0)`` and the floor as the exact value of the ``FLOOR`` word, and it uses no row encoding.
+
+Error run
+---------
+
+``python3 model/error_run.py --stages`` runs the lane model and the reference on the same pulses and prints the error of each pass.
+The scenes use an eight-chip polyphase waveform of amplitude 12,000, noise of 1 LSB r.m.s. in each part (``NOISE`` 2), ``FLOOR`` ``0x00D80001`` and pulses of 128 cells.
+Each scene holds a point echo in cell 32, a Hann-tapered storm core of 16 cells from cell 64, and an echo 10 dB above the noise in cell 82, two cells clear of the core.
+The point echo and the core's peak are 0 to 70 dB above the noise in steps of 10 dB, with two scenes a step.
+A level is the echo's sample power over the noise power.
+The error at a cell is ``20 log10(|x - x_ref| / |x_ref|)``, and each column gives the worst cell: the point echo, the central eight cells of the core, and the weak echo.
+The noise column gives the worst error over cells more than eight cells from any echo, relative to the amplitude of a 0 dB echo.
+An error of 0 dB means that the model gave zero.
+
+The figures below come from ``python3 model/error_run.py --stages``, which is 16 scenes of 128 cells with the unit-gain matched filter.
+The matched filter agrees with the reference to -101.6 dB or better at every level, since its sums are exact and only the normalization of each sum,
+the reciprocal and the final product round it.
+
+The first adaptive pass follows the reference at every level:
+
+======== ========= ========= ========= =========
+level    point     core      weak      noise
+======== ========= ========= ========= =========
+0 dB     -72.9     -59.7     -85.3     -70.6
+10 dB    -90.6     -69.5     -83.7     -71.8
+20 dB    -105.6    -74.0     -87.7     -69.8
+30 dB    -104.3    -75.3     -71.0     -67.0
+40 dB    -99.8     -74.4     -69.4     -69.0
+50 dB    -99.3     -72.8     -57.4     -69.0
+60 dB    -96.4     -70.9     -64.2     -42.9
+70 dB    -89.8     -74.0     -66.5     -30.7
+======== ========= ========= ========= =========
+
+The second pass gives the lane's results:
+
+======== ========= ========= ========= =========
+level    point     core      weak      noise
+======== ========= ========= ========= =========
+0 dB     -63.5     -11.3     -84.5     -66.5
+10 dB    -84.0     -61.2     -82.7     -68.0
+20 dB    -87.4     -72.0     -82.9     -66.5
+30 dB    -89.0     -70.7     -68.7     -63.2
+40 dB    -73.5     -73.6     -64.4     -65.4
+50 dB    -46.8     -75.4     -52.3     -64.4
+60 dB    225.5     -74.7     -54.3     -46.3
+70 dB    235.2     -69.5     -64.6     -36.1
+======== ========= ========= ========= =========
+
+The core's -11.3 dB at 0 dB is a relative error at a cell whose reference result is 76 dB below a 0 dB echo,
+because the second pass suppresses it. Its absolute error is 87 dB below a 0 dB echo.
+
+Up to 50 dB no pivot at or below zero is seen.
+Above that the 20-bit entries limit the lane, as the solver's numerics page describes.
+An isolated point echo of 60 or 70 dB gives matrices that are no longer positive definite after rounding, and their pivots come out at or below zero:
+
+======== =========== =====================================================
+level    zero pivots cells that meet one, of 512 in both adaptive passes
+======== =========== =====================================================
+0-50 dB  0           0
+60 dB    45          19
+70 dB    60          22
+======== =========== =====================================================
+
+The result of such a cell has no meaning, which gives the point column's errors above 200 dB, and the lane reports the pulse on ``stat_error``.
+The central cells of the storm core are not affected.
+
+Test vectors
+------------
+
+``python3 model/gen_cases.py`` writes ``tests/cases/<case>/`` for every case, and ``tests/cases/README.rst`` lists them with their purpose and size.
+Each case is one pulse for one lane and holds:
+
+============= ================================================================
+file          contents
+============= ================================================================
+config.hex    ``CFG0`` to ``CFG9``, one word of 8 hex digits a line
+pulse.hex     ``beam_data`` of each beat, 64 hex digits a line, first beat first
+result.hex    ``result_exp`` in two hex digits, then ``result_data`` in 64
+beats.hex     the beat count ``B`` in hex
+error.hex     1 if the pulse meets a pivot at or below zero, else 0
+============= ================================================================
+
+The scenes come from ``apc_scenes.py`` with fixed seeds, so a run writes the same files again until the model changes.
+Samples are the echoes convolved with the waveform plus Gaussian noise, truncated to 16 bits.
+Every file is written from ``lane_pulse``, which is the function that the error run checks.
+The cases ``wave_old`` and ``wave_new`` hold the same pulse under two configuration sets, so that a testbench can send it before and after a commit and tell which set it took.
+When you change any value model, run ``gen_cases.py`` again and commit the cases with the change.
