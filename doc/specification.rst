@@ -32,7 +32,8 @@ A pulse holds ``N`` range cells of complex 16-bit samples ``y(0)`` to ``y(N-1)``
 The waveform ``s`` has eight complex samples.
 Write ``y(l) = [y(l), ..., y(l+7)]^T`` with samples beyond the pulse taken as zero.
 
-The matched-filter pass gives ``x0(l) = s^H y(l)``.
+The matched-filter pass gives ``x0(l) = s^H y(l) / (s^H s)``, an estimate of each cell's echo amplitude at unit gain.
+Its powers then share the scale of ``sigma^2``, which is the noise power of one sample.
 Each adaptive pass uses the powers ``rho(m) = |x(m)|^2`` of the pass before, floored at the configured minimum, with ``rho = 0`` outside the pulse:
 
 .. code-block:: text
@@ -54,9 +55,9 @@ An adaptive cell takes about 213 complex operations: 140 for the factorization (
 28 for each forward substitution and 17 for the output.
 One cell's dependency chain (reciprocal, then the next column's ``L`` and ``D``) is about 150 cycles,
 so the solver interleaves two cells, each on its own matrix copy, to fill one cell's gaps with the other's work.
-The matched-filter pass takes 8 complex products a cell, 4,096 cycles for 1,024 cells on two multiply-accumulators.
-A pass primes the builder over cells -7 to -1, so a pulse takes about ``4,096 + 2 x (1,024 + 7) x T`` cycles,
-where ``T`` is the number of cycles a cell.
+The matched-filter pass takes 9 complex products a cell (eight for the sum and one for the unit-gain scaling), 4,636 cycles for 1,024 cells on two multiply-accumulators.
+A pass primes the builder over cells -7 to -1, so a pulse takes about ``4,636 + 2 x (1,024 + 7) x T`` cycles,
+where ``T`` is the number of cycles a cell. The schedule gives ``T = 110`` with two multiply-accumulators, 231,456 cycles a pulse, and ``T = 213`` with one, 448,446 cycles, which misses the limit. ``SOLVER_MACS`` is therefore 2.
 The cycle-accurate schedule is in the solver's numerics page, and the measured figure is the workload run's ``FIGURE pulse_cycles``.
 
 Clocks and modes
