@@ -164,8 +164,12 @@ port            direction width meaning
 Each of the lane's two sample banks has its own copy of the configuration set.
 When the first beat of a pulse is accepted by the lane, that bank's set is loaded from the lane's committed words if ``beam_commit`` is high, and otherwise from the set of the lane's previous pulse.
 This load is the moment the lane takes a commit.
-A lane accepts a beat at most every second cycle, since a beat is written to its bank in two cycles.
+A lane accepts a beat at most every second cycle, since a beat is written to its bank in two cycles, and it offers a result beat at most every second cycle.
+A configuration word applies to a pulse whose first beat transfers at a later edge than the word. At the same edge the old value is used.
+``stat_busy`` rises two cycles after the first beat transfers and falls three cycles after the last result beat transfers.
 The lane's link inputs are registered at its pins and its outputs come from registers.
+The lane uses ``rst_n`` synchronously: from the first edge at which ``rst_n`` is low, ``beam_ready`` and ``result_valid`` are low, and a beat taken at that edge is dropped with the rest of the lane's state.
+The top gates its own link ports with its reset synchronizers, so that outside the design no transfer completes once ``rst_n`` has fallen.
 
 Resets
 ------
