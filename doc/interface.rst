@@ -119,6 +119,7 @@ The configuration words are those of *Lane units and number formats*: ``CFG0`` t
 ``CFG8`` the noise power and ``CFG9`` the power floor.
 Their reset values are 0 for ``CFG0`` to ``CFG7`` and 0x00000001 for ``CFG8`` and ``CFG9``, in both sets and in every lane.
 
+``STATUS`` bits 15:8 are set for every beam at a commit, and bit ``8+k`` clears when lane ``k`` takes the commit with its marked pulse's first beat.
 ``STATUS`` bit ``k`` is high while lane ``k`` holds a pulse, from its first accepted beat until its last result beat has left the lane.
 ``ERROR`` bit ``k`` is set when lane ``k`` meets a pivot at or below zero. A write of 1 in the same cycle as a new event leaves the bit set.
 
@@ -127,7 +128,8 @@ Configuration commit
 
 Writes to ``CFG0`` to ``CFG9`` change only the shadow set. They never wait.
 A write to ``COMMIT`` copies the whole shadow set to the committed set, sends it to every lane, and marks every beam as pending.
-The first pulse of each beam whose first beat is accepted at the beam pins after the commit's acknowledge takes the committed set.
+The first pulse of each beam whose first beat is accepted at the beam pins after ``reg_ack`` rises for the commit takes the committed set.
+A pulse whose first beat is accepted during the commit's access, between the rise of ``reg_req`` and the rise of ``reg_ack``, takes either the old or the new set, whole.
 It keeps that set for all three passes, so no pulse sees part of a set.
 Pulses accepted before take the set that their beam used before, so a lane's pulse in flight is never disturbed.
 
@@ -182,8 +184,8 @@ Resets
 * The element bus keeps running.
 * ``reg_ack`` goes low when ``rst_n`` falls and stays low until the core leaves reset.
   A request held high through the reset completes afterwards, exactly once.
-  If its access was performed before the reset, it is not performed again, and ``reg_ack`` rises after the reset (a read then returns the data read before).
-  Otherwise the access is performed after the reset.
+  If its acknowledge had reached the port before the reset, the access is not performed again, and ``reg_ack`` rises after the reset (a read then returns the data read before).
+  Otherwise the access is performed after the reset. A write that the core performed just before the reset, whose acknowledge had not yet reached the port, is undone by the reset and performed again.
   A request raised while ``rst_n`` is low is performed after the reset.
 
 ``reg_rst_n`` alone:

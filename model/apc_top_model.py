@@ -66,7 +66,9 @@ class Top:
     def beam_beat(self, beam, data, last):
         """One beat accepted at the beam pins."""
         if self.open_pulse[beam] is None:
-            # the first beat of a pulse takes the committed set if its beam is pending
+            # the first beat of a pulse takes the committed set if its beam is pending;
+            # the model hands a beat to its lane at once, so the pending mark clears here,
+            # where the design clears it a few cycles later, when the lane takes the beat
             if self.pending[beam]:
                 self.beam_set[beam] = list(self.committed)
                 self.pending[beam] = False
