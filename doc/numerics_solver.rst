@@ -223,6 +223,7 @@ To search the schedule again after a change of latency, run ``python3 model/apc_
 and store the period and seed it finds in ``CHOSEN``.
 
 Cells are started at phase 0 of a period, when the builder's copy holds the next cell's matrix, the sample window holds its samples and ``x_hold`` is low.
+The matrix and window conditions are registered, so they must have held in the cycle before, while ``x_hold`` is taken in the hand-off cycle itself.
 Otherwise the period runs with an empty younger slot, whose operations are not issued.
 When neither slot holds a cell, the phase waits at 0.
 The result of each cell leaves in cell order, ``T`` cycles after the one before when the builder keeps up.
@@ -268,10 +269,14 @@ slots       count    contents
 =========== ======== ===================================================================================
 
 Each MAC reads three operands (multiplicand, multiplier and addend).
-The first registered level selects, inside each copy, among the slots that the program ever uses on that port,
-and the second selects between the two copies and the waveform.
-The copies are written by each MAC's normalizer, by the reciprocal and by the hand-off, and the schedule never lets two of them meet on one slot.
-The builder's copy finds its largest exponent in three registered steps, so a matrix can be handed off from the fifth cycle after its column arrived.
+The first registered level selects the copy and the source together, among the sources that the program reads on that MAC and port
+for the configured ``SOLVER_MACS``. The second level takes the matched-filter operands in place of the store's during a matched-filter pass.
+The copies are written by each MAC's normalizer, by the reciprocal and by the hand-off.
+Each MAC is wired only to the slots that its program writes, and the reciprocal only to the ``R`` slots, which store no imaginary part.
+The schedule never lets two writes meet on one slot.
+The builder's copy finds its largest exponent in three registered steps and registers the normalized exponents in a fourth,
+so a matrix can be handed off from the sixth cycle after its column arrived.
+The read and write masks are generated with the program (``READS_MACS1``, ``READS_MACS2``, ``WRITES_MACS1`` and ``WRITES_MACS2`` in the schedule package).
 The matched filter keeps its values outside the cell copies. Each MAC's latest sum ``S(l)``, ``|s|^2`` and ``R_s`` have registers of their own,
 and the reciprocal takes ``|s|^2`` from its register in place of a pivot.
 
@@ -298,7 +303,7 @@ case                    cells   contents                                       c
 ``conjugate_edge``      16      builder entries with ``Q = -2^19``             110.00 / 213.00
 ======================= ======= ============================================== ============================
 
-A 1,024-cell adaptive pass took 112,771 cycles from ``pass_start`` to ``pass_done`` and the matched-filter pass 4,637,
-both with a builder that sends its priming columns at once, so a pulse takes 230,179 cycles in simulation.
+A 1,024-cell adaptive pass took 112,772 cycles from ``pass_start`` to ``pass_done`` and the matched-filter pass 4,637,
+both with a builder that sends its priming columns at once, so a pulse takes 230,181 cycles in simulation.
 The cycles a cell match the schedule exactly, and every matched-filter pass ends one cycle after its last result is written
 (4,637 cycles against the schedule's 4,636).

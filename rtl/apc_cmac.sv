@@ -309,21 +309,18 @@ module apc_cmac #(
     end
 
     // Stage 5: normalize to a cfloat
-    logic signed [ACC_BITS-1:0] shifted_real;
-    logic signed [ACC_BITS-1:0] shifted_imag;
+    // One right shift of the value placed 19 bits up serves both directions. Each part then fits
+    // 20 bits, so its low 20 bits alone tell zero and sign.
+    logic signed [19:0]         part_real;
+    logic signed [19:0]         part_imag;
     logic signed [11:0]         normal_exp;
     logic signed [19:0]         out_real;
     logic signed [19:0]         out_imag;
     logic [7:0]                 out_exp;
 
     always_comb begin
-        if (n1_length > 6'd19) begin
-            shifted_real = n1_real >>> (n1_length - 6'd19);
-            shifted_imag = n1_imag >>> (n1_length - 6'd19);
-        end else begin
-            shifted_real = n1_real <<< (6'd19 - n1_length);
-            shifted_imag = n1_imag <<< (6'd19 - n1_length);
-        end
+        part_real = 20'(((ACC_BITS + 19)'(n1_real) <<< 19) >>> n1_length);
+        part_imag = 20'(((ACC_BITS + 19)'(n1_imag) <<< 19) >>> n1_length);
         normal_exp = n1_exp + 12'(n1_length) - 12'sd19;
 
         if (n1_length == '0 || normal_exp < -12'sd128) begin
@@ -331,12 +328,12 @@ module apc_cmac #(
             out_imag = '0;
             out_exp = 8'h80;
         end else if (normal_exp > 12'sd127) begin
-            out_real = (shifted_real == '0) ? '0 : (shifted_real[ACC_BITS-1] ? 20'h80000 : 20'h7ffff);
-            out_imag = (shifted_imag == '0) ? '0 : (shifted_imag[ACC_BITS-1] ? 20'h80000 : 20'h7ffff);
+            out_real = (part_real == '0) ? '0 : (part_real[19] ? 20'h80000 : 20'h7ffff);
+            out_imag = (part_imag == '0) ? '0 : (part_imag[19] ? 20'h80000 : 20'h7ffff);
             out_exp = 8'h7f;
         end else begin
-            out_real = shifted_real[19:0];
-            out_imag = shifted_imag[19:0];
+            out_real = part_real;
+            out_imag = part_imag;
             out_exp = normal_exp[7:0];
         end
     end

@@ -2,7 +2,9 @@
 
 module apc_matrix_store
     import apc_solver_schedule_pkg::*;
-(
+#(
+    parameter int SOLVER_MACS = 2
+) (
     input  logic        clk,
     input  logic        rst_n,
 
@@ -27,11 +29,14 @@ module apc_matrix_store
     input  logic [31:0] wave_first,
 
     // operand reads, two registered levels for each MAC
-    input  logic [1:0]  read_copy,
+    input  logic        read_copy [2],
     input  logic [6:0]  read_a [2],
     input  logic [6:0]  read_b [2],
     input  logic [6:0]  read_c [2],
     input  logic [255:0] wave,
+    input  logic        matched_select [2],
+    input  logic [49:0] matched_a [2],
+    input  logic [49:0] matched_b [2],
     output logic [49:0] operand_a [2],
     output logic [49:0] operand_b [2],
     output logic [49:0] operand_c [2],
@@ -168,23 +173,94 @@ module apc_matrix_store
     assign matrix_ready = builder_full & (settle == 3'd4);
     assign matrix_cell = builder_cell;
 
-    // Entry normalized to the largest exponent; zero stays zero
-    function automatic logic [47:0] normalized(input logic [47:0] entry, input logic signed [7:0] offset);
+    // Normalize the builder's entries ahead of the hand-off
+    // Only the exponent changes, or the entry becomes zero. Both are registered here, because
+    // builder_max is final one cycle before matrix_ready and the hand-off comes a cycle later still.
+    logic [7:0] normal_exp [ENTRIES];
+    logic       normal_keep [ENTRIES];
+
+    function automatic logic [8:0] normal_exponent(input logic [47:0] entry, input logic signed [7:0] offset);
         logic signed [8:0] exponent;
         exponent = 9'(signed'(entry[47:40])) - 9'(offset);
         if (entry[39:0] == '0 || exponent < -9'sd128) begin
-            normalized = {8'h80, 40'h0};
+            normal_exponent = {1'b0, 8'h80};
         end else begin
-            normalized = {exponent[7:0], entry[39:0]};
+            normal_exponent = {1'b1, exponent[7:0]};
         end
     endfunction
 
-    logic [47:0] diag_normal [8];
-    for (genvar diag = 0; diag < 8; diag++) begin : g_diag_normal
-        assign diag_normal[diag] = normalized(builder[entry_index(diag, diag)], builder_max);
+    always_ff @(posedge clk) begin
+        for (int entry = 0; entry < ENTRIES; entry++) begin
+            {normal_keep[entry], normal_exp[entry]} <= normal_exponent(builder[entry], builder_max);
+        end
+    end
+
+    function automatic logic [47:0] normal_entry(input logic [39:0] mantissas, input logic [7:0] exponent,
+                                                 input logic keep);
+        return {exponent, keep ? mantissas : 40'h0};
+    endfunction
+
+    // Take the waveform sample converted and the cell's samples raw, a cycle ahead of the hand-off
+    logic [47:0] converted_wave;
+    logic [31:0] held_sample [8];
+
+    always_ff @(posedge clk) begin
+        converted_wave <= sample_cfloat(wave_first);
+        for (int tap = 0; tap < 8; tap++) begin
+            held_sample[tap] <= handoff_samples[32*tap +: 32];
+        end
+    end
+
+    // Hand-off values of each slot
+    logic [47:0] load_value [SLOTS];
+    logic        loaded [SLOTS];
+
+    for (genvar index = 0; index < SLOTS; index++) begin : g_load
+        if (index < DIAG_BASE) begin : g_entry
+            localparam int ROW = (index < 1) ? 1 : (index < 3) ? 2 : (index < 6) ? 3 : (index < 10) ? 4 :
+                                 (index < 15) ? 5 : (index < 21) ? 6 : 7;
+            localparam int ENTRY = entry_index(ROW, index - ROW * (ROW - 1) / 2);
+            assign load_value[index] = normal_entry(builder[ENTRY][39:0], normal_exp[ENTRY], normal_keep[ENTRY]);
+            assign loaded[index] = 1'b1;
+        end else if (index < V_BASE) begin : g_diag
+            localparam int ENTRY = entry_index(index - DIAG_BASE, index - DIAG_BASE);
+            assign load_value[index] = normal_entry(builder[ENTRY][39:0], normal_exp[ENTRY], normal_keep[ENTRY]);
+            assign loaded[index] = 1'b1;
+        end else if (index == V_BASE) begin : g_first_unscaled
+            localparam int ENTRY = entry_index(1, 0);
+            assign load_value[index] = normal_entry(builder[ENTRY][39:0], normal_exp[ENTRY], normal_keep[ENTRY]);
+            assign loaded[index] = 1'b1;
+        end else if (index == Z_BASE) begin : g_first_wave
+            assign load_value[index] = converted_wave;
+            assign loaded[index] = 1'b1;
+        end else if (index >= U_BASE) begin : g_sample
+            assign load_value[index] = sample_cfloat(held_sample[index - U_BASE]);
+            assign loaded[index] = 1'b1;
+        end else begin : g_work
+            assign load_value[index] = '0;
+            assign loaded[index] = 1'b0;
+        end
+    end
+
+    // Decode the write ports once for both copies
+    localparam logic [1:0][SLOTS-1:0] WRITES = (SOLVER_MACS == 1) ? WRITES_MACS1 : WRITES_MACS2;
+
+    logic [SLOTS-1:0] write_hit [2][3];
+
+    always_comb begin
+        for (int copy = 0; copy < 2; copy++) begin
+            for (int port = 0; port < 3; port++) begin
+                for (int index = 0; index < SLOTS; index++) begin
+                    write_hit[copy][port][index] = write_valid[port] && write_copy[port] == 1'(copy)
+                                                   && write_slot[port] == 7'(index);
+                end
+            end
+        end
     end
 
     // Cell copies
+    // A MAC port is wired only to the slots that its program writes, and the reciprocal only to R.
+    // The schedule never lets two writes meet on one slot, so the ports are merged by OR.
     logic [47:0] slot [2][SLOTS];
     logic [19:0] copy_rho [2];
 
@@ -193,47 +269,46 @@ module apc_matrix_store
         assign load = handoff & (handoff_copy == 1'(copy));
 
         for (genvar index = 0; index < SLOTS; index++) begin : g_slot
-            logic [47:0] load_value;
-            logic        loaded;
+            if (index >= R_BASE && index < Z_BASE) begin : g_reciprocal
+                logic [7:0]  exponent;
+                logic [19:0] mantissa;
 
-            // slots that the hand-off fills
-            if (index < DIAG_BASE) begin : g_entry
-                localparam int ROW = (index < 1) ? 1 : (index < 3) ? 2 : (index < 6) ? 3 : (index < 10) ? 4 :
-                                     (index < 15) ? 5 : (index < 21) ? 6 : 7;
-                localparam int COLUMN = index - ROW * (ROW - 1) / 2;
-                assign load_value = normalized(builder[entry_index(ROW, COLUMN)], builder_max);
-                assign loaded = 1'b1;
-            end else if (index < V_BASE) begin : g_diag
-                assign load_value = normalized(builder[entry_index(index - DIAG_BASE, index - DIAG_BASE)], builder_max);
-                assign loaded = 1'b1;
-            end else if (index == V_BASE) begin : g_first_unscaled
-                assign load_value = normalized(builder[entry_index(1, 0)], builder_max);
-                assign loaded = 1'b1;
-            end else if (index == Z_BASE) begin : g_first_wave
-                assign load_value = sample_cfloat(wave_first);
-                assign loaded = 1'b1;
-            end else if (index >= U_BASE) begin : g_sample
-                assign load_value = sample_cfloat(handoff_samples[32*(index-U_BASE) +: 32]);
-                assign loaded = 1'b1;
-            end else begin : g_work
-                assign load_value = '0;
-                assign loaded = 1'b0;
-            end
+                always_ff @(posedge clk) begin
+                    if (write_hit[copy][2][index]) begin
+                        exponent <= write_value[2][47:40];
+                        mantissa <= write_value[2][19:0];
+                    end
+                end
 
-            // real slots keep Q at zero
-            localparam bit REAL_SLOT = (index >= DIAG_BASE && index < V_BASE) || (index >= R_BASE && index < Z_BASE);
+                assign slot[copy][index] = {exponent, 20'h0, mantissa};
+            end else begin : g_value
+                localparam bit REAL_SLOT = index >= DIAG_BASE && index < V_BASE;
+                localparam logic [47:0] KEPT = REAL_SLOT ? {8'hff, 20'h0, 20'hfffff} : '1;
 
-            always_ff @(posedge clk) begin
-                if (load && loaded) begin
-                    slot[copy][index] <= load_value;
-                end else begin
-                    for (int port = 0; port < 3; port++) begin
-                        if (write_valid[port] && write_copy[port] == 1'(copy) && write_slot[port] == 7'(index)) begin
-                            slot[copy][index] <= REAL_SLOT ? {write_value[port][47:40], 20'h0, write_value[port][19:0]}
-                                                           : write_value[port];
+                logic        written;
+                logic [47:0] merged;
+                logic [47:0] value;
+
+                always_comb begin
+                    written = 1'b0;
+                    merged = '0;
+                    for (int mac = 0; mac < 2; mac++) begin
+                        if (WRITES[mac][index] && write_hit[copy][mac][index]) begin
+                            written = 1'b1;
+                            merged = merged | (write_value[mac] & KEPT);
                         end
                     end
                 end
+
+                always_ff @(posedge clk) begin
+                    if (load && loaded[index]) begin
+                        value <= load_value[index];
+                    end else if (written) begin
+                        value <= merged;
+                    end
+                end
+
+                assign slot[copy][index] = value;
             end
         end
 
@@ -244,55 +319,58 @@ module apc_matrix_store
                 copy_noise_exp[copy] <= 10'(signed'(builder_noise_exp)) + 10'sd18 - 10'(builder_max);
                 copy_cell[copy] <= builder_cell;
                 for (int diag = 0; diag < 8; diag++) begin
-                    copy_diag_exp[copy][8*diag +: 8] <= diag_normal[diag][47:40];
+                    copy_diag_exp[copy][8*diag +: 8] <= normal_exp[entry_index(diag, diag)];
                 end
             end
         end
     end
 
-    // Operand selection, level 1 inside each copy and level 2 across copies
+    // Operand selection
+    // Level 1 picks the copy and the source together, from the sources that the program reads on that
+    // MAC and port. Level 2 takes the matched-filter operands in their place.
+    localparam logic [1:0][2:0][SOURCES-1:0] READS = (SOLVER_MACS == 1) ? READS_MACS1 : READS_MACS2;
+
     function automatic logic [49:0] widen(input logic [47:0] entry);
         return {{2{entry[47]}}, entry};
     endfunction
 
-    function automatic logic [49:0] select_source(input logic [6:0] code, input logic [SOURCES-1:0] allowed,
-                                                  input logic [47:0] slots [SLOTS], input logic [19:0] rho,
+    function automatic logic [49:0] select_source(input logic [6:0] code, input logic copy,
+                                                  input logic [SOURCES-1:0] allowed,
+                                                  input logic [47:0] slots [2][SLOTS], input logic [19:0] rho [2],
                                                   input logic [255:0] wave_words);
         logic [49:0] chosen;
         chosen = '0;
-        for (int index = 0; index < SLOTS; index++) begin
-            if (allowed[index] && code == 7'(index)) begin
-                chosen = widen(slots[index]);
+        for (int side = 0; side < 2; side++) begin
+            for (int index = 0; index < SLOTS; index++) begin
+                if (allowed[index] && code == 7'(index) && copy == 1'(side)) begin
+                    chosen = chosen | widen(slots[side][index]);
+                end
+            end
+            if (allowed[RHO_SOURCE] && code == 7'(RHO_SOURCE) && copy == 1'(side)) begin
+                chosen = chosen | {rho[side][19:10], 20'h0, 10'h0, rho[side][9:0]};
             end
         end
         for (int tap = 0; tap < 8; tap++) begin
             if (allowed[WAVE_SOURCE + tap] && code == 7'(WAVE_SOURCE + tap)) begin
-                chosen = {10'h0, {{4{wave_words[32*tap+31]}}, wave_words[32*tap+16 +: 16]},
-                                 {{4{wave_words[32*tap+15]}}, wave_words[32*tap +: 16]}};
+                chosen = chosen | {10'h0, {{4{wave_words[32*tap+31]}}, wave_words[32*tap+16 +: 16]},
+                                          {{4{wave_words[32*tap+15]}}, wave_words[32*tap +: 16]}};
             end
-        end
-        if (allowed[RHO_SOURCE] && code == 7'(RHO_SOURCE)) begin
-            chosen = {rho[19:10], 20'h0, 10'h0, rho[9:0]};
         end
         return chosen;
     endfunction
 
     for (genvar mac = 0; mac < 2; mac++) begin : g_read
-        logic [49:0] level_a [2];
-        logic [49:0] level_b [2];
-        logic [49:0] level_c [2];
-        logic        level_copy;
+        logic [49:0] level_a;
+        logic [49:0] level_b;
+        logic [49:0] level_c;
 
         always_ff @(posedge clk) begin
-            for (int copy = 0; copy < 2; copy++) begin
-                level_a[copy] <= select_source(read_a[mac], SOURCES_A, slot[copy], copy_rho[copy], wave);
-                level_b[copy] <= select_source(read_b[mac], SOURCES_B, slot[copy], copy_rho[copy], wave);
-                level_c[copy] <= select_source(read_c[mac], SOURCES_C, slot[copy], copy_rho[copy], wave);
-            end
-            level_copy <= read_copy[mac];
-            operand_a[mac] <= level_a[level_copy];
-            operand_b[mac] <= level_b[level_copy];
-            operand_c[mac] <= level_c[level_copy];
+            level_a <= select_source(read_a[mac], read_copy[mac], READS[mac][0], slot, copy_rho, wave);
+            level_b <= select_source(read_b[mac], read_copy[mac], READS[mac][1], slot, copy_rho, wave);
+            level_c <= select_source(read_c[mac], read_copy[mac], READS[mac][2], slot, copy_rho, wave);
+            operand_a[mac] <= matched_select[mac] ? matched_a[mac] : level_a;
+            operand_b[mac] <= matched_select[mac] ? matched_b[mac] : level_b;
+            operand_c[mac] <= level_c;
         end
     end
 

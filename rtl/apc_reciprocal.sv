@@ -24,12 +24,15 @@ module apc_reciprocal #(
     logic [20:0]         remainder [STEPS];
     logic [19:0]         quotient  [STEPS];
     logic [18:0]         divisor   [STEPS];
+    logic [20:0]         triple    [STEPS];
     logic signed [8:0]   exponent  [STEPS];
     logic                zero      [STEPS];
     logic                valid     [STEPS];
     logic [TAG_BITS-1:0] tag       [STEPS];
 
-    function automatic logic [22:0] step_remainder(input logic [20:0] previous, input logic [18:0] m);
+    // 3m is formed once at the input, to keep an adder off every step
+    function automatic logic [22:0] step_remainder(input logic [20:0] previous, input logic [18:0] m,
+                                                   input logic [20:0] m3);
         logic [22:0] widened;
         logic [22:0] one;
         logic [22:0] two;
@@ -37,7 +40,7 @@ module apc_reciprocal #(
         widened = {previous, 2'b00};
         one = 23'(m);
         two = 23'(m) << 1;
-        three = 23'(m) + (23'(m) << 1);
+        three = 23'(m3);
         if (widened >= three) begin
             step_remainder = {2'd3, 21'(widened - three)};
         end else if (widened >= two) begin
@@ -62,6 +65,7 @@ module apc_reciprocal #(
         remainder[0] <= 21'h20000;
         quotient[0] <= '0;
         divisor[0] <= pivot_mantissa[18:0];
+        triple[0] <= 21'(pivot_mantissa[18:0]) + (21'(pivot_mantissa[18:0]) << 1);
         exponent[0] <= 9'(signed'(pivot_exp));
         zero[0] <= pivot_mantissa[19] | (pivot_mantissa == '0);
         tag[0] <= pivot_tag;
@@ -70,7 +74,7 @@ module apc_reciprocal #(
     // Steps 1 to 9
     for (genvar stage = 1; stage < STEPS; stage++) begin : g_step
         logic [22:0] next;
-        assign next = step_remainder(remainder[stage-1], divisor[stage-1]);
+        assign next = step_remainder(remainder[stage-1], divisor[stage-1], triple[stage-1]);
 
         always_ff @(posedge clk) begin
             if (!rst_n) begin
@@ -84,6 +88,7 @@ module apc_reciprocal #(
             remainder[stage] <= next[20:0];
             quotient[stage] <= {quotient[stage-1][17:0], next[22:21]};
             divisor[stage] <= divisor[stage-1];
+            triple[stage] <= triple[stage-1];
             exponent[stage] <= exponent[stage-1];
             zero[stage] <= zero[stage-1];
             tag[stage] <= tag[stage-1];
@@ -99,7 +104,7 @@ module apc_reciprocal #(
     logic signed [10:0] result_exp;
     logic [19:0]        result_mantissa;
 
-    assign last_step = step_remainder(remainder[STEPS-1], divisor[STEPS-1]);
+    assign last_step = step_remainder(remainder[STEPS-1], divisor[STEPS-1], triple[STEPS-1]);
     assign result_quotient = {quotient[STEPS-1][17:0], last_step[22:21]};
 
     always_comb begin

@@ -183,7 +183,7 @@ module apc_solver
     logic        handoff;
     logic        toggle;
     logic [255:0] handoff_samples;
-    logic [1:0]  read_copy;
+    logic        read_copy [2];
     logic [6:0]  read_a [2];
     logic [6:0]  read_b [2];
     logic [6:0]  read_c [2];
@@ -202,8 +202,13 @@ module apc_solver
     logic [9:0]  copy_noise_exp [2];
     logic [7:0]  copy_offset [2];
     logic [9:0]  copy_cell [2];
+    logic        stage1_matched [2];
+    logic [49:0] matched_a1 [2];
+    logic [49:0] matched_b1 [2];
 
-    apc_matrix_store u_store (
+    apc_matrix_store #(
+        .SOLVER_MACS (SOLVER_MACS)
+    ) u_store (
         .clk             (clk),
         .rst_n           (rst_n),
         .col_init        (col_init),
@@ -224,6 +229,9 @@ module apc_solver
         .read_b          (read_b),
         .read_c          (read_c),
         .wave            (wave),
+        .matched_select  (stage1_matched),
+        .matched_a       (matched_a1),
+        .matched_b       (matched_b1),
         .operand_a       (store_a),
         .operand_b       (store_b),
         .operand_c       (store_c),
@@ -250,10 +258,22 @@ module apc_solver
     logic        at_start;
     logic        idle;
     logic [3:0]  window_offset;
+    logic        cell_ready;
+
+    // Register the matrix and window conditions of the hand-off
+    // The hand-off enable loads about 6,400 flops, so only x_hold and the phase stay combinational.
+    // A condition that comes true is seen a cycle later, when the store also holds the cell's samples.
+    // None goes false without a hand-off, col_init or pass_start, and these clear the register.
+    always_ff @(posedge clk) begin
+        if (!rst_n || pass_start || col_init) begin
+            cell_ready <= 1'b0;
+        end else begin
+            cell_ready <= matrix_ready & window_ready & (next_cell < cells) & (matrix_cell == next_cell[9:0]) & ~handoff;
+        end
+    end
 
     assign at_start = active & adaptive & (phase == '0);
-    assign handoff = at_start & matrix_ready & ~x_hold & window_ready & (next_cell < cells)
-                   & (matrix_cell == next_cell[9:0]);
+    assign handoff = at_start & cell_ready & ~x_hold;
     assign idle = at_start & ~handoff & ~live[~toggle];
     assign window_offset = 4'(next_cell[9:0] - {window_base[7:0], 2'b00});
 
@@ -274,16 +294,19 @@ module apc_solver
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             phase <= '0;
+            phase_advance <= 8'd1;
             toggle <= 1'b0;
             live <= '0;
             next_cell <= '0;
         end else if (pass_start) begin
             phase <= '0;
+            phase_advance <= 8'd1;
             toggle <= 1'b0;
             live <= '0;
             next_cell <= '0;
         end else begin
             phase <= phase_next;
+            phase_advance <= (phase_next == 8'(PERIOD - 1)) ? '0 : phase_next + 8'd1;
             if (at_start) begin
                 live[toggle] <= handoff;
             end
@@ -296,16 +319,14 @@ module apc_solver
         end
     end
 
-    // Program for the next cycle. The table is read at the following phase and at phase 0,
-    // so that the hand-off decision only selects between two words.
+    // Program for the next cycle. The table is read at the following phase, kept in its own register,
+    // and at phase 0, so that the hand-off decision only selects between two words.
     logic [PROGRAM_BITS-1:0] advance_word [2];
     logic [PROGRAM_BITS-1:0] first_word [2];
     logic [4:0]  advance_recip;
     logic [4:0]  first_recip;
     issue_t      record [2];
     logic [4:0]  recip_record;
-
-    assign phase_advance = (phase == 8'(PERIOD - 1)) ? '0 : phase + 8'd1;
 
     apc_solver_program #(
         .SOLVER_MACS (SOLVER_MACS)
@@ -475,10 +496,7 @@ module apc_solver
     logic signed [9:0] stage1_noise [2];
     logic signed [7:0] stage1_offset [2];
     logic [9:0]  stage1_cell [2];
-    logic        stage1_matched [2];
     logic [1:0]  stage1_kind [2];
-    logic [49:0] matched_a1 [2];
-    logic [49:0] matched_b1 [2];
 
     function automatic logic [49:0] raw_sample(input logic [31:0] word);
         return {10'h0, {{4{word[31]}}, word[31:16]}, {{4{word[15]}}, word[15:0]}};
@@ -544,13 +562,10 @@ module apc_solver
     issue_t      stage2 [2];
     logic        stage2_valid [2];
     logic        stage2_copy [2];
-    logic        stage2_matched [2];
     logic [1:0]  stage2_kind [2];
     logic signed [11:0] stage2_acc_exp [2];
     logic signed [11:0] stage2_adjust [2];
     logic [9:0]  stage2_cell [2];
-    logic [49:0] matched_a2 [2];
-    logic [49:0] matched_b2 [2];
 
     function automatic logic signed [11:0] accumulator_exp(input logic [2:0] rule, input logic signed [7:0] exp_i,
                                                            input logic signed [7:0] exp_j,
@@ -583,14 +598,11 @@ module apc_solver
         for (int mac = 0; mac < 2; mac++) begin
             stage2[mac] <= stage1[mac];
             stage2_copy[mac] <= stage1_copy[mac];
-            stage2_matched[mac] <= stage1_matched[mac];
             stage2_kind[mac] <= stage1_kind[mac];
             stage2_cell[mac] <= stage1_cell[mac];
             stage2_acc_exp[mac] <= stage1_matched[mac] ? '0 :
                                    accumulator_exp(stage1[mac].rule, stage1_exp_i[mac], stage1_exp_j[mac], stage1_noise[mac]);
             stage2_adjust[mac] <= (!stage1_matched[mac] && stage1[mac].rule == RULE_RESULT) ? -12'(stage1_offset[mac]) : '0;
-            matched_a2[mac] <= matched_a1[mac];
-            matched_b2[mac] <= matched_b1[mac];
         end
     end
 
@@ -608,8 +620,8 @@ module apc_solver
                 .rst_n        (rst_n),
                 .scan_en      (scan_en),
                 .issue_valid  (stage2_valid[mac]),
-                .operand_a    (stage2_matched[mac] ? matched_a2[mac] : store_a[mac]),
-                .operand_b    (stage2_matched[mac] ? matched_b2[mac] : store_b[mac]),
+                .operand_a    (store_a[mac]),
+                .operand_b    (store_b[mac]),
                 .operand_c    (store_c[mac]),
                 .has_addend   (stage2[mac].has_addend),
                 .conj_a       (stage2[mac].conj_a),
