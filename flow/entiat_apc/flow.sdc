@@ -1,0 +1,100 @@
+# Top, layout constraints
+
+source /opt/signoff/sdc.tcl
+
+# Core clock
+create_clock -name clk -period 1000 [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 10 [get_clocks clk]
+
+# Register port clock
+create_clock -name reg_clk -period 20000 [get_ports reg_clk]
+set_clock_uncertainty -setup 600 [get_clocks reg_clk]
+set_clock_uncertainty -hold 10 [get_clocks reg_clk]
+
+# Test clock
+create_clock -name test_clk -period 2500 [get_ports test_clk]
+set_clock_uncertainty -setup 75 [get_clocks test_clk]
+set_clock_uncertainty -hold 10 [get_clocks test_clk]
+
+# Clock muxes
+# test_mode stays free here, so both the core clock and the gated test clock pass every group mux. The
+# two never clock the design at once, which the groups state, and shift paths are timed at the core clock.
+set_clock_groups -logically_exclusive -group [get_clocks {clk reg_clk}] -group [get_clocks test_clk]
+
+# Derates
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# Beam link
+set core_outside [at_mean_arrival clk]
+set beam_inputs [get_ports {beam_valid beam_data* beam_id* beam_last}]
+set_input_delay {*}$core_outside -max 450 $beam_inputs
+set_input_delay {*}$core_outside -min 0 $beam_inputs
+set_output_delay {*}$core_outside -max 450 [get_ports beam_ready]
+set_output_delay {*}$core_outside -min 0 [get_ports beam_ready]
+
+# Result link
+set result_outputs [get_ports {result_valid result_data* result_id* result_last result_exp*}]
+set_input_delay {*}$core_outside -max 400 [get_ports result_ready]
+set_input_delay {*}$core_outside -min 0 [get_ports result_ready]
+set_output_delay {*}$core_outside -max 400 $result_outputs
+set_output_delay {*}$core_outside -min 0 $result_outputs
+
+# Element bus
+set_input_delay {*}$core_outside -max 500 [get_ports elem_in*]
+set_input_delay {*}$core_outside -min 0 [get_ports elem_in*]
+set_output_delay {*}$core_outside -max 500 [get_ports elem_out*]
+set_output_delay {*}$core_outside -min 0 [get_ports elem_out*]
+
+# Core reset, test controls and scan ports at 40% of the core clock
+set_input_delay {*}$core_outside -max 400 [get_ports {rst_n test_mode scan_en scan_in*}]
+set_input_delay {*}$core_outside -min 0 [get_ports {rst_n test_mode scan_en scan_in*}]
+
+# test_mode and scan_en change only while the tester holds test_clk, so their trees across the die get
+# four core clock periods here and no hold check; the mode constraints fix both by case analysis.
+set_multicycle_path -setup 4 -from [get_ports {test_mode scan_en}]
+set_false_path -hold -from [get_ports {test_mode scan_en}]
+
+# test_mode reaches reg_ack, beam_ready and result_valid only through the reset muxes, which it holds for
+# a whole test, so its paths to the pins are cut here; the mode constraints fix it by case analysis.
+set_false_path -from [get_ports test_mode] -to [all_outputs]
+set_output_delay {*}$core_outside -max 400 [get_ports scan_out*]
+set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]
+
+# Register port
+set port_outside [at_mean_arrival reg_clk]
+set port_inputs [get_ports {reg_rst_n reg_req reg_write reg_addr* reg_wdata*}]
+set port_outputs [get_ports {reg_ack reg_rdata*}]
+set_input_delay {*}$port_outside -max 8000 $port_inputs
+set_input_delay {*}$port_outside -min 0 $port_inputs
+set_output_delay {*}$port_outside -max 8000 $port_outputs
+set_output_delay {*}$port_outside -min 0 $port_outputs
+
+# Test phase at 40% of the test clock
+set test_outside [at_mean_arrival test_clk]
+set_output_delay {*}$test_outside -max 1000 [get_ports test_phase]
+set_output_delay {*}$test_outside -min 0 [get_ports test_phase]
+
+# Reset assertion at the link outputs
+# beam_ready, result_valid and reg_ack drop as soon as a reset asserts, through the synchronizers'
+# asynchronous pins, not at a clock edge. These paths get one core clock period inside the die on top of
+# the budgets outside at both ends.
+set_max_delay -ignore_clock_latency -from [get_ports rst_n] -to [get_ports beam_ready] 1850
+set_max_delay -ignore_clock_latency -from [get_ports rst_n] -to [get_ports result_valid] 1800
+set_max_delay -ignore_clock_latency -from [get_ports rst_n] -to [get_ports reg_ack] 9400
+set_max_delay -ignore_clock_latency -from [get_ports reg_rst_n] -to [get_ports reg_ack] 17000
+
+# Crossings between the register port and the core
+# Every signal that crosses passes a synchronizer or is held stable by the four-phase handshake, so only
+# the wire and cell delay is bounded, to one core clock period, and no hold check applies.
+set_max_delay -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk] 1000
+set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk] 1000
+set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
