@@ -51,6 +51,7 @@ module entiat_apc #(
   logic [3:0]   clk_group;
   logic         port_clk;
   logic         core_rst_n;
+  logic [7:0]   lane_rst_n;
 
   // Beam bus
   logic [7:0]   beam_lane_valid;
@@ -177,6 +178,7 @@ module entiat_apc #(
     .cfg_valid      (row_cfg_valid[0]),
     .cfg_addr       (row_cfg_addr[0]),
     .cfg_data       (row_cfg_data[0]),
+    .lane_rst_n     (lane_rst_n[3:0]),
     .lane_busy      (lane_busy[3:0]),
     .lane_error     (lane_error[3:0]),
     .lane_busy_out  (status_busy[3:0]),
@@ -192,6 +194,7 @@ module entiat_apc #(
     .cfg_valid      (row_cfg_valid[1]),
     .cfg_addr       (row_cfg_addr[1]),
     .cfg_data       (row_cfg_data[1]),
+    .lane_rst_n     (lane_rst_n[7:4]),
     .lane_busy      (lane_busy[7:4]),
     .lane_error     (lane_error[7:4]),
     .lane_busy_out  (status_busy[7:4]),
@@ -201,7 +204,7 @@ module entiat_apc #(
   // Lanes, north row 0 to 3 and south row 4 to 7, column k clocked by group k
   apc_lane u_lane0 (
     .clk          (clk_group[0]),
-    .rst_n        (core_rst_n),
+    .rst_n        (lane_rst_n[0]),
     .beam_valid   (beam_lane_valid[0]),
     .beam_ready   (beam_lane_ready[0]),
     .beam_data    (segment_data[0]),
@@ -225,7 +228,7 @@ module entiat_apc #(
 
   apc_lane u_lane1 (
     .clk          (clk_group[1]),
-    .rst_n        (core_rst_n),
+    .rst_n        (lane_rst_n[1]),
     .beam_valid   (beam_lane_valid[1]),
     .beam_ready   (beam_lane_ready[1]),
     .beam_data    (segment_data[0]),
@@ -249,7 +252,7 @@ module entiat_apc #(
 
   apc_lane u_lane2 (
     .clk          (clk_group[2]),
-    .rst_n        (core_rst_n),
+    .rst_n        (lane_rst_n[2]),
     .beam_valid   (beam_lane_valid[2]),
     .beam_ready   (beam_lane_ready[2]),
     .beam_data    (segment_data[1]),
@@ -273,7 +276,7 @@ module entiat_apc #(
 
   apc_lane u_lane3 (
     .clk          (clk_group[3]),
-    .rst_n        (core_rst_n),
+    .rst_n        (lane_rst_n[3]),
     .beam_valid   (beam_lane_valid[3]),
     .beam_ready   (beam_lane_ready[3]),
     .beam_data    (segment_data[1]),
@@ -297,7 +300,7 @@ module entiat_apc #(
 
   apc_lane u_lane4 (
     .clk          (clk_group[0]),
-    .rst_n        (core_rst_n),
+    .rst_n        (lane_rst_n[4]),
     .beam_valid   (beam_lane_valid[4]),
     .beam_ready   (beam_lane_ready[4]),
     .beam_data    (segment_data[2]),
@@ -321,7 +324,7 @@ module entiat_apc #(
 
   apc_lane u_lane5 (
     .clk          (clk_group[1]),
-    .rst_n        (core_rst_n),
+    .rst_n        (lane_rst_n[5]),
     .beam_valid   (beam_lane_valid[5]),
     .beam_ready   (beam_lane_ready[5]),
     .beam_data    (segment_data[2]),
@@ -345,7 +348,7 @@ module entiat_apc #(
 
   apc_lane u_lane6 (
     .clk          (clk_group[2]),
-    .rst_n        (core_rst_n),
+    .rst_n        (lane_rst_n[6]),
     .beam_valid   (beam_lane_valid[6]),
     .beam_ready   (beam_lane_ready[6]),
     .beam_data    (segment_data[3]),
@@ -369,7 +372,7 @@ module entiat_apc #(
 
   apc_lane u_lane7 (
     .clk          (clk_group[3]),
-    .rst_n        (core_rst_n),
+    .rst_n        (lane_rst_n[7]),
     .beam_valid   (beam_lane_valid[7]),
     .beam_ready   (beam_lane_ready[7]),
     .beam_data    (segment_data[3]),
