@@ -19,7 +19,7 @@ negated for a subtracted term, with exponent ``Ea + Eb``.
 Each part of ``P`` has at most 40 magnitude bits, and an addend's mantissa at most 20.
 
 Every accumulation has an accumulator exponent ``F``, the weight of the accumulator's least significant bit.
-The multiplier's second pipeline stage aligns the product to it by an arithmetic shift of ``Ea + Eb - F`` places
+The multiplier's third pipeline stage aligns the product to it by an arithmetic shift of ``Ea + Eb - F`` places
 (to the left when positive), and the addend that opens an accumulation is aligned the same way.
 The aligned value is therefore ``floor(P * 2^(Ea + Eb - F))``.
 An aligned input must fit ``[-2^54, 2^54)``. A non-zero product shifted left by more than 14 places, or a non-zero addend by more than 34,
@@ -194,13 +194,16 @@ The schedule uses these latencies, counted from the cycle in which an operation 
 ============================================ ========
 step                                         cycles
 ============================================ ========
-MAC result readable by a dependent operation 7 after the last term
+MAC result readable by a dependent operation 8 after the last term
 reciprocal result readable                   11
 hand-off to the first read of the copy       1
 ============================================ ========
 
-The seven MAC cycles are two levels of registered operand selection in the store, the multiplier, the combination and alignment of the product,
+The eight MAC cycles are two levels of registered operand selection in the store, the multiplier's partial products,
+their addition together with the combination of the four products, the negation and alignment of the product,
 the accumulator, the magnitude count and the normalization, which writes the store.
+The multiplier splits each multiplier mantissa into a signed high half and an unsigned low half of 10 bits,
+so its first stage forms eight 20 x 10 products and its second stage adds them. The result is the exact product, as before the split.
 The reciprocal takes one cycle to read the pivot and ten radix-4 steps of two quotient bits each.
 Each MAC keeps one accumulator for each cell copy, so terms of the two cells can alternate on one MAC,
 while the terms of one cell's accumulation stay in order on one MAC with no other accumulation of that cell between them.
@@ -212,12 +215,12 @@ which is why the last term of each pivot uses the unscaled entry instead of the 
 =============== ========== ========== ==================== =========================== ===========================
 ``SOLVER_MACS`` ``T``      MACs busy  result of a cell     matched filter, 1,024 cells 1,024-cell pulse
 =============== ========== ========== ==================== =========================== ===========================
-2               110        97%        cycle 225            4,636                       231,456
-1               213        100%       cycle 358            9,240                       448,446
+2               116        92%        cycle 231            4,637                       243,829
+1               213        100%       cycle 391            9,241                       448,447
 =============== ========== ========== ==================== =========================== ===========================
 
 The pulse column is the matched-filter pass plus ``2 x (1,024 + 7) x T``, counting the builder's seven priming cells at ``T`` each.
-With two MACs this is 3% above the 225,000 cycles of the plan's estimate of 107 cycles a cell, and 19% below the limit of 285,714 cycles.
+With two MACs this is 8% above the 225,000 cycles of the plan's estimate of 107 cycles a cell, and 15% below the limit of 285,714 cycles.
 One MAC gives 2.2 kHz instead of 3.5 kHz.
 To search the schedule again after a change of latency, run ``python3 model/apc_schedule.py --search``, which tries 400 seeds a period from ``213 / SOLVER_MACS`` upward,
 and store the period and seed it finds in ``CHOSEN``.
@@ -235,11 +238,11 @@ MAC 1's frames start 4 cycles after MAC 0's, so a cell takes 4.5 cycles on avera
 (``MATCHED_FRAME`` and ``MATCHED_OFFSET`` in the schedule package).
 
 Counting the cycle after ``pass_start`` as cycle 0, MAC 0's first frame forms ``|s|^2``.
-Its sum is readable in cycle 14, when the reciprocal takes it, and ``R_s`` is readable from cycle 25.
+Its sum is readable in cycle 15, when the reciprocal takes it, and ``R_s`` is readable from cycle 26.
 No cell starts before the eight terms of ``|s|^2`` have issued, so cell 0 starts in cycle 9 and its single product issues in cycle 26.
 A frame takes a cell only when the sample window holds its samples and ``x_hold`` is low.
 A cell's single product always issues 17 cycles after its first term, so the results leave in cell order.
-The last result of 1,024 cells is written in cycle 4,635 with two MACs and in cycle 9,239 with one.
+The last result of 1,024 cells is written in cycle 4,636 with two MACs and in cycle 9,240 with one.
 
 Structure
 ---------
@@ -296,14 +299,14 @@ case                    cells   contents                                       c
 ``matched_weak``        16      waveform parts of -2 to 2, a small ``|s|^2``   4.47 / 9.00
 ``matched_zero``        16      the reset waveform, ``|s|^2 = 0``              4.47 / 9.00
 ``matched_full``        1,024   random samples and waveform                    4.50 / not run
-``adaptive_small``      48      echoes 40 dB above the noise                   110.00 / 213.00
-``adaptive_strong``     64      echoes 70 dB above the noise, 33 zero pivots   110.00 / 213.00
-``adaptive_full``       1,024   echoes 30 dB above the noise                   110.00 / not run
-``zero_pivot``          8       negative pivots, 48 of them                    110.00 / 213.00
-``conjugate_edge``      16      builder entries with ``Q = -2^19``             110.00 / 213.00
+``adaptive_small``      48      echoes 40 dB above the noise                   116.00 / 213.00
+``adaptive_strong``     64      echoes 70 dB above the noise, 33 zero pivots   116.00 / 213.00
+``adaptive_full``       1,024   echoes 30 dB above the noise                   116.00 / not run
+``zero_pivot``          8       negative pivots, 48 of them                    116.00 / 213.00
+``conjugate_edge``      16      builder entries with ``Q = -2^19``             116.00 / 213.00
 ======================= ======= ============================================== ============================
 
-A 1,024-cell adaptive pass took 112,772 cycles from ``pass_start`` to ``pass_done`` and the matched-filter pass 4,637,
-both with a builder that sends its priming columns at once, so a pulse takes 230,181 cycles in simulation.
+A 1,024-cell adaptive pass took 118,916 cycles from ``pass_start`` to ``pass_done`` and the matched-filter pass 4,638,
+both with a builder that sends its priming columns at once, so a pulse takes 242,470 cycles in simulation.
 The cycles a cell match the schedule exactly, and every matched-filter pass ends one cycle after its last result is written
-(4,637 cycles against the schedule's 4,636).
+(4,638 cycles against the schedule's 4,637).

@@ -55,9 +55,9 @@ An adaptive cell takes about 213 complex operations: 140 for the factorization (
 28 for each forward substitution and 17 for the output.
 One cell's dependency chain (reciprocal, then the next column's ``L`` and ``D``) is about 150 cycles,
 so the solver interleaves two cells, each on its own matrix copy, to fill one cell's gaps with the other's work.
-The matched-filter pass takes 9 complex products a cell (eight for the sum and one for the unit-gain scaling), 4,636 cycles for 1,024 cells on two multiply-accumulators.
-A pass primes the builder over cells -7 to -1, so a pulse takes about ``4,636 + 2 x (1,024 + 7) x T`` cycles,
-where ``T`` is the number of cycles a cell. The schedule gives ``T = 110`` with two multiply-accumulators, 231,456 cycles a pulse, and ``T = 213`` with one, 448,446 cycles, which misses the limit. ``SOLVER_MACS`` is therefore 2.
+The matched-filter pass takes 9 complex products a cell (eight for the sum and one for the unit-gain scaling), 4,637 cycles for 1,024 cells on two multiply-accumulators.
+A pass primes the builder over cells -7 to -1, so a pulse takes about ``4,637 + 2 x (1,024 + 7) x T`` cycles,
+where ``T`` is the number of cycles a cell. The schedule gives ``T = 116`` with two multiply-accumulators, 243,829 cycles a pulse, and ``T = 213`` with one, 448,447 cycles, which misses the limit. ``SOLVER_MACS`` is therefore 2.
 The cycle-accurate schedule is in the solver's numerics page, and the measured figure is the workload run's ``FIGURE pulse_cycles``.
 
 Clocks and modes

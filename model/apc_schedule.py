@@ -13,7 +13,7 @@ Timing model, relative to a cell's hand-off cycle 0 (the cell copy is loaded
 at the end of cycle 0):
 
 * A MAC term issued in cycle c reads its operands in c. A value written by an
-  operation whose last term issued in cycle c can be read from cycle c + 7.
+  operation whose last term issued in cycle c can be read from cycle c + 8.
 * The terms of one accumulation issue in order on one MAC. Each MAC has one
   accumulator for each cell copy, so no other accumulation of the same cell
   may run on that MAC between its first and last term. A single product
@@ -35,13 +35,13 @@ import random
 import sys
 
 SIZE = 8
-MAC_LATENCY = 7
+MAC_LATENCY = 8
 RECIP_LATENCY = 11
 WRITE_DELAY = MAC_LATENCY - 1
 JITTER = 10.0
 
 # Period and seed of the first schedule that fits, from --search
-CHOSEN = {1: (213, 2), 2: (110, 309)}
+CHOSEN = {1: (213, 5), 2: (116, 36)}
 CELLS = 1024
 PRIMING_CELLS = 7
 PULSE_LIMIT = 285714

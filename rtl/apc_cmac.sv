@@ -57,17 +57,100 @@ module apc_cmac #(
     assign c_exp = operand_c[49:40];
 
     // Stage 1: partial products and shift amounts
-    logic signed [39:0] m1_rr;
-    logic signed [39:0] m1_ii;
-    logic signed [39:0] m1_ri;
-    logic signed [39:0] m1_ir;
+    // Each multiplier operand is split into a signed high half and an unsigned low half, so that stage 1
+    // holds eight 20 x 10 products and stage 2 adds them. This keeps the multiplier within one cycle.
+    logic signed [9:0]  b_real_high;
+    logic signed [10:0] b_real_low;
+    logic signed [9:0]  b_imag_high;
+    logic signed [10:0] b_imag_low;
+
+    assign b_real_high = b_real[19:10];
+    assign b_real_low = {1'b0, b_real[9:0]};
+    assign b_imag_high = b_imag[19:10];
+    assign b_imag_low = {1'b0, b_imag[9:0]};
+
+    logic signed [29:0] p1_rr_high;
+    logic signed [29:0] p1_rr_low;
+    logic signed [29:0] p1_ii_high;
+    logic signed [29:0] p1_ii_low;
+    logic signed [29:0] p1_ri_high;
+    logic signed [29:0] p1_ri_low;
+    logic signed [29:0] p1_ir_high;
+    logic signed [29:0] p1_ir_low;
+    logic signed [12:0] p1_product_shift;
+    logic signed [12:0] p1_addend_shift;
+    logic signed [20:0] p1_c_real;
+    logic signed [20:0] p1_c_imag;
+    logic signed [11:0] p1_result_exp;
+    logic               p1_valid;
+    logic               p1_conj;
+    logic               p1_negate;
+    logic               p1_use_addend;
+    logic               p1_first;
+    logic               p1_last;
+    logic               p1_single;
+    logic               p1_real;
+    logic               p1_select;
+    logic [TAG_BITS-1:0] p1_tag;
+
+    logic signed [10:0] product_exp;
+    assign product_exp = 11'(a_exp) + 11'(b_exp);
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            p1_valid <= 1'b0;
+        end else begin
+            p1_valid <= issue_valid;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        p1_rr_high <= 30'(a_real * b_real_high);
+        p1_rr_low <= 30'(a_real * b_real_low);
+        p1_ii_high <= 30'(a_imag * b_imag_high);
+        p1_ii_low <= 30'(a_imag * b_imag_low);
+        p1_ri_high <= 30'(a_real * b_imag_high);
+        p1_ri_low <= 30'(a_real * b_imag_low);
+        p1_ir_high <= 30'(a_imag * b_real_high);
+        p1_ir_low <= 30'(a_imag * b_real_low);
+        p1_conj <= conj_a;
+        p1_negate <= negate;
+        p1_use_addend <= has_addend & first & ~single;
+        p1_first <= first;
+        p1_last <= last;
+        p1_single <= single;
+        p1_real <= real_part;
+        p1_select <= acc_select;
+        p1_tag <= tag_in;
+
+        // a single product is taken exactly at its own exponent
+        if (single) begin
+            p1_product_shift <= '0;
+            p1_result_exp <= 12'(product_exp) + exp_adjust;
+        end else begin
+            p1_product_shift <= 13'(product_exp) - 13'(acc_exp);
+            p1_result_exp <= acc_exp + exp_adjust;
+        end
+        p1_addend_shift <= 13'(c_exp) - 13'(acc_exp);
+
+        // conjugate the addend before alignment, so truncation sees the negated value
+        p1_c_real <= 21'(c_real);
+        p1_c_imag <= conj_c ? -21'(c_imag) : 21'(c_imag);
+    end
+
+    // Stage 2: add the halves and combine the four products
+    function automatic logic signed [40:0] joined(input logic signed [29:0] high, input logic signed [29:0] low);
+        return (41'(high) <<< 10) + 41'(low);
+    endfunction
+
+    logic signed [40:0] m1_sum_real;
+    logic signed [40:0] m1_sum_imag;
     logic signed [12:0] m1_product_shift;
     logic signed [12:0] m1_addend_shift;
     logic signed [20:0] m1_c_real;
     logic signed [20:0] m1_c_imag;
     logic signed [11:0] m1_result_exp;
     logic               m1_valid;
-    logic               m1_conj;
     logic               m1_negate;
     logic               m1_use_addend;
     logic               m1_first;
@@ -77,64 +160,43 @@ module apc_cmac #(
     logic               m1_select;
     logic [TAG_BITS-1:0] m1_tag;
 
-    logic signed [10:0] product_exp;
-    assign product_exp = 11'(a_exp) + 11'(b_exp);
-
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             m1_valid <= 1'b0;
         end else begin
-            m1_valid <= issue_valid;
+            m1_valid <= p1_valid;
         end
     end
 
     always_ff @(posedge clk) begin
-        m1_rr <= a_real * b_real;
-        m1_ii <= a_imag * b_imag;
-        m1_ri <= a_real * b_imag;
-        m1_ir <= a_imag * b_real;
-        m1_conj <= conj_a;
-        m1_negate <= negate;
-        m1_use_addend <= has_addend & first & ~single;
-        m1_first <= first;
-        m1_last <= last;
-        m1_single <= single;
-        m1_real <= real_part;
-        m1_select <= acc_select;
-        m1_tag <= tag_in;
-
-        // a single product is taken exactly at its own exponent
-        if (single) begin
-            m1_product_shift <= '0;
-            m1_result_exp <= 12'(product_exp) + exp_adjust;
+        if (p1_conj) begin
+            m1_sum_real <= joined(p1_rr_high, p1_rr_low) + joined(p1_ii_high, p1_ii_low);
+            m1_sum_imag <= joined(p1_ri_high, p1_ri_low) - joined(p1_ir_high, p1_ir_low);
         end else begin
-            m1_product_shift <= 13'(product_exp) - 13'(acc_exp);
-            m1_result_exp <= acc_exp + exp_adjust;
+            m1_sum_real <= joined(p1_rr_high, p1_rr_low) - joined(p1_ii_high, p1_ii_low);
+            m1_sum_imag <= joined(p1_ri_high, p1_ri_low) + joined(p1_ir_high, p1_ir_low);
         end
-        m1_addend_shift <= 13'(c_exp) - 13'(acc_exp);
-
-        // conjugate the addend before alignment, so truncation sees the negated value
-        m1_c_real <= 21'(c_real);
-        m1_c_imag <= conj_c ? -21'(c_imag) : 21'(c_imag);
+        m1_product_shift <= p1_product_shift;
+        m1_addend_shift <= p1_addend_shift;
+        m1_c_real <= p1_c_real;
+        m1_c_imag <= p1_c_imag;
+        m1_result_exp <= p1_result_exp;
+        m1_negate <= p1_negate;
+        m1_use_addend <= p1_use_addend;
+        m1_first <= p1_first;
+        m1_last <= p1_last;
+        m1_single <= p1_single;
+        m1_real <= p1_real;
+        m1_select <= p1_select;
+        m1_tag <= p1_tag;
     end
 
-    // Stage 2: combine and align
+    // Stage 3: negate and align
     logic signed [40:0] product_real;
     logic signed [40:0] product_imag;
-    logic signed [40:0] sum_real;
-    logic signed [40:0] sum_imag;
 
-    always_comb begin
-        if (m1_conj) begin
-            sum_real = 41'(m1_rr) + 41'(m1_ii);
-            sum_imag = 41'(m1_ri) - 41'(m1_ir);
-        end else begin
-            sum_real = 41'(m1_rr) - 41'(m1_ii);
-            sum_imag = 41'(m1_ri) + 41'(m1_ir);
-        end
-        product_real = m1_negate ? -sum_real : sum_real;
-        product_imag = m1_negate ? -sum_imag : sum_imag;
-    end
+    assign product_real = m1_negate ? -m1_sum_real : m1_sum_real;
+    assign product_imag = m1_negate ? -m1_sum_imag : m1_sum_imag;
 
     function automatic logic signed [INPUT_BITS:0] align_product(input logic signed [40:0] value,
                                                                  input logic signed [12:0] shift);
@@ -220,7 +282,7 @@ module apc_cmac #(
         m2_tag <= m1_tag;
     end
 
-    // Stage 3: accumulate, one accumulator for each cell copy
+    // Stage 4: accumulate, one accumulator for each cell copy
     logic signed [ACC_BITS-1:0] acc_real [2];
     logic signed [ACC_BITS-1:0] acc_imag [2];
     logic signed [ACC_BITS-1:0] base_real;
@@ -268,7 +330,7 @@ module apc_cmac #(
         a3_tag <= m2_tag;
     end
 
-    // Stage 4: magnitude bits
+    // Stage 5: magnitude bits
     function automatic logic [5:0] magnitude_bits(input logic signed [ACC_BITS-1:0] value);
         logic [ACC_BITS-2:0] folded;
         folded = value[ACC_BITS-2:0] ^ {(ACC_BITS-1){value[ACC_BITS-1]}};
@@ -308,7 +370,7 @@ module apc_cmac #(
         n1_tag <= a3_tag;
     end
 
-    // Stage 5: normalize to a cfloat
+    // Stage 6: normalize to a cfloat
     // One right shift of the value placed 19 bits up serves both directions. Each part then fits
     // 20 bits, so its low 20 bits alone tell zero and sign.
     logic signed [19:0]         part_real;

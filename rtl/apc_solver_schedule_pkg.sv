@@ -4,7 +4,7 @@
 package apc_solver_schedule_pkg;
 
     localparam int PERIOD_MACS1 = 213;
-    localparam int PERIOD_MACS2 = 110;
+    localparam int PERIOD_MACS2 = 116;
     localparam int SLOTS = 67;
     localparam int SOURCES = 76;
     localparam int WAVE_SOURCE = 67;
@@ -13,8 +13,8 @@ package apc_solver_schedule_pkg;
     localparam int MATCHED_FRAME = 9;
     localparam int MATCHED_OFFSET = 4;
     localparam logic [1:0][2:0][75:0] READS_MACS1 = {{76'h0, 76'h0, 76'h0}, {76'h7f7f000000fefdf7bb4, 76'h807fbfffbf7f8104225, 76'h7fff807f00fffffff}};
-    localparam logic [1:0][2:0][75:0] READS_MACS2 = {{76'h3a690000008035a2910, 76'h803f9fffbf3f8000000, 76'h687f804000fffffff}, {76'h45160000007ec8552a4, 76'h4fbf9fbf6f0104225, 76'h17c0003f00feffdff}};
+    localparam logic [1:0][2:0][75:0] READS_MACS2 = {{76'h3564000000a054e2910, 76'h3f9fdfbf3f8004000, 76'h1c7f805000fffffff}, {76'h4a1b0000005ea9152a4, 76'h804fbfbfbf5f0100225, 76'h63c0007f00fefffdf}};
     localparam logic [1:0][66:0] WRITES_MACS1 = {67'h0, 67'h7fff007ffefffffff};
-    localparam logic [1:0][66:0] WRITES_MACS2 = {67'h693a003f80f4aa952, 67'h17c5007f7e6b556ad};
+    localparam logic [1:0][66:0] WRITES_MACS2 = {67'h7c35003fa054ea952, 67'h3bca007f5ebb556ad};
 
 endpackage
