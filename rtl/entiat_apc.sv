@@ -1,8 +1,8 @@
 // Entiat-APC top level
 
 module entiat_apc #(
-  localparam int LANE_SCAN_CHAINS = 40,
-  localparam int TOP_SCAN_CHAINS  = 24,
+  localparam int LANE_SCAN_CHAINS = 80,
+  localparam int TOP_SCAN_CHAINS  = 25,
   localparam int SCAN_CHAINS      = 8 * LANE_SCAN_CHAINS + TOP_SCAN_CHAINS
 ) (
   input  logic                   clk,
