@@ -1,0 +1,156 @@
+Verification
+============
+
+The top-level testbench ``tb/entiat_apc_tb.sv`` checks ``entiat_apc`` at its ports against *Interface* and against the reference model's vectors in ``tests/cases``.
+It was written from those documents alone, without reference to the RTL's internals.
+It instantiates the design once, as ``dut``, overrides no parameter, reaches into no hierarchy and writes no file.
+Each run is selected by a plusarg and ends with ``BENCH PASS`` or ``BENCH FAIL`` as its last line.
+
+Running the bench
+-----------------
+
+``tb/run_bench.sh`` builds the bench with Verilator and runs each entry of the bench's ``plusargs`` in ``design.json``, four at a time, from the project's root.
+It adds ``+period_ns=1`` to every run, as the sign-off tool does, and prints each run's verdict, its time and any ``FIGURE`` line.
+You can name runs to build and run only those:
+
+.. code-block:: text
+
+   tb/run_bench.sh                 # every run
+   tb/run_bench.sh regs commit     # two runs
+
+The build and the logs go to ``/var/cache/entiat-apc/bench`` (``BENCH_BUILD`` moves them).
+The script compiles ``rtl/models/fakeram_256x64.sv`` and ``tb/models/asap7_cells.sv``, the project's models of the kit cells that the RTL instantiates, written from their Liberty functions.
+``BENCH_MODELS`` replaces them with a list of your own.
+The kit's own Verilog files model their flip-flops with user-defined primitives, which Verilator steps as one flip-flop along a chain on one edge.
+A two-stage reset synchronizer built from them releases an edge early, and every run then fails its reset-release check.
+The sign-off tool models kit cells from their Liberty functions, as ``tb/models/asap7_cells.sv`` does.
+
+``tb/pending`` lists the runs that are known to fail, one a line with the reason. It is empty now.
+
+Plusargs
+--------
+
+====================== ================ ================================================================
+plusarg                default          use
+====================== ================ ================================================================
+``+test=NAME``         ``workload``     the run
+``+period_ns=N``       1.0              period of ``clk``
+``+seed=N``            1                seed of ``$urandom``
+``+pulses=N``          2                pulses a beam in ``workload``
+``+shift_cycles=N``    400              ``test_clk`` cycles in ``shift``
+``+watchdog_cycles=N`` see below        ``clk`` cycles before the run is stopped as hung
+``+cases=DIR``         ``tests/cases``  folder of the reference vectors
+====================== ================ ================================================================
+
+How the bench works
+-------------------
+
+``reg_clk`` runs at 20 ns and starts 3.137 ns after ``clk``, and ``test_clk`` runs at 2.5 ns from 0.613 ns while the run shifts, so that no edge of one clock meets an edge of another.
+The bench drives every input of a clock domain at that clock's falling edge and samples the outputs there, where they are stable.
+A transfer on a link is counted for the next rising edge when ``valid`` and ``ready`` are both high at the falling edge.
+Each run is stopped after 400,000 ``clk`` cycles, or ``(pulses + 1) x 600,000`` in ``workload``.
+
+The beam sender interleaves the beams' beats on the link, holds a beat while ``beam_ready`` is low, and keeps at most two pulses outstanding on each beam (one being processed and one buffered), so that one full lane does not stall the others.
+The element bus is driven with random data in every cycle of every run and checked bit by bit four edges later, from the fifth edge after power-up.
+
+Each case in ``tests/cases`` (see *Test cases*) gives a configuration set, a pulse and its result beats.
+Because a lane's results depend only on its pulse and its set, the bench may send a case on any beam.
+It writes and commits a case's set before sending its pulse, and records which set each pulse took from the time that its first beat was taken at the pins.
+The result monitor compares every result beat bit for bit (``result_exp`` and ``result_data``), with ``result_last`` on the last beat and the beats of each beam in order.
+A pulse sent under a set whose waveform words are all zero is expected to give zero results and ``result_exp`` 0, since every filter is then zero.
+
+A pulse taken at the pins while a commit is in flight (between ``reg_req`` and the bench seeing ``reg_ack``) may show either set, but all of its beats must show the same one, and once a beam has shown the new set it must never show the old one again.
+
+``STATUS`` is compared only where the bench can know each bit.
+A busy bit must be set when its lane holds a pulse taken 50 ns or more before the read whose results have not begun, and clear when the lane's last pulse left 50 ns or more before the read.
+A commit mark must be set from the commit's acknowledge until the beam's next pulse is taken, and clear 50 ns after a marked pulse entered a lane with a free buffer.
+
+Register accesses must complete within 64 ``reg_clk`` cycles, except a commit that may wait for a pulse, which has 20,000.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 64 16 6
+
+   * - run
+     - what it checks
+     - covers
+     - time
+   * - workload
+     - Two pulses of the 1,024-cell case ``workload`` on each of the eight beams back to back, every beat compared.
+       Prints ``FIGURE pulse_cycles N``, the cycles between the last result beats of beam 0's last two pulses.
+       Its activity is the functional workload for power.
+     - R1, throughput
+     - 52 s
+   * - regs
+     - Reset value of every register, ID, read-only registers ignoring writes, ``ERROR`` ignoring writes of ones while clear,
+       every bit of ``CFG0`` to ``CFG9`` in a random pattern and its complement, ``ACTIVE`` unchanged until a commit and equal to the shadow set after it,
+       ``COMMIT`` reading 0, marks of idle beams, and 18 unlisted addresses reading 0 and changing nothing (including aliases of ``COMMIT`` and ``CFG0``).
+     - register table
+     - 3 s
+   * - commit
+     - ``wave_old`` and ``wave_new``: a commit in mid-traffic on all eight beams, with two pulses a beam taken before it.
+       A configuration write while a marked pulse is buffered in lane 0 behind another.
+       A commit while a marked pulse waits at the pins behind a full lane, which must wait for the lane.
+       A commit and writes with beam 7 idle, which must not wait, and beam 7 then taking the newest set.
+     - R5, S3, S4, commit rule
+     - 9 s
+   * - rst_core
+     - ``rst_n`` alone in mid-traffic: port outputs low from the falling edge until the second rising edge after release,
+       lanes empty and every set at reset values afterwards.
+       A 5 ns pulse while ``reg_ack`` is high for a write (not repeated) and for a read (same data).
+       A request raised just before and one raised during the reset, each completed once after it.
+       A beat offered on the edge where ``rst_n`` falls.
+       A beat and a request in the first cycle of each domain after reset, the beat under the reset set.
+     - R6, S2, reset rules
+     - 3 s
+   * - rst_reg
+     - ``reg_rst_n`` alone in mid-traffic during a read and while ``reg_ack`` is high for a write:
+       ``reg_ack`` low, lanes running with every result exact, the sets kept, and a read in the first ``reg_clk`` cycle after release.
+     - reset rules
+     - 3 s
+   * - backpressure
+     - Three pulses a beam of ``short_a``, then of ``len1``, with random gaps on ``beam_valid``, random stalls of ``result_ready`` and one 600-cycle stall.
+       Results exact and in order, and a stalled beat and its sideband unchanged.
+     - link rules
+     - 3 s
+   * - elem
+     - The element bus across a 23 ns core reset and a 41 ns register-port reset.
+     - element bus
+     - 1 s
+   * - cases
+     - ``storm``, ``echo60``, ``adjacent``, ``zero``, ``noise0``, ``len1`` and ``pivot`` on beams 0 to 6, each under its own set.
+       ``ERROR`` shows exactly the lanes whose case meets a zero pivot, and clears only where ones are written.
+     - R2, R3, S1
+     - 7 s
+   * - twopulse
+     - ``short_a`` then ``short_b`` on beam 0, the reverse on beam 1, and ``short_c`` then ``short_a`` on beam 2, each pair back to back.
+     - R4
+     - 3 s
+   * - shift
+     - Shift mode entered and left with ``test_clk`` stopped, 400 ``test_clk`` cycles of random ``scan_in``,
+       ``test_phase`` high in exactly one cycle in four, and a short case exact after both resets.
+       Its activity is the shift workload for power.
+     - R8, S5
+     - 1 s
+
+The times were measured on the RTL at about 9,500 ``clk`` cycles a second.
+The runs take about 85 s together, against the 40 s that the sign-off tool aims at, and ``workload`` alone needs about 490,000 cycles.
+
+Each check of the bench was seen to fail once: against a behavioural stand-in of the top with one fault at a time
+(element latency of five on one bit, a period of three on ``test_phase``, ungated ``beam_ready``, a repeated access, sets kept through ``rst_n``, sets lost at ``reg_rst_n``, a wrong ID, an aliased ``COMMIT``, ``ERROR`` set by writes, a commit taken by buffered pulses, writes reaching the committed set, a commit waiting for idle beams, a commit not waiting for a marked pulse, a stalled beat that changes, a result that depends on the previous pulse, ``result_last`` one beat early and busy bits stuck at 0),
+and against vector folders with a missing case, a short file and an unreadable line.
+
+What is not checked
+-------------------
+
+* Capture mode (``test_mode`` high with ``scan_en`` low) is not run, and ``scan_out`` is not compared. The RTL has no chains, so the shift run checks only ``test_phase`` and the design after the test modes. The scan shift simulation of the netlist checks the chains.
+* ``beam_ready`` is sampled once a cycle, so its independence of ``beam_valid`` within a cycle is not checked.
+* Every pulse ends with ``beam_last``. The end of a pulse at its 128th beat without ``beam_last`` is not exercised.
+* A ``reg_rst_n`` during a commit, a write of 1 to ``ERROR`` in the same cycle as a new zero pivot, and the access time of about six ``reg_clk`` cycles are not checked.
+* ``reg_ack``, ``beam_ready`` and ``result_valid`` are checked 1 ps after the reset input falls, in a simulation without delays.
+* The element bus's unknown output in the four cycles after power-up cannot be seen in two-state simulation.
+* Throughput is measured only with ``result_ready`` held high.
+* No case shows a pulse under two sets other than ``wave_old`` and ``wave_new``, so a commit in mid-traffic is checked with that pulse only.
