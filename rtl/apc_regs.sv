@@ -35,6 +35,10 @@ module apc_regs (
   localparam logic [7:0]  PAGE_ACTIVE = 8'h02;
   localparam logic [31:0] ID_VALUE    = 32'h4150_4331;
   localparam int          CFG_WORDS   = 10;
+  // Cycles that the send stays busy after the last word, so that the last
+  // word reaches the far column's lanes through the column stages before the
+  // pending marks are set
+  localparam logic [2:0]  TAIL_CYCLES = 3'd4;
   localparam logic [3:0]  LAST_WORD   = 4'(CFG_WORDS - 1);
 
   typedef enum logic [1:0] {
@@ -85,6 +89,7 @@ module apc_regs (
   logic [31:0] active [CFG_WORDS];
   logic [7:0]  error;
   logic        sending;
+  logic [2:0]  send_tail;
   logic [3:0]  send_word;
   logic [31:0] send_value;
 
@@ -327,12 +332,16 @@ module apc_regs (
     if (!core_rst_n) begin
       sending   <= 1'b1;
       send_word <= 4'd0;
+      send_tail <= 3'd0;
       cfg_valid <= 1'b0;
     end else begin
-      cfg_valid <= sending;
+      cfg_valid <= sending & (send_tail == 3'd0);
       if (commit_copy) begin
         sending   <= 1'b1;
         send_word <= 4'd0;
+        send_tail <= 3'd0;
+      end else if (sending && (send_word == LAST_WORD) && (send_tail != TAIL_CYCLES)) begin
+        send_tail <= send_tail + 3'd1;
       end else if (sending && (send_word == LAST_WORD)) begin
         sending <= 1'b0;
       end else if (sending) begin

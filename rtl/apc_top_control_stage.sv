@@ -11,8 +11,6 @@ module apc_top_control_stage (
   output logic [3:0]  cfg_addr,
   output logic [31:0] cfg_data,
 
-  output logic [3:0]  lane_rst_n,
-
   input  logic [3:0]  lane_busy,
   input  logic [3:0]  lane_error,
   output logic [3:0]  lane_busy_out,
@@ -31,14 +29,6 @@ module apc_top_control_stage (
   always_ff @(posedge clk) begin
     cfg_addr <= cfg_addr_in;
     cfg_data <= cfg_data_in;
-  end
-
-  // Register the core reset once for each lane, so that the path from the
-  // synchronizer to a far lane's unregistered rst_n pin spans one cycle. The
-  // lanes enter and leave reset one cycle after the top, which is safe because
-  // the top's ports are gated by the synchronizer itself.
-  always_ff @(posedge clk) begin
-    lane_rst_n <= {4{rst_n}};
   end
 
   // Return the row's status to the registers

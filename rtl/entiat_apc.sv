@@ -52,6 +52,12 @@ module entiat_apc #(
   logic         port_clk;
   logic         core_rst_n;
   logic [7:0]   lane_rst_n;
+  logic         column_rst_n [2][5];
+  logic         column_cfg_valid [2][5];
+  logic [3:0]   column_cfg_addr [2][5];
+  logic [31:0]  column_cfg_data [2][5];
+  logic [3:0]   column_busy [2][5];
+  logic [3:0]   column_error [2][5];
 
   // Beam bus
   logic [7:0]   beam_lane_valid;
@@ -178,9 +184,8 @@ module entiat_apc #(
     .cfg_valid      (row_cfg_valid[0]),
     .cfg_addr       (row_cfg_addr[0]),
     .cfg_data       (row_cfg_data[0]),
-    .lane_rst_n     (lane_rst_n[3:0]),
-    .lane_busy      (lane_busy[3:0]),
-    .lane_error     (lane_error[3:0]),
+    .lane_busy      (column_busy[0][0]),
+    .lane_error     (column_error[0][0]),
     .lane_busy_out  (status_busy[3:0]),
     .lane_error_out (status_error[3:0])
   );
@@ -194,12 +199,48 @@ module entiat_apc #(
     .cfg_valid      (row_cfg_valid[1]),
     .cfg_addr       (row_cfg_addr[1]),
     .cfg_data       (row_cfg_data[1]),
-    .lane_rst_n     (lane_rst_n[7:4]),
-    .lane_busy      (lane_busy[7:4]),
-    .lane_error     (lane_error[7:4]),
+    .lane_busy      (column_busy[1][0]),
+    .lane_error     (column_error[1][0]),
     .lane_busy_out  (status_busy[7:4]),
     .lane_error_out (status_error[7:4])
   );
+
+  // Carry reset, configuration writes and status along each row, one column
+  // a cycle. A row is about 950 um long, too far for one cycle from the strip's
+  // control stage to the far lanes. Entry 0 of each chain is its input, and
+  // the lane of column k takes entry k+1.
+  for (genvar row = 0; row < 2; row++) begin : g_row
+    assign column_rst_n[row][0]     = core_rst_n;
+    assign column_cfg_valid[row][0] = row_cfg_valid[row];
+    assign column_cfg_addr[row][0]  = row_cfg_addr[row];
+    assign column_cfg_data[row][0]  = row_cfg_data[row];
+    assign column_busy[row][4]      = 4'd0;
+    assign column_error[row][4]     = 4'd0;
+
+    for (genvar column = 0; column < 4; column++) begin : g_column
+      apc_top_column_stage #(
+        .COLUMN (column)
+      ) u_stage (
+        .clk          (clk_group[column]),
+        .rst_n_in     (column_rst_n[row][column]),
+        .cfg_valid_in (column_cfg_valid[row][column]),
+        .cfg_addr_in  (column_cfg_addr[row][column]),
+        .cfg_data_in  (column_cfg_data[row][column]),
+        .rst_n_out    (column_rst_n[row][column + 1]),
+        .cfg_valid    (column_cfg_valid[row][column + 1]),
+        .cfg_addr     (column_cfg_addr[row][column + 1]),
+        .cfg_data     (column_cfg_data[row][column + 1]),
+        .lane_busy    (lane_busy[4 * row + column]),
+        .lane_error   (lane_error[4 * row + column]),
+        .busy_in      (column_busy[row][column + 1]),
+        .error_in     (column_error[row][column + 1]),
+        .busy_out     (column_busy[row][column]),
+        .error_out    (column_error[row][column])
+      );
+
+      assign lane_rst_n[4 * row + column] = column_rst_n[row][column + 1];
+    end
+  end
 
   // Lanes, north row 0 to 3 and south row 4 to 7, column k clocked by group k
   apc_lane u_lane0 (
@@ -215,9 +256,9 @@ module entiat_apc #(
     .result_data  (result_lane_data[0]),
     .result_last  (result_lane_last[0]),
     .result_exp   (result_lane_exp[0]),
-    .cfg_valid    (row_cfg_valid[0]),
-    .cfg_addr     (row_cfg_addr[0]),
-    .cfg_data     (row_cfg_data[0]),
+    .cfg_valid    (column_cfg_valid[0][1]),
+    .cfg_addr     (column_cfg_addr[0][1]),
+    .cfg_data     (column_cfg_data[0][1]),
     .stat_busy    (lane_busy[0]),
     .stat_error   (lane_error[0]),
     .test_mode    (test_mode),
@@ -239,9 +280,9 @@ module entiat_apc #(
     .result_data  (result_lane_data[1]),
     .result_last  (result_lane_last[1]),
     .result_exp   (result_lane_exp[1]),
-    .cfg_valid    (row_cfg_valid[0]),
-    .cfg_addr     (row_cfg_addr[0]),
-    .cfg_data     (row_cfg_data[0]),
+    .cfg_valid    (column_cfg_valid[0][2]),
+    .cfg_addr     (column_cfg_addr[0][2]),
+    .cfg_data     (column_cfg_data[0][2]),
     .stat_busy    (lane_busy[1]),
     .stat_error   (lane_error[1]),
     .test_mode    (test_mode),
@@ -263,9 +304,9 @@ module entiat_apc #(
     .result_data  (result_lane_data[2]),
     .result_last  (result_lane_last[2]),
     .result_exp   (result_lane_exp[2]),
-    .cfg_valid    (row_cfg_valid[0]),
-    .cfg_addr     (row_cfg_addr[0]),
-    .cfg_data     (row_cfg_data[0]),
+    .cfg_valid    (column_cfg_valid[0][3]),
+    .cfg_addr     (column_cfg_addr[0][3]),
+    .cfg_data     (column_cfg_data[0][3]),
     .stat_busy    (lane_busy[2]),
     .stat_error   (lane_error[2]),
     .test_mode    (test_mode),
@@ -287,9 +328,9 @@ module entiat_apc #(
     .result_data  (result_lane_data[3]),
     .result_last  (result_lane_last[3]),
     .result_exp   (result_lane_exp[3]),
-    .cfg_valid    (row_cfg_valid[0]),
-    .cfg_addr     (row_cfg_addr[0]),
-    .cfg_data     (row_cfg_data[0]),
+    .cfg_valid    (column_cfg_valid[0][4]),
+    .cfg_addr     (column_cfg_addr[0][4]),
+    .cfg_data     (column_cfg_data[0][4]),
     .stat_busy    (lane_busy[3]),
     .stat_error   (lane_error[3]),
     .test_mode    (test_mode),
@@ -311,9 +352,9 @@ module entiat_apc #(
     .result_data  (result_lane_data[4]),
     .result_last  (result_lane_last[4]),
     .result_exp   (result_lane_exp[4]),
-    .cfg_valid    (row_cfg_valid[1]),
-    .cfg_addr     (row_cfg_addr[1]),
-    .cfg_data     (row_cfg_data[1]),
+    .cfg_valid    (column_cfg_valid[1][1]),
+    .cfg_addr     (column_cfg_addr[1][1]),
+    .cfg_data     (column_cfg_data[1][1]),
     .stat_busy    (lane_busy[4]),
     .stat_error   (lane_error[4]),
     .test_mode    (test_mode),
@@ -335,9 +376,9 @@ module entiat_apc #(
     .result_data  (result_lane_data[5]),
     .result_last  (result_lane_last[5]),
     .result_exp   (result_lane_exp[5]),
-    .cfg_valid    (row_cfg_valid[1]),
-    .cfg_addr     (row_cfg_addr[1]),
-    .cfg_data     (row_cfg_data[1]),
+    .cfg_valid    (column_cfg_valid[1][2]),
+    .cfg_addr     (column_cfg_addr[1][2]),
+    .cfg_data     (column_cfg_data[1][2]),
     .stat_busy    (lane_busy[5]),
     .stat_error   (lane_error[5]),
     .test_mode    (test_mode),
@@ -359,9 +400,9 @@ module entiat_apc #(
     .result_data  (result_lane_data[6]),
     .result_last  (result_lane_last[6]),
     .result_exp   (result_lane_exp[6]),
-    .cfg_valid    (row_cfg_valid[1]),
-    .cfg_addr     (row_cfg_addr[1]),
-    .cfg_data     (row_cfg_data[1]),
+    .cfg_valid    (column_cfg_valid[1][3]),
+    .cfg_addr     (column_cfg_addr[1][3]),
+    .cfg_data     (column_cfg_data[1][3]),
     .stat_busy    (lane_busy[6]),
     .stat_error   (lane_error[6]),
     .test_mode    (test_mode),
@@ -383,9 +424,9 @@ module entiat_apc #(
     .result_data  (result_lane_data[7]),
     .result_last  (result_lane_last[7]),
     .result_exp   (result_lane_exp[7]),
-    .cfg_valid    (row_cfg_valid[1]),
-    .cfg_addr     (row_cfg_addr[1]),
-    .cfg_data     (row_cfg_data[1]),
+    .cfg_valid    (column_cfg_valid[1][4]),
+    .cfg_addr     (column_cfg_addr[1][4]),
+    .cfg_data     (column_cfg_data[1][4]),
     .stat_busy    (lane_busy[7]),
     .stat_error   (lane_error[7]),
     .test_mode    (test_mode),

@@ -100,7 +100,6 @@ module tb_apc_commit;
     .cfg_valid      (cfg_valid),
     .cfg_addr       (cfg_addr),
     .cfg_data       (cfg_data),
-    .lane_rst_n     (),
     .lane_busy      (4'd0),
     .lane_error     (4'd0),
     .lane_busy_out  (status_busy),
