@@ -68,6 +68,13 @@ set_false_path -from [get_ports test_mode] -to [all_outputs]
 set_output_delay {*}$core_outside -max 400 [get_ports scan_out*]
 set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]
 
+# The scan ports carry data only in shift, where each phase has 10 ns, so their paths get ten core clock
+# periods here; the shift mode's constraints time them against their own phase.
+set_multicycle_path -setup 10 -from [get_ports scan_in*]
+set_multicycle_path -hold 9 -from [get_ports scan_in*]
+set_multicycle_path -setup 10 -to [get_ports scan_out*]
+set_multicycle_path -hold 9 -to [get_ports scan_out*]
+
 # Register port
 set port_outside [at_mean_arrival reg_clk]
 set port_inputs [get_ports {reg_rst_n reg_req reg_write reg_addr* reg_wdata*}]

@@ -49,3 +49,6 @@ for {set index 0} {$index < 8} {incr index} {
   puts [format "lane %-10s %s at %.3f %.3f" [$inst getName] [$inst getOrient] \
     [expr {1.0 * $placed_x / $dbu}] [expr {1.0 * $placed_y / $dbu}]]
 }
+
+# Pin the link and element-bus registers to their edges and strips
+source [file join $::env(FLOW_SCRIPTS) top_regions.tcl]

@@ -1,0 +1,62 @@
+# Strip regions for the element bus's registers
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set side [expr {round($::env(TOP_SIDE_STRIP) * $dbu)}]
+set strip [expr {round($::env(TOP_STRIP) * $dbu)}]
+set reach [expr {round(24.0 * $dbu)}]
+
+# Make one inclusive region and put the matching registers in it
+proc pin_region {name patterns x_low y_low x_high y_high} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+
+  # Snap the box to sites and rows, so that the detailed placer sees whole rows
+  set site [expr {round(0.054 * $dbu)}]
+  set row [expr {round(0.270 * $dbu)}]
+  set x_low [expr {(($x_low + $site - 1) / $site) * $site}]
+  set x_high [expr {($x_high / $site) * $site}]
+  set y_low [expr {(($y_low + $row - 1) / $row) * $row}]
+  set y_high [expr {($y_high / $row) * $row}]
+
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region $x_low $y_low $x_high $y_high
+  set group [odb::dbGroup_create $region $name]
+  set count 0
+  foreach inst [$block getInsts] {
+    set inst_name [$inst getName]
+    foreach pattern $patterns {
+      if {[string match $pattern $inst_name]} {
+        $group addInst $inst
+        incr count
+        break
+      }
+    }
+  }
+  if {$count == 0} {
+    utl::error FLW 941 "region $name matches no register"
+  }
+  puts "region $name: $count registers"
+}
+
+set x_min [$core xMin]
+set x_max [$core xMax]
+set y_min [$core yMin]
+set y_max [$core yMax]
+set width [expr {$x_max - $x_min}]
+set north_low [expr {$y_max - $strip}]
+set south_high [expr {$y_min + $strip}]
+
+# Keep the element bus's first and last stages at the pins, and the middle stages at one and two thirds
+# of the width, so that each stage spans a third of the die, as the plan places them.
+foreach row {north south} y_low [list $north_low $y_min] y_high [list $y_max $south_high] {
+  pin_region elem_stage1_$row [list "u_elem_pipe.stage1_${row}*"] $x_min $y_low [expr {$x_min + $side}] $y_high
+  pin_region elem_stage4_$row [list "u_elem_pipe.stage4_${row}*"] [expr {$x_max - $side}] $y_low $x_max $y_high
+  foreach stage {2 3} share {1 2} {
+    set centre [expr {$x_min + $share * $width / 3}]
+    pin_region elem_stage${stage}_$row [list "u_elem_pipe.stage${stage}_${row}*"] \
+      [expr {$centre - $reach}] $y_low [expr {$centre + $reach}] $y_high
+  }
+}
