@@ -1,0 +1,76 @@
+# Entiat-APC
+
+SHELL := /bin/bash
+BUILD_DIR ?= $(CURDIR)/build
+NUM_CORES ?= 4
+PYTHON ?= python3
+SIGNOFF ?= signoff
+
+include Makefile.flow
+
+all: place-lane place-top pictures
+.PHONY: all
+
+# ---------------------------------------------------------------- models and vectors
+
+# Run the reference model's own tests and compare the committed vectors with a fresh run
+check-model:
+	cd model && $(PYTHON) apc_power_model_test.py
+	cd model && $(PYTHON) apc_lane_model_test.py
+	cd model && $(PYTHON) apc_top_model_test.py
+	$(PYTHON) model/gen_cases.py --check
+.PHONY: check-model
+
+cases:
+	$(PYTHON) model/gen_cases.py
+.PHONY: cases
+
+error-run:
+	$(PYTHON) model/error_run.py --stages
+.PHONY: error-run
+
+schedule:
+	$(PYTHON) model/apc_schedule.py
+.PHONY: schedule
+
+# ---------------------------------------------------------------- simulation
+
+# Unit testbenches of the lane's units and of the top
+unit:
+	tests/unit/covariance/run.sh
+	tests/unit/solver/run.sh
+	tests/unit/power/run.sh
+	tests/unit/lane/run.sh
+	tests/unit/top/run.sh
+.PHONY: unit
+
+# Top-level testbench, every run
+bench:
+	tb/run_bench.sh
+.PHONY: bench
+
+# ---------------------------------------------------------------- sign-off
+
+SIGNOFF_OUT := $(BUILD_DIR)/signoff
+
+# Function checks at both levels: lock, design, bench and mutants
+function-checks:
+	$(SIGNOFF) run signoff/apc_lane.toml --only lock,design,bench --out $(SIGNOFF_OUT)/function/apc_lane
+	$(SIGNOFF) run signoff/entiat_apc.toml --only lock,design,bench --out $(SIGNOFF_OUT)/function/entiat_apc
+.PHONY: function-checks
+
+# Constraints and taps of every level before routing
+early: $(LANE)/place/apc_lane.def $(TOP)/synth/entiat_apc.v
+	$(SIGNOFF) run signoff/apc_lane.toml --early $(LANE)/place/apc_lane.def --out $(SIGNOFF_OUT)/early/apc_lane
+	$(SIGNOFF) run signoff/entiat_apc.toml --early $(TOP)/synth/entiat_apc.v --out $(SIGNOFF_OUT)/early/entiat_apc
+.PHONY: early
+
+# What CI runs on every landing
+ci: check-model function-checks flow-ci equiv-lane early
+.PHONY: ci
+
+# Every level from a clean checkout, then the sign-off command at each level
+signoff: all
+	$(SIGNOFF) run signoff/apc_lane.toml --out $(SIGNOFF_OUT)/apc_lane
+	$(SIGNOFF) run signoff/entiat_apc.toml --out $(SIGNOFF_OUT)/entiat_apc
+.PHONY: signoff

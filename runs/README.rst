@@ -1,0 +1,31 @@
+Runs
+====
+
+Each row is one run of the flow on the project's RTL.
+Times are in ps at the SS corner with 5% derates (10% on the SRAMs) and 3% uncertainty, with ideal clocks, after the stage named.
+No run has reached the clock tree or routing, so there is no DRC count yet.
+Runs 1 and 2 brought the flow up on a stand-in netlist that is not part of the repository, and are left out.
+Run 3 placed the top's own RTL with the stand-in's lane views.
+
+=== ===== ========================================= ================== ======= ========= ===== ======== ========== =========================
+run level RTL                                       stage              WNS     TNS       hold  overflow cell area  cells
+=== ===== ========================================= ================== ======= ========= ===== ======== ========== =========================
+3   top   top RTL, stand-in lane views              detailed placement -312    -3,666    n/a   0.099    n/a        16,362 synthesized
+4   lane  first full RTL                            global placement   -525    -382,078  +14.7 0.0995   n/a        104,928 synthesized
+5   lane  run 4, scan_en relaxed in layout          detailed placement -299    -142,365  +15.1 0.0994   17,054 um2 102,649 synthesized
+6   lane  solver changing                           detailed placement -212    -100,666  +14.3 0.0991   n/a        104,705 synthesized
+8   lane  solver being reworked                     detailed placement -252    -194,135  +13.3 n/a      n/a        n/a
+8   top   lane views of run 8                       detailed placement -972    -93,645   -17.8 0.0998   5,249 um2  62,731 placed
+9   lane  store read path narrowed                  detailed placement -89     -12,641   +13.0 0.0994   15,393 um2 92,907 synthesized
+9   top   lane views of run 9                       detailed placement -700    -64,650   -23.5 0.0999   n/a        65,440 placed
+10  lane  multiplier split, 80 chains, new outline  detailed placement -9.3    -92       +2.5  n/a      15,635 um2 93,686 synthesized
+10a top   column stages, regions for link pins      detailed placement failed  n/a       n/a   n/a      n/a        DPL-0036 on 1,342 cells
+10b top   regions snapped to rows                   detailed placement -2,966  -570,511  -16.8 n/a      6,203 um2  68,534 placed
+10  top   regions for the element bus only          detailed placement -454.5  -46,926   +2.1  n/a      5,993 um2  65,919 placed
+=== ===== ========================================= ================== ======= ========= ===== ======== ========== =========================
+
+Run 10 is at commit ``7bee871``. The records below give the cause and the fix of each run that decided something.
+
+* ``lane_size.rst``: runs 4 to 10, the lane's size and outline.
+* ``lane_timing.rst``: runs 4 to 10, the lane's placed timing.
+* ``top_timing.rst``: runs 7 to 10, the top's placed timing.

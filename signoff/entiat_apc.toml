@@ -1,0 +1,40 @@
+# Entiat-APC top level
+include = "signoff/entiat_apc.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/entiat_apc/synth/entiat_apc.v"
+def = "build/entiat_apc/final/entiat_apc.def"
+gds = "build/entiat_apc/final/entiat_apc.gds"
+
+# modes
+[[mode]]
+name = "func"
+sdc = ["constraints/entiat_apc/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/entiat_apc/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/entiat_apc/capture.sdc"]
+
+# SRAM inside the lanes
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/models/fakeram_256x64.sv"]
+
+# hardened lane
+[[macro]]
+name = "apc_lane"
+lef = "build/apc_lane/views/apc_lane.lef"
+gds = "build/apc_lane/final/apc_lane.gds"
+lib = { slow = "build/apc_lane/views/apc_lane_slow.lib", fast = "build/apc_lane/views/apc_lane_fast.lib", typical = "build/apc_lane/views/apc_lane_typical.lib" }
+
+# scan is added by the physical flow
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in after the floorplan and stitched after the first global placement"
