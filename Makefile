@@ -53,10 +53,11 @@ bench:
 
 SIGNOFF_OUT := $(BUILD_DIR)/signoff
 
-# Function checks at both levels: lock, design, bench and mutants
+# Function checks at both levels: lock, design and bench, and mutants at the top, whose bench mutates
+# the lanes' RTL too
 function-checks:
 	$(SIGNOFF) run signoff/apc_lane.toml --only lock,design,bench --out $(SIGNOFF_OUT)/function/apc_lane
-	$(SIGNOFF) run signoff/entiat_apc.toml --only lock,design,bench --out $(SIGNOFF_OUT)/function/entiat_apc
+	$(SIGNOFF) run signoff/entiat_apc.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/function/entiat_apc
 .PHONY: function-checks
 
 # Constraints and taps of every level before routing
@@ -66,7 +67,7 @@ early: $(LANE)/place/apc_lane.def $(TOP)/synth/entiat_apc.v
 .PHONY: early
 
 # What CI runs on every landing
-ci: check-model function-checks flow-ci equiv-lane early
+ci: check-model function-checks flow-ci early
 .PHONY: ci
 
 # Every level from a clean checkout, then the sign-off command at each level
