@@ -25,7 +25,7 @@ The kit's own Verilog files model their flip-flops with user-defined primitives,
 A two-stage reset synchronizer built from them releases an edge early, and every run then fails its reset-release check.
 The sign-off tool models kit cells from their Liberty functions, as ``tb/models/asap7_cells.sv`` does.
 
-``tb/pending`` lists the runs that are known to fail, one a line with the reason. It is empty now.
+Runs that are known to fail stand in ``signoff/pending``, one a line with the reason. No run of the bench fails now.
 
 Plusargs
 --------

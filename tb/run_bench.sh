@@ -127,9 +127,9 @@ passed=$(grep -c "  PASS$" "$summary")
 failed=$(( ${#selected[@]} - passed ))
 total=$(awk '$2 ~ /^[0-9.]+$/ && $3 == "s" {sum += $2} END {printf "%.1f", sum}' "$summary")
 echo "run_bench: runs take $total s together (the sign-off tool allows 40 s)"
-if [ -s tb/pending ]; then
-  echo "run_bench: known failures in tb/pending:"
-  sed 's/^/  /' tb/pending
+if grep -q "bench" signoff/pending 2>/dev/null; then
+  echo "run_bench: known failures in signoff/pending:"
+  grep "bench" signoff/pending | sed 's/^/  /'
 fi
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -21,7 +21,8 @@ The figures below come from the runs of commit `7bee871` unless a row says other
 |---|---|---|---|
 | clock | 1.0 GHz at SS, 3% setup uncertainty, 5% derates | lane: WNS -9.3 ps, TNS -92 ps; top: WNS -454.5 ps, TNS -46,926 ps (detailed placement, ideal clocks) | run 10 |
 | pulse interval | at most 285,714 cycles (3.5 kHz) | 243,702 cycles (`FIGURE pulse_cycles`, 2 MACs) | bench `test=workload` under the sign-off command |
-| testbench | every run passes | 10 of 10 runs pass at both levels; 84 s in all, above the 40 s that the command advises | sign-off `bench` |
+| testbench | every run passes | 10 of 10 runs pass at both levels; 84 to 94 s in all, above the 40 s that the command advises | sign-off `bench` |
+| mutants | 26 of 30, and 14 of 20 in control | not judged: the workload run fails on the RTL as Yosys reads it | sign-off `mutants`, open |
 | lane size | 24,000 cells planned; limit 48,000, synthesized at most 72,000 | 93,686 cells, 18,510 registers (matrix store 41,638, solver 32,128) | run 10, open |
 | top size | 12,000 cells planned; limit 24,000 | 17,040 cells, 6,041 registers (lanes as blocks) | run 10 |
 | lane utilization | 53% | 52.87% after floorplan, scan swap and taps; 54.76% after placement and repair | run 10 |
@@ -50,6 +51,8 @@ Open, each with its cause in `signoff/pending` or `runs/`:
 * At 60 and 70 dB above the noise, 20-bit matrix entries leave some covariance matrices indefinite: the error run shows 45 and 60 failed pivots in 512 cells.
   Up to 50 dB the second pass is within -47 to -89 dB of double precision. Wider mantissas or diagonal loading would be the fix.
 * The bench's runs take 84 s together, above the 40 s that the sign-off command advises for gate-level runs and mutants, because the workload needs two 1,024-cell pulses a beam at about 10,000 cycles a second.
+* The sign-off command's mutant check stops before drawing a mutant: with no mutant on, the workload run differs on the RTL as Yosys reads it (16 result beats), though it passes on the RTL as Verilator reads it. The cause is not found yet.
+* The equivalence check of the placed lane against the RTL is not written yet, so CI does not run it.
 * Not built yet: clock trees, routing, GDS, the lane's timing views from a routed lane, IR maps, the scan shift simulation of the final netlist, the four-state reset simulation, coverage and RTL freeze.
 
 ## Using the repository
@@ -60,7 +63,7 @@ the ASAP7 kit that the flow's platform holds, Python 3 with NumPy, and the synth
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model checks, sign-off function checks at both levels, lane flow through placement with the floorplan check, equivalence of the placed lane, early sign-off of both levels |
+| `make ci` | the test command: model checks, sign-off function checks at both levels (mutants at the top), lane flow through placement with the floorplan check, early sign-off of both levels |
 | `make check-model` | reference model tests, and the committed vectors against a fresh run |
 | `make unit` | unit testbenches of the lane's units and of the top |
 | `make bench` | the top-level testbench, every run |
