@@ -46,8 +46,10 @@ foreach cell [get_cells -hierarchical *] {
   }
 }
 
-# Build
-synthesize -effort $env(SYNTH_EFFORT)
+# Build, keeping the inner stages
+# The equivalence check of the placed lane reads the stages as hints. Without them its proof did not
+# close within the budget. They do not change the netlist.
+synthesize -effort $env(SYNTH_EFFORT) -stages $reports/stages
 
 # Write netlist and reports
 write_netlist -flat -paths $env(SYNTH_NETLIST)

@@ -25,3 +25,6 @@ tool-versions:
 	@poppy --version
 	@eqcheck --version
 .PHONY: tool-versions
+
+# Equivalence checks
+include tools/equiv.mk
