@@ -67,7 +67,7 @@ early: $(LANE)/place/apc_lane.def $(TOP)/synth/entiat_apc.v
 .PHONY: early
 
 # What CI runs on every landing
-ci: check-model function-checks flow-ci early
+ci: check-model function-checks flow-ci equiv-lane early
 .PHONY: ci
 
 # Every level from a clean checkout, then the sign-off command at each level

@@ -39,7 +39,8 @@ Closed:
 the specification, interface and review table (`doc/`); the bit-accurate reference model with its error run and the cycle-accurate solver schedule (`model/`);
 the full RTL of both levels (`rtl/`); unit testbenches of every unit (`tests/unit/`); the top-level testbench, which passes every run under the sign-off command (`tb/`);
 constraints by mode (`constraints/`); synthesis, floorplans, power grids, scan swap and stitching, and placement of both levels (`flow/`, `Makefile.flow`);
-the floorplan check (`scripts/check_floorplan.py`), which passes on the lane and fails as it should on its bad case.
+the floorplan check (`scripts/check_floorplan.py`), which passes on the lane and fails as it should on its bad case;
+the equivalence check of the placed lane against its RTL (`make equiv-lane`, in CI), which proves the lane of commit `afb9f79` equal in 33 s and finds the difference in its bad case (`make equiv-lane-bad`).
 
 Open, each with its cause in `signoff/pending` or `runs/`:
 
@@ -52,7 +53,6 @@ Open, each with its cause in `signoff/pending` or `runs/`:
   Up to 50 dB the second pass is within -47 to -89 dB of double precision. Wider mantissas or diagonal loading would be the fix.
 * The bench's runs take 84 s together, above the 40 s that the sign-off command advises for gate-level runs and mutants, because the workload needs two 1,024-cell pulses a beam at about 10,000 cycles a second.
 * The sign-off command's mutant check stops before drawing a mutant: with no mutant on, the workload run differs on the RTL as Yosys reads it (16 result beats), though it passes on the RTL as Verilator reads it. The cause is not found yet.
-* The equivalence check of the placed lane against the RTL is not written yet, so CI does not run it.
 * Not built yet: clock trees, routing, GDS, the lane's timing views from a routed lane, IR maps, the scan shift simulation of the final netlist, the four-state reset simulation, coverage and RTL freeze.
 
 ## Using the repository
@@ -63,7 +63,7 @@ the ASAP7 kit that the flow's platform holds, Python 3 with NumPy, and the synth
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model checks, sign-off function checks at both levels (mutants at the top), lane flow through placement with the floorplan check, early sign-off of both levels |
+| `make ci` | the test command: model checks, sign-off function checks at both levels (mutants at the top), lane flow through placement with the floorplan check, equivalence of the placed lane to its RTL, early sign-off of both levels |
 | `make check-model` | reference model tests, and the committed vectors against a fresh run |
 | `make unit` | unit testbenches of the lane's units and of the top |
 | `make bench` | the top-level testbench, every run |
