@@ -208,7 +208,7 @@ port           direction width meaning
 ``test_clk``   in        1     2.5 ns test clock
 ``scan_in``    in        M     scan chain inputs
 ``scan_out``   out       M     scan chain outputs
-``test_phase`` out       1     high in the ``test_clk`` cycle that ends with the rising edge of shift phase 0
+``test_phase`` out       1     high in the ``test_clk`` cycle that ends with the rising edge of shift phase 0, and high while ``test_mode`` is low
 ============== ========= ===== ==============================================================================
 
 In ``shift`` and ``capture`` each lane's ``clk`` and the top's registers are clocked by one of four 100 MHz phases made from ``test_clk``.

@@ -30,7 +30,9 @@ module apc_test_clocks (
     phase_flag <= ~test_mode | (count == 2'd3);
   end
 
-  assign test_phase = phase_flag;
+  // Show the flag only in test mode
+  // The flag has no reset and test_clk may be stopped in functional mode, so it can stay unknown there.
+  assign test_phase = phase_flag | ~test_mode;
 
   // Open one gate a cycle in shift, and every gate together in capture
   always_comb begin
