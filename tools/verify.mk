@@ -8,7 +8,9 @@ SIM_CELLS := $(BUILD_DIR)/sim_cells
 SCAN_LANE := $(BUILD_DIR)/apc_lane/scan
 SCAN_TOP := $(BUILD_DIR)/entiat_apc/scan
 XCHECK_DIR := $(BUILD_DIR)/xcheck
-SCAN_CHECKER := scripts/scan_chains.py tests/scan/scan_shift_tb.sv tools/verify.mk
+SCAN_CHECK_FILES := scripts/scan_chains.py tests/scan/scan_shift_tb.sv tools/verify.mk
+
+# Shift phase of each lane, since group k holds lanes k and k+4
 LANE_PHASES := u_lane0=0,u_lane1=1,u_lane2=2,u_lane3=3,u_lane4=0,u_lane5=1,u_lane6=2,u_lane7=3
 
 # Kit cell models under every flavor's name
@@ -48,7 +50,7 @@ $(SCAN_LANE)/apc_lane.v: $(BUILD_DIR)/apc_lane/place/apc_lane.def flow/scripts/n
 	$(call netlist_view,apc_lane,$@,$(SRAM_LEF),)
 
 $(SCAN_LANE)/pass: $(SCAN_LANE)/apc_lane.v $(BUILD_DIR)/apc_lane/place/apc_lane.scan_chains.txt $(SIM_CELLS)/stamp \
-		$(SCAN_CHECKER)
+		$(SCAN_CHECK_FILES)
 	@rm -f $@ $(SCAN_LANE)/chains.txt
 	@python3 scripts/scan_chains.py --netlist $(SCAN_LANE)/apc_lane.v --listing $(LANE)/place/apc_lane.scan_chains.txt \
 		--out $(SCAN_LANE)/chains.txt; \
@@ -66,7 +68,7 @@ scan-shift-lane: $(SCAN_LANE)/pass
 # The trace and the simulation must both refuse that chain, and only that chain.
 SCAN_BAD_CHAIN ?= 7
 SCAN_BAD_POSITION ?= 115
-scan-shift-lane-bad: $(SCAN_LANE)/apc_lane.v $(SIM_CELLS)/stamp $(SCAN_CHECKER) tests/scan/break_chain.py
+scan-shift-lane-bad: $(SCAN_LANE)/apc_lane.v $(SIM_CELLS)/stamp $(SCAN_CHECK_FILES) tests/scan/break_chain.py
 	@rm -rf $(SCAN_LANE)/bad
 	@mkdir -p $(SCAN_LANE)/bad
 	@python3 tests/scan/break_chain.py $(SCAN_LANE)/apc_lane.v $(LANE)/place/apc_lane.scan_chains.txt \
@@ -85,12 +87,13 @@ scan-shift-lane-bad: $(SCAN_LANE)/apc_lane.v $(SIM_CELLS)/stamp $(SCAN_CHECKER) 
 
 # ---------------------------------------------------------------- top scan shift
 
-# The top runs on the placed lane's own netlist, eight times, whose chains the lane's run has checked.
+# The top is simulated with the placed lane's netlist in all eight places, so the lanes' chains are
+# shifted through the top's ports and phases as well.
 $(SCAN_TOP)/entiat_apc.v: $(BUILD_DIR)/entiat_apc/place/entiat_apc.def flow/scripts/netlist_view.tcl
 	$(call netlist_view,entiat_apc,$@,$(SRAM_LEF) $(LANE_ABSTRACT_LEF),$(LANE_SLOW_LIB))
 
 $(SCAN_TOP)/pass: $(SCAN_TOP)/entiat_apc.v $(BUILD_DIR)/entiat_apc/place/entiat_apc.scan_chains.txt $(SCAN_LANE)/pass \
-		$(SCAN_CHECKER)
+		$(SCAN_CHECK_FILES)
 	@rm -f $@ $(SCAN_TOP)/chains.txt
 	@python3 scripts/scan_chains.py --netlist $(SCAN_TOP)/entiat_apc.v \
 		--listing $(TOP)/place/entiat_apc.scan_chains.txt --block apc_lane $(SCAN_LANE)/chains.txt \
@@ -137,16 +140,16 @@ xcheck-top:
 xcheck: xcheck-lane xcheck-top
 .PHONY: xcheck
 
-# Bad cases: the lane's sequencer and the top's result merge kept out of reset
-# Each must fail, and name the output that its missing reset leaves unknown.
+# Bad cases: the lane's sequencer and the core side of the top's registers kept out of reset
+# Each must fail and name a link or port output that the missing reset leaves unknown.
 xcheck-bad:
 	@echo "reset of apc_lane with the sequencer's reset removed"
 	@$(call xcheck_run,xcheck_lane,$(LANE_RTL),-D XCHECK_BAD,_bad); \
-	if [ $$simulated -eq 0 ] || ! grep -q 'unknown.* result_valid' $(XCHECK_DIR)/xcheck_lane_bad.log; then \
-		echo "the lane's bad case was not refused for result_valid"; exit 1; fi
-	@echo "reset of entiat_apc with the result merge's reset removed"
+	if [ $$simulated -eq 0 ] || ! grep -Eq '^xcheck_lane: (beam_ready|result_valid) unknown in' $(XCHECK_DIR)/xcheck_lane_bad.log; then \
+		echo "the lane's bad case was not refused for a link output"; exit 1; fi
+	@echo "reset of entiat_apc with the registers' core reset removed"
 	@$(call xcheck_run,xcheck_top,$(TOP_RTL),-D XCHECK_BAD,_bad); \
-	if [ $$simulated -eq 0 ] || ! grep -q 'unknown.* result_valid' $(XCHECK_DIR)/xcheck_top_bad.log; then \
-		echo "the top's bad case was not refused for result_valid"; exit 1; fi
+	if [ $$simulated -eq 0 ] || ! grep -Eq '^xcheck_top: (beam_ready|result_valid|reg_ack) unknown in' $(XCHECK_DIR)/xcheck_top_bad.log; then \
+		echo "the top's bad case was not refused for a link or port output"; exit 1; fi
 	@echo "both bad cases were refused"
 .PHONY: xcheck-bad
