@@ -28,3 +28,6 @@ tool-versions:
 
 # Equivalence checks
 include tools/equiv.mk
+
+# Scan shift and reset simulations
+include tools/verify.mk
