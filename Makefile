@@ -67,7 +67,11 @@ early: $(LANE)/place/apc_lane.def $(TOP)/synth/entiat_apc.v
 .PHONY: early
 
 # What CI runs on every landing
-ci: check-model function-checks flow-ci equiv-lane early
+# Scan shift of the placed lane and four-state reset of both levels, each with its bad case
+verify-ci: scan-shift-lane scan-shift-lane-bad xcheck xcheck-bad
+.PHONY: verify-ci
+
+ci: check-model function-checks flow-ci equiv-lane verify-ci early
 .PHONY: ci
 
 # Every level from a clean checkout, then the sign-off command at each level

@@ -63,11 +63,13 @@ the ASAP7 kit that the flow's platform holds, Python 3 with NumPy, and the synth
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model checks, sign-off function checks at both levels (mutants at the top), lane flow through placement with the floorplan check, equivalence of the placed lane to its RTL, early sign-off of both levels |
+| `make ci` | the test command: model checks, sign-off function checks at both levels (mutants at the top), lane flow through placement with the floorplan check, equivalence of the placed lane to its RTL, scan shift of the placed lane, four-state reset of both levels, early sign-off of both levels |
 | `make check-model` | reference model tests, and the committed vectors against a fresh run |
 | `make unit` | unit testbenches of the lane's units and of the top |
 | `make bench` | the top-level testbench, every run |
 | `make place-lane`, `make place-top` | synthesis, floorplan and placement of each level |
+| `make scan-shift-lane`, `make scan-shift-top` | shift a pattern through every scan chain of the placed netlist and check every bit at every `scan_out` |
+| `make xcheck` | reset each level's RTL from unknown state and check that no control output stays unknown |
 | `make signoff` | every level, then the sign-off command on each |
 
 ## Where things are
