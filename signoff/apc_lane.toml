@@ -35,6 +35,11 @@ output_pct = [0.0, 40.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
+# Functional workload, with each SRAM at its 2.0 mW of reads and writes
+[power]
+mode = "func"
+macro_mw.fakeram_256x64 = 2.0
+
 # SRAM
 [[macro]]
 name = "fakeram_256x64"

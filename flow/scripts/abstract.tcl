@@ -14,9 +14,13 @@ read_db $::env(STAGE_DB)
 
 # Time without port drivers
 # The constraints come without set_driving_cell, which the timing model would count into every arc.
+# The routed lane is timed from its extracted wires and its built clock tree.
+set ::clock_tree_built 1
 read_sdc $::env(ABSTRACT_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $::env(OUT).spef
+read_spef $::env(OUT).spef
 
 write_timing_model -library_name $::env(LEVEL)_$::env(CORNER_NAME) $::env(OUT).lib
 if {$::env(WRITE_LEF)} {

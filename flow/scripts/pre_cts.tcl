@@ -1,0 +1,4 @@
+# Before the clock tree
+
+# Estimate clock wires on M5
+set_wire_rc -clock -layer M5
