@@ -143,6 +143,61 @@ Each check of the bench was seen to fail once: against a behavioural stand-in of
 (element latency of five on one bit, a period of three on ``test_phase``, ungated ``beam_ready``, a repeated access, sets kept through ``rst_n``, sets lost at ``reg_rst_n``, a wrong ID, an aliased ``COMMIT``, ``ERROR`` set by writes, a commit taken by buffered pulses, writes reaching the committed set, a commit waiting for idle beams, a commit not waiting for a marked pulse, a stalled beat that changes, a result that depends on the previous pulse, ``result_last`` one beat early and busy bits stuck at 0),
 and against vector folders with a missing case, a short file and an unreadable line.
 
+Scan shift simulation
+---------------------
+
+The scan shift simulation runs the placed netlist of a level in shift mode and checks every chain bit by bit at its ``scan_out``.
+``make scan-shift-lane`` writes the placed lane's netlist, traces each chain of the stitching listing through it with ``scripts/scan_chains.py``,
+and then simulates ``tests/scan/scan_shift_tb.sv`` from X with the kit's cell models.
+``make scan-shift-top`` does the same for the top, with the placed lane's netlist in all eight lane places, and runs the lane's check first.
+
+The trace follows each chain from ``scan_in`` through buffers and inverters to every listed flip-flop's ``SI`` and on to ``scan_out``.
+It fails when a listed flip-flop is missing or not reached, when a port has no chain, or when a scan flip-flop of the netlist is on no chain.
+ASAP7's scan flip-flop has only an inverted output, and the router adds inverter pairs on some chains, so the trace counts the inversions and gives each chain its expected polarity.
+At the top, a port that feeds a lane is followed into the lane's chain and back out, with the length and polarity that the lane's trace found.
+
+The testbench sets ``test_mode`` and ``scan_en`` with the clocks stopped.
+At the lane it shifts on ``clk`` at 10 ns. At the top it first clears the test-clock counter in functional mode and then runs ``test_clk`` at 2.5 ns,
+so the four phases come from the design's own counter and gates.
+Each chain gets a pattern twice as long as the longest chain, in pairs of equal bits for the first half and random bits after that.
+Every bit must come back after exactly as many shifts as the chain has flip-flops, with the chain's polarity and never unknown.
+At the top, ``scan_out`` is also sampled after each phase, and a chain must change only after the edge of its own phase (``k`` for lanes ``k`` and ``k+4``, the listing's phase for the top's chains).
+``test_phase`` must be high only in the cycle before phase 0.
+
+The run prints one line a chain and ends with ``SCAN SHIFT PASS`` or ``SCAN SHIFT FAIL``.
+``make scan-shift-lane-bad`` ties the scan input of one flip-flop low (chain 7, position 115) in a copy of the lane's netlist.
+The trace and the simulation must both refuse that chain and no other.
+
+Four-state reset simulation
+---------------------------
+
+``make xcheck`` runs a short testbench for each level on the RTL, in four states, from X in every register (``tests/xcheck``).
+The resets are asserted between clock edges, held for four ``clk`` edges at the lane and three ``reg_clk`` edges at the top, and released.
+The inputs stay idle and legal, and ``test_clk`` stays stopped at the top, since it is used only in the test modes.
+Every control output is then checked at each falling edge of ``clk``, for 600 cycles from the first edge after release at the lane and for 1,000 cycles from the second edge after release at the top.
+
+===== ====================================================================================================
+level outputs that must never be unknown
+===== ====================================================================================================
+lane  ``beam_ready``, ``result_valid``, ``stat_busy``, ``stat_error``, ``scan_out``, and ``result_last`` and ``result_exp`` while ``result_valid`` is high
+top   ``beam_ready``, ``result_valid``, ``reg_ack``, ``test_phase``, ``scan_out``, ``elem_out``, ``result_id``, ``result_last`` and ``result_exp`` while ``result_valid`` is high, and ``reg_rdata`` while ``reg_ack`` is high
+===== ====================================================================================================
+
+While the reset is asserted, ``beam_ready`` and ``result_valid`` must also be low, and at the top ``reg_ack`` too, as *Interface* states.
+``make xcheck-bad`` runs both testbenches with one reset removed: the lane's sequencer and the core side of the top's registers are held out of reset.
+Each run must fail and name an unknown link or port output.
+
+========================= ====== ===================================================================
+target                    time   result (scan shift on the placed netlists of run 10, reset on the RTL of ``14876d1``)
+========================= ====== ===================================================================
+``scan-shift-lane``       7 s    80 chains of 231 to 232 flip-flops pass, 50 of them inverting
+``scan-shift-lane-bad``   5 s    chain 7 refused by the trace and the simulation, no other chain
+``scan-shift-top``        4 s    665 chains pass, 640 through the lanes and 25 of the top's own
+``xcheck-lane``           0.2 s  passes
+``xcheck-top``            0.2 s  passes (it found ``test_phase`` unknown before that output was gated by ``test_mode``)
+``xcheck-bad``            0.4 s  both bad cases refused
+========================= ====== ===================================================================
+
 What is not checked
 -------------------
 
