@@ -164,9 +164,13 @@ module apc_result_pack (
   end
 
   // Stage 3: fill the beat, and offer it after the eighth result
+  // Write each sample through a constant select. A variable part-select becomes a 256-bit shift of the
+  // 32-bit sample in the synthesized netlist, and the simulator keeps only the lowest sample of that shift.
   always_ff @(posedge clk) begin
-    if (scale_valid) begin
-      out_data[32 * scale_index +: 32] <= scaled;
+    for (int sample = 0; sample < 8; sample++) begin
+      if (scale_valid && scale_index == 3'(sample)) begin
+        out_data[32 * sample +: 32] <= scaled;
+      end
     end
   end
 
