@@ -8,7 +8,7 @@ SIGNOFF ?= signoff
 
 include Makefile.flow
 
-all: place-lane place-top pictures
+all: final-lane final-top pictures
 .PHONY: all
 
 # ---------------------------------------------------------------- models and vectors
@@ -75,7 +75,12 @@ ci: check-model function-checks flow-ci equiv-lane verify-ci early
 .PHONY: ci
 
 # Every level from a clean checkout, then the sign-off command at each level
+# Each level's command and own checks run even where an earlier one failed, and any failure fails the target.
 signoff: all
-	$(SIGNOFF) run signoff/apc_lane.toml --out $(SIGNOFF_OUT)/apc_lane
-	$(SIGNOFF) run signoff/entiat_apc.toml --out $(SIGNOFF_OUT)/entiat_apc
+	@status=0; \
+	$(SIGNOFF) run signoff/apc_lane.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT)/apc_lane || status=1; \
+	$(MAKE) --no-print-directory layout-targets-lane scan-shift-lane xcheck || status=1; \
+	$(SIGNOFF) run signoff/entiat_apc.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT)/entiat_apc || status=1; \
+	$(MAKE) --no-print-directory scan-shift-top || status=1; \
+	exit $$status
 .PHONY: signoff

@@ -55,3 +55,6 @@ export SETUP_SLACK_MARGIN = 0
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
+
+# Clock tree, routing and finishing
+include $(TOP_FLOW)/route.mk
