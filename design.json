@@ -25,6 +25,7 @@
     "rtl/apc_sram_256x64.sv",
     "rtl/apc_sync.sv",
     "rtl/apc_test_clocks.sv",
+    "rtl/apc_top_beam_slice.sv",
     "rtl/apc_top_column_stage.sv",
     "rtl/apc_top_control_stage.sv",
     "rtl/apc_top_merge_slot.sv",

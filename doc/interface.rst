@@ -119,7 +119,7 @@ The configuration words are those of *Lane units and number formats*: ``CFG0`` t
 ``CFG8`` the noise power and ``CFG9`` the power floor.
 Their reset values are 0 for ``CFG0`` to ``CFG7`` and 0x00000001 for ``CFG8`` and ``CFG9``, in both sets and in every lane.
 
-``STATUS`` bits 15:8 are set for every beam at a commit, and bit ``8+k`` clears when lane ``k`` takes the commit with its marked pulse's first beat.
+``STATUS`` bits 15:8 are set for every beam at a commit, and bit ``8+k`` clears within four ``clk`` cycles after lane ``k`` takes the commit with its marked pulse's first beat.
 ``STATUS`` bit ``k`` is high while lane ``k`` holds a pulse, from its first accepted beat until its last result beat has left the lane.
 ``ERROR`` bit ``k`` is set when lane ``k`` meets a pivot at or below zero. A write of 1 in the same cycle as a new event leaves the bit set.
 

@@ -2,13 +2,13 @@ Top level
 =========
 
 The top, ``entiat_apc``, holds the eight lanes and the logic between them and the pins.
-Beams enter a distributor in the west strip and travel east on one bus for each row of lanes.
-Results travel east on a second bus for each row and are joined in the east strip onto the result link.
+Beams enter a distributor at the west pins and travel east on one bus for each row of lanes, one column a cycle.
+Results travel east on a second bus for each row, one column a cycle, and are joined over column 3 onto the result link.
 The element bus runs through both strips in four register stages.
 The configuration registers and the test clocks sit in the south strip, beside the register port and the scan pins.
 
 Every register of the top is a plain flip-flop with synchronous logic, so that it can become a scan flip-flop.
-The three reset synchronizers and the test-clock counter are the only exceptions.
+The six reset synchronizers and the test-clock counter are the only exceptions.
 
 Units
 -----
@@ -16,10 +16,10 @@ Units
 =================== =============================== =================================== ==========================================
 instance            module                          place                               clock
 =================== =============================== =================================== ==========================================
-``u_beam_dist``     ``apc_beam_dist``               west strip, and the crossing stages group 0, crossing stages group 2
-                                                    between columns 1 and 2
-``u_result_merge``  ``apc_result_merge``            crossing stages between columns 1   crossing stages group 2, east strip group 3
-                                                    and 2, east strip
+``u_beam_dist``     ``apc_beam_dist``               west edge, and a slice over each    pin register group 0, slice over column
+                                                    column in both strips               ``k`` group ``k``
+``u_result_merge``  ``apc_result_merge``            a slot over columns 0 to 2 in both  slot over column ``k`` group ``k``, output
+                                                    strips, column 3 and the east edge  slot and link registers group 3
 ``u_elem_pipe``     ``apc_elem_pipe``               north and south strips              groups 0 to 3, one a stage
 ``u_regs``          ``apc_regs``                    south strip over column 1           group 1 (core side), port clock (port side)
 ``u_control_north`` ``apc_top_control_stage``       north strip, middle                 group 1
@@ -37,42 +37,55 @@ The top's own 24 chains use bits 320 to 343, which are tied low in the RTL until
 Register stages in the strips
 -----------------------------
 
-The table gives the registers of each stage in the RTL.
-A path between two stages crosses about a third of the die's width or less.
-Inputs of a lane come from a top register at most about 310 um away, and lane outputs reach a top register within the same distance, to fit the 550 ps that the lane's budget leaves outside the lane.
+The table gives the registers of each stage in the RTL, as synthesis counts them.
+A path between two stages of the beam and result buses crosses at most one column, about 225 um, and every ready or grant that crosses a column boundary comes straight from a register.
+Inputs of a lane come from a top register over the lane's own column, and lane outputs reach a top register there, to fit the 550 ps that the lane's budget leaves outside the lane.
 
 =============================== ======== ===== ==========================================================
 stage                           group    bits  contents
 =============================== ======== ===== ==========================================================
-beam pin register               0        263   beat, ``beam_id``, ``beam_last``, commit mark, full, ready
-beam pulse tracking             0        73    beat count and pending and in-flight marks of each beam
-beam row stages                 0        524   one beat for each row, driving columns 0 and 1
-beam crossing stages            2        524   one beat for each row, driving columns 2 and 3
-result crossing stages          2        536   one beat for each row from columns 0 and 1
-result east stages              3        544   one beat for each row from all four columns
-result output register          3        270   the result link
+beam pin register               0        266   beat, ``beam_id``, ``beam_last``, ready, held commit mark
+beam pulse tracking             0        86    beat count and pending and in-flight marks of each beam
+beam entry stages               0        534   the pin register's beat for each row, driving column 0
+beam slices                     1 to 3   532   each column, one beat for each row, driving the slice's own column
+result slots                    0 to 2   540   each column, one beat for each row from the column and the slot to the west
+result row copies               3        526   the beat of each row's slot over column 2
+result output slot              3        274   one beat from both rows and the lanes of column 3
+result link registers           3        271   the result link
 element stage 1 to 4            0 to 3   512   each, bits 0 to 255 north and 256 to 511 south
 configuration registers         1        732   shadow and committed sets, core side of the port
 row control stages              1        90    configuration writes out, lane status in
 register port                   port     82    port state, held request, read data, synchronizer
 =============================== ======== ===== ==========================================================
 
-The groups then hold about 1,370, 1,420 (with the port), 1,570 and 1,330 scan registers.
+The groups then hold 2,030, 2,578 (with the port), 1,664 and 2,191 scan registers, 8,463 in all.
+Note that this is about 2,430 more than when the buses crossed two columns in a cycle, so the top needs at least 34 chains of 250 registers, not 25.
 The two row control stages hold equal values by design, and synthesis must keep them apart, because each drives its own row of lanes.
 
 Beam distributor
 ----------------
 
 The beam link is registered at the pins in a pin register that holds one beat.
-``beam_ready`` comes from a register and is high while the pin register is free, so the link takes at most one beat every second cycle.
-Over a pulse interval of 285,714 cycles that is 142,857 beats, against 1,024 for eight pulses of 128 beats.
+``beam_ready`` comes from a register and is high only while the pin register is free, and never in two cycles in a row, so that it never waits for ``beam_valid``.
+The pin register loads at every edge at which the link could take a beat if no commit held it, and ``beam_valid`` is only registered at the pins.
+Whether the edge took a beat is worked out in the next cycle from that register and the ready of the edge, so no logic lies between a pin and its register.
+Each pin then drives one register, so the pins can sit beside their registers.
 
-A beat leaves the pin register for its row's stage (lanes 0 to 3 north, 4 to 7 south) as soon as that stage is empty.
-The row stage drives the bus over columns 0 and 1 and gives the beat to its lane there, or to the crossing stage, which drives columns 2 and 3.
-Each stage has a valid bit for each of its lanes and clears it when that lane's ``beam_ready`` is high.
-A beat whose lane is full therefore waits in its stage, and the link stalls behind it, as *Interface* allows.
+A beat then travels east on its row's bus (lanes 0 to 3 north, 4 to 7 south), one column a cycle:
 
-Each beam's beats are counted as they leave the pin register, and a count of 0 marks the next beat as the first of a pulse.
+1. The row's entry stage copies the pin register a cycle after the pins take the beat, and offers it to the lane of column 0 or to the slice over column 1.
+   The entry stage has no load enable, because its bits spread with the pins.
+   The pin register holds the beat until the entry stage notes that column 0 took it, and that note reaches the pins a cycle later.
+2. The slice over column ``k`` (``apc_top_beam_slice``) takes the beat when it is empty, and offers it to its own lane or to the next slice.
+   Its ready is its empty state, a register, so no ready crosses a column boundary without a register.
+3. The slice over column 3 offers every beat to its lane.
+
+The link thus takes at most one beat every fourth cycle, and each slice passes at most one beat every second cycle.
+Over a pulse interval of 285,714 cycles that is 71,428 beats, against 1,024 for eight pulses of 128 beats.
+A lane of column ``k`` can take a beat at edge ``t+2+k`` at the earliest, where ``t`` is the edge at which the pins take it.
+A beat whose lane is full waits in its stage, and the link stalls behind it, as *Interface* allows.
+
+Each beam's beats are counted two cycles after the pins take them, and a count of 0 marks the next beat as the first of a pulse.
 The count returns to 0 after ``beam_last`` and after the 128th beat.
 
 Configuration commit
@@ -80,9 +93,11 @@ Configuration commit
 
 The distributor keeps two marks for each beam.
 The pending mark is set for every beam when a commit has sent its set to the lanes.
-When the pins take the first beat of a beam's pulse while that beam is pending, the beat carries ``beam_commit``, the pending mark clears and the in-flight mark is set.
-The in-flight mark clears when the lane takes that beat (one cycle later for lanes in columns 2 and 3).
-``STATUS`` bits 15:8 read pending or in flight, and ``commit_busy`` tells the registers that some beam is in flight.
+When the pins take the first beat of a beam's pulse while that beam is pending, the beat carries ``beam_commit``.
+Two cycles later the pending mark clears and the in-flight mark is set.
+A lane that takes a marked beat notes it in its slice, and the note travels west one column a cycle, so the in-flight mark clears ``k+1`` cycles after a lane of column ``k`` takes the beat.
+``STATUS`` bits 15:8 read pending or in flight.
+``commit_busy`` tells the registers that some beam is in flight, and it counts a marked beat from the edge at which the pins take it.
 
 A write to ``COMMIT`` runs through these states of the core side, in cycles of ``clk`` counted from the edge where the link hold rises (``h``):
 
@@ -95,7 +110,7 @@ state            action
 ``COMMIT_SEND``  Sends words 0 to 9 on ``cfg_valid``, ``cfg_addr`` and ``cfg_data`` at edges ``h+3`` to ``h+12``. At ``h+13`` marks every beam pending, drops the hold and acknowledges.
 ================ ============================================================================================
 
-The last word reaches the lanes' pin registers at ``h+14``, and the first marked beat can reach a lane's pin register at ``h+17`` at the earliest.
+The last word reaches the pin registers of the lanes of column ``k`` at ``h+15+k``, and the first marked beat can reach them at ``h+17+k`` at the earliest.
 A lane that loads its pulse's set one cycle after its pin register takes the first beat therefore sees the whole new set.
 Because the hold spans the broadcast, no lane takes a marked beat while its committed words are changing, so no pulse can load a torn set.
 
@@ -159,16 +174,22 @@ Result merge
 ------------
 
 Each merge point is a slot (``apc_top_merge_slot``) that holds one beat.
-An empty slot grants one waiting source from a register, takes its beat at the next edge, and holds it until the next slot or the link takes it.
-A slot thus passes at most one beat every third cycle, and the result link carries at most one beat every third cycle.
+An empty slot grants one waiting source from a register, takes its beat at the next edge, and holds it until the next slot or the link registers take it.
+A slot passes at most one beat every fourth cycle.
+The grant depends only on registers of the slot and of its sources, and the taker's grant only clears the slot's full bit.
 
-The crossing slot of a row serves the lanes of columns 0 and 1 in turn.
-The east slot of the row serves four columns in turn, and the crossing slot stands for column 0 or 1 according to its beat, so each lane of the row gets an equal share.
-The output slot serves the two rows in turn.
+In each row the slot over column ``k`` (0 to 2) serves the slot to its west and its own lane.
+The output slot over column 3 serves the north row, lane 3, the south row and lane 7.
+It grants a row from the full bit of the row's slot over column 2 and loads the beat from the row copy, a register over column 3 that copies that slot's beat every cycle.
+Every slot serves the lanes in turn by lane number, and a beat from the slot to the west stands for the lane that it came from, so each lane gets an equal share.
 While ``result_ready`` is low, every waiting lane is served in turn once the link moves again, and beats of one lane keep their order because each lane has one path.
 ``result_id`` is the row (bit 2) and the column (bits 1:0).
 
-``result_valid`` is the output slot's full bit gated by the core reset synchronizer.
+The link registers at the east pins copy the output slot's beat a cycle after it loads, without a load enable, because their bits spread with the pins.
+The output slot holds the beat until a link register notes the transfer, so the link carries at most one beat every fourth cycle.
+A beat that a lane of column ``k`` (0 to 2) hands over at edge ``t`` is offered on the link from edge ``t+7-2k`` at the earliest, and one from lane 3 or 7 from edge ``t+1``.
+
+``result_valid`` is the link's valid register gated by ``u_link_gate``.
 ``result_id``, ``result_last`` and ``result_exp`` are cleared at reset, and ``result_data`` is unknown until the first beat after power-up.
 
 Element pipeline
@@ -207,18 +228,28 @@ In functional mode it stays high. The register is part of the counter and lies o
 Resets
 ------
 
-===================== ============= ============ ==============================================================================================
-synchronizer          reset port    clock        drives
-===================== ============= ============ ==============================================================================================
-``u_core_reset``      ``rst_n``     group 1      the core side of every unit, the lanes, and the gating of ``beam_ready`` and ``result_valid``
-``u_port_reset``      ``reg_rst_n`` port clock   the port side of ``apc_regs`` and the gating of ``reg_ack``
-``u_port_core_reset`` ``rst_n``     port clock   the withdrawal of a request and the gating of ``reg_ack``
-===================== ============= ============ ==============================================================================================
+================================ ================== ============ ========================================================================================
+synchronizer                     reset input        clock        drives
+================================ ================== ============ ========================================================================================
+``u_core_reset``                 ``rst_n``          group 1      the core side of ``apc_regs``, the control stages, the row column stages and the link synchronizers
+``u_port_reset``                 ``reg_rst_n``      port clock   the port side of ``apc_regs`` and the gating of ``reg_ack``
+``u_port_core_reset``            ``rst_n``          port clock   the withdrawal of a request and the gating of ``reg_ack``
+``u_beam_dist.u_link_reset``     core reset         group 0      the beam pin register, the pulse tracking and the gating of ``beam_ready``
+``u_result_merge.u_link_reset``  core reset         group 3      the output slot and the link registers (held three cycles longer), and ``u_link_gate``
+``u_result_merge.u_link_gate``   ``u_link_reset``   group 3      the gating of ``result_valid``
+================================ ================== ============ ========================================================================================
+
+The row column stages carry the core reset along each row one column a cycle, to the lane of each column and to the beam stage and result slot over it.
+A lane and the bus stages over its column are therefore reset at the same edges, one cycle after the column to the west.
+
+Each stage stays in reset at least until the stage that feeds it has started its own reset, so that a beat from before the reset that it takes at that edge is cleared.
+The output slot and the link registers therefore stay in reset until the lanes of column 3 have been reset, whatever the length of the reset, so that no beat from before the reset reaches the link.
 
 ``apc_reset_sync`` is two ``DFFASRHQNx1_ASAP7_75t_R``.
 The first stage is cleared and the second is set by the reset port, so the second stage's inverted output is the active-low reset, and the second stage samples a 1 as its set releases, so only the first stage can go metastable.
-Each synchronizer releases on the second edge of its clock after its reset port rises.
-In the test modes its output is replaced by its reset port, so that the tester controls the reset.
+Each synchronizer releases on the second edge of its clock after its reset input rises.
+In the test modes the output of ``u_core_reset`` and of the port synchronizers is replaced by the reset port, so that the tester controls the reset.
+The link synchronizers keep this bypass off and follow the core reset, so that no path runs from ``rst_n`` to ``beam_ready`` or ``result_valid`` through a synchronizer's bypass within a cycle.
 
 Unit tests
 ----------
@@ -233,7 +264,7 @@ test                     what it checks
 ``tb_apc_elem_pipe``     ``elem_out`` equals ``elem_in`` of four edges before, for 400 random words, and never of three
 ``tb_apc_test_clocks``   clocks in functional mode, the four phases 2.5 ns apart in shift, aligned in capture, the port clock on phase 1, and ``test_phase``
 ``tb_apc_regs``          reset values and the broadcast after reset, every register and unused addresses, the commit sequence, a commit that waits and one that checks again, ``ERROR`` with an event in the cycle of its clearing write, ``rst_n`` alone in ``PORT_WAIT`` (before and after the core performs) and in ``PORT_DONE`` for a write and a read, a request raised during ``rst_n``, ``reg_rst_n`` alone with an acknowledge high and during a waiting commit, and the first access after each reset
-``tb_apc_beam_dist``     9,000 beats of mixed beams with 128-beat pulses, stalled lanes, 32 commits and a reset in mid-traffic, against a model of the marks at the pins, with ``beam_ready`` low two cycles into a hold and at once in reset
-``tb_apc_result_merge``  order and sideband of every lane's beats under receiver stalls, an equal share under back-pressure, and ``result_valid`` low at once in reset
+``tb_apc_beam_dist``     9,000 beats of mixed beams with 128-beat pulses, stalled lanes, 32 commits and a reset in mid-traffic, against a model of the marks at the pins whose in-flight marks clear ``k+1`` cycles after a lane of column ``k`` takes its beat, with ``beam_ready`` low two cycles into a hold and at once in reset
+``tb_apc_result_merge``  order and sideband of every lane's beats under receiver stalls, an equal share under back-pressure, ``result_valid`` low at once in reset, and no beat on the link after the shortest core reset with every slot full
 ``tb_apc_commit``        the registers, a control stage and the distributor with lanes that load sets as the ingress does, 24 commits over 4,000 pulses, and a second commit held behind a marked pulse whose lane is stalled, each pulse judged against the commits around its first beat
 ======================== ==========================================================================================

@@ -1,51 +1,59 @@
 // Result merge slot
 
 module apc_top_merge_slot #(
-  parameter int SOURCES = 2,
-  parameter int WIDTH   = 263,
-  parameter int CLEARED = 0,
-  localparam int INDEX_BITS = (SOURCES > 2) ? 2 : 1
+  parameter int SOURCES   = 2,
+  parameter int WIDTH     = 263,
+  parameter int LANE_BITS = 2
 ) (
-  input  logic                  clk,
-  input  logic                  rst_n,
+  input  logic                 clk,
+  input  logic                 rst_n,
 
-  input  logic [SOURCES-1:0]    source_valid,
-  output logic [SOURCES-1:0]    source_grant,
-  input  logic [WIDTH-1:0]      source_data [SOURCES],
+  // sources in order of their lane numbers, lowest first
+  input  logic [SOURCES-1:0]   source_valid,
+  output logic [SOURCES-1:0]   source_grant,
+  input  logic [WIDTH-1:0]     source_data [SOURCES],
+  input  logic [LANE_BITS-1:0] source_lane [SOURCES],
 
-  output logic                  slot_full,
-  output logic [WIDTH-1:0]      slot_data,
-  output logic [INDEX_BITS-1:0] slot_source,
-  input  logic                  slot_taken
+  output logic                 slot_full,
+  output logic [WIDTH-1:0]     slot_data,
+  output logic [LANE_BITS-1:0] slot_lane,
+  input  logic                 slot_taken
 );
 
-  logic [SOURCES-1:0]       grant_next;
-  logic [INDEX_BITS-1:0]    grant_index;
-  logic [INDEX_BITS-1:0]    last_served;
-  logic                     granted;
-  logic                     transfer;
-  logic [WIDTH-1:0]         selected;
-  logic [WIDTH-CLEARED-1:0] plain_bits;
+  logic [SOURCES-1:0]   grant_next;
+  logic [LANE_BITS-1:0] lane_next;
+  logic [LANE_BITS-1:0] last_served;
+  logic                 granted;
+  logic                 transfer;
+  logic [WIDTH-1:0]     selected;
 
-  // Pick the next waiting source after the one served last. The index wraps
-  // by overflow, so SOURCES must be 2 or 4.
+  // Serve the lanes in turn after the one served last. Sources come in lane
+  // order, so the next is the first waiting source past that lane, and
+  // failing that the first waiting source.
   always_comb begin
-    logic                  found;
-    logic [INDEX_BITS-1:0] candidate;
-    found       = 1'b0;
-    grant_next  = '0;
-    grant_index = last_served;
-    for (int offset = 1; offset <= SOURCES; offset++) begin
-      candidate = last_served + INDEX_BITS'(offset);
-      if (!found && source_valid[candidate]) begin
-        found                 = 1'b1;
-        grant_next[candidate] = 1'b1;
-        grant_index           = candidate;
+    logic found;
+    found      = 1'b0;
+    grant_next = '0;
+    lane_next  = last_served;
+    for (int source = 0; source < SOURCES; source++) begin
+      if (!found && source_valid[source] && (source_lane[source] > last_served)) begin
+        found              = 1'b1;
+        grant_next[source] = 1'b1;
+        lane_next          = source_lane[source];
+      end
+    end
+    for (int source = 0; source < SOURCES; source++) begin
+      if (!found && source_valid[source]) begin
+        found              = 1'b1;
+        grant_next[source] = 1'b1;
+        lane_next          = source_lane[source];
       end
     end
   end
 
-  // Grant from a register, load on the next edge, and hold until taken
+  // Grant from a register while empty, load on the next edge, and hold until
+  // taken. The taker's grant only clears the full bit, so that it reaches
+  // no other logic here.
   assign granted  = |source_grant;
   assign transfer = |(source_grant & source_valid);
 
@@ -61,7 +69,7 @@ module apc_top_merge_slot #(
       slot_full <= ~slot_taken;
     end else begin
       source_grant <= grant_next;
-      last_served  <= grant_index;
+      last_served  <= lane_next;
     end
   end
 
@@ -76,34 +84,16 @@ module apc_top_merge_slot #(
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      slot_source <= '0;
+      slot_lane <= '0;
     end else if (granted) begin
-      slot_source <= last_served;
+      slot_lane <= last_served;
     end
   end
 
   always_ff @(posedge clk) begin
     if (granted) begin
-      plain_bits <= selected[WIDTH-CLEARED-1:0];
+      slot_data <= selected;
     end
-  end
-
-  // Clear the top CLEARED bits at reset, so that a sideband never shows an
-  // unknown value
-  if (CLEARED > 0) begin : g_cleared
-    logic [CLEARED-1:0] cleared_bits;
-
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        cleared_bits <= '0;
-      end else if (granted) begin
-        cleared_bits <= selected[WIDTH-1 -: CLEARED];
-      end
-    end
-
-    assign slot_data = {cleared_bits, plain_bits};
-  end else begin : g_plain
-    assign slot_data = plain_bits;
   end
 
 endmodule

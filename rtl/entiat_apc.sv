@@ -62,9 +62,9 @@ module entiat_apc #(
   // Beam bus
   logic [7:0]   beam_lane_valid;
   logic [7:0]   beam_lane_ready;
-  logic [255:0] segment_data [4];
-  logic [3:0]   segment_last;
-  logic [3:0]   segment_commit;
+  logic [255:0] beam_lane_data [8];
+  logic [7:0]   beam_lane_last;
+  logic [7:0]   beam_lane_commit;
 
   // Result bus
   logic [7:0]   result_lane_valid;
@@ -108,9 +108,9 @@ module entiat_apc #(
   );
 
   apc_beam_dist u_beam_dist (
-    .clk_west       (clk_group[0]),
-    .clk_middle     (clk_group[2]),
+    .clk_group      (clk_group),
     .rst_n          (core_rst_n),
+    .lane_rst_n     (lane_rst_n),
     .beam_valid     (beam_valid),
     .beam_ready     (beam_ready),
     .beam_data      (beam_data),
@@ -122,15 +122,15 @@ module entiat_apc #(
     .commit_pending (commit_pending),
     .lane_valid     (beam_lane_valid),
     .lane_ready     (beam_lane_ready),
-    .segment_data   (segment_data),
-    .segment_last   (segment_last),
-    .segment_commit (segment_commit)
+    .lane_data      (beam_lane_data),
+    .lane_last      (beam_lane_last),
+    .lane_commit    (beam_lane_commit)
   );
 
   apc_result_merge u_result_merge (
-    .clk_middle   (clk_group[2]),
-    .clk_east     (clk_group[3]),
+    .clk_group    (clk_group),
     .rst_n        (core_rst_n),
+    .lane_rst_n   (lane_rst_n),
     .lane_valid   (result_lane_valid),
     .lane_ready   (result_lane_ready),
     .lane_data    (result_lane_data),
@@ -248,9 +248,9 @@ module entiat_apc #(
     .rst_n        (lane_rst_n[0]),
     .beam_valid   (beam_lane_valid[0]),
     .beam_ready   (beam_lane_ready[0]),
-    .beam_data    (segment_data[0]),
-    .beam_last    (segment_last[0]),
-    .beam_commit  (segment_commit[0]),
+    .beam_data    (beam_lane_data[0]),
+    .beam_last    (beam_lane_last[0]),
+    .beam_commit  (beam_lane_commit[0]),
     .result_valid (result_lane_valid[0]),
     .result_ready (result_lane_ready[0]),
     .result_data  (result_lane_data[0]),
@@ -272,9 +272,9 @@ module entiat_apc #(
     .rst_n        (lane_rst_n[1]),
     .beam_valid   (beam_lane_valid[1]),
     .beam_ready   (beam_lane_ready[1]),
-    .beam_data    (segment_data[0]),
-    .beam_last    (segment_last[0]),
-    .beam_commit  (segment_commit[0]),
+    .beam_data    (beam_lane_data[1]),
+    .beam_last    (beam_lane_last[1]),
+    .beam_commit  (beam_lane_commit[1]),
     .result_valid (result_lane_valid[1]),
     .result_ready (result_lane_ready[1]),
     .result_data  (result_lane_data[1]),
@@ -296,9 +296,9 @@ module entiat_apc #(
     .rst_n        (lane_rst_n[2]),
     .beam_valid   (beam_lane_valid[2]),
     .beam_ready   (beam_lane_ready[2]),
-    .beam_data    (segment_data[1]),
-    .beam_last    (segment_last[1]),
-    .beam_commit  (segment_commit[1]),
+    .beam_data    (beam_lane_data[2]),
+    .beam_last    (beam_lane_last[2]),
+    .beam_commit  (beam_lane_commit[2]),
     .result_valid (result_lane_valid[2]),
     .result_ready (result_lane_ready[2]),
     .result_data  (result_lane_data[2]),
@@ -320,9 +320,9 @@ module entiat_apc #(
     .rst_n        (lane_rst_n[3]),
     .beam_valid   (beam_lane_valid[3]),
     .beam_ready   (beam_lane_ready[3]),
-    .beam_data    (segment_data[1]),
-    .beam_last    (segment_last[1]),
-    .beam_commit  (segment_commit[1]),
+    .beam_data    (beam_lane_data[3]),
+    .beam_last    (beam_lane_last[3]),
+    .beam_commit  (beam_lane_commit[3]),
     .result_valid (result_lane_valid[3]),
     .result_ready (result_lane_ready[3]),
     .result_data  (result_lane_data[3]),
@@ -344,9 +344,9 @@ module entiat_apc #(
     .rst_n        (lane_rst_n[4]),
     .beam_valid   (beam_lane_valid[4]),
     .beam_ready   (beam_lane_ready[4]),
-    .beam_data    (segment_data[2]),
-    .beam_last    (segment_last[2]),
-    .beam_commit  (segment_commit[2]),
+    .beam_data    (beam_lane_data[4]),
+    .beam_last    (beam_lane_last[4]),
+    .beam_commit  (beam_lane_commit[4]),
     .result_valid (result_lane_valid[4]),
     .result_ready (result_lane_ready[4]),
     .result_data  (result_lane_data[4]),
@@ -368,9 +368,9 @@ module entiat_apc #(
     .rst_n        (lane_rst_n[5]),
     .beam_valid   (beam_lane_valid[5]),
     .beam_ready   (beam_lane_ready[5]),
-    .beam_data    (segment_data[2]),
-    .beam_last    (segment_last[2]),
-    .beam_commit  (segment_commit[2]),
+    .beam_data    (beam_lane_data[5]),
+    .beam_last    (beam_lane_last[5]),
+    .beam_commit  (beam_lane_commit[5]),
     .result_valid (result_lane_valid[5]),
     .result_ready (result_lane_ready[5]),
     .result_data  (result_lane_data[5]),
@@ -392,9 +392,9 @@ module entiat_apc #(
     .rst_n        (lane_rst_n[6]),
     .beam_valid   (beam_lane_valid[6]),
     .beam_ready   (beam_lane_ready[6]),
-    .beam_data    (segment_data[3]),
-    .beam_last    (segment_last[3]),
-    .beam_commit  (segment_commit[3]),
+    .beam_data    (beam_lane_data[6]),
+    .beam_last    (beam_lane_last[6]),
+    .beam_commit  (beam_lane_commit[6]),
     .result_valid (result_lane_valid[6]),
     .result_ready (result_lane_ready[6]),
     .result_data  (result_lane_data[6]),
@@ -416,9 +416,9 @@ module entiat_apc #(
     .rst_n        (lane_rst_n[7]),
     .beam_valid   (beam_lane_valid[7]),
     .beam_ready   (beam_lane_ready[7]),
-    .beam_data    (segment_data[3]),
-    .beam_last    (segment_last[3]),
-    .beam_commit  (segment_commit[3]),
+    .beam_data    (beam_lane_data[7]),
+    .beam_last    (beam_lane_last[7]),
+    .beam_commit  (beam_lane_commit[7]),
     .result_valid (result_lane_valid[7]),
     .result_ready (result_lane_ready[7]),
     .result_data  (result_lane_data[7]),

@@ -19,9 +19,9 @@ declare -A sources=(
   [tb_apc_elem_pipe]="apc_elem_pipe.sv"
   [tb_apc_test_clocks]="apc_clock_gate.sv apc_clock_mux.sv apc_test_clocks.sv"
   [tb_apc_regs]="apc_sync.sv apc_reset_sync.sv apc_regs.sv"
-  [tb_apc_beam_dist]="apc_reset_sync.sv apc_beam_dist.sv"
+  [tb_apc_beam_dist]="apc_reset_sync.sv apc_top_beam_slice.sv apc_beam_dist.sv"
   [tb_apc_result_merge]="apc_reset_sync.sv apc_top_merge_slot.sv apc_result_merge.sv"
-  [tb_apc_commit]="apc_sync.sv apc_reset_sync.sv apc_regs.sv apc_top_control_stage.sv apc_beam_dist.sv"
+  [tb_apc_commit]="apc_sync.sv apc_reset_sync.sv apc_regs.sv apc_top_control_stage.sv apc_top_beam_slice.sv apc_beam_dist.sv"
 )
 order=(tb_apc_elem_pipe tb_apc_test_clocks tb_apc_regs tb_apc_beam_dist tb_apc_result_merge tb_apc_commit)
 

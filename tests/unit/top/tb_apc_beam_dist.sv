@@ -28,16 +28,17 @@ module tb_apc_beam_dist;
   logic         commit_busy;
   logic [7:0]   commit_pending;
 
+  logic [7:0]   lane_rst_n;
   logic [7:0]   lane_valid;
   logic [7:0]   lane_ready = '0;
-  logic [255:0] segment_data [4];
-  logic [3:0]   segment_last;
-  logic [3:0]   segment_commit;
+  logic [255:0] lane_data [8];
+  logic [7:0]   lane_last;
+  logic [7:0]   lane_commit;
 
   // Reference state at the pins
   logic [7:0]   pending_model = '0;
   logic [7:0]   in_flight_model = '0;
-  logic [7:0]   retire_late = '0;
+  int           retire_at [8];
   int           count_model [8];
   beat_t        expected [8][$];
 
@@ -58,10 +59,20 @@ module tb_apc_beam_dist;
     .rst_n_sync (core_rst_n)
   );
 
+  // Reset each column's slices a cycle after the column to its west, as the
+  // row's column stages do for the lanes
+  logic [3:0] column_rst_n = '0;
+
+  always @(posedge clk) begin
+    column_rst_n <= {column_rst_n[2:0], core_rst_n};
+  end
+
+  assign lane_rst_n = {2{column_rst_n}};
+
   apc_beam_dist u_dut (
-    .clk_west       (clk),
-    .clk_middle     (clk),
+    .clk_group      ({4{clk}}),
     .rst_n          (core_rst_n),
+    .lane_rst_n     (lane_rst_n),
     .beam_valid     (beam_valid),
     .beam_ready     (beam_ready),
     .beam_data      (beam_data),
@@ -73,9 +84,9 @@ module tb_apc_beam_dist;
     .commit_pending (commit_pending),
     .lane_valid     (lane_valid),
     .lane_ready     (lane_ready),
-    .segment_data   (segment_data),
-    .segment_last   (segment_last),
-    .segment_commit (segment_commit)
+    .lane_data      (lane_data),
+    .lane_last      (lane_last),
+    .lane_commit    (lane_commit)
   );
 
   always #0.5 clk = ~clk;
@@ -87,22 +98,20 @@ module tb_apc_beam_dist;
     end
   endtask
 
-  function automatic int segment_of(input int lane);
-    return 2 * (lane / 4) + (lane % 4) / 2;
-  endfunction
-
   // Compare the pins, the lanes and the marks with the reference every edge
   always @(posedge clk) begin
     logic [7:0] retire;
-    retire = retire_late;
-    retire_late = '0;
     cycles++;
+    for (int lane = 0; lane < 8; lane++) begin
+      retire[lane] = (retire_at[lane] == cycles);
+    end
 
     if (!core_rst_n) begin
       pending_model   = '0;
       in_flight_model = '0;
       for (int lane = 0; lane < 8; lane++) begin
         count_model[lane] = 0;
+        retire_at[lane] = 0;
         expected[lane].delete();
       end
     end else begin
@@ -121,9 +130,7 @@ module tb_apc_beam_dist;
         if (lane_valid[lane] && lane_ready[lane]) begin
           beat_t got;
           beat_t want;
-          int    segment;
-          segment = segment_of(lane);
-          got = '{segment_data[segment], segment_last[segment], segment_commit[segment]};
+          got = '{lane_data[lane], lane_last[lane], lane_commit[lane]};
           delivered++;
           if (expected[lane].size() == 0) begin
             fail($sformatf("lane %0d got a beat that was never sent", lane));
@@ -134,12 +141,10 @@ module tb_apc_beam_dist;
                              lane, got.commit, got.last, want.commit, want.last));
             end
           end
+          // The report of a marked beat reaches the pins one cycle for each
+          // column it crosses, the lane's own included
           if (got.commit) begin
-            if ((lane % 4) >= 2) begin
-              retire_late[lane] = 1'b1;
-            end else begin
-              retire[lane] = 1'b1;
-            end
+            retire_at[lane] = cycles + lane % 4 + 1;
           end
         end
       end
@@ -278,6 +283,7 @@ module tb_apc_beam_dist;
     for (int lane = 0; lane < 8; lane++) begin
       count_model[lane] = 0;
       lane_stall[lane] = 0;
+      retire_at[lane] = 0;
       pulse_left[lane] = 0;
     end
     #20;
@@ -292,7 +298,7 @@ module tb_apc_beam_dist;
     $display("tb_apc_beam_dist: commits in mid-traffic");
     for (int round = 0; round < 30; round++) begin
       commit();
-      repeat ($urandom_range(5, 300)) @(negedge clk);
+      repeat ($urandom_range(20, 600)) @(negedge clk);
     end
     wait (accepted >= 4 * BEATS_PER_ROUND);
 

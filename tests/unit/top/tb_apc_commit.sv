@@ -39,11 +39,12 @@ module tb_apc_commit;
   logic [255:0] beam_data = '0;
   logic [2:0]   beam_id = '0;
   logic         beam_last = 1'b0;
+  logic [3:0]   column_rst_n = '0;
   logic [7:0]   lane_valid;
   logic [7:0]   lane_ready = '0;
-  logic [255:0] segment_data [4];
-  logic [3:0]   segment_last;
-  logic [3:0]   segment_commit;
+  logic [255:0] lane_data [8];
+  logic [7:0]   lane_last;
+  logic [7:0]   lane_commit;
 
   int           errors = 0;
   int           cycle = 0;
@@ -55,6 +56,8 @@ module tb_apc_commit;
   int           pulses_sent = 0;
   int           pulses_loaded = 0;
   int           lane_stall [8];
+  int           beats_accepted [8];
+  int           beats_delivered [8];
   int           rounds_done = 0;
   logic [7:0]   lane_hold = '0;
   logic [7:0]   beam_paused = '0;
@@ -106,10 +109,16 @@ module tb_apc_commit;
     .lane_error_out (status_error)
   );
 
+  // Reset each column a cycle after the column to its west, as the row's
+  // column stages do
+  always @(posedge clk) begin
+    column_rst_n <= {column_rst_n[2:0], core_rst_n};
+  end
+
   apc_beam_dist u_dist (
-    .clk_west       (clk),
-    .clk_middle     (clk),
+    .clk_group      ({4{clk}}),
     .rst_n          (core_rst_n),
+    .lane_rst_n     ({2{column_rst_n}}),
     .beam_valid     (beam_valid),
     .beam_ready     (beam_ready),
     .beam_data      (beam_data),
@@ -121,9 +130,9 @@ module tb_apc_commit;
     .commit_pending (commit_pending),
     .lane_valid     (lane_valid),
     .lane_ready     (lane_ready),
-    .segment_data   (segment_data),
-    .segment_last   (segment_last),
-    .segment_commit (segment_commit)
+    .lane_data      (lane_data),
+    .lane_last      (lane_last),
+    .lane_commit    (lane_commit)
   );
 
   always #0.5 clk = ~clk;
@@ -169,7 +178,6 @@ module tb_apc_commit;
   // Lanes as the ingress takes them: pin registers, committed words, and the
   // pulse's set loaded from the beat after its first one is registered
   for (genvar lane = 0; lane < 8; lane++) begin : g_lane
-    localparam int SEGMENT = 2 * (lane / 4) + (lane % 4) / 2;
     logic        beat_q = 1'b0;
     logic [31:0] beat_pulse;
     logic [31:0] beat_index;
@@ -189,9 +197,12 @@ module tb_apc_commit;
 
     always @(posedge clk) begin
       beat_q      <= lane_valid[lane] & lane_ready[lane];
-      beat_pulse  <= segment_data[SEGMENT][31:0];
-      beat_index  <= segment_data[SEGMENT][63:32];
-      beat_commit <= segment_commit[SEGMENT];
+      if (lane_valid[lane] && lane_ready[lane]) begin
+        beats_delivered[lane]++;
+      end
+      beat_pulse  <= lane_data[lane][31:0];
+      beat_index  <= lane_data[lane][63:32];
+      beat_commit <= lane_commit[lane];
       cfg_q       <= cfg_valid;
       cfg_addr_q  <= cfg_addr;
       cfg_data_q  <= cfg_data;
@@ -239,11 +250,16 @@ module tb_apc_commit;
     logic taken;
     for (int beam = 0; beam < 8; beam++) begin
       beam_left[beam] = 0;
+      beats_accepted[beam] = 0;
+      beats_delivered[beam] = 0;
     end
     wait (core_rst_n);
     forever begin
       @(posedge clk);
       taken = beam_valid && beam_ready;
+      if (taken) begin
+        beats_accepted[beam_id]++;
+      end
       if (taken && beam_data[63:32] == 0) begin
         first_cycle[beam_data[31:0]] = cycle;
       end
@@ -328,11 +344,13 @@ module tb_apc_commit;
       repeat ($urandom_range(0, 40)) @(posedge reg_clk);
       round_now = round;
       if (round == 0) begin
-        // Keep beam 5 between pulses over the commit, then stall its lane, so
-        // that the first marked pulse of beam 5 stays in flight
+        // Keep beam 5 between pulses over the commit, let its last beats reach
+        // the lane, then stall the lane, so that the first marked pulse of
+        // beam 5 stays in flight
         beam_paused[5] = 1'b1;
         wait (beam_left[5] == 0);
         access(1'b1, 12'h008, 32'd0);
+        wait (!(beam_valid && beam_id == 3'd5) && beats_delivered[5] == beats_accepted[5]);
         lane_hold[5] = 1'b1;
         beam_paused[5] = 1'b0;
       end else if (round == 1) begin

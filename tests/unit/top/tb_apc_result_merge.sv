@@ -30,6 +30,7 @@ module tb_apc_result_merge;
   int           received_total = 0;
   int           cycles = 0;
   logic         saturate = 1'b0;
+  logic         quiet = 1'b0;
   logic         stall_output = 1'b0;
   int           window_start [8];
   int           stall_hold = 0;
@@ -41,10 +42,18 @@ module tb_apc_result_merge;
     .rst_n_sync (core_rst_n)
   );
 
+  // Reset each column's slots a cycle after the column to its west, as the
+  // row's column stages do for the lanes
+  logic [3:0] column_rst_n = '0;
+
+  always @(posedge clk) begin
+    column_rst_n <= {column_rst_n[2:0], core_rst_n};
+  end
+
   apc_result_merge u_dut (
-    .clk_middle   (clk),
-    .clk_east     (clk),
+    .clk_group    ({4{clk}}),
     .rst_n        (core_rst_n),
+    .lane_rst_n   ({2{column_rst_n}}),
     .lane_valid   (lane_valid),
     .lane_ready   (lane_ready),
     .lane_data    (lane_data),
@@ -76,21 +85,24 @@ module tb_apc_result_merge;
     return data;
   endfunction
 
-  // Lanes offer beats and hold each one until it is taken
+  // Lanes offer beats and hold each one until it is taken. A lane drops its
+  // beat when its own reset, one column a cycle behind the core's, arrives.
   always @(posedge clk) begin
     logic [7:0] taken;
+    logic [7:0] lane_reset;
     taken = lane_valid & lane_ready;
+    lane_reset = ~{2{column_rst_n}};
     cycles++;
     #0.1;
     for (int lane = 0; lane < 8; lane++) begin
-      if (!core_rst_n) begin
+      if (!core_rst_n || lane_reset[lane]) begin
         lane_valid[lane] = 1'b0;
       end else if (taken[lane] || !lane_valid[lane]) begin
         if (taken[lane]) begin
           sent[lane]++;
         end
         lane_valid[lane] = 1'b0;
-        if (sent[lane] < BEATS_PER_LANE && (saturate || $urandom_range(0, 2) == 0)) begin
+        if (sent[lane] < BEATS_PER_LANE && !quiet && (saturate || $urandom_range(0, 2) == 0)) begin
           lane_valid[lane] = 1'b1;
           lane_data[lane]  = beat_data(lane, sent[lane]);
           lane_last[lane]  = (sent[lane] % 5) == 4;
@@ -202,6 +214,27 @@ module tb_apc_result_merge;
     @(negedge clk);
     if (result_valid !== 1'b0) begin
       fail("result_valid high after the reset");
+    end
+
+    // The shortest core reset clears the slots of column 3 after the output
+    // slot's own synchronizer has let go, so the output slot must wait for them.
+    $display("tb_apc_result_merge: shortest reset with every slot full");
+    saturate   = 1'b1;
+    stall_hold = 60;
+    repeat (40) @(negedge clk);
+    quiet = 1'b1;
+    @(posedge clk);
+    #0.1;
+    rst_n = 1'b0;
+    #0.2;
+    rst_n = 1'b1;
+    wait (core_rst_n);
+    stall_hold = 0;
+    repeat (60) begin
+      @(negedge clk);
+      if (result_valid) begin
+        fail("a beat from before the reset reached the link");
+      end
     end
     $display("tb_apc_result_merge: %0d beats received in %0d cycles", received_total, cycles);
 
