@@ -50,5 +50,26 @@ for {set index 0} {$index < 8} {incr index} {
     [expr {1.0 * $placed_x / $dbu}] [expr {1.0 * $placed_y / $dbu}]]
 }
 
+# Keep logic out of the channels
+# The channels carry the grid and clock buffers. Without a blockage, global placement pulls link logic
+# into them, and its wires then need more tracks than a 10 um channel has. The blockages are soft, so
+# the clock tree and repair may still put buffers there.
+set south_top [expr {$south_y + $height}]
+set north_top [expr {$north_y + $height}]
+set blockages 0
+for {set column 0} {$column < 3} {incr column} {
+  set left [[lindex $lanes $column] getBBox]
+  set right [[lindex $lanes [expr {$column + 1}]] getBBox]
+  set blockage [odb::dbBlockage_create $block [$left xMax] $south_y [$right xMin] $north_top]
+  $blockage setSoft
+  incr blockages
+}
+set west [[lindex $lanes 0] getBBox]
+set east [[lindex $lanes 3] getBBox]
+set blockage [odb::dbBlockage_create $block [$west xMin] $south_top [$east xMax] $north_y]
+$blockage setSoft
+incr blockages
+puts "soft blockages over $blockages channels"
+
 # Pin the link and element-bus registers to their edges and strips
 source [file join $::env(FLOW_SCRIPTS) top_regions.tcl]
