@@ -2,8 +2,8 @@ Runs
 ====
 
 Each row is one run of the flow on the project's RTL.
-Times are in ps at the SS corner with 5% derates (10% on the SRAMs) and 3% uncertainty, with ideal clocks, after the stage named.
-No run has reached the clock tree or routing, so there is no DRC count yet.
+Times are in ps at the SS corner with 5% derates (10% on the SRAMs) and 3% uncertainty, after the stage named, with ideal clocks before the clock tree.
+The overflow of run 11 counts tracks over the global router's adjusted capacity. The DRC count is the router's own until a sign-off run gives its figure.
 Runs 1 and 2 brought the flow up on a stand-in netlist that is not part of the repository, and are left out.
 Run 3 placed the top's own RTL with the stand-in's lane views.
 
@@ -22,6 +22,10 @@ run level RTL                                       stage              WNS     T
 10a top   column stages, regions for link pins      detailed placement failed  n/a       n/a   n/a      n/a        DPL-0036 on 1,342 cells
 10b top   regions snapped to rows                   detailed placement -2,966  -570,511  -16.8 n/a      6,203 um2  68,534 placed
 10  top   regions for the element bus only          detailed placement -454.5  -46,926   +2.1  n/a      5,993 um2  65,919 placed
+11  lane  run 10                                    clock tree         +24.3   0         +31.2 n/a      16,043 um2 108,067 placed
+11  lane  run 10                                    global route       +15.1   0         +32.2 730      16,166 um2 109,445 placed
+11  lane  run 10                                    hold ECO, routed   +20.7   0         +14.3 0 DRC    16,205 um2 109,948 placed
+11  lane  sign-off of the routed lane               sign-off           +24.6   0         +13.7 0 DRC    16,205 um2 93,680 synthesized
 === ===== ========================================= ================== ======= ========= ===== ======== ========== =========================
 
 Run 10 is at commit ``7bee871``. The records below give the cause and the fix of each run that decided something.
@@ -29,3 +33,4 @@ Run 10 is at commit ``7bee871``. The records below give the cause and the fix of
 * ``lane_size.rst``: runs 4 to 10, the lane's size and outline.
 * ``lane_timing.rst``: runs 4 to 10, the lane's placed timing.
 * ``top_timing.rst``: runs 7 to 10, the top's placed timing.
+* ``lane_route.rst``: run 11, the lane's clock tree, routing, hold ECO and first sign-off.
