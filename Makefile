@@ -78,9 +78,9 @@ ci: check-model function-checks flow-ci equiv-lane verify-ci early
 # Each level's command and own checks run even where an earlier one failed, and any failure fails the target.
 signoff: all
 	@status=0; \
-	$(SIGNOFF) run signoff/apc_lane.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT)/apc_lane || status=1; \
+	$(SIGNOFF) run signoff/apc_lane.toml -j $(NUM_CORES) --record --out $(SIGNOFF_OUT)/apc_lane || status=1; \
 	$(MAKE) --no-print-directory layout-targets-lane scan-shift-lane xcheck || status=1; \
-	$(SIGNOFF) run signoff/entiat_apc.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT)/entiat_apc || status=1; \
+	$(SIGNOFF) run signoff/entiat_apc.toml -j $(NUM_CORES) --record --out $(SIGNOFF_OUT)/entiat_apc || status=1; \
 	$(MAKE) --no-print-directory scan-shift-top || status=1; \
 	exit $$status
 .PHONY: signoff

@@ -2,6 +2,10 @@
 include = "signoff/apc_lane.limits.toml"
 design = "designs/apc_lane.json"
 
+# The workload needs two full pulses, about 490,000 cycles, which the routed netlist does not finish
+# within the command's own time-out.
+patience = 3
+
 [files]
 synth = "build/apc_lane/synth/apc_lane.v"
 def = "build/apc_lane/final/apc_lane.def"

@@ -2,6 +2,10 @@
 include = "signoff/entiat_apc.limits.toml"
 design = "design.json"
 
+# The workload needs two full pulses, about 490,000 cycles, which the routed netlist does not finish
+# within the command's own time-out.
+patience = 3
+
 [files]
 synth = "build/entiat_apc/synth/entiat_apc.v"
 def = "build/entiat_apc/final/entiat_apc.def"
