@@ -1,4 +1,4 @@
-# Strip regions for the element bus's registers
+# Strip regions for the element bus and the column stages
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -28,7 +28,7 @@ proc pin_region {name patterns x_low y_low x_high y_high} {
   foreach inst [$block getInsts] {
     set inst_name [$inst getName]
     foreach pattern $patterns {
-      if {[string match $pattern $inst_name]} {
+      if {[string match $pattern [string map {\\ {}} $inst_name]]} {
         $group addInst $inst
         incr count
         break
@@ -36,9 +36,9 @@ proc pin_region {name patterns x_low y_low x_high y_high} {
     }
   }
   if {$count == 0} {
-    utl::error FLW 941 "region $name matches no register"
+    utl::error FLW 941 "region $name matches no cell"
   }
-  puts "region $name: $count registers"
+  puts "region $name: $count cells"
 }
 
 set x_min [$core xMin]
@@ -50,13 +50,30 @@ set north_low [expr {$y_max - $strip}]
 set south_high [expr {$y_min + $strip}]
 
 # Keep the element bus's first and last stages at the pins, and the middle stages at one and two thirds
-# of the width, so that each stage spans a third of the die, as the plan places them.
-foreach row {north south} y_low [list $north_low $y_min] y_high [list $y_max $south_high] {
+# of the width, so that each stage spans a third of the die, as the plan places them. The element bus
+# takes the outer half of each strip and the column stages the inner half by the lanes' pins,
+# because the detailed placer cannot legalize two groups' cells where their regions overlap.
+set half [expr {$strip / 2}]
+foreach row {north south} y_low [list [expr {$y_max - $half}] $y_min] y_high [list $y_max [expr {$y_min + $half}]] {
   pin_region elem_stage1_$row [list "u_elem_pipe.stage1_${row}*"] $x_min $y_low [expr {$x_min + $side}] $y_high
   pin_region elem_stage4_$row [list "u_elem_pipe.stage4_${row}*"] [expr {$x_max - $side}] $y_low $x_max $y_high
   foreach stage {2 3} share {1 2} {
     set centre [expr {$x_min + $share * $width / 3}]
     pin_region elem_stage${stage}_$row [list "u_elem_pipe.stage${stage}_${row}*"] \
       [expr {$centre - $reach}] $y_low [expr {$centre + $reach}] $y_high
+  }
+}
+
+# Keep each row's column stages in the row's strip
+# The column stage over column k drives lane k's reset and configuration pins, so it stays over its lane.
+# Each row's control stage is left free, so that it settles between the registers in the south strip and
+# column stage 0. Brackets in the patterns are escaped, since they would otherwise match a set of
+# characters.
+foreach row {0 1} y_low [list $north_low [expr {$y_min + $half}]] y_high [list [expr {$y_max - $half}] $south_high] \
+    lanes {{0 1 2 3} {4 5 6 7}} {
+  foreach column {0 1 2 3} {
+    set lane [[$block findInst u_lane[lindex $lanes $column]] getBBox]
+    pin_region column_stage_${row}_$column [list "g_row\\\[$row\\\].g_column\\\[$column\\\].u_stage.*"] \
+      [$lane xMin] $y_low [$lane xMax] $y_high
   }
 }
