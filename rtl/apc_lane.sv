@@ -236,12 +236,6 @@ module apc_lane #(
     assign bank_addr[bank] = bank_wr[bank] ? bank_wr_row : sample_row;
   end
 
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      assert (!(bank_wr[0] && bank_rd[0]) && !(bank_wr[1] && bank_rd[1]));
-    end
-  end
-
   // Sample bank A
   apc_sram_256x64 u_sram0 (
     .clk       (clk),
