@@ -2,6 +2,7 @@
   "top": "apc_lane",
   "files": [
     "rtl/apc_solver_schedule_pkg.sv",
+    "rtl/apc_clock_gate.sv",
     "rtl/apc_cmac.sv",
     "rtl/apc_covariance.sv",
     "rtl/apc_covariance_noise.sv",
@@ -34,7 +35,6 @@
     "top": "entiat_apc_tb",
     "files": [
       "rtl/apc_beam_dist.sv",
-      "rtl/apc_clock_gate.sv",
       "rtl/apc_clock_mux.sv",
       "rtl/apc_elem_pipe.sv",
       "rtl/apc_regs.sv",

@@ -204,7 +204,8 @@ their addition together with the combination of the four products, the negation 
 the accumulator, the magnitude count and the normalization, which writes the store.
 The multiplier splits each multiplier mantissa into a signed high half and an unsigned low half of 10 bits,
 so its first stage forms eight 20 x 10 products and its second stage adds them. The result is the exact product, as before the split.
-The reciprocal takes one cycle to read the pivot and ten radix-4 steps of two quotient bits each.
+The reciprocal takes one cycle to read the pivot and ten radix-4 steps of two quotient bits each,
+and at most two pivots may issue within any ten cycles.
 Each MAC keeps one accumulator for each cell copy, so terms of the two cells can alternate on one MAC,
 while the terms of one cell's accumulation stay in order on one MAC with no other accumulation of that cell between them.
 A single product bypasses the accumulator.
@@ -249,16 +250,17 @@ Structure
 
 ``apc_solver`` holds the matrix store, the MACs (``apc_cmac``), the reciprocal and the program,
 so the builder's column signals of *Lane units and number formats* are ports of ``apc_solver``.
-It adds one port to that page's list:
+It adds two ports to that page's list:
 
-============ ========= ===== ===================================================================================
-port         direction width use
-============ ========= ===== ===================================================================================
-``scan_en``  in        1     forces the multiplier operands to zero, so that scan data does not ripple through them
-============ ========= ===== ===================================================================================
+============= ========= ===== ===================================================================================
+port          direction width use
+============= ========= ===== ===================================================================================
+``scan_en``   in        1     forces the multiplier operands to zero, so that scan data does not ripple through them
+``test_mode`` in        1     opens every clock gate of the solver in shift and capture, so that scan reaches every flop
+============= ========= ===== ===================================================================================
 
-Each cell copy is a set of 67 registers of one ``cfloat`` each. The hand-off fills the entries, ``V_0``, ``z_0`` and the samples,
-and the solver overwrites its copy in place.
+The stored values of both cells in flight share one register file.
+The schedule names each value by a slot of its cell, which orders the in-place updates while the schedule is built:
 
 =========== ======== ===================================================================================
 slots       count    contents
@@ -271,17 +273,47 @@ slots       count    contents
 59 to 66    8        ``y_j``, then ``u_j``, then ``w_j``, and ``t`` in slot 66
 =========== ======== ===================================================================================
 
+``model/apc_schedule.py`` then places every value of each copy in a register of the file.
+A value holds its register from the cycle after its write to its last read, on a circle of ``2T`` cycles on which copy 1 runs ``T`` cycles behind copy 0,
+and a register takes a new value once the last read of the value before it has issued.
+A value whose life fits in ``T`` cycles can use one register for both copies.
+The allocation tries 64 greedy orders and keeps the one with the fewest cells by its own estimate (flops, read inputs and write sources),
+and the script replays six cells in a row to check that every read finds its own cell's value.
+Values that no operation reads (the builder's ``C_10`` and the helper ``v_7,6``) get no register, and the term that forms ``v_7,6`` is not issued.
+``z_0`` is the converted ``s_0``, which stays fixed through the pulse, so the MACs read it from the store's own register as they read ``s_1`` to ``s_7`` and ``rho``.
+
+=============== ========= ======== ============================
+``SOLVER_MACS`` registers bits     read inputs on the MAC ports
+=============== ========= ======== ============================
+2               94        4,132    238
+1               76        3,408    126
+=============== ========= ======== ============================
+
+A register that holds only ``C_jj``, ``D_j`` or ``R_j`` stores the exponent and the real part (28 bits).
+The builder always delivers its diagonal with ``Q = 0``, so the store keeps no imaginary part for the builder's diagonal either.
+
+Each register is wired only to the sources that write it: the hand-off with one builder entry or sample for each copy, MAC 0, MAC 1 and the reciprocal.
+The schedule never lets two of them meet on one register in one cycle.
+Every register has its own clock gate (``apc_clock_gate``), which opens only in a cycle that writes it, so a register with one source needs no multiplexer.
+The program gives register numbers directly, and its table is indexed by the phase and the toggle,
+because a term of the older cell addresses the copy that the toggle does not name.
+Result tags carry the destination register, and the reciprocal's tag carries the register of its ``R_j``.
+
 Each MAC reads three operands (multiplicand, multiplier and addend).
-The first registered level selects the copy and the source together, among the sources that the program reads on that MAC and port
-for the configured ``SOLVER_MACS``. The second level takes the matched-filter operands in place of the store's during a matched-filter pass.
-The copies are written by each MAC's normalizer, by the reciprocal and by the hand-off.
-Each MAC is wired only to the slots that its program writes, and the reciprocal only to the ``R`` slots, which store no imaginary part.
-The schedule never lets two writes meet on one slot.
+The first registered level selects among the sources that the program reads on that MAC and port for the configured ``SOLVER_MACS``,
+and takes the matched-filter operands in their place during a matched-filter pass. The second level only registers the operands for the multipliers.
 The builder's copy finds its largest exponent in three registered steps and registers the normalized exponents in a fourth,
 so a matrix can be handed off from the sixth cycle after its column arrived.
-The read and write masks are generated with the program (``READS_MACS1``, ``READS_MACS2``, ``WRITES_MACS1`` and ``WRITES_MACS2`` in the schedule package).
-The matched filter keeps its values outside the cell copies. Each MAC's latest sum ``S(l)``, ``|s|^2`` and ``R_s`` have registers of their own,
+The register file's wiring is generated with the program (``READS_MACS*``, ``WRITES_MACS*``, ``LOADS_MACS*``, ``REAL_MACS*`` and ``PIVOTS_MACS*``
+in the schedule package), so you must run ``python3 model/apc_schedule.py --program rtl`` after any change of the schedule.
+
+The matched filter keeps its values outside the register file. Each MAC's latest sum ``S(l)``, ``|s|^2`` and ``R_s`` have registers of their own,
 and the reciprocal takes ``|s|^2`` from its register in place of a pivot.
+Each MAC keeps its two accumulators behind clock gates, one for each copy.
+Results leave in cell order, so ``x_cell`` is the count of results that the pass has delivered.
+
+The reciprocal has two units that take the pivots in turn and run the ten steps in place.
+The schedule keeps at most two pivots within any ten cycles, so a pivot always finds a unit that is free or gives its result in that cycle.
 
 Unit test
 ---------

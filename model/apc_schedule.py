@@ -24,7 +24,8 @@ at the end of cycle 0):
   so a cell takes 9 / SOLVER_MACS cycles. MAC 0's first frame forms |s|^2,
   whose reciprocal R_s is read by the first single product.
 * A reciprocal issued in cycle c reads its pivot in c, and its result can be
-  read from cycle c + 11. One reciprocal issues a cycle.
+  read from cycle c + 11. One reciprocal issues a cycle, and at most two
+  issue within any ten cycles, one for each of the reciprocal's two units.
 * A new cell is handed off every P cycles into the copy freed by the cell
   before the last, so a cell's reads and writes of its copy must all fall in
   cycles 1 to 2P - 1.
@@ -37,6 +38,7 @@ import sys
 SIZE = 8
 MAC_LATENCY = 8
 RECIP_LATENCY = 11
+RECIP_UNITS = 2
 WRITE_DELAY = MAC_LATENCY - 1
 JITTER = 10.0
 
@@ -49,7 +51,7 @@ MATCHED_FRAME = 9
 MATCHED_TERMS = 8
 MATCHED_OFFSETS = {1: [0], 2: [0, 4]}
 
-# Slot numbering inside one cell copy
+# Slots of one cell's values, which order the in-place updates of the schedule
 M_BASE = 0
 DIAG_BASE = 28
 V_BASE = 36
@@ -57,9 +59,6 @@ R_BASE = 43
 Z_BASE = 51
 U_BASE = 59
 SLOTS = 67
-WAVE_SOURCE = SLOTS
-RHO_SOURCE = SLOTS + 8
-SOURCES = SLOTS + 9
 
 
 def m_index(i, j):
@@ -351,12 +350,17 @@ class Schedule:
         if ready is None:
             return False
         cycle = ready
-        while cycle % self.period in self.recip_busy:
+        while cycle % self.period in self.recip_busy or not self.recip_unit_free(cycle):
             cycle += 1
         self.recip_busy.add(cycle % self.period)
         self.recip_issue[value] = cycle
         self.ready[value] = cycle + RECIP_LATENCY
         return True
+
+    def recip_unit_free(self, cycle):
+        """True while fewer than RECIP_UNITS reciprocals issue in the ten cycles up to this one."""
+        window = {(cycle - back) % self.period for back in range(RECIP_LATENCY - 1)}
+        return len(window & self.recip_busy) < RECIP_UNITS
 
     def heights(self):
         """Longest path from each value to the result, for priorities."""
@@ -448,6 +452,9 @@ class Schedule:
                 assert self.available(op.addend) <= op.start, (op.name, op.addend)
         cycles = [cycle % self.period for cycle in self.recip_issue.values()]
         assert len(cycles) == len(set(cycles))
+        for cycle in range(self.period):
+            window = {(cycle - back) % self.period for back in range(RECIP_LATENCY - 1)}
+            assert len(window & set(cycles)) <= RECIP_UNITS, ("reciprocal units", cycle)
         for mac in range(self.macs):
             spans = sorted(self.spans[mac])
             for first, second in zip(spans, spans[1:]):
@@ -539,19 +546,203 @@ def pulse_cycles(period, macs, cells=CELLS):
     return matched + adaptive
 
 
-# Program table
+# Register file
+#
+# The stored values of both cells in flight share one file of registers. Each
+# value of a cell in copy c (the copy is the toggle at its hand-off) occupies
+# its register from the cycle after its write to its last read, counted on a
+# circle of 2P cycles on which copy 1 runs P cycles behind copy 0. A register
+# can take another value once the last read of the one before has issued,
+# and a value whose life fits in P cycles can keep one register for both
+# copies. Every register and every read port is wired only where the
+# allocation needs it.
 
 RULES = {"single": 0, "factor": 1, "subst": 2, "output": 3, "result": 4}
 PROGRAM_BITS = 48
+RECIP_BITS = 16
+CODE_BITS = 7
+ALLOCATION_SEEDS = 64
+
+# Load codes: builder entries by entry_index(column, row), then the samples
+SAMPLE_LOAD = 36
+NO_LOAD = 255
+
+# Estimated cells of a register: for each bit a flop with its inverter, half a cell for each read port
+# and one for each write source after the first, and a clock gate for the register
+FLOP_CELLS = 2.0
+READ_CELLS = 0.5
+SOURCE_CELLS = 1.0
+GATE_CELLS = 2.0
+REAL_BITS = 28
+COMPLEX_BITS = 48
 
 
-def source_code(value):
+def builder_entry(column, row):
+    return column * (column + 1) // 2 + row
+
+
+def load_code(value):
+    """The hand-off's source of a loaded value, or None."""
+    kind = value[0]
+    if kind == "C":
+        return builder_entry(value[1], value[2])
+    if kind == "Cd":
+        return builder_entry(value[1], value[1])
+    if value == ("a", 1, 0):
+        return builder_entry(1, 0)
+    if kind == "y":
+        return SAMPLE_LOAD + value[1]
+    return None
+
+
+def real_value(value):
+    return value[0] in ("Cd", "D", "R")
+
+
+def loaded_values():
+    values = [("Cd", j) for j in range(SIZE)] + [("y", j) for j in range(SIZE)]
+    values += [("C", i, j) for i in range(SIZE) for j in range(i)]
+    values.append(("a", 1, 0))
+    return values
+
+
+def shared_value(value):
+    """True for a value that the MACs read from outside the register file: s_j, rho and z_0 (the converted s_0)."""
+    value = canonical(value)
+    return value[0] in ("s", "rho") or value == ("z", 0)
+
+
+def stored_values(schedule):
+    """Each value that is read, with its write cycle, its writer and its reads as (cycle, port)."""
+    writes = {}
+    for value in loaded_values():
+        writes[value] = (0, ("load", load_code(value)))
+    for op in schedule.ops:
+        if op.kind != "result":
+            writes[canonical(op.dest)] = (op.cycles[-1] + WRITE_DELAY, ("mac", op.mac))
+    for value, cycle in schedule.recip_issue.items():
+        writes[value] = (cycle + RECIP_LATENCY - 1, ("recip", 0))
+
+    reads = {}
+
+    def add_read(value, cycle, port):
+        if not shared_value(value):
+            reads.setdefault(canonical(value), []).append((cycle, port))
+
+    for op in schedule.ops:
+        for index, (a, b, _, _) in enumerate(op.terms):
+            add_read(a, op.cycles[index], (op.mac, 0))
+            add_read(b, op.cycles[index], (op.mac, 1))
+        if op.addend is not None:
+            add_read(op.addend, op.start, (op.mac, 2))
+    for value, cycle in schedule.recip_issue.items():
+        add_read(("D", value[1]), cycle, ("pivot", 0))
+
+    values = {}
+    for value, (write, writer) in writes.items():
+        if value in reads:
+            last = max(cycle for cycle, _ in reads[value])
+            assert last > write, (value, write, last)
+            values[value] = {"write": write, "last": last, "writer": writer, "reads": reads[value]}
+    return values
+
+
+def register_cells(register):
+    width = REAL_BITS if register["real"] else COMPLEX_BITS
+    sources = len(register["sources"])
+    return width * (FLOP_CELLS + READ_CELLS * len(register["ports"]) + SOURCE_CELLS * (sources - 1)) + GATE_CELLS
+
+
+def allocate_once(values, period, seed):
+    """Greedy allocation, longest lives first, each into the register where it adds the fewest cells."""
+    rng = random.Random(seed)
+    circle = 2 * period
+    lives = []
+    for value, life in values.items():
+        for copy in (0, 1):
+            jitter = rng.uniform(0, 3 * JITTER) if seed else 0.0
+            lives.append((-(life["last"] - life["write"]) + jitter, life["write"] + copy * period, value, copy))
+    lives.sort(key=lambda item: (item[0], item[1], str(item[2]), item[3]))
+
+    registers = []
+    place = {}
+    for _, _, value, copy in lives:
+        life = values[value]
+        begin = life["write"] + copy * period
+        busy = {cycle % circle for cycle in range(begin + 1, life["last"] + copy * period + 1)}
+        wanted = {"busy": busy, "ports": {port for _, port in life["reads"]},
+                  "sources": {life["writer"]}, "real": real_value(value)}
+        best = (register_cells(wanted), None)
+        for index, register in enumerate(registers):
+            if register["busy"] & busy:
+                continue
+            merged = {"ports": register["ports"] | wanted["ports"],
+                      "sources": register["sources"] | wanted["sources"],
+                      "real": register["real"] and wanted["real"]}
+            added = register_cells(merged) - register_cells(register)
+            if added < best[0]:
+                best = (added, index)
+        if best[1] is None:
+            registers.append({"busy": set(), "ports": set(), "sources": set(), "real": True, "loads": [None, None]})
+            index = len(registers) - 1
+        else:
+            index = best[1]
+        register = registers[index]
+        register["busy"] |= busy
+        register["ports"] |= wanted["ports"]
+        register["sources"] |= wanted["sources"]
+        register["real"] = register["real"] and wanted["real"]
+        if life["writer"][0] == "load":
+            register["loads"][copy] = life["writer"][1]
+        place[value, copy] = index
+    return registers, place
+
+
+def allocate(schedule):
+    """The cheapest of a fixed set of greedy allocations, and its check."""
+    values = stored_values(schedule)
+    best = None
+    for seed in range(ALLOCATION_SEEDS):
+        registers, place = allocate_once(values, schedule.period, seed)
+        cells = sum(register_cells(register) for register in registers)
+        if best is None or cells < best[0]:
+            best = (cells, registers, place)
+    _, registers, place = best
+    check_registers(schedule, values, place)
+    return {"values": values, "registers": registers, "place": place}
+
+
+def check_registers(schedule, values, place):
+    """Replay six cells in a row and check that every read finds its own cell's value."""
+    period = schedule.period
+    events = []
+    for cell in range(6):
+        copy = cell % 2
+        for value, life in values.items():
+            register = place[value, copy]
+            events.append((cell * period + life["write"], 1, register, (value, cell)))
+            for cycle, _ in life["reads"]:
+                events.append((cell * period + cycle, 0, register, (value, cell)))
+    contents = {}
+    writes_at = set()
+    for time, kind, register, held in sorted(events, key=lambda event: (event[0], event[1])):
+        if kind == 1:
+            assert (time, register) not in writes_at, ("two writes", time, register)
+            writes_at.add((time, register))
+            contents[register] = held
+        elif held[1] >= 2:
+            assert contents.get(register) == held, ("read", time, register, held, contents.get(register))
+
+
+def source_code(value, copy, allocation, layout):
     source = source_of(value)
-    if source[0] == "slot":
-        return source[1]
+    if canonical(value) == ("z", 0):
+        return layout["converted"]
     if source[0] == "wave":
-        return WAVE_SOURCE + source[1]
-    return RHO_SOURCE
+        return layout["wave"] + source[1]
+    if source[0] == "rho":
+        return layout["rho"] + copy
+    return allocation["place"][canonical(value), copy]
 
 
 def raw_entry(value):
@@ -560,40 +751,62 @@ def raw_entry(value):
     return value[0] == "C" or value == ("a", 1, 0)
 
 
-def issue_records(schedule):
-    """Per (phase, MAC) the term that issues, as a dict of fields."""
+def issue_records(schedule, allocation, layout):
+    """Per (phase, toggle, MAC) the term that issues, as a dict of fields.
+
+    The toggle is the copy of the younger cell, so a term of the older cell
+    reads and writes the other copy. A term whose result no one reads is left
+    out.
+    """
     records = {}
     for op in schedule.ops:
+        if op.kind != "result" and canonical(op.dest) not in allocation["values"]:
+            continue
         for index, (a, b, conj, negate) in enumerate(op.terms):
             cycle = op.cycles[index]
+            older = int(cycle >= schedule.period)
             first = index == 0
             last = index == op.length - 1
-            rule = op.rule
-            rule_i = op.row if op.rule == "factor" else (op.row if op.rule == "subst" else 0)
+            rule_i = op.row if op.rule in ("factor", "subst") else 0
             rule_j = op.col if op.rule == "factor" else 0
             if op.kind == "pivot":
                 rule_i = op.row
                 rule_j = op.row
             addend = op.addend if first else None
-            records[cycle % schedule.period, op.mac] = {
-                "older": int(cycle >= schedule.period),
-                "a": source_code(a),
-                "b": source_code(b),
-                "c": source_code(addend) if addend is not None else 0,
-                "has_addend": int(addend is not None),
-                "conj_a": int(conj) ^ int(raw_entry(a)),
-                "conj_c": int(addend is not None and raw_entry(addend)),
-                "negate": int(negate),
-                "first": int(first),
-                "last": int(last),
-                "single": int(op.rule in ("single", "result")),
-                "real": int(op.real),
-                "rule": RULES[op.rule],
-                "rule_i": rule_i,
-                "rule_j": rule_j,
-                "dest": slot_of(op.dest) if op.kind != "result" else 0,
-                "result": int(op.kind == "result"),
-            }
+            for toggle in (0, 1):
+                copy = toggle ^ older
+                records[cycle % schedule.period, toggle, op.mac] = {
+                    "older": older,
+                    "a": source_code(a, copy, allocation, layout),
+                    "b": source_code(b, copy, allocation, layout),
+                    "c": source_code(addend, copy, allocation, layout) if addend is not None else 0,
+                    "has_addend": int(addend is not None),
+                    "conj_a": int(conj) ^ int(raw_entry(a)),
+                    "conj_c": int(addend is not None and raw_entry(addend)),
+                    "negate": int(negate),
+                    "first": int(first),
+                    "last": int(last),
+                    "single": int(op.rule in ("single", "result")),
+                    "real": int(op.real),
+                    "rule": RULES[op.rule],
+                    "rule_i": rule_i,
+                    "rule_j": rule_j,
+                    "dest": allocation["place"][canonical(op.dest), copy] if op.kind != "result" else 0,
+                    "result": int(op.kind == "result"),
+                }
+    return records
+
+
+def recip_records(schedule, allocation):
+    """Per (phase, toggle) the pivot register and the register that takes its reciprocal."""
+    records = {}
+    for value, cycle in schedule.recip_issue.items():
+        older = int(cycle >= schedule.period)
+        for toggle in (0, 1):
+            copy = toggle ^ older
+            pivot = allocation["place"][canonical(("D", value[1])), copy]
+            dest = allocation["place"][value, copy]
+            records[cycle % schedule.period, toggle] = (1 << 15) | (older << 14) | (pivot << 7) | dest
     return records
 
 
@@ -613,23 +826,49 @@ def record_word(record):
     return word, width
 
 
-def read_masks(schedule):
+def source_layout(allocations):
+    """Source codes: the registers, then the waveform taps, the converted s_0 and rho of each copy."""
+    registers = max(len(allocation["registers"]) for allocation in allocations)
+    layout = {"registers": registers, "wave": registers, "converted": registers + SIZE, "rho": registers + SIZE + 1,
+              "sources": registers + SIZE + 3}
+    assert layout["sources"] <= 1 << CODE_BITS
+    return layout
+
+
+def read_masks(schedule, allocation, layout):
     """Per MAC and port, the sources that the program reads."""
     masks = [[0, 0, 0] for _ in range(2)]
-    for (_, mac), record in issue_records(schedule).items():
+    for (_, _, mac), record in issue_records(schedule, allocation, layout).items():
         for index, port in enumerate(("a", "b", "c")):
             if port != "c" or record["has_addend"]:
                 masks[mac][index] |= 1 << record[port]
     return masks
 
 
-def write_masks(schedule):
-    """Per MAC, the copy slots that its results overwrite."""
-    masks = [0, 0]
-    for op in schedule.ops:
-        if op.kind != "result":
-            masks[op.mac] |= 1 << slot_of(op.dest)
-    return masks
+def register_masks(allocation):
+    """Per register: its writers (MAC 0, MAC 1, reciprocal), pivot reads, real flag and load codes."""
+    writers = [0, 0, 0]
+    pivots = 0
+    real = 0
+    loads = [[], []]
+    for index, register in enumerate(allocation["registers"]):
+        for kind, number in register["sources"]:
+            if kind == "mac":
+                writers[number] |= 1 << index
+            elif kind == "recip":
+                writers[2] |= 1 << index
+        if ("pivot", 0) in register["ports"]:
+            pivots |= 1 << index
+        if register["real"]:
+            real |= 1 << index
+        for copy in (0, 1):
+            code = register["loads"][copy]
+            loads[copy].append(NO_LOAD if code is None else code)
+    return writers, pivots, real, loads
+
+
+def read_inputs(schedule, allocation, layout):
+    return sum(bin(mask).count("1") for masks in read_masks(schedule, allocation, layout) for mask in masks)
 
 
 def packed(values, bits):
@@ -637,7 +876,7 @@ def packed(values, bits):
     return "{" + ", ".join(f"{bits}'h{value:x}" for value in reversed(values)) + "}"
 
 
-def program_text(schedules):
+def program_text(schedules, allocations, layout):
     lines = []
     lines.append("// Generated by model/apc_schedule.py --program; edit the schedule, not this file")
     lines.append("// Solver program")
@@ -646,36 +885,36 @@ def program_text(schedules):
     lines.append("    parameter int SOLVER_MACS = 2")
     lines.append(") (")
     lines.append("    input  logic [7:0]  phase,")
+    lines.append("    input  logic        toggle,")
     lines.append(f"    output logic [{PROGRAM_BITS - 1}:0] issue0,")
     lines.append(f"    output logic [{PROGRAM_BITS - 1}:0] issue1,")
-    lines.append("    output logic [4:0]  recip")
+    lines.append(f"    output logic [{RECIP_BITS - 1}:0] recip")
     lines.append(");")
     lines.append("")
-    for schedule in schedules:
+    for schedule, allocation in zip(schedules, allocations):
         macs = schedule.macs
-        records = issue_records(schedule)
-        recips = {}
-        for value, cycle in schedule.recip_issue.items():
-            recips[cycle % schedule.period] = (1 << 4) | (int(cycle >= schedule.period) << 3) | value[1]
+        records = issue_records(schedule, allocation, layout)
+        recips = recip_records(schedule, allocation)
         keyword = "if" if macs == schedules[0].macs else "else if"
         lines.append(f"    {keyword} (SOLVER_MACS == {macs}) begin : g_macs{macs}")
         for mac in range(2):
             lines.append("        always_comb begin")
-            lines.append(f"            case (phase)")
-            for phase in range(schedule.period):
-                record = records.get((phase, mac))
-                if record is None:
-                    continue
-                word, width = record_word(record)
-                assert width == PROGRAM_BITS
-                lines.append(f"                8'd{phase}: issue{mac} = {width}'h{word:x};")
+            lines.append("            case ({toggle, phase})")
+            for toggle in (0, 1):
+                for phase in range(schedule.period):
+                    record = records.get((phase, toggle, mac))
+                    if record is None:
+                        continue
+                    word, width = record_word(record)
+                    assert width == PROGRAM_BITS
+                    lines.append(f"                9'd{toggle * 256 + phase}: issue{mac} = {width}'h{word:x};")
             lines.append(f"                default: issue{mac} = '0;")
             lines.append("            endcase")
             lines.append("        end")
         lines.append("        always_comb begin")
-        lines.append("            case (phase)")
-        for phase in sorted(recips):
-            lines.append(f"                8'd{phase}: recip = 5'h{recips[phase]:x};")
+        lines.append("            case ({toggle, phase})")
+        for phase, toggle in sorted(recips, key=lambda key: (key[1], key[0])):
+            lines.append(f"                9'd{toggle * 256 + phase}: recip = {RECIP_BITS}'h{recips[phase, toggle]:x};")
         lines.append("                default: recip = '0;")
         lines.append("            endcase")
         lines.append("        end")
@@ -685,8 +924,10 @@ def program_text(schedules):
     return "\n".join(lines) + "\n"
 
 
-def parameters_text(schedules):
-    """Periods, latencies and per-MAC read and write masks, as a package the RTL imports."""
+def parameters_text(schedules, allocations, layout):
+    """Periods, source codes and the register file's wiring, as a package the RTL imports."""
+    registers = layout["registers"]
+    sources = layout["sources"]
     lines = []
     lines.append("// Generated by model/apc_schedule.py --program; edit the schedule, not this file")
     lines.append("// Solver schedule constants")
@@ -695,20 +936,29 @@ def parameters_text(schedules):
     lines.append("")
     for schedule in schedules:
         lines.append(f"    localparam int PERIOD_MACS{schedule.macs} = {schedule.period};")
-    lines.append(f"    localparam int SLOTS = {SLOTS};")
-    lines.append(f"    localparam int SOURCES = {SOURCES};")
-    lines.append(f"    localparam int WAVE_SOURCE = {WAVE_SOURCE};")
-    lines.append(f"    localparam int RHO_SOURCE = {RHO_SOURCE};")
+    lines.append(f"    localparam int REGISTERS = {registers};")
+    lines.append(f"    localparam int SOURCES = {sources};")
+    lines.append(f"    localparam int WAVE_SOURCE = {layout['wave']};")
+    lines.append(f"    localparam int CONVERTED_SOURCE = {layout['converted']};")
+    lines.append(f"    localparam int RHO_SOURCE = {layout['rho']};")
     lines.append(f"    localparam int PROGRAM_BITS = {PROGRAM_BITS};")
+    lines.append(f"    localparam int RECIP_BITS = {RECIP_BITS};")
+    lines.append(f"    localparam int SAMPLE_LOAD = {SAMPLE_LOAD};")
+    lines.append(f"    localparam logic [7:0] NO_LOAD = 8'h{NO_LOAD:x};")
     lines.append(f"    localparam int MATCHED_FRAME = {MATCHED_FRAME};")
     lines.append(f"    localparam int MATCHED_OFFSET = {MATCHED_OFFSETS[2][1]};")
-    for schedule in schedules:
-        reads = read_masks(schedule)
-        words = ", ".join(packed(reads[mac], SOURCES) for mac in reversed(range(2)))
-        lines.append(f"    localparam logic [1:0][2:0][{SOURCES - 1}:0] READS_MACS{schedule.macs} = {{{words}}};")
-    for schedule in schedules:
-        writes = write_masks(schedule)
-        lines.append(f"    localparam logic [1:0][{SLOTS - 1}:0] WRITES_MACS{schedule.macs} = {packed(writes, SLOTS)};")
+    for schedule, allocation in zip(schedules, allocations):
+        macs = schedule.macs
+        reads = read_masks(schedule, allocation, layout)
+        words = ", ".join(packed(reads[mac], sources) for mac in reversed(range(2)))
+        lines.append(f"    localparam logic [1:0][2:0][{sources - 1}:0] READS_MACS{macs} = {{{words}}};")
+        writers, pivots, real, loads = register_masks(allocation)
+        loads = [codes + [NO_LOAD] * (registers - len(codes)) for codes in loads]
+        lines.append(f"    localparam logic [2:0][{registers - 1}:0] WRITES_MACS{macs} = {packed(writers, registers)};")
+        lines.append(f"    localparam logic [{registers - 1}:0] PIVOTS_MACS{macs} = {registers}'h{pivots:x};")
+        lines.append(f"    localparam logic [{registers - 1}:0] REAL_MACS{macs} = {registers}'h{real:x};")
+        words = ", ".join(packed(loads[copy], 8) for copy in reversed(range(2)))
+        lines.append(f"    localparam logic [1:0][{registers - 1}:0][7:0] LOADS_MACS{macs} = {{{words}}};")
     lines.append("")
     lines.append("endpackage")
     return "\n".join(lines) + "\n"
@@ -747,11 +997,19 @@ def main():
             for value, cycle in sorted(schedule.recip_issue.items(), key=lambda item: item[1]):
                 print(f"  {cycle:4d} recip {value}")
 
+    allocations = [allocate(schedule) for schedule in schedules]
+    layout = source_layout(allocations)
+    for schedule, allocation in zip(schedules, allocations):
+        registers = allocation["registers"]
+        bits = sum(REAL_BITS if register["real"] else COMPLEX_BITS for register in registers)
+        print(f"SOLVER_MACS = {schedule.macs}: {len(registers)} registers of {bits} bits for both cells,"
+              f" {read_inputs(schedule, allocation, layout)} read inputs on the MAC ports")
+
     if args.program:
         with open(f"{args.program}/apc_solver_program.sv", "w") as handle:
-            handle.write(program_text(schedules))
+            handle.write(program_text(schedules, allocations, layout))
         with open(f"{args.program}/apc_solver_schedule_pkg.sv", "w") as handle:
-            handle.write(parameters_text(schedules))
+            handle.write(parameters_text(schedules, allocations, layout))
         print(f"wrote {args.program}/apc_solver_program.sv and apc_solver_schedule_pkg.sv")
     return 0
 

@@ -6,6 +6,7 @@ module apc_cmac #(
     input  logic                clk,
     input  logic                rst_n,
     input  logic                scan_en,
+    input  logic                test_enable,
 
     input  logic                issue_valid,
     input  logic [49:0]         operand_a,
@@ -319,11 +320,32 @@ module apc_cmac #(
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (m2_valid && !m2_single) begin
-            acc_real[m2_select] <= next_real;
-            acc_imag[m2_select] <= next_imag;
+    // Clock each accumulator only when its copy accumulates
+    for (genvar copy = 0; copy < 2; copy++) begin : g_accumulator
+        logic                       accumulate;
+        logic                       acc_clk;
+        logic signed [ACC_BITS-1:0] held_real;
+        logic signed [ACC_BITS-1:0] held_imag;
+
+        assign accumulate = m2_valid & ~m2_single & (m2_select == 1'(copy));
+
+        apc_clock_gate u_gate (
+            .clk         (clk),
+            .enable      (accumulate),
+            .test_enable (test_enable),
+            .gated_clk   (acc_clk)
+        );
+
+        always_ff @(posedge acc_clk) begin
+            held_real <= next_real;
+            held_imag <= next_imag;
         end
+
+        assign acc_real[copy] = held_real;
+        assign acc_imag[copy] = held_imag;
+    end
+
+    always_ff @(posedge clk) begin
         a3_real <= next_real;
         a3_imag <= m2_real ? '0 : next_imag;
         a3_exp <= m2_result_exp;

@@ -156,6 +156,7 @@ module apc_lane #(
   ) u_solver (
     .clk         (clk),
     .rst_n       (rst_n),
+    .test_mode   (test_mode),
     .scan_en     (scan_en),
     .pass_start  (pass_start),
     .pass_kind   (pass_kind),

@@ -7,6 +7,7 @@ module apc_matrix_store
 ) (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        test_enable,
 
     // columns from the builder
     input  logic        col_init,
@@ -29,7 +30,6 @@ module apc_matrix_store
     input  logic [31:0] wave_first,
 
     // operand reads, two registered levels for each MAC
-    input  logic        read_copy [2],
     input  logic [6:0]  read_a [2],
     input  logic [6:0]  read_b [2],
     input  logic [6:0]  read_c [2],
@@ -42,37 +42,37 @@ module apc_matrix_store
     output logic [49:0] operand_c [2],
 
     // pivot read for the reciprocal
-    input  logic        pivot_copy,
-    input  logic [2:0]  pivot_index,
+    input  logic [6:0]  pivot_register,
     output logic [19:0] pivot_mantissa,
     output logic [7:0]  pivot_exp,
 
-    // results
+    // results from MAC 0, MAC 1 and the reciprocal
     input  logic        write_valid [3],
-    input  logic        write_copy [3],
-    input  logic [6:0]  write_slot [3],
+    input  logic [6:0]  write_register [3],
     input  logic [47:0] write_value [3],
 
     // per copy values for the accumulator exponents
     output logic [63:0] copy_diag_exp [2],
     output logic [9:0]  copy_noise_exp [2],
-    output logic [7:0]  copy_offset [2],
-    output logic [9:0]  copy_cell [2]
+    output logic [7:0]  copy_offset [2]
 );
 
     localparam int ENTRIES = 36;
-    localparam int DIAG_BASE = 28;
-    localparam int V_BASE = 36;
-    localparam int R_BASE = 43;
-    localparam int Z_BASE = 51;
-    localparam int U_BASE = 59;
+    localparam int LOAD_CODES = SAMPLE_LOAD + 8;
 
     function automatic int entry_index(input int column, input int row);
         return column * (column + 1) / 2 + row;
     endfunction
 
-    function automatic int m_slot(input int row, input int column);
-        return row * (row - 1) / 2 + column;
+    function automatic bit diagonal(input int entry);
+        bit found;
+        found = 1'b0;
+        for (int index = 0; index < 8; index++) begin
+            if (entry == entry_index(index, index)) begin
+                found = 1'b1;
+            end
+        end
+        return found;
     endfunction
 
     // A 16-bit sample as an exact normalized cfloat
@@ -150,6 +150,16 @@ module apc_matrix_store
         end
     end
 
+    // Diagonal entries are real, so their imaginary parts are never read
+    // The builder always delivers them with Q = 0, and these bits then need no flops.
+    logic [47:0] builder_value [ENTRIES];
+
+    always_comb begin
+        for (int entry = 0; entry < ENTRIES; entry++) begin
+            builder_value[entry] = diagonal(entry) ? {builder[entry][47:40], 20'h0, builder[entry][19:0]} : builder[entry];
+        end
+    end
+
     // Largest exponent of the builder's copy, in three registered steps
     logic signed [7:0] max_first [9];
     logic signed [7:0] max_second [3];
@@ -191,7 +201,7 @@ module apc_matrix_store
 
     always_ff @(posedge clk) begin
         for (int entry = 0; entry < ENTRIES; entry++) begin
-            {normal_keep[entry], normal_exp[entry]} <= normal_exponent(builder[entry], builder_max);
+            {normal_keep[entry], normal_exp[entry]} <= normal_exponent(builder_value[entry], builder_max);
         end
     end
 
@@ -201,6 +211,7 @@ module apc_matrix_store
     endfunction
 
     // Take the waveform sample converted and the cell's samples raw, a cycle ahead of the hand-off
+    // s_0 stays fixed through the pulse, so the MACs read it here as z_0 of every cell.
     logic [47:0] converted_wave;
     logic [31:0] held_sample [8];
 
@@ -211,149 +222,184 @@ module apc_matrix_store
         end
     end
 
-    // Hand-off values of each slot
-    logic [47:0] load_value [SLOTS];
-    logic        loaded [SLOTS];
-
-    for (genvar index = 0; index < SLOTS; index++) begin : g_load
-        if (index < DIAG_BASE) begin : g_entry
-            localparam int ROW = (index < 1) ? 1 : (index < 3) ? 2 : (index < 6) ? 3 : (index < 10) ? 4 :
-                                 (index < 15) ? 5 : (index < 21) ? 6 : 7;
-            localparam int ENTRY = entry_index(ROW, index - ROW * (ROW - 1) / 2);
-            assign load_value[index] = normal_entry(builder[ENTRY][39:0], normal_exp[ENTRY], normal_keep[ENTRY]);
-            assign loaded[index] = 1'b1;
-        end else if (index < V_BASE) begin : g_diag
-            localparam int ENTRY = entry_index(index - DIAG_BASE, index - DIAG_BASE);
-            assign load_value[index] = normal_entry(builder[ENTRY][39:0], normal_exp[ENTRY], normal_keep[ENTRY]);
-            assign loaded[index] = 1'b1;
-        end else if (index == V_BASE) begin : g_first_unscaled
-            localparam int ENTRY = entry_index(1, 0);
-            assign load_value[index] = normal_entry(builder[ENTRY][39:0], normal_exp[ENTRY], normal_keep[ENTRY]);
-            assign loaded[index] = 1'b1;
-        end else if (index == Z_BASE) begin : g_first_wave
-            assign load_value[index] = converted_wave;
-            assign loaded[index] = 1'b1;
-        end else if (index >= U_BASE) begin : g_sample
-            assign load_value[index] = sample_cfloat(held_sample[index - U_BASE]);
-            assign loaded[index] = 1'b1;
-        end else begin : g_work
-            assign load_value[index] = '0;
-            assign loaded[index] = 1'b0;
-        end
-    end
-
-    // Decode the write ports once for both copies
-    localparam logic [1:0][SLOTS-1:0] WRITES = (SOLVER_MACS == 1) ? WRITES_MACS1 : WRITES_MACS2;
-
-    logic [SLOTS-1:0] write_hit [2][3];
+    // Hand-off values by load code
+    logic [47:0] load_value [LOAD_CODES];
 
     always_comb begin
-        for (int copy = 0; copy < 2; copy++) begin
-            for (int port = 0; port < 3; port++) begin
-                for (int index = 0; index < SLOTS; index++) begin
-                    write_hit[copy][port][index] = write_valid[port] && write_copy[port] == 1'(copy)
-                                                   && write_slot[port] == 7'(index);
-                end
-            end
+        for (int entry = 0; entry < ENTRIES; entry++) begin
+            load_value[entry] = normal_entry(builder_value[entry][39:0], normal_exp[entry], normal_keep[entry]);
+        end
+        for (int tap = 0; tap < 8; tap++) begin
+            load_value[SAMPLE_LOAD + tap] = sample_cfloat(held_sample[tap]);
         end
     end
 
-    // Cell copies
-    // A MAC port is wired only to the slots that its program writes, and the reciprocal only to R.
-    // The schedule never lets two writes meet on one slot, so the ports are merged by OR.
-    logic [47:0] slot [2][SLOTS];
+    // Register file of both cells in flight
+    // Each register is wired to the loads and write ports that the allocation gives it, and the schedule
+    // never lets two of them meet in one cycle. A register clocks only when one of them writes it.
+    localparam logic [2:0][REGISTERS-1:0] WRITES = (SOLVER_MACS == 1) ? WRITES_MACS1 : WRITES_MACS2;
+    localparam logic [REGISTERS-1:0] PIVOTS = (SOLVER_MACS == 1) ? PIVOTS_MACS1 : PIVOTS_MACS2;
+    localparam logic [REGISTERS-1:0] REAL = (SOLVER_MACS == 1) ? REAL_MACS1 : REAL_MACS2;
+    localparam logic [1:0][REGISTERS-1:0][7:0] LOADS = (SOLVER_MACS == 1) ? LOADS_MACS1 : LOADS_MACS2;
+
+    logic [47:0] register_value [REGISTERS];
+
+    for (genvar index = 0; index < REGISTERS; index++) begin : g_register
+        localparam logic [7:0] LOAD0 = LOADS[0][index];
+        localparam logic [7:0] LOAD1 = LOADS[1][index];
+        localparam bit USED = (LOAD0 != NO_LOAD) || (LOAD1 != NO_LOAD) || (WRITES[0][index] | WRITES[1][index] | WRITES[2][index]);
+        localparam bit SHARED_LOAD = (LOAD0 == LOAD1);
+        localparam int SOURCE_COUNT = int'(LOAD0 != NO_LOAD) + int'(LOAD1 != NO_LOAD && !SHARED_LOAD)
+                                      + int'(WRITES[0][index]) + int'(WRITES[1][index]) + int'(WRITES[2][index]);
+
+        if (USED) begin : g_used
+            logic        take [5];
+            logic [47:0] offer [5];
+            logic        enable;
+            logic [47:0] incoming;
+            logic        register_clk;
+
+            // loads for copy 0 and copy 1, then MAC 0, MAC 1 and the reciprocal
+            assign take[0] = handoff && !handoff_copy && (LOAD0 != NO_LOAD);
+            assign take[1] = handoff && handoff_copy && (LOAD1 != NO_LOAD);
+            assign offer[0] = load_value[(LOAD0 == NO_LOAD) ? 0 : int'(LOAD0)];
+            assign offer[1] = load_value[(LOAD1 == NO_LOAD) ? 0 : int'(LOAD1)];
+
+            for (genvar port = 0; port < 3; port++) begin : g_port
+                assign take[port + 2] = WRITES[port][index] && write_valid[port] && (write_register[port] == 7'(index));
+                assign offer[port + 2] = write_value[port];
+            end
+
+            // a register with one source takes it without a multiplexer
+            always_comb begin
+                enable = 1'b0;
+                incoming = '0;
+                for (int source = 0; source < 5; source++) begin
+                    enable = enable | take[source];
+                end
+                if (SOURCE_COUNT == 1) begin
+                    if (LOAD0 != NO_LOAD) begin
+                        incoming = offer[0];
+                    end else if (LOAD1 != NO_LOAD) begin
+                        incoming = offer[1];
+                    end else begin
+                        for (int port = 0; port < 3; port++) begin
+                            if (WRITES[port][index]) begin
+                                incoming = offer[port + 2];
+                            end
+                        end
+                    end
+                end else if (SHARED_LOAD && LOAD0 != NO_LOAD) begin
+                    incoming = {48{take[0] | take[1]}} & offer[0];
+                    for (int port = 0; port < 3; port++) begin
+                        incoming = incoming | ({48{take[port + 2]}} & offer[port + 2]);
+                    end
+                end else begin
+                    for (int source = 0; source < 5; source++) begin
+                        incoming = incoming | ({48{take[source]}} & offer[source]);
+                    end
+                end
+            end
+
+            apc_clock_gate u_gate (
+                .clk         (clk),
+                .enable      (enable),
+                .test_enable (test_enable),
+                .gated_clk   (register_clk)
+            );
+
+            // real registers keep the exponent and the real part
+            if (REAL[index]) begin : g_real
+                logic [7:0]  exponent;
+                logic [19:0] mantissa;
+
+                always_ff @(posedge register_clk) begin
+                    exponent <= incoming[47:40];
+                    mantissa <= incoming[19:0];
+                end
+
+                assign register_value[index] = {exponent, 20'h0, mantissa};
+            end else begin : g_complex
+                logic [47:0] value;
+
+                always_ff @(posedge register_clk) begin
+                    value <= incoming;
+                end
+
+                assign register_value[index] = value;
+            end
+        end else begin : g_unused
+            assign register_value[index] = '0;
+        end
+    end
+
+    // Per copy values, taken at the hand-off
     logic [19:0] copy_rho [2];
 
     for (genvar copy = 0; copy < 2; copy++) begin : g_copy
         logic load;
+        logic copy_clk;
+
         assign load = handoff & (handoff_copy == 1'(copy));
 
-        for (genvar index = 0; index < SLOTS; index++) begin : g_slot
-            if (index >= R_BASE && index < Z_BASE) begin : g_reciprocal
-                logic [7:0]  exponent;
-                logic [19:0] mantissa;
+        apc_clock_gate u_gate (
+            .clk         (clk),
+            .enable      (load),
+            .test_enable (test_enable),
+            .gated_clk   (copy_clk)
+        );
 
-                always_ff @(posedge clk) begin
-                    if (write_hit[copy][2][index]) begin
-                        exponent <= write_value[2][47:40];
-                        mantissa <= write_value[2][19:0];
-                    end
-                end
+        logic [19:0] rho;
+        logic [7:0]  offset;
+        logic [9:0]  noise_exp;
+        logic [63:0] diag_exp;
 
-                assign slot[copy][index] = {exponent, 20'h0, mantissa};
-            end else begin : g_value
-                localparam bit REAL_SLOT = index >= DIAG_BASE && index < V_BASE;
-                localparam logic [47:0] KEPT = REAL_SLOT ? {8'hff, 20'h0, 20'hfffff} : '1;
-
-                logic        written;
-                logic [47:0] merged;
-                logic [47:0] value;
-
-                always_comb begin
-                    written = 1'b0;
-                    merged = '0;
-                    for (int mac = 0; mac < 2; mac++) begin
-                        if (WRITES[mac][index] && write_hit[copy][mac][index]) begin
-                            written = 1'b1;
-                            merged = merged | (write_value[mac] & KEPT);
-                        end
-                    end
-                end
-
-                always_ff @(posedge clk) begin
-                    if (load && loaded[index]) begin
-                        value <= load_value[index];
-                    end else if (written) begin
-                        value <= merged;
-                    end
-                end
-
-                assign slot[copy][index] = value;
+        always_ff @(posedge copy_clk) begin
+            rho <= builder_rho;
+            offset <= builder_max;
+            noise_exp <= 10'(signed'(builder_noise_exp)) + 10'sd18 - 10'(builder_max);
+            for (int diag = 0; diag < 8; diag++) begin
+                diag_exp[8*diag +: 8] <= normal_exp[entry_index(diag, diag)];
             end
         end
 
-        always_ff @(posedge clk) begin
-            if (load) begin
-                copy_rho[copy] <= builder_rho;
-                copy_offset[copy] <= builder_max;
-                copy_noise_exp[copy] <= 10'(signed'(builder_noise_exp)) + 10'sd18 - 10'(builder_max);
-                copy_cell[copy] <= builder_cell;
-                for (int diag = 0; diag < 8; diag++) begin
-                    copy_diag_exp[copy][8*diag +: 8] <= normal_exp[entry_index(diag, diag)];
-                end
-            end
-        end
+        assign copy_rho[copy] = rho;
+        assign copy_offset[copy] = offset;
+        assign copy_noise_exp[copy] = noise_exp;
+        assign copy_diag_exp[copy] = diag_exp;
     end
 
     // Operand selection
-    // Level 1 picks the copy and the source together, from the sources that the program reads on that
-    // MAC and port. Level 2 takes the matched-filter operands in their place.
+    // Level 1 picks the source, from the sources that the program reads on that MAC and port, or takes the
+    // matched-filter operands in their place. Level 2 only registers it for the multipliers.
     localparam logic [1:0][2:0][SOURCES-1:0] READS = (SOLVER_MACS == 1) ? READS_MACS1 : READS_MACS2;
 
     function automatic logic [49:0] widen(input logic [47:0] entry);
         return {{2{entry[47]}}, entry};
     endfunction
 
-    function automatic logic [49:0] select_source(input logic [6:0] code, input logic copy,
-                                                  input logic [SOURCES-1:0] allowed,
-                                                  input logic [47:0] slots [2][SLOTS], input logic [19:0] rho [2],
-                                                  input logic [255:0] wave_words);
+    function automatic logic [49:0] select_source(input logic [6:0] code, input logic [SOURCES-1:0] allowed,
+                                                  input logic [47:0] registers [REGISTERS], input logic [19:0] rho [2],
+                                                  input logic [255:0] wave_words, input logic [47:0] first_wave);
         logic [49:0] chosen;
         chosen = '0;
-        for (int side = 0; side < 2; side++) begin
-            for (int index = 0; index < SLOTS; index++) begin
-                if (allowed[index] && code == 7'(index) && copy == 1'(side)) begin
-                    chosen = chosen | widen(slots[side][index]);
-                end
-            end
-            if (allowed[RHO_SOURCE] && code == 7'(RHO_SOURCE) && copy == 1'(side)) begin
-                chosen = chosen | {rho[side][19:10], 20'h0, 10'h0, rho[side][9:0]};
+        for (int index = 0; index < REGISTERS; index++) begin
+            if (allowed[index] && code == 7'(index)) begin
+                chosen = chosen | widen(registers[index]);
             end
         end
         for (int tap = 0; tap < 8; tap++) begin
             if (allowed[WAVE_SOURCE + tap] && code == 7'(WAVE_SOURCE + tap)) begin
                 chosen = chosen | {10'h0, {{4{wave_words[32*tap+31]}}, wave_words[32*tap+16 +: 16]},
                                           {{4{wave_words[32*tap+15]}}, wave_words[32*tap +: 16]}};
+            end
+        end
+        if (allowed[CONVERTED_SOURCE] && code == 7'(CONVERTED_SOURCE)) begin
+            chosen = chosen | widen(first_wave);
+        end
+        for (int copy = 0; copy < 2; copy++) begin
+            if (allowed[RHO_SOURCE + copy] && code == 7'(RHO_SOURCE + copy)) begin
+                chosen = chosen | {rho[copy][19:10], 20'h0, 10'h0, rho[copy][9:0]};
             end
         end
         return chosen;
@@ -365,19 +411,30 @@ module apc_matrix_store
         logic [49:0] level_c;
 
         always_ff @(posedge clk) begin
-            level_a <= select_source(read_a[mac], read_copy[mac], READS[mac][0], slot, copy_rho, wave);
-            level_b <= select_source(read_b[mac], read_copy[mac], READS[mac][1], slot, copy_rho, wave);
-            level_c <= select_source(read_c[mac], read_copy[mac], READS[mac][2], slot, copy_rho, wave);
-            operand_a[mac] <= matched_select[mac] ? matched_a[mac] : level_a;
-            operand_b[mac] <= matched_select[mac] ? matched_b[mac] : level_b;
+            if (matched_select[mac]) begin
+                level_a <= matched_a[mac];
+                level_b <= matched_b[mac];
+            end else begin
+                level_a <= select_source(read_a[mac], READS[mac][0], register_value, copy_rho, wave, converted_wave);
+                level_b <= select_source(read_b[mac], READS[mac][1], register_value, copy_rho, wave, converted_wave);
+            end
+            level_c <= select_source(read_c[mac], READS[mac][2], register_value, copy_rho, wave, converted_wave);
+            operand_a[mac] <= level_a;
+            operand_b[mac] <= level_b;
             operand_c[mac] <= level_c;
         end
     end
 
     // Pivot read
     always_comb begin
-        pivot_mantissa = slot[pivot_copy][DIAG_BASE + 32'(pivot_index)][19:0];
-        pivot_exp = slot[pivot_copy][DIAG_BASE + 32'(pivot_index)][47:40];
+        pivot_mantissa = '0;
+        pivot_exp = '0;
+        for (int index = 0; index < REGISTERS; index++) begin
+            if (PIVOTS[index] && pivot_register == 7'(index)) begin
+                pivot_mantissa = pivot_mantissa | register_value[index][19:0];
+                pivot_exp = pivot_exp | register_value[index][47:40];
+            end
+        end
     end
 
 endmodule

@@ -5,6 +5,7 @@ module apc_reciprocal #(
 ) (
     input  logic                clk,
     input  logic                rst_n,
+    input  logic                test_enable,
 
     input  logic                pivot_valid,
     input  logic [19:0]         pivot_mantissa,
@@ -18,17 +19,10 @@ module apc_reciprocal #(
 );
 
     // floor(2^37 / m) in ten radix-4 steps, from the remainder 2^17.
-    // Steps 1 to 9 are registered, and step 10 feeds the store directly.
+    // Two units take the pivots in turn and step in place. The schedules keep at most two pivots within
+    // any ten cycles, so a pivot always finds a unit that is free or gives its result in that cycle.
     localparam int STEPS = 10;
-
-    logic [20:0]         remainder [STEPS];
-    logic [19:0]         quotient  [STEPS];
-    logic [18:0]         divisor   [STEPS];
-    logic [20:0]         triple    [STEPS];
-    logic signed [8:0]   exponent  [STEPS];
-    logic                zero      [STEPS];
-    logic                valid     [STEPS];
-    logic [TAG_BITS-1:0] tag       [STEPS];
+    localparam int UNITS = 2;
 
     // 3m is formed once at the input, to keep an adder off every step
     function automatic logic [22:0] step_remainder(input logic [20:0] previous, input logic [18:0] m,
@@ -52,71 +46,113 @@ module apc_reciprocal #(
         end
     endfunction
 
-    // Input register
-    always_ff @(posedge clk) begin
-        if (!rst_n) begin
-            valid[0] <= 1'b0;
-        end else begin
-            valid[0] <= pivot_valid;
+    logic                busy [UNITS];
+    logic [3:0]          count [UNITS];
+    logic                finishing [UNITS];
+    logic                free [UNITS];
+    logic                take [UNITS];
+    logic [20:0]         remainder [UNITS];
+    logic [17:0]         quotient [UNITS];
+    logic [18:0]         divisor [UNITS];
+    logic [20:0]         triple [UNITS];
+    logic signed [8:0]   exponent [UNITS];
+    logic                zero [UNITS];
+    logic [TAG_BITS-1:0] tag [UNITS];
+    logic [22:0]         next [UNITS];
+
+    // Pick the first unit that is free or finishing
+    always_comb begin
+        for (int unit = 0; unit < UNITS; unit++) begin
+            finishing[unit] = busy[unit] && count[unit] == 4'(STEPS - 1);
+            free[unit] = !busy[unit] || finishing[unit];
         end
+        take[0] = pivot_valid && free[0];
+        take[1] = pivot_valid && !free[0] && free[1];
     end
 
-    always_ff @(posedge clk) begin
-        remainder[0] <= 21'h20000;
-        quotient[0] <= '0;
-        divisor[0] <= pivot_mantissa[18:0];
-        triple[0] <= 21'(pivot_mantissa[18:0]) + (21'(pivot_mantissa[18:0]) << 1);
-        exponent[0] <= 9'(signed'(pivot_exp));
-        zero[0] <= pivot_mantissa[19] | (pivot_mantissa == '0);
-        tag[0] <= pivot_tag;
-    end
+    for (genvar unit = 0; unit < UNITS; unit++) begin : g_unit
+        logic                step;
+        logic                unit_clk;
+        logic [3:0]          unit_count;
+        logic [20:0]         unit_remainder;
+        logic [17:0]         unit_quotient;
+        logic [18:0]         unit_divisor;
+        logic [20:0]         unit_triple;
+        logic signed [8:0]   unit_exponent;
+        logic                unit_zero;
+        logic [TAG_BITS-1:0] unit_tag;
 
-    // Steps 1 to 9
-    for (genvar stage = 1; stage < STEPS; stage++) begin : g_step
-        logic [22:0] next;
-        assign next = step_remainder(remainder[stage-1], divisor[stage-1], triple[stage-1]);
+        assign step = busy[unit] && !finishing[unit];
+        assign next[unit] = step_remainder(remainder[unit], divisor[unit], triple[unit]);
 
         always_ff @(posedge clk) begin
             if (!rst_n) begin
-                valid[stage] <= 1'b0;
-            end else begin
-                valid[stage] <= valid[stage-1];
+                busy[unit] <= 1'b0;
+            end else if (take[unit]) begin
+                busy[unit] <= 1'b1;
+            end else if (finishing[unit]) begin
+                busy[unit] <= 1'b0;
             end
         end
 
-        always_ff @(posedge clk) begin
-            remainder[stage] <= next[20:0];
-            quotient[stage] <= {quotient[stage-1][17:0], next[22:21]};
-            divisor[stage] <= divisor[stage-1];
-            triple[stage] <= triple[stage-1];
-            exponent[stage] <= exponent[stage-1];
-            zero[stage] <= zero[stage-1];
-            tag[stage] <= tag[stage-1];
+        apc_clock_gate u_gate (
+            .clk         (clk),
+            .enable      (take[unit] | step),
+            .test_enable (test_enable),
+            .gated_clk   (unit_clk)
+        );
+
+        always_ff @(posedge unit_clk) begin
+            if (take[unit]) begin
+                unit_count <= '0;
+                unit_remainder <= 21'h20000;
+                unit_quotient <= '0;
+                unit_divisor <= pivot_mantissa[18:0];
+                unit_triple <= 21'(pivot_mantissa[18:0]) + (21'(pivot_mantissa[18:0]) << 1);
+                unit_exponent <= 9'(signed'(pivot_exp));
+                unit_zero <= pivot_mantissa[19] | (pivot_mantissa == '0);
+                unit_tag <= pivot_tag;
+            end else begin
+                unit_count <= unit_count + 4'd1;
+                unit_remainder <= next[unit][20:0];
+                unit_quotient <= {unit_quotient[15:0], next[unit][22:21]};
+            end
         end
+
+        assign count[unit] = unit_count;
+        assign remainder[unit] = unit_remainder;
+        assign quotient[unit] = unit_quotient;
+        assign divisor[unit] = unit_divisor;
+        assign triple[unit] = unit_triple;
+        assign exponent[unit] = unit_exponent;
+        assign zero[unit] = unit_zero;
+        assign tag[unit] = unit_tag;
     end
 
-    // Step 10 and normalization
+    // Last step and normalization of the finishing unit
     // the remainder of the last step is not needed
+    logic                result_unit;
     /* verilator lint_off UNUSEDSIGNAL */
-    logic [22:0]        last_step;
+    logic [22:0]         last_step;
     /* verilator lint_on UNUSEDSIGNAL */
-    logic [19:0]        result_quotient;
-    logic signed [10:0] result_exp;
-    logic [19:0]        result_mantissa;
+    logic [19:0]         result_quotient;
+    logic signed [10:0]  result_exp;
+    logic [19:0]         result_mantissa;
 
-    assign last_step = step_remainder(remainder[STEPS-1], divisor[STEPS-1], triple[STEPS-1]);
-    assign result_quotient = {quotient[STEPS-1][17:0], last_step[22:21]};
+    assign result_unit = finishing[1];
+    assign last_step = next[result_unit];
+    assign result_quotient = {quotient[result_unit], last_step[22:21]};
 
     always_comb begin
         if (result_quotient[19]) begin
             result_mantissa = {1'b0, result_quotient[19:1]};
-            result_exp = -11'sd36 - 11'(exponent[STEPS-1]);
+            result_exp = -11'sd36 - 11'(exponent[result_unit]);
         end else begin
             result_mantissa = result_quotient;
-            result_exp = -11'sd37 - 11'(exponent[STEPS-1]);
+            result_exp = -11'sd37 - 11'(exponent[result_unit]);
         end
 
-        if (zero[STEPS-1]) begin
+        if (zero[result_unit]) begin
             recip_value = {8'h7f, 20'h00000, 20'h7ffff};
         end else if (result_exp < -11'sd128) begin
             recip_value = {8'h80, 20'h00000, 20'h00000};
@@ -125,8 +161,8 @@ module apc_reciprocal #(
         end
     end
 
-    assign recip_valid = valid[STEPS-1];
-    assign recip_zero = zero[STEPS-1];
-    assign recip_tag = tag[STEPS-1];
+    assign recip_valid = finishing[0] | finishing[1];
+    assign recip_zero = zero[result_unit];
+    assign recip_tag = tag[result_unit];
 
 endmodule

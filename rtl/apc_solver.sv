@@ -7,6 +7,7 @@ module apc_solver
 ) (
     input  logic         clk,
     input  logic         rst_n,
+    input  logic         test_mode,
     input  logic         scan_en,
 
     // pass control
@@ -40,8 +41,7 @@ module apc_solver
 
     localparam int PERIOD = (SOLVER_MACS == 1) ? PERIOD_MACS1 : PERIOD_MACS2;
     localparam int SINGLE_TAP = MATCHED_FRAME - 1;
-    localparam int TAG_BITS = 21;
-    localparam int R_BASE = 43;
+    localparam int TAG_BITS = 10;
 
     // Rule codes of the program
     localparam logic [2:0] RULE_FACTOR = 3'd1;
@@ -69,6 +69,13 @@ module apc_solver
         logic [6:0] dest;
         logic       result;
     } issue_t;
+
+    typedef struct packed {
+        logic       valid;
+        logic       older;
+        logic [6:0] pivot;
+        logic [6:0] dest;
+    } recip_t;
 
     // Pass state
     logic        active;
@@ -183,7 +190,7 @@ module apc_solver
     logic        handoff;
     logic        toggle;
     logic [255:0] handoff_samples;
-    logic        read_copy [2];
+    logic        gate_test;
     logic [6:0]  read_a [2];
     logic [6:0]  read_b [2];
     logic [6:0]  read_c [2];
@@ -191,26 +198,30 @@ module apc_solver
     logic [49:0] store_b [2];
     logic [49:0] store_c [2];
     logic        pivot_copy;
-    logic [2:0]  pivot_index;
+    logic [6:0]  pivot_register;
     logic [19:0] pivot_mantissa;
     logic [7:0]  pivot_exp;
     logic        write_valid [3];
-    logic        write_copy [3];
-    logic [6:0]  write_slot [3];
+    logic [6:0]  write_register [3];
     logic [47:0] write_value [3];
     logic [63:0] copy_diag_exp [2];
     logic [9:0]  copy_noise_exp [2];
     logic [7:0]  copy_offset [2];
-    logic [9:0]  copy_cell [2];
-    logic        stage1_matched [2];
-    logic [49:0] matched_a1 [2];
-    logic [49:0] matched_b1 [2];
+    logic        matched_select [2];
+    logic [49:0] matched_a [2];
+    logic [49:0] matched_b [2];
+
+    // Open every clock gate in both test modes, so that scan reaches every flop
+    // test_mode is high in shift and in capture, so scan_en is left off the gates. Synthesis built the
+    // multipliers that scan_en also gates about 80 ps slower when it drove the clock gates too.
+    assign gate_test = test_mode;
 
     apc_matrix_store #(
         .SOLVER_MACS (SOLVER_MACS)
     ) u_store (
         .clk             (clk),
         .rst_n           (rst_n),
+        .test_enable     (gate_test),
         .col_init        (col_init),
         .col_noise       (col_noise),
         .col_valid       (col_valid),
@@ -224,29 +235,25 @@ module apc_solver
         .handoff_copy    (toggle),
         .handoff_samples (handoff_samples),
         .wave_first      (wave[31:0]),
-        .read_copy       (read_copy),
         .read_a          (read_a),
         .read_b          (read_b),
         .read_c          (read_c),
         .wave            (wave),
-        .matched_select  (stage1_matched),
-        .matched_a       (matched_a1),
-        .matched_b       (matched_b1),
+        .matched_select  (matched_select),
+        .matched_a       (matched_a),
+        .matched_b       (matched_b),
         .operand_a       (store_a),
         .operand_b       (store_b),
         .operand_c       (store_c),
-        .pivot_copy      (pivot_copy),
-        .pivot_index     (pivot_index),
+        .pivot_register  (pivot_register),
         .pivot_mantissa  (pivot_mantissa),
         .pivot_exp       (pivot_exp),
         .write_valid     (write_valid),
-        .write_copy      (write_copy),
-        .write_slot      (write_slot),
+        .write_register  (write_register),
         .write_value     (write_value),
         .copy_diag_exp   (copy_diag_exp),
         .copy_noise_exp  (copy_noise_exp),
-        .copy_offset     (copy_offset),
-        .copy_cell       (copy_cell)
+        .copy_offset     (copy_offset)
     );
 
     // Adaptive sequencing: a cell is handed off at phase 0 of each period
@@ -257,11 +264,12 @@ module apc_solver
     logic [10:0] next_cell;
     logic        at_start;
     logic        idle;
-    logic [3:0]  window_offset;
+    logic [2:0]  window_offset;
     logic        cell_ready;
 
     // Register the matrix and window conditions of the hand-off
-    // The hand-off enable loads about 6,400 flops, so only x_hold and the phase stay combinational.
+    // The hand-off enable reaches the load multiplexers and clock gates of the register file, so only x_hold
+    // and the phase stay combinational.
     // A condition that comes true is seen a cycle later, when the store also holds the cell's samples.
     // None goes false without a hand-off, col_init or pass_start, and these clear the register.
     always_ff @(posedge clk) begin
@@ -275,11 +283,19 @@ module apc_solver
     assign at_start = active & adaptive & (phase == '0);
     assign handoff = at_start & cell_ready & ~x_hold;
     assign idle = at_start & ~handoff & ~live[~toggle];
-    assign window_offset = 4'(next_cell[9:0] - {window_base[7:0], 2'b00});
+    assign window_offset = 3'(next_cell[9:0] - {window_base[7:0], 2'b00});
 
+    // Select the cell's samples from five window positions
+    // The window moves on at the hand-off of cell 4r, so cell l > 0 lies one to four samples into it and
+    // cell 0 at its start. Other offsets only occur away from a hand-off and give zero.
     always_comb begin
         for (int tap = 0; tap < 8; tap++) begin
-            handoff_samples[32*tap +: 32] = window_sample(window_row, window_offset + 4'(tap));
+            handoff_samples[32*tap +: 32] = '0;
+            for (int offset = 0; offset < 5; offset++) begin
+                if (window_offset == 3'(offset)) begin
+                    handoff_samples[32*tap +: 32] = window_sample(window_row, 4'(offset + tap));
+                end
+            end
         end
     end
 
@@ -321,17 +337,22 @@ module apc_solver
 
     // Program for the next cycle. The table is read at the following phase, kept in its own register,
     // and at phase 0, so that the hand-off decision only selects between two words.
+    // Register codes depend on the toggle, which changes only on the way to phase 0.
     logic [PROGRAM_BITS-1:0] advance_word [2];
     logic [PROGRAM_BITS-1:0] first_word [2];
-    logic [4:0]  advance_recip;
-    logic [4:0]  first_recip;
+    logic [RECIP_BITS-1:0] advance_recip;
+    logic [RECIP_BITS-1:0] first_recip;
+    logic        toggle_next;
     issue_t      record [2];
-    logic [4:0]  recip_record;
+    recip_t      recip_record;
+
+    assign toggle_next = !pass_start && (toggle ^ (active && adaptive && phase == 8'(PERIOD - 1)));
 
     apc_solver_program #(
         .SOLVER_MACS (SOLVER_MACS)
     ) u_program (
         .phase  (phase_advance),
+        .toggle (toggle),
         .issue0 (advance_word[0]),
         .issue1 (advance_word[1]),
         .recip  (advance_recip)
@@ -341,6 +362,7 @@ module apc_solver
         .SOLVER_MACS (SOLVER_MACS)
     ) u_program_first (
         .phase  (8'd0),
+        .toggle (toggle_next),
         .issue0 (first_word[0]),
         .issue1 (first_word[1]),
         .recip  (first_recip)
@@ -377,7 +399,6 @@ module apc_solver
     logic [2:0]  burst_tap [2];
     logic        frame_cell [2];
     logic        waiting [2];
-    logic [9:0]  waiting_cell [2];
     logic        single_issue [2];
 
     assign matched = active & ~adaptive;
@@ -439,9 +460,6 @@ module apc_solver
             end else if (burst_active[mac]) begin
                 burst_tap[mac] <= burst_tap[mac] + 3'd1;
             end
-            if (frame_end[mac]) begin
-                waiting_cell[mac] <= burst_cell[mac];
-            end
         end
     end
 
@@ -460,8 +478,9 @@ module apc_solver
     assign window_shift = (handoff & (next_cell[1:0] == 2'd0) & (next_cell != '0)) | matched_first_of_row;
 
     // Matched-filter values: each MAC's latest sum, |s|^2 and R_s
-    localparam int KIND_SUM = 19;
-    localparam int KIND_POWER = 20;
+    localparam int RESULT_BIT = 7;
+    localparam int KIND_SUM = 8;
+    localparam int KIND_POWER = 9;
 
     logic [47:0] matched_sum [2];
     logic [19:0] power_mantissa;
@@ -478,14 +497,13 @@ module apc_solver
         for (int mac = 0; mac < 2; mac++) begin
             issue_copy[mac] = record[mac].older ? ~toggle : toggle;
             issue_valid[mac] = (mac < SOLVER_MACS) && record[mac].valid && active && adaptive && live[issue_copy[mac]];
-            read_copy[mac] = issue_copy[mac];
             read_a[mac] = record[mac].a;
             read_b[mac] = record[mac].b;
             read_c[mac] = record[mac].c;
         end
-        pivot_copy = recip_record[3] ? ~toggle : toggle;
-        pivot_index = recip_record[2:0];
-        recip_valid_in = (recip_record[4] & active & adaptive & live[pivot_copy]) | power_ready;
+        pivot_copy = recip_record.older ? ~toggle : toggle;
+        pivot_register = recip_record.pivot;
+        recip_valid_in = (recip_record.valid & active & adaptive & live[pivot_copy]) | power_ready;
     end
 
     issue_t      stage1 [2];
@@ -495,7 +513,7 @@ module apc_solver
     logic signed [7:0] stage1_exp_j [2];
     logic signed [9:0] stage1_noise [2];
     logic signed [7:0] stage1_offset [2];
-    logic [9:0]  stage1_cell [2];
+    logic        stage1_matched [2];
     logic [1:0]  stage1_kind [2];
 
     function automatic logic [49:0] raw_sample(input logic [31:0] word);
@@ -520,7 +538,7 @@ module apc_solver
 
     always_ff @(posedge clk) begin
         for (int mac = 0; mac < 2; mac++) begin
-            stage1_matched[mac] <= burst_active[mac] | single_issue[mac];
+            stage1_matched[mac] <= matched_select[mac];
             stage1_kind[mac] <= {burst_active[mac] & burst_power[mac], burst_active[mac] & ~burst_power[mac]};
             stage1_copy[mac] <= issue_copy[mac];
             stage1_exp_i[mac] <= copy_diag_exp[issue_copy[mac]][8*record[mac].rule_i +: 8];
@@ -531,29 +549,32 @@ module apc_solver
                 stage1[mac] <= '{valid: 1'b1, older: 1'b0, a: '0, b: '0, c: '0, has_addend: 1'b0, conj_a: 1'b0,
                                  conj_c: 1'b0, negate: 1'b0, first: 1'b1, last: 1'b1, single: 1'b1, real_part: 1'b0,
                                  rule: '0, rule_i: '0, rule_j: '0, dest: '0, result: 1'b1};
-                stage1_cell[mac] <= waiting_cell[mac];
             end else if (burst_active[mac]) begin
                 stage1[mac] <= '{valid: 1'b1, older: 1'b0, a: '0, b: '0, c: '0, has_addend: 1'b0, conj_a: 1'b1,
                                  conj_c: 1'b0, negate: 1'b0, first: (burst_tap[mac] == '0),
                                  last: (burst_tap[mac] == 3'd7), single: 1'b0, real_part: burst_power[mac], rule: '0,
                                  rule_i: '0, rule_j: '0, dest: '0, result: 1'b0};
-                stage1_cell[mac] <= burst_cell[mac];
             end else begin
                 stage1[mac] <= record[mac];
-                stage1_cell[mac] <= copy_cell[issue_copy[mac]];
             end
+        end
+    end
 
-            // select the matched operands: sum and R_s, the waveform twice, or the waveform and a sample
+    // Matched operands: sum and R_s, the waveform twice, or the waveform and a sample
+    // The store's first level takes them in place of the program's sources.
+    always_comb begin
+        for (int mac = 0; mac < 2; mac++) begin
+            matched_select[mac] = burst_active[mac] | single_issue[mac];
             if (single_issue[mac]) begin
-                matched_a1[mac] <= widen(matched_sum[mac]);
-                matched_b1[mac] <= widen(wave_recip);
+                matched_a[mac] = widen(matched_sum[mac]);
+                matched_b[mac] = widen(wave_recip);
             end else if (burst_power[mac]) begin
-                matched_a1[mac] <= raw_sample(wave[32*burst_tap[mac] +: 32]);
-                matched_b1[mac] <= raw_sample(wave[32*burst_tap[mac] +: 32]);
+                matched_a[mac] = raw_sample(wave[32*burst_tap[mac] +: 32]);
+                matched_b[mac] = raw_sample(wave[32*burst_tap[mac] +: 32]);
             end else begin
-                matched_a1[mac] <= raw_sample(wave[32*burst_tap[mac] +: 32]);
-                matched_b1[mac] <= raw_sample(window_sample(window_row,
-                                       4'(burst_cell[mac] + 10'(burst_tap[mac]) - {window_base[7:0], 2'b00})));
+                matched_a[mac] = raw_sample(wave[32*burst_tap[mac] +: 32]);
+                matched_b[mac] = raw_sample(window_sample(window_row,
+                                     4'(burst_cell[mac] + 10'(burst_tap[mac]) - {window_base[7:0], 2'b00})));
             end
         end
     end
@@ -565,7 +586,6 @@ module apc_solver
     logic [1:0]  stage2_kind [2];
     logic signed [11:0] stage2_acc_exp [2];
     logic signed [11:0] stage2_adjust [2];
-    logic [9:0]  stage2_cell [2];
 
     function automatic logic signed [11:0] accumulator_exp(input logic [2:0] rule, input logic signed [7:0] exp_i,
                                                            input logic signed [7:0] exp_j,
@@ -599,7 +619,6 @@ module apc_solver
             stage2[mac] <= stage1[mac];
             stage2_copy[mac] <= stage1_copy[mac];
             stage2_kind[mac] <= stage1_kind[mac];
-            stage2_cell[mac] <= stage1_cell[mac];
             stage2_acc_exp[mac] <= stage1_matched[mac] ? '0 :
                                    accumulator_exp(stage1[mac].rule, stage1_exp_i[mac], stage1_exp_j[mac], stage1_noise[mac]);
             stage2_adjust[mac] <= (!stage1_matched[mac] && stage1[mac].rule == RULE_RESULT) ? -12'(stage1_offset[mac]) : '0;
@@ -619,6 +638,7 @@ module apc_solver
                 .clk          (clk),
                 .rst_n        (rst_n),
                 .scan_en      (scan_en),
+                .test_enable  (gate_test),
                 .issue_valid  (stage2_valid[mac]),
                 .operand_a    (store_a[mac]),
                 .operand_b    (store_b[mac]),
@@ -634,8 +654,7 @@ module apc_solver
                 .acc_select   (stage2_copy[mac]),
                 .acc_exp      (stage2_acc_exp[mac]),
                 .exp_adjust   (stage2_adjust[mac]),
-                .tag_in       ({stage2_kind[mac], stage2_cell[mac], stage2[mac].result, stage2_copy[mac],
-                                stage2[mac].dest}),
+                .tag_in       ({stage2_kind[mac], stage2[mac].result, stage2[mac].dest}),
                 .result_valid (result_valid[mac]),
                 .result_value (result_value[mac]),
                 .tag_out      (result_tag[mac])
@@ -648,10 +667,12 @@ module apc_solver
     end
 
     // Reciprocal
+    localparam int RECIP_POWER_BIT = 7;
+
     logic        recip_valid;
     logic [47:0] recip_value;
     logic        recip_zero;
-    logic [4:0]  recip_tag;
+    logic [7:0]  recip_tag;
     logic [19:0] recip_mantissa;
     logic [7:0]  recip_exp;
 
@@ -659,32 +680,31 @@ module apc_solver
     assign recip_exp = power_ready ? power_exp : pivot_exp;
 
     apc_reciprocal #(
-        .TAG_BITS (5)
+        .TAG_BITS (8)
     ) u_reciprocal (
         .clk            (clk),
         .rst_n          (rst_n),
+        .test_enable    (gate_test),
         .pivot_valid    (recip_valid_in),
         .pivot_mantissa (recip_mantissa),
         .pivot_exp      (recip_exp),
-        .pivot_tag      ({power_ready, pivot_copy, pivot_index}),
+        .pivot_tag      ({power_ready, recip_record.dest}),
         .recip_valid    (recip_valid),
         .recip_value    (recip_value),
         .recip_zero     (recip_zero),
         .recip_tag      (recip_tag)
     );
 
-    // Write-back into the cell copies
+    // Write-back into the register file
     always_comb begin
         for (int mac = 0; mac < 2; mac++) begin
-            write_valid[mac] = result_valid[mac] & ~result_tag[mac][8] & ~result_tag[mac][KIND_SUM]
+            write_valid[mac] = result_valid[mac] & ~result_tag[mac][RESULT_BIT] & ~result_tag[mac][KIND_SUM]
                              & ~result_tag[mac][KIND_POWER];
-            write_copy[mac] = result_tag[mac][7];
-            write_slot[mac] = result_tag[mac][6:0];
+            write_register[mac] = result_tag[mac][6:0];
             write_value[mac] = result_value[mac];
         end
-        write_valid[2] = recip_valid & ~recip_tag[4];
-        write_copy[2] = recip_tag[3];
-        write_slot[2] = 7'(R_BASE) + 7'(recip_tag[2:0]);
+        write_valid[2] = recip_valid & ~recip_tag[RECIP_POWER_BIT];
+        write_register[2] = recip_tag[6:0];
         write_value[2] = recip_value;
     end
 
@@ -697,38 +717,76 @@ module apc_solver
         end
     end
 
-    always_ff @(posedge clk) begin
-        for (int mac = 0; mac < 2; mac++) begin
-            if (result_valid[mac] && result_tag[mac][KIND_SUM]) begin
-                matched_sum[mac] <= result_value[mac];
-            end
+    // Keep the matched values behind clock gates
+    logic sum_take [2];
+    logic power_take;
+    logic recip_take;
+    logic sum_clk [2];
+    logic power_clk;
+    logic recip_clk;
+
+    for (genvar mac = 0; mac < 2; mac++) begin : g_sum
+        logic [47:0] sum;
+
+        assign sum_take[mac] = result_valid[mac] & result_tag[mac][KIND_SUM];
+
+        apc_clock_gate u_gate (
+            .clk         (clk),
+            .enable      (sum_take[mac]),
+            .test_enable (gate_test),
+            .gated_clk   (sum_clk[mac])
+        );
+
+        always_ff @(posedge sum_clk[mac]) begin
+            sum <= result_value[mac];
         end
-        if (result_valid[0] && result_tag[0][KIND_POWER]) begin
-            power_mantissa <= result_value[0][19:0];
-            power_exp <= result_value[0][47:40];
-        end
-        if (recip_valid && recip_tag[4]) begin
-            wave_recip <= recip_value;
-        end
+
+        assign matched_sum[mac] = sum;
     end
 
-    // Results leave in cell order, one a cycle at most
+    assign power_take = result_valid[0] & result_tag[0][KIND_POWER];
+    assign recip_take = recip_valid & recip_tag[RECIP_POWER_BIT];
+
+    apc_clock_gate u_power_gate (
+        .clk         (clk),
+        .enable      (power_take),
+        .test_enable (gate_test),
+        .gated_clk   (power_clk)
+    );
+
+    apc_clock_gate u_recip_gate (
+        .clk         (clk),
+        .enable      (recip_take),
+        .test_enable (gate_test),
+        .gated_clk   (recip_clk)
+    );
+
+    always_ff @(posedge power_clk) begin
+        power_mantissa <= result_value[0][19:0];
+        power_exp <= result_value[0][47:40];
+    end
+
+    always_ff @(posedge recip_clk) begin
+        wave_recip <= recip_value;
+    end
+
+    // Results leave in cell order, one a cycle at most, so the count of results delivered names the cell
+    assign x_cell = delivered[9:0];
+
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             x_valid <= 1'b0;
             zero_pivot <= 1'b0;
         end else begin
-            x_valid <= (result_valid[0] & result_tag[0][8]) | (result_valid[1] & result_tag[1][8]);
-            zero_pivot <= recip_valid & recip_zero & ~recip_tag[4];
+            x_valid <= (result_valid[0] & result_tag[0][RESULT_BIT]) | (result_valid[1] & result_tag[1][RESULT_BIT]);
+            zero_pivot <= recip_valid & recip_zero & ~recip_tag[RECIP_POWER_BIT];
         end
     end
 
     always_ff @(posedge clk) begin
-        if (result_valid[1] && result_tag[1][8]) begin
-            x_cell <= result_tag[1][18:9];
+        if (result_valid[1] && result_tag[1][RESULT_BIT]) begin
             x_value <= result_value[1];
         end else begin
-            x_cell <= result_tag[0][18:9];
             x_value <= result_value[0];
         end
     end

@@ -5,16 +5,26 @@ package apc_solver_schedule_pkg;
 
     localparam int PERIOD_MACS1 = 213;
     localparam int PERIOD_MACS2 = 116;
-    localparam int SLOTS = 67;
-    localparam int SOURCES = 76;
-    localparam int WAVE_SOURCE = 67;
-    localparam int RHO_SOURCE = 75;
+    localparam int REGISTERS = 94;
+    localparam int SOURCES = 105;
+    localparam int WAVE_SOURCE = 94;
+    localparam int CONVERTED_SOURCE = 102;
+    localparam int RHO_SOURCE = 103;
     localparam int PROGRAM_BITS = 48;
+    localparam int RECIP_BITS = 16;
+    localparam int SAMPLE_LOAD = 36;
+    localparam logic [7:0] NO_LOAD = 8'hff;
     localparam int MATCHED_FRAME = 9;
     localparam int MATCHED_OFFSET = 4;
-    localparam logic [1:0][2:0][75:0] READS_MACS1 = {{76'h0, 76'h0, 76'h0}, {76'h7f7f000000fefdf7bb4, 76'h807fbfffbf7f8104225, 76'h7fff807f00fffffff}};
-    localparam logic [1:0][2:0][75:0] READS_MACS2 = {{76'h3564000000a054e2910, 76'h3f9fdfbf3f8004000, 76'h1c7f805000fffffff}, {76'h4a1b0000005ea9152a4, 76'h804fbfbfbf5f0100225, 76'h63c0007f00fefffdf}};
-    localparam logic [1:0][66:0] WRITES_MACS1 = {67'h0, 67'h7fff007ffefffffff};
-    localparam logic [1:0][66:0] WRITES_MACS2 = {67'h7c35003fa054ea952, 67'h3bca007f5ebb556ad};
+    localparam logic [1:0][2:0][104:0] READS_MACS1 = {{105'h0, 105'h0, 105'h0}, {105'h3f8000007f0e86db1d46bcc928, 105'h1c000000002f178234ebdea32d7, 105'h4000000f80b061efa3be5304ff}};
+    localparam logic [2:0][93:0] WRITES_MACS1 = {94'h118004001002203, 94'h0, 94'h2f069efefbffb04ff};
+    localparam logic [93:0] PIVOTS_MACS1 = 94'h1021030008081000;
+    localparam logic [93:0] REAL_MACS1 = 94'h103101000400c3300;
+    localparam logic [1:0][93:0][7:0] LOADS_MACS1 = {{8'hff, 8'hff, 8'hff, 8'hff, 8'hff, 8'hff, 8'hff, 8'hff, 8'hff, 8'hff, 8'hff, 8'hff, 8'hff, 8'hff, 8'hff, 8'hff, 8'hff, 8'hff, 8'h3, 8'h6, 8'ha, 8'hf, 8'h15, 8'h4, 8'h7, 8'hb, 8'h10, 8'h16, 8'h1d, 8'h5, 8'h1c, 8'hff, 8'hff, 8'hff, 8'hc, 8'h11, 8'h9, 8'hff, 8'hd, 8'hff, 8'hff, 8'hff, 8'hff, 8'h12, 8'h26, 8'hff, 8'h18, 8'h1f, 8'hff, 8'he, 8'h17, 8'h1, 8'h13, 8'hff, 8'hff, 8'hff, 8'hff, 8'h19, 8'h27, 8'h20, 8'hff, 8'h1e, 8'hff, 8'h14, 8'hff, 8'hff, 8'hff, 8'h25, 8'h1a, 8'hff, 8'h28, 8'hff, 8'h21, 8'h8, 8'h2, 8'h1b, 8'hff, 8'hff, 8'h29, 8'h22, 8'hff, 8'h0, 8'h2a, 8'hff, 8'hff, 8'h23, 8'hff, 8'hff, 8'h2b, 8'h24, 8'hff, 8'hff, 8'hff, 8'hff}, {8'hff, 8'hff, 8'hff, 8'hff, 8'hff, 8'hff, 8'hff, 8'hff, 8'hff, 8'hff, 8'hff, 8'hff, 8'hff, 8'hff, 8'hff, 8'hff, 8'hff, 8'hff, 8'h3, 8'h6, 8'ha, 8'hf, 8'h15, 8'h4, 8'h7, 8'hb, 8'h10, 8'h16, 8'h1d, 8'h5, 8'h1c, 8'hff, 8'hff, 8'hff, 8'hc, 8'h11, 8'h9, 8'hff, 8'hd, 8'hff, 8'hff, 8'hff, 8'hff, 8'h12, 8'h26, 8'hff, 8'h18, 8'h1f, 8'hff, 8'he, 8'h17, 8'h1, 8'hff, 8'h13, 8'hff, 8'hff, 8'hff, 8'h19, 8'h27, 8'h20, 8'hff, 8'h1e, 8'hff, 8'h14, 8'hff, 8'hff, 8'hff, 8'h25, 8'h1a, 8'hff, 8'h28, 8'hff, 8'h21, 8'h8, 8'h2, 8'h1b, 8'hff, 8'hff, 8'h29, 8'h22, 8'hff, 8'h0, 8'h2a, 8'hff, 8'hff, 8'h23, 8'hff, 8'hff, 8'hff, 8'hff, 8'h2b, 8'h24, 8'hff, 8'hff}};
+    localparam logic [1:0][2:0][104:0] READS_MACS2 = {{105'h1a8005412014011a0300a0a14c, 105'h4004fabe29a0a82a3c03acaeb3, 105'h4034e0162e81c4cf33ffa35033}, {105'h250002a6d04a1200f05c5f0030, 105'h1c004fa8e0da0a82a3c03afaeb3, 105'hfe0162e0164c5c3ff03f003}};
+    localparam logic [2:0][93:0] WRITES_MACS2 = {94'h8002008000c000c0e80, 94'h143a360080c400c0fca05030, 94'h4e08e2f0160ef3f0303f003};
+    localparam logic [93:0] PIVOTS_MACS2 = 94'h20030000200c03000c00;
+    localparam logic [93:0] REAL_MACS2 = 94'h20102208300c005c0fc0;
+    localparam logic [1:0][93:0][7:0] LOADS_MACS2 = {{8'h3, 8'ha, 8'h6, 8'h15, 8'hf, 8'h1, 8'hff, 8'hff, 8'hff, 8'hff, 8'hff, 8'h10, 8'hb, 8'h1d, 8'h16, 8'hc, 8'h2, 8'hff, 8'hff, 8'h8, 8'hff, 8'h17, 8'h11, 8'h1e, 8'h12, 8'h9, 8'h1c, 8'hff, 8'hff, 8'hff, 8'hff, 8'hd, 8'hff, 8'h18, 8'h26, 8'h1f, 8'he, 8'hff, 8'hff, 8'hff, 8'hff, 8'h13, 8'hff, 8'hff, 8'h20, 8'h27, 8'hff, 8'hff, 8'hff, 8'h14, 8'h19, 8'hff, 8'hff, 8'hff, 8'h28, 8'hff, 8'h1a, 8'hff, 8'hff, 8'hff, 8'h21, 8'hff, 8'hff, 8'h25, 8'hff, 8'hff, 8'h29, 8'hff, 8'hff, 8'hff, 8'h2a, 8'h1b, 8'hff, 8'hff, 8'h5, 8'hff, 8'h22, 8'hff, 8'h7, 8'hff, 8'hff, 8'hff, 8'h0, 8'hff, 8'hff, 8'h23, 8'hff, 8'hff, 8'h4, 8'hff, 8'h2b, 8'hff, 8'h24, 8'hff}, {8'h3, 8'ha, 8'h6, 8'h15, 8'hf, 8'h1, 8'hff, 8'hff, 8'hff, 8'hff, 8'hff, 8'h10, 8'hb, 8'h1d, 8'h16, 8'hc, 8'h2, 8'hff, 8'hff, 8'hff, 8'h8, 8'h17, 8'h11, 8'h1e, 8'h12, 8'h9, 8'h1c, 8'hff, 8'hff, 8'hff, 8'hff, 8'hd, 8'hff, 8'h18, 8'h26, 8'h1f, 8'he, 8'hff, 8'hff, 8'hff, 8'hff, 8'h13, 8'hff, 8'hff, 8'h20, 8'h27, 8'hff, 8'hff, 8'hff, 8'h14, 8'hff, 8'hff, 8'h19, 8'hff, 8'hff, 8'h28, 8'hff, 8'h1a, 8'hff, 8'hff, 8'hff, 8'h21, 8'hff, 8'hff, 8'hff, 8'h25, 8'hff, 8'h29, 8'hff, 8'hff, 8'hff, 8'hff, 8'h2a, 8'h1b, 8'hff, 8'h5, 8'hff, 8'h22, 8'hff, 8'hff, 8'h7, 8'hff, 8'hff, 8'h0, 8'hff, 8'hff, 8'hff, 8'h23, 8'hff, 8'h4, 8'hff, 8'h2b, 8'hff, 8'h24}};
 
 endpackage

@@ -25,8 +25,14 @@ rtl="$root/rtl"
 sources_ingress="$rtl/models/fakeram_256x64.sv $rtl/apc_sram_256x64.sv $rtl/apc_ingress.sv"
 sources_lane="$rtl/apc_solver_schedule_pkg.sv $sources_ingress $rtl/apc_sequencer.sv $rtl/apc_result_pack.sv
   $rtl/apc_power.sv $rtl/apc_covariance_noise.sv $rtl/apc_covariance_normalize.sv $rtl/apc_covariance.sv
-  $rtl/apc_cmac.sv $rtl/apc_reciprocal.sv $rtl/apc_solver_program.sv $rtl/apc_matrix_store.sv $rtl/apc_solver.sv
-  $rtl/apc_lane.sv"
+  $rtl/apc_cmac.sv $rtl/apc_reciprocal.sv $rtl/apc_solver_program.sv $rtl/apc_clock_gate.sv $rtl/apc_matrix_store.sv
+  $rtl/apc_solver.sv $rtl/apc_lane.sv"
+
+# Take the clock gate's cell from the project's models, without their lint
+models="$root/tb/models/asap7_cells.sv"
+mkdir -p "$build"
+printf '`verilator_config\nlint_off -file "%s"\n' "$models" > "$build/models.vlt"
+sources_lane="$build/models.vlt $models $sources_lane"
 
 # Build and run one testbench, counting its result
 run_bench() {
@@ -58,7 +64,6 @@ run_bench() {
 }
 
 # Lint the lane RTL
-mkdir -p "$build"
 echo "lane: lint"
 if verilator --lint-only -Wall --top-module apc_lane $sources_lane >"$build/lint.log" 2>&1; then
   passed=$((passed + 1))

@@ -11,6 +11,8 @@ sources=(
     "$root/rtl/apc_solver_program.sv"
     "$root/rtl/apc_cmac.sv"
     "$root/rtl/apc_reciprocal.sv"
+    "$root/rtl/apc_clock_gate.sv"
+    "$root/tb/models/asap7_cells.sv"
     "$root/rtl/apc_matrix_store.sv"
     "$root/rtl/apc_solver.sv"
     "$here/tb_solver.sv"

@@ -38,6 +38,7 @@ module tb_solver;
     ) dut (
         .clk         (clk),
         .rst_n       (rst_n),
+        .test_mode   (1'b0),
         .scan_en     (1'b0),
         .pass_start  (pass_start),
         .pass_kind   (pass_kind),
