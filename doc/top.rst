@@ -235,7 +235,7 @@ synchronizer                     reset input        clock        drives
 ``u_port_reset``                 ``reg_rst_n``      port clock   the port side of ``apc_regs`` and the gating of ``reg_ack``
 ``u_port_core_reset``            ``rst_n``          port clock   the withdrawal of a request and the gating of ``reg_ack``
 ``u_beam_dist.u_link_reset``     core reset         group 0      the beam pin register, the pulse tracking and the gating of ``beam_ready``
-``u_result_merge.u_link_reset``  core reset         group 3      the output slot and the link registers (held three cycles longer), and ``u_link_gate``
+``u_result_merge.u_link_reset``  core reset         group 3      the link reset register, and ``u_link_gate``
 ``u_result_merge.u_link_gate``   ``u_link_reset``   group 3      the gating of ``result_valid``
 ================================ ================== ============ ========================================================================================
 
@@ -244,6 +244,11 @@ A lane and the bus stages over its column are therefore reset at the same edges,
 
 Each stage stays in reset at least until the stage that feeds it has started its own reset, so that a beat from before the reset that it takes at that edge is cleared.
 The output slot and the link registers therefore stay in reset until the lanes of column 3 have been reset, whatever the length of the reset, so that no beat from before the reset reaches the link.
+
+The output slot and the link registers take their reset from a register of their own, the link reset register, which is placed halfway up the east strip.
+It is low from the first edge after ``u_result_merge.u_link_reset`` asserts until the fourth edge after that synchronizer releases, so these registers enter reset one cycle after the synchronizer and leave it four cycles after.
+Their loads spread with the result pins along the whole east edge, and the register keeps that spread out of the synchronizer's cycle.
+``result_valid`` is low from the moment ``rst_n`` falls, because ``u_link_gate`` asserts with the synchronizer.
 
 ``apc_reset_sync`` is two ``DFFASRHQNx1_ASAP7_75t_R``.
 The first stage is cleared and the second is set by the reset port, so the second stage's inverted output is the active-low reset, and the second stage samples a 1 as its set releases, so only the first stage can go metastable.

@@ -123,7 +123,13 @@ module apc_result_merge (
     link_hold <= {link_hold[1:0], link_sync_n};
   end
 
-  assign link_rst_n = link_sync_n & (&link_hold);
+  // Register the link reset beside its loads, which spread along the east
+  // edge, so that the synchronizer's output has a cycle of its own to reach
+  // it. The loads enter and leave reset a cycle later, while u_link_gate
+  // holds result_valid low from the moment rst_n falls.
+  always_ff @(posedge clk_group[3]) begin
+    link_rst_n <= link_sync_n & (&link_hold);
+  end
 
   // Gate result_valid from a synchronizer stage of its own, so that the gate
   // can sit at the pin while the one above drives the resets

@@ -77,3 +77,10 @@ foreach row {0 1} y_low [list $north_low [expr {$y_min + $half}]] y_high [list [
       [$lane xMin] $y_low [$lane xMax] $y_high
   }
 }
+
+# Keep the result link's reset register halfway up the east strip
+# Its loads follow the result pins along the whole east edge, so from the middle no load is more than half
+# the edge away.
+set middle [expr {($y_min + $y_max) / 2}]
+pin_region link_reset [list "u_result_merge.link_rst_n*"] [expr {$x_max - $side}] [expr {$middle - $reach}] \
+  $x_max [expr {$middle + $reach}]
