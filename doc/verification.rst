@@ -38,6 +38,7 @@ plusarg                default          use
 ``+seed=N``            1                seed of ``$urandom``
 ``+pulses=N``          2                pulses a beam in ``workload``
 ``+shift_cycles=N``    400              ``test_clk`` cycles in ``shift``
+``+capture_cycles=N``  100              ``test_clk`` cycles in ``capture``
 ``+watchdog_cycles=N`` see below        ``clk`` cycles before the run is stopped as hung
 ``+cases=DIR``         ``tests/cases``  folder of the reference vectors
 ====================== ================ ================================================================
@@ -52,6 +53,9 @@ Each run is stopped after 400,000 ``clk`` cycles, or ``(pulses + 1) x 600,000`` 
 
 The beam sender interleaves the beams' beats on the link, holds a beat while ``beam_ready`` is low, and keeps at most two pulses outstanding on each beam (one being processed and one buffered), so that one full lane does not stall the others.
 The element bus is driven with random data in every cycle of every run and checked bit by bit four edges later, from the fifth edge after power-up.
+In the test modes it is driven at every falling edge of ``test_clk`` instead.
+In ``capture`` the four stages load together, so ``elem_out`` must equal ``elem_in`` of four capture edges before.
+In ``shift`` each stage is clocked by its own phase, and only the edge at which ``elem_out`` moves is checked (see *What is not checked*).
 
 Each case in ``tests/cases`` (see *Test cases*) gives a configuration set, a pulse and its result beats.
 Because a lane's results depend only on its pulse and its set, the bench may send a case on any beam.
@@ -122,7 +126,9 @@ Runs
      - 1 s
    * - cases
      - ``storm``, ``echo60``, ``adjacent``, ``zero``, ``noise0``, ``len1`` and ``pivot`` on beams 0 to 6, each under its own set.
-       ``ERROR`` shows exactly the lanes whose case meets a zero pivot, and clears only where ones are written.
+       ``saturate`` on all eight beams, whose full-scale samples and high ``FLOOR`` saturate the covariance entries off the diagonal.
+       The ``NOISE`` mantissa sweeps ``noise_bit0`` to ``noise_bit15`` and ``noise_half0`` to ``noise_half15`` on beams 1 to 7, one commit each.
+       ``ERROR`` shows exactly the lanes whose case meets a zero pivot, and clears only where ones are written, also for half of the set bits.
      - R2, R3, S1
      - 7 s
    * - twopulse
@@ -130,18 +136,27 @@ Runs
      - R4
      - 3 s
    * - shift
-     - Shift mode entered and left with ``test_clk`` stopped, 400 ``test_clk`` cycles of random ``scan_in``,
-       ``test_phase`` high in exactly one cycle in four, and a short case exact after both resets.
+     - Shift mode entered and left with ``test_clk`` stopped, 400 ``test_clk`` cycles of random ``scan_in`` and ``elem_in``,
+       ``test_phase`` high in exactly one cycle in four, and ``elem_out`` moving only after the edge of phase 3.
+       Then 100 cycles of capture mode, with ``test_phase`` as in shift and ``elem_out`` equal to ``elem_in`` of four capture edges before.
+       A short case exact after both resets.
        Its activity is the shift workload for power.
-     - R8, S5
+     - R8, S5, element bus
      - 1 s
 
-The times were measured on the RTL at about 9,500 ``clk`` cycles a second.
-The runs take about 85 s together, against the 40 s that the sign-off tool aims at, and ``workload`` alone needs about 490,000 cycles.
+The times were measured on the RTL at about 10,000 ``clk`` cycles a second.
+The runs take about 80 s together, against the 40 s that the sign-off tool aims at, and ``workload`` alone needs about 490,000 cycles (48 s).
+The workload cannot be shorter without losing its figure, because ``pulse_cycles`` needs two back-to-back 1,024-cell pulses on every beam.
+The checks of the test modes and the cases with saturated entries and swept ``NOISE`` mantissas add no measurable time, since the short pulses run beside ``storm``.
 
 Each check of the bench was seen to fail once: against a behavioural stand-in of the top with one fault at a time
 (element latency of five on one bit, a period of three on ``test_phase``, ungated ``beam_ready``, a repeated access, sets kept through ``rst_n``, sets lost at ``reg_rst_n``, a wrong ID, an aliased ``COMMIT``, ``ERROR`` set by writes, a commit taken by buffered pulses, writes reaching the committed set, a commit waiting for idle beams, a commit not waiting for a marked pulse, a stalled beat that changes, a result that depends on the previous pulse, ``result_last`` one beat early and busy bits stuck at 0),
 and against vector folders with a missing case, a short file and an unreadable line.
+The checks of the test modes and the new cases were seen to fail on copies of the RTL with one fault each:
+the enable of phase gate 1 or 2 tied low (``capture``, ``elem_out`` wrong), phase gate 3 enabled in the cycle of phase 2 (``shift``, ``elem_out`` moving early),
+bit 0 of a saturated imaginary mantissa inverted in the covariance normalization (``saturate``),
+and the length of the ``NOISE`` mantissa off by four for bit 3 (``noise_bit3``) and for bit 0 (``noise_half0``).
+They also fail on a vector folder with one wrong result bit in ``saturate``, ``noise_bit5`` or ``noise_half11``.
 
 Scan shift simulation
 ---------------------
@@ -201,7 +216,10 @@ target                    time   result (scan shift on the placed netlists of ru
 What is not checked
 -------------------
 
-* Capture mode (``test_mode`` high with ``scan_en`` low) is not run, and ``scan_out`` is not compared. The RTL has no chains, so the shift run checks only ``test_phase`` and the design after the test modes. The scan shift simulation of the netlist checks the chains.
+* ``scan_out`` is not compared. The RTL has no chains, so the shift run checks only ``test_phase``, the element bus and the design after the test modes. The scan shift simulation of the netlist checks the chains.
+* *Interface* gives the element bus's latency in ``clk`` edges only. In ``shift`` its stages are scan flip-flops, which carry chain data in the netlist, so no latency from ``elem_in`` is checked there. The bench checks only that ``elem_out`` moves after the edge of phase 3, which the netlist must meet too.
+* A ``NOISE`` mantissa whose length is off by four for bits 0 to 2 or 7 to 10 gives the same value above the floor, so only the sweep at half the floor sees it, through the floor decision.
+* The matrices of ``saturate`` are not positive definite after saturation, and 96 of the 256 pivots of its adaptive passes are at or below zero. The case checks the results bit for bit, but they have no meaning.
 * ``beam_ready`` is sampled once a cycle, so its independence of ``beam_valid`` within a cycle is not checked.
 * Every pulse ends with ``beam_last``. The end of a pulse at its 128th beat without ``beam_last`` is not exercised.
 * A ``reg_rst_n`` during a commit, a write of 1 to ``ERROR`` in the same cycle as a new zero pivot, and the access time of about six ``reg_clk`` cycles are not checked.

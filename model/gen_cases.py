@@ -44,6 +44,11 @@ def random_scene(rng, cells, wave):
     return amplitude
 
 
+def full_scale_words(rng, count):
+    """Sample words whose parts are each 32,767 or -32,768."""
+    return [(int(rng.choice([0x7FFF, 0x8000])) << 16) | int(rng.choice([0x7FFF, 0x8000])) for word in range(count)]
+
+
 def case_list():
     """Each case: name, purpose, configuration words and sample words."""
     cases = []
@@ -124,6 +129,26 @@ def case_list():
     wave = scenes.random_wave(rng)
     words = scenes.received(random_scene(rng, 8, wave), wave, rng)
     cases.append(("len1", "pulse of one beat", scenes.config_words(wave), words))
+
+    # full-scale waveform and samples under a floor far above every power
+    rng = np.random.default_rng(113)
+    wave = full_scale_words(rng, 8)
+    cases.append(("saturate", "full-scale waveform and samples with FLOOR 0xFFFF * 2^110, so that off-diagonal entries saturate",
+                  scenes.config_words(wave, noise=0x0064FFFF, floor=0x006EFFFF), full_scale_words(rng, 16)))
+
+    # one pulse under each NOISE mantissa 1 << k
+    rng = np.random.default_rng(114)
+    wave = scenes.polyphase_wave(0.9)
+    words = scenes.received(random_scene(rng, 8, wave), wave, rng)
+    for bit in range(16):
+        cases.append(("noise_bit%d" % bit, "NOISE mantissa 1 << %d with exponent 2" % bit,
+                      scenes.config_words(wave, noise=0x00020000 | (1 << bit)), words))
+
+    # the same pulse with each mantissa at half the floor, which the builder raises to 1.0
+    for bit in range(16):
+        exponent = -1 - bit
+        cases.append(("noise_half%d" % bit, "NOISE mantissa 1 << %d with exponent %d, half the floor" % (bit, exponent),
+                      scenes.config_words(wave, noise=((exponent & 0xFF) << 16) | (1 << bit)), words))
     return cases
 
 
@@ -167,13 +192,13 @@ def write_index(folder, rows):
              "beats.hex    1                        B in hex",
              "error.hex    1                        1 if the pulse meets a pivot at or below zero, else 0",
              "============ ======================== ========================================================", "",
-             "Beat ``b`` holds cell ``8b+k`` in bits ``32k+31:32k`` as ``{Q, I}``, in ``pulse.hex`` and ``result.hex`` alike.", "",
-             "============= ===== ===== ==================================================================================",
-             "case          beats pivot purpose",
-             "============= ===== ===== =================================================================================="]
+             "Beat ``b`` holds cell ``8b+k`` in bits ``32k+31:32k`` as ``{Q, I}``, in ``pulse.hex`` and ``result.hex`` alike.", ""]
+    width = max(len(name) for name, purpose, beats, zero_pivot in rows) + 4
+    border = "%s ===== ===== %s" % ("=" * width, "=" * 82)
+    lines += [border, "%-*s beats pivot purpose" % (width, "case"), border]
     for name, purpose, beats, zero_pivot in rows:
-        lines.append("%-13s %5d %5d %s" % ("``%s``" % name, beats, int(zero_pivot), purpose))
-    lines.append("============= ===== ===== ==================================================================================")
+        lines.append("%-*s %5d %5d %s" % (width, "``%s``" % name, beats, int(zero_pivot), purpose))
+    lines.append(border)
     lines.append("")
     with open(os.path.join(folder, "README.rst"), "w") as out:
         out.write("\n".join(lines))

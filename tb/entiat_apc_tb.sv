@@ -10,7 +10,7 @@ module entiat_apc_tb;
   localparam int MAX_BEATS = 128;
   localparam int CFG_WORDS = 10;
   localparam int RING = 64;
-  localparam int CASES = 13;
+  localparam int CASES = 46;
   localparam int CLASSES = CASES + 1;
   localparam int MAX_ERRORS = 20;
 
@@ -36,6 +36,10 @@ module entiat_apc_tb;
   localparam int WAVE_NEW = 10;
   localparam int PIVOT = 11;
   localparam int LEN1 = 12;
+  localparam int SATURATE = 13;
+  localparam int NOISE_BIT0 = 14;
+  localparam int NOISE_BITS = 16;
+  localparam int NOISE_HALF0 = 30;
 
   localparam int EXPECT_NONE = -1;
   localparam int EXPECT_ZERO = -2;
@@ -125,6 +129,7 @@ module entiat_apc_tb;
   int unsigned seed;
   int pulses_per_beam;
   int shift_cycles;
+  int capture_cycles;
   longint watchdog_cycles;
   int errors;
 
@@ -155,6 +160,7 @@ module entiat_apc_tb;
   bit reg_resetting;
   bit check_core_on;
   bit check_elem_on;
+  bit elem_on_test_clk;
   bit check_reg_on;
   bit send_enabled;
   event core_stepped;
@@ -276,7 +282,14 @@ module entiat_apc_tb;
       WAVE_NEW: return "wave_new";
       PIVOT: return "pivot";
       LEN1: return "len1";
-      default: return "none";
+      SATURATE: return "saturate";
+      default: begin
+        if (index >= NOISE_BIT0 && index < NOISE_BIT0 + NOISE_BITS)
+          return $sformatf("noise_bit%0d", index - NOISE_BIT0);
+        if (index >= NOISE_HALF0 && index < NOISE_HALF0 + NOISE_BITS)
+          return $sformatf("noise_half%0d", index - NOISE_HALF0);
+        return "none";
+      end
     endcase
   endfunction
 
@@ -817,6 +830,12 @@ module entiat_apc_tb;
 
   task automatic elem_step();
     logic [511:0] value;
+
+    // the test modes drive the bus from test_clk
+    if (elem_on_test_clk) begin
+      elem_fill = 0;
+      return;
+    end
 
     // elem_out now shows what elem_in held four rising edges ago
     if (check_elem_on && elem_fill >= 4) begin
@@ -1880,6 +1899,7 @@ module entiat_apc_tb;
     int job_case [$];
     int order [7];
     logic [31:0] data;
+    logic [31:0] half;
     order = '{STORM, ECHO60, ADJACENT, ZERO, NOISE0, LEN1, PIVOT};
     foreach (order[index]) begin
       if (order[index] == PIVOT && !case_present[PIVOT]) begin
@@ -1890,6 +1910,23 @@ module entiat_apc_tb;
       job_lane.push_back(index);
       job_case.push_back(order[index]);
     end
+
+    // saturated matrices in every lane, beam 0 last because storm holds it longest
+    require_case(SATURATE);
+    for (int lane = LANES - 1; lane >= 0; lane--) begin
+      job_lane.push_back(lane);
+      job_case.push_back(SATURATE);
+    end
+
+    // NOISE mantissa sweeps on beams 1 to 7, above the floor and at half of it
+    for (int bit_index = 0; bit_index < 2 * NOISE_BITS; bit_index++) begin
+      int index;
+      index = bit_index < NOISE_BITS ? NOISE_BIT0 + bit_index : NOISE_HALF0 + bit_index - NOISE_BITS;
+      require_case(index);
+      job_lane.push_back(1 + bit_index % (LANES - 1));
+      job_case.push_back(index);
+    end
+
     send_jobs(job_lane, job_case);
     check_status("with the cases running");
     wait_drained("the cases");
@@ -1897,10 +1934,13 @@ module entiat_apc_tb;
 
     note("cases: ERROR clears only where ones are written");
     reg_read(ADDR_ERROR, data);
+    half = data & 32'h55;
     reg_write_word(ADDR_ERROR, 32'h0);
     expect_read(ADDR_ERROR, data, "after writing 0");
     reg_write_word(ADDR_ERROR, ~data);
     expect_read(ADDR_ERROR, data, "after writing 1 to the clear bits");
+    reg_write_word(ADDR_ERROR, half);
+    expect_read(ADDR_ERROR, data & ~half, "after writing 1 to the set even bits");
     reg_write_word(ADDR_ERROR, data);
     expect_read(ADDR_ERROR, 32'h0, "after writing 1 to the set bits");
     check_status("after the cases");
@@ -1926,9 +1966,90 @@ module entiat_apc_tb;
         fail($sformatf("beam %0d finished %0d pulses, not 2", lane, completions[lane]));
   endtask
 
-  task automatic test_shift();
+  // Run test_clk in the present test mode and check test_phase and the element bus.
+  // In shift, check only that elem_out moves after the edge of phase 3, because the stages are scan
+  // flip-flops that carry chain data in the netlist.
+  task automatic test_clock_cycles(string mode, int cycles);
+    logic [511:0] captured [$];
+    logic [511:0] previous;
+    logic [511:0] seen;
+    logic [511:0] value;
+    bit capture;
     int since_high;
     int highs;
+    int moves;
+    int checked;
+
+    capture = mode == "capture";
+    since_high = -1;
+    highs = 0;
+    moves = 0;
+    checked = 0;
+    previous = '0;
+    test_clock_on = 1;
+    for (int count = 0; count < cycles; count++) begin
+      @(negedge test_clk);
+      seen = elem_out;
+
+      // test_phase is high in one test_clk cycle in four
+      if (test_phase) begin
+        if (since_high >= 0 && since_high != 4)
+          fail($sformatf("%s: test_phase high %0d test_clk cycles after the last time, not 4", mode, since_high));
+        since_high = 0;
+        highs++;
+      end
+      if (since_high >= 0)
+        since_high++;
+      if (since_high > 4)
+        fail($sformatf("%s: test_phase stayed low for more than three test_clk cycles", mode));
+
+      // compare elem_out
+      if (capture && captured.size() >= 4) begin
+        logic [511:0] wanted;
+        wanted = captured[captured.size() - 4];
+        if (seen != wanted) begin
+          int bit_index;
+          bit_index = 0;
+          for (int position = 511; position >= 0; position--)
+            if (seen[position] != wanted[position])
+              bit_index = position;
+          fail($sformatf("capture: elem_out bit %0d is %0d, elem_in four capture edges before was %0d", bit_index,
+                         seen[bit_index], wanted[bit_index]));
+        end
+        checked++;
+      end
+      if (!capture && count > 0 && seen != previous) begin
+        if (!test_phase)
+          fail("shift: elem_out changed in a test_clk cycle that does not follow phase 3");
+        moves++;
+      end
+      previous = seen;
+
+      // drive the next inputs
+      for (int chain = 0; chain < SCAN_CHAINS; chain++)
+        scan_in[chain] = 1'($urandom);
+      for (int word = 0; word < 16; word++)
+        value[32 * word +: 32] = $urandom;
+      elem_in = value;
+      if (capture && test_phase)
+        captured.push_back(value);
+      if (count % 100 == 99)
+        note($sformatf("%s: %0d test_clk cycles, test_phase high %0d times", mode, count + 1, highs));
+    end
+    test_clock_on = 0;
+
+    if (highs < cycles / 4 - 1)
+      fail($sformatf("%s: test_phase was high %0d times in %0d test_clk cycles", mode, highs, cycles));
+    if (capture && checked < cycles - 20)
+      fail($sformatf("capture: elem_out checked in only %0d of %0d test_clk cycles", checked, cycles));
+    if (!capture && moves == 0)
+      fail("shift: elem_out never changed");
+    note($sformatf("%s: elem_out %s", mode, capture ? $sformatf("checked in %0d cycles, %0d capture edges", checked,
+                                                                 captured.size()) :
+                                                      $sformatf("moved after %0d phase 3 edges", moves)));
+  endtask
+
+  task automatic test_shift();
     int list [$];
 
     require_case(SHORT_A);
@@ -1938,42 +2059,24 @@ module entiat_apc_tb;
     check_reg_on = 0;
     wait_cycles(4);
     #0.31;
+    elem_on_test_clk = 1;
     test_mode = 1'b1;
     #1.9;
     scan_en = 1'b1;
     #3.3;
-    test_clock_on = 1;
+    test_clock_cycles("shift", shift_cycles);
 
-    // shift random data and watch test_phase
-    since_high = -1;
-    highs = 0;
-    for (int count = 0; count < shift_cycles; count++) begin
-      @(negedge test_clk);
-      for (int chain = 0; chain < SCAN_CHAINS; chain++)
-        scan_in[chain] = 1'($urandom);
-      if (test_phase) begin
-        if (since_high >= 0 && since_high != 4)
-          fail($sformatf("test_phase high %0d test_clk cycles after the last time, not 4", since_high));
-        since_high = 0;
-        highs++;
-      end
-      if (since_high >= 0)
-        since_high++;
-      if (since_high > 4)
-        fail("test_phase stayed low for more than three test_clk cycles");
-      if (count % 100 == 99)
-        note($sformatf("shift: %0d test_clk cycles, test_phase high %0d times", count + 1, highs));
-    end
-    if (highs < shift_cycles / 4 - 1)
-      fail($sformatf("test_phase was high %0d times in %0d test_clk cycles", highs, shift_cycles));
-
-    note("shift: leaving shift mode with test_clk stopped");
-    test_clock_on = 0;
+    note("shift: capture mode, entered with test_clk stopped");
     #3.1;
     scan_en = 1'b0;
     #2.3;
+    test_clock_cycles("capture", capture_cycles);
+
+    note("shift: leaving the test modes with test_clk stopped");
+    #3.1;
     test_mode = 1'b0;
     scan_in = '0;
+    elem_on_test_clk = 0;
     #5.7;
     core_reset_assert();
     reg_reset_assert();
@@ -2025,6 +2128,7 @@ module entiat_apc_tb;
     reg_resetting = 0;
     check_core_on = 0;
     check_elem_on = 0;
+    elem_on_test_clk = 0;
     check_reg_on = 0;
     send_enabled = 1;
     offer_held = 0;
@@ -2121,6 +2225,8 @@ module entiat_apc_tb;
       pulses_per_beam = 2;
     if (!$value$plusargs("shift_cycles=%d", shift_cycles))
       shift_cycles = 400;
+    if (!$value$plusargs("capture_cycles=%d", capture_cycles))
+      capture_cycles = 100;
     if (!$value$plusargs("watchdog_cycles=%d", watchdog_cycles))
       watchdog_cycles = test_name == "workload" ? longint'(pulses_per_beam + 1) * 600000 : 400000;
     void'($urandom(seed));
