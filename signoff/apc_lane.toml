@@ -40,8 +40,11 @@ driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
 # Functional workload, with each SRAM at its 2.0 mW of reads and writes
+# One pulse a beam stands for the workload here: the run of two took over 40 minutes on the routed
+# netlist, and a pulse's processing repeats the same schedule.
 [power]
 mode = "func"
+workload = "test=workload +pulses=1"
 macro_mw.fakeram_256x64 = 2.0
 
 # SRAM
