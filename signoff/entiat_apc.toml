@@ -42,3 +42,26 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and stitched after the first global placement"
+
+# register port and core
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.core_ack", "u_regs.port_req"]
+reason = "request and acknowledge of the register port's four-phase handshake, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_regs.u_port_core_reset.u_stage0", "u_regs.u_port_core_reset.u_stage1"]
+reason = "the core reset enters the register port's clock through its own reset synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.core_rdata"]
+to = ["u_regs.port_rdata"]
+reason = "read data held by the core from its acknowledge until the request falls, and taken by the port only on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.hold_addr", "u_regs.hold_wdata", "u_regs.hold_write"]
+reason = "address, data and direction held by the port from its request until the acknowledge returns, and used by the core only on the synchronized request"

@@ -73,6 +73,13 @@ set_output_delay {*}$port_outside -min 0 $port_outputs
 set_multicycle_path -setup 4 -to [get_ports scan_out*]
 set_multicycle_path -hold 3 -to [get_ports scan_out*]
 
+# Scan inputs reach no register's state in this mode, where every scan flop selects its functional input.
+# The lanes' timing views still carry setup arcs at their scan_in pins, so the paths from the pins get the
+# same four core clock periods. The equivalence check of the placed lane, with scan_en held at 0, proves
+# the lane's function independent of scan_in.
+set_multicycle_path -setup 4 -from [get_ports scan_in*]
+set_multicycle_path -hold 3 -from [get_ports scan_in*]
+
 # Test phase at 40% of the test clock
 set test_outside [at_mean_arrival test_clk]
 set_output_delay {*}$test_outside -max 1000 [get_ports test_phase]
