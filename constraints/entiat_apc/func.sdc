@@ -101,3 +101,8 @@ set_max_delay -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks c
 set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk] 1000
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
+
+# The core reset's input delay counts from the core clock's mean arrival at its registers, which the
+# crossing bound above would count against the bound too. Its way into the register port, through
+# u_port_core_reset, gets the same period inside the die on top of its 400 ps outside and that arrival.
+set_max_delay -ignore_clock_latency -from [get_ports rst_n] -to [get_clocks reg_clk] [expr {1400 + [mean_clock_arrival clk]}]
