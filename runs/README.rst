@@ -26,6 +26,8 @@ run level RTL                                       stage              WNS     T
 11  lane  run 10                                    global route       +15.1   0         +32.2 730      16,166 um2 109,445 placed
 11  lane  run 10                                    hold ECO, routed   +20.7   0         +14.3 0 DRC    16,205 um2 109,948 placed
 11  lane  sign-off of the routed lane               sign-off           +24.6   0         +13.7 0 DRC    16,205 um2 93,680 synthesized
+12  lane  one register file for both cells          detailed placement -17.3   -26.5     +2.1  n/a      12,090 um2 70,873 synthesized
+12  lane  run 12                                    hold ECO, routed   +18.7   0         +14.1 0 DRC    12,908 um2 85,466 placed
 === ===== ========================================= ================== ======= ========= ===== ======== ========== =========================
 
 Run 10 is at commit ``7bee871``. The records below give the cause and the fix of each run that decided something.
@@ -34,3 +36,4 @@ Run 10 is at commit ``7bee871``. The records below give the cause and the fix of
 * ``lane_timing.rst``: runs 4 to 10, the lane's placed timing.
 * ``top_timing.rst``: runs 7 to 10, the top's placed timing.
 * ``lane_route.rst``: run 11, the lane's clock tree, routing, hold ECO and first sign-off.
+* ``lane_size.rst`` also holds run 12, the shared register file.
