@@ -1,6 +1,9 @@
 # Top outline
 
-set channel 10.0
+# Channels at the plan's 12 um limit
+# At 10 um, 868 nets had to cross the channel between lanes 4 and 5, which held 878 tracks, and global
+# routing stopped.
+set channel 12.0
 set side_strip 20.0
 set margin 1.08
 set site_width 0.054
