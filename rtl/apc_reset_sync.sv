@@ -31,6 +31,22 @@ module apc_reset_sync (
   );
 
   // Pass the reset port in test mode so that scan controls the reset
-  assign rst_n_sync = test_mode ? rst_n : second_qn;
+  // The bypass is built from kit cells, which synthesis keeps, so that holding test_mode at 0 cuts the
+  // reset port off in the functional mode's timing and crossing checks. Synthesis merged the written
+  // multiplexer into gates through which the checks still saw the port.
+  logic test_mode_n;
+
+  INVx1_ASAP7_75t_R u_bypass_inv (
+    .A (test_mode),
+    .Y (test_mode_n)
+  );
+
+  AO22x1_ASAP7_75t_R u_bypass (
+    .A1 (rst_n),
+    .A2 (test_mode),
+    .B1 (second_qn),
+    .B2 (test_mode_n),
+    .Y  (rst_n_sync)
+  );
 
 endmodule
