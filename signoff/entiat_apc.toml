@@ -50,10 +50,17 @@ from = ["u_regs.core_ack", "u_regs.port_req"]
 reason = "request and acknowledge of the register port's four-phase handshake, each through a two-stage synchronizer"
 
 [[crossing]]
+scheme = "other"
+from = ["rst_n", "reg_rst_n"]
+modes = ["shift", "capture"]
+reason = "in the test modes every reset synchronizer is bypassed, so that the tester drives each reset directly while the clocks stand"
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-to = ["u_regs.u_port_core_reset.u_stage0", "u_regs.u_port_core_reset.u_stage1"]
-reason = "the core reset enters the register port's clock through its own reset synchronizer"
+to = ["u_regs.u_port_core_reset.u_stage0", "u_regs.u_port_core_reset.u_stage1", "u_core_reset.u_stage0", "u_core_reset.u_stage1", "u_beam_dist.u_link_reset.u_stage0", "u_beam_dist.u_link_reset.u_stage1", "u_result_merge.u_link_reset.u_stage0", "u_result_merge.u_link_reset.u_stage1"]
+modes = ["func"]
+reason = "the core reset enters the core clock and the register port's clock only through reset synchronizers"
 
 [[crossing]]
 scheme = "qualified"
