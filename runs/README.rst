@@ -3,7 +3,7 @@ Runs
 
 Each row is one run of the flow on the project's RTL.
 Times are in ps at the SS corner with 5% derates (10% on the SRAMs) and 3% uncertainty, after the stage named, with ideal clocks before the clock tree.
-The overflow of run 11 counts tracks over the global router's adjusted capacity. The DRC count is the router's own until a sign-off run gives its figure.
+The overflow of run 11 counts tracks over the global router's adjusted capacity. Top runs 11 and 12 are timed with the layout constraints, except the sign-off row, which is the command's func mode. The DRC count is the router's own until a sign-off run gives its figure.
 Runs 1 and 2 brought the flow up on a stand-in netlist that is not part of the repository, and are left out.
 Run 3 placed the top's own RTL with the stand-in's lane views.
 
@@ -28,6 +28,10 @@ run level RTL                                       stage              WNS     T
 11  lane  sign-off of the routed lane               sign-off           +24.6   0         +13.7 0 DRC    16,205 um2 93,680 synthesized
 12  lane  one register file for both cells          detailed placement -17.3   -26.5     +2.1  n/a      12,090 um2 70,873 synthesized
 12  lane  run 12                                    hold ECO, routed   +18.7   0         +14.1 0 DRC    12,908 um2 85,466 placed
+11  top   links one column a cycle, run 11 lane     hold ECO, routed   -459.9  -75,708   +12.1 0        10,698 um2 103,329 placed
+11  top   run 11                                    sign-off           -1,051  n/a       n/a   0 DRC    n/a        see top_route.rst
+12  top   run 12 lane, 12 um channels               detailed placement -235.1  -8,044    +13.7 n/a      7,189 um2  70,114 placed
+12  top   run 12                                    hold ECO, routed   -510.0  -212,825  +11.0 0        11,187 um2 109,290 placed
 === ===== ========================================= ================== ======= ========= ===== ======== ========== =========================
 
 Run 10 is at commit ``7bee871``. The records below give the cause and the fix of each run that decided something.
@@ -37,3 +41,4 @@ Run 10 is at commit ``7bee871``. The records below give the cause and the fix of
 * ``top_timing.rst``: runs 7 to 10, the top's placed timing.
 * ``lane_route.rst``: run 11, the lane's clock tree, routing, hold ECO and first sign-off.
 * ``lane_size.rst`` also holds run 12, the shared register file.
+* ``top_route.rst``: runs 11 and 12 of the top, its clock trees, routing and first sign-off.
