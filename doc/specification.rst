@@ -54,7 +54,7 @@ The steady-state pulse interval must not exceed 285,714 cycles, which is 3.5 kHz
 An adaptive cell takes about 213 complex operations: 140 for the factorization (including 28 helper products and 28 scalings by ``1/D_j``),
 28 for each forward substitution and 17 for the output.
 One cell's dependency chain (reciprocal, then the next column's ``L`` and ``D``) is about 150 cycles,
-so the solver interleaves two cells, each on its own matrix copy, to fill one cell's gaps with the other's work.
+so the solver interleaves two cells, which share one register file for their matrices, to fill one cell's gaps with the other's work.
 The matched-filter pass takes 9 complex products a cell (eight for the sum and one for the unit-gain scaling), 4,637 cycles for 1,024 cells on two multiply-accumulators.
 A pass primes the builder over cells -7 to -1, so a pulse takes about ``4,637 + 2 x (1,024 + 7) x T`` cycles,
 where ``T`` is the number of cycles a cell. The schedule gives ``T = 116`` with two multiply-accumulators, 243,829 cycles a pulse, and ``T = 213`` with one, 448,447 cycles, which misses the limit. ``SOLVER_MACS`` is therefore 2.
@@ -130,8 +130,9 @@ which holds their address, data and read registers.
 Every lane signal pin is on the outer edge (north in orientation R0). The link logic lies along the outer edge, and the matrix store lies between the two multiply-accumulators in the middle.
 
 The top is a 2:1 rectangle. Its lanes form two rows of four. The north row (lanes 0 to 3) is in orientation R0, and the south row (lanes 4 to 7) is mirrored (MX), so every lane's pins face its row's strip.
-For a lane of ``w x h`` um, the top is ``(4w + 3c + 2e) x (2h + c + 2n)`` with channels ``c`` of 10 um, west and east strips ``e`` of 20 um and north and south strips ``n`` of about 55 um.
-With the plan's lane of 148 x 105 um this is 662 x 330 um.
+For a lane of ``w x h`` um, the top is ``(4w + 3c + 2e) x (2h + c + 2n)`` with channels ``c`` of 12 um, west and east strips ``e`` of 20 um and north and south strips ``n`` of about 55 um.
+With the plan's lane of 148 x 105 um this is 668 x 334 um. The lane of 70,873 cells is 197.964 x 155.520 um, which gives a top of 867.888 x 434.160 um.
+The channels are at the plan's limit of 12 um because at 10 um the channel between lanes 4 and 5 held fewer tracks than the nets that had to cross it.
 A strip carries about 800 horizontal signals (256 beam, 256 result, 256 element and control). M4 and M6 give about 36 horizontal tracks a micron, so a 55 um strip is about 40% used.
 The west edge holds 774 signal pins and the east edge 780, about 0.43 um apart.
 
