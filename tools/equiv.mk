@@ -37,7 +37,7 @@ $(EQUIV_LANE)/in/net.v: $(EQUIV_LANE)/inputs.stamp
 		|| { tail -20 $(EQUIV_LANE)/placed.log; exit 1; }
 	@python3 tools/equiv_candidate.py $(EQUIV_LANE)/placed.v $@ --remove-port scan_out
 	@echo "writing the lane's reference"
-	@$(SYNTH_TOOL) ref --top apc_lane --lib $(SRAM_LIB) --blackbox fakeram_256x64 --remove-port scan_out \
+	@$(SYNTH_TOOL) ref --top apc_lane $(foreach lib,$(SLOW_LIBS),--lib $(lib)) --blackbox fakeram_256x64 --remove-port scan_out \
 		--findings $(@D)/findings.txt --threads $(NUM_CORES) -o $(@D)/ref.v $(LANE_RTL) > $(EQUIV_LANE)/ref.log 2>&1 \
 		|| { tail -20 $(EQUIV_LANE)/ref.log; exit 1; }
 
