@@ -32,6 +32,7 @@ run level RTL                                       stage              WNS     T
 11  top   run 11                                    sign-off           -1,051  n/a       n/a   0 DRC    n/a        see top_route.rst
 12  top   run 12 lane, 12 um channels               detailed placement -235.1  -8,044    +13.7 n/a      7,189 um2  70,114 placed
 12  top   run 12                                    hold ECO, routed   -510.0  -212,825  +11.0 0        11,187 um2 109,290 placed
+13  top   reset bypass from kit cells               sign-off, partial  -83.2   -251      met   0        n/a        see top_route.rst
 === ===== ========================================= ================== ======= ========= ===== ======== ========== =========================
 
 Run 10 is at commit ``7bee871``. The records below give the cause and the fix of each run that decided something.
@@ -41,4 +42,4 @@ Run 10 is at commit ``7bee871``. The records below give the cause and the fix of
 * ``top_timing.rst``: runs 7 to 10, the top's placed timing.
 * ``lane_route.rst``: run 11, the lane's clock tree, routing, hold ECO and first sign-off.
 * ``lane_size.rst`` also holds run 12, the shared register file.
-* ``top_route.rst``: runs 11 and 12 of the top, its clock trees, routing and first sign-off.
+* ``top_route.rst``: runs 11 to 13 of the top, its clock trees, routing and first sign-off.

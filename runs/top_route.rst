@@ -1,5 +1,5 @@
-Top clock trees, routing and first sign-off (runs 11 and 12)
-============================================================
+Top clock trees, routing and first sign-off (runs 11 to 13)
+===========================================================
 
 Run 11 took the top with the re-pipelined links (commit ``af44c12``) through the clock trees, routing, the hold ECO and GDS on the outline of run 10 (929.718 x 464.940 um), with the lane of run 11, and then ran the sign-off command on it whole.
 Run 12 repeated the layout on the outline that follows from the lane of run 12 (861.894 x 431.190 um, then 867.888 x 434.160 um with 12 um channels).
@@ -60,3 +60,25 @@ What followed, each in its own commit:
 * The top's coverage passes, so its pending row was removed.
 
 Not run on run 12: the sign-off command as a whole. The flat timing across the hierarchy and the shift workload's IR were not run on either run.
+
+Run 13: the reset bypass from kit cells
+---------------------------------------
+
+A partial sign-off run on run 12 (slack, clocks, electrical, exceptions, crossings) still found the reset port reaching the register port's registers in func mode (47 unlisted crossings), and func setup -304 ps over 708 endpoints from ``rst_n`` to registers with a synchronous reset.
+Synthesis had merged each reset synchronizer's test bypass into other gates, through which case analysis on ``test_mode`` did not cut the port.
+With the bypass built from an inverter and an AND-OR cell of the kit (commit ``34a1cea``), the same partial run on run 13 gave:
+
+::
+
+   OPEN  slack        71 of 72 items passed
+         fail setup/func/SS: -0.083224 ns, u_result_merge.u_link_reset.u_stage1/QN to u_result_merge.link_rst_n$_DFF_P_/D; 17 of 19956 endpoints miss, by 0.2513 ns in all
+   OPEN  electrical   15 of 19 items passed
+         fail slew/func/SS: 4 pins over; worst u_lane6/scan_out[0] 0.3429 ns (at most 0.32)
+         fail port_buffers: 11 ports meet logic with no buffer or pad between: beam_data[103], ...
+   OPEN  crossings    8 of 9 items passed
+         fail reset/rst_n: u_beam_dist.u_link_reset.u_stage0, ...: matches no crossing that an earlier entry has not taken
+
+Every hold item and every recovery and removal item passes in every mode and corner.
+The one setup miss left is the result link's reset synchronizer, which the core reset's placement keeps far from the register that now follows it.
+The reset crossing entry named the links' synchronizers, which the core reset reaches only through ``u_core_reset``; it is narrowed since.
+The clocks and exceptions items of this run had not finished when this was written.

@@ -58,9 +58,9 @@ reason = "in the test modes every reset synchronizer is bypassed, so that the te
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-to = ["u_regs.u_port_core_reset.u_stage0", "u_regs.u_port_core_reset.u_stage1", "u_core_reset.u_stage0", "u_core_reset.u_stage1", "u_beam_dist.u_link_reset.u_stage0", "u_beam_dist.u_link_reset.u_stage1", "u_result_merge.u_link_reset.u_stage0", "u_result_merge.u_link_reset.u_stage1"]
+to = ["u_regs.u_port_core_reset.u_stage0", "u_regs.u_port_core_reset.u_stage1", "u_core_reset.u_stage0", "u_core_reset.u_stage1"]
 modes = ["func"]
-reason = "the core reset enters the core clock and the register port's clock only through reset synchronizers"
+reason = "the core reset enters the core clock and the register port's clock only through their reset synchronizers, which the links' own synchronizers follow"
 
 [[crossing]]
 scheme = "qualified"

@@ -14,14 +14,14 @@ The routed lane is in `doc/images/apc_lane_routed.png`.*
 
 **State: not signed off.** Both levels are synthesized at full size, routed to GDS and have been through the sign-off command.
 The lane met setup and hold at every corner in its whole sign-off run (run 11), and since then meets its size limit with a shared register file (run 12), which the command has not yet checked whole.
-The top routes and finishes, but misses setup in func mode on its reset paths and carries a long clock insertion; its whole sign-off run (run 11) failed slack, clocks, electrical, crossings, exceptions and gate-level simulation, and the fixes that followed have been checked only in part.
+The top routes and finishes. Its whole sign-off run (run 11) failed slack, clocks, electrical, crossings, exceptions and gate-level simulation; after the fixes that followed, a partial run (run 13) misses func setup by 83 ps on one register, 4 slew limits and 11 input buffers, and the rest has not been run again.
 The figures below come from the runs named in each row; the repository is at commit `cb79d06` or later.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock | 1.0 GHz at SS, 3% setup uncertainty, 5% derates | lane: routed setup +18.7 ps, hold +14.1 ps at both corners (layout constraints); sign-off of run 11: setup +24.6 ps, hold +13.7 ps in every mode. Top: see `runs/top_route.rst`, func setup -304 ps on reset paths | lane runs 11 and 12, top run 12 |
+| clock | 1.0 GHz at SS, 3% setup uncertainty, 5% derates | lane: routed setup +18.7 ps, hold +14.1 ps at both corners (layout constraints); sign-off of run 11: setup +24.6 ps, hold +13.7 ps in every mode. Top: sign-off func setup -83.2 ps on 17 endpoints (the result link's reset register), hold met in every mode | lane runs 11 and 12, top run 13 |
 | pulse interval | at most 285,714 cycles (3.5 kHz) | 243,702 cycles (`FIGURE pulse_cycles`, 2 MACs) | bench `test=workload` under the sign-off command |
 | testbench | every run passes | 10 of 10 runs pass at both levels, about 80 to 110 s in all, above the 40 s that the command advises | sign-off `bench`, CI |
 | mutants | 26 of 30, and 14 of 20 in control | top: 26 of 30 and 17 of 20 | CI of commit `9a286c2` |
@@ -51,8 +51,8 @@ the scan shift simulation of the placed netlists and the four-state reset simula
 
 Open, each with its figure in `signoff/pending` and its cause in `runs/`:
 
-* The top misses setup in func mode, mostly on the core reset's paths, and its core clock reaches its registers about 0.8 ns after the pin, which every budget taken from the mean arrival carries.
-  The reset synchronizers' test bypass is now built from kit cells, so that func mode cuts the reset port off; its sign-off run is in progress.
+* The top misses func setup by 83 ps on the result link's reset register, has 4 pins over the slew limit at the lanes' scan outputs, and 11 beam inputs lost their port buffers in the layout's repairs (run 13).
+  Its core clock reaches its registers about 0.8 ns after the pin, which every budget taken from the mean arrival carries, and its port skew was 80.9 ps against 50 in run 11.
 * The top's 25 scan chains hold up to 430 flip-flops since the links were re-pipelined, over the 250 limit, and the phases' flip-flop counts admit no split within 5% of the lane's chains.
 * The new lane of run 12 has not been through the sign-off command whole; run 11's lane failed only on the workload's gate-level run, power and IR (the workload did not finish on the routed netlist), the register check on the old matrix store, and the record.
 * At 60 and 70 dB above the noise, 20-bit matrix entries leave some covariance matrices indefinite (45 and 60 failed pivots in 512 cells of the error run).
