@@ -85,13 +85,10 @@ set test_outside [at_mean_arrival test_clk]
 set_output_delay {*}$test_outside -max 1000 [get_ports test_phase]
 set_output_delay {*}$test_outside -min 0 [get_ports test_phase]
 
-# Reset assertion at the register port
-# reg_ack drops as soon as a reset asserts, through the synchronizers' asynchronous pins, not at a clock
-# edge. These paths get one core clock period inside the die on top of the budgets outside at both ends.
-# beam_ready and result_valid are gated by the links' own synchronizers, whose bypass is tied off, so no
-# timed path joins them to rst_n.
-set_max_delay -ignore_clock_latency -from [get_ports rst_n] -to [get_ports reg_ack] 9400
-set_max_delay -ignore_clock_latency -from [get_ports reg_rst_n] -to [get_ports reg_ack] 17000
+# Reset assertion at the link and port outputs
+# beam_ready, result_valid and reg_ack drop as soon as a reset asserts, through the synchronizers'
+# asynchronous set pins. With test_mode held at 0 the bypass is cut, and the timer does not follow a set
+# pin to its output, so no bound is given here; the layout constraints keep the bypass's paths.
 
 # Crossings between the register port and the core
 # Every signal that crosses passes a synchronizer or is held stable by the four-phase handshake, so only

@@ -24,7 +24,7 @@ The figures below come from the runs named in each row; the repository is at com
 | clock | 1.0 GHz at SS, 3% setup uncertainty, 5% derates | lane: routed setup +18.7 ps, hold +14.1 ps at both corners (layout constraints); sign-off of run 11: setup +24.6 ps, hold +13.7 ps in every mode. Top: sign-off func setup -83.2 ps on 17 endpoints (the result link's reset register), hold met in every mode | lane runs 11 and 12, top run 13 |
 | pulse interval | at most 285,714 cycles (3.5 kHz) | 243,702 cycles (`FIGURE pulse_cycles`, 2 MACs) | bench `test=workload` under the sign-off command |
 | testbench | every run passes | 10 of 10 runs pass at both levels, about 80 to 110 s in all, above the 40 s that the command advises | sign-off `bench`, CI |
-| mutants | 26 of 30, and 14 of 20 in control | top: 26 of 30 and 17 of 20 | CI of commit `9a286c2` |
+| mutants | 26 of 30, and 14 of 20 in control | top: 26 of 30 and 17 of 20 (in CI); lane: 28 of 30 and 19 of 20 (run by hand, not in CI, where it would add 14 minutes) | CI of commit `9a286c2`, lane run of commit `2efa0ec` |
 | coverage | 90% of lines and branches | lane RTL: 98.4% of lines, 97.1% of branches; the top's check passes | lane run 11, top run 11 |
 | lane size | 24,000 cells planned; limit 48,000, synthesized at most 72,000 | 70,873 cells, 15,325 registers | run 12 |
 | top size | 12,000 cells planned; limit 24,000, synthesized at most 36,000 | 22,604 cells, 8,479 registers (lanes as blocks) | run 12 |
@@ -57,7 +57,9 @@ Open, each with its figure in `signoff/pending` and its cause in `runs/`:
 * The new lane of run 12 has not been through the sign-off command whole; run 11's lane failed only on the workload's gate-level run, power and IR (the workload did not finish on the routed netlist), the register check on the old matrix store, and the record.
 * At 60 and 70 dB above the noise, 20-bit matrix entries leave some covariance matrices indefinite (45 and 60 failed pivots in 512 cells of the error run).
 * The bench's runs take about 80 to 110 s, above the 40 s that the command advises, because the workload needs two 1,024-cell pulses a beam.
-* Not built yet: flat timing across the hierarchy, the top's own clock measurements, the shift workload's IR, the lane's own mutant run, and RTL freeze.
+* The lane's mutant check passes when run by hand but is not in CI yet.
+* The reset assertion at `beam_ready`, `result_valid` and `reg_ack` passes the synchronizers' asynchronous set pins, which the timer does not follow, so func mode does not bound it.
+* Not built yet: flat timing across the hierarchy, the top's own clock measurements, the shift workload's IR, and RTL freeze.
 
 ## Using the repository
 
