@@ -28,14 +28,18 @@ run level RTL                                       stage              WNS     T
 11  lane  sign-off of the routed lane               sign-off           +24.6   0         +13.7 0 DRC    16,205 um2 93,680 synthesized
 12  lane  one register file for both cells          detailed placement -17.3   -26.5     +2.1  n/a      12,090 um2 70,873 synthesized
 12  lane  run 12                                    hold ECO, routed   +18.7   0         +14.1 0 DRC    12,908 um2 85,466 placed
+11a top   links of run 10, run 11 lane              global route       failed  n/a       n/a   20,031   n/a        GRT-0116, logic in channel
+11b top   run 11a, soft blockages over channels     global route       failed  n/a       n/a   4,735    n/a        GRT-0116 at channel mouths
+11c top   new links, overlapping strip regions      detailed placement failed  n/a       n/a   n/a      n/a        DPL-0036
 11  top   links one column a cycle, run 11 lane     hold ECO, routed   -459.9  -75,708   +12.1 0        10,698 um2 103,329 placed
 11  top   run 11                                    sign-off           -1,051  n/a       n/a   0 DRC    n/a        see top_route.rst
+12a top   run 12 lane, 10 um channels               global route       failed  n/a       n/a   198      n/a        GRT-0116, 868 nets, 878 tracks
 12  top   run 12 lane, 12 um channels               detailed placement -235.1  -8,044    +13.7 n/a      7,189 um2  70,114 placed
 12  top   run 12                                    hold ECO, routed   -510.0  -212,825  +11.0 0        11,187 um2 109,290 placed
 13  top   reset bypass from kit cells               sign-off, partial  -83.2   -251      met   0        n/a        see top_route.rst
 === ===== ========================================= ================== ======= ========= ===== ======== ========== =========================
 
-Run 10 is at commit ``7bee871``. The records below give the cause and the fix of each run that decided something.
+Run 10 is at commit ``7bee871``. Lane run 11 is at ``0197adb``, top runs 11a and 11b at ``0945aa9`` and ``c9c67d5`` and top run 11 at ``af44c12``; lane run 12 has the RTL of ``5881068`` and the outline of ``9a286c2``; top run 12 is at ``9fd5c51`` and top run 13 at ``cb79d06``, both with lane run 12. The records below give the cause and the fix of each run that decided something.
 
 * ``lane_size.rst``: runs 4 to 10, the lane's size and outline.
 * ``lane_timing.rst``: runs 4 to 10, the lane's placed timing.

@@ -68,5 +68,5 @@ What follows from it:
 
 * The power and IR checks stopped because the machine ran out of memory while the command compiled the final netlist's bench beside the other checks. They are run again on their own.
 * The workload run on the final netlist did not finish within the command's 20 minutes, and the three runs after it were not started. The synthesized netlist passed all ten runs from every start. The workload needs two full pulses, about 490,000 cycles.
-* The register check found the matrix store's registers, whose enables synthesis rebuilt, different from the RTL, while the equivalence check proved the whole lane equal. They go under ``[[retimed]]`` once the store's restructuring has landed.
+* The register check found the matrix store's registers, whose enables synthesis rebuilt, different from the RTL, while the equivalence check proved the whole lane equal. The store has been rewritten since (run 12), and the register check has not been run on it; if it still fails on registers that the equivalence check proves, they go under ``[[retimed]]``.
 * The lane's coverage already passes, so its pending row was removed.

@@ -8,7 +8,9 @@ Layout
 ------
 
 The first global route of run 11 stopped in the channel between lanes 6 and 7: global placement had put result-merge logic there, and 1,060 nets had to cross a channel of 851 tracks.
-Soft blockages over the channels cut the congestion from 20,031 to 4,735 gcell-edge tracks, and regions keep each row's column stages over their lanes in the inner half of the strip, with the element bus in the outer half.
+Soft blockages over the channels cut the congestion from 20,031 to 4,735 gcell-edge tracks, and global routing still stopped at the channels' mouths (run 11b); both runs had the links of run 10.
+With the re-pipelined links, regions for the control and column stages first overlapped the element bus's regions, and detailed placement stopped (DPL-0036, run 11c).
+The regions now keep each row's column stages over their lanes in the inner half of the strip, with the element bus in the outer half, and leave the control stages free.
 With the link reset registered beside its loads, the top routed with no overflow.
 On the smaller outline of run 12, 868 nets had to cross the channel between lanes 4 and 5, which held 878 tracks at 10 um, so the channels were widened to the plan's limit of 12 um, and the top routed again.
 

@@ -87,8 +87,9 @@ set_output_delay {*}$test_outside -min 0 [get_ports test_phase]
 
 # Reset assertion at the link and port outputs
 # beam_ready, result_valid and reg_ack drop as soon as a reset asserts, through the synchronizers'
-# asynchronous set pins. With test_mode held at 0 the bypass is cut, and the timer does not follow a set
-# pin to its output, so no bound is given here; the layout constraints keep the bypass's paths.
+# asynchronous set pins. With test_mode held at 0 the bypass is cut, and the sign-off's timer finds no
+# path from the reset ports to these outputs, so no bound is given here; the layout constraints keep the
+# bypass's paths.
 
 # Crossings between the register port and the core
 # Every signal that crosses passes a synchronizer or is held stable by the four-phase handshake, so only

@@ -15,16 +15,16 @@ The routed lane is in `doc/images/apc_lane_routed.png`.*
 **State: not signed off.** Both levels are synthesized at full size, routed to GDS and have been through the sign-off command.
 The lane met setup and hold at every corner in its whole sign-off run (run 11), and since then meets its size limit with a shared register file (run 12), which the command has not yet checked whole.
 The top routes and finishes. Its whole sign-off run (run 11) failed slack, clocks, electrical, crossings, exceptions and gate-level simulation; after the fixes that followed, a partial run (run 13) misses func setup by 83 ps on one register, 4 slew limits and 11 input buffers, and the rest has not been run again.
-The figures below come from the runs named in each row; the repository is at commit `cb79d06` or later.
+This README describes commit `814c928`, on which CI passed. Each figure below names its run; `runs/README.rst` gives the commit of every run (lane runs 11 and 12 at `0197adb` and `9a286c2`, top runs 11, 12 and 13 at `af44c12`, `9fd5c51` and `cb79d06`).
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
 | clock | 1.0 GHz at SS, 3% setup uncertainty, 5% derates | lane: routed setup +18.7 ps, hold +14.1 ps at both corners (layout constraints); sign-off of run 11: setup +24.6 ps, hold +13.7 ps in every mode. Top: sign-off func setup -83.2 ps on 17 endpoints (the result link's reset register), hold met in every mode | lane runs 11 and 12, top run 13 |
-| pulse interval | at most 285,714 cycles (3.5 kHz) | 243,702 cycles (`FIGURE pulse_cycles`, 2 MACs) | bench `test=workload` under the sign-off command |
-| testbench | every run passes | 10 of 10 runs pass at both levels, about 80 to 110 s in all, above the 40 s that the command advises | sign-off `bench`, CI |
-| mutants | 26 of 30, and 14 of 20 in control | top: 26 of 30 and 17 of 20 (in CI); lane: 28 of 30 and 19 of 20 (run by hand, not in CI, where it would add 14 minutes) | CI of commit `9a286c2`, lane run of commit `2efa0ec` |
+| pulse interval | at most 285,714 cycles (3.5 kHz) | 243,702 cycles (`FIGURE pulse_cycles`, 2 MACs) | bench `test=workload` in CI of commit `814c928` |
+| testbench | every run passes | 10 of 10 runs pass at both levels, 113 and 114 s in all, above the 40 s that the command advises | CI of commit `814c928` |
+| mutants | 26 of 30, and 14 of 20 in control | top: 26 of 30 and 17 of 20 (in CI); lane: 28 of 30 and 19 of 20 (run by hand, not in CI, where it would add 14 minutes) | CI of commits `9a286c2` and `814c928`; lane run of commit `2efa0ec` |
 | coverage | 90% of lines and branches | lane RTL: 98.4% of lines, 97.1% of branches; the top's check passes | lane run 11, top run 11 |
 | lane size | 24,000 cells planned; limit 48,000, synthesized at most 72,000 | 70,873 cells, 15,325 registers | run 12 |
 | top size | 12,000 cells planned; limit 24,000, synthesized at most 36,000 | 22,604 cells, 8,479 registers (lanes as blocks) | run 12 |
@@ -56,9 +56,9 @@ Open, each with its figure in `signoff/pending` and its cause in `runs/`:
 * The top's 25 scan chains hold up to 430 flip-flops since the links were re-pipelined, over the 250 limit, and the phases' flip-flop counts admit no split within 5% of the lane's chains.
 * The new lane of run 12 has not been through the sign-off command whole; run 11's lane failed only on the workload's gate-level run, power and IR (the workload did not finish on the routed netlist), the register check on the old matrix store, and the record.
 * At 60 and 70 dB above the noise, 20-bit matrix entries leave some covariance matrices indefinite (45 and 60 failed pivots in 512 cells of the error run).
-* The bench's runs take about 80 to 110 s, above the 40 s that the command advises, because the workload needs two 1,024-cell pulses a beam.
+* The bench's runs take 113 to 114 s (CI of commit `814c928`), above the 40 s that the command advises, because the workload needs two 1,024-cell pulses a beam.
 * The lane's mutant check passes when run by hand but is not in CI yet.
-* The reset assertion at `beam_ready`, `result_valid` and `reg_ack` passes the synchronizers' asynchronous set pins, which the timer does not follow, so func mode does not bound it.
+* The reset assertion at `beam_ready`, `result_valid` and `reg_ack` passes the synchronizers' asynchronous set pins, where the sign-off's timer finds no path from the reset ports, so func mode does not bound it.
 * Not built yet: flat timing across the hierarchy, the top's own clock measurements, the shift workload's IR, and RTL freeze.
 
 ## Using the repository
