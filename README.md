@@ -15,7 +15,7 @@ The routed lane is in `doc/images/apc_lane_routed.png`.*
 **State: not signed off.** Both levels are synthesized at full size, routed to GDS and have been through the sign-off command.
 The lane met setup and hold at every corner in its whole sign-off run (run 11), and since then meets its size limit with a shared register file (run 12), which the command has not yet checked whole.
 The top routes and finishes. Its whole sign-off run (run 11) failed slack, clocks, electrical, crossings, exceptions and gate-level simulation; after the fixes that followed, a partial run (run 13) misses func setup by 83 ps on one register, 4 slew limits and 11 input buffers, and the rest has not been run again.
-This README describes commit `814c928`, on which CI passed. Each figure below names its run; `runs/README.rst` gives the commit of every run (lane runs 11 and 12 at `0197adb` and `9a286c2`, top runs 11, 12 and 13 at `af44c12`, `9fd5c51` and `cb79d06`).
+CI passed on commit `814c928`; the commits after it change only documents, comments and the pending list's wording. Each figure below names its run; `runs/README.rst` gives the commit of every run (lane runs 11 and 12 at `0197adb` and `9a286c2`, top runs 11, 12 and 13 at `af44c12`, `9fd5c51` and `cb79d06`).
 
 ## Targets and results
 
