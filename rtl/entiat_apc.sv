@@ -2,7 +2,7 @@
 
 module entiat_apc #(
   localparam int LANE_SCAN_CHAINS = 80,
-  localparam int TOP_SCAN_CHAINS  = 25,
+  localparam int TOP_SCAN_CHAINS  = 46,
   localparam int SCAN_CHAINS      = 8 * LANE_SCAN_CHAINS + TOP_SCAN_CHAINS
 ) (
   input  logic                   clk,
