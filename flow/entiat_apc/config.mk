@@ -49,6 +49,8 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 15
+# Setup repair keeps the port buffers, which the sign-off wants between each switching port and the logic
+export SKIP_BUFFER_REMOVAL = 1
 export SETUP_SLACK_MARGIN = 0
 
 # Routing
