@@ -1,43 +1,5 @@
 # Entiat-APC lane
-include = "signoff/apc_lane.limits.toml"
-design = "designs/apc_lane.json"
-
-# The workload needs two full pulses, about 490,000 cycles, which the routed netlist does not finish
-# within the command's own time-out.
-patience = 3
-
-[files]
-synth = "build/apc_lane/synth/apc_lane.v"
-def = "build/apc_lane/final/apc_lane.def"
-gds = "build/apc_lane/final/apc_lane.gds"
-
-# modes
-[[mode]]
-name = "func"
-sdc = ["constraints/apc_lane/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/apc_lane/shift.sdc"]
-
-[[mode]]
-name = "capture"
-sdc = ["constraints/apc_lane/capture.sdc"]
-
-# lane port budgets, first split: 550 ps outside the lane
-[[timing.port]]
-name = ["beam_*", "result_*", "cfg_*", "stat_*"]
-modes = ["func"]
-input_ns = [0.0, 0.550]
-output_ns = [0.0, 0.550]
-
-# test ports, and every port in the test modes
-[[timing.port]]
-name = ["*"]
-input_pct = [0.0, 40.0]
-output_pct = [0.0, 40.0]
-driver = "BUFx2_ASAP7_75t_R"
-load_ff = 5.0
+include = "signoff/apc_lane.common.toml"
 
 # Functional workload, with each SRAM at its 2.0 mW of reads and writes
 # One pulse a beam stands for the workload here: the run of two took over 40 minutes on the routed
@@ -47,14 +9,3 @@ mode = "func"
 workload = "test=workload +pulses=1"
 macro_mw.fakeram_256x64 = 2.0
 
-# SRAM
-[[macro]]
-name = "fakeram_256x64"
-model = ["rtl/models/fakeram_256x64.sv"]
-
-# scan is added by the physical flow
-[[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flip-flops are swapped in after the floorplan and stitched after the first global placement"

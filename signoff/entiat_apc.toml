@@ -1,5 +1,5 @@
 # Entiat-APC top level
-include = "signoff/entiat_apc.limits.toml"
+include = ["signoff/entiat_apc.limits.toml", "signoff/entiat_apc.bumps.toml"]
 design = "design.json"
 
 # The workload needs two full pulses, about 490,000 cycles, which the routed netlist does not finish

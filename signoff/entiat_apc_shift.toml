@@ -1,0 +1,10 @@
+# Entiat-APC top in shift
+# Power and static drop of the shift workload: the shift run's random patterns through every chain, with
+# each SRAM at 0.1 mW, since the SRAMs are idle while the chains shift.
+include = "signoff/entiat_apc.toml"
+name = "entiat_apc_shift"
+
+[power]
+mode = "shift"
+workload = "test=shift"
+macro_mw.fakeram_256x64 = 0.1
