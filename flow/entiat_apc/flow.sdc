@@ -32,11 +32,6 @@ set_timing_derate -late -net_delay 1.05
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
-# Slew limit for the layout
-# The sign-off holds every pin to 320 ps. The layout aims 40 ps under it, since the sign-off of run 13 found
-# four pins at up to 343 ps, at the lanes' scan outputs and a wire buffer, after the layout's repairs.
-set_max_transition 280 [current_design]
-
 # Beam link
 set core_outside [at_mean_arrival clk]
 set beam_inputs [get_ports {beam_valid beam_data* beam_id* beam_last}]

@@ -78,20 +78,6 @@ foreach row {0 1} y_low [list $north_low [expr {$y_min + $half}]] y_high [list [
   }
 }
 
-# Keep the register port and the control stages over column 1, whose phase clocks them in the test modes
-# Group k holds the top's registers over column k. The register port and both control stages run on group
-# 1's clock, so they take the outer half of the strips over column 1, east of the element bus's second
-# stage for the register port and the south stage, and west of it for the north stage, which feeds the
-# north row's first column stage.
-set column1 [[$block findInst u_lane5] getBBox]
-set stage2_low [expr {$x_min + $width / 3 - $reach}]
-set stage2_high [expr {$x_min + $width / 3 + $reach}]
-set gap [expr {round(1.0 * $dbu)}]
-pin_region register_port [list "u_regs.*" "u_control_south.*"] [expr {$stage2_high + $gap}] $y_min \
-  [$column1 xMax] [expr {$y_min + $half}]
-pin_region control_north [list "u_control_north.*"] [$column1 xMin] [expr {$y_max - $half}] \
-  [expr {$stage2_low - $gap}] $y_max
-
 # Keep the result link's reset synchronizers and register halfway up the east strip
 # Its loads follow the result pins along the whole east edge, so from the middle no load is more than half
 # the edge away. The synchronizer, its hold stages and the synchronizer that gates result_valid stay beside
