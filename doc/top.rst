@@ -21,18 +21,21 @@ instance            module                          place                       
 ``u_result_merge``  ``apc_result_merge``            a slot over columns 0 to 2 in both  slot over column ``k`` group ``k``, output
                                                     strips, column 3 and the east edge  slot and link registers group 3
 ``u_elem_pipe``     ``apc_elem_pipe``               north and south strips              groups 0 to 3, one a stage
-``u_regs``          ``apc_regs``                    south strip over column 1           group 1 (core side), port clock (port side)
-``u_control_north`` ``apc_top_control_stage``       north strip, middle                 group 1
-``u_control_south`` ``apc_top_control_stage``       south strip, middle                 group 1
+``u_regs``          ``apc_regs``                    south strip, placed freely          group 1 (core side), port clock (port side)
+``u_control_north`` ``apc_top_control_stage``       south strip, by the register port   group 1
+``u_control_south`` ``apc_top_control_stage``       south strip, by the register port   group 1
 ``u_test_clocks``   ``apc_test_clocks``             south strip                         ``test_clk``
 ``u_core_reset``    ``apc_reset_sync``              south strip                         group 1
 ``u_lane0-7``       ``apc_lane``                    lane ``k`` in column ``k mod 4``    group ``k mod 4``
 =================== =============================== =================================== ==========================================
 
 Group ``k`` is ``clk`` in functional mode and shift phase ``k`` in the test modes.
+The register port and the control stages run on group 1, but the placer puts them in the south strip over column 0, next to the register pins (run 13).
+With a region over column 1 (run 14b), the beam link's column 1 registers missed placed setup by up to 578 ps, so the register port stays where the placer puts it.
 The port clock is ``reg_clk`` in functional mode and shift phase 1 in the test modes.
-The lanes' scan chains come out on ``scan_in`` and ``scan_out`` bits ``40k`` to ``40k+39`` for lane ``k``.
-The top's own 24 chains use bits 320 to 343, which are tied low in the RTL until the chains are stitched after placement.
+The lanes' scan chains come out on ``scan_in`` and ``scan_out`` bits ``80k`` to ``80k+79`` for lane ``k``.
+The top's own 46 chains use bits 640 to 685, which are tied low in the RTL until the chains are stitched after placement.
+``constraints/entiat_apc/scan_phases.tcl`` gives the phase of every scan port, and the stitching listing is the hand-off view of the chains.
 
 Register stages in the strips
 -----------------------------
@@ -59,7 +62,9 @@ register port                   port     82    port state, held request, read da
 =============================== ======== ===== ==========================================================
 
 The groups then hold 2,030, 2,578 (with the port), 1,664 and 2,191 scan registers, 8,463 in all.
-Note that this is about 2,430 more than when the buses crossed two columns in a cycle, so the top needs at least 34 chains of 250 registers, not 25.
+The phases take 11, 14, 9 and 12 chains, so that every top chain holds 182 to 185 registers against the lanes' 191 to 192.
+No whole number of chains brings phase 3's 2,191 registers within 5% of the lanes' chains (12 chains give 182 or 183, 11 give 199 or 200), so the longest chain of the design is 5.5% longer than the shortest.
+Moving registers between groups would change which column's phase clocks them, which the floorplan ties to where they stand.
 The two row control stages hold equal values by design, and synthesis must keep them apart, because each drives its own row of lanes.
 
 Beam distributor
