@@ -57,6 +57,7 @@ module entiat_apc_tb;
 
   localparam real REG_HALF = 10.0;
   localparam real TEST_HALF = 1.25;
+  localparam real TEST_PERIOD = 2.0 * TEST_HALF;
   localparam real MARGIN_NS = 50.0;
 
   // design ports
@@ -164,6 +165,18 @@ module entiat_apc_tb;
   bit check_reg_on;
   bit send_enabled;
   event core_stepped;
+
+  // scan inputs in the functional mode
+  localparam int NOISE_WORDS = (SCAN_CHAINS + 63) / 64;
+  longint unsigned scan_noise_state;
+  longint scan_noise_cycles;
+
+  // reset changes in the test modes
+  real test_clk_edge_time;
+  real reset_change_time;
+  string reset_change_port;
+  bit reset_change_open;
+  int reset_changes_checked;
 
   // beam senders
   int send_queue [LANES][$];
@@ -828,6 +841,24 @@ module entiat_apc_tb;
       receive_beat(int'(id_now), last_now, exp_now, data_now);
   endtask
 
+  // Drive every scan input with fresh random bits in each clk cycle of the functional mode. The constraints
+  // give the paths from scan_in four clk cycles because the inputs reach no state there, so the scoreboard
+  // and the element and register checks fail the run if one does. The bits come from a generator of their
+  // own to leave the traffic's random sequence as it was.
+  task automatic scan_noise_step();
+    logic [64 * NOISE_WORDS - 1:0] noise;
+    if (test_mode !== 1'b0 || scan_en !== 1'b0)
+      return;
+    for (int word = 0; word < NOISE_WORDS; word++) begin
+      scan_noise_state ^= scan_noise_state << 13;
+      scan_noise_state ^= scan_noise_state >> 7;
+      scan_noise_state ^= scan_noise_state << 17;
+      noise[64 * word +: 64] = scan_noise_state;
+    end
+    scan_in = noise[SCAN_CHAINS-1:0];
+    scan_noise_cycles++;
+  endtask
+
   task automatic elem_step();
     logic [511:0] value;
 
@@ -901,6 +932,7 @@ module entiat_apc_tb;
       end
     end
     elem_step();
+    scan_noise_step();
     ->core_stepped;
   end
 
@@ -954,6 +986,37 @@ module entiat_apc_tb;
     @(posedge reg_clk);
     reg_resetting = 0;
   endtask
+
+  // Check each reset change in the test modes against test_clk. There a reset port drives the flip-flops'
+  // resets directly, and the shift constraints give it a whole shift cycle only because the tester holds
+  // test_clk around the change, so no test_clk edge may come within one test_clk period either side.
+  always @(test_clk) begin
+    if (reset_change_open) begin
+      assert ($realtime - reset_change_time >= TEST_PERIOD - 0.001)
+      else fail($sformatf("test_clk moved %0.3f ns after %s changed in a test mode", $realtime - reset_change_time,
+                          reset_change_port));
+      reset_change_open = 0;
+    end
+    test_clk_edge_time = $realtime;
+  end
+
+  task automatic check_reset_change(string port);
+    if (test_mode !== 1'b1)
+      return;
+    assert ($realtime - test_clk_edge_time >= TEST_PERIOD - 0.001)
+    else fail($sformatf("%s changed %0.3f ns after a test_clk edge in a test mode", port,
+                        $realtime - test_clk_edge_time));
+    reset_change_time = $realtime;
+    reset_change_port = port;
+    reset_change_open = 1;
+    reset_changes_checked++;
+  endtask
+
+  always @(rst_n)
+    check_reset_change("rst_n");
+
+  always @(reg_rst_n)
+    check_reset_change("reg_rst_n");
 
   // reg_ack stays low in either reset, and rises only for a request
   always @(negedge reg_clk) begin
@@ -2064,6 +2127,16 @@ module entiat_apc_tb;
     #1.9;
     scan_en = 1'b1;
     #3.3;
+
+    // pulse both resets in shift with test_clk held
+    note("shift: rst_n and reg_rst_n pulsed with test_clk held");
+    rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    #12.7;
+    rst_n = 1'b1;
+    #1.3;
+    reg_rst_n = 1'b1;
+    #3.3;
     test_clock_cycles("shift", shift_cycles);
 
     note("shift: capture mode, entered with test_clk stopped");
@@ -2085,6 +2158,8 @@ module entiat_apc_tb;
       core_reset_release();
       reg_reset_release();
     join
+    note($sformatf("shift: %0d reset changes in the test modes, each with test_clk held %0.1f ns either side",
+                   reset_changes_checked, TEST_PERIOD));
     check_core_on = 1;
     check_elem_on = 1;
     check_reg_on = 1;
@@ -2124,6 +2199,10 @@ module entiat_apc_tb;
     errors = 0;
     cycle = 0;
     test_clock_on = 0;
+    scan_noise_cycles = 0;
+    test_clk_edge_time = -1.0e6;
+    reset_change_open = 0;
+    reset_changes_checked = 0;
     core_resetting = 0;
     reg_resetting = 0;
     check_core_on = 0;
@@ -2230,7 +2309,9 @@ module entiat_apc_tb;
     if (!$value$plusargs("watchdog_cycles=%d", watchdog_cycles))
       watchdog_cycles = test_name == "workload" ? longint'(pulses_per_beam + 1) * 600000 : 400000;
     void'($urandom(seed));
+    scan_noise_state = 64'h9E37_79B9_7F4A_7C15 ^ longint'(seed);
     note($sformatf("run %s, seed %0d, clk period %0.3f ns", test_name, seed, period_ns));
+    note("scan_in: random on every chain in each clk cycle outside the test modes, under the result checks");
     load_cases();
 
     fork
@@ -2258,6 +2339,7 @@ module entiat_apc_tb;
     wait_cycles(20);
     if (!drained())
       fail("pulses are still outstanding at the end of the run");
+    note($sformatf("scan_in: random in %0d clk cycles of the functional mode", scan_noise_cycles));
     finish_run();
   end
 
