@@ -76,7 +76,8 @@ set_multicycle_path -hold 3 -to [get_ports scan_out*]
 # Scan inputs reach no register's state in this mode, where every scan flop selects its functional input.
 # The lanes' timing views still carry setup arcs at their scan_in pins, so the paths from the pins get the
 # same four core clock periods. The equivalence check of the placed lane, with scan_en held at 0, proves
-# the lane's function independent of scan_in.
+# the lane's function independent of scan_in, and the bench drives scan_in at random in every functional
+# cycle of every run, on the RTL and on the netlists.
 set_multicycle_path -setup 4 -from [get_ports scan_in*]
 set_multicycle_path -hold 3 -from [get_ports scan_in*]
 

@@ -68,7 +68,8 @@ set_output_delay {*}$phase1 -min 0 [get_ports {reg_ack reg_rdata*}]
 
 # Resets in shift
 # In the test modes each reset port stands in for its synchronized reset, and the tester changes it only
-# while test_clk is held, so in shift its paths into the other phases get a whole shift cycle.
+# while test_clk is held, so in shift its paths into the other phases get a whole shift cycle. The bench
+# asserts that no test_clk edge comes within a test_clk period of a reset change in the test modes.
 set_multicycle_path -setup 4 -from [get_ports {rst_n reg_rst_n}]
 set_multicycle_path -hold 3 -from [get_ports {rst_n reg_rst_n}]
 
