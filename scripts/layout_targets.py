@@ -3,6 +3,7 @@
 
 import argparse
 import csv
+import fnmatch
 import itertools
 import sys
 
@@ -50,6 +51,10 @@ def main():
     parser.add_argument("--arrivals", required=True, action="append",
                         help="clock arrivals at register clock pins, MODE=FILE")
     parser.add_argument("--phases", default="", help="mode whose clocks are the shift phases")
+    parser.add_argument("--skew-clocks", action="append", default=[],
+                        help="MODE=PATTERN[,PATTERN]: clocks held to the skew limit in MODE, all by default")
+    parser.add_argument("--lane-figures", help="figures of one lane, for the whole design's SLVT share")
+    parser.add_argument("--lanes", type=int, default=8)
     args = parser.parse_args()
 
     results = []
@@ -64,6 +69,13 @@ def main():
     if missing:
         sys.exit(f"FAIL {args.figures}: missing {', '.join(missing)}")
 
+    skew_clocks = {}
+    for item in args.skew_clocks:
+        mode, _, patterns = item.partition("=")
+        if not patterns:
+            sys.exit(f"FAIL --skew-clocks {item}: give MODE=PATTERN")
+        skew_clocks[mode] = patterns.split(",")
+
     # Threshold voltage mix
     cells = figures["cells_rvt"] + figures["cells_lvt"] + figures["cells_slvt"]
     if cells == 0:
@@ -71,6 +83,15 @@ def main():
     slvt = 100.0 * figures["cells_slvt"] / cells
     judge("slvt_share", slvt <= SLVT_LIMIT_PCT,
           f"{slvt:.1f}% of {cells:,.0f} cells are SLVT (limit {SLVT_LIMIT_PCT:.0f}%)")
+    if args.lane_figures:
+        lane = read_figures(args.lane_figures)
+        missing = [name for name in needed[:3] if name not in lane]
+        if missing:
+            sys.exit(f"FAIL {args.lane_figures}: missing {', '.join(missing)}")
+        whole = cells + args.lanes * (lane["cells_rvt"] + lane["cells_lvt"] + lane["cells_slvt"])
+        whole_slvt = figures["cells_slvt"] + args.lanes * lane["cells_slvt"]
+        print(f"INFO slvt_share of the whole design: {100.0 * whole_slvt / whole:.1f}% of {whole:,.0f} cells "
+              f"are SLVT, with {args.lanes} lanes")
 
     # Hold buffers
     hold = 100.0 * figures["hold_buffer_area_um2"] / figures["cell_area_um2"]
@@ -86,17 +107,24 @@ def main():
         clocks = read_arrivals(path)
         if not clocks:
             sys.exit(f"FAIL {path}: no clock arrivals")
+        patterns = skew_clocks.get(mode, ["*"])
+        for pattern in patterns:
+            if not fnmatch.filter(clocks, pattern):
+                judge(f"skew {mode} {pattern}", False, f"no clock of {path} matches")
         windows = {}
         for clock, pins in sorted(clocks.items()):
             earliest = min(pins, key=lambda pin: pin[1])
             latest = max(pins, key=lambda pin: pin[2])
             skew = latest[2] - earliest[1]
             mean = sum(pin[1] + pin[2] for pin in pins) / (2 * len(pins))
+            text = (f"{len(pins):,} clock pins, insertion {earliest[1]:.1f} to {latest[2]:.1f} ps "
+                    f"(mean {mean:.1f}), skew {skew:.1f} ps")
+            if not any(fnmatch.fnmatchcase(clock, pattern) for pattern in patterns):
+                print(f"INFO insertion {mode} {clock}: {text}")
+                continue
             windows[clock] = (earliest[1], latest[2])
             judge(f"skew {mode} {clock}", skew <= SKEW_LIMIT_PS,
-                  f"{len(pins):,} clock pins, insertion {earliest[1]:.1f} to {latest[2]:.1f} ps "
-                  f"(mean {mean:.1f}), skew {skew:.1f} ps (limit {SKEW_LIMIT_PS:.0f}); "
-                  f"earliest {earliest[0]}, latest {latest[0]}")
+                  f"{text} (limit {SKEW_LIMIT_PS:.0f}); earliest {earliest[0]}, latest {latest[0]}")
 
         # Shift phases must never clock at once
         if mode == args.phases:
