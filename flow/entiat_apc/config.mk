@@ -47,7 +47,8 @@ export GPL_ROUTABILITY_DRIVEN = 1
 
 # Clock tree and repair
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/top_post_cts.tcl
+export PORT_BUFFER_CELL = BUFx4f_ASAP7_75t_R
 export HOLD_SLACK_MARGIN = 15
 # Setup repair keeps the port buffers, which the sign-off wants between each switching port and the logic
 export SKIP_BUFFER_REMOVAL = 1

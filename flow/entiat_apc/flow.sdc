@@ -62,6 +62,15 @@ set_input_delay {*}$core_outside -min 0 [get_ports {rst_n test_mode scan_en scan
 set_multicycle_path -setup 4 -from [get_ports {test_mode scan_en}]
 set_false_path -hold -from [get_ports {test_mode scan_en}]
 
+# The register port's crossing bound below would otherwise give their paths into the port clock's
+# registers one core clock period, which the static controls and the scan inputs never need.
+set_false_path -setup -from [get_ports {test_mode scan_en scan_in*}] -to [get_clocks reg_clk]
+
+# rst_n reaches the core reset's loads through the synchronizer's bypass only while test_mode is high, where
+# the shift constraints give it four shift cycles, so that path is cut here, or repair would chase a
+# one-cycle path from the pin to every reset load.
+set_false_path -from [get_ports rst_n] -through [get_pins u_core_reset.u_bypass/A1]
+
 # test_mode reaches reg_ack, beam_ready and result_valid only through the reset muxes, which it holds for
 # a whole test, so its paths to the pins are cut here; the mode constraints fix it by case analysis.
 set_false_path -from [get_ports test_mode] -to [all_outputs]
@@ -99,8 +108,11 @@ set_max_delay -ignore_clock_latency -from [get_ports reg_rst_n] -to [get_ports r
 
 # Crossings between the register port and the core
 # Every signal that crosses passes a synchronizer or is held stable by the four-phase handshake, so only
-# the wire and cell delay is bounded, to one core clock period, and no hold check applies.
-set_max_delay -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk] 1000
+# the wire and cell delay is bounded and no hold check applies. The port's held address, data and
+# direction change at the port clock edge that raises the request, and the core uses them only once the
+# request has passed both synchronizer stages, two core clock edges after its first sample at the
+# earliest, so paths into the core get one and a half core clock periods. Paths into the port get one.
+set_max_delay -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk] 1500
 set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk] 1000
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]

@@ -27,12 +27,16 @@ read_spef -corner fast $::env(OUT).spef
 puts "before repair: setup WNS [format %.1f [worst_slack -max]] ps, hold WNS [format %.1f [worst_slack -min]] ps"
 
 # Repair slew and hold with the fillers out
-# Routing detours can leave a long net over its slew limit, so the design rules are repaired first. The
-# hold margin covers the few picoseconds by which flat timing of the top reads a lane's hold worse.
+# Routing detours can leave a long net over its slew limit, so the design rules are repaired first. A
+# level whose earlier rounds repaired hold in other modes repairs setup here too, keeping every buffer.
+# The hold margin covers the few picoseconds by which flat timing of the top reads a lane's hold worse.
 set_dont_use $::env(DONT_USE_CELLS)
 remove_fillers
 global_route -start_incremental
 repair_design
+if {[info exists ::env(ECO_SETUP_REPAIR)]} {
+  repair_timing -setup -skip_buffer_removal -verbose
+}
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 detailed_placement
 check_placement -verbose
