@@ -94,11 +94,19 @@ set_output_delay {*}$test_outside -min 0 [get_ports test_phase]
 
 # Crossings between the register port and the core
 # Every signal that crosses passes a synchronizer or is held stable by the four-phase handshake, so only
-# the wire and cell delay is bounded, to one core clock period, and no hold check applies.
-set_max_delay -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk] 1000
+# the wire and cell delay is bounded and no hold check applies. The port's held address, data and
+# direction change at the port clock edge that raises the request, and the core uses them only once the
+# request has passed both synchronizer stages, two core clock edges after its first sample at the
+# earliest, so paths into the core get one and a half core clock periods. Paths into the port get one.
+set_max_delay -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk] 1500
 set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk] 1000
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
+
+# Scan inputs into the port clock's registers
+# A chain can begin in the register port, whose first flip-flop runs on the port clock. Its scan input
+# reaches no state in this mode (see the scan input paths above), so the crossing bound does not apply.
+set_false_path -from [get_ports scan_in*] -to [get_clocks reg_clk]
 
 # The core reset's input delay counts from the core clock's mean arrival at its registers, which the
 # crossing bound above would count against the bound too. Its way into the register port, through
