@@ -53,12 +53,20 @@ bench:
 
 SIGNOFF_OUT := $(BUILD_DIR)/signoff
 
-# Function checks at both levels: lock, design and bench, and mutants at the top, whose bench mutates
-# the lanes' RTL too
-function-checks:
-	$(SIGNOFF) run signoff/apc_lane.toml --only lock,design,bench --out $(SIGNOFF_OUT)/function/apc_lane
-	$(SIGNOFF) run signoff/entiat_apc.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/function/entiat_apc
-.PHONY: function-checks
+# Function checks at both levels: lock, design, bench, coverage and mutants
+# The top's bench mutates the lanes' RTL too. The two levels run side by side, each on a few cores.
+FUNCTION_CORES ?= 3
+
+function-checks-lane:
+	$(SIGNOFF) run signoff/apc_lane.toml -j $(FUNCTION_CORES) --only lock,design,bench,coverage,mutants \
+		--out $(SIGNOFF_OUT)/function/apc_lane
+
+function-checks-top:
+	$(SIGNOFF) run signoff/entiat_apc.toml -j $(FUNCTION_CORES) --only lock,design,bench,coverage,mutants \
+		--out $(SIGNOFF_OUT)/function/entiat_apc
+
+function-checks: function-checks-lane function-checks-top
+.PHONY: function-checks function-checks-lane function-checks-top
 
 # Constraints and taps of every level before routing
 early: $(LANE)/place/apc_lane.def $(TOP)/synth/entiat_apc.v
@@ -71,16 +79,32 @@ early: $(LANE)/place/apc_lane.def $(TOP)/synth/entiat_apc.v
 verify-ci: scan-shift-lane scan-shift-lane-bad xcheck xcheck-bad
 .PHONY: verify-ci
 
-ci: check-model function-checks flow-ci equiv-lane verify-ci early
+# The function checks of each level run beside the layout checks; each log is shown when all have ended.
+ci-layout: check-model flow-ci flat-timing-case equiv-lane verify-ci early
+.PHONY: ci-layout
+
+ci:
+	@mkdir -p $(BUILD_DIR)
+	@$(MAKE) --no-print-directory function-checks-lane > $(BUILD_DIR)/ci-function-lane.log 2>&1 & lane=$$!; \
+	$(MAKE) --no-print-directory function-checks-top > $(BUILD_DIR)/ci-function-top.log 2>&1 & top=$$!; \
+	$(MAKE) --no-print-directory ci-layout; layout=$$?; \
+	wait $$lane; lane_status=$$?; wait $$top; top_status=$$?; \
+	echo "== function checks of the lane"; cat $(BUILD_DIR)/ci-function-lane.log; \
+	echo "== function checks of the top"; cat $(BUILD_DIR)/ci-function-top.log; \
+	echo "ci: layout $$layout, lane functions $$lane_status, top functions $$top_status"; \
+	test $$layout -eq 0 -a $$lane_status -eq 0 -a $$top_status -eq 0
 .PHONY: ci
 
 # Every level from a clean checkout, then the sign-off command at each level
 # Each level's command and own checks run even where an earlier one failed, and any failure fails the target.
+# The shift workload's power and drop run from configurations of their own, with the SRAMs at 0.1 mW.
 signoff: all
 	@status=0; \
 	$(SIGNOFF) run signoff/apc_lane.toml -j $(NUM_CORES) --record --out $(SIGNOFF_OUT)/apc_lane || status=1; \
+	$(SIGNOFF) run signoff/apc_lane_shift.toml -j $(NUM_CORES) --only power,ir --out $(SIGNOFF_OUT)/apc_lane_shift || status=1; \
 	$(MAKE) --no-print-directory layout-targets-lane scan-shift-lane xcheck || status=1; \
 	$(SIGNOFF) run signoff/entiat_apc.toml -j $(NUM_CORES) --record --out $(SIGNOFF_OUT)/entiat_apc || status=1; \
-	$(MAKE) --no-print-directory scan-shift-top || status=1; \
+	$(SIGNOFF) run signoff/entiat_apc_shift.toml -j $(NUM_CORES) --only power,ir --out $(SIGNOFF_OUT)/entiat_apc_shift || status=1; \
+	$(MAKE) --no-print-directory scan-shift-top flat-timing layout-targets-top || status=1; \
 	exit $$status
 .PHONY: signoff
