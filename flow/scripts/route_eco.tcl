@@ -28,14 +28,15 @@ puts "before repair: setup WNS [format %.1f [worst_slack -max]] ps, hold WNS [fo
 
 # Repair slew and hold with the fillers out
 # Routing detours can leave a long net over its slew limit, so the design rules are repaired first. A
-# level whose earlier rounds repaired hold in other modes repairs setup here too, keeping every buffer.
+# level whose earlier rounds repaired hold in other modes repairs setup here too, with a margin for the
+# sign-off's own extraction, keeping every buffer.
 # The hold margin covers the few picoseconds by which flat timing of the top reads a lane's hold worse.
 set_dont_use $::env(DONT_USE_CELLS)
 remove_fillers
 global_route -start_incremental
 repair_design
-if {[info exists ::env(ECO_SETUP_REPAIR)]} {
-  repair_timing -setup -skip_buffer_removal -verbose
+if {[info exists ::env(ECO_SETUP_MARGIN)]} {
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffer_removal -verbose
 }
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 detailed_placement
