@@ -50,3 +50,8 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and stitched after the first global placement"
+
+# matrix store, re-encoded by synthesis
+[[retimed]]
+registers = ["u_solver.u_store.*"]
+reason = "synthesis re-encodes the shared register file's mantissa and exponent fields, so about 1,700 of its registers have next states that the register check cannot pair with the RTL's; the equivalence check proves the placed and the final lane equal to the RTL"
