@@ -1545,11 +1545,14 @@ module entiat_apc_tb;
         note($sformatf("workload: beam %0d interval %0d cycles", lane,
                        completion_cycle[lane][count - 1] - completion_cycle[lane][count - 2]));
     end
+    // one pulse a beam gives the activity for power, but no interval
     if (completion_cycle[0].size() >= 2)
       $display("FIGURE pulse_cycles %0d",
                completion_cycle[0][completion_cycle[0].size() - 1] - completion_cycle[0][completion_cycle[0].size() - 2]);
-    else
+    else if (pulses_per_beam >= 2 || completion_cycle[0].size() < pulses_per_beam)
       fail("workload: beam 0 finished fewer than two pulses");
+    else
+      note("workload: one pulse a beam, so no interval is measured");
   endtask
 
   task automatic test_regs();
