@@ -5,8 +5,12 @@
 SIM_TOOL := poppy
 SIM_SEED ?= 1
 SIM_CELLS := $(BUILD_DIR)/sim_cells
-SCAN_LANE := $(BUILD_DIR)/apc_lane/scan
-SCAN_TOP := $(BUILD_DIR)/entiat_apc/scan
+# The scan shift runs on the placed netlists in CI and on the final ones at sign-off (SCAN_STAGE=final).
+SCAN_STAGE ?= place
+SCAN_DB_place := 3_place
+SCAN_DB_final := 6_final
+SCAN_LANE := $(BUILD_DIR)/apc_lane/scan/$(SCAN_STAGE)
+SCAN_TOP := $(BUILD_DIR)/entiat_apc/scan/$(SCAN_STAGE)
 XCHECK_DIR := $(BUILD_DIR)/xcheck
 SCAN_CHECK_FILES := scripts/scan_chains.py tests/scan/scan_shift_tb.sv tools/verify.mk
 
@@ -19,11 +23,11 @@ $(SIM_CELLS)/stamp: tests/scan/kit_models.sh
 	@tests/scan/kit_models.sh $(PLATFORM_DIR)/verilog/stdcell $(SIM_CELLS)
 	@touch $@
 
-# $(call netlist_view,LEVEL,OUT,EXTRA_LEFS,EXTRA_LIBS): the placed database of LEVEL as a netlist
+# $(call netlist_view,LEVEL,OUT,EXTRA_LEFS,EXTRA_LIBS): the database of LEVEL at SCAN_STAGE as a netlist
 define netlist_view
 	@mkdir -p $(dir $(2))
-	@echo "writing the placed netlist of $(1)"
-	@STAGE_DB=$(call orfs_results,$(1),$(BUILD_DIR)/$(1)/orfs)/3_place.odb OUT=$(abspath $(2)) \
+	@echo "writing the $(SCAN_STAGE) netlist of $(1)"
+	@STAGE_DB=$(call orfs_results,$(1),$(BUILD_DIR)/$(1)/orfs)/$(SCAN_DB_$(SCAN_STAGE)).odb OUT=$(abspath $(2)) \
 		TECH_LEF=$(TECH_LEF) CELL_LEFS='$(CELL_LEFS) $(3)' SLOW_LIBS='$(SLOW_LIBS) $(4)' \
 		$(call layout,flow/scripts/netlist_view.tcl) > $(basename $(2)).log 2>&1 \
 		|| { tail -20 $(basename $(2)).log; exit 1; }
@@ -46,7 +50,7 @@ endef
 
 # ---------------------------------------------------------------- lane scan shift
 
-$(SCAN_LANE)/apc_lane.v: $(BUILD_DIR)/apc_lane/place/apc_lane.def flow/scripts/netlist_view.tcl
+$(SCAN_LANE)/apc_lane.v: $(BUILD_DIR)/apc_lane/$(SCAN_STAGE)/apc_lane.def flow/scripts/netlist_view.tcl
 	$(call netlist_view,apc_lane,$@,$(SRAM_LEF),)
 
 $(SCAN_LANE)/pass: $(SCAN_LANE)/apc_lane.v $(BUILD_DIR)/apc_lane/place/apc_lane.scan_chains.txt $(SIM_CELLS)/stamp \
@@ -57,8 +61,8 @@ $(SCAN_LANE)/pass: $(SCAN_LANE)/apc_lane.v $(BUILD_DIR)/apc_lane/place/apc_lane.
 	traced=$$?; \
 	$(call scan_shift,$(SCAN_LANE),$(SCAN_LANE)/apc_lane.v,); \
 	if [ $$traced -ne 0 ] || [ $$simulated -ne 0 ] || ! grep -q '^SCAN SHIFT PASS' $(SCAN_LANE)/shift.log; then \
-		echo "scan shift of the placed lane: FAIL"; exit 1; fi
-	@echo "scan shift of the placed lane: PASS"
+		echo "scan shift of the $(SCAN_STAGE) lane: FAIL"; exit 1; fi
+	@echo "scan shift of the $(SCAN_STAGE) lane: PASS"
 	@touch $@
 
 scan-shift-lane: $(SCAN_LANE)/pass
@@ -87,9 +91,9 @@ scan-shift-lane-bad: $(SCAN_LANE)/apc_lane.v $(SIM_CELLS)/stamp $(SCAN_CHECK_FIL
 
 # ---------------------------------------------------------------- top scan shift
 
-# The top is simulated with the placed lane's netlist in all eight places, so the lanes' chains are
+# The top is simulated with the lane's netlist of the same stage in all eight places, so the lanes' chains are
 # shifted through the top's ports and phases as well.
-$(SCAN_TOP)/entiat_apc.v: $(BUILD_DIR)/entiat_apc/place/entiat_apc.def flow/scripts/netlist_view.tcl
+$(SCAN_TOP)/entiat_apc.v: $(BUILD_DIR)/entiat_apc/$(SCAN_STAGE)/entiat_apc.def flow/scripts/netlist_view.tcl
 	$(call netlist_view,entiat_apc,$@,$(SRAM_LEF) $(LANE_ABSTRACT_LEF),$(LANE_SLOW_LIB))
 
 $(SCAN_TOP)/pass: $(SCAN_TOP)/entiat_apc.v $(BUILD_DIR)/entiat_apc/place/entiat_apc.scan_chains.txt $(SCAN_LANE)/pass \
@@ -101,8 +105,8 @@ $(SCAN_TOP)/pass: $(SCAN_TOP)/entiat_apc.v $(BUILD_DIR)/entiat_apc/place/entiat_
 	traced=$$?; \
 	$(call scan_shift,$(SCAN_TOP),$(SCAN_LANE)/apc_lane.v $(SCAN_TOP)/entiat_apc.v,-D SCAN_TOP); \
 	if [ $$traced -ne 0 ] || [ $$simulated -ne 0 ] || ! grep -q '^SCAN SHIFT PASS' $(SCAN_TOP)/shift.log; then \
-		echo "scan shift of the placed top: FAIL"; exit 1; fi
-	@echo "scan shift of the placed top: PASS"
+		echo "scan shift of the $(SCAN_STAGE) top: FAIL"; exit 1; fi
+	@echo "scan shift of the $(SCAN_STAGE) top: PASS"
 	@touch $@
 
 scan-shift-top: $(SCAN_TOP)/pass
