@@ -102,9 +102,9 @@ signoff: all
 	@status=0; \
 	$(SIGNOFF) run signoff/apc_lane.toml -j $(NUM_CORES) --record --out $(SIGNOFF_OUT)/apc_lane || status=1; \
 	$(SIGNOFF) run signoff/apc_lane_shift.toml -j $(NUM_CORES) --only power,ir --out $(SIGNOFF_OUT)/apc_lane_shift || status=1; \
-	$(MAKE) --no-print-directory layout-targets-lane scan-shift-lane xcheck || status=1; \
+	$(MAKE) --no-print-directory layout-targets-lane scan-shift-lane xcheck SCAN_STAGE=final || status=1; \
 	$(SIGNOFF) run signoff/entiat_apc.toml -j $(NUM_CORES) --record --out $(SIGNOFF_OUT)/entiat_apc || status=1; \
 	$(SIGNOFF) run signoff/entiat_apc_shift.toml -j $(NUM_CORES) --only power,ir --out $(SIGNOFF_OUT)/entiat_apc_shift || status=1; \
-	$(MAKE) --no-print-directory scan-shift-top flat-timing layout-targets-top || status=1; \
+	$(MAKE) --no-print-directory scan-shift-top flat-timing layout-targets-top SCAN_STAGE=final || status=1; \
 	exit $$status
 .PHONY: signoff
