@@ -161,10 +161,11 @@ They also fail on a vector folder with one wrong result bit in ``saturate``, ``n
 Scan shift simulation
 ---------------------
 
-The scan shift simulation runs the placed netlist of a level in shift mode and checks every chain bit by bit at its ``scan_out``.
-``make scan-shift-lane`` writes the placed lane's netlist, traces each chain of the stitching listing through it with ``scripts/scan_chains.py``,
+The scan shift simulation runs a level's netlist in shift mode and checks every chain bit by bit at its ``scan_out``.
+CI runs it on the placed netlists, and ``make signoff`` on the final ones (``SCAN_STAGE=final``).
+``make scan-shift-lane`` writes the lane's netlist, traces each chain of the stitching listing through it with ``scripts/scan_chains.py``,
 and then simulates ``tests/scan/scan_shift_tb.sv`` from X with the kit's cell models.
-``make scan-shift-top`` does the same for the top, with the placed lane's netlist in all eight lane places, and runs the lane's check first.
+``make scan-shift-top`` does the same for the top, with the lane's netlist of the same stage in all eight lane places, and runs the lane's check first.
 
 The trace follows each chain from ``scan_in`` through buffers and inverters to every listed flip-flop's ``SI`` and on to ``scan_out``.
 It fails when a listed flip-flop is missing or not reached, when a port has no chain, or when a scan flip-flop of the netlist is on no chain.
@@ -203,11 +204,11 @@ While the reset is asserted, ``beam_ready`` and ``result_valid`` must also be lo
 Each run must fail and name an unknown link or port output.
 
 ========================= ====== ===================================================================
-target                    time   result (scan shift on the placed netlists of run 10, reset on the RTL of ``14876d1``)
+target                    time   result (scan shift on the final netlists of lane run 12 and top run 18, reset on the RTL of ``14876d1``)
 ========================= ====== ===================================================================
-``scan-shift-lane``       7 s    80 chains of 231 to 232 flip-flops pass, 50 of them inverting
-``scan-shift-lane-bad``   5 s    chain 7 refused by the trace and the simulation, no other chain
-``scan-shift-top``        4 s    665 chains pass, 640 through the lanes and 25 of the top's own
+``scan-shift-lane``       2 s    80 chains of 191 to 192 flip-flops pass, 35 of them inverting
+``scan-shift-lane-bad``   5 s    chain 7 refused by the trace and the simulation, no other chain (placed lane of run 10)
+``scan-shift-top``        5 s    686 chains of 182 to 192 flip-flops pass, 640 through the lanes and 46 of the top's own, 304 inverting
 ``xcheck-lane``           0.2 s  passes
 ``xcheck-top``            0.2 s  passes (it found ``test_phase`` unknown before that output was gated by ``test_mode``)
 ``xcheck-bad``            0.4 s  both bad cases refused
