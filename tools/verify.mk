@@ -61,8 +61,8 @@ $(SCAN_LANE)/pass: $(SCAN_LANE)/apc_lane.v $(BUILD_DIR)/apc_lane/place/apc_lane.
 	traced=$$?; \
 	$(call scan_shift,$(SCAN_LANE),$(SCAN_LANE)/apc_lane.v,); \
 	if [ $$traced -ne 0 ] || [ $$simulated -ne 0 ] || ! grep -q '^SCAN SHIFT PASS' $(SCAN_LANE)/shift.log; then \
-		echo "scan shift of the $(SCAN_STAGE) lane: FAIL"; exit 1; fi
-	@echo "scan shift of the $(SCAN_STAGE) lane: PASS"
+		echo "scan shift of the lane at $(SCAN_STAGE): FAIL"; exit 1; fi
+	@echo "scan shift of the lane at $(SCAN_STAGE): PASS"
 	@touch $@
 
 scan-shift-lane: $(SCAN_LANE)/pass
@@ -105,8 +105,8 @@ $(SCAN_TOP)/pass: $(SCAN_TOP)/entiat_apc.v $(BUILD_DIR)/entiat_apc/place/entiat_
 	traced=$$?; \
 	$(call scan_shift,$(SCAN_TOP),$(SCAN_LANE)/apc_lane.v $(SCAN_TOP)/entiat_apc.v,-D SCAN_TOP); \
 	if [ $$traced -ne 0 ] || [ $$simulated -ne 0 ] || ! grep -q '^SCAN SHIFT PASS' $(SCAN_TOP)/shift.log; then \
-		echo "scan shift of the $(SCAN_STAGE) top: FAIL"; exit 1; fi
-	@echo "scan shift of the $(SCAN_STAGE) top: PASS"
+		echo "scan shift of the top at $(SCAN_STAGE): FAIL"; exit 1; fi
+	@echo "scan shift of the top at $(SCAN_STAGE): PASS"
 	@touch $@
 
 scan-shift-top: $(SCAN_TOP)/pass
