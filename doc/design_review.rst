@@ -55,7 +55,7 @@ Whether each run passes today is in the README's table of results.
      - Registering ``scan_en`` and ``test_mode`` at the lane pins breaks capture.
      - medium
      - Clock, reset and test controls are not registered at the lane pins, and are fixed by case analysis.
-     - ``test=shift``; the scan shift simulation of the final netlist (not built yet)
+     - ``test=shift`` with its capture pulse; ``make scan-shift-top SCAN_STAGE=final``, every chain of the final netlists of lane run 12 and top run 18
    * - R9
      - A scan chain ends on a synchronizer's first stage.
      - low
