@@ -104,9 +104,12 @@ set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
 
 # Scan inputs into the port clock's registers
-# A chain can begin in the register port, whose first flip-flop runs on the port clock. Its scan input
-# reaches no state in this mode (see the scan input paths above), so the crossing bound does not apply.
-set_false_path -from [get_ports scan_in*] -to [get_clocks reg_clk]
+# A chain that begins in the register port starts on a flip-flop of the port clock. The chains are
+# stitched in the layout, so the synthesized netlist, which has no scan flip-flop, has no such path.
+if {[llength [get_cells -quiet -hierarchical -filter "ref_name =~ SDFH*" *]] > 0} {
+  # The scan input reaches no state in this mode (see the scan input paths above), so the crossing bound does not apply.
+  set_false_path -from [get_ports scan_in*] -to [get_clocks reg_clk]
+}
 
 # The core reset's input delay counts from the core clock's mean arrival at its registers, which the
 # crossing bound above would count against the bound too. Its way into the register port, through
