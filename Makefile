@@ -8,8 +8,20 @@ SIGNOFF ?= signoff
 
 include Makefile.flow
 
-all: final-lane final-top pictures
+all: final-lane final-top pictures handoff
 .PHONY: all
+
+# Hand-off views of both levels in build/handoff: GDS, the lane's LEF and Liberty at each corner, netlists,
+# SPEF, constraints by mode, and the scan chain and phase listings
+HANDOFF := $(BUILD_DIR)/handoff
+handoff: final-lane final-top netlist-views
+	@mkdir -p $(HANDOFF)/apc_lane $(HANDOFF)/entiat_apc
+	cp $(LANE)/final/apc_lane.gds $(LANE)/final/apc_lane.spef $(LANE)/views/apc_lane.lef $(LANE)/views/apc_lane_*.lib \
+		$(LANE)/views/apc_lane.v $(LANE)/place/apc_lane.scan_chains.txt constraints/apc_lane/*.sdc $(HANDOFF)/apc_lane/
+	cp $(TOP)/final/entiat_apc.gds $(TOP)/final/entiat_apc.spef $(TOP)/views/entiat_apc.v \
+		$(TOP)/place/entiat_apc.scan_chains.txt constraints/entiat_apc/*.sdc constraints/entiat_apc/scan_phases.tcl \
+		$(HANDOFF)/entiat_apc/
+.PHONY: handoff
 
 # ---------------------------------------------------------------- models and vectors
 
