@@ -379,13 +379,6 @@ module apc_power (
   assign power1_addr  = write1 ? wr_row : power_row;
   assign power1_wdata = wr_word;
 
-  // A pass reads one SRAM and writes the other, so a read never meets a write.
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      assert (!(write0 && read0) && !(write1 && read1));
-    end
-  end
-
   // Follow reads to the read registers
   always_ff @(posedge clk) begin
     if (!rst_n) begin

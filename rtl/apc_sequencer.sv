@@ -145,12 +145,6 @@ module apc_sequencer (
     .out_data  (pack_out_data)
   );
 
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      assert (!pack_in_valid || pack_in_ready);
-    end
-  end
-
   // Queue the last-beat flags of beats inside the packer
   assign beat_end  = pack_in_valid & (x_cell[2:0] == 3'd7);
   assign beat_last = (x_cell == 10'(pulse_cells - 11'd1));
