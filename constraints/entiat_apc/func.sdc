@@ -107,8 +107,8 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
 # A chain that begins in the register port starts on a flip-flop of the port clock. The chains are
 # stitched in the layout, so the synthesized netlist, which has no scan flip-flop, has no such path.
 if {[llength [get_cells -quiet -hierarchical -filter "ref_name =~ SDFH*" *]] > 0} {
-  # The scan input reaches no state in this mode (see the scan input paths above), so the crossing bound does not apply.
-  set_false_path -from [get_ports scan_in*] -to [get_clocks reg_clk]
+  # The scan input reaches no state in this mode (see the scan input paths above), so its bound is four core clock periods.
+  set_max_delay -ignore_clock_latency -from [get_ports scan_in*] -to [get_clocks reg_clk] 4000
 }
 
 # The core reset's input delay counts from the core clock's mean arrival at its registers, which the
