@@ -6,5 +6,5 @@ name = "apc_lane_shift"
 
 [power]
 mode = "shift"
-workload = "test=shift"
+workload = "test=shift +period_ns=10"
 macro_mw.fakeram_256x64 = 0.1
