@@ -37,9 +37,24 @@ run level RTL                                       stage              WNS     T
 12  top   run 12 lane, 12 um channels               detailed placement -235.1  -8,044    +13.7 n/a      7,189 um2  70,114 placed
 12  top   run 12                                    hold ECO, routed   -510.0  -212,825  +11.0 0        11,187 um2 109,290 placed
 13  top   reset bypass from kit cells               sign-off, partial  -83.2   -251      met   0        n/a        see top_route.rst
+12  lane  run 12                                    sign-off           +36.9   0         +13.2 0 DRC    12,908 um2 70,867 synthesized
+14a top   46 chains, port region, 280 ps slew limit detailed placement -1,539  -362,703  n/a   n/a      7,659 um2  75,186 placed
+14b top   14a without the slew limit                detailed placement -578.2  -7,179    n/a   n/a      n/a        n/a
+14c top   14a without the port region               detailed placement -719.5  -8,626    -11.0 n/a      7,441 um2  72,314 placed
+14d top   14c, reset bypass cut in layout           detailed placement -2,168  -22,908   -11.8 n/a      7,444 um2  72,366 placed
+14e top   14d without the slew limit                detailed placement -939.4  -36,292   -6.6  n/a      7,192 um2  69,676 placed
+14  top   14c, slew limit in the ECO only           sign-off, partial  -106.0  -2,753    -15.7 0        11,042 um2 107,407 placed
+15  top   link synchronizer south, capture ECO      sign-off, partial  -103.9  n/a       met   0        11,402 um2 110,874 placed
+16  top   port and scan output buffers              sign-off, partial  -561.5  -38,360   met   0        12,098 um2 117,838 placed
+17  top   synchronizer over column 3, ECO order     sign-off, partial  -46.1   -100.5    met   0        11,796 um2 116,212 placed
+18  top   run 17, 50 ps setup margin in the ECO     hold ECO, routed   -42.2   -182      +11.4 0        11,796 um2 116,212 placed
+18  top   run 18                                    sign-off           -46.1   -59.5     met   0 DRC    11,796 um2 116,212 placed
 === ===== ========================================= ================== ======= ========= ===== ======== ========== =========================
 
-Run 10 is at commit ``7bee871``. Lane run 11 is at ``0197adb``, top runs 11a and 11b at ``0945aa9`` and ``c9c67d5`` and top run 11 at ``af44c12``; lane run 12 has the RTL of ``5881068`` and the outline of ``9a286c2``; top run 12 is at ``9fd5c51`` and top run 13 at ``cb79d06``, both with lane run 12. The records below give the cause and the fix of each run that decided something.
+Run 10 is at commit ``7bee871``. Lane run 11 is at ``0197adb``, top runs 11a and 11b at ``0945aa9`` and ``c9c67d5`` and top run 11 at ``af44c12``; lane run 12 has the RTL of ``5881068`` and the outline of ``9a286c2``; top run 12 is at ``9fd5c51`` and top run 13 at ``cb79d06``, both with lane run 12. Top runs 14 to 17 are at commits ``beb6c8d`` (14a), ``01f848a`` (14), ``01f848a`` with the
+changes of ``a52aab8`` in progress (15, 16) and ``a52aab8`` (17); run 18 is at ``29c3faf``. Runs 14b to 14e were
+placed in worktrees from ``beb6c8d`` with the settings named. The records below give the cause and the fix of each run
+that decided something.
 
 * ``lane_size.rst``: runs 4 to 10, the lane's size and outline.
 * ``lane_timing.rst``: runs 4 to 10, the lane's placed timing.
@@ -47,3 +62,5 @@ Run 10 is at commit ``7bee871``. Lane run 11 is at ``0197adb``, top runs 11a and
 * ``lane_route.rst``: run 11, the lane's clock tree, routing, hold ECO and first sign-off.
 * ``lane_size.rst`` also holds run 12, the shared register file.
 * ``top_route.rst``: runs 11 to 13 of the top, its clock trees, routing and first sign-off.
+* ``lane_signoff.rst``: the whole sign-off of lane run 12.
+* ``top_closure.rst``: runs 14 to 18 of the top, with 46 scan chains, and the whole sign-off of run 18.

@@ -1,0 +1,28 @@
+name,figure,value
+apc_lane,bench_pulse_cycles,243702
+apc_lane,cell_area_um2,12907.8
+apc_lane,core_area_um2,30028.5
+apc_lane,die_area_um2,30787.4
+apc_lane,excepted_endpoints,0
+apc_lane,exceptions,6
+apc_lane,hold_slack_ns,0.013213
+apc_lane,period_ns,1
+apc_lane,setup_slack_ns,0.036946
+apc_lane,synth_cells,70867
+apc_lane,timed_endpoints,93862
+apc_lane,wire_length_um,656785
+entiat_apc,bench_pulse_cycles,243702
+entiat_apc,cell_area_um2,11904.2
+entiat_apc,core_area_um2,373994
+entiat_apc,die_area_um2,376802
+entiat_apc,excepted_endpoints,3617
+entiat_apc,exceptions,19
+entiat_apc,hold_slack_ns,0.004549
+entiat_apc,max_delays_ns,4.66456
+entiat_apc,multicycles,7
+entiat_apc,period_ns,1
+entiat_apc,power_mw,45.9533
+entiat_apc,setup_slack_ns,-0.046083
+entiat_apc,synth_cells,21954
+entiat_apc,timed_endpoints,55950
+entiat_apc,wire_length_um,2.75067e+06
