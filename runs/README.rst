@@ -63,4 +63,5 @@ that decided something.
 * ``lane_size.rst`` also holds run 12, the shared register file.
 * ``top_route.rst``: runs 11 to 13 of the top, its clock trees, routing and first sign-off.
 * ``lane_signoff.rst``: the whole sign-off of lane run 12.
+* ``signoff.csv``: the figures of each whole sign-off run, written by the sign-off command's ``--record`` (``make signoff``); it is not edited by hand.
 * ``top_closure.rst``: runs 14 to 18 of the top, with 46 scan chains, and the whole sign-off of run 18.

@@ -39,6 +39,8 @@ What followed:
   re-encodes; the equivalence check proves the same netlist equal to the RTL. The store is now listed under
   ``[[retimed]]``. The register check has not been run again since.
 * The power workload, one pulse a beam, failed because the bench asked for two pulses before it printed the interval.
-  The bench now takes one pulse and only skips the interval figure, and power and drop are being run again.
-* Not run here: the shift workload's power and drop, which now have a configuration of their own
-  (``signoff/apc_lane_shift.toml``).
+  The bench now takes one pulse and only skips the interval figure. A partial run of ``power`` and ``ir`` then gave
+  59.7 mW and a static drop of 0.658% on VDD and 0.570% on VSS, against the lane's 0.5% share, worst near
+  (62, 42) um, with the supply fed over the lane's 29 M6 pin shapes.
+* The shift workload, from its own configuration (``signoff/apc_lane_shift.toml``, bench core clock at 10 ns, SRAMs at
+  0.1 mW), gave 5.96 mW and a drop of 0.062%, which passes.
