@@ -31,9 +31,10 @@ run    change against run 13                                          placed WNS
 14     14c without the slew limit (kept for the ECO only)             -476.7             -3,473       rst_n through the reset bypass
 ====== ============================================================== ================== ============ ===============================
 
-The 280 ps slew limit in the layout constraints made the placer's repairs build long chains of small buffers on the
-beam link's enables (2.4 ns through 30 buffers in 14a), so the limit moved to the hold ECO's constraints
-(``flow/entiat_apc/eco.sdc``).
+The two worst placements (14a and 14d) both had the 280 ps slew limit in the layout constraints, and their worst paths
+ran through long chains of small buffers on the beam link's enables (2.4 ns through about 30 buffers in 14a). Run 14c
+had the limit too and placed far better, so the runs do not pin the swings on one setting; the limit moved to the
+hold ECO's constraints (``flow/entiat_apc/eco.sdc``), where it cannot disturb placement.
 The regions that kept the register port over column 1, whose phase clocks it, pushed the beam link's column 1 slices
 out of the strip, so the register port stays where the placer puts it, over column 0.
 
@@ -87,7 +88,7 @@ of the output slot's data select.
 The four slew misses are the scan outputs of chain 0 of lanes 2 and 6 and the first buffer behind them. The lanes'
 own sign-off passes with 5 fF on the port, but at the top the first buffer stood 57 um from ``u_lane6/scan_out[0]``.
 A buffer joined to the column stage region beside the pin still landed a median 35 um away when tried on a copy of
-the top after its clock tree. Buffering each scan output inside the lane, beside its pin, is left open.
+run 14d's top after its clock tree. Buffering each scan output inside the lane, beside its pin, is left open.
 
 Run 18: the whole sign-off
 --------------------------
@@ -136,8 +137,9 @@ What followed, each in its own commit:
 * The exceptions check passes. The scan inputs' and the resets' multicycle paths have
   bench checks (random ``scan_in`` in every functional cycle, and resets that change only while ``test_clk`` is held);
   the scan outputs' multicycle path rests on the interface's rule alone and is listed as open.
-* Port skew misses by 11.6 ps on two element-bus registers of stage 3; the clock tree holds them within 35 ps after it
-  is built, and routing moves them (a trial of balancing after the tree, on a copy, added no buffer).
+* Port skew misses by 11.6 ps on two element-bus registers of stage 3. A trial hook that delays early port registers
+  after the tree, run on a copy of run 14d's top, found every port register within 35 ps of the mean there and added
+  no buffer, so the spread arises later, in routing and repair; the hook was not taken into the flow.
 
 Figures from the project's own checks on run 18 (``make flat-timing``, ``make layout-targets-top``, ``make
 top-channels``, ``make scan-shift-top SCAN_STAGE=final``):
