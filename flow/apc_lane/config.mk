@@ -43,7 +43,8 @@ export GPL_ROUTABILITY_DRIVEN = 1
 
 # Clock tree and repair
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/lane_post_cts.tcl
+export LANE_PIN_BUFFER_CELL = BUFx4f_ASAP7_75t_R
 export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 0
 
