@@ -26,11 +26,12 @@ set height [$master getHeight]
 # The north row (lanes 0 to 3) is R0 and the south row (lanes 4 to 7) is mirrored (MX), so every lane's
 # pins face its row's strip. Column k holds lanes k and k + 4, which share shift phase k.
 # x snaps to 0.432 um (sites and M5 tracks) and y to 2.16 um (row pairs and M4 tracks), so each lane's
-# rows and tracks line up with the top's.
+# rows and tracks line up with the top's. The channel between the rows is rounded down to that grid, since
+# the channels may not exceed their planned width.
 set x_grid [expr {round(0.432 * $dbu)}]
 set y_grid [expr {round(2.16 * $dbu)}]
 set south_y [expr {(([$die yMin] + $strip) / $y_grid) * $y_grid}]
-set north_y [expr {(([$die yMin] + $strip + $height + $channel + $y_grid - 1) / $y_grid) * $y_grid}]
+set north_y [expr {$south_y + $height + ($channel / $y_grid) * $y_grid}]
 for {set index 0} {$index < 8} {incr index} {
   set column [expr {$index % 4}]
   set x [expr {[$die xMin] + $side + $column * ($width + $channel)}]
