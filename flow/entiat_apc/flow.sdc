@@ -101,9 +101,16 @@ set_output_delay {*}$test_outside -min 0 [get_ports test_phase]
 # Reset assertion at the register port
 # reg_ack drops as soon as a reset asserts, through the synchronizers' asynchronous pins, not at a clock
 # edge. These paths get one core clock period inside the die on top of the budgets outside at both ends.
+# After the clock tree the core reset's input delay counts from the core clock's arrival at its reference
+# pin, so the mean arrival at the core's registers, as the layout's timer finds it when it reads these
+# constraints, is added to the bound, as for the crossing below; with both corners loaded, as in repair,
+# it is the slow corner's. Without it run 20 left about 9 ps inside the die for this path.
 # beam_ready and result_valid are gated by the links' own synchronizers, whose bypass is tied off, so no
 # timed path joins them to rst_n.
-set_max_delay -ignore_clock_latency -from [get_ports rst_n] -to [get_ports reg_ack] 9400
+if {[catch {mean_clock_arrival clk} core_arrival]} {
+  set core_arrival [mean_clock_arrival clk slow]
+}
+set_max_delay -ignore_clock_latency -from [get_ports rst_n] -to [get_ports reg_ack] [expr {9400 + $core_arrival}]
 set_max_delay -ignore_clock_latency -from [get_ports reg_rst_n] -to [get_ports reg_ack] 17000
 
 # Crossings between the register port and the core
@@ -121,7 +128,4 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
 # crossing bound above would count against the bound too. Its way into the register port, through
 # u_port_core_reset, gets the same period inside the die on top of its 400 ps outside and that arrival.
 # With both corners loaded, as in repair, the arrival is the slow corner's.
-if {[catch {mean_clock_arrival clk} core_arrival]} {
-  set core_arrival [mean_clock_arrival clk slow]
-}
 set_max_delay -ignore_clock_latency -from [get_ports rst_n] -to [get_clocks reg_clk] [expr {1400 + $core_arrival}]

@@ -5,6 +5,14 @@
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/pre_cts.tcl
 export CTS_ARGS = -max_skew 40 -max_sink_slew 60
 
+# Global routing
+# Setup and design-rule repair wait for the routed layout's ECO, which times extracted wires. In run 21 the
+# repair on global routes put in 35,000 buffers, left 45,901 tracks of overflow for the router to clear
+# and took setup from -43.7 to -202.5 ps in its last round; the detailed route then had -381.2 ps and the
+# ECO's rerouting stalled on 5,300 violations. Run 20, whose global-route repair stalled on one path,
+# reached -1.2 ps after the ECO.
+export SKIP_INCREMENTAL_REPAIR = 1
+
 # Finishing
 # The platform gives M8 and M9 no resistance, which stops the final report's drop analysis.
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/upper_layers_rc.tcl
