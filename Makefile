@@ -92,7 +92,7 @@ verify-ci: scan-shift-lane scan-shift-lane-bad xcheck xcheck-bad
 .PHONY: verify-ci
 
 # The function checks of each level run beside the layout checks; each log is shown when all have ended.
-ci-layout: check-model flow-ci flat-timing-case top-channels-case equiv-lane verify-ci early
+ci-layout: check-model flow-ci flat-timing-case top-channels-case ir-spread-case equiv-lane verify-ci early
 .PHONY: ci-layout
 
 ci:
@@ -117,6 +117,6 @@ signoff: all
 	$(MAKE) --no-print-directory layout-targets-lane scan-shift-lane xcheck SCAN_STAGE=final || status=1; \
 	$(SIGNOFF) run signoff/entiat_apc.toml -j $(NUM_CORES) --record --out $(SIGNOFF_OUT)/entiat_apc || status=1; \
 	$(SIGNOFF) run signoff/entiat_apc_shift.toml -j $(NUM_CORES) --only power,ir --out $(SIGNOFF_OUT)/entiat_apc_shift || status=1; \
-	$(MAKE) --no-print-directory scan-shift-top flat-timing layout-targets-top top-channels SCAN_STAGE=final || status=1; \
+	$(MAKE) --no-print-directory scan-shift-top flat-timing layout-targets-top top-channels top-ir-spread SCAN_STAGE=final || status=1; \
 	exit $$status
 .PHONY: signoff
