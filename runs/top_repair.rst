@@ -1,0 +1,97 @@
+Top placement repair and routing without repair on global routes (runs 19 to 23)
+===================================================================================
+
+These runs took the top from run 18 (detailed placement -917 ps with ideal clocks, a 15.12 um channel between the
+rows of lanes, and sign-off func setup -46.1 ps) to a routed top with positive slack in the layout's own view at every
+stage from the clock tree on. Every run used lane run 13, which has the 2.7 um M5 pitch and a buffer at each scan
+output pin; lane run 13 was built twice, on two machines, with the same final DEF.
+Runs 19 to 22 ran on the changes of commits ``0454dc1`` to ``49f71f5`` before they were committed, on top of
+``1612f9b``; run 23 is the committed flow at ``49f71f5``, and repeats run 22's figures. The logs and databases of runs 19
+to 22 were lost with the machine that ran them: their figures here are the ones read from their logs at the time, and
+figures that were not read then are given as n/a.
+
+Times are in ps at SS in the layout's own view (``flow/entiat_apc/flow.sdc``), with ideal clocks before the clock tree.
+
+=== ======================================== ========= ========= ======== ========= ========= ========= ====================
+run change                                   detailed  repaired  clock    global    routed    after ECO cells, cell area
+                                             placement placement tree     route
+=== ======================================== ========= ========= ======== ========= ========= ========= ====================
+19  setup repair of the detailed placement,  n/a       n/a       +13.6    -232.6    n/a       n/a       n/a
+    no margin
+20  10.8 um row channel; repair 50 ps past   -297.7    +115.5    -8.3     -110.3    -66.9     -385.3    108,470, 11,161 um2
+    the clock; 280 ps slew limit in the ECO
+    relaxed
+21  run 20 with the reset bound counted from -297.7    +115.5    -7.5     -798.1    -381.2    stopped   n/a
+    the clock's arrival; ECO slew limit kept
+22  run 21 without the flow's repair on      -297.7    +115.5    -7.5     -70.8     n/a       +10.6     75,580, 8,751 um2
+    global routes
+23  run 22's flow from commit ``49f71f5``    -297.7    +115.5    -7.5     -70.8     +23.0     +10.6     75,580, 8,751 um2
+=== ======================================== ========= ========= ======== ========= ========= ========= ====================
+
+Placement
+---------
+
+Run 19 repaired setup on the legal placement and came out of the clock tree at +13.6 ps, but global routing read the
+result merge's long nets 246 ps worse than the placement parasitics had, and found -232.6 ps. From run 20 on the
+repair aims 50 ps past the clock (``TOP_PLACE_SETUP_MARGIN``) and keeps every buffer. In runs 20 to 23 the detailed
+placement was -297.7 ps (TNS -3.94 ns) and the repair took it to +115.5 ps with no negative endpoint, at 73,296 cells
+and 7,440 um2. Global placement, before the repair, was -756.9 ps. The placement of runs 21 to 23 was the same as run
+20's.
+
+The channel between the rows is 10.8 um from run 20 on: the north row stands one lane height and the channel, rounded
+down to the 2.16 um row-pair grid, above the south row. ``make top-channels`` on run 23 passes 9 of 9 channels,
+10.800 um between the rows and 11.988 um between the columns.
+
+Clock tree and the reset bound
+------------------------------
+
+In run 20 the tree's hold repair put in 11,592 hold buffers (11,589 in run 23, for 3,467 endpoints), most on the element bus inputs into stage 1, whose input
+delay counts from a reference register's arrival (about 702 ps) while stage 1 captured at about 824 ps. The clock
+tree builder reported the core clock's registers 168.4 ps apart, in a tree of 17 to 20 levels with about 1 ns of
+insertion, and one output slot path lost 162 ps to skew.
+
+Run 20's worst path from global routing on was the layout-only bound from ``rst_n`` to ``reg_ack``: -110.3 ps at
+global routing and -385.3 ps after the ECO, while the worst path of the design's own registers and ports after the
+ECO was -1.17 ps. After the tree this bound's input delay counts from the reference register's arrival, which left
+about 9 ps inside the die for it. From run 21 on the bound adds the core clock's mean arrival at the registers, as the
+crossing bound from ``rst_n`` does. The layout's timer takes that arrival when it reads the constraints, so the bound
+differs by stage: run 23's written constraints after the tree give 10.82 ns against the 9.4 ns of the budgets alone.
+
+Routing
+-------
+
+In run 21 the flow's setup and design-rule repair on the global routes put in about 35,000 buffers, left 45,901
+tracks of overflow for the detailed router to clear, and took setup from -43.7 to -202.5 ps in its last round. The
+detailed route read -381.2 ps, and the ECO's rerouting stalled at 5,300 router violations; the run was stopped there.
+From run 22 on the flow skips that repair (``SKIP_INCREMENTAL_REPAIR``) and leaves setup and hold to the ECO on the
+routed database, which times extracted wires.
+
+Run 23, the committed flow, step by step: global routing -70.8 ps (TNS -2.15 ns) and hold -81.1 ps; detailed route
++23.0 ps and hold -33.5 ps at SS; the ECO's shift round took hold from -170.5 to +12.7 ps, its capture round from -107.3
+to +10.1 ps, and its functional round setup from -3.4 to +10.6 ps and hold to +12.9 ps. The final view has setup
++10.6 ps with TNS 0 and hold +39.9 ps at SS, 75,580 cells, 8,751.1 um2 of cells, 68.20% utilization and 4.5% SLVT
+cells. Run 18 had 116,212 cells and 11,796 um2. The whole flow took 21 minutes on 8 threads.
+
+Own checks on run 23
+--------------------
+
+``make top-channels``, ``make flat-timing`` and ``make layout-targets-top`` on run 23's final layout, with lane run 13:
+
+================================ ================================================================================
+check                            result
+================================ ================================================================================
+channels                         9 of 9 met: 10.800 um between the rows, 11.988 um between the columns
+flat timing                      12 of 12 met; func setup at SS +9.2 ps and hold at FF +12.9 ps on 268,771
+                                 endpoints; shift and capture hold at FF +12.0 ps
+SLVT                             4.5% of the top's 75,551 cells, 9.7% of the whole design's 763,751
+hold buffers                     20,049 buffers, 1,680.7 um2, 19.21% of the top's cell area, against 8%
+core clock skew                  214.1 ps across the hierarchy (insertion 626.2 to 840.2 ps), against 100 ps
+shift phases                     skew 183.0 to 212.3 ps within each phase; the four windows do not overlap
+================================ ================================================================================
+
+The hold buffers come from four repairs: 11,589 in the clock tree's repair (3,467 endpoints, most of them the element
+bus's first stage), and in the ECO 767 in shift (114 endpoints), 4,569 in capture (232 endpoints) and 3,124 in func
+(70 endpoints). In the functional round the worst endpoint stayed at +12.9 ps, under the 15 ps margin, from the first
+pass on, while the rounds went on adding buffers. The earliest and the latest clock pins across the hierarchy are both
+inside lanes (a multiplier register of lane 2 and a matrix store register of lane 4), so the lanes' own trees and the
+spread of the lanes' clock pins both count in the 214.1 ps.
