@@ -105,10 +105,17 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
 
 # Scan inputs into the port clock's registers
 # A chain that begins in the register port starts on a flip-flop of the port clock. The chains are
-# stitched in the layout, so the synthesized netlist, which has no scan flip-flop, has no such path.
-if {[llength [get_cells -quiet -hierarchical -filter "ref_name =~ SDFH*" *]] > 0} {
+# stitched by location in the layout, so whether a chain begins there depends on the layout (run 18: one
+# did; run 23: none), and the synthesized netlist, which has no scan flip-flop, has no such path. The bound
+# is set on the scan inputs that have a timed path into a port clock register, and only where there are any.
+set scan_port_starts {}
+foreach path [find_timing_paths -from [get_ports -quiet scan_in*] -to [get_clocks reg_clk] -group_path_count 1000 -endpoint_path_count 1] {
+  lappend scan_port_starts [get_full_name [get_property $path startpoint]]
+}
+set scan_port_starts [get_ports -quiet [lsort -unique $scan_port_starts]]
+if {[llength $scan_port_starts] > 0} {
   # The scan input reaches no state in this mode (see the scan input paths above), so its bound is four core clock periods.
-  set_max_delay -ignore_clock_latency -from [get_ports scan_in*] -to [get_clocks reg_clk] 4000
+  set_max_delay -ignore_clock_latency -from $scan_port_starts -to [get_clocks reg_clk] 4000
 }
 
 # The core reset's input delay counts from the core clock's mean arrival at its registers, which the
