@@ -95,3 +95,47 @@ bus's first stage), and in the ECO 767 in shift (114 endpoints), 4,569 in captur
 pass on, while the rounds went on adding buffers. The earliest and the latest clock pins across the hierarchy are both
 inside lanes (a multiplier register of lane 2 and a matrix store register of lane 4), so the lanes' own trees and the
 spread of the lanes' clock pins both count in the 214.1 ps.
+
+Sign-off of run 23, partial
+---------------------------
+
+The sign-off command ran on run 23 with every check but lock, design, bench, coverage, mutants, rtl, drc, levels and
+record (``--only``, 4 cores, 94 minutes), at commit ``27d2643``, beside the lane's whole run.
+
+::
+
+   PASS  size, structure, equiv, placement, grid, crossings, macros, parasitics, corners, power, lvs, gatesim,
+         routing, constrained, sdc
+   PASS  slack, electrical and clocks in every item; each check then failed only on its pending row, which
+         nothing failed under any more (``remove the row``)
+   FAIL  exceptions   1 of 19 exceptions match no path in any mode: set_max_delay at constraints/entiat_apc/func.sdc:111
+   OPEN  ir           drop/VDD: 3.0946 % (at most 1.9), 21.7 mV at u_lane6 (539.19, 131.943)
+                      drop/VSS: 2.7754 % (at most 1.9), 19.4 mV at u_lane0 (119.286, 297.513)
+   figures: synth_cells=21983 cell_area_um2=8751.1 wire_length_um=2.435e+06 power_mw=516.74 setup_slack_ns=0.000226
+            hold_slack_ns=0.007795 timed_endpoints=55951 exceptions=19 excepted_endpoints=3696
+
+Func setup at SS passes by 0.2 ps, 10.4 ps less than the layout's own view; hold passes by 7.8 ps. Shift and capture
+setup pass by 9.04 ns and 4.55 ns at SS. The four slew misses of run 18 at the lanes' scan outputs are gone with the
+lanes' pin buffers, and port skew is within 50 ps.
+
+The exception that matched no path was the four-period bound from the scan inputs to the port clock's registers.
+Run 18 had a chain that began on a port clock flip-flop; run 23's chains, stitched by location on the new
+floorplan, all begin on core clock flip-flops. The bound is now set only on the scan inputs that have a timed path
+into a port clock register (commit ``69ab05c``); on run 23's netlist there are none.
+
+The drop check feeds each lane's power in at one node at the lane's centre: the worst VDD node, ``u_lane6`` at
+(539.19, 131.943) um, is the centre of lane 6's outline, whose origin is (440.208, 54.0) um, and the check's voltage
+table holds one node for each lane. A lane draws its current over its 30 M6 supply pin shapes on each net across the
+whole outline. ``make top-ir-spread``, which spreads each lane's 59.7 mW over 8 x 8 tiles of its outline and gives the
+top's cells the command's own instance power (``power/instances.tsv``, 516.7 mW in all with the lanes), reads
+0.865% on VDD and 0.863% on VSS, against 1.9%; its worst node on each net is a top cell at the die's edge
+(a hold buffer at (863.1, 405.3) um on VDD and a clock buffer at (21.3, 426.6) um on VSS), and the worst lane node
+0.599%. The tiles share each lane's power evenly, which the lane's own power map does not (its drop peaks near the
+SRAMs' top edge), so the figure is an estimate of the spread, not of the lane's own map.
+
+A probe of the final layout at FF (``report_checks`` and every element bus input's worst hold path) found the
+element bus inputs' hold slack at 10.7 to 51.8 ps, median 38.4 ps, after the hold buffers: 457 of the 512 inputs
+keep more than 30 ps. The tree's repair, which put most of the 11,589 buffers there, worked from the placement's
+estimate of the clock. On ``elem_in[150]`` the input's reference register sits on phase group 2's tree and the
+capturing register on group 0's, so the two clock paths share only the clock port, and the 71.6 ps between their
+arrivals is all hold that the path must make up.
