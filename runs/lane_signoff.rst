@@ -44,3 +44,33 @@ What followed:
   (62, 42) um, with the supply fed over the lane's 29 M6 pin shapes.
 * The shift workload, from its own configuration (``signoff/apc_lane_shift.toml``, bench core clock at 10 ns, SRAMs at
   0.1 mW), gave 5.96 mW and a drop of 0.062%, which passes.
+
+Lane sign-off of run 13
+=======================
+
+Lane run 13 has run 12's RTL and outline, M5 straps at a 2.7 um pitch instead of 5.4 um, and a BUFx4f just
+inside the edge at each scan output pin, put in after the clock tree and kept from repair (commit ``e35477d``). It
+was built twice, on two machines, with the same final DEF (md5 ``7150650de1043c3435e560535ac24457``). The whole
+sign-off command ran on it with ``--record`` at commit ``a734903``, on 4 cores, in 4 hours 42 minutes, beside the
+top's partial runs, its DRC among them, and a CI run; it wrote its figures to ``runs/signoff.csv``.
+
+::
+
+   PASS  lock, placement, size, grid, structure, design, lvs, equiv, crossings, macros, coverage, parasitics,
+         electrical, slack, corners, bench, routing, exceptions, constrained, clocks, sdc, drc, mutants
+   FAIL  rtl          nothing fails under the pending row apc_lane:rtl: remove the row
+   FAIL  gatesim      10 of 20 items passed; final/test=workload: fails from seed1, seed2, seed3: no verdict after
+                      20 minutes; the other final runs not run, since test=workload.seed3 had timed out
+   ERROR power        the workload test=workload +pulses=1 fails on the final netlist: no verdict after 40 minutes
+   OPEN  ir           (follows power)
+   figures: setup_slack_ns=0.027124 hold_slack_ns=0.013774 synth_cells=70867 cell_area_um2=12994
+            wire_length_um=6.5966e+05 bench_pulse_cycles=2.437e+05
+
+The register check now pairs every register, with the matrix store listed under ``[[retimed]]``, so its pending row
+is removed. Slack passes in every mode and corner (setup +27.1 ps, hold +13.8 ps), and the scan output buffers
+did not disturb electrical or clocks.
+
+The gate-level workload and the power workload both ran out of the command's time on the final netlist, which has
+86,097 cells against run 12's 85,466, while the machine ran the top's DRC and a CI run beside them; run 12's final
+netlist passed both. Whether the runs are slower by the load or by the netlist has not been measured, and the
+lane's power and drop on run 13 are not known; both stay open in the pending list.

@@ -1,16 +1,16 @@
 name,figure,value
 apc_lane,bench_pulse_cycles,243702
-apc_lane,cell_area_um2,12907.8
+apc_lane,cell_area_um2,12993.9
 apc_lane,core_area_um2,30028.5
 apc_lane,die_area_um2,30787.4
 apc_lane,excepted_endpoints,0
 apc_lane,exceptions,6
-apc_lane,hold_slack_ns,0.013213
+apc_lane,hold_slack_ns,0.013774
 apc_lane,period_ns,1
-apc_lane,setup_slack_ns,0.036946
+apc_lane,setup_slack_ns,0.027124
 apc_lane,synth_cells,70867
 apc_lane,timed_endpoints,93862
-apc_lane,wire_length_um,656785
+apc_lane,wire_length_um,659662
 entiat_apc,bench_pulse_cycles,243702
 entiat_apc,cell_area_um2,11904.2
 entiat_apc,core_area_um2,373994

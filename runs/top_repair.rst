@@ -139,3 +139,7 @@ keep more than 30 ps. The tree's repair, which put most of the 11,589 buffers th
 estimate of the clock. On ``elem_in[150]`` the input's reference register sits on phase group 2's tree and the
 capturing register on group 0's, so the two clock paths share only the clock port, and the 71.6 ps between their
 arrivals is all hold that the path must make up.
+
+A second partial run at commit ``58fc686``, of exceptions, rtl and DRC on run 23 (6 cores), passed exceptions (3 of 3
+items, the scan inputs' bound no longer set) and rtl (6 of 6). Its DRC had not ended after 2 hours 50 minutes,
+when these records were written.
