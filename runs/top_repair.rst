@@ -100,7 +100,7 @@ Sign-off of run 23, partial
 ---------------------------
 
 The sign-off command ran on run 23 with every check but lock, design, bench, coverage, mutants, rtl, drc, levels and
-record (``--only``, 4 cores, 94 minutes), at commit ``27d2643``, beside the lane's whole run.
+record (``--only``, 4 cores, 94 minutes), at commit ``a734903``, beside the lane's whole run.
 
 ::
 
@@ -140,6 +140,6 @@ estimate of the clock. On ``elem_in[150]`` the input's reference register sits o
 capturing register on group 0's, so the two clock paths share only the clock port, and the 71.6 ps between their
 arrivals is all hold that the path must make up.
 
-A second partial run at commit ``58fc686``, of exceptions, rtl and DRC on run 23 (6 cores), passed exceptions (3 of 3
+A second partial run at commit ``1eb890b``, of exceptions, rtl and DRC on run 23 (6 cores), passed exceptions (3 of 3
 items, the scan inputs' bound no longer set) and rtl (6 of 6). Its DRC had not ended after 2 hours 50 minutes,
 when these records were written.
