@@ -16,7 +16,7 @@ The routed lane (run 13) is in `doc/images/apc_lane_routed.png`.*
 The top (run 23, with lane run 13) has been through every check of the sign-off command but lock, design, bench, coverage, mutants, rtl, DRC, levels and record in a partial run, and passes slack, electrical, clocks, routing, LVS, power and gate-level simulation there; lock, design and bench pass in CI.
 Its only open item there is the static drop, where the command feeds each lane's current in at one node at the lane's centre; the own spread check (`make top-ir-spread`) stands in and passes (`runs/top_repair.rst`). The exception check failed there on one bound that the new floorplan's chains no longer need; with the bound set only where its path exists (`69ab05c`) a second partial run passes exceptions and rtl, and its DRC had not ended when these figures were written.
 The lane (run 13) went through the whole sign-off command and passed 23 checks, slack, DRC, LVS, routing, the register check and mutants among them; its gate-level workload and its power workload on the final netlist gave no verdict within the command's time, so its power and drop on run 13 are not known (`runs/lane_signoff.rst`).
-CI passed on commit `27d2643` in 35.2 minutes; the commits after it change the top's func constraints (`69ab05c`), which CI's early checks read, the README, the records in `runs/`, the pictures, `tools/README.rst` and the pending list.
+CI passed on commit `27d2643` in 35.2 minutes; the commits after it change the top's func constraints (`69ab05c`), which CI's early checks read and which pass the top's early run (lock, exceptions, constrained, sdc) at `7e81feb`, the README, the records in `runs/`, the pictures, `tools/README.rst` and the pending list.
 Each figure below names its run; `runs/README.rst` gives the commit of every run.
 
 ## Targets and results
