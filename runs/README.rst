@@ -60,7 +60,7 @@ run level RTL                                       stage              WNS     T
 
 Run 10 is at commit ``7bee871``. Lane run 11 is at ``0197adb``, top runs 11a and 11b at ``0945aa9`` and ``c9c67d5`` and top run 11 at ``af44c12``; lane run 12 has the RTL of ``5881068`` and the outline of ``9a286c2``; top run 12 is at ``9fd5c51`` and top run 13 at ``cb79d06``, both with lane run 12. Top runs 14 to 17 are at commits ``beb6c8d`` (14a), ``01f848a`` (14), ``01f848a`` with the
 changes of ``a52aab8`` in progress (15, 16) and ``a52aab8`` (17); run 18 is at ``29c3faf``. Runs 14b to 14e were
-placed in worktrees from ``beb6c8d`` with the settings named. Lane run 13 is at ``e35477d``. Top runs 19 to 22 ran on the changes of ``0454dc1`` to
+placed in worktrees from ``beb6c8d`` with the settings named. Lane run 13 is at ``e35477d``. Top runs 19 to 22 ran on the changes of ``e35477d`` to
 ``49f71f5`` before they were committed, and run 23 is at ``49f71f5``, all with lane run 13. The records below give the cause and the fix of each run
 that decided something.
 

@@ -2,10 +2,10 @@ Top placement repair and routing without repair on global routes (runs 19 to 23)
 ===================================================================================
 
 These runs took the top from run 18 (detailed placement -917 ps with ideal clocks, a 15.12 um channel between the
-rows of lanes, and sign-off func setup -46.1 ps) to a routed top with positive slack in the layout's own view at every
-stage from the clock tree on. Every run used lane run 13, which has the 2.7 um M5 pitch and a buffer at each scan
+rows of lanes, and sign-off func setup -46.1 ps) to a routed top that meets setup and hold after the ECO in the layout's own view,
+and in every mode and corner of the sign-off's timing, func setup by 0.2 ps. Every run used lane run 13, which has the 2.7 um M5 pitch and a buffer at each scan
 output pin; lane run 13 was built twice, on two machines, with the same final DEF.
-Runs 19 to 22 ran on the changes of commits ``0454dc1`` to ``49f71f5`` before they were committed, on top of
+Runs 19 to 22 ran on the changes of commits ``e35477d`` to ``49f71f5`` before they were committed, on top of
 ``1612f9b``; run 23 is the committed flow at ``49f71f5``, and repeats run 22's figures. The logs and databases of runs 19
 to 22 were lost with the machine that ran them: their figures here are the ones read from their logs at the time, and
 figures that were not read then are given as n/a.
@@ -45,7 +45,7 @@ down to the 2.16 um row-pair grid, above the south row. ``make top-channels`` on
 Clock tree and the reset bound
 ------------------------------
 
-In run 20 the tree's hold repair put in 11,592 hold buffers (11,589 in run 23, for 3,467 endpoints), most on the element bus inputs into stage 1, whose input
+In run 20 the tree's hold repair put in 11,592 hold buffers (11,589 in run 23, for 3,467 endpoints), its worst endpoints on the element bus inputs into stage 1, whose input
 delay counts from a reference register's arrival (about 702 ps) while stage 1 captured at about 824 ps. The clock
 tree builder reported the core clock's registers 168.4 ps apart, in a tree of 17 to 20 levels with about 1 ns of
 insertion, and one output slot path lost 162 ps to skew.
@@ -135,7 +135,7 @@ SRAMs' top edge), so the figure is an estimate of the spread, not of the lane's 
 
 A probe of the final layout at FF (``report_checks`` and every element bus input's worst hold path) found the
 element bus inputs' hold slack at 10.7 to 51.8 ps, median 38.4 ps, after the hold buffers: 457 of the 512 inputs
-keep more than 30 ps. The tree's repair, which put most of the 11,589 buffers there, worked from the placement's
+keep more than 30 ps. The tree's repair, whose worst endpoints were these inputs, worked from the placement's
 estimate of the clock. On ``elem_in[150]`` the input's reference register sits on phase group 2's tree and the
 capturing register on group 0's, so the two clock paths share only the clock port, and the 71.6 ps between their
 arrivals is all hold that the path must make up.

@@ -28,8 +28,8 @@ Each figure below names its run; `runs/README.rst` gives the commit of every run
 | flat timing | every mode at SS and FF across the hierarchy | 12 of 12 met: func setup +9.2 ps at SS, hold +12.9 ps at FF, on 268,771 endpoints (`make flat-timing`) | top run 23 with lane run 13 |
 | pulse interval | at most 285,714 cycles (3.5 kHz) | 243,702 cycles (`FIGURE pulse_cycles`, 2 MACs) | lane sign-off of run 12 |
 | testbench | every run passes | 10 of 10 runs pass at both levels on the RTL; on the top's synthesized and final netlists from three random starts and all ones (20 of 20) | CI of `27d2643`, top run 23 |
-| mutants | 26 of 30, and 14 of 20 in control | lane 28 of 30 and 19 of 20; top 26 of 30 and 17 of 20; both in CI | lane run 12, top run 18, and CI |
-| coverage | 90% of lines and branches | lane 99.42% of lines, 99.29% of branches; top 98.85% of lines, 98.75% of branches; both in CI | lane run 12, top run 18 |
+| mutants | 26 of 30, and 14 of 20 in control | lane 28 of 30 and 19 of 20; top 26 of 30 and 17 of 20; both in CI | lane run 13, top run 18, and CI |
+| coverage | 90% of lines and branches | lane 99.42% of lines, 99.29% of branches; top 98.85% of lines, 98.75% of branches; both in CI | lane run 13, top run 18 |
 | lane size | 24,000 cells planned; limit 48,000, synthesized at most 72,000 | 70,867 cells, 15,325 registers; 86,097 placed, 12,994 um2 of cells and 4,213 um2 of SRAM | run 13 |
 | top size | 12,000 cells planned; limit 24,000, synthesized at most 36,000 | 21,983 cells (lanes as blocks, sign-off's count); 75,580 placed, 8,751 um2 of cells | run 23 |
 | lane utilization | 53% | 52.99% at the outline, 54.29% placed, 57.30% routed | run 13 |
@@ -70,7 +70,7 @@ Open, each with its figure in `signoff/pending` and its cause in `runs/`:
 * The top's DRC on run 23 had not ended when these figures were written (run 18's passed); the top has had no whole run on run 23, so its lock, design, bench, coverage and mutants checks come from CI and run 18, and its record is not written.
 * Scan chains spread 5.5% against 5%, since phase 3's 2,191 top registers fit no whole number of chains within 5% of the lanes' 191 and 192.
 * Core clock skew across the hierarchy is 214.1 ps and within each shift phase 183.0 to 212.3 ps, against 100 ps (run 23). The earliest and latest clock pins are both inside lanes, so the lanes' own trees and the spread of their clock pins both count. The top's tree does allow for the lanes' insertion: in the routed top's own view at SS the tree reaches lane 0's clock pin at 393 ps and a beam register at 810 ps.
-* Hold buffers take 19.21% of the top's cell area against 8% (run 23): 11,589 from the clock tree's repair, mostly on the element bus's first stage, and 8,460 from the ECO's three rounds. On the final layout the element bus inputs keep a median 38.4 ps of hold slack at FF beyond what they need, because the tree's repair worked from the placement's clock estimate.
+* Hold buffers take 19.21% of the top's cell area against 8% (run 23): 11,589 from the clock tree's repair, whose worst endpoints were the element bus's first stage, and 8,460 from the ECO's three rounds. On the final layout the element bus inputs keep a median 38.4 ps of hold slack at FF beyond what they need, because the tree's repair worked from the placement's clock estimate.
 * At 60 and 70 dB above the noise, 20-bit matrix entries leave some covariance matrices indefinite (45 and 60 failed pivots in 512 cells of the error run).
 * The bench's runs take 96 s together in CI, above the 40 s that the command advises, because the workload needs two 1,024-cell pulses a beam.
 * The reset assertion at `beam_ready`, `result_valid` and `reg_ack` passes the synchronizers' asynchronous set pins, where the sign-off's timer finds no path from the reset ports, so func mode does not bound it.
