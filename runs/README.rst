@@ -56,6 +56,8 @@ run level RTL                                       stage              WNS     T
 21  top   run 20, reset bound from clock arrival    global route       -798.1  -217,000  n/a   45,901   n/a        n/a
 22  top   run 21 without repair on global routes    hold ECO, routed   +10.6   0         +12.9 0        8,751 um2  75,580 placed
 23  top   run 22 from its commit                    hold ECO, routed   +10.6   0         +12.9 0        8,751 um2  75,580 placed
+13  lane  run 13                                    sign-off           +27.1   0         +13.8 0 DRC    12,994 um2 70,867 synthesized
+23  top   run 23                                    sign-off, partial  +0.2    0         +7.8  0        8,751 um2  75,580 placed
 === ===== ========================================= ================== ======= ========= ===== ======== ========== =========================
 
 Run 10 is at commit ``7bee871``. Lane run 11 is at ``0197adb``, top runs 11a and 11b at ``0945aa9`` and ``c9c67d5`` and top run 11 at ``af44c12``; lane run 12 has the RTL of ``5881068`` and the outline of ``9a286c2``; top run 12 is at ``9fd5c51`` and top run 13 at ``cb79d06``, both with lane run 12. Top runs 14 to 17 are at commits ``beb6c8d`` (14a), ``01f848a`` (14), ``01f848a`` with the
@@ -70,7 +72,7 @@ that decided something.
 * ``lane_route.rst``: run 11, the lane's clock tree, routing, hold ECO and first sign-off.
 * ``lane_size.rst`` also holds run 12, the shared register file.
 * ``top_route.rst``: runs 11 to 13 of the top, its clock trees, routing and first sign-off.
-* ``lane_signoff.rst``: the whole sign-off of lane run 12.
+* ``lane_signoff.rst``: the whole sign-off of lane runs 12 and 13.
 * ``signoff.csv``: the figures of each whole sign-off run, written by the sign-off command's ``--record`` (``make signoff``); it is not edited by hand.
 * ``top_closure.rst``: runs 14 to 18 of the top, with 46 scan chains, and the whole sign-off of run 18.
 * ``top_repair.rst``: runs 19 to 23 of the top, the placed top's setup repair, the 10.8 um row channel, routing
