@@ -1,0 +1,70 @@
+Top hold repair with the kit's delay cells (run 24)
+====================================================
+
+Run 24 asked whether the top's hold buffers, 19.21% of its cell area in run 23 against the 8% target, come down
+when hold repair may take the kit's delay cells. It ran in a separate clone of commit ``5dbe8a6`` with its own
+build folder, copied from runs 13 (lane) and 23 (top), with the changes below; they were not committed, because the
+run lost setup. Lane run 13 was rebuilt there from its clock tree on (the ECO script's text changed) and came out
+with the same final DEF (MD5 ``7150650de1043c3435e560535ac24457``) and the same abstract views; the top's placement
+was run 23's.
+
+Changes tried
+-------------
+
+* ``HOLD_BUFFER_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R`` in the
+  top's route settings. The platform's list of cells that no step may pick bars them with the other fractional
+  drives (``*xp*``). The top's step after the clock tree repaired setup first, then freed these cells
+  (``unset_dont_use``) for hold repair alone and barred them again; the routed ECO's three rounds did the same around
+  their hold repair.
+* The hold margin after the clock tree came down from 15 to 10 ps, the routed ECO's margin, since the sign-off of run
+  23 read the element bus inputs' hold at FF 38.4 ps above zero at the median.
+
+At the fast corner, at the smallest slew and second-smallest load of the Liberty tables, HB4xp67 gives 36.4 ps for
+0.102 um2 and BUFx2 15.1 ps for 0.073 um2; at SS both take about twice their FF delay (ratios 2.01 and 1.96), so the
+cells give more hold delay for their area, not for their setup cost.
+
+Results
+-------
+
+Times are in ps at SS in the layout's own view, as in ``top_repair.rst``.
+
+=== ========================================= ======== ========= ======== ========= ======================
+run stage                                     setup    TNS       hold     cells     cell area
+=== ========================================= ======== ========= ======== ========= ======================
+23  clock tree                                -7.5     n/a       n/a      n/a       n/a
+24  clock tree                                -70.0    -921.6    +7.0     60,352    7,472.4 um2
+24  global route                              -147.8   -19,169.9 -76.4    60,352    7,472.4 um2
+24  detailed route                            -48.4    -987.9    -38.5    60,352    7,472.4 um2
+23  after the ECO                             +10.6    0         +12.9    75,580    8,751 um2
+24  after the ECO                             -7.9     -23.5     +11.0    67,615    7,912.2 um2
+=== ========================================= ======== ========= ======== ========= ======================
+
+Hold buffers, counted in each final DEF by the repair's instance names, with each cell's area from the kit's LEF:
+
+* Run 23: 20,049 buffers, 1,680.7 um2, 19.21% of 8,751 um2 (12,529 BUFx2, 7,513 BUFx4, 7 BUFx2 SLVT).
+* Run 24: 11,688 buffers, 848.6 um2, 10.73% of 7,912.2 um2 (5,587 HB1xp67, 1,928 HB2xp67, 2,163 HB3xp67,
+  1,534 HB4xp67, 475 BUFx2 and BUFx4 from the repair's sizing and first step).
+
+The repair after the clock tree found 3,113 ends that missed hold (worst -109.4 ps at
+``u_elem_pipe.stage4_south[19]``'s scan input) and put in 5,021 buffers, against run 23's 3,467 ends and 11,589
+buffers. The ECO's rounds put in 918 (shift), 4,934 (capture, on 535 ends, worst -83.6 ps at
+``u_regs.hold_wdata[26]``) and 1 (func), against run 23's 767, 4,569 and 3,124.
+
+Why it was not taken
+--------------------
+
+The setup repair after the clock tree ended its table at +39.7 ps; the hold repair after it and legalization left
+-70.0 ps, where run 23's joint repair left -7.5 ps. Routing and the ECO ended at -7.9 ps (TNS -23.5 ps), which the ECO's
+setup repair, keeping every buffer, could not take back, and the sign-off's timer read run 23 10.4 ps worse than the
+layout's view. The worst paths were ports into the first registers, each through a chain of delay cells: ``result_ready``
+to ``u_result_merge.link_valid`` (-7.9 ps, six delay cells, the port buffer sized to HB2xp67) and ``beam_data[188]``,
+``[181]`` and ``[174]`` to ``u_beam_dist.pin_data`` (-5.6 ps and less, six delay cells each). Which part of the loss
+comes from splitting the repair into a setup and a hold call, and which from the weak drive of the delay cells on the
+port nets, was not isolated. The top stays at run 23, and the hold-buffer share stays open at 19.21%
+(``top_hold_buffers`` in ``signoff/pending``).
+
+What run 24 shows for a next attempt: about half of run 23's hold-buffer area goes with the delay cells, and the
+capture round's port ends now hold the largest share. Their registers are on the phase whose mean arrival the port
+delays count from (``u_beam_dist.pin_data[170]`` on phase 0 with the beam ports, ``u_regs.hold_wdata[26]`` on phase 1
+with the register port, by the scan chain listing), so what they pay for is the spread of arrivals within a phase,
+183.0 to 212.3 ps in run 23, which a repair setting alone does not remove.
