@@ -35,7 +35,7 @@ Each figure below names its run; `runs/README.rst` gives the commit of every run
 | lane utilization | 53% | 52.99% at the outline, 54.29% placed, 57.30% routed | run 13 |
 | outlines | lane from its first synthesis with scan; top 2:1, channels at most 12 um | lane 197.964 x 155.520 um; top 867.888 x 434.160 um, 11.988 um channels between columns and 10.8 um between the rows (`make top-channels`, 9 of 9) | runs 13 and 23 |
 | SLVT cells | at most 35% | lane 10.2%, top 4.5% of its own cells (9.7% of the whole design) | runs 13 and 23 |
-| hold buffers | under 8% of cell area | lane 4.76% (run 12); top 19.21% (20,049 buffers), open | runs 12 and 23 |
+| hold buffers | under 8% of cell area | lane 4.76% (run 12); top 19.21% (20,049 buffers), open; the kit's delay cells gave 10.73% but setup -7.9 ps, not taken (`runs/top_hold.rst`) | runs 12, 23 and 24 |
 | core clock skew | within 100 ps at each level, across the hierarchy and within each shift phase; phase windows apart | lane 88.7 ps (run 12); across the hierarchy 214.1 ps and 183.0 to 212.3 ps within each phase, open; port skew within 50 ps in the sign-off; the four phase windows do not overlap | runs 12 and 23 |
 | scan chains | at most 250 flops, within 5%, one partition and one phase | lane 80 chains of 191 to 192, top 46 of 182 to 185: 5.5% spread, open | runs 13 and 23 |
 | routing | lane M6, top M7, power on M8 and M9 | both routed with no router violation; the top's routing and LVS checks pass; the top's DRC on run 23 had not ended, run 18's passed | runs 13 and 23 |
@@ -81,6 +81,7 @@ Open, each with its figure in `signoff/pending` and its cause in `runs/`:
 The project needs the machine's `signoff` command (the project's sign-off; only `SIGNOFF PASS` is signed off), Verilator, OpenROAD and OpenROAD-flow-scripts in `$FLOW_HOME`,
 the ASAP7 kit that the flow's platform holds, Python 3 with NumPy, and the synthesis, layout, simulation and equivalence tools that `tools/README.rst` lists.
 `build/` holds every result. It may be a link to a folder elsewhere.
+The layouts in `runs/` were built at the makefile's default of four threads (`NUM_CORES=4`); each stage's content stamp holds the thread count, so a build at another count redoes every stage, and the results repeat exactly only at the same count.
 
 | command | what it does |
 |---|---|
