@@ -7,6 +7,7 @@ apc_lane,excepted_endpoints,0
 apc_lane,exceptions,6
 apc_lane,hold_slack_ns,0.013774
 apc_lane,period_ns,1
+apc_lane,power_mw,59.997
 apc_lane,setup_slack_ns,0.027124
 apc_lane,synth_cells,70867
 apc_lane,timed_endpoints,93862
