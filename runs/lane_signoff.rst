@@ -74,3 +74,42 @@ The gate-level workload and the power workload both ran out of the command's tim
 86,097 cells against run 12's 85,466, while the machine ran the top's DRC and a CI run beside them; run 12's final
 netlist passed both. Whether the runs are slower by the load or by the netlist has not been measured, and the
 lane's power and drop on run 13 are not known; both stay open in the pending list.
+
+Second whole sign-off of run 13
+===============================
+
+The same layout of run 13 (final DEF md5 ``7150650de1043c3435e560535ac24457``) went through the whole sign-off command
+again with ``--record`` at commit ``5dbe8a6``, on 9 cores, from 15:00 to 18:31, beside the top's DRC (7 cores), a
+layout run of the top in a separate clone (run 24) and, at the end, a CI run.
+
+Before it, a probe timed the two simulations that had run out of time, alone on the machine with the binaries of the
+first run: the gate-level bench with the final netlist in all eight lanes ran at 159 ns of simulated time a second,
+and the toggle-counting build of the power workload at 57 ns a second. The two-pulse workload (493 us) then takes
+about 52 minutes and the one-pulse power workload (249 us) about 73, against time-outs of 60 and 120 minutes at
+``patience = 3``. The command's message names the time-out before patience multiplies it (20 and 40 minutes). The
+lane's configuration now has ``patience = 5``.
+
+::
+
+   PASS  lock, placement, size, grid, structure, design, lvs, macros, equiv, crossings, parasitics, electrical, slack,
+         corners, bench, coverage, exceptions, constrained, clocks, sdc, routing, drc, mutants, rtl
+   FAIL  gatesim      20 of 21 items passed: every run passes on the synthesized and the final netlist from seed1,
+                      seed2, seed3 and ones; nothing fails under the pending row apc_lane:gatesim: remove the row
+   FAIL  power        3 of 4 items passed: 60 mW on the run test=workload +pulses=1, mode func, corner TT;
+                      nothing fails under the pending row apc_lane:power: remove the row
+   FAIL  ir           2 of 3 items passed: drop/VDD 0.17529 % (at most 0.5), 1.23 mV at clkbuf_7_11__f_clk
+                      (95.31, 6.75); drop/VSS 0.16329 % (at most 0.5), 1.14 mV at u_sram2.u_ram (145.304, 21.888);
+                      nothing fails under the pending row apc_lane:ir: remove the row
+   figures: power_mw=59.997 setup_slack_ns=0.027124 hold_slack_ns=0.013774 synth_cells=70867 cell_area_um2=12994
+   SIGNOFF FAIL apc_lane (not signed off): 24 passed; failed: gatesim, power, ir
+
+Every item of every check passed. The final netlist's two-pulse workload took 3,298 to 3,358 s from each start and
+printed ``FIGURE pulse_cycles 243702``. The power is 60.0 mW at TT (28.9 mW of it the six SRAMs at 2.0 mW each with
+their Liberty power), and the static drop 0.175% on VDD and 0.163% on VSS against the lane's 0.5% share, over 29 M6
+pin shapes on each net; run 12, with M5 straps at twice the pitch, read 0.658% and 0.570% at 59.7 mW. DRC ran on 64 of
+the lane's 320 windows, as the command draws them, with no violation outside the 13 rules that stock blocks break too.
+
+The verdict is FAIL only because the pending rows of gatesim, power and ir stood when the run started and the command
+fails a row under which nothing fails. The rows are removed, and the top's configuration now counts each lane at
+60.0 mW. A whole run of the lane without them has not been made; until one says PASS, the top's levels check fails
+(``entiat_apc:levels``).
