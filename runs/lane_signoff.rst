@@ -104,8 +104,8 @@ lane's configuration now has ``patience = 5``.
    SIGNOFF FAIL apc_lane (not signed off): 24 passed; failed: gatesim, power, ir
 
 Every item of every check passed. The final netlist's two-pulse workload took 3,298 to 3,358 s from each start and
-printed ``FIGURE pulse_cycles 243702``. The power is 60.0 mW at TT (28.9 mW of it the six SRAMs at 2.0 mW each with
-their Liberty power), and the static drop 0.175% on VDD and 0.163% on VSS against the lane's 0.5% share, over 29 M6
+printed ``FIGURE pulse_cycles 243702``. The power is 60.0 mW at TT (the report puts 28.9 mW under macros; the configuration
+gives each of the six SRAMs 2.0 mW, and how the report reaches 28.9 mW was not examined), and the static drop 0.175% on VDD and 0.163% on VSS against the lane's 0.5% share, over 29 M6
 pin shapes on each net; run 12, with M5 straps at twice the pitch, read 0.658% and 0.570% at 59.7 mW. DRC ran on 64 of
 the lane's 320 windows, as the command draws them, with no violation outside the 13 rules that stock blocks break too.
 
