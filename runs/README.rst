@@ -57,7 +57,7 @@ run level RTL                                       stage              WNS     T
 22  top   run 21 without repair on global routes    hold ECO, routed   +10.6   0         +12.9 0        8,751 um2  75,580 placed
 23  top   run 22 from its commit                    hold ECO, routed   +10.6   0         +12.9 0        8,751 um2  75,580 placed
 13  lane  run 13                                    sign-off           +27.1   0         +13.8 0 DRC    12,994 um2 70,867 synthesized
-23  top   run 23                                    sign-off, partial  +0.2    0         +7.8  0        8,751 um2  75,580 placed
+23  top   run 23                                    sign-off, partial  +0.2    0         +7.8  0 DRC    8,751 um2  75,580 placed
 24  top   run 23, delay cells for hold repair       hold ECO, routed   -7.9    -23.5     +11.0 0        7,912 um2  67,615 placed
 === ===== ========================================= ================== ======= ========= ===== ======== ========== =========================
 
@@ -77,5 +77,5 @@ that decided something.
 * ``signoff.csv``: the figures of each whole sign-off run, written by the sign-off command's ``--record`` (``make signoff``); it is not edited by hand.
 * ``top_closure.rst``: runs 14 to 18 of the top, with 46 scan chains, and the whole sign-off of run 18.
 * ``top_repair.rst``: runs 19 to 23 of the top, the placed top's setup repair, the 10.8 um row channel, routing
-  without repair on global routes, and the partial sign-off of run 23.
+  without repair on global routes, and the partial sign-off runs of run 23, its DRC among them.
 * ``top_hold.rst``: run 24 of the top, hold repair with the kit's delay cells, not taken.
