@@ -59,6 +59,7 @@ run level RTL                                       stage              WNS     T
 13  lane  run 13                                    sign-off           +27.1   0         +13.8 0 DRC    12,994 um2 70,867 synthesized
 23  top   run 23                                    sign-off, partial  +0.2    0         +7.8  0 DRC    8,751 um2  75,580 placed
 24  top   run 23, delay cells for hold repair       hold ECO, routed   -7.9    -23.5     +11.0 0        7,912 um2  67,615 placed
+13  lane  run 13, second whole sign-off            sign-off           +27.1   0         +13.8 0 DRC    12,994 um2 70,867 synthesized
 === ===== ========================================= ================== ======= ========= ===== ======== ========== =========================
 
 Run 10 is at commit ``7bee871``. Lane run 11 is at ``0197adb``, top runs 11a and 11b at ``0945aa9`` and ``c9c67d5`` and top run 11 at ``af44c12``; lane run 12 has the RTL of ``5881068`` and the outline of ``9a286c2``; top run 12 is at ``9fd5c51`` and top run 13 at ``cb79d06``, both with lane run 12. Top runs 14 to 17 are at commits ``beb6c8d`` (14a), ``01f848a`` (14), ``01f848a`` with the
