@@ -49,7 +49,7 @@ run level RTL                                       stage              WNS     T
 17  top   synchronizer over column 3, ECO order     sign-off, partial  -46.1   -100.5    met   0        11,796 um2 116,212 placed
 18  top   run 17, 50 ps setup margin in the ECO     hold ECO, routed   -42.2   -182      +11.4 0        11,796 um2 116,212 placed
 18  top   run 18                                    sign-off           -46.1   -59.5     met   0 DRC    11,796 um2 116,212 placed
-13  lane  2.7 um M5 pitch, scan output pin buffers   hold ECO, routed   +21.5   0         +37.0 0        12,994 um2 86,097 placed
+13  lane  2.7 um M5 pitch, scan output buffers      hold ECO, routed   +21.5   0         +37.0 0        12,994 um2 86,097 placed
 19  top   placement repair without margin           global route       -232.6  n/a       n/a   n/a      n/a        n/a
 20  top   10.8 um row channel, 50 ps repair margin  detailed placement +115.5  0         -23.9 n/a      7,440 um2  73,296 placed
 20  top   run 20                                    hold ECO, routed   -385.3  n/a       n/a   0        11,161 um2 108,470 placed
@@ -59,7 +59,7 @@ run level RTL                                       stage              WNS     T
 13  lane  run 13                                    sign-off           +27.1   0         +13.8 0 DRC    12,994 um2 70,867 synthesized
 23  top   run 23                                    sign-off, partial  +0.2    0         +7.8  0 DRC    8,751 um2  75,580 placed
 24  top   run 23, delay cells for hold repair       hold ECO, routed   -7.9    -23.5     +11.0 0        7,912 um2  67,615 placed
-13  lane  run 13, second whole sign-off            sign-off           +27.1   0         +13.8 0 DRC    12,994 um2 70,867 synthesized
+13  lane  run 13, second whole sign-off             sign-off           +27.1   0         +13.8 0 DRC    12,994 um2 70,867 synthesized
 === ===== ========================================= ================== ======= ========= ===== ======== ========== =========================
 
 Run 10 is at commit ``7bee871``. Lane run 11 is at ``0197adb``, top runs 11a and 11b at ``0945aa9`` and ``c9c67d5`` and top run 11 at ``af44c12``; lane run 12 has the RTL of ``5881068`` and the outline of ``9a286c2``; top run 12 is at ``9fd5c51`` and top run 13 at ``cb79d06``, both with lane run 12. Top runs 14 to 17 are at commits ``beb6c8d`` (14a), ``01f848a`` (14), ``01f848a`` with the
