@@ -70,7 +70,7 @@ Open, each with its figure in `signoff/pending` and its cause in `runs/`:
 * The top's static drop as the command reads it, 3.09% against 1.9%: it feeds each lane's whole current in at one node at the lane's centre. This stays open as a row whose reason starts with `tool:`; the own check `make top-ir-spread`, which spreads each lane's power over 8 x 8 tiles of its outline, stands in and reads 0.865% (run 23). Its tiles share a lane's power evenly, not by the lane's own power map.
 * The lane's whole sign-off verdict: its second whole run of run 13 passed every item but ended FAIL on the three pending rows that it made stale (gatesim, power, ir). The rows are gone; a whole run of the lane without them, and then a whole run of the top, whose levels check needs the lane's PASS, are still to be made.
 * The top has had no whole run on run 23: its checks ran in partial runs (every check but lock, design, bench, coverage, mutants and levels, which CI and run 18 cover), and its record in `runs/signoff.csv` is still run 18's.
-* Scan chains spread 5.5% against 5%, since phase 3's 2,191 top registers fit no whole number of chains within 5% of the lanes' 191 and 192.
+* Scan chains spread 5.5% against 5%, since phase 3's 2,191 top registers fit no whole number of chains within 5% of the lanes' 191 and 192; 81 chains a lane, of 189 and 190, would give 4.4%, at the cost of 8 more scan port pairs at the top and a rebuild of both levels.
 * Core clock skew across the hierarchy is 214.1 ps and within each shift phase 183.0 to 212.3 ps, against 100 ps (run 23). The earliest and latest clock pins are both inside lanes, so the lanes' own trees and the spread of their clock pins both count. The top's tree does allow for the lanes' insertion: in the routed top's own view at SS the tree reaches lane 0's clock pin at 393 ps and a beam register at 810 ps.
 * Hold buffers take 19.21% of the top's cell area against 8% (run 23): 11,589 from the clock tree's repair, whose worst endpoints were the element bus's first stage, and 8,460 from the ECO's three rounds. On the final layout the element bus inputs keep a median 38.4 ps of hold slack at FF beyond what they need, because the tree's repair worked from the placement's clock estimate. Run 24 let hold repair take the kit's delay cells: 10.73%, but setup -7.9 ps after the ECO, so it was not taken; its record names what remains, the spread of clock arrivals within each phase (`runs/top_hold.rst`).
 * At 60 and 70 dB above the noise, 20-bit matrix entries leave some covariance matrices indefinite (45 and 60 failed pivots in 512 cells of the error run).
