@@ -17,7 +17,7 @@ The lane (run 13) went through the whole sign-off command a second time at `5dbe
 The top (run 23, with lane run 13) has been through every check of the command but lock, design, bench, coverage, mutants and levels in partial runs, and passes slack, electrical, clocks, exceptions, routing, LVS, power, gate-level simulation and the register check there; lock, design, bench, coverage and mutants pass in CI. Its DRC, in a partial run of its own at `5dbe8a6`, passes: 0 violations on 766 of the die's 3,828 windows as the command draws them, with the markers of the 16 rules that stock blocks break too not judged.
 Its drop check, run again alone, reads 3.09% as before, with each lane's current at one node at its centre; that row stays open with a reason that starts with `tool:`, and the own spread check (`make top-ir-spread`) stands in and passes at 0.865% (`runs/top_repair.rst`). The top's levels check fails until a whole lane run says PASS.
 An attempt at the top's hold-buffer share with the kit's delay cells (run 24) halved it to 10.73% but left setup at -7.9 ps, and was not taken (`runs/top_hold.rst`).
-CI passed on commit `3c20bbe` in 37.9 minutes; the commits after it change the top's power configuration (each lane at 60.0 mW), the pending list, the records in `runs/` and this README.
+CI passed on commit `e8bf080` in 34.7 minutes, with every change of this state but the README's last edits.
 Each figure below names its run; `runs/README.rst` gives the commit of every run.
 
 ## Targets and results
@@ -28,7 +28,7 @@ Each figure below names its run; `runs/README.rst` gives the commit of every run
 | placed timing | within about 5% of the period at SS | top: -297.7 ps after detailed placement, +115.5 ps after the placed setup repair, ideal clocks | top run 23 (runs 20 to 23 alike) |
 | flat timing | every mode at SS and FF across the hierarchy | 12 of 12 met: func setup +9.2 ps at SS, hold +12.9 ps at FF, on 268,771 endpoints (`make flat-timing`) | top run 23 with lane run 13 |
 | pulse interval | at most 285,714 cycles (3.5 kHz) | 243,702 cycles (`FIGURE pulse_cycles`, 2 MACs), on the RTL and on the lane's final netlist | lane run 13, second whole sign-off |
-| testbench | every run passes | 10 of 10 runs pass at both levels on the RTL; on the synthesized and final netlists of each level from three random starts and all ones (20 of 20 at each level) | CI of `3c20bbe`, lane run 13, top run 23 |
+| testbench | every run passes | 10 of 10 runs pass at both levels on the RTL; on the synthesized and final netlists of each level from three random starts and all ones (20 of 20 at each level) | CI of `e8bf080`, lane run 13, top run 23 |
 | mutants | 26 of 30, and 14 of 20 in control | lane 28 of 30 and 19 of 20; top 26 of 30 and 17 of 20; both in CI | lane run 13, top run 18, and CI |
 | coverage | 90% of lines and branches | lane 99.42% of lines, 99.29% of branches; top 98.85% of lines, 98.75% of branches; both in CI | lane run 13, top run 18 |
 | lane size | 24,000 cells planned; limit 48,000, synthesized at most 72,000 | 70,867 cells, 15,325 registers; 86,097 placed, 12,994 um2 of cells and 4,213 um2 of SRAM | run 13 |
