@@ -80,10 +80,10 @@ Second whole sign-off of run 13
 
 The same layout of run 13 (final DEF md5 ``7150650de1043c3435e560535ac24457``) went through the whole sign-off command
 again with ``--record`` at commit ``5dbe8a6``, on 9 cores, from 15:00 to 18:31, beside the top's DRC (7 cores), a
-layout run of the top in a separate clone (run 24) and, at the end, a CI run.
+partial run of the top's drop check, a layout run of the top in a separate clone (run 24) and, at the end, a CI run.
 
-Before it, a probe timed the two simulations that had run out of time, alone on the machine with the binaries of the
-first run: the gate-level bench with the final netlist in all eight lanes ran at 159 ns of simulated time a second,
+Before it, a probe timed the two simulations that had run out of time, alone on the machine, with the binaries of the
+first run on a short run of the bench (``test=elem``, 5 us): the gate-level bench with the final netlist in all eight lanes ran at 159 ns of simulated time a second,
 and the toggle-counting build of the power workload at 57 ns a second. The two-pulse workload (493 us) then takes
 about 52 minutes and the one-pulse power workload (249 us) about 73, against time-outs of 60 and 120 minutes at
 ``patience = 3``. The command's message names the time-out before patience multiplies it (20 and 40 minutes). The

@@ -145,9 +145,14 @@ items, the scan inputs' bound no longer set) and rtl (6 of 6). Its DRC had not e
 when these records were written.
 
 A third partial run, of DRC alone on run 23 at commit ``5dbe8a6`` (7 cores, from 15:58 to 19:04, beside the lane's
-whole sign-off and a CI run), passed: 0 wires, vias or pins of the database missing from the GDS, 0 cells that
-differ, and 0 violations of the 258 rules on 766 of the die's 3,828 windows, as the command draws them; 406,258
-markers lie in the 16 rules that stock blocks break too, which the command does not judge. A fourth, of the drop check
+whole sign-off and a CI run), passed::
+
+   PASS  drc          3 of 3 items passed, 11037 s
+         note: the deck ran on 766 of the die's 3828 windows; --seed draws others
+         note: 406258 markers lie in 16 rules that stock blocks break too, and are not judged
+
+Its items: 0 wires, vias or pins of the database missing from the GDS, 0 cells that differ, and no violation of the
+deck's 258 rules outside those 16. A fourth, of the drop check
 alone at ``aaf81c0``, read the same 3.09% on VDD and 2.78% on VSS as the first. With each lane at 60.0 mW (lane run
 13's second whole sign-off, configuration of ``e9a64e2``), ``make top-ir-spread`` reads 0.865% on VDD and 0.863% on
 VSS at 519.1 mW, the worst lane node 0.602%.

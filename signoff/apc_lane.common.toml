@@ -5,7 +5,7 @@ design = "designs/apc_lane.json"
 # The workload needs two full pulses, about 490,000 cycles. The routed lane's gate simulation, with
 # all eight lanes as netlists, runs at about 159 ns of simulated time a second on one core without other
 # load (52 minutes for the workload), and the toggle-counting run at about 57 ns a second (73 minutes for
-# one pulse); patience 5 gives the command's 20 and 40 minute time-outs about twice those times.
+# one pulse); patience 5 makes the command's 20 and 40 minute time-outs 100 and 200 minutes.
 patience = 5
 
 [files]

@@ -16,7 +16,7 @@ The routed lane (run 13) is in `doc/images/apc_lane_routed.png`.*
 The lane (run 13) went through the whole sign-off command a second time at `5dbe8a6` and passed every item of every check: slack, DRC, LVS, the register check, mutants and coverage, gate-level simulation of all ten runs on the synthesized and final netlists from four starts each, power (60.0 mW) and static drop (0.175% against its 0.5% share). Its verdict is still FAIL, because the pending rows of gatesim, power and ir stood when it started and the command fails a row under which nothing fails; those rows are removed, and a whole run without them has not been made (`runs/lane_signoff.rst`).
 The top (run 23, with lane run 13) has been through every check of the command but lock, design, bench, coverage, mutants and levels in partial runs, and passes slack, electrical, clocks, exceptions, routing, LVS, power, gate-level simulation and the register check there; lock, design, bench, coverage and mutants pass in CI. Its DRC, in a partial run of its own at `5dbe8a6`, passes: 0 violations on 766 of the die's 3,828 windows as the command draws them, with the markers of the 16 rules that stock blocks break too not judged.
 Its drop check, run again alone, reads 3.09% as before, with each lane's current at one node at its centre; that row stays open with a reason that starts with `tool:`, and the own spread check (`make top-ir-spread`) stands in and passes at 0.865% (`runs/top_repair.rst`). The top's levels check fails until a whole lane run says PASS.
-An attempt at the top's hold-buffer share with the kit's delay cells (run 24) halved it to 10.73% but left setup at -7.9 ps, and was not taken (`runs/top_hold.rst`).
+An attempt at the top's hold-buffer share with the kit's delay cells (run 24) cut it from 19.21% to 10.73% (hold-buffer area 1,680.7 to 848.6 um2) but left setup at -7.9 ps, and was not taken (`runs/top_hold.rst`).
 CI passed on commit `e8bf080` in 34.7 minutes, with every change of this state but the README's last edits.
 Each figure below names its run; `runs/README.rst` gives the commit of every run.
 
@@ -83,7 +83,7 @@ Open, each with its figure in `signoff/pending` and its cause in `runs/`:
 The project needs the machine's `signoff` command (the project's sign-off; only `SIGNOFF PASS` is signed off), Verilator, OpenROAD and OpenROAD-flow-scripts in `$FLOW_HOME`,
 the ASAP7 kit that the flow's platform holds, Python 3 with NumPy, and the synthesis, layout, simulation and equivalence tools that `tools/README.rst` lists.
 `build/` holds every result. It may be a link to a folder elsewhere.
-The layouts in `runs/` were built at the makefile's default of four threads (`NUM_CORES=4`); each stage's content stamp holds the thread count, so a build at another count redoes every stage, and the results repeat exactly only at the same count.
+Lane run 13 and top run 23 were built at the makefile's default of four threads (`NUM_CORES=4`), as their stage stamps show; each stage's content stamp holds the thread count, so a build at another count redoes every stage, and the results repeat exactly only at the same count.
 
 | command | what it does |
 |---|---|
