@@ -17,7 +17,7 @@ The lane (run 13) went through the whole sign-off command a second time at `5dbe
 The top (run 23, with lane run 13) has been through every check of the command but lock, design, bench, coverage, mutants and levels in partial runs, and passes slack, electrical, clocks, exceptions, routing, LVS, power, gate-level simulation and the register check there; lock, design, bench, coverage and mutants pass in CI. Its DRC, in a partial run of its own at `5dbe8a6`, passes: 0 violations on 766 of the die's 3,828 windows as the command draws them, with the markers of the 16 rules that stock blocks break too not judged.
 Its drop check, run again alone, reads 3.09% as before, with each lane's current at one node at its centre; that row stays open with a reason that starts with `tool:`, and the own spread check (`make top-ir-spread`) stands in and passes at 0.865% (`runs/top_repair.rst`). The top's levels check fails until a whole lane run says PASS.
 An attempt at the top's hold-buffer share with the kit's delay cells (run 24) cut it from 19.21% to 10.73% (hold-buffer area 1,680.7 to 848.6 um2) but left setup at -7.9 ps, and was not taken (`runs/top_hold.rst`).
-CI passed on commit `e8bf080` in 34.7 minutes, with every change of this state but the README's last edits.
+CI passed on commit `e8bf080` in 34.7 minutes; the commits after it change only this README, the records in `runs/` and a comment in the lane's sign-off configuration.
 Each figure below names its run; `runs/README.rst` gives the commit of every run.
 
 ## Targets and results
