@@ -125,6 +125,11 @@ def main():
             windows[clock] = (earliest[1], latest[2])
             judge(f"skew {mode} {clock}", skew <= SKEW_LIMIT_PS,
                   f"{text} (limit {SKEW_LIMIT_PS:.0f}); earliest {earliest[0]}, latest {latest[0]}")
+            # The judged skew sets each pin's late arrival against another's early one, and gives no credit
+            # for the clock path that two pins share; the spread of one kind of arrival is shown beside it.
+            early_spread = max(pin[1] for pin in pins) - earliest[1]
+            late_spread = latest[2] - min(pin[2] for pin in pins)
+            print(f"INFO spread {mode} {clock}: early arrivals {early_spread:.1f} ps, late arrivals {late_spread:.1f} ps")
 
         # Shift phases must never clock at once
         if mode == args.phases:
