@@ -68,3 +68,42 @@ capture round's port ends now hold the largest share. Their registers are on the
 delays count from (``u_beam_dist.pin_data[170]`` on phase 0 with the beam ports, ``u_regs.hold_wdata[26]`` on phase 1
 with the register port, by the scan chain listing), so what they pay for is the spread of arrivals within a phase,
 183.0 to 212.3 ps in run 23, which a repair setting alone does not remove.
+
+Where the hold buffers go (run 25)
+----------------------------------
+
+Run 25 asked whether the repair after the clock tree, which times wires from the placement's estimate, puts in
+more hold buffers than the routed layout needs. It ran in a separate clone of commit ``f4898ea`` with its own build
+folder, with one change, not committed: the top's repair after the clock tree repaired setup alone
+(``repair_timing`` with ``-setup``), so that the routed ECO's three rounds, which time extracted wires, did all the
+hold repair. The lane was rebuilt there at 3 threads and gave lane run 13's final DEF and GDS byte for byte.
+
+=========================== ========== =========== =========== ==================== ===========
+run                         setup, ECO hold, ECO   cells       hold buffers         cell area
+=========================== ========== =========== =========== ==================== ===========
+23                          +10.6 ps   +12.9 ps    75,580      20,049               8,751 um2
+25, no hold repair at CTS   +7.6 ps    +11.4 ps    76,132      20,339               8,805 um2
+=========================== ========== =========== =========== ==================== ===========
+
+Run 25's rounds put in 2,360 hold buffers in shift, 12,194 in capture (1,212 ends) and 5,456 in func (643 ends).
+The count is the same as run 23's within 1.5%, so the buffers answer a need that the extracted wires show too, not
+the placement's estimate; the top stays at run 23.
+
+A probe session read run 25's routed layout before the ECO (extracted wires, the ECO's own constraints, the fast
+corner) and listed every end that misses hold, with its start, both clocks and its slack:
+
+* func: 2,204 ends, -112.1 ns in all. The 512 inputs ``elem_in`` into the element bus's first stage take
+  -67.0 ns of it (-131 ps each on average, worst -145.0 ps), ``beam_data`` into the beam distributor -14.8 ns
+  (255 ends), and the result merger's own paths -6.1 ns (292 ends).
+* capture: 1,269 ends, -77.3 ns in all, of which ``elem_in`` -48.1 ns (512 ends) and ``beam_data`` -7.0 ns.
+
+On ``elem_in[150]`` at FF, the port's delay counts from the clock at its reference pin (``at_mean_arrival``), a
+register of the element bus's third stage on phase group 2's tree, 390.1 ps after the clock port. The capturing
+first-stage register is on group 0's tree, which starts behind the two buffers that the tree builder put ahead of
+``u_test_clocks.u_mux0`` (``top_clock.rst`` has the arrivals), and its clock arrives at 474.1 ps, 84.0 ps later; the bit misses hold by 85.4 ps before repair. The two clock
+paths share only the clock port, so the hold check also bears the whole difference between the early and the late
+derate on both trees. With the specification's minimum input delay of 0 for the element bus in func, the first
+stage needs that much delay on every bit. Three changes would cut the need, none tried: setting the delay ahead of
+each group mux from the routed arrivals, so that group 0 is not late; taking the first stage's clock from higher in
+group 0's tree; and, in capture only, a minimum input delay from the tester's own timing, which the interface would
+then have to state.

@@ -156,3 +156,15 @@ deck's 258 rules outside those 16. A fourth, of the drop check
 alone at ``aaf81c0``, read the same 3.09% on VDD and 2.78% on VSS as the first. With each lane at 60.0 mW (lane run
 13's second whole sign-off, configuration of ``e9a64e2``), ``make top-ir-spread`` reads 0.865% on VDD and 0.863% on
 VSS at 519.1 mW, the worst lane node 0.602%.
+
+A fifth partial run, of power and the drop check on run 23 as rebuilt on a new machine (commit ``2c6ef1c``, final DEF
+MD5 ``f0e3f17aa41e5ca4f1e79020cbd80322``, 3 cores, 20:48 to 21:10, beside the lane's sign-off), read the drop again,
+with each lane at 60.0 mW::
+
+   PASS  power        4 of 4 items passed, 408 s
+   OPEN  ir           0 of 2 items passed, 1314 s
+         fail drop/VDD: 3.1101 % (at most 1.9), 21.8 mV at u_lane6 (539.19, 131.943)
+         fail drop/VSS: 2.7894 % (at most 1.9), 19.5 mV at u_lane0 (119.286, 297.513)
+   figures: power_mw=519.14
+
+The worst nodes are the same lane centres as before, so the row stays open with its ``tool:`` reason.
