@@ -61,12 +61,13 @@ run level RTL                                       stage              WNS     T
 24  top   run 23, delay cells for hold repair       hold ECO, routed   -7.9    -23.5     +11.0 0        7,912 um2  67,615 placed
 13  lane  run 13, second whole sign-off             sign-off           +27.1   0         +13.8 0 DRC    12,994 um2 70,867 synthesized
 25  top   run 23, no hold repair at the tree        hold ECO, routed   +7.6    0         +11.4 0        8,805 um2  76,132 placed
+26  top   run 23, group 0 mux one buffer nearer     hold ECO, routed   +6.2    0         +13.5 0        8,773 um2  75,452 placed
 === ===== ========================================= ================== ======= ========= ===== ======== ========== =========================
 
 Run 10 is at commit ``7bee871``. Lane run 11 is at ``0197adb``, top runs 11a and 11b at ``0945aa9`` and ``c9c67d5`` and top run 11 at ``af44c12``; lane run 12 has the RTL of ``5881068`` and the outline of ``9a286c2``; top run 12 is at ``9fd5c51`` and top run 13 at ``cb79d06``, both with lane run 12. Top runs 14 to 17 are at commits ``beb6c8d`` (14a), ``01f848a`` (14), ``01f848a`` with the
 changes of ``a52aab8`` in progress (15, 16) and ``a52aab8`` (17); run 18 is at ``29c3faf``. Runs 14b to 14e were
 placed in worktrees from ``beb6c8d`` with the settings named. Lane run 13 is at ``e35477d``. Top runs 19 to 22 ran on the changes of ``e35477d`` to
-``49f71f5`` before they were committed, and run 23 is at ``49f71f5``, all with lane run 13. Run 24 ran in a clone of ``5dbe8a6`` with the settings that its record names. Run 25 ran in a clone of ``f4898ea``, likewise. The records below give the cause and the fix of each run
+``49f71f5`` before they were committed, and run 23 is at ``49f71f5``, all with lane run 13. Run 24 ran in a clone of ``5dbe8a6`` with the settings that its record names. Runs 25 and 26 ran in a clone of ``f4898ea`` and ``e1395b4``, likewise. The records below give the cause and the fix of each run
 that decided something.
 
 * ``lane_size.rst``: runs 4 to 10, the lane's size and outline.
@@ -80,6 +81,6 @@ that decided something.
 * ``top_closure.rst``: runs 14 to 18 of the top, with 46 scan chains, and the whole sign-off of run 18.
 * ``top_repair.rst``: runs 19 to 23 of the top, the placed top's setup repair, the 10.8 um row channel, routing
   without repair on global routes, and the partial sign-off runs of run 23, its DRC among them.
-* ``top_hold.rst``: runs 24 and 25 of the top, hold repair with the kit's delay cells and hold repair on the
-  routed layout alone, neither taken, and where the top's hold buffers go.
+* ``top_hold.rst``: runs 24 to 26 of the top, hold repair with the kit's delay cells, hold repair on the routed
+  layout alone and group 0's clock one buffer nearer the port, none taken, and where the top's hold buffers go.
 * ``top_clock.rst``: the clock arrivals of run 23 across the hierarchy, by partition and phase group.

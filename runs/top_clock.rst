@@ -48,7 +48,7 @@ Lanes 0 and 4 form phase group 0 and arrive 30 to 45 ps after the other lanes. T
   lane's own tree about 325 ps more to its registers.
 
 The tree builder set those delays ahead of the muxes to balance the groups on its estimate of their trees; on the
-routed layout, group 0 came out about 30 ps late. Removing the extra delay ahead of ``u_mux0`` on the routed layout,
-or setting it from the extracted arrivals of each group, would bring the late spread to about 73 ps by this table,
-but not the judged skew, whose derate difference grows with the insertion delay itself. Neither change has been
-tried.
+routed layout, group 0 came out about 30 ps late. Run 26 (``top_hold.rst``) moved ``u_mux0``'s input one buffer
+nearer the port after the tree: the late spread fell from 100.5 to 80.2 ps and the judged skew from 214.1 to
+194.3 ps, at 4.4 ps of the layout's setup and no change in the hold buffers, and was not taken. The judged figure
+stays over 100 ps, since its derate difference grows with the insertion delay itself.

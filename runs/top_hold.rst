@@ -103,7 +103,26 @@ first-stage register is on group 0's tree, which starts behind the two buffers t
 ``u_test_clocks.u_mux0`` (``top_clock.rst`` has the arrivals), and its clock arrives at 474.1 ps, 84.0 ps later; the bit misses hold by 85.4 ps before repair. The two clock
 paths share only the clock port, so the hold check also bears the whole difference between the early and the late
 derate on both trees. With the specification's minimum input delay of 0 for the element bus in func, the first
-stage needs that much delay on every bit. Three changes would cut the need, none tried: setting the delay ahead of
-each group mux from the routed arrivals, so that group 0 is not late; taking the first stage's clock from higher in
-group 0's tree; and, in capture only, a minimum input delay from the tester's own timing, which the interface would
-then have to state.
+stage needs that much delay on every bit. Run 26 tried the first remedy that this suggests.
+
+Group 0 one buffer nearer the clock port (run 26)
+-------------------------------------------------
+
+Run 26 ran in the same clone at commit ``e1395b4``, at 2 threads, with run 23's hold repair after the clock tree
+and one change after the tree: ``u_test_clocks.u_mux0``'s clock input moved from the second of the two buffers
+ahead of it to the first (``clknet_leaf_0_clk`` to ``clknet_0_clk``), one BUFx2 nearer the port.
+
+=========================== ========== =========== =========== ==================== ===================
+run                         setup, ECO hold, ECO   cells       hold buffers         judged skew, spread
+=========================== ========== =========== =========== ==================== ===================
+23                          +10.6 ps   +12.9 ps    75,580      20,049, 19.21%       214.1, 84.8/100.5
+26, group 0 one buffer less +6.2 ps    +13.5 ps    75,452      19,961, 19.21%       194.3, 68.0/80.2
+=========================== ========== =========== =========== ==================== ===================
+
+The skew figures are for ``clk`` in func at SS, in ps: the judged skew, then the spread of the early and of the
+late arrivals. On ``elem_in[150]`` the capturing register's clock at FF came 24.4 ps earlier (449.7 ps, against
+the reference pin's 391.0 ps), yet the hold buffers stayed within 0.5% of run 23's count and area share, and
+where the repair put them instead was not traced. The change cut the judged skew by 19.8 ps and the late spread by
+20.3 ps, cost 4.4 ps of the layout's setup, and left the hold share as it was; it was not taken. Two remedies stay
+untried: taking the element bus's first stage's clock from higher in its tree, and, in capture only, a minimum
+input delay from the tester's own timing, which the interface would then have to state.
