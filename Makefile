@@ -113,6 +113,8 @@ ci:
 signoff: all
 	@status=0; \
 	$(SIGNOFF) run signoff/apc_lane.toml -j $(NUM_CORES) --record --out $(SIGNOFF_OUT)/apc_lane || status=1; \
+	python3 -c 'import json, sys; sys.exit(json.load(open(sys.argv[1]))["verdict"] != "PASS")' $(SIGNOFF_OUT)/apc_lane/report.json \
+		&& cp $(SIGNOFF_OUT)/apc_lane/report.json signoff/reports/apc_lane.report.json; \
 	$(SIGNOFF) run signoff/apc_lane_shift.toml -j $(NUM_CORES) --only power,ir --out $(SIGNOFF_OUT)/apc_lane_shift || status=1; \
 	$(MAKE) --no-print-directory layout-targets-lane scan-shift-lane xcheck SCAN_STAGE=final || status=1; \
 	$(SIGNOFF) run signoff/entiat_apc.toml -j $(NUM_CORES) --record --out $(SIGNOFF_OUT)/entiat_apc || status=1; \

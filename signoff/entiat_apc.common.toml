@@ -35,6 +35,8 @@ name = "apc_lane"
 lef = "build/apc_lane/views/apc_lane.lef"
 gds = "build/apc_lane/final/apc_lane.gds"
 lib = { slow = "build/apc_lane/views/apc_lane_slow.lib", fast = "build/apc_lane/views/apc_lane_fast.lib", typical = "build/apc_lane/views/apc_lane_typical.lib" }
+# The lane's own whole sign-off report, kept with the block (signoff/reports/README.rst)
+report = "signoff/reports/apc_lane.report.json"
 
 # scan is added by the physical flow
 [[inserted]]
