@@ -62,6 +62,8 @@ run level RTL                                       stage              WNS     T
 13  lane  run 13, second whole sign-off             sign-off           +27.1   0         +13.8 0 DRC    12,994 um2 70,867 synthesized
 25  top   run 23, no hold repair at the tree        hold ECO, routed   +7.6    0         +11.4 0        8,805 um2  76,132 placed
 26  top   run 23, group 0 mux one buffer nearer     hold ECO, routed   +6.2    0         +13.5 0        8,773 um2  75,452 placed
+13  lane  run 13, third whole sign-off              sign-off           +27.1   0         +13.8 0 DRC    12,994 um2 70,867 synthesized
+23  top   run 23, whole sign-off                    sign-off           +0.2    0         +7.8  0 DRC    8,751 um2  21,983 synthesized
 === ===== ========================================= ================== ======= ========= ===== ======== ========== =========================
 
 Run 10 is at commit ``7bee871``. Lane run 11 is at ``0197adb``, top runs 11a and 11b at ``0945aa9`` and ``c9c67d5`` and top run 11 at ``af44c12``; lane run 12 has the RTL of ``5881068`` and the outline of ``9a286c2``; top run 12 is at ``9fd5c51`` and top run 13 at ``cb79d06``, both with lane run 12. Top runs 14 to 17 are at commits ``beb6c8d`` (14a), ``01f848a`` (14), ``01f848a`` with the
@@ -83,4 +85,5 @@ that decided something.
   without repair on global routes, and the partial sign-off runs of run 23, its DRC among them.
 * ``top_hold.rst``: runs 24 to 26 of the top, hold repair with the kit's delay cells, hold repair on the routed
   layout alone and group 0's clock one buffer nearer the port, none taken, and where the top's hold buffers go.
+* ``top_signoff.rst``: the whole sign-off of run 23, SIGNOFF OPEN on the drop check alone.
 * ``top_clock.rst``: the clock arrivals of run 23 across the hierarchy, by partition and phase group.

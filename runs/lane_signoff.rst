@@ -113,3 +113,33 @@ The verdict is FAIL only because the pending rows of gatesim, power and ir stood
 fails a row under which nothing fails. The rows are removed, and the top's configuration now counts each lane at
 60.0 mW. A whole run of the lane without them has not been made; until one says PASS, the top's levels check fails
 (``entiat_apc:levels``).
+
+Third whole sign-off of run 13: SIGNOFF PASS
+============================================
+
+On a new machine, lane run 13 and top run 23 were rebuilt from the committed files at four threads and gave the
+same final DEFs (lane MD5 ``7150650de1043c3435e560535ac24457``, top ``f0e3f17aa41e5ca4f1e79020cbd80322``). A
+first whole run of the lane was stopped after 35 minutes, because a make call at two threads had rewritten the
+lane's GDS under it: the stream writer dates each GDS, so the rebuilt file differed in those bytes alone. Since
+commit ``e130b52`` every date in both levels' GDS is zero (``scripts/gds_fixed_dates.py``), and a rebuild of the
+lane in a separate clone at three threads gave its final DEF and GDS byte for byte.
+
+The whole sign-off command then ran on the lane with ``--record``, on the files of ``e130b52``, with 12 cores,
+from 21:43 to 23:18 (96 minutes), with a CI run and two layout runs of the top in a separate clone beside it::
+
+   PASS  lock, placement, size, grid, structure, design, equiv, macros, crossings, coverage, bench, lvs, parasitics,
+         electrical, slack, corners, exceptions, constrained, clocks, sdc, routing, drc, mutants, gatesim, rtl,
+         power, ir
+   figures: bench_pulse_cycles=2.437e+05 synth_cells=70867 cell_area_um2=12994 wire_length_um=6.5966e+05
+            power_mw=59.997 setup_slack_ns=0.027124 hold_slack_ns=0.013774 timed_endpoints=93862 exceptions=6
+   SIGNOFF PASS apc_lane: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Gate-level simulation passed 20 of 20 runs in 56 minutes from the start, against over two hours in the second whole
+run on the earlier machine. DRC ran on 64 of the lane's 320 windows. The bench's ten runs took 85 s in all (the
+workload 52.4 s). The mutant check kept three survivors it names (``u_sequencer.hold_q`` stuck at 0, a constant
+bit of the matrix store's write address, and ``u_pack.in_ready`` stuck at 1 in control) and passed at 28 of 30
+and 19 of 20. The figures equal those of the second run, so ``runs/signoff.csv`` did not change.
+
+The run's ``report.json`` is kept as ``signoff/reports/apc_lane.report.json``; the top's configuration names it as
+the lane's report, and a partial run of the top's levels check passes with it and fails on a copy whose GDS hash
+was altered.

@@ -1,0 +1,29 @@
+Whole sign-off of top run 23
+============================
+
+Top run 23, with lane run 13, rebuilt on a new machine at four threads with its final DEF unchanged (MD5
+``f0e3f17aa41e5ca4f1e79020cbd80322``), went through the whole sign-off command with ``--record`` at commit
+``5cf99b4``, with 10 cores, from 23:31 to 00:48 (77 minutes), beside a testbench session in a separate clone. The
+lane's levels were judged from the lane's kept report (``signoff/reports/apc_lane.report.json``), whose run said
+``SIGNOFF PASS``. It is the first whole run of run 23; run 18 was the last whole run of the top::
+
+   PASS  lock, size, structure, design, crossings, placement, equiv, rtl, bench, grid, parasitics, electrical,
+         slack, corners, coverage, macros, power, gatesim, exceptions, clocks, constrained, sdc, lvs, mutants,
+         routing, drc, levels, goals
+   OPEN  ir           0 of 2 items passed, 1573 s
+         fail drop/VDD: 3.1101 % (at most 1.9), 21.8 mV at u_lane6 (539.19, 131.943) [open: tool: ...]
+         fail drop/VSS: 2.7894 % (at most 1.9), 19.5 mV at u_lane0 (119.286, 297.513) [open: tool: ...]
+   PASS  drc          3 of 3 items passed, 4605 s
+         note: the deck ran on 766 of the die's 3828 windows; --seed draws others
+         note: 406258 markers lie in 16 rules that stock blocks break too, and are not judged
+   figures: synth_cells=21983 cell_area_um2=8751.1 wire_length_um=2.435e+06 power_mw=519.14
+            setup_slack_ns=0.000226 hold_slack_ns=0.007795 timed_endpoints=55951 exceptions=18
+   SIGNOFF OPEN entiat_apc (not signed off): 28 passed; open: ir
+
+The verdict is OPEN: every check passes but the static drop, whose pending row has a reason that starts with
+``tool:``. The figures are those of the partial runs of run 23, now written to ``runs/signoff.csv`` in place of
+run 18's. Setup in func at SS passes by 0.2 ps, on ``elem_in[408]`` into the element bus's first stage, and hold by
+7.8 ps. Coverage reads 98.84% of lines and 98.75% of branches, and the mutants 26 of 30 and 17 of 20 in control,
+with seven survivors. The bench's runs took 118 s in all, against the lane run's 85 s, on a machine that also ran
+a testbench session. The shift workload's power and drop (``signoff/entiat_apc_shift.toml``) were not run again
+on run 23.

@@ -12,12 +12,13 @@ It is built in ASAP7 for 1.0 GHz at SS (0.63 V, 100 C): eight hardened lanes wit
 *The top routed to GDS (run 23 in `runs/`): lanes 0 to 3 in the north row, 4 to 7 mirrored in the south row, the M8 and M9 power straps over everything.
 The routed lane (run 13) is in `doc/images/apc_lane_routed.png`.*
 
-**State: not signed off.** Both levels are routed to GDS.
-The lane (run 13) went through the whole sign-off command a second time at `5dbe8a6` and passed every item of every check: slack, DRC, LVS, the register check, mutants and coverage, gate-level simulation of all ten runs on the synthesized and final netlists from four starts each, power (60.0 mW) and static drop (0.175% against its 0.5% share). Its verdict is still FAIL, because the pending rows of gatesim, power and ir stood when it started and the command fails a row under which nothing fails; those rows are removed, and a whole run without them has not been made (`runs/lane_signoff.rst`).
-The top (run 23, with lane run 13) has been through every check of the command but lock, design, bench, coverage, mutants and levels in partial runs, and passes slack, electrical, clocks, exceptions, routing, LVS, power, gate-level simulation and the register check there; lock, design, bench, coverage and mutants pass in CI. Its DRC, in a partial run of its own at `5dbe8a6`, passes: 0 violations on 766 of the die's 3,828 windows as the command draws them, with the markers of the 16 rules that stock blocks break too not judged.
-Its drop check, run again alone, reads 3.09% as before, with each lane's current at one node at its centre; that row stays open with a reason that starts with `tool:`, and the own spread check (`make top-ir-spread`) stands in and passes at 0.865% (`runs/top_repair.rst`). The top's levels check fails until a whole lane run says PASS.
-An attempt at the top's hold-buffer share with the kit's delay cells (run 24) cut it from 19.21% to 10.73% (hold-buffer area 1,680.7 to 848.6 um2) but left setup at -7.9 ps, and was not taken (`runs/top_hold.rst`).
-CI passed on commit `e8bf080` in 34.7 minutes; the commits after it change only this README, the records in `runs/` and a comment in the lane's sign-off configuration.
+**State: not signed off.** The lane is signed off, the top is open on one check of the command.
+The lane (run 13) passed its whole sign-off on the files of `e130b52`: SIGNOFF PASS, all 27 checks, with power 60.0 mW and static drop 0.175% against its 0.5% share (`runs/lane_signoff.rst`). Its `report.json` is kept in `signoff/reports/`, where the top's levels check reads it.
+The top (run 23, with lane run 13) passed its first whole sign-off on run 23 at `5cf99b4` in every check but the static drop: SIGNOFF OPEN, 28 passed, with func setup +0.2 ps and hold +7.8 ps, DRC clean on 766 of 3,828 windows, LVS, gate-level simulation and the levels check (`runs/top_signoff.rst`). The drop check reads 3.11% against 1.9% because it feeds each lane's whole current in at one node at the lane's centre; that row stays open with a reason that starts with `tool:`, and the own spread check (`make top-ir-spread`) stands in and passes at 0.865%.
+Both levels were rebuilt from the committed files on a new machine with the same final DEFs, and the GDS of each level now carries no dates, so a rebuild gives it byte for byte.
+After both whole runs, the testbench gained checks that kill four of the ten mutants that survived (`<BENCH>`); the bench at that commit has been through neither whole sign-off, so the lane's kept report no longer matches it and both whole runs must be made again, the lane's first (`entiat_apc:levels` in `signoff/pending`).
+The own targets still missed are the scan chain balance (5.5% against 5%), the core clock skew across the hierarchy (214.1 ps) and the top's hold-buffer share (19.21%); runs 25 and 26 traced the last two and were not taken (`runs/top_hold.rst`, `runs/top_clock.rst`).
+<CI>
 Each figure below names its run; `runs/README.rst` gives the commit of every run.
 
 ## Targets and results
@@ -29,18 +30,18 @@ Each figure below names its run; `runs/README.rst` gives the commit of every run
 | flat timing | every mode at SS and FF across the hierarchy | 12 of 12 met: func setup +9.2 ps at SS, hold +12.9 ps at FF, on 268,771 endpoints (`make flat-timing`) | top run 23 with lane run 13 |
 | pulse interval | at most 285,714 cycles (3.5 kHz) | 243,702 cycles (`FIGURE pulse_cycles`, 2 MACs), on the RTL and on the lane's final netlist | lane run 13, second whole sign-off |
 | testbench | every run passes | 10 of 10 runs pass at both levels on the RTL; on the synthesized and final netlists of each level from three random starts and all ones (20 of 20 at each level) | CI of `e8bf080`, lane run 13, top run 23 |
-| mutants | 26 of 30, and 14 of 20 in control | lane 28 of 30 and 19 of 20; top 26 of 30 and 17 of 20; both in CI | lane run 13, top run 18, and CI |
+| mutants | 26 of 30, and 14 of 20 in control | lane 28 of 30 and 19 of 20; top 26 of 30 and 17 of 20; both in CI. The 3 lane and 7 top survivors have no test that kills them yet (open) | lane run 13, top run 18, and CI of `eede25a` |
 | coverage | 90% of lines and branches | lane 99.42% of lines, 99.29% of branches; top 98.85% of lines, 98.75% of branches; both in CI | lane run 13, top run 18 |
 | lane size | 24,000 cells planned; limit 48,000, synthesized at most 72,000 | 70,867 cells, 15,325 registers; 86,097 placed, 12,994 um2 of cells and 4,213 um2 of SRAM | run 13 |
 | top size | 12,000 cells planned; limit 24,000, synthesized at most 36,000 | 21,983 cells (lanes as blocks, sign-off's count); 75,580 placed, 8,751 um2 of cells | run 23 |
 | lane utilization | 53% | 52.99% at the outline, 54.29% placed, 57.30% routed | run 13 |
 | outlines | lane from its first synthesis with scan; top 2:1, channels at most 12 um | lane 197.964 x 155.520 um; top 867.888 x 434.160 um, 11.988 um channels between columns and 10.8 um between the rows (`make top-channels`, 9 of 9) | runs 13 and 23 |
 | SLVT cells | at most 35% | lane 10.2%, top 4.5% of its own cells (9.7% of the whole design) | runs 13 and 23 |
-| hold buffers | under 8% of cell area | lane 4.76% (run 12); top 19.21% (20,049 buffers), open; the kit's delay cells gave 10.73% but setup -7.9 ps, not taken (`runs/top_hold.rst`) | runs 12, 23 and 24 |
-| core clock skew | within 100 ps at each level, across the hierarchy and within each shift phase; phase windows apart | lane 88.7 ps (run 12); across the hierarchy 214.1 ps and 183.0 to 212.3 ps within each phase, open; port skew within 50 ps in the sign-off; the four phase windows do not overlap | runs 12 and 23 |
+| hold buffers | under 8% of cell area | lane 4.76% (run 12); top 19.21% (20,049 buffers), open; the kit's delay cells gave 10.73% but setup -7.9 ps (run 24), hold repair on the routed layout alone 20,339 buffers (run 25), none taken (`runs/top_hold.rst`) | runs 12, 23, 24 and 25 |
+| core clock skew | within 100 ps at each level, across the hierarchy and within each shift phase; phase windows apart | lane 88.7 ps (run 12); across the hierarchy 214.1 ps and 183.0 to 212.3 ps within each phase, open, each the latest late against the earliest early arrival; the spread of the late arrivals alone is 100.5 ps for the core clock and 60.5 to 76.8 ps within the phases; port skew within 50 ps in the sign-off; the four phase windows do not overlap (`runs/top_clock.rst`) | runs 12 and 23 |
 | scan chains | at most 250 flops, within 5%, one partition and one phase | lane 80 chains of 191 to 192, top 46 of 182 to 185: 5.5% spread, open | runs 13 and 23 |
 | routing | lane M6, top M7, power on M8 and M9 | both routed with no router violation; the top's routing and LVS checks pass; the top's DRC passes on run 23 (766 of 3,828 windows) | runs 13 and 23 |
-| static IR drop | 0.5% lane, 1.9% top, at the workload's power; shift workload with the SRAMs at 0.1 mW too | lane: 0.175% on VDD and 0.163% on VSS at 60.0 mW (run 13). Top: the command reads 3.09% with each lane's current at one node (tool row, read again on run 23 from `aaf81c0`); spread over each lane's outline 0.865% on VDD and 0.863% on VSS at 519.1 mW (`make top-ir-spread` at `e9a64e2`). Shift workload: top 0.885% at 88.9 mW, lane 0.062% at 5.96 mW (runs 18 and 12; not repeated on runs 13 and 23) | lane run 13, top run 23 |
+| static IR drop | 0.5% lane, 1.9% top, at the workload's power; shift workload with the SRAMs at 0.1 mW too | lane: 0.175% on VDD and 0.163% on VSS at 60.0 mW (run 13). Top: the command reads 3.11% with each lane's current at one node (tool row, read again on run 23 from `2c6ef1c`); spread over each lane's outline 0.865% on VDD and 0.863% on VSS at 519.1 mW (`make top-ir-spread` at `e9a64e2`). Shift workload: top 0.885% at 88.9 mW, lane 0.062% at 5.96 mW (runs 18 and 12; not repeated on runs 13 and 23) | lane run 13, top run 23 |
 
 ## RTL freeze
 
@@ -62,19 +63,19 @@ the top's placed timing (+115.5 ps after the placed setup repair, runs 20 to 23)
 the floorplan check (`scripts/check_floorplan.py`), the layout-targets check (`scripts/layout_targets.py`), the flat timing judge (`scripts/flat_timing.py`), the channel check (`scripts/top_channels.py`) and the spread drop judge (`scripts/ir_spread.py`), each of which fails as it should on its bad case;
 flat timing across the hierarchy in every mode at SS and FF, and the top's own clock, cell and phase-window measurements from it (`make flat-timing`, `make layout-targets-top`);
 the equivalence check of the placed lane against its RTL (`make equiv-lane`, in CI);
-the scan shift simulation of the placed netlists in CI and of the final netlists at sign-off, and the four-state reset simulation of both levels, each with its bad case.
-the lane's gate-level runs on its final netlist, its power (60.0 mW) and its static drop (0.175%), in its second whole sign-off of run 13.
+the scan shift simulation of the placed netlists in CI and of the final netlists at sign-off, and the four-state reset simulation of both levels, each with its bad case;
+the lane's whole sign-off: SIGNOFF PASS on run 13, kept as `signoff/reports/apc_lane.report.json`;
+the top's whole sign-off on run 23, in which every check passes but the static drop (SIGNOFF OPEN on the `tool:` row).
 
 Open, each with its figure in `signoff/pending` and its cause in `runs/`:
 
 * The top's static drop as the command reads it, 3.09% against 1.9%: it feeds each lane's whole current in at one node at the lane's centre. This stays open as a row whose reason starts with `tool:`; the own check `make top-ir-spread`, which spreads each lane's power over 8 x 8 tiles of its outline, stands in and reads 0.865% (run 23). Its tiles share a lane's power evenly, not by the lane's own power map.
-* The lane's whole sign-off verdict: its second whole run of run 13 passed every item but ended FAIL on the three pending rows that it made stale (gatesim, power, ir). The rows are gone; a whole run of the lane without them, and then a whole run of the top, whose levels check needs the lane's PASS, are still to be made.
-* The top has had no whole run on run 23: its checks ran in partial runs (every check but lock, design, bench, coverage, mutants and levels, which CI and run 18 cover), and its record in `runs/signoff.csv` is still run 18's.
 * Scan chains spread 5.5% against 5%, since phase 3's 2,191 top registers fit no whole number of chains within 5% of the lanes' 191 and 192; 81 chains a lane, of 189 and 190, would give 4.4%, at the cost of 8 more scan port pairs at the top and a rebuild of both levels.
-* Core clock skew across the hierarchy is 214.1 ps and within each shift phase 183.0 to 212.3 ps, against 100 ps (run 23). The earliest and latest clock pins are both inside lanes, so the lanes' own trees and the spread of their clock pins both count. The top's tree does allow for the lanes' insertion: in the routed top's own view at SS the tree reaches lane 0's clock pin at 393 ps and a beam register at 810 ps.
-* Hold buffers take 19.21% of the top's cell area against 8% (run 23): 11,589 from the clock tree's repair, whose worst endpoints were the element bus's first stage, and 8,460 from the ECO's three rounds. On the final layout the element bus inputs keep a median 38.4 ps of hold slack at FF beyond what they need, because the tree's repair worked from the placement's clock estimate. Run 24 let hold repair take the kit's delay cells: 10.73%, but setup -7.9 ps after the ECO, so it was not taken; its record names what remains, the spread of clock arrivals within each phase (`runs/top_hold.rst`).
+* Core clock skew across the hierarchy is 214.1 ps and within each shift phase 183.0 to 212.3 ps, against 100 ps (run 23), each taken as the latest late against the earliest early arrival, with no credit for the clock path that two pins share. About 115 ps of it is the difference between the late and the early derate on a path of about 700 ps; the spread of the late arrivals alone is 100.5 ps. Lanes 0 and 4 (phase group 0) come 30 to 45 ps after the other lanes, from two buffers that the tree builder put ahead of their group mux; run 26 moved that mux one buffer nearer the port and cut the skew to 194.3 ps and the late spread to 80.2 ps, at 4.4 ps of setup, and was not taken (`runs/top_clock.rst`).
+* Hold buffers take 19.21% of the top's cell area against 8% (run 23): 11,589 from the clock tree's repair, whose worst endpoints were the element bus's first stage, and 8,460 from the ECO's three rounds. Run 24 let hold repair take the kit's delay cells: 10.73%, but setup -7.9 ps after the ECO. Run 25 left all hold repair to the routed layout and needed 20,339 buffers, the same count, so the need is real and not the placement's estimate. Before repair, the element bus inputs carry 60% of the missing hold in func (-131 ps a bit on average): the port delay counts from a reference register on another phase group's tree, so the two clock paths share only the port. Neither run was taken (`runs/top_hold.rst`).
 * At 60 and 70 dB above the noise, 20-bit matrix entries leave some covariance matrices indefinite (45 and 60 failed pivots in 512 cells of the error run).
-* The bench's runs take 96 s together in CI, above the 40 s that the command advises, because the workload needs two 1,024-cell pulses a beam.
+* The bench's runs take 85 s together (52.4 s of it the workload) in the lane's whole sign-off, above the 40 s that the command advises, because the workload needs two 1,024-cell pulses a beam.
+* The mutant checks pass (lane 28 of 30, top 26 of 30), but their survivors have no test that kills them: at the lane `u_sequencer.hold_q` stuck at 0, a write address bit of the matrix store's `max_first` and `u_pack.in_ready` stuck at 1; at the top seven more in the covariance noise length, an SRAM wrapper's `read_pending`, the matrix store, the sequencer's `last_flag`, the power unit's `s3_sel` and the store's `settle` reset (CI log of `eede25a`).
 * The reset assertion at `beam_ready`, `result_valid` and `reg_ack` passes the synchronizers' asynchronous set pins, where the sign-off's timer finds no path from the reset ports, so func mode does not bound it.
 * The multicycle paths to the scan outputs in func mode rest on the interface's rule that the tester reads `scan_out` only in shift; no bench assertion can check that, since the bench never reads `scan_out`.
 
@@ -83,11 +84,11 @@ Open, each with its figure in `signoff/pending` and its cause in `runs/`:
 The project needs the machine's `signoff` command (the project's sign-off; only `SIGNOFF PASS` is signed off), Verilator, OpenROAD and OpenROAD-flow-scripts in `$FLOW_HOME`,
 the ASAP7 kit that the flow's platform holds, Python 3 with NumPy, and the synthesis, layout, simulation and equivalence tools that `tools/README.rst` lists.
 `build/` holds every result. It may be a link to a folder elsewhere.
-Lane run 13 and top run 23 were built at the makefile's default of four threads (`NUM_CORES=4`), as their stage stamps show; each stage's content stamp holds the thread count, so a build at another count redoes every stage, and the results repeat exactly only at the same count.
+Lane run 13 and top run 23 were built at the makefile's default of four threads (`NUM_CORES=4`). Each stage's content stamp holds the thread count, so a build at another count redoes every stage; on the machine of the lane's third whole sign-off, builds at 2, 3 and 4 threads gave the same final DEFs, and the lane's GDS at 3 and 4 threads byte for byte. The GDS of each level carries no dates (`scripts/gds_fixed_dates.py`), so a rebuild gives the same file and the lane's kept sign-off report (`signoff/reports/`) stays valid for it.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model checks; sign-off function checks at both levels (lock, design, bench, coverage, mutants), beside the lane flow through placement with the floorplan check and the layout-targets and flat-timing bad cases, equivalence of the placed lane to its RTL, scan shift of the placed lane, four-state reset of both levels, early sign-off of both levels |
+| `make ci` | the test command: model checks; sign-off function checks at both levels (lock, design, bench, coverage, mutants), beside the lane flow through placement with the floorplan check and the layout-targets and flat-timing bad cases, the GDS date-fixing script's bad case, equivalence of the placed lane to its RTL, scan shift of the placed lane, four-state reset of both levels, early sign-off of both levels |
 | `make check-model` | reference model tests, and the committed vectors against a fresh run |
 | `make unit` | unit testbenches of the lane's units and of the top |
 | `make bench` | the top-level testbench, every run |
@@ -113,6 +114,6 @@ Lane run 13 and top run 23 were built at the makefile's default of four threads 
 | `model/` | reference model, schedule, error run, vector generator |
 | `tb/`, `tests/` | top-level testbench, unit testbenches, scan and reset simulations, generated vectors in `tests/cases/` |
 | `constraints/`, `flow/`, `scripts/` | constraints by level and mode, flow settings and hooks, floorplan and layout-target checks |
-| `signoff/` | sign-off configurations, the locked limits and the pending list |
+| `signoff/` | sign-off configurations, the locked limits, the pending list, and the lane's whole sign-off report in `signoff/reports/` |
 | `runs/` | the table of runs and the records of the runs that decided something |
 | `tools/` | everything that names the tools behind the flow |
