@@ -117,9 +117,11 @@ Runs
      - 3 s
    * - backpressure
      - Three pulses a beam of ``short_a``, then of ``len1``, with random gaps on ``beam_valid``, random stalls of ``result_ready`` and one 600-cycle stall.
+       Then one pulse of ``short_c`` a beam with a 6,000-cycle stall once results flow, which is longer than the merge and the lanes can buffer,
+       so every lane must hold its final pass. Its results must be complete within 25,000 cycles of the stall's start.
        Results exact and in order, and a stalled beat and its sideband unchanged.
      - link rules
-     - 3 s
+     - 5 s
    * - elem
      - The element bus across a 23 ns core reset and a 41 ns register-port reset.
      - element bus
@@ -127,10 +129,13 @@ Runs
    * - cases
      - ``storm``, ``echo60``, ``adjacent``, ``zero``, ``noise0``, ``len1`` and ``pivot`` on beams 0 to 6, each under its own set.
        ``saturate`` on all eight beams, whose full-scale samples and high ``FLOOR`` saturate the covariance entries off the diagonal.
+       ``tap7`` on all eight beams, whose first two cells have one diagonal entry about 2^130 above every other entry.
        The ``NOISE`` mantissa sweeps ``noise_bit0`` to ``noise_bit15`` and ``noise_half0`` to ``noise_half15`` on beams 1 to 7, one commit each.
+       Every beam also takes, for each of bits 0 to 14, the sweep case in which a mantissa length off by four shows:
+       ``noise_half`` for bits 0 to 2 and 7 to 10 and ``noise_bit`` for the others. Beam 0 takes them after ``storm``.
        ``ERROR`` shows exactly the lanes whose case meets a zero pivot, and clears only where ones are written, also for half of the set bits.
      - R2, R3, S1
-     - 7 s
+     - 17 s
    * - twopulse
      - ``short_a`` then ``short_b`` on beam 0, the reverse on beam 1, and ``short_c`` then ``short_a`` on beam 2, each pair back to back.
      - R4
@@ -145,9 +150,10 @@ Runs
      - 1 s
 
 The times were measured on the RTL at about 10,000 ``clk`` cycles a second.
-The runs take about 80 s together, against the 40 s that the sign-off tool aims at, and ``workload`` alone needs about 490,000 cycles (48 s).
+The runs take about 100 s together, against the 40 s that the sign-off tool aims at, and ``workload`` alone needs about 490,000 cycles (48 s).
 The workload cannot be shorter without losing its figure, because ``pulse_cycles`` needs two back-to-back 1,024-cell pulses on every beam.
-The checks of the test modes and the cases with saturated entries and swept ``NOISE`` mantissas add no measurable time, since the short pulses run beside ``storm``.
+The checks of the test modes add no measurable time. The one-beat ``NOISE`` cases on beams 1 to 7 run beside ``storm``,
+but the 16 that lane 0 takes after ``storm`` add about 67,000 cycles to ``cases``, and the final-pass stall and its pulses add about 23,000 to ``backpressure``.
 
 Each check of the bench was seen to fail once: against a behavioural stand-in of the top with one fault at a time
 (element latency of five on one bit, a period of three on ``test_phase``, ungated ``beam_ready``, a repeated access, sets kept through ``rst_n``, sets lost at ``reg_rst_n``, a wrong ID, an aliased ``COMMIT``, ``ERROR`` set by writes, a commit taken by buffered pulses, writes reaching the committed set, a commit waiting for idle beams, a commit not waiting for a marked pulse, a stalled beat that changes, a result that depends on the previous pulse, ``result_last`` one beat early and busy bits stuck at 0),
@@ -157,6 +163,53 @@ the enable of phase gate 1 or 2 tied low (``capture``, ``elem_out`` wrong), phas
 bit 0 of a saturated imaginary mantissa inverted in the covariance normalization (``saturate``),
 and the length of the ``NOISE`` mantissa off by four for bit 3 (``noise_bit3``) and for bit 0 (``noise_half0``).
 They also fail on a vector folder with one wrong result bit in ``saturate``, ``noise_bit5`` or ``noise_half11``.
+
+Mutants
+-------
+
+The sign-off's mutant check runs the bench on copies of the RTL with one change each.
+A mutant that passes every run is met with a better test, and the design is never changed to remove one.
+Each check below was seen to fail on a copy of the RTL with the mutant made by hand, and to pass on the RTL.
+
+========================================================= ============ =============================================================================
+mutant                                                    run          failure
+========================================================= ============ =============================================================================
+sequencer's ``hold_q`` tied to 0                          backpressure ``time-out: results of short_c after the stall missing``
+``larger`` always its left input in ``max_first``, lane 0 cases        ``tap7`` on beam 0: ``result_exp 63, expected 0``
+``NOISE`` length off by four for bit 5 in lane 3          cases        ``noise_bit5`` on beam 3: ``result_exp 5, expected 0``
+``NOISE`` length off by four for bit 9 in lane 0          cases        ``noise_half9`` on beam 0: ``sample 0 I 1576 Q -1424, expected I 754 Q -533``
+========================================================= ============ =============================================================================
+
+The following mutants change no port under the inputs that *Interface* allows, and no test is written for them.
+
+* A slot write of the result packer while it holds eight results (``apc_result_pack.sv`` line 52) and the sequencer's last-beat flag kept at a pop
+  (``apc_sequencer.sv`` line 165). Both act only when a result reaches a full packer or a beat ends while another is still in the packer.
+  The sequencer raises ``x_hold`` one cycle after both beat registers are taken (lines 199 to 203). The packer then holds only the results of the next beat that came during the
+  ten-cycle conversion, and the at most two cells that the solver has started add two more, so neither case arises.
+  A copy of the RTL with an assertion on each condition passed ``workload``, ``cases``, ``rst_core`` and ``backpressure``.
+* The read register of ``apc_sram_256x64`` loaded in every cycle (line 32). It differs only after a write, or in a cycle that both reads and writes.
+  Its users take it only in the cycle after a read has loaded it: ``window_row`` in ``apc_solver.sv`` (lines 178 to 180, ``fetch_pending[1]``) and
+  ``power_cells`` in ``apc_power.sv`` (line 425, ``rd_valid_d2``). A bank is written only while it is empty or filling and read only while it is busy (``apc_ingress.sv``).
+  Pass 0 writes P0 and reads no power, pass 1 reads P0 and writes P1, and pass 2 only reads P1. The last write of a pass comes six cycles after its
+  last result, and the next pass starts at least ten cycles later (``PASS_GAP``), so no read meets a write of the same SRAM.
+* ``s3_sel`` cleared while ``s2_valid`` is low (``apc_power.sv`` line 221). It is read only under ``s3_valid`` (line 258), which is ``s2_valid`` of the cycle before.
+* A reset value of 2 for ``settle`` in the matrix store (line 115). ``settle`` is seen only through ``matrix_ready`` (line 183), which is low while ``builder_full`` is low.
+  ``builder_full`` is reset low and rises only at a column take, which also clears ``settle``.
+
+Two mutants of the matrix store's normalization were not seen at the ports, and were not proved equivalent either.
+The reference model was run with each fault on 2,000 random pulses of one to three beats with random waveforms, ``NOISE`` and ``FLOOR`` words.
+The fault of ``max_first`` above changes 62 of them, and these two change none.
+
+* Entry 24, ``(3, 6)``, kept with exponent -128 when it lies more than 2^128 below the largest entry (``normal_keep[24]``, line 210).
+  Its only use is the factor ``L(6,3)``, whose accumulator lies 30 bits below the larger of diagonals 3 and 6.
+  Every diagonal holds at least ``sigma^2``, which is at least 1.0, so in pulses that make the entry that small its contribution falls far below the accumulator's LSB.
+  The model with this fault also gives every case unchanged.
+* The write of ``max_first[6]`` sent to ``max_first[4]`` (Yosys's write port of group 6, address bit 1).
+  The offset then misses group 4, entries ``(1, 5)`` to ``(4, 5)``, which are off the diagonal and never hold the largest exponent alone,
+  and takes the power-up value of ``max_first[6]``, which is never written.
+  That value changes the results only where it lies above the largest exponent of a cell's matrix, which is at least -18 since ``sigma^2`` is at least 1.0.
+  In the model a value of 4 or more changes ``echo60``, ``adjacent`` and ``pivot``. Values of 0 and below change no case, and 0, -17 and -128 none of the random pulses,
+  so whether the mutant is caught depends on that register's power-up state.
 
 Scan shift simulation
 ---------------------

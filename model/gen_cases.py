@@ -136,6 +136,14 @@ def case_list():
     cases.append(("saturate", "full-scale waveform and samples with FLOOR 0xFFFF * 2^110, so that off-diagonal entries saturate",
                   scenes.config_words(wave, noise=0x0064FFFF, floor=0x006EFFFF), full_scale_words(rng, 16)))
 
+    # one chip in tap 7 under a FLOOR far above the noise, so that in cells 0 and 1 the last diagonal entry
+    # lies about 2^130 above every other entry
+    rng = np.random.default_rng(115)
+    wave = [0] * 7 + [0x7FFF]
+    words = [scenes.sample_word(complex(*rng.integers(-20000, 20000, 2))) for cell in range(8)]
+    cases.append(("tap7", "one chip in tap 7 with FLOOR 2^100, so that cells 0 and 1 have one diagonal entry far above the others",
+                  scenes.config_words(wave, floor=0x00640001), words))
+
     # one pulse under each NOISE mantissa 1 << k
     rng = np.random.default_rng(114)
     wave = scenes.polyphase_wave(0.9)

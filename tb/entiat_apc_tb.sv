@@ -10,7 +10,7 @@ module entiat_apc_tb;
   localparam int MAX_BEATS = 128;
   localparam int CFG_WORDS = 10;
   localparam int RING = 64;
-  localparam int CASES = 46;
+  localparam int CASES = 47;
   localparam int CLASSES = CASES + 1;
   localparam int MAX_ERRORS = 20;
 
@@ -40,6 +40,7 @@ module entiat_apc_tb;
   localparam int NOISE_BIT0 = 14;
   localparam int NOISE_BITS = 16;
   localparam int NOISE_HALF0 = 30;
+  localparam int TAP7 = 46;
 
   localparam int EXPECT_NONE = -1;
   localparam int EXPECT_ZERO = -2;
@@ -296,6 +297,7 @@ module entiat_apc_tb;
       PIVOT: return "pivot";
       LEN1: return "len1";
       SATURATE: return "saturate";
+      TAP7: return "tap7";
       default: begin
         if (index >= NOISE_BIT0 && index < NOISE_BIT0 + NOISE_BITS)
           return $sformatf("noise_bit%0d", index - NOISE_BIT0);
@@ -1936,6 +1938,24 @@ module entiat_apc_tb;
       wait_drained("the stalled traffic");
       note($sformatf("backpressure: %0d result beats so far", result_beats));
     end
+
+    // Hold result_ready low through most of a final pass. Each lane must then stop its solver, because the
+    // merge and the lane hold only a few beats of the eight that short_c gives in that time.
+    require_case(SHORT_C);
+    note($sformatf("backpressure: %0d pulses of short_c on every beam, with a 6,000-cycle stall in the final pass",
+                   LANES));
+    commit_set(cfg_class[SHORT_C]);
+    for (int lane = 0; lane < LANES; lane++)
+      enqueue(lane, SHORT_C);
+    begin
+      longint beats_before;
+      beats_before = result_beats;
+      while (result_beats == beats_before && !drained())
+        @(negedge clk);
+      stall_left = 6000;
+    end
+    wait_drained("short_c after the stall", 25000);
+    note($sformatf("backpressure: %0d result beats so far", result_beats));
     reset_traffic_settings();
   endtask
 
@@ -1958,6 +1978,23 @@ module entiat_apc_tb;
       fail($sformatf("only %0d cycles of the element bus were checked", elem_checked));
     note($sformatf("elem: %0d cycles checked, %0d of them after the core reset", elem_checked,
                    elem_checked - checked_before));
+  endtask
+
+  // The sweep case whose result depends on the length of a mantissa whose top bit is bit_index. Above the
+  // floor a length four too long gives the same sigma^2 (bits 0 to 2 and 7 to 10), so those bits need the
+  // case at half the floor, where the length decides the floor. Bit 15 is seen by saturate.
+  function automatic int length_case(int bit_index);
+    if (bit_index <= 2 || (bit_index >= 7 && bit_index <= 10))
+      return NOISE_HALF0 + bit_index;
+    return NOISE_BIT0 + bit_index;
+  endfunction
+
+  task automatic add_new_job(ref int job_lane [$], ref int job_case [$], input int lane, input int index);
+    foreach (job_case[job])
+      if (job_case[job] == index && job_lane[job] == lane)
+        return;
+    job_lane.push_back(lane);
+    job_case.push_back(index);
   endtask
 
   task automatic test_cases();
@@ -1984,6 +2021,13 @@ module entiat_apc_tb;
       job_case.push_back(SATURATE);
     end
 
+    // one diagonal entry far above the rest, on beams 1 to 7 before the sweeps and on beam 0 after them
+    require_case(TAP7);
+    for (int lane = 1; lane < LANES; lane++) begin
+      job_lane.push_back(lane);
+      job_case.push_back(TAP7);
+    end
+
     // NOISE mantissa sweeps on beams 1 to 7, above the floor and at half of it
     for (int bit_index = 0; bit_index < 2 * NOISE_BITS; bit_index++) begin
       int index;
@@ -1992,6 +2036,16 @@ module entiat_apc_tb;
       job_lane.push_back(1 + bit_index % (LANES - 1));
       job_case.push_back(index);
     end
+
+    // Give every lane the sweep case that sees each mantissa length, since a fault in one lane's noise
+    // conversion shows only in that lane's pulses. Take the beams in turn so that they fill together, and
+    // beam 0 last, whose pulses then wait behind storm without holding the other beams.
+    for (int bit_index = 0; bit_index < NOISE_BITS - 1; bit_index++)
+      for (int lane = 1; lane < LANES; lane++)
+        add_new_job(job_lane, job_case, lane, length_case(bit_index));
+    add_new_job(job_lane, job_case, 0, TAP7);
+    for (int bit_index = 0; bit_index < NOISE_BITS - 1; bit_index++)
+      add_new_job(job_lane, job_case, 0, length_case(bit_index));
 
     send_jobs(job_lane, job_case);
     check_status("with the cases running");
