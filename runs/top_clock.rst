@@ -28,8 +28,8 @@ lane 7                        15,331  641.8..679.0     758.2..802.1
 ============================= ======= ================ ================
 
 Within one lane the arrivals spread by 37 ps (early) and 44 ps (late). The judged skew of ``layout_targets.py``,
-214.1 ps, is the latest late arrival (lane 4) less the earliest early one (lane 2); about 115 ps of it is the
-difference between the late and the early derate on a path of about 700 ps. Lane 2 hangs on ``u_mux2`` and lane 4
+214.1 ps, is the latest late arrival (lane 4) less the earliest early one (lane 2); a pin's late arrival lies 107
+to 133 ps after its own early one, from the 5% derates on a path of about 700 ps. Lane 2 hangs on ``u_mux2`` and lane 4
 on ``u_mux0``, so these two paths share only the clock port, and for pairs across groups that difference is not
 shared path. Within one group, which is one shift phase, the paths share the mux and the trunk of the group's tree,
 so the judged figure there counts derate on a shared path. The spread of one kind of arrival alone is 84.8 ps
@@ -39,7 +39,8 @@ commit ``f4898ea`` and still judges by the first figure.
 Lanes 0 and 4 are late
 ----------------------
 
-Lanes 0 and 4 form phase group 0 and arrive 30 to 45 ps after the other lanes. The probe's clock paths show where:
+Lanes 0 and 4 form phase group 0 and arrive 18 to 48 ps after the other lanes by
+their mean early arrivals. The probe's clock paths show where:
 
 * The clock port drives the four group muxes (``u_test_clocks.u_mux0`` to ``u_mux3``), all placed within 5 um of
   it. The tree builder put two BUFx2 cells between the port and ``u_mux0`` (its output at 92.6 ps against 35.9 ps at
@@ -48,7 +49,7 @@ Lanes 0 and 4 form phase group 0 and arrive 30 to 45 ps after the other lanes. T
   lane's own tree about 325 ps more to its registers.
 
 The tree builder set those delays ahead of the muxes to balance the groups on its estimate of their trees; on the
-routed layout, group 0 came out about 30 ps late. Run 26 (``top_hold.rst``) moved ``u_mux0``'s input one buffer
+routed layout, group 0 came out late. Run 26 (``top_hold.rst``) moved ``u_mux0``'s input one buffer
 nearer the port after the tree: the late spread fell from 100.5 to 80.2 ps and the judged skew from 214.1 to
 194.3 ps, at 4.4 ps of the layout's setup and no change in the hold buffers, and was not taken. The judged figure
 stays over 100 ps, since its derate difference grows with the insertion delay itself.

@@ -1899,6 +1899,15 @@ module entiat_apc_tb;
     expect_config("after the traffic");
   endtask
 
+  // Start a stall of result_ready once the next result beat has arrived
+  task automatic stall_when_results_flow(input int cycles);
+    longint beats_before;
+    beats_before = result_beats;
+    while (result_beats == beats_before && !drained())
+      @(negedge clk);
+    stall_left = cycles;
+  endtask
+
   task automatic test_backpressure();
     int list [$];
     int sets [$];
@@ -1928,13 +1937,7 @@ module entiat_apc_tb;
       start_traffic(group, 3);
 
       // one long stall, once results flow, fills the merge and holds the lanes
-      begin
-        longint beats_before;
-        beats_before = result_beats;
-        while (result_beats == beats_before && !drained())
-          @(negedge clk);
-        stall_left = 600;
-      end
+      stall_when_results_flow(600);
       wait_drained("the stalled traffic");
       note($sformatf("backpressure: %0d result beats so far", result_beats));
     end
@@ -1947,13 +1950,7 @@ module entiat_apc_tb;
     commit_set(cfg_class[SHORT_C]);
     for (int lane = 0; lane < LANES; lane++)
       enqueue(lane, SHORT_C);
-    begin
-      longint beats_before;
-      beats_before = result_beats;
-      while (result_beats == beats_before && !drained())
-        @(negedge clk);
-      stall_left = 6000;
-    end
+    stall_when_results_flow(6000);
     wait_drained("short_c after the stall", 25000);
     note($sformatf("backpressure: %0d result beats so far", result_beats));
     reset_traffic_settings();

@@ -18,7 +18,7 @@ The top (run 23, with lane run 13) passed its first whole sign-off on run 23 at 
 Both levels were rebuilt from the committed files on a new machine with the same final DEFs, and the GDS of each level now carries no dates, so a rebuild gives it byte for byte.
 After both whole runs, the testbench gained checks for the mutants that survived (`9c370fd`): in CI the lane's check now catches 29 of 30 and the top's 27 of 30, and four of the other survivors are shown in `doc/verification.rst` to change no port. The bench's gate-level runs have not been made with those checks; the levels check, which compares GDS and RTL, still passes with the lane's kept report.
 The own targets still missed are the scan chain balance (5.5% against 5%), the core clock skew across the hierarchy (214.1 ps) and the top's hold-buffer share (19.21%); runs 25 and 26 traced the last two and were not taken (`runs/top_hold.rst`, `runs/top_clock.rst`).
-A local run of `.ci/run` passed on `9c370fd` in 22.5 minutes on a clean clone; the commit after it changes only this README and the pending list.
+A local run of `.ci/run` passed on `9c370fd` in 22.5 minutes on a clean clone. The commits after it change this README, the records and the pending list, and move the bench's wait for the first result beat before a stall into one task; after that change the bench's ten runs passed, and so did the top's bench check (90 s), but CI and the mutant checks were not run again.
 Each figure below names its run; `runs/README.rst` gives the commit of every run.
 
 ## Targets and results
@@ -71,10 +71,10 @@ Open, each with its figure in `signoff/pending` and its cause in `runs/`:
 
 * The top's static drop as the command reads it, 3.09% against 1.9%: it feeds each lane's whole current in at one node at the lane's centre. This stays open as a row whose reason starts with `tool:`; the own check `make top-ir-spread`, which spreads each lane's power over 8 x 8 tiles of its outline, stands in and reads 0.865% (run 23). Its tiles share a lane's power evenly, not by the lane's own power map.
 * Scan chains spread 5.5% against 5%, since phase 3's 2,191 top registers fit no whole number of chains within 5% of the lanes' 191 and 192; 81 chains a lane, of 189 and 190, would give 4.4%, at the cost of 8 more scan port pairs at the top and a rebuild of both levels.
-* Core clock skew across the hierarchy is 214.1 ps and within each shift phase 183.0 to 212.3 ps, against 100 ps (run 23), each taken as the latest late against the earliest early arrival, with no credit for the clock path that two pins share. About 115 ps of it is the difference between the late and the early derate on a path of about 700 ps; the spread of the late arrivals alone is 100.5 ps. Lanes 0 and 4 (phase group 0) come 30 to 45 ps after the other lanes, from two buffers that the tree builder put ahead of their group mux; run 26 moved that mux one buffer nearer the port and cut the skew to 194.3 ps and the late spread to 80.2 ps, at 4.4 ps of setup, and was not taken (`runs/top_clock.rst`).
+* Core clock skew across the hierarchy is 214.1 ps and within each shift phase 183.0 to 212.3 ps, against 100 ps (run 23), each taken as the latest late against the earliest early arrival, with no credit for the clock path that two pins share. A pin's late arrival lies 107 to 133 ps after its own early one, from the 5% derates on a path of about 700 ps; the spread of the late arrivals alone is 100.5 ps. Lanes 0 and 4 (phase group 0) come 18 to 48 ps after the other lanes by their mean early arrivals, from two buffers that the tree builder put ahead of their group mux; run 26 moved that mux one buffer nearer the port and cut the skew to 194.3 ps and the late spread to 80.2 ps, at 4.4 ps of setup, and was not taken (`runs/top_clock.rst`).
 * Hold buffers take 19.21% of the top's cell area against 8% (run 23): 11,589 from the clock tree's repair, whose worst endpoints were the element bus's first stage, and 8,460 from the ECO's three rounds. Run 24 let hold repair take the kit's delay cells: 10.73%, but setup -7.9 ps after the ECO. Run 25 left all hold repair to the routed layout and needed 20,339 buffers, the same count, so the need is real and not the placement's estimate. Before repair, the element bus inputs carry 60% of the missing hold in func (-131 ps a bit on average): the port delay counts from a reference register on another phase group's tree, so the two clock paths share only the port. Neither run was taken (`runs/top_hold.rst`).
 * At 60 and 70 dB above the noise, 20-bit matrix entries leave some covariance matrices indefinite (45 and 60 failed pivots in 512 cells of the error run).
-* The bench's runs take 97 s together at the top and 118 s at the lane in CI of `9c370fd` (85 s in the lane's whole sign-off before the new checks), above the 40 s that the command advises, because the workload needs two 1,024-cell pulses a beam.
+* The bench's runs take 97 and 118 s together in the two function checks of CI of `9c370fd`, which share the machine with the layout checks, (85 s in the lane's whole sign-off before the new checks), above the 40 s that the command advises, because the workload needs two 1,024-cell pulses a beam.
 * Three mutant survivors have no test that kills them: a write address bit of the matrix store's `max_first` (caught only from some power-up states, by the reference model), `normal_keep[24]` stuck at 1 (changed nothing in 2,000 random pulses of the model), and, at the top, `left > right` stuck at 1 in lane 7's `max_first`, which the new `tap7` case kills when made by hand in lane 0 but not as the command made it in lane 7; why was not traced. Five more (the packer's slot write, the sequencer's `last_flag`, the SRAM wrapper's `read_pending`, `s3_sel` and the `settle` reset) are argued from the RTL to change no port, without a proof (`doc/verification.rst`).
 * The reset assertion at `beam_ready`, `result_valid` and `reg_ack` passes the synchronizers' asynchronous set pins, where the sign-off's timer finds no path from the reset ports, so func mode does not bound it.
 * The multicycle paths to the scan outputs in func mode rest on the interface's rule that the tester reads `scan_out` only in shift; no bench assertion can check that, since the bench never reads `scan_out`.
