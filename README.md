@@ -70,7 +70,7 @@ the top's whole sign-off on run 23, in which every check passes but the static d
 Open, each with its figure in `signoff/pending` and its cause in `runs/`:
 
 * The top's static drop as the command reads it, 3.09% against 1.9%: it feeds each lane's whole current in at one node at the lane's centre. This stays open as a row whose reason starts with `tool:`; the own check `make top-ir-spread`, which spreads each lane's power over 8 x 8 tiles of its outline, stands in and reads 0.865% (run 23). Its tiles share a lane's power evenly, not by the lane's own power map.
-* Scan chains spread 5.5% against 5%, since phase 3's 2,191 top registers fit no whole number of chains within 5% of the lanes' 191 and 192; 81 chains a lane, of 189 and 190, would give 4.4%, at the cost of 8 more scan port pairs at the top and a rebuild of both levels.
+* Scan chains spread 5.5% against 5%, since phase 3's 2,191 top registers fit no whole number of chains within 5% of the lanes' 191 and 192; 81 chains a lane (lane run 14, top run 27) gave 189 to 190 and 4.4%, but the new pins moved the top's placement, and its result merge arbiter missed setup by 229.1 ps after the ECO, so 80 chains stay (`runs/scan_balance.rst`).
 * Core clock skew across the hierarchy is 214.1 ps and within each shift phase 183.0 to 212.3 ps, against 100 ps (run 23), each taken as the latest late against the earliest early arrival, with no credit for the clock path that two pins share. A pin's late arrival lies 107 to 133 ps after its own early one, from the 5% derates on a path of about 700 ps; the spread of the late arrivals alone is 100.5 ps. Lanes 0 and 4 (phase group 0) come 18 to 48 ps after the other lanes by their mean early arrivals, from two buffers that the tree builder put ahead of their group mux; run 26 moved that mux one buffer nearer the port and cut the skew to 194.3 ps and the late spread to 80.2 ps, at 4.4 ps of setup, and was not taken (`runs/top_clock.rst`).
 * Hold buffers take 19.21% of the top's cell area against 8% (run 23): 11,589 from the clock tree's repair, whose worst endpoints were the element bus's first stage, and 8,460 from the ECO's three rounds. Run 24 let hold repair take the kit's delay cells: 10.73%, but setup -7.9 ps after the ECO. Run 25 left all hold repair to the routed layout and needed 20,339 buffers, the same count, so the need is real and not the placement's estimate. Before repair, the element bus inputs carry 60% of the missing hold in func (-131 ps a bit on average): the port delay counts from a reference register on another phase group's tree, so the two clock paths share only the port. Neither run was taken (`runs/top_hold.rst`).
 * At 60 and 70 dB above the noise, 20-bit matrix entries leave some covariance matrices indefinite (45 and 60 failed pivots in 512 cells of the error run).
