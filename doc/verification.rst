@@ -130,6 +130,8 @@ Runs
      - ``storm``, ``echo60``, ``adjacent``, ``zero``, ``noise0``, ``len1`` and ``pivot`` on beams 0 to 6, each under its own set.
        ``saturate`` on all eight beams, whose full-scale samples and high ``FLOOR`` saturate the covariance entries off the diagonal.
        ``tap7`` on all eight beams, whose first two cells have one diagonal entry about 2^130 above every other entry.
+       ``diag_walk`` on all eight beams after ``tap7``, whose largest matrix entry moves over every diagonal in turn,
+       and whose cell 3 in pass 2 has diagonal 6 alone largest together with pivots at or below zero.
        The ``NOISE`` mantissa sweeps ``noise_bit0`` to ``noise_bit15`` and ``noise_half0`` to ``noise_half15`` on beams 1 to 7, one commit each.
        Every beam also takes, for each of bits 0 to 14, the sweep case in which a mantissa length off by four shows:
        ``noise_half`` for bits 0 to 2 and 7 to 10 and ``noise_bit`` for the others. Beam 0 takes them after ``storm``.
@@ -178,7 +180,13 @@ sequencer's ``hold_q`` tied to 0                          backpressure ``time-ou
 ``larger`` always its left input in ``max_first``, lane 0 cases        ``tap7`` on beam 0: ``result_exp 63, expected 0``
 ``NOISE`` length off by four for bit 5 in lane 3          cases        ``noise_bit5`` on beam 3: ``result_exp 5, expected 0``
 ``NOISE`` length off by four for bit 9 in lane 0          cases        ``noise_half9`` on beam 0: ``sample 0 I 1576 Q -1424, expected I 754 Q -533``
+group 6 of ``max_first`` takes its left input, lane 7     cases        ``diag_walk`` on beam 7: ``sample 3 I 3414 Q -25919, expected I 0 Q -1``
 ========================================================= ============ =============================================================================
+
+The mutant of group 6 changes only the offset of a cell whose diagonal 6 alone is largest, which it lowers by that entry's margin over the next.
+The reciprocal of a positive pivot follows the offset, but a pivot at or below zero takes the fixed value ``(2^19 - 1, 0, 127)``,
+so only such a pivot can make a result depend on the offset. ``diag_walk`` therefore gives that cell pivots at or below zero.
+Under a one-chip waveform every pivot stays positive, and a pulse that walks the largest entry over the diagonals that way leaves the mutant unseen.
 
 The following mutants change no port under the inputs that *Interface* allows, and no test is written for them.
 

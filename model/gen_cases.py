@@ -144,6 +144,19 @@ def case_list():
     cases.append(("tap7", "one chip in tap 7 with FLOOR 2^100, so that cells 0 and 1 have one diagonal entry far above the others",
                   scenes.config_words(wave, floor=0x00640001), words))
 
+    # largest entry on each diagonal in turn, from one strong sample in cell 8
+    # The pulse must also give pivots at or below zero in a cell whose diagonal 6 alone is largest. Only the fixed
+    # reciprocal of such a pivot makes a result depend on the store's offset, so under a one-chip waveform, whose
+    # pivots stay positive, an offset that misses diagonal 6 is never seen.
+    rng = np.random.default_rng(116)
+    wave = [0] * 4 + [scenes.sample_word(complex(-118, -92)), 0, scenes.sample_word(complex(4027, 6793)), 0x7FFF]
+    words = [scenes.sample_word(complex(*rng.integers(-8, 8, 2))) for cell in range(16)]
+    words[8] = scenes.sample_word(complex(-7000, 26000))
+    cases.append(("diag_walk", "chips in taps 4, 6 and 7 and one strong sample in cell 8, so that the largest entry "
+                  "steps from diagonal 7 to diagonal 0 over cells 1 to 9, and cell 3 of pass 2 has diagonal 6 alone "
+                  "largest and pivots at or below zero",
+                  scenes.config_words(wave), words))
+
     # one pulse under each NOISE mantissa 1 << k
     rng = np.random.default_rng(114)
     wave = scenes.polyphase_wave(0.9)

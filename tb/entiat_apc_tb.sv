@@ -10,7 +10,7 @@ module entiat_apc_tb;
   localparam int MAX_BEATS = 128;
   localparam int CFG_WORDS = 10;
   localparam int RING = 64;
-  localparam int CASES = 47;
+  localparam int CASES = 48;
   localparam int CLASSES = CASES + 1;
   localparam int MAX_ERRORS = 20;
 
@@ -41,6 +41,7 @@ module entiat_apc_tb;
   localparam int NOISE_BITS = 16;
   localparam int NOISE_HALF0 = 30;
   localparam int TAP7 = 46;
+  localparam int DIAG_WALK = 47;
 
   localparam int EXPECT_NONE = -1;
   localparam int EXPECT_ZERO = -2;
@@ -298,6 +299,7 @@ module entiat_apc_tb;
       LEN1: return "len1";
       SATURATE: return "saturate";
       TAP7: return "tap7";
+      DIAG_WALK: return "diag_walk";
       default: begin
         if (index >= NOISE_BIT0 && index < NOISE_BIT0 + NOISE_BITS)
           return $sformatf("noise_bit%0d", index - NOISE_BIT0);
@@ -2025,6 +2027,13 @@ module entiat_apc_tb;
       job_case.push_back(TAP7);
     end
 
+    // largest entry on each diagonal in turn, on the beams and in the order of tap7
+    require_case(DIAG_WALK);
+    for (int lane = 1; lane < LANES; lane++) begin
+      job_lane.push_back(lane);
+      job_case.push_back(DIAG_WALK);
+    end
+
     // NOISE mantissa sweeps on beams 1 to 7, above the floor and at half of it
     for (int bit_index = 0; bit_index < 2 * NOISE_BITS; bit_index++) begin
       int index;
@@ -2041,6 +2050,7 @@ module entiat_apc_tb;
       for (int lane = 1; lane < LANES; lane++)
         add_new_job(job_lane, job_case, lane, length_case(bit_index));
     add_new_job(job_lane, job_case, 0, TAP7);
+    add_new_job(job_lane, job_case, 0, DIAG_WALK);
     for (int bit_index = 0; bit_index < NOISE_BITS - 1; bit_index++)
       add_new_job(job_lane, job_case, 0, length_case(bit_index));
 
