@@ -18,18 +18,22 @@ The lane model uses two functions of this module:
 ``initial_matrix`` and ``shift_in`` follow the builder's copy in the matrix store.
 """
 
-from apc_numerics import CF_MAG, CF_ZERO, PF_ZERO, cf_normalize, sample_unpack, sign_extend
+from apc_numerics import CF_MAG, CF_ZERO, PF_MANT, PF_ZERO, cf_normalize, sample_unpack, sign_extend
 
 TAPS = 8
 LAST = TAPS - 1
 
+# a power term M_k * W is below 2^10 * 2^31
+TERM_BITS = PF_MANT + 31
+
 # sigma^2 joins entry (7,7) with its mantissa moved up to the products' top bits
-SIGMA_SHIFT = 22
+SIGMA_SHIFT = TERM_BITS - CF_MAG
 
 # one LSB of the waveform products, a sample LSB squared
 NOISE_FLOOR = (1 << (CF_MAG - 1), 0, -(CF_MAG - 1))
 
-ACCUMULATOR_BITS = 46
+# nine terms below 2^TERM_BITS, and a sign
+ACCUMULATOR_BITS = TERM_BITS + 5
 
 
 def samples(wave):

@@ -61,7 +61,7 @@ def row_powers(rows):
 
 
 def conjugate(entry):
-    # keep Q = 2^19 from the conjugate of -2^19 unnormalized, as the store does
+    # keep Q = 2^CF_MAG from the conjugate of -2^CF_MAG unnormalized, as the store does
     real, imag, exponent = entry
     return (real, -imag, exponent)
 

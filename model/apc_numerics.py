@@ -1,6 +1,14 @@
 """Entiat-APC number formats"""
 
-CF_MANT = 20
+import os
+
+# APC_CF_MANT overrides the mantissa for error runs only. The RTL, the
+# testbench and the committed cases are built for 20 bits.
+CF_MANT = int(os.environ.get("APC_CF_MANT", "20"))
+CF_EXP_BITS = 8
+if CF_MANT < 18 or 2 * CF_MANT + CF_EXP_BITS > 64:
+    raise ValueError("no %d-bit mantissa: 18 bits is the least, and two mantissas and the exponent"
+                     " must fit the 64-bit store word" % CF_MANT)
 CF_EXP_MIN = -128
 CF_EXP_MAX = 127
 CF_MAG = CF_MANT - 1
@@ -56,13 +64,14 @@ def cf_value(entry):
 def cf_pack(entry):
     real, imag, exponent = entry
     mask = (1 << CF_MANT) - 1
-    return ((exponent & 0xFF) << 40) | ((imag & mask) << 20) | (real & mask)
+    exponent_mask = (1 << CF_EXP_BITS) - 1
+    return ((exponent & exponent_mask) << (2 * CF_MANT)) | ((imag & mask) << CF_MANT) | (real & mask)
 
 
 def cf_unpack(word):
     real = sign_extend(word, CF_MANT)
-    imag = sign_extend(word >> 20, CF_MANT)
-    exponent = sign_extend(word >> 40, 8)
+    imag = sign_extend(word >> CF_MANT, CF_MANT)
+    exponent = sign_extend(word >> (2 * CF_MANT), CF_EXP_BITS)
     return (real, imag, exponent)
 
 

@@ -1,9 +1,11 @@
 """Power rows and result beats"""
 
-from apc_numerics import (CF_MAG, CF_ZERO, PF_EXP_MIN, PF_MANT, PF_ZERO,
+from apc_numerics import (CF_MAG, CF_MANT, CF_ZERO, PF_EXP_MIN, PF_MANT, PF_ZERO,
                           bitlen, pf_normalize, sign_extend)
 
-POWER_TRUNC = 8
+# the power unit squares the upper 12 bits of each mantissa
+POWER_KEEP_BITS = 12
+POWER_TRUNC = CF_MANT - POWER_KEEP_BITS
 ROW_EXP_MIN = -128
 ROW_EXP_MAX = 127
 ROW_SHIFT_MAX = 15

@@ -21,7 +21,8 @@ solve_cell(matrix, rho, wave, samples)
 
    * ``entries``: the 36 normalized cfloat entries of ``C(l)``, lower triangle
      in row-major order, ``(0,0), (1,0), (1,1), (2,0), ..., (7,7)``. An
-     imaginary mantissa may be ``2^19``, the exact conjugate of ``-2^19``.
+     imaginary mantissa may be ``2^CF_MAG`` (``2^19`` at 20 bits), the exact
+     conjugate of ``-2^CF_MAG``.
      ``entry_index(i, j)`` gives the position of ``(i, j)`` for ``i >= j``.
    * ``offset``: the exponent that the store subtracted from every entry,
      which is the largest exponent of the builder's copy.
@@ -44,6 +45,9 @@ solve_cell_detail(...)
 
 ``ACC_WIDTH`` is the accumulator width. The three functions above take it as
 ``width``, so that the error run can try others.
+
+Every width below follows from ``CF_MANT`` in ``apc_numerics``. At 20 bits
+they are the widths of the RTL.
 """
 
 try:
@@ -58,15 +62,22 @@ CF_MAG = numerics.CF_MAG
 CF_EXP_MIN = numerics.CF_EXP_MIN
 CF_EXP_MAX = numerics.CF_EXP_MAX
 
-ACC_WIDTH = 58
+CF_MANT = numerics.CF_MANT
 SIZE = 8
-RECIP_NUMERATOR_BITS = 37
 
 # An aligned input keeps width - INPUT_HEADROOM magnitude bits. A product has
-# at most 40 and an addend at most 20, which sets the longest left shifts.
+# at most 2 * CF_MANT and an addend at most CF_MANT, which sets the longest
+# left shifts.
 INPUT_HEADROOM = 4
-PRODUCT_BITS = 40
-ADDEND_BITS = 20
+PRODUCT_BITS = 2 * CF_MANT
+ADDEND_BITS = CF_MANT
+
+# Grow the accumulator with the mantissa, one bit for one bit. That keeps the
+# accumulator LSB as far below a result's LSB as the 58 bits chosen for 20.
+ACC_WIDTH = CF_MANT + 38
+
+# quotient in (2^(CF_MAG - 1), 2^CF_MAG] for a normalized pivot
+RECIP_NUMERATOR_BITS = 2 * CF_MAG - 1
 
 # The accumulator LSB sits this many bits below the bound of the partial sums.
 FRACTION_BELOW_WIDTH = 8
@@ -87,7 +98,7 @@ def handoff(entries, noise):
     """Normalize a cell's lower-triangle entries to their largest exponent, as the store does.
 
     Entry ``(i, j)`` is the exact conjugate ``(I, -Q, E)`` of the builder's
-    ``(j, i)``, without renormalization, so ``Q`` can reach ``2^19``.
+    ``(j, i)``, without renormalization, so ``Q`` can reach ``2^CF_MAG``.
     """
     live = [entry for entry in entries if entry[0] != 0 or entry[1] != 0]
     if not live:
@@ -192,7 +203,7 @@ def real_part(entry):
 
 
 def reciprocal(pivot):
-    """1/D from floor(2^37 / mantissa); returns (R, zero_pivot)."""
+    """1/D from floor(2^RECIP_NUMERATOR_BITS / mantissa); returns (R, zero_pivot)."""
     mantissa, _, exponent = pivot
     if mantissa <= 0:
         return ((1 << CF_MAG) - 1, 0, CF_EXP_MAX), True
@@ -208,7 +219,8 @@ def fraction_bits(width):
 
 
 def factor_exp(diag_exp, i, j, width):
-    return max(diag_exp[i], diag_exp[j]) + 20 - fraction_bits(width)
+    # each part stays below 2 max(C_ii, C_jj) < 2^(e + CF_MAG + 1)
+    return max(diag_exp[i], diag_exp[j]) + CF_MAG + 1 - fraction_bits(width)
 
 
 def substitution_exp(diag_exp, noise_exp, j, width):
@@ -270,10 +282,11 @@ def solve_cell_detail(matrix, rho, wave, samples, width=ACC_WIDTH):
     n = SIZE
     diag_exp = [entries[entry_index(j, j)][2] for j in range(n)]
     noise_exp = noise_exponent(noise, offset)
-    # the store normalizes the samples and s_0 at hand-off; both stay exact
-    s = [(wave[k][0], wave[k][1], 0) for k in range(n)]
+    # The RTL takes s_1 to s_7 raw as (I, Q, 0). Normalizing them aligns to the
+    # same value at 20 bits, and above 23 bits keeps a 16-bit addend from
+    # needing a longer left shift than the aligner's addend limit allows.
+    s = [sample_cfloat(wave[k]) for k in range(n)]
     y = [sample_cfloat(samples[k]) for k in range(n)]
-    first_wave = sample_cfloat(wave[0])
 
     L = {}
     unscaled = {}
@@ -313,7 +326,7 @@ def solve_cell_detail(matrix, rho, wave, samples, width=ACC_WIDTH):
             L[i, j] = single(unscaled[i, j], R[j])
 
     # forward substitutions
-    z = [first_wave]
+    z = [s[0]]
     u = [y[0]]
     for j in range(1, n):
         acc_exp = substitution_exp(diag_exp, noise_exp, j, width)

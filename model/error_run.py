@@ -8,7 +8,9 @@ import sys
 import numpy as np
 
 import apc_lane_model as lane
+import apc_numerics as numerics
 import apc_scenes as scenes
+import apc_solver_model as solver
 from apc_lane_model import run_pulse
 from apc_numerics import cf_value
 from apc_power_model import unpack_beat
@@ -20,10 +22,11 @@ LEVELS = list(range(0, 71, 10))
 # Count the cells, in either adaptive pass, that meet a pivot at or below zero.
 pivot_cells = []
 solve_cell_detail = lane.solve_cell_detail
+acc_width = solver.ACC_WIDTH
 
 
-def counted_solve(*args, **kwargs):
-    detail = solve_cell_detail(*args, **kwargs)
+def counted_solve(matrix, rho, wave, samples):
+    detail = solve_cell_detail(matrix, rho, wave, samples, acc_width)
     if detail["zero_pivots"]:
         pivot_cells.append(detail["zero_pivots"])
     return detail
@@ -119,13 +122,21 @@ def table(rows, stage):
 
 
 def main():
+    global acc_width
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--seeds", type=int, default=2, help="scenes at each level")
     parser.add_argument("--cells", type=int, default=128, help="cells a pulse, a multiple of 8 from 64")
     parser.add_argument("--stages", action="store_true", help="also print passes 0 and 1")
+    parser.add_argument("--width", type=int, help="solver accumulator width of the adaptive passes")
+    parser.add_argument("--levels", type=int, nargs="+", help="levels in dB, a subset of 0 to 70 in steps of 10")
     args = parser.parse_args()
     if args.cells % 8 or args.cells < 64:
         parser.error("--cells must be a multiple of 8 and at least 64")
+    if args.levels:
+        LEVELS[:] = [level for level in LEVELS if level in args.levels]
+    if args.width:
+        acc_width = args.width
+    print("cfloat mantissa %d bits, accumulator %d bits" % (numerics.CF_MANT, acc_width), file=sys.stderr)
 
     print("error run: %d scenes a level, %d cells a pulse" % (args.seeds, args.cells))
     rows = run(args.seeds, args.cells)
