@@ -92,6 +92,8 @@ A level is the echo's sample power over the noise power.
 The error at a cell is ``20 log10(|x - x_ref| / |x_ref|)``, and each column gives the worst cell: the point echo, the central eight cells of the core, and the weak echo.
 The noise column gives the worst error over cells more than eight cells from any echo, relative to the amplitude of a 0 dB echo.
 An error of 0 dB means that the model gave zero.
+You can set the mantissa of a run with ``APC_CF_MANT`` (for example ``APC_CF_MANT=24``), pick levels with ``--levels`` and the solver's accumulator with ``--width``.
+``model/pivot_probe.py`` sorts the cells that meet a zero pivot by cause. ``runs/numerics_study.rst`` records both at 18 to 26 bits.
 
 The figures below come from ``python3 model/error_run.py --stages``, which is 16 scenes of 128 cells with the unit-gain matched filter.
 The matched filter agrees with the reference to -101.6 dB or better at every level, since its sums are exact and only the normalization of each sum,

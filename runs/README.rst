@@ -90,3 +90,5 @@ that decided something.
 * ``top_signoff.rst``: the whole sign-off of run 23, SIGNOFF OPEN on the drop check alone.
 * ``top_clock.rst``: the clock arrivals of run 23 across the hierarchy, by partition and phase group.
 * ``scan_balance.rst``: lane run 14 and top run 27, 81 scan chains a lane, not taken because the top lost setup.
+* ``numerics_study.rst``: the value model's error run at mantissas of 18 to 26 bits, where its zero pivots at 70 dB
+  come from, and what removes them. It is a model run, not a run of the flow.
