@@ -143,3 +143,28 @@ and 19 of 20. The figures equal those of the second run, so ``runs/signoff.csv``
 The run's ``report.json`` is kept as ``signoff/reports/apc_lane.report.json``; the top's configuration names it as
 the lane's report, and a partial run of the top's levels check passes with it and fails on a copy whose GDS hash
 was altered.
+
+Fourth whole sign-off of run 13: SIGNOFF PASS
+=============================================
+
+The bench gained its final-pass stall, ``tap7`` on every lane and the ``NOISE`` length cases on every lane after the
+third run (``9c370fd``, ``fb4fd49``), so the lane was signed off again on them. Lane run 13 and top run 23 were rebuilt
+from the committed files at four threads after runs 14 and 27 and gave the same final DEFs and the same lane GDS
+(MD5 ``affca6d8330735343d6d461b90f03055``). The whole command then ran with ``--record`` on the files of
+``6a0790d``, with 12 cores, from 02:51 to 04:42 (111 minutes), with two model and bench studies on up to five
+cores beside it for the first hour::
+
+   PASS  lock, placement, size, design, structure, grid, equiv, parasitics, electrical, slack, corners, lvs,
+         crossings, macros, bench, coverage, routing, exceptions, constrained, clocks, sdc, drc, mutants, rtl,
+         gatesim, power, ir
+   figures: bench_pulse_cycles=2.437e+05 synth_cells=70867 cell_area_um2=12994 wire_length_um=6.5966e+05
+            power_mw=59.997 setup_slack_ns=0.027124 hold_slack_ns=0.013774 timed_endpoints=93862 exceptions=6
+   SIGNOFF PASS apc_lane: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+The bench's ten runs took 116 s in all. The mutant check caught 29 of 30 and passed, with two survivors named: the
+constant address bit of ``max_first``'s write and ``u_pack.in_ready`` stuck at 1 in control. Gate-level simulation
+passed 20 of 20 runs by 69 minutes from the start, and the toggle-counting power workload ended at 109 minutes.
+The figures equal those of the earlier runs. The ``diag_walk`` case joined the bench after this run (``0aeb38e``),
+so this report does not include it; the top's whole run does.
+
+The run's ``report.json`` replaces the kept ``signoff/reports/apc_lane.report.json``.
