@@ -137,7 +137,7 @@ Runs
        ``noise_half`` for bits 0 to 2 and 7 to 10 and ``noise_bit`` for the others. Beam 0 takes them after ``storm``.
        ``ERROR`` shows exactly the lanes whose case meets a zero pivot, and clears only where ones are written, also for half of the set bits.
      - R2, R3, S1
-     - 17 s
+     - 18 s
    * - twopulse
      - ``short_a`` then ``short_b`` on beam 0, the reverse on beam 1, and ``short_c`` then ``short_a`` on beam 2, each pair back to back.
      - R4
@@ -152,7 +152,7 @@ Runs
      - 1 s
 
 The times were measured on the RTL at about 10,000 ``clk`` cycles a second.
-The runs take about 100 s together, against the 40 s that the sign-off tool aims at, and ``workload`` alone needs about 490,000 cycles (48 s).
+The runs take about 100 s together (100.2 s in ``tb/run_bench.sh`` at ``0aeb38e``, three runs at a time), against the 40 s that the sign-off tool aims at, and ``workload`` alone needs about 490,000 cycles (48 s).
 The workload cannot be shorter without losing its figure, because ``pulse_cycles`` needs two back-to-back 1,024-cell pulses on every beam.
 The checks of the test modes add no measurable time. The one-beat ``NOISE`` cases on beams 1 to 7 run beside ``storm``,
 but the 16 that lane 0 takes after ``storm`` add about 67,000 cycles to ``cases``, and the final-pass stall and its pulses add about 23,000 to ``backpressure``.

@@ -67,6 +67,7 @@ run level RTL                                       stage              WNS     T
 14  lane  81 scan chains a lane, not taken          hold ECO, routed   +16.0   0         +14.1 n/a      12,703 um2 83,459 placed
 27  top   lane run 14, 81 chains a lane, not taken  hold ECO, routed   -229.1  -1,156.5  +11.7 n/a      8,115 um2  68,022 placed
 13  lane  run 13, fourth whole sign-off             sign-off           +27.1   0         +13.8 0 DRC    12,994 um2 70,867 synthesized
+23  top   run 23, second whole sign-off             sign-off           +0.2    0         +7.8  0 DRC    8,751 um2  21,983 synthesized
 === ===== ========================================= ================== ======= ========= ===== ======== ========== =========================
 
 Run 10 is at commit ``7bee871``. Lane run 11 is at ``0197adb``, top runs 11a and 11b at ``0945aa9`` and ``c9c67d5`` and top run 11 at ``af44c12``; lane run 12 has the RTL of ``5881068`` and the outline of ``9a286c2``; top run 12 is at ``9fd5c51`` and top run 13 at ``cb79d06``, both with lane run 12. Top runs 14 to 17 are at commits ``beb6c8d`` (14a), ``01f848a`` (14), ``01f848a`` with the

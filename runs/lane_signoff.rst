@@ -168,3 +168,17 @@ The figures equal those of the earlier runs. The ``diag_walk`` case joined the b
 so this report does not include it; the top's whole run does.
 
 The run's ``report.json`` replaces the kept ``signoff/reports/apc_lane.report.json``.
+
+Shift workload of run 13
+------------------------
+
+The shift workload's power and drop of lane run 13 ran with ``signoff run signoff/apc_lane_shift.toml --only
+power,ir`` on the files of ``db91116``, with 2 cores, beside the top's whole run (44 minutes)::
+
+   PASS  power        3 of 3 items passed: 5.999 mW on the run test=shift +period_ns=10, mode shift, corner TT
+   PASS  ir           drop/VDD: 0.017714 % (at most 0.5), 0.124 mV at clkbuf_7_11__f_clk (95.31, 6.75)
+                      drop/VSS: 0.016857 % (at most 0.5), 0.118 mV at u_sram2.u_ram (145.304, 21.888)
+   SIGNOFF PARTIAL apc_lane_shift (not signed off): 2 passed
+
+Run 12, with M5 straps at twice the pitch, read 0.062% at 5.96 mW. The report puts 2.99 mW under macros, where the
+configuration gives the six SRAMs 0.1 mW each; how it reaches that figure was not examined.

@@ -27,3 +27,29 @@ run 18's. Setup in func at SS passes by 0.2 ps, on ``elem_in[408]`` into the ele
 with seven survivors. The bench's runs took 118 s in all, against the lane run's 85 s, on a machine that also ran
 a testbench session. The shift workload's power and drop (``signoff/entiat_apc_shift.toml``) were not run again
 on run 23.
+
+Second whole sign-off of top run 23
+===================================
+
+After the lane's fourth whole run, top run 23 went through the whole command again with ``--record`` on the files of
+``31741e7``, which add the ``diag_walk`` case to the bench, with 10 cores, from 04:42 to 06:13 (91 minutes), beside
+the lane's shift workload run and a local CI run at low priority. Top run 23 had been rebuilt at four threads after
+run 27 with its final DEF unchanged (MD5 ``f0e3f17aa41e5ca4f1e79020cbd80322``)::
+
+   PASS  lock, size, structure, equiv, design, crossings, placement, bench, rtl, coverage, gatesim, parasitics,
+         electrical, slack, corners, power, grid, macros, mutants, lvs, exceptions, clocks, constrained, sdc,
+         routing, drc, levels, goals
+   OPEN  ir           0 of 2 items passed, 2326 s
+         fail drop/VDD: 3.1101 % (at most 1.9), 21.8 mV at u_lane6 (539.19, 131.943) [open: tool: ...]
+         fail drop/VSS: 2.7894 % (at most 1.9), 19.5 mV at u_lane0 (119.286, 297.513) [open: tool: ...]
+   PASS  drc          3 of 3 items passed, 5474 s
+         note: the deck ran on 766 of the die's 3828 windows; --seed draws others
+   figures: bench_pulse_cycles=2.437e+05 synth_cells=21983 cell_area_um2=8751.1 wire_length_um=2.435e+06
+            power_mw=519.14 setup_slack_ns=0.000226 hold_slack_ns=0.007795 timed_endpoints=55951
+   SIGNOFF OPEN entiat_apc (not signed off): 28 passed; open: ir
+
+The drop check's ``tool:`` row was tried again and reads as before. The levels check passed on the lane's report of
+its fourth whole run. The mutant check caught 28 of 30 and 17 of 20 in control: lane 7's ``max_first`` survivor of
+the first run is caught by ``diag_walk``, and the five survivors named are the ones that ``doc/verification.rst``
+discusses. Coverage reads 98.94% of lines and 98.84% of branches. The bench's runs took 141 s in all, on a machine
+that also ran the other two jobs. The figures equal the first run's, so ``runs/signoff.csv`` did not change.

@@ -13,12 +13,13 @@ It is built in ASAP7 for 1.0 GHz at SS (0.63 V, 100 C): eight hardened lanes wit
 The routed lane (run 13) is in `doc/images/apc_lane_routed.png`.*
 
 **State: not signed off.** The lane is signed off, the top is open on one check of the command.
-The lane (run 13) passed its whole sign-off on the files of `e130b52`: SIGNOFF PASS, all 27 checks, with power 60.0 mW and static drop 0.175% against its 0.5% share (`runs/lane_signoff.rst`). Its `report.json` is kept in `signoff/reports/`, where the top's levels check reads it.
-The top (run 23, with lane run 13) passed its first whole sign-off on run 23 at `5cf99b4` in every check but the static drop: SIGNOFF OPEN, 28 passed, with func setup +0.2 ps and hold +7.8 ps, DRC clean on 766 of 3,828 windows, LVS, gate-level simulation and the levels check (`runs/top_signoff.rst`). The drop check reads 3.11% against 1.9% because it feeds each lane's whole current in at one node at the lane's centre; that row stays open with a reason that starts with `tool:`, and the own spread check (`make top-ir-spread`) stands in and passes at 0.865%.
-Both levels were rebuilt from the committed files on a new machine with the same final DEFs, and the GDS of each level now carries no dates, so a rebuild gives it byte for byte.
-After both whole runs, the testbench gained checks for the mutants that survived (`9c370fd`): in CI the lane's check now catches 29 of 30 and the top's 27 of 30, and four of the other survivors are shown in `doc/verification.rst` to change no port. The bench's gate-level runs have not been made with those checks; the levels check, which compares GDS and RTL, still passes with the lane's kept report.
+The lane (run 13) passed its fourth whole sign-off on the files of `6a0790d`, with the bench of `fb4fd49`: SIGNOFF PASS, all 27 checks, mutants 29 of 30, power 60.0 mW and static drop 0.175% against its 0.5% share (`runs/lane_signoff.rst`). Its `report.json` is kept in `signoff/reports/`, where the top's levels check reads it.
+The top (run 23, with lane run 13) passed its second whole sign-off on the files of `31741e7` in every check but the static drop: SIGNOFF OPEN, 28 passed, with func setup +0.2 ps and hold +7.8 ps, DRC clean on 766 of 3,828 windows, LVS, gate-level simulation and the levels check, which reads the lane's kept report (`runs/top_signoff.rst`). The drop check, tried again, reads 3.11% against 1.9% because it feeds each lane's whole current in at one node at the lane's centre; that row stays open with a reason that starts with `tool:`, and the own spread check (`make top-ir-spread`) stands in and passes at 0.865%.
+After the lane's run the bench gained the `diag_walk` case on every lane (`0aeb38e`), which catches the matrix store mutant that had survived in lane 7, both made by hand and in the top's second whole run; the lane's kept report predates that case.
+Lane run 14 and top run 27 tried 81 scan chains a lane, which balance the chains at 4.4%, but the top's result merge arbiter then missed setup by 229.1 ps after the ECO, so the design keeps 80 chains (`runs/scan_balance.rst`).
+A model study (`runs/numerics_study.rst`) found that 24-bit matrix entries, the longest the specification allows, clear every failed pivot at 60 dB, but not at 70 dB, where the entries' truncation leaves indefinite matrices; the RTL keeps 20 bits.
 The own targets still missed are the scan chain balance (5.5% against 5%), the core clock skew across the hierarchy (214.1 ps) and the top's hold-buffer share (19.21%); runs 25 and 26 traced the last two and were not taken (`runs/top_hold.rst`, `runs/top_clock.rst`).
-A local run of `.ci/run` passed on `9c370fd` in 22.5 minutes on a clean clone. The commits after it change this README, the records and the pending list, and move the bench's wait for the first result beat before a stall into one task; after that change the bench's ten runs passed, and so did the top's bench check (90 s), but CI and the mutant checks were not run again.
+A local run of `.ci/run` passed on `db91116` on a clean clone, in 41 minutes at low priority beside the top's whole run. The commits after it change this README, the records, the verification document and the pending list.
 Each figure below names its run; `runs/README.rst` gives the commit of every run.
 
 ## Targets and results
@@ -29,9 +30,9 @@ Each figure below names its run; `runs/README.rst` gives the commit of every run
 | placed timing | within about 5% of the period at SS | top: -297.7 ps after detailed placement, +115.5 ps after the placed setup repair, ideal clocks | top run 23 (runs 20 to 23 alike) |
 | flat timing | every mode at SS and FF across the hierarchy | 12 of 12 met: func setup +9.2 ps at SS, hold +12.9 ps at FF, on 268,771 endpoints (`make flat-timing`) | top run 23 with lane run 13 |
 | pulse interval | at most 285,714 cycles (3.5 kHz) | 243,702 cycles (`FIGURE pulse_cycles`, 2 MACs), on the RTL and on the lane's final netlist | lane run 13, second whole sign-off |
-| testbench | every run passes | 10 of 10 runs pass at both levels on the RTL; on the synthesized and final netlists of each level from three random starts and all ones (20 of 20 at each level) | CI of `9c370fd`; netlists in the whole runs of lane run 13 and top run 23, on the bench before `9c370fd` |
-| mutants | 26 of 30, and 14 of 20 in control | lane 29 of 30 and 19 of 20; top 27 of 30 and 17 of 20; both in CI. Of the 8 survivors, 5 are shown to change no port and 3 have no test (open) | CI of `9c370fd` (the whole runs read 28 and 26 of 30 on the earlier bench) |
-| coverage | 90% of lines and branches | lane 99.42% of lines, 99.29% of branches; top 98.85% of lines, 98.75% of branches; both in CI | lane run 13, top run 18 |
+| testbench | every run passes | 10 of 10 runs pass at both levels on the RTL; on the synthesized and final netlists of each level from three random starts and all ones (20 of 20 at each level) | lane: fourth whole run of lane run 13 (bench of `fb4fd49`); top: second whole run of top run 23 (`31741e7`) |
+| mutants | 26 of 30, and 14 of 20 in control | lane 29 of 30 and 19 of 20 (fourth whole run, before `diag_walk`, and CI of `db91116`); top 28 of 30 and 17 of 20 (second whole run, and CI of `db91116`). Of the 7 survivors, 5 are argued to change no port and 2 have no test (open) | lane run 13, top run 23 |
+| coverage | 90% of lines and branches | lane 99.42% of lines, 99.29% of branches; top 98.94% of lines, 98.84% of branches; both in CI | lane run 13 (fourth whole run), top run 23 (second whole run) |
 | lane size | 24,000 cells planned; limit 48,000, synthesized at most 72,000 | 70,867 cells, 15,325 registers; 86,097 placed, 12,994 um2 of cells and 4,213 um2 of SRAM | run 13 |
 | top size | 12,000 cells planned; limit 24,000, synthesized at most 36,000 | 21,983 cells (lanes as blocks, sign-off's count); 75,580 placed, 8,751 um2 of cells | run 23 |
 | lane utilization | 53% | 52.99% at the outline, 54.29% placed, 57.30% routed | run 13 |
@@ -39,9 +40,9 @@ Each figure below names its run; `runs/README.rst` gives the commit of every run
 | SLVT cells | at most 35% | lane 10.2%, top 4.5% of its own cells (9.7% of the whole design) | runs 13 and 23 |
 | hold buffers | under 8% of cell area | lane 4.76% (run 12); top 19.21% (20,049 buffers), open; the kit's delay cells gave 10.73% but setup -7.9 ps (run 24), hold repair on the routed layout alone 20,339 buffers (run 25), none taken (`runs/top_hold.rst`) | runs 12, 23, 24 and 25 |
 | core clock skew | within 100 ps at each level, across the hierarchy and within each shift phase; phase windows apart | lane 88.7 ps (run 12); across the hierarchy 214.1 ps and 183.0 to 212.3 ps within each phase, open, each the latest late against the earliest early arrival; the spread of the late arrivals alone is 100.5 ps for the core clock and 60.5 to 76.8 ps within the phases; port skew within 50 ps in the sign-off; the four phase windows do not overlap (`runs/top_clock.rst`) | runs 12 and 23 |
-| scan chains | at most 250 flops, within 5%, one partition and one phase | lane 80 chains of 191 to 192, top 46 of 182 to 185: 5.5% spread, open | runs 13 and 23 |
+| scan chains | at most 250 flops, within 5%, one partition and one phase | lane 80 chains of 191 to 192, top 46 of 182 to 185: 5.5% spread, open; 81 chains a lane gave 4.4% but cost the top 229.1 ps of setup (`runs/scan_balance.rst`) | runs 13 and 23; runs 14 and 27 |
 | routing | lane M6, top M7, power on M8 and M9 | both routed with no router violation; the top's routing and LVS checks pass; the top's DRC passes on run 23 (766 of 3,828 windows) | runs 13 and 23 |
-| static IR drop | 0.5% lane, 1.9% top, at the workload's power; shift workload with the SRAMs at 0.1 mW too | lane: 0.175% on VDD and 0.163% on VSS at 60.0 mW (run 13). Top: the command reads 3.11% with each lane's current at one node (tool row, read again on run 23 from `2c6ef1c`); spread over each lane's outline 0.865% on VDD and 0.863% on VSS at 519.1 mW (`make top-ir-spread` at `e9a64e2`). Shift workload: top 0.885% at 88.9 mW, lane 0.062% at 5.96 mW (runs 18 and 12; not repeated on runs 13 and 23) | lane run 13, top run 23 |
+| static IR drop | 0.5% lane, 1.9% top, at the workload's power; shift workload with the SRAMs at 0.1 mW too | lane: 0.175% on VDD and 0.163% on VSS at 60.0 mW (run 13). Top: the command reads 3.11% with each lane's current at one node (tool row, read again on run 23 from `2c6ef1c`); spread over each lane's outline 0.865% on VDD and 0.863% on VSS at 519.1 mW (`make top-ir-spread` at `e9a64e2`). Shift workload: lane 0.018% at 6.00 mW (run 13, `db91116`); top 0.885% at 88.9 mW (run 18; not repeated on run 23) | lane run 13, top run 23 |
 
 ## RTL freeze
 
@@ -49,7 +50,7 @@ The RTL is frozen at commit `fcebfdd`, the last change of the RTL, which dropped
 At freeze the lane synthesizes to 70,867 cells with 15,325 registers and six 256 x 64 SRAMs (12,908 um2 of cells and 4,213 um2 of SRAM routed, run 12),
 the top to 21,954 cells with 8,479 registers with the lanes as blocks, on the lane outline of 197.964 x 155.520 um and the top outline of 867.888 x 434.160 um.
 From here on a change of the RTL needs a reason from a report, a review or a failing test, stated in its commit.
-The known reason that may call for one is the word length of the matrix entries at 60 and 70 dB (`numerics_60db` in `signoff/pending`).
+The known reason that may call for one is the word length of the matrix entries at 60 and 70 dB (`numerics_60db` in `signoff/pending`), for which `runs/numerics_study.rst` gives the model's figures at 18 to 26 bits.
 
 ## What is closed and what is open
 
@@ -73,9 +74,9 @@ Open, each with its figure in `signoff/pending` and its cause in `runs/`:
 * Scan chains spread 5.5% against 5%, since phase 3's 2,191 top registers fit no whole number of chains within 5% of the lanes' 191 and 192; 81 chains a lane (lane run 14, top run 27) gave 189 to 190 and 4.4%, but the new pins moved the top's placement, and its result merge arbiter missed setup by 229.1 ps after the ECO, so 80 chains stay (`runs/scan_balance.rst`).
 * Core clock skew across the hierarchy is 214.1 ps and within each shift phase 183.0 to 212.3 ps, against 100 ps (run 23), each taken as the latest late against the earliest early arrival, with no credit for the clock path that two pins share. A pin's late arrival lies 107 to 133 ps after its own early one, from the 5% derates on a path of about 700 ps; the spread of the late arrivals alone is 100.5 ps. Lanes 0 and 4 (phase group 0) come 18 to 48 ps after the other lanes by their mean early arrivals, from two buffers that the tree builder put ahead of their group mux; run 26 moved that mux one buffer nearer the port and cut the skew to 194.3 ps and the late spread to 80.2 ps, at 4.4 ps of setup, and was not taken (`runs/top_clock.rst`).
 * Hold buffers take 19.21% of the top's cell area against 8% (run 23): 11,589 from the clock tree's repair, whose worst endpoints were the element bus's first stage, and 8,460 from the ECO's three rounds. Run 24 let hold repair take the kit's delay cells: 10.73%, but setup -7.9 ps after the ECO. Run 25 left all hold repair to the routed layout and needed 20,339 buffers, the same count, so the need is real and not the placement's estimate. Before repair, the element bus inputs carry 60% of the missing hold in func (-131 ps a bit on average): the port delay counts from a reference register on another phase group's tree, so the two clock paths share only the port. Neither run was taken (`runs/top_hold.rst`).
-* At 60 and 70 dB above the noise, 20-bit matrix entries leave some covariance matrices indefinite (45 and 60 failed pivots in 512 cells of the error run).
-* The bench's runs take 97 and 118 s together in the two function checks of CI of `9c370fd`, which share the machine with the layout checks, (85 s in the lane's whole sign-off before the new checks), above the 40 s that the command advises, because the workload needs two 1,024-cell pulses a beam.
-* Three mutant survivors have no test that kills them: a write address bit of the matrix store's `max_first` (caught only from some power-up states, by the reference model), `normal_keep[24]` stuck at 1 (changed nothing in 2,000 random pulses of the model), and, at the top, `left > right` stuck at 1 in lane 7's `max_first`, which the new `tap7` case kills when made by hand in lane 0 but not as the command made it in lane 7; why was not traced. Five more (the packer's slot write, the sequencer's `last_flag`, the SRAM wrapper's `read_pending`, `s3_sel` and the `settle` reset) are argued from the RTL to change no port, without a proof (`doc/verification.rst`).
+* At 60 and 70 dB above the noise, 20-bit matrix entries leave some covariance matrices indefinite (45 and 60 failed pivots in 512 cells of the error run). In the model, 24-bit entries meet no failed pivot at 60 dB in 4,096 cells but still fail 84 of 4,096 cells at 70 dB, where truncating the entries leaves indefinite matrices; 26 bits, or 24 bits rounded to nearest (3 of 16,384 cells), would remove nearly all of them (`runs/numerics_study.rst`). No RTL was built at another width.
+* The bench's runs take 116 s together in the lane's fourth whole sign-off and 141 s in the top's, above the 40 s that the command advises, because the workload needs two 1,024-cell pulses a beam.
+* Two mutant survivors have no test that kills them: a write address bit of the matrix store's `max_first` (caught only from some power-up states, by the reference model) and `normal_keep[24]` stuck at 1 (changed nothing in 2,000 random pulses of the model). Five more (the packer's slot write, the sequencer's `last_flag`, the SRAM wrapper's `read_pending`, `s3_sel` and the `settle` reset) are argued from the RTL to change no port, without a proof (`doc/verification.rst`). Lane 7's `max_first` survivor is killed by `diag_walk`.
 * The reset assertion at `beam_ready`, `result_valid` and `reg_ack` passes the synchronizers' asynchronous set pins, where the sign-off's timer finds no path from the reset ports, so func mode does not bound it.
 * The multicycle paths to the scan outputs in func mode rest on the interface's rule that the tester reads `scan_out` only in shift; no bench assertion can check that, since the bench never reads `scan_out`.
 
