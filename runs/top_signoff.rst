@@ -53,3 +53,18 @@ its fourth whole run. The mutant check caught 28 of 30 and 17 of 20 in control: 
 the first run is caught by ``diag_walk``, and the five survivors named are the ones that ``doc/verification.rst``
 discusses. Coverage reads 98.94% of lines and 98.84% of branches. The bench's runs took 141 s in all, on a machine
 that also ran the other two jobs. The figures equal the first run's, so ``runs/signoff.csv`` did not change.
+
+Shift workload of run 23
+------------------------
+
+The shift workload's power and drop of top run 23 ran with ``signoff run signoff/entiat_apc_shift.toml --only
+power,ir`` on the files of ``7af3297``, with 2 cores, beside a local CI run (21 minutes)::
+
+   PASS  power        total 82.64 mW on the run test=shift, mode shift, corner TT
+   PASS  ir           drop/VDD: 0.615 % (at most 1.9), 4.31 mV at hold49031 (863.055, 405.27)
+                      drop/VSS: 0.62743 % (at most 1.9), 4.39 mV at clkbuf_leaf_133__2484_ (21.384, 426.6)
+   SIGNOFF PARTIAL entiat_apc_shift (not signed off): 2 passed
+
+Run 18 read 0.885% at 88.9 mW. The drop check feeds each lane's current in at one node here too, as in the
+functional workload, but at about 6 mW a lane the figure stays under the top's share; the spread check was not run
+on the shift workload.

@@ -19,7 +19,7 @@ After the lane's run the bench gained the `diag_walk` case on every lane (`0aeb3
 Lane run 14 and top run 27 tried 81 scan chains a lane, which balance the chains at 4.4%, but the top's result merge arbiter then missed setup by 229.1 ps after the ECO, so the design keeps 80 chains (`runs/scan_balance.rst`).
 A model study (`runs/numerics_study.rst`) found that 24-bit matrix entries, the longest the specification allows, clear every failed pivot at 60 dB, but not at 70 dB, where the entries' truncation leaves indefinite matrices; the RTL keeps 20 bits.
 The own targets still missed are the scan chain balance (5.5% against 5%), the core clock skew across the hierarchy (214.1 ps) and the top's hold-buffer share (19.21%); runs 25 and 26 traced the last two and were not taken (`runs/top_hold.rst`, `runs/top_clock.rst`).
-A local run of `.ci/run` passed on `db91116` on a clean clone, in 41 minutes at low priority beside the top's whole run. The commits after it change this README, the records, the verification document and the pending list.
+A local run of `.ci/run` passed on `7af3297` on a clean clone in 22.5 minutes, with the top's shift workload run beside it; an earlier one passed on `db91116`. The commit after it changes this README, a record and the pending list's text.
 Each figure below names its run; `runs/README.rst` gives the commit of every run.
 
 ## Targets and results
@@ -42,7 +42,7 @@ Each figure below names its run; `runs/README.rst` gives the commit of every run
 | core clock skew | within 100 ps at each level, across the hierarchy and within each shift phase; phase windows apart | lane 88.7 ps (run 12); across the hierarchy 214.1 ps and 183.0 to 212.3 ps within each phase, open, each the latest late against the earliest early arrival; the spread of the late arrivals alone is 100.5 ps for the core clock and 60.5 to 76.8 ps within the phases; port skew within 50 ps in the sign-off; the four phase windows do not overlap (`runs/top_clock.rst`) | runs 12 and 23 |
 | scan chains | at most 250 flops, within 5%, one partition and one phase | lane 80 chains of 191 to 192, top 46 of 182 to 185: 5.5% spread, open; 81 chains a lane gave 4.4% but cost the top 229.1 ps of setup (`runs/scan_balance.rst`) | runs 13 and 23; runs 14 and 27 |
 | routing | lane M6, top M7, power on M8 and M9 | both routed with no router violation; the top's routing and LVS checks pass; the top's DRC passes on run 23 (766 of 3,828 windows) | runs 13 and 23 |
-| static IR drop | 0.5% lane, 1.9% top, at the workload's power; shift workload with the SRAMs at 0.1 mW too | lane: 0.175% on VDD and 0.163% on VSS at 60.0 mW (run 13). Top: the command reads 3.11% with each lane's current at one node (tool row, read again on run 23 from `2c6ef1c`); spread over each lane's outline 0.865% on VDD and 0.863% on VSS at 519.1 mW (`make top-ir-spread` at `e9a64e2`). Shift workload: lane 0.018% at 6.00 mW (run 13, `db91116`); top 0.885% at 88.9 mW (run 18; not repeated on run 23) | lane run 13, top run 23 |
+| static IR drop | 0.5% lane, 1.9% top, at the workload's power; shift workload with the SRAMs at 0.1 mW too | lane: 0.175% on VDD and 0.163% on VSS at 60.0 mW (run 13). Top: the command reads 3.11% with each lane's current at one node (tool row, read again on run 23 from `2c6ef1c`); spread over each lane's outline 0.865% on VDD and 0.863% on VSS at 519.1 mW (`make top-ir-spread` at `e9a64e2`). Shift workload: lane 0.018% at 6.00 mW (run 13, `db91116`); top 0.627% at 82.64 mW (run 23, `7af3297`) | lane run 13, top run 23 |
 
 ## RTL freeze
 
