@@ -44,15 +44,15 @@ detailed placement that path crossed 70 buffers and about ten gates in 2,020 ps.
 stood at (638.5, 416.1) um in the north strip, the arbiter's ``last_served`` registers at about (756, 218) um in the
 row channel and its ``source_grant`` registers at (851, 296) um, beside the result pins.
 
-One more scan pin pair moves every signal pin along the lane's outer edge, since the pin placer spreads them evenly,
-and eight more pairs move the top's south pins. The lanes' result pins, and with them the merge's slots and arbiter,
-came out in other places, and the top's global placement left the arbiter's loop far longer than in run 23. No
-single setting of run 27 was found that causes it, and no further run was made.
+The only changes were the two more scan pins of the lane and the sixteen more of the top, so the likely cause is
+that the pin placer then put the lanes' and the top's pins in other places, and the top's global placement with
+them. This was not checked: run 23's placement had been overwritten by run 27 in the same build folder, and no pin
+or cell positions of the two runs were compared. No further run was made.
 
 Decision
 --------
 
-The design keeps 80 chains a lane, and the chain spread stays open at 5.5%. Taking 81 chains needs the result merge's
-arbiter held near the result pins first, for instance by a region for ``u_result_merge.u_out`` as the element bus has,
-and then a new top run. Run 27's top was not routed through the sign-off command, and its hold-buffer share and clock
+The design keeps 80 chains a lane, and the chain spread stays open at 5.5%. A next attempt with 81 chains could first hold the
+result merge's arbiter near the result pins, for instance by a region for ``u_result_merge.u_out`` like the element
+bus's, which was not tried. Run 27's top was not routed through the sign-off command, and its hold-buffer share and clock
 skew were not measured.

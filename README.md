@@ -31,7 +31,7 @@ Each figure below names its run; `runs/README.rst` gives the commit of every run
 | flat timing | every mode at SS and FF across the hierarchy | 12 of 12 met: func setup +9.2 ps at SS, hold +12.9 ps at FF, on 268,771 endpoints (`make flat-timing`) | top run 23 with lane run 13 |
 | pulse interval | at most 285,714 cycles (3.5 kHz) | 243,702 cycles (`FIGURE pulse_cycles`, 2 MACs), on the RTL and on the lane's final netlist | lane run 13, second whole sign-off |
 | testbench | every run passes | 10 of 10 runs pass at both levels on the RTL; on the synthesized and final netlists of each level from three random starts and all ones (20 of 20 at each level) | lane: fourth whole run of lane run 13 (bench of `fb4fd49`); top: second whole run of top run 23 (`31741e7`) |
-| mutants | 26 of 30, and 14 of 20 in control | lane 29 of 30 and 19 of 20 (fourth whole run, before `diag_walk`, and CI of `db91116`); top 28 of 30 and 17 of 20 (second whole run, and CI of `db91116`). Of the 7 survivors, 5 are argued to change no port and 2 have no test (open) | lane run 13, top run 23 |
+| mutants | 26 of 30, and 14 of 20 in control | lane 29 of 30 and 19 of 20 (fourth whole run, before `diag_walk`, and CI of `7af3297`); top 28 of 30 and 17 of 20 (second whole run, and CI of `7af3297`). Of the 7 survivors, 5 are argued to change no port and 2 have no test (open) | lane run 13, top run 23 |
 | coverage | 90% of lines and branches | lane 99.42% of lines, 99.29% of branches; top 98.94% of lines, 98.84% of branches; both in CI | lane run 13 (fourth whole run), top run 23 (second whole run) |
 | lane size | 24,000 cells planned; limit 48,000, synthesized at most 72,000 | 70,867 cells, 15,325 registers; 86,097 placed, 12,994 um2 of cells and 4,213 um2 of SRAM | run 13 |
 | top size | 12,000 cells planned; limit 24,000, synthesized at most 36,000 | 21,983 cells (lanes as blocks, sign-off's count); 75,580 placed, 8,751 um2 of cells | run 23 |
@@ -70,8 +70,8 @@ the top's whole sign-off on run 23, in which every check passes but the static d
 
 Open, each with its figure in `signoff/pending` and its cause in `runs/`:
 
-* The top's static drop as the command reads it, 3.09% against 1.9%: it feeds each lane's whole current in at one node at the lane's centre. This stays open as a row whose reason starts with `tool:`; the own check `make top-ir-spread`, which spreads each lane's power over 8 x 8 tiles of its outline, stands in and reads 0.865% (run 23). Its tiles share a lane's power evenly, not by the lane's own power map.
-* Scan chains spread 5.5% against 5%, since phase 3's 2,191 top registers fit no whole number of chains within 5% of the lanes' 191 and 192; 81 chains a lane (lane run 14, top run 27) gave 189 to 190 and 4.4%, but the new pins moved the top's placement, and its result merge arbiter missed setup by 229.1 ps after the ECO, so 80 chains stay (`runs/scan_balance.rst`).
+* The top's static drop as the command reads it, 3.11% on VDD and 2.79% on VSS against 1.9% (second whole run): it feeds each lane's whole current in at one node at the lane's centre. This stays open as a row whose reason starts with `tool:`; the own check `make top-ir-spread`, which spreads each lane's power over 8 x 8 tiles of its outline, stands in and reads 0.865% (run 23). Its tiles share a lane's power evenly, not by the lane's own power map.
+* Scan chains spread 5.5% against 5%, since phase 3's 2,191 top registers fit no whole number of chains within 5% of the lanes' 191 and 192; 81 chains a lane (lane run 14, top run 27) gave 189 to 190 and 4.4%, but the top's placement changed with the new pins (not compared cell by cell), and its result merge arbiter missed setup by 229.1 ps after the ECO, so 80 chains stay (`runs/scan_balance.rst`).
 * Core clock skew across the hierarchy is 214.1 ps and within each shift phase 183.0 to 212.3 ps, against 100 ps (run 23), each taken as the latest late against the earliest early arrival, with no credit for the clock path that two pins share. A pin's late arrival lies 107 to 133 ps after its own early one, from the 5% derates on a path of about 700 ps; the spread of the late arrivals alone is 100.5 ps. Lanes 0 and 4 (phase group 0) come 18 to 48 ps after the other lanes by their mean early arrivals, from two buffers that the tree builder put ahead of their group mux; run 26 moved that mux one buffer nearer the port and cut the skew to 194.3 ps and the late spread to 80.2 ps, at 4.4 ps of setup, and was not taken (`runs/top_clock.rst`).
 * Hold buffers take 19.21% of the top's cell area against 8% (run 23): 11,589 from the clock tree's repair, whose worst endpoints were the element bus's first stage, and 8,460 from the ECO's three rounds. Run 24 let hold repair take the kit's delay cells: 10.73%, but setup -7.9 ps after the ECO. Run 25 left all hold repair to the routed layout and needed 20,339 buffers, the same count, so the need is real and not the placement's estimate. Before repair, the element bus inputs carry 60% of the missing hold in func (-131 ps a bit on average): the port delay counts from a reference register on another phase group's tree, so the two clock paths share only the port. Neither run was taken (`runs/top_hold.rst`).
 * At 60 and 70 dB above the noise, 20-bit matrix entries leave some covariance matrices indefinite (45 and 60 failed pivots in 512 cells of the error run). In the model, 24-bit entries meet no failed pivot at 60 dB in 4,096 cells but still fail 84 of 4,096 cells at 70 dB, where truncating the entries leaves indefinite matrices; 26 bits, or 24 bits rounded to nearest (3 of 16,384 cells), would remove nearly all of them (`runs/numerics_study.rst`). No RTL was built at another width.
