@@ -19,7 +19,7 @@ After the lane's run the bench gained the `diag_walk` case on every lane (`0aeb3
 Lane run 14 and top run 27 tried 81 scan chains a lane, which balance the chains at 4.4%, but the top's result merge arbiter then missed setup by 229.1 ps after the ECO, so the design keeps 80 chains (`runs/scan_balance.rst`).
 A model study (`runs/numerics_study.rst`) found that 24-bit matrix entries, the longest the specification allows, clear every failed pivot at 60 dB, but not at 70 dB, where the entries' truncation leaves indefinite matrices; the RTL keeps 20 bits.
 The own targets still missed are the scan chain balance (5.5% against 5%), the core clock skew across the hierarchy (214.1 ps) and the top's hold-buffer share (19.21%); runs 25 and 26 traced the last two and were not taken (`runs/top_hold.rst`, `runs/top_clock.rst`).
-A local run of `.ci/run` passed on `7af3297` on a clean clone in 22.5 minutes, with the top's shift workload run beside it; an earlier one passed on `db91116`. The commit after it changes this README, a record and the pending list's text.
+A local run of `.ci/run` passed on `7af3297` on a clean clone in 22.5 minutes, with the top's shift workload run beside it; an earlier one passed on `db91116`. The commits after it change only this README, two records and the text of the pending list.
 Each figure below names its run; `runs/README.rst` gives the commit of every run.
 
 ## Targets and results
