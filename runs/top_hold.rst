@@ -126,3 +126,49 @@ where the repair put them instead was not traced. The change cut the judged skew
 20.3 ps, cost 4.4 ps of the layout's setup, and left the hold share as it was; it was not taken. Two remedies stay
 untried: taking the element bus's first stage's clock from higher in its tree, and, in capture only, a minimum
 input delay from the tester's own timing, which the interface would then have to state.
+
+What the hold buffers serve (run 23)
+------------------------------------
+
+A probe script, not kept, read run 23's final DEF (MD5 ``f0e3f17aa41e5ca4f1e79020cbd80322``) and followed each of
+the 20,049 hold buffers forward through buffers to the pins it feeds, sharing a buffer evenly among them where it
+feeds several. By what those pins are:
+
+======================================== ======== =======
+pins the buffers feed                    buffers  share
+======================================== ======== =======
+element bus, first stage (``elem_in``)   4,270    21.3%
+element bus output pins (``elem_out``)   2,172    10.8%
+element bus, middle and last stages      333      1.7%
+beam distributor's pin registers         1,316    6.6%
+beam distributor, other registers        1,633    8.1%
+result pins                              1,194    6.0%
+result merge, row slots                  3,119    15.6%
+result merge, row copies                 1,928    9.6%
+result merge, other registers            700      3.5%
+column stages                            688      3.4%
+register port, registers and pins        1,617    8.1%
+scan outputs                             296      1.5%
+other                                    782      3.9%
+======================================== ======== =======
+
+About 46% serve the links' and the element bus's first registers and output pins, and a quarter the result merge's
+slots and row copies, which take beats from a slot or a lane on another phase group's tree. A probe session on the
+same final layout (func constraints, extracted wires, FF) printed two of the port paths in full:
+
+* ``elem_in[406]`` into ``u_elem_pipe.stage1_south[150]``: the reference pin's early clock arrives at 390.1 ps, the
+  first-stage register's late clock at 466.4 ps, and the data take 126.9 ps from the reference edge through the
+  port buffer and nine hold buffers, for a slack of +35.3 ps.
+* ``u_elem_pipe.stage4_north[25]`` to ``elem_out[25]``: the last-stage register's early clock arrives at 390.7 ps and
+  the reference pin's late clock at 458.7 ps, so the path carries an output buffer and six hold buffers for +59.0 ps.
+
+The same reference register's clock arrives 68.6 ps later on its late path than on its early one, so each port's
+hold check bears about that much before any skew between the register and the reference, since the port delay's
+reference path and the register's clock path earn no common-path credit. With the specification's minimum port
+delays of 0, that is why the port registers need hold delay in every mode.
+
+The same session read the hold slack between the element bus's stages at FF, which bounds how far the first stage's
+clock could be moved earlier and the last stage's later without new hold buffers: at least 68.6 ps from the first
+stage to the second (median 109.0 ps), 82.5 ps from the second to the third and 52.9 ps from the third to the last;
+from the beam distributor's pin registers onward only 15.7 ps. Such a skew of the first and last stages' clocks
+was not tried.
