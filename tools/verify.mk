@@ -87,6 +87,11 @@ scan-shift-lane-bad: $(SCAN_LANE)/apc_lane.v $(SIM_CELLS)/stamp $(SCAN_CHECK_FIL
 	if ! grep -q '^scan_shift: chain $(SCAN_BAD_CHAIN) (.*: FAIL' $(SCAN_LANE)/bad/shift.log || [ $$failed -ne 1 ]; then \
 		echo "the simulation failed $$failed chains, not chain $(SCAN_BAD_CHAIN) alone"; exit 1; fi
 	@echo "the broken chain was refused"
+	@python3 scripts/scan_chains.py --netlist $(SCAN_LANE)/apc_lane.v --listing $(LANE)/place/apc_lane.scan_chains.txt \
+		--out $(SCAN_LANE)/bad/balance.txt --balance 0.001 > $(SCAN_LANE)/bad/balance.log; \
+	if [ $$? -ne 1 ] || ! grep -q 'longer than the shortest, over 0.1%' $(SCAN_LANE)/bad/balance.log; then \
+		echo "the trace passed the lane's chains against a spread of 0.1%"; cat $(SCAN_LANE)/bad/balance.log; exit 1; fi
+	@echo "chains spread over a limit that they exceed were refused"
 .PHONY: scan-shift-lane-bad
 
 # ---------------------------------------------------------------- top scan shift
