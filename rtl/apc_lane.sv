@@ -2,7 +2,7 @@
 
 module apc_lane #(
   parameter int SOLVER_MACS = 2,
-  parameter int SCAN_CHAINS = 80
+  parameter int SCAN_CHAINS = 81
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
