@@ -253,6 +253,8 @@ def main():
                         help="a hardened block and its own expectation file")
     parser.add_argument("--block-phases", default="", help="phase of each block instance, as NAME=PHASE,...")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--balance", type=float, default=0.05,
+                        help="largest spread of chain lengths, longest over shortest less one, over every chain traced")
     args = parser.parse_args()
 
     try:
@@ -328,6 +330,14 @@ def main():
     inverted = sum(row[2] for row in rows)
     print(f"scan_chains: {len(rows)} chains of {min(lengths, default=0)} to {max(lengths, default=0)} flops, "
           f"{inverted} inverted, written to {args.out}")
+    # Chains are balanced within the limit over the whole level, blocks' chains included
+    if lengths and max(lengths) > (1 + args.balance) * min(lengths):
+        print(f"scan_chains: the longest chain is {100 * (max(lengths) / min(lengths) - 1):.1f}% longer than the "
+              f"shortest, over {100 * args.balance:g}%")
+        failures += 1
+    elif lengths:
+        print(f"scan_chains: the longest chain is {100 * (max(lengths) / min(lengths) - 1):.1f}% longer than the "
+              f"shortest, within {100 * args.balance:g}%")
     if failures:
         print(f"scan_chains: FAIL {failures} faults against the listing")
         return 1

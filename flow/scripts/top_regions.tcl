@@ -91,3 +91,66 @@ pin_region link_reset [list "u_result_merge.link_rst_n*" "u_result_merge.u_link_
 set column3 [[$block findInst u_lane7] getBBox]
 pin_region link_sync [list "u_result_merge.u_link_reset.*" "u_result_merge.link_hold*"] [$column3 xMin] $y_min \
   [expr {[$column3 xMin] + 2 * $reach}] [expr {$y_min + $half}]
+
+# Keep the output slot's arbiter together in the east strip, above the link reset's region
+# Its round-robin choice reaches its grant and last-served registers from the full bits of both rows'
+# slots over column 2 and the valid pins of lanes 3 and 7, through about twelve gates. Left free, the
+# placer strung those gates along the 450 um from the north row's slot to the result pins, with slew
+# buffers between them, and the path missed setup by 229.1 ps (top run 27). The region holds the
+# arbiter's control registers and their combinational fan-in, where run 23's placement had put them.
+# The cone starts at the registers' data pins and stops at registers, blocks and clock cells.
+proc fanin_cone {roots limit} {
+  set cone {}
+  set visited [dict create]
+  set queue {}
+  foreach inst $roots {
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getName] eq "D"} {
+        lappend queue $iterm
+      }
+    }
+  }
+  while {[llength $queue] > 0} {
+    set iterm [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [dict exists $visited [$net getName]]} {
+      continue
+    }
+    dict set visited [$net getName] 1
+    foreach other [$net getITerms] {
+      if {![$other isOutputSignal]} {
+        continue
+      }
+      set driver [$other getInst]
+      set master [$driver getMaster]
+      if {[$master isBlock] || [$master isSequential] || [string match u_test_clocks.* [$driver getName]] ||
+          [$driver getName] in $cone} {
+        continue
+      }
+      lappend cone [$driver getName]
+      if {[llength $cone] > $limit} {
+        utl::error FLW 942 "the fan-in cone holds more than $limit cells"
+      }
+      foreach input [$driver getITerms] {
+        if {[$input isInputSignal]} {
+          lappend queue $input
+        }
+      }
+    }
+  }
+  return $cone
+}
+
+set arbiter_roots {}
+foreach inst [$block getInsts] {
+  if {[regexp {^u_result_merge\.u_out\.(source_grant|last_served|slot_full|slot_lane)} [string map {\\ {}} [$inst getName]]]} {
+    lappend arbiter_roots $inst
+  }
+}
+if {[llength $arbiter_roots] == 0} {
+  utl::error FLW 943 "no register of the output slot's arbiter"
+}
+set arbiter_cells [concat [lmap inst $arbiter_roots {$inst getName}] [fanin_cone $arbiter_roots 400]]
+pin_region out_arbiter [lmap name $arbiter_cells {string map {\\ {} \[ \\\[ \] \\\]} $name}] \
+  [expr {$x_max - $side}] [expr {$middle + $reach}] $x_max [expr {$middle + 3 * $reach}]
