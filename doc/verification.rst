@@ -267,9 +267,9 @@ Each run must fail and name an unknown link or port output.
 ========================= ====== ===================================================================
 target                    time   result (scan shift on the final netlists of lane run 12 and top run 18, reset on the RTL of ``14876d1``)
 ========================= ====== ===================================================================
-``scan-shift-lane``       2 s    80 chains of 191 to 192 flip-flops pass, 35 of them inverting
+``scan-shift-lane``       2 s    81 chains of 189 to 190 flip-flops pass, 65 of them inverting
 ``scan-shift-lane-bad``   5 s    chain 7 refused by the trace and the simulation, no other chain (placed lane of run 10)
-``scan-shift-top``        5 s    686 chains of 182 to 192 flip-flops pass, 640 through the lanes and 46 of the top's own, 304 inverting
+``scan-shift-top``        5 s    694 chains of 182 to 190 flip-flops pass, 648 through the lanes and 46 of the top's own, 544 inverting
 ``xcheck-lane``           0.2 s  passes
 ``xcheck-top``            0.2 s  passes (it found ``test_phase`` unknown before that output was gated by ``test_mode``)
 ``xcheck-bad``            0.4 s  both bad cases refused

@@ -68,12 +68,19 @@ run level RTL                                       stage              WNS     T
 27  top   lane run 14, 81 chains a lane, not taken  hold ECO, routed   -229.1  -1,156.5  +11.7 n/a      8,115 um2  68,022 placed
 13  lane  run 13, fourth whole sign-off             sign-off           +27.1   0         +13.8 0 DRC    12,994 um2 70,867 synthesized
 23  top   run 23, second whole sign-off             sign-off           +0.2    0         +7.8  0 DRC    8,751 um2  21,983 synthesized
+14  lane  run 14 rebuilt at 81 chains               hold ECO, routed   +16.0   0         +14.1 n/a      12,703 um2 83,459 placed
+28  top   lane run 14, 81 chains, arbiter region    hold ECO, routed   -17.1   -894.1    +13.8 n/a      8,529 um2  71,607 placed
+29  top   run 28, hold buffers taken back           hold ECO, routed   +20.7   0         +13.6 0        8,471 um2  70,914 placed
+14  lane  run 14, fifth whole sign-off              sign-off           +23.6   0         +14.0 0 DRC    12,703 um2 70,488 synthesized
+29  top   run 29, whole sign-off                    sign-off           +25.7   0         +12.9 0 DRC    8,471 um2  21,950 synthesized
 === ===== ========================================= ================== ======= ========= ===== ======== ========== =========================
 
 Run 10 is at commit ``7bee871``. Lane run 11 is at ``0197adb``, top runs 11a and 11b at ``0945aa9`` and ``c9c67d5`` and top run 11 at ``af44c12``; lane run 12 has the RTL of ``5881068`` and the outline of ``9a286c2``; top run 12 is at ``9fd5c51`` and top run 13 at ``cb79d06``, both with lane run 12. Top runs 14 to 17 are at commits ``beb6c8d`` (14a), ``01f848a`` (14), ``01f848a`` with the
 changes of ``a52aab8`` in progress (15, 16) and ``a52aab8`` (17); run 18 is at ``29c3faf``. Runs 14b to 14e were
 placed in worktrees from ``beb6c8d`` with the settings named. Lane run 13 is at ``e35477d``. Top runs 19 to 22 ran on the changes of ``e35477d`` to
-``49f71f5`` before they were committed, and run 23 is at ``49f71f5``, all with lane run 13. Run 24 ran in a clone of ``5dbe8a6`` with the settings that its record names. Runs 25 and 26 ran in a clone of ``f4898ea`` and ``e1395b4``, likewise. Lane run 14 and top run 27 ran on ``fb4fd49`` with the changes that their record names, not committed. The records below give the cause and the fix of each run
+``49f71f5`` before they were committed, and run 23 is at ``49f71f5``, all with lane run 13. Run 24 ran in a clone of ``5dbe8a6`` with the settings that its record names. Runs 25 and 26 ran in a clone of ``f4898ea`` and ``e1395b4``, likewise. Lane run 14 and top run 27 ran on ``fb4fd49`` with the changes that their record names, not committed; lane run 14 was
+built again, with the same figures, and top runs 28 and 29 placed on it, in a clone of ``efbf090`` with the changes of
+their record, which run 29's commit holds. The records below give the cause and the fix of each run
 that decided something.
 
 * ``lane_size.rst``: runs 4 to 10, the lane's size and outline.
@@ -91,6 +98,7 @@ that decided something.
   layout alone and group 0's clock one buffer nearer the port, none taken, and where the top's hold buffers go.
 * ``top_signoff.rst``: the whole sign-off of run 23, SIGNOFF OPEN on the drop check alone.
 * ``top_clock.rst``: the clock arrivals of run 23 across the hierarchy, by partition and phase group.
-* ``scan_balance.rst``: lane run 14 and top run 27, 81 scan chains a lane, not taken because the top lost setup.
+* ``scan_balance.rst``: lane run 14 and top runs 27 to 29, 81 scan chains a lane: run 27 lost setup at the result
+  merge's arbiter, run 28 held the arbiter in a region, and run 29 took back hold buffers from the ports' paths.
 * ``numerics_study.rst``: the value model's error run at mantissas of 18 to 26 bits, where its zero pivots at 70 dB
   come from, and what removes them. It is a model run, not a run of the flow.

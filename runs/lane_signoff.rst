@@ -169,6 +169,29 @@ so this report does not include it; the top's whole run does.
 
 The run's ``report.json`` replaces the kept ``signoff/reports/apc_lane.report.json``.
 
+Whole sign-off of lane run 14 (81 chains)
+-----------------------------------------
+
+Lane run 14 has 81 scan chains (``runs/scan_balance.rst``). It was built from synthesis at four threads in a clone of
+``efbf090`` with the changes of that record, and built again after a make call at two threads had rewritten it; the
+second build gave the first's final DEF and GDS byte for byte (MD5 ``7e0aa5476107ae25c14633a8457218fa`` and
+``fddd77943f643acb37230f626b654a30``). The whole command ran with ``--record`` with 8 cores from 08:47 to 10:30 (about
+100 minutes), beside layout runs of the top at four threads::
+
+   PASS  lock, placement, size, structure, grid, design, equiv, lvs, crossings, parasitics, electrical, slack,
+         corners, coverage, bench, exceptions, clocks, constrained, sdc, macros, routing, drc, gatesim, mutants,
+         rtl, power, ir
+   figures: bench_pulse_cycles=2.437e+05 synth_cells=70488 cell_area_um2=12703 wire_length_um=6.3301e+05
+            power_mw=59.33 setup_slack_ns=0.02358 hold_slack_ns=0.014005 timed_endpoints=93865 exceptions=6
+   SIGNOFF PASS apc_lane: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+The bench's ten runs took 80 s in all, with ``diag_walk``. Coverage read 99.53% of lines and 99.39% of branches. The
+mutant check caught 29 of 30 and 19 of 20 and passed, with the same two survivors as the fourth run: the constant
+address bit of ``max_first``'s write and ``u_pack.in_ready`` stuck at 1. The static drop read 0.175% on VDD and
+0.273% on VSS at 59.33 mW, against 0.5%. Synthesis counted 70,488 cells, 379 fewer than with 80 chains.
+
+The run's ``report.json`` replaces the kept ``signoff/reports/apc_lane.report.json``.
+
 Shift workload of run 13
 ------------------------
 
