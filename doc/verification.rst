@@ -265,7 +265,7 @@ While the reset is asserted, ``beam_ready`` and ``result_valid`` must also be lo
 Each run must fail and name an unknown link or port output.
 
 ========================= ====== ===================================================================
-target                    time   result (scan shift on the final netlists of lane run 12 and top run 18, reset on the RTL of ``14876d1``)
+target                    time   result (scan shift on the final netlists of lane run 14 and top run 29, reset on the RTL of ``14876d1``)
 ========================= ====== ===================================================================
 ``scan-shift-lane``       2 s    81 chains of 189 to 190 flip-flops pass, 65 of them inverting
 ``scan-shift-lane-bad``   5 s    chain 7 refused by the trace and the simulation, no other chain (placed lane of run 10)
