@@ -19,7 +19,7 @@ The top (run 29, with lane run 14) passed its whole sign-off in every check but 
 Run 29 holds the result merge's output arbiter in a region of the east strip, which cured the 229.1 ps miss of run 27, and ends its routed ECO with a step that takes hold buffers back from the ports' tightest setup paths where every mode's hold slack allows (`flow/scripts/top_trim.tcl`); that took the top's hold buffers from 19.21% to 16.33% and the core clock skew across the hierarchy from 214.1 to 178.9 ps, both still over their targets.
 A model study (`runs/numerics_study.rst`) found that 24-bit matrix entries, the longest the specification allows, clear every failed pivot at 60 dB, but not at 70 dB, where the entries' truncation leaves indefinite matrices; the RTL keeps 20 bits.
 The own targets still missed are the core clock skew across the hierarchy (178.9 ps) and the top's hold-buffer share (16.33%).
-The shift workload's drop was measured again for lane run 14 (0.027% at 5.95 mW) and not for top run 29 (run 23: 0.627% at 82.64 mW). The figures of runs 14 and 29 have not yet been through a local run of `.ci/run`; the last one passed on `7af3297`.
+The shift workload's drop was measured again for lane run 14 (0.027% at 5.95 mW) and not for top run 29 (run 23: 0.627% at 82.64 mW). A local run of `.ci/run` passed on `676b9e9` on a clean clone in 20.0 minutes; the commits after it change only documents.
 Each figure below names its run; `runs/README.rst` gives the commit of every run.
 
 ## Targets and results
