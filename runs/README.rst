@@ -64,7 +64,7 @@ run level RTL                                       stage              WNS     T
 26  top   run 23, group 0 mux one buffer nearer     hold ECO, routed   +6.2    0         +13.5 0        8,773 um2  75,452 placed
 13  lane  run 13, third whole sign-off              sign-off           +27.1   0         +13.8 0 DRC    12,994 um2 70,867 synthesized
 23  top   run 23, whole sign-off                    sign-off           +0.2    0         +7.8  0 DRC    8,751 um2  21,983 synthesized
-14  lane  81 scan chains a lane, not taken          hold ECO, routed   +16.0   0         +14.1 n/a      12,703 um2 83,459 placed
+14  lane  81 scan chains a lane                     hold ECO, routed   +16.0   0         +14.1 n/a      12,703 um2 83,459 placed
 27  top   lane run 14, 81 chains a lane, not taken  hold ECO, routed   -229.1  -1,156.5  +11.7 n/a      8,115 um2  68,022 placed
 13  lane  run 13, fourth whole sign-off             sign-off           +27.1   0         +13.8 0 DRC    12,994 um2 70,867 synthesized
 23  top   run 23, second whole sign-off             sign-off           +0.2    0         +7.8  0 DRC    8,751 um2  21,983 synthesized
