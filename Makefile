@@ -92,7 +92,7 @@ verify-ci: scan-shift-lane scan-shift-lane-bad xcheck xcheck-bad
 .PHONY: verify-ci
 
 # The function checks of each level run beside the layout checks; each log is shown when all have ended.
-ci-layout: check-model flow-ci flat-timing-case top-channels-case ir-spread-case gds-dates-case equiv-lane verify-ci early
+ci-layout: check-model flow-ci flat-timing-case top-channels-case scan-gate-case ir-spread-case gds-dates-case equiv-lane verify-ci early
 .PHONY: ci-layout
 
 ci:

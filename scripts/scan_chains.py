@@ -9,6 +9,7 @@ from collections import defaultdict
 BUFFER = re.compile(r"^(BUF|HB\d|CKBUF)")
 INVERTER = re.compile(r"^(INV|CKINV)")
 SCAN_FLOP = re.compile(r"^SDFH")
+SCAN_OUT_GATE = re.compile(r"^AND2x")
 STATEMENT = re.compile(r"^\s*(\S+)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*)\)\s*$", re.S)
 CONNECTION = re.compile(r"\.(\w+)\s*\(\s*((?:\\\S+\s*|[^()\\])*?)\s*\)")
 KEYWORDS = {"module", "endmodule", "input", "output", "inout", "wire", "assign", "supply0", "supply1"}
@@ -33,6 +34,7 @@ class Netlist:
         self.pins = {}
         self.loads = defaultdict(list)
         self.aliases = {}
+        self.enable_nets = set()
         self.scan_ports = 0
         self.read(path)
 
@@ -106,10 +108,27 @@ class Netlist:
                 self.loads[net].append((name, pin))
         for target, source in self.aliases.items():
             self.loads[source].append(("<assign>", target))
+        self.enable_nets = self.tree("scan_en")
+
+    def tree(self, net):
+        """Nets of the buffer tree that net drives"""
+        nets = set()
+        frontier = [net]
+        while frontier:
+            net = frontier.pop()
+            if net in nets:
+                continue
+            nets.add(net)
+            for name, pin in self.loads.get(net, []):
+                if name == "<assign>":
+                    frontier.append(pin)
+                elif pin == "A" and BUFFER.match(self.master[name]) and self.pins[name].get("Y"):
+                    frontier.append(self.pins[name]["Y"])
+        return nets
 
     def follow(self, net, goal=None, target=None):
         """Search the buffer and inverter tree on net for a load goal(instance, pin) or the net target,
-        and count the inversions on the way"""
+        and count the inversions on the way; a scan output gate passes in shift, where scan_en is high"""
         seen = set()
         frontier = [(net, 0)]
         while frontier:
@@ -133,6 +152,8 @@ class Netlist:
                     frontier.append((output, inversions))
                 elif INVERTER.match(master):
                     frontier.append((output, inversions + 1))
+                elif SCAN_OUT_GATE.match(master) and self.pins[name].get("B") in self.enable_nets:
+                    frontier.append((output, inversions))
         return None
 
 

@@ -36,7 +36,8 @@ export PDN_TCL = $(TOP_FLOW)/pdn.tcl
 
 # Placement
 # Each group mux drives one shift phase; the register port's mux joins phase 1.
-export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/top_scan_stitch.tcl
+export SCAN_OUT_GATE_CELL = AND2x2_ASAP7_75t_R
 export SCAN_PHASE_ROOTS = u_test_clocks.u_mux0.u_ao 0 u_test_clocks.u_mux1.u_ao 1 u_test_clocks.u_mux2.u_ao 2 \
 	u_test_clocks.u_mux3.u_ao 3 u_test_clocks.u_mux_reg.u_ao 1
 export SCAN_PHASES_TCL = $(abspath $(TOP_FLOW)/../../constraints/entiat_apc/scan_phases.tcl)

@@ -1,0 +1,29 @@
+# Top scan stitching and scan output gates
+
+source [file join [file dirname [info script]] scan_stitch.tcl]
+
+# Gate every scan output with scan_en
+# Outside shift the chains' last flip-flops hold functional values, so each scan_out is held low there and
+# carries no path in the functional and capture modes. Global placement places the gates.
+set enable [[$block findBTerm scan_en] getNet]
+set gate_master [[ord::get_db] findMaster $::env(SCAN_OUT_GATE_CELL)]
+if {$enable eq "NULL" || $gate_master eq "NULL"} {
+  utl::error FLW 931 "no scan_en net or no $::env(SCAN_OUT_GATE_CELL) for the scan output gates"
+}
+set gate_count 0
+for {set index 0} {[$block findBTerm "scan_out\[$index\]"] ne "NULL"} {incr index} {
+  set port [$block findBTerm "scan_out\[$index\]"]
+  set chain_end [$port getNet]
+  if {$chain_end eq "NULL"} {
+    utl::error FLW 932 "scan_out\[$index\] ends no chain"
+  }
+  $port disconnect
+  set gated [odb::dbNet_create $block "scan_out_gated_$index"]
+  $port connect $gated
+  set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$index"]
+  [$gate findITerm A] connect $chain_end
+  [$gate findITerm B] connect $enable
+  [$gate findITerm Y] connect $gated
+  incr gate_count
+}
+utl::info FLW 933 "gated $gate_count scan outputs with scan_en"
