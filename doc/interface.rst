@@ -207,7 +207,7 @@ port           direction width meaning
 ``scan_en``    in        1     1 in shift
 ``test_clk``   in        1     2.5 ns test clock
 ``scan_in``    in        M     scan chain inputs
-``scan_out``   out       M     scan chain outputs
+``scan_out``   out       M     scan chain outputs, low while ``scan_en`` is low
 ``test_phase`` out       1     high in the ``test_clk`` cycle that ends with the rising edge of shift phase 0, and high while ``test_mode`` is low
 ============== ========= ===== ==============================================================================
 

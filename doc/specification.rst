@@ -158,4 +158,5 @@ Chains hold at most 250 registers, are within 5% of one another over the whole d
 The lane has ``K`` chains (``SCAN_CHAINS``) and the top ``M - 8K``. Flip-flops are swapped for scan flip-flops after the floorplan,
 and chains are stitched by placement after the first global placement.
 A synchronizer's stages are consecutive in one chain and never end it.
+At the top every ``scan_out`` leaves through an AND gate with ``scan_en``, so outside shift the scan outputs stay low and carry no timing path.
 The chain and phase assignment is a hand-off view.

@@ -35,6 +35,7 @@ With a region over column 1 (run 14b), the beam link's column 1 registers missed
 The port clock is ``reg_clk`` in functional mode and shift phase 1 in the test modes.
 The lanes' scan chains come out on ``scan_in`` and ``scan_out`` bits ``81k`` to ``81k+80`` for lane ``k``.
 The top's own 46 chains use bits 648 to 693, which are tied low in the RTL until the chains are stitched after placement.
+The stitching script then puts an AND gate with ``scan_en`` in front of each of the 694 ``scan_out`` pins.
 ``constraints/entiat_apc/scan_phases.tcl`` gives the phase of every scan port, and the stitching listing is the hand-off view of the chains.
 
 Register stages in the strips

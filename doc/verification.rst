@@ -229,6 +229,8 @@ and then simulates ``tests/scan/scan_shift_tb.sv`` from X with the kit's cell mo
 ``make scan-shift-top`` does the same for the top, with the lane's netlist of the same stage in all eight lane places, and runs the lane's check first.
 
 The trace follows each chain from ``scan_in`` through buffers and inverters to every listed flip-flop's ``SI`` and on to ``scan_out``.
+At the top it passes a scan output gate only if the gate's other input lies on the buffer tree of ``scan_en``.
+``make scan-gate-case`` runs the trace on two small chains in ``tests/cases/scan_gate``, and it must refuse the one whose gate is enabled from ``test_mode``.
 It fails when a listed flip-flop is missing or not reached, when a port has no chain, or when a scan flip-flop of the netlist is on no chain.
 ASAP7's scan flip-flop has only an inverted output, and the router adds inverter pairs on some chains, so the trace counts the inversions and gives each chain its expected polarity.
 At the top, a port that feeds a lane is followed into the lane's chain and back out, with the length and polarity that the lane's trace found.

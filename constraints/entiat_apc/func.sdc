@@ -54,6 +54,7 @@ set_output_delay {*}$core_outside -max 500 [get_ports elem_out*]
 set_output_delay {*}$core_outside -min 0 [get_ports elem_out*]
 
 # Core reset and scan ports at 40% of the core clock
+# The scan output gates hold every scan_out low in this mode, where scan_en is 0.
 set_input_delay {*}$core_outside -max 400 [get_ports {rst_n scan_in*}]
 set_input_delay {*}$core_outside -min 0 [get_ports {rst_n scan_in*}]
 set_output_delay {*}$core_outside -max 400 [get_ports scan_out*]
@@ -67,11 +68,6 @@ set_input_delay {*}$port_outside -max 8000 $port_inputs
 set_input_delay {*}$port_outside -min 0 $port_inputs
 set_output_delay {*}$port_outside -max 8000 $port_outputs
 set_output_delay {*}$port_outside -min 0 $port_outputs
-
-# Scan outputs carry no test data in this mode, where the chains' last flops hold functional values, so
-# their paths to the pins get four core clock periods.
-set_multicycle_path -setup 4 -to [get_ports scan_out*]
-set_multicycle_path -hold 3 -to [get_ports scan_out*]
 
 # Scan inputs reach no register's state in this mode, where every scan flop selects its functional input.
 # The lanes' timing views still carry setup arcs at their scan_in pins, so the paths from the pins get the
