@@ -18,7 +18,17 @@ for {set index 0} {[$block findBTerm "scan_out\[$index\]"] ne "NULL"} {incr inde
     utl::error FLW 932 "scan_out\[$index\] ends no chain"
   }
   $port disconnect
-  set gated [odb::dbNet_create $block "scan_out_gated_$index"]
+
+  # Keep the port's name on the port's own net
+  # A lane's chain end arrives on a net named after the port, and a netlist that kept that name on the
+  # gate's input would join it to the port again.
+  if {[$chain_end getName] eq [$port getName]} {
+    $chain_end rename "scan_chain_end_$index"
+  }
+  if {[$block findNet [$port getName]] ne "NULL"} {
+    utl::error FLW 934 "a net named [$port getName] is still in the way of the gated port"
+  }
+  set gated [odb::dbNet_create $block [$port getName]]
   $port connect $gated
   set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$index"]
   [$gate findITerm A] connect $chain_end
