@@ -189,12 +189,16 @@ so only such a pivot can make a result depend on the offset. ``diag_walk`` there
 Under a one-chip waveform every pivot stays positive, and a pulse that walks the largest entry over the diagonals that way leaves the mutant unseen.
 
 The following mutants change no port under the inputs that *Interface* allows, and no test is written for them.
+Each was made by hand in a copy of the RTL, in the instance that the mutant check names, and passed every run.
 
-* A slot write of the result packer while it holds eight results (``apc_result_pack.sv`` line 52) and the sequencer's last-beat flag kept at a pop
-  (``apc_sequencer.sv`` line 165). Both act only when a result reaches a full packer or a beat ends while another is still in the packer.
+* A slot write of the result packer while it holds eight results (``apc_result_pack.sv`` line 52).
+  It acts only when a result reaches a full packer, which the packer would otherwise drop.
   The sequencer raises ``x_hold`` one cycle after both beat registers are taken (lines 199 to 203). The packer then holds only the results of the next beat that came during the
-  ten-cycle conversion, and the at most two cells that the solver has started add two more, so neither case arises.
-  A copy of the RTL with an assertion on each condition passed ``workload``, ``cases``, ``rst_core`` and ``backpressure``.
+  ten-cycle conversion, and the at most two cells that the solver has started add two more, so the case never arises.
+* The load of a new head into ``last_flag[0]`` taken also in a cycle that pops (``apc_sequencer.sv`` line 165, ``pop`` stuck at 0 where it gives the ``if`` priority over the ``else if``).
+  It differs only when a beat ends with ``last_count`` at 0 in a cycle that pops. A pop needs a converted beat in the packer, which was counted at its end, so ``last_count`` is then at least 1.
+  A copy of the RTL with a monitor on this condition and on a result that meets a full packer passed every run without a hit,
+  and results of pass 2 never came closer than 116 cycles, the period of the two-MAC schedule.
 * The read register of ``apc_sram_256x64`` loaded in every cycle (line 32). It differs only after a write, or in a cycle that both reads and writes.
   Its users take it only in the cycle after a read has loaded it: ``window_row`` in ``apc_solver.sv`` (lines 178 to 180, ``fetch_pending[1]``) and
   ``power_cells`` in ``apc_power.sv`` (line 425, ``rd_valid_d2``). A bank is written only while it is empty or filling and read only while it is busy (``apc_ingress.sv``).
@@ -204,20 +208,28 @@ The following mutants change no port under the inputs that *Interface* allows, a
 * A reset value of 2 for ``settle`` in the matrix store (line 115). ``settle`` is seen only through ``matrix_ready`` (line 183), which is low while ``builder_full`` is low.
   ``builder_full`` is reset low and rises only at a column take, which also clears ``settle``.
 
-Two mutants of the matrix store's normalization were not seen at the ports, and were not proved equivalent either.
+Two mutants of the matrix store's normalization change no result of the cases in ``tests/cases``, and no test catches them.
 The reference model was run with each fault on 2,000 random pulses of one to three beats with random waveforms, ``NOISE`` and ``FLOOR`` words.
 The fault of ``max_first`` above changes 62 of them, and these two change none.
+Both are seen only together with a pivot at or below zero. The model was run with each fault on about 31,000 pulses shaped for it,
+and every one of the 15 and 5 pulses that showed a fault also met such a pivot.
+Two of them, put in place of ``len1`` and ``adjacent`` in a copy of the vector folder, failed ``cases`` on hand-made copies of the two mutants and passed on the RTL.
 
-* Entry 24, ``(3, 6)``, kept with exponent -128 when it lies more than 2^128 below the largest entry (``normal_keep[24]``, line 210).
-  Its only use is the factor ``L(6,3)``, whose accumulator lies 30 bits below the larger of diagonals 3 and 6.
-  Every diagonal holds at least ``sigma^2``, which is at least 1.0, so in pulses that make the entry that small its contribution falls far below the accumulator's LSB.
+* Builder entry 11, ``(1, 4)``, kept with exponent -128 when it lies more than 2^128 below the largest entry (line 210).
+  The mutant check's netlist numbers the unpacked ``normal_keep`` from its far end and calls this bit ``normal_keep[24]``.
+  Register 81 takes load code 11 and is the only register that loads the entry.
+  Its only use is ``a(4,1)``, whose accumulator's LSB lies 30 bits below the larger of diagonals 1 and 4.
+  The kept mantissa there adds 0, or -1 in a negative part, because the alignment truncates toward minus infinity.
   The model with this fault also gives every case unchanged.
+  It is seen with ``FLOOR`` at 0x0098A2D5 (about 2^-89) and chips in taps 1, 4 and 7, where cells beside a strong sample leave the entry that far below the largest.
 * The write of ``max_first[6]`` sent to ``max_first[4]`` (Yosys's write port of group 6, address bit 1).
   The offset then misses group 4, entries ``(1, 5)`` to ``(4, 5)``, which are off the diagonal and never hold the largest exponent alone,
   and takes the power-up value of ``max_first[6]``, which is never written.
   That value changes the results only where it lies above the largest exponent of a cell's matrix, which is at least -18 since ``sigma^2`` is at least 1.0.
-  In the model a value of 4 or more changes ``echo60``, ``adjacent`` and ``pivot``. Values of 0 and below change no case, and 0, -17 and -128 none of the random pulses,
-  so whether the mutant is caught depends on that register's power-up state.
+  In the model a value of 4 or more changes ``echo60``, ``adjacent`` and ``pivot``. Values of 0 and below change no case, and 0, -17 and -128 none of the random pulses.
+  The simulator starts the register at 0, as it starts every register without a reset value.
+  That value is seen only in a cell whose entries all lie below 2^18 (exponent below 0) and that meets a pivot at or below zero,
+  such as under a waveform of one to six LSB per part with ``NOISE`` and ``FLOOR`` at their reset values.
 
 Scan shift simulation
 ---------------------
@@ -291,3 +303,5 @@ What is not checked
 * The element bus's unknown output in the four cycles after power-up cannot be seen in two-state simulation.
 * Throughput is measured only with ``result_ready`` held high.
 * No case shows a pulse under two sets other than ``wave_old`` and ``wave_new``, so a commit in mid-traffic is checked with that pulse only.
+* No case has a cell with a pivot at or below zero whose entries all lie below 2^18, or whose entry ``(1, 4)`` lies more than 2^128 below the largest,
+  so the two normalization mutants under *Mutants* are not caught.
