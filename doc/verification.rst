@@ -226,8 +226,8 @@ Two of them, put in place of ``len1`` and ``adjacent`` in a copy of the vector f
   The offset then misses group 4, entries ``(1, 5)`` to ``(4, 5)``, which are off the diagonal and never hold the largest exponent alone,
   and takes the power-up value of ``max_first[6]``, which is never written.
   That value changes the results only where it lies above the largest exponent of a cell's matrix, which is at least -18 since ``sigma^2`` is at least 1.0.
-  In the model a value of 4 or more changes ``echo60``, ``adjacent`` and ``pivot``. Values of 0 and below change no case, and 0, -17 and -128 none of the random pulses.
-  The simulator starts the register at 0, as it starts every register without a reset value.
+  In the model a value of 3 or more changes ``echo60``, ``adjacent`` and ``pivot``. Values of 2 and below change no case, and 0, -17 and -128 none of the random pulses.
+  The mutant check starts every register without a reset value at all ones, which gives -1 here.
   That value is seen only in a cell whose entries all lie below 2^18 (exponent below 0) and that meets a pivot at or below zero,
   such as under a waveform of one to six LSB per part with ``NOISE`` and ``FLOOR`` at their reset values.
 
@@ -279,11 +279,12 @@ While the reset is asserted, ``beam_ready`` and ``result_valid`` must also be lo
 Each run must fail and name an unknown link or port output.
 
 ========================= ====== ===================================================================
-target                    time   result (scan shift on the final netlists of lane run 14 and top run 29, reset on the RTL of ``14876d1``)
+target                    time   result (scan shift on the final netlists of lane run 14 and top run 30, reset on the RTL of ``14876d1``)
 ========================= ====== ===================================================================
 ``scan-shift-lane``       2 s    81 chains of 189 to 190 flip-flops pass, 65 of them inverting
 ``scan-shift-lane-bad``   5 s    chain 7 refused by the trace and the simulation, no other chain (placed lane of run 10)
-``scan-shift-top``        5 s    694 chains of 182 to 190 flip-flops pass, 648 through the lanes and 46 of the top's own, 544 inverting
+``scan-shift-top``        3 s    694 chains of 182 to 190 flip-flops pass through their scan output gates, 648 through the lanes and 46 of the top's own, 544 inverting
+``scan-gate-case``        0.1 s  both chains of the gated case pass, and the copy's gate enabled from ``test_mode`` is refused
 ``xcheck-lane``           0.2 s  passes
 ``xcheck-top``            0.2 s  passes (it found ``test_phase`` unknown before that output was gated by ``test_mode``)
 ``xcheck-bad``            0.4 s  both bad cases refused
