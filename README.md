@@ -20,6 +20,7 @@ Each lane has 81 scan chains (lane run 14), which brings every chain within 5% o
 A model study (`runs/numerics_study.rst`) found that 24-bit matrix entries, the longest the specification allows, clear every failed pivot at 60 dB, but not at 70 dB, where the entries' truncation leaves indefinite matrices; the RTL keeps 20 bits.
 The own targets still missed are the core clock skew across the hierarchy (177.9 ps) and the top's hold-buffer share (15.43%).
 The shift workload reads 0.027% of drop in the lane at 5.95 mW (run 14) and 0.664% at the top at 81.99 mW (run 30).
+A local run of `.ci/run` passed on `424d66b` on a clean clone in 20.6 minutes.
 Each figure below names its run; `runs/README.rst` gives the commit of every run.
 
 ## Targets and results
