@@ -157,6 +157,32 @@ def case_list():
                   "largest and pivots at or below zero",
                   scenes.config_words(wave), words))
 
+    # entry (1, 4) far below the largest, from chips in taps 1, 4 and 7 under a floor of about 2^-89
+    # A mantissa kept there adds at most -1 at the LSB of a(4,1), which changes a result only where a part
+    # would otherwise round to zero, here sample 0 of the result.
+    wave = [0] * 8
+    wave[1] = scenes.sample_word(complex(333, 0))
+    wave[4] = scenes.sample_word(complex(3, 3))
+    wave[7] = scenes.sample_word(complex(1, 0))
+    words = [0] * 8
+    words[0] = scenes.sample_word(complex(-2, 61))
+    words[4] = scenes.sample_word(complex(72, 114))
+    words[5] = scenes.sample_word(complex(-200, 31349))
+    cases.append(("far_entry", "chips in taps 1, 4 and 7 with FLOOR 0x0098A2D5 (about 2^-89), so that entry (1, 4) "
+                  "of cells 0 to 2 in pass 2 lies 2^139 below the largest entry",
+                  scenes.config_words(wave, noise=0x00000001, floor=0x0098A2D5), words))
+
+    # every matrix entry below 2^18, from a waveform of one to six LSB per part and NOISE and FLOOR at reset
+    # The largest exponent of pass 2 is -3, so a stale group maximum of -2 or more raises the store's offset.
+    # The change reaches a result only through the fixed reciprocal of a pivot at or below zero (cell 0).
+    wave = [scenes.sample_word(value) for value in
+            (complex(3, -1), complex(-1, 0), complex(1, 0), complex(1, 0), complex(-4, 0), 0, 0, complex(-3, 0))]
+    words = [0] * 8
+    words[1] = scenes.sample_word(complex(69, 228))
+    cases.append(("small_wave", "waveform of one to six LSB per part with NOISE and FLOOR at reset, so that every "
+                  "entry lies below 2^18 and cells 0 to 3 of pass 2 meet pivots at or below zero",
+                  scenes.config_words(wave, noise=0x00000001, floor=0x00000001), words))
+
     # one pulse under each NOISE mantissa 1 << k
     rng = np.random.default_rng(114)
     wave = scenes.polyphase_wave(0.9)
