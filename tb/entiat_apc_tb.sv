@@ -10,7 +10,7 @@ module entiat_apc_tb;
   localparam int MAX_BEATS = 128;
   localparam int CFG_WORDS = 10;
   localparam int RING = 64;
-  localparam int CASES = 48;
+  localparam int CASES = 50;
   localparam int CLASSES = CASES + 1;
   localparam int MAX_ERRORS = 20;
 
@@ -42,6 +42,8 @@ module entiat_apc_tb;
   localparam int NOISE_HALF0 = 30;
   localparam int TAP7 = 46;
   localparam int DIAG_WALK = 47;
+  localparam int FAR_ENTRY = 48;
+  localparam int SMALL_WAVE = 49;
 
   localparam int EXPECT_NONE = -1;
   localparam int EXPECT_ZERO = -2;
@@ -300,6 +302,8 @@ module entiat_apc_tb;
       SATURATE: return "saturate";
       TAP7: return "tap7";
       DIAG_WALK: return "diag_walk";
+      FAR_ENTRY: return "far_entry";
+      SMALL_WAVE: return "small_wave";
       default: begin
         if (index >= NOISE_BIT0 && index < NOISE_BIT0 + NOISE_BITS)
           return $sformatf("noise_bit%0d", index - NOISE_BIT0);
@@ -2034,6 +2038,16 @@ module entiat_apc_tb;
       job_case.push_back(DIAG_WALK);
     end
 
+    // entry (1, 4) dropped far below the largest, and a matrix wholly below 2^18, on the beams and in the order of tap7
+    require_case(FAR_ENTRY);
+    require_case(SMALL_WAVE);
+    for (int lane = 1; lane < LANES; lane++) begin
+      job_lane.push_back(lane);
+      job_case.push_back(FAR_ENTRY);
+      job_lane.push_back(lane);
+      job_case.push_back(SMALL_WAVE);
+    end
+
     // NOISE mantissa sweeps on beams 1 to 7, above the floor and at half of it
     for (int bit_index = 0; bit_index < 2 * NOISE_BITS; bit_index++) begin
       int index;
@@ -2051,6 +2065,8 @@ module entiat_apc_tb;
         add_new_job(job_lane, job_case, lane, length_case(bit_index));
     add_new_job(job_lane, job_case, 0, TAP7);
     add_new_job(job_lane, job_case, 0, DIAG_WALK);
+    add_new_job(job_lane, job_case, 0, FAR_ENTRY);
+    add_new_job(job_lane, job_case, 0, SMALL_WAVE);
     for (int bit_index = 0; bit_index < NOISE_BITS - 1; bit_index++)
       add_new_job(job_lane, job_case, 0, length_case(bit_index));
 
