@@ -132,6 +132,9 @@ Runs
        ``tap7`` on all eight beams, whose first two cells have one diagonal entry about 2^130 above every other entry.
        ``diag_walk`` on all eight beams after ``tap7``, whose largest matrix entry moves over every diagonal in turn,
        and whose cell 3 in pass 2 has diagonal 6 alone largest together with pivots at or below zero.
+       ``far_entry`` and ``small_wave`` on all eight beams after ``diag_walk``, in the order of ``tap7``.
+       In ``far_entry`` entry ``(1, 4)`` of cells 0 to 2 lies 2^139 below the largest entry in pass 2, and the store drops it.
+       In ``small_wave`` every matrix entry lies below 2^18 (largest exponent -3 in pass 2), and cells 0 to 3 of pass 2 meet pivots at or below zero.
        The ``NOISE`` mantissa sweeps ``noise_bit0`` to ``noise_bit15`` and ``noise_half0`` to ``noise_half15`` on beams 1 to 7, one commit each.
        Every beam also takes, for each of bits 0 to 14, the sweep case in which a mantissa length off by four shows:
        ``noise_half`` for bits 0 to 2 and 7 to 10 and ``noise_bit`` for the others. Beam 0 takes them after ``storm``.
@@ -181,6 +184,8 @@ sequencer's ``hold_q`` tied to 0                          backpressure ``time-ou
 ``NOISE`` length off by four for bit 5 in lane 3          cases        ``noise_bit5`` on beam 3: ``result_exp 5, expected 0``
 ``NOISE`` length off by four for bit 9 in lane 0          cases        ``noise_half9`` on beam 0: ``sample 0 I 1576 Q -1424, expected I 754 Q -533``
 group 6 of ``max_first`` takes its left input, lane 7     cases        ``diag_walk`` on beam 7: ``sample 3 I 3414 Q -25919, expected I 0 Q -1``
+``normal_keep`` of builder entry 11 stuck at 1, lane 5    cases        ``far_entry`` on beam 5: ``sample 0 I -1 Q -1, expected I 0 Q 0``
+write of ``max_first[6]`` sent to ``max_first[4]``        cases        ``small_wave`` on every beam: ``sample 0 I -1 Q 10304, expected I 2547 Q 7684``
 ========================================================= ============ =============================================================================
 
 The mutant of group 6 changes only the offset of a cell whose diagonal 6 alone is largest, which it lowers by that entry's margin over the next.
@@ -208,28 +213,29 @@ Each was made by hand in a copy of the RTL, in the instance that the mutant chec
 * A reset value of 2 for ``settle`` in the matrix store (line 115). ``settle`` is seen only through ``matrix_ready`` (line 183), which is low while ``builder_full`` is low.
   ``builder_full`` is reset low and rises only at a column take, which also clears ``settle``.
 
-Two mutants of the matrix store's normalization change no result of the cases in ``tests/cases``, and no test catches them.
+Two mutants of the matrix store's normalization changed no result of the earlier cases, and ``far_entry`` and ``small_wave`` were written for them.
 The reference model was run with each fault on 2,000 random pulses of one to three beats with random waveforms, ``NOISE`` and ``FLOOR`` words.
 The fault of ``max_first`` above changes 62 of them, and these two change none.
-Both are seen only together with a pivot at or below zero. The model was run with each fault on about 31,000 pulses shaped for it,
-and every one of the 15 and 5 pulses that showed a fault also met such a pivot.
-Two of them, put in place of ``len1`` and ``adjacent`` in a copy of the vector folder, failed ``cases`` on hand-made copies of the two mutants and passed on the RTL.
+Both are seen only together with a pivot at or below zero, so each case comes from a search of the model over pulses shaped for its fault.
 
 * Builder entry 11, ``(1, 4)``, kept with exponent -128 when it lies more than 2^128 below the largest entry (line 210).
   The mutant check's netlist numbers the unpacked ``normal_keep`` from its far end and calls this bit ``normal_keep[24]``.
   Register 81 takes load code 11 and is the only register that loads the entry.
   Its only use is ``a(4,1)``, whose accumulator's LSB lies 30 bits below the larger of diagonals 1 and 4.
   The kept mantissa there adds 0, or -1 in a negative part, because the alignment truncates toward minus infinity.
-  The model with this fault also gives every case unchanged.
-  It is seen with ``FLOOR`` at 0x0098A2D5 (about 2^-89) and chips in taps 1, 4 and 7, where cells beside a strong sample leave the entry that far below the largest.
+  ``far_entry`` (chips in taps 1, 4 and 7 with ``FLOOR`` at 0x0098A2D5, about 2^-89) shows it in sample 0.
+  The mutant was made by hand in lane 5, where the mutant check puts it, by forcing the keep bit of entry 11 in ``load_value``.
 * The write of ``max_first[6]`` sent to ``max_first[4]`` (Yosys's write port of group 6, address bit 1).
   The offset then misses group 4, entries ``(1, 5)`` to ``(4, 5)``, which are off the diagonal and never hold the largest exponent alone,
   and takes the power-up value of ``max_first[6]``, which is never written.
   That value changes the results only where it lies above the largest exponent of a cell's matrix, which is at least -18 since ``sigma^2`` is at least 1.0.
-  In the model a value of 3 or more changes ``echo60``, ``adjacent`` and ``pivot``. Values of 2 and below change no case, and 0, -17 and -128 none of the random pulses.
+  In the model a value of 3 or more changes ``echo60``, ``adjacent`` and ``pivot``, and values of 2 and below change none of the earlier cases.
   The mutant check starts every register without a reset value at all ones, which gives -1 here.
-  That value is seen only in a cell whose entries all lie below 2^18 (exponent below 0) and that meets a pivot at or below zero,
-  such as under a waveform of one to six LSB per part with ``NOISE`` and ``FLOOR`` at their reset values.
+  ``small_wave`` (a waveform of one to six LSB per part, one sample in cell 1, ``NOISE`` and ``FLOOR`` at reset) shows every value of -2 and above in the model.
+  The mutant was made by hand in all eight lanes, with group 6's write taking precedence at address 4,
+  and ``cases`` was run both with unreset registers at zero and with ``+verilator+rand+reset+1``. Both runs fail on every beam.
+  A power-up value of -3 or below is not seen by any case.
+  If group 4's write took precedence instead, the offset would miss group 6 and still take -1, and the model shows no change in ``small_wave`` for that form.
 
 Scan shift simulation
 ---------------------
@@ -304,5 +310,7 @@ What is not checked
 * The element bus's unknown output in the four cycles after power-up cannot be seen in two-state simulation.
 * Throughput is measured only with ``result_ready`` held high.
 * No case shows a pulse under two sets other than ``wave_old`` and ``wave_new``, so a commit in mid-traffic is checked with that pulse only.
-* No case has a cell with a pivot at or below zero whose entries all lie below 2^18, or whose entry ``(1, 4)`` lies more than 2^128 below the largest,
-  so the two normalization mutants under *Mutants* are not caught.
+* Only ``small_wave`` has a cell with a pivot at or below zero whose entries all lie below 2^18, and its largest exponent is -3,
+  so a stale ``max_first[6]`` of -3 or below would not be caught. The mutant check's power-up value of -1 is.
+  The case relies on group 6's write taking precedence when the mutant sends it to address 4.
+* Only ``far_entry`` has an entry ``(1, 4)`` more than 2^128 below the largest.
