@@ -20,6 +20,7 @@ Each lane has 81 scan chains (lane run 14), which brings every chain within 5% o
 A model study (`runs/numerics_study.rst`) found that 24-bit matrix entries, the longest the specification allows, clear every failed pivot at 60 dB, but not at 70 dB, where the entries' truncation leaves indefinite matrices; the RTL keeps 20 bits.
 The own targets still missed are the core clock skew across the hierarchy (177.9 ps) and the top's hold-buffer share (15.43%).
 The shift workload reads 0.027% of drop in the lane at 5.95 mW (run 14) and 0.664% at the top at 81.99 mW (run 30).
+Two generated cases, `far_entry` and `small_wave`, now catch the two mutant survivors that had no test: the command's lock, design, bench, coverage, mutant and gate-level checks, run alone at both levels on the bench of `3fbf53a` with the netlists of lane run 14 and top run 30, all pass, with mutants 30 of 30 and 19 of 20 at the lane and 29 of 30 and 17 of 20 at the top. The whole sign-offs above ran on the bench before these cases.
 A local run of `.ci/run` passed on `424d66b` on a clean clone in 20.6 minutes.
 Each figure below names its run; `runs/README.rst` gives the commit of every run.
 
@@ -32,7 +33,7 @@ Each figure below names its run; `runs/README.rst` gives the commit of every run
 | flat timing | every mode at SS and FF across the hierarchy | 12 of 12 met: func setup +16.0 ps at SS, hold +14.1 ps at FF, on 268,484 endpoints (`make flat-timing`) | top run 30 with lane run 14 |
 | pulse interval | at most 285,714 cycles (3.5 kHz) | 243,702 cycles (`FIGURE pulse_cycles`, 2 MACs), on the RTL and on the final netlists | whole sign-offs of lane run 14 and top run 30 |
 | testbench | every run passes | 10 of 10 runs pass at both levels on the RTL, and on the synthesized and final netlists of each level from three random starts and all ones (20 of 20 at each level) | whole sign-offs of lane run 14 and top run 30 |
-| mutants | 26 of 30, and 14 of 20 in control | lane 29 of 30 and 19 of 20; top 28 of 30 and 17 of 20. Of the 7 survivors named, 5 are argued to change no port and 2 have no test (open) | lane run 14, top run 30 |
+| mutants | 26 of 30, and 14 of 20 in control | lane 30 of 30 and 19 of 20; top 29 of 30 and 17 of 20, with the cases `far_entry` and `small_wave`. The 5 survivors left are argued to change no port, without proof (open) | the command's function checks and gate-level runs on `3fbf53a`, against the netlists of lane run 14 and top run 30 |
 | coverage | 90% of lines and branches | lane 99.53% of lines, 99.39% of branches; top 98.94% of lines, 98.84% of branches; both in CI | whole sign-offs of lane run 14 and top run 30 |
 | lane size | 24,000 cells planned; limit 48,000, synthesized at most 72,000 | 70,488 cells synthesized; 83,459 placed, 12,703 um2 of cells and 4,213 um2 of SRAM | run 14 |
 | top size | 12,000 cells planned; limit 24,000, synthesized at most 36,000 | 21,950 cells (lanes as blocks, sign-off's count); 72,129 placed, 8,509 um2 of cells | runs 29 and 30 |
@@ -78,8 +79,8 @@ Open, each with its figure in `signoff/pending` and its cause in `runs/`:
 * Core clock skew across the hierarchy is 177.9 ps and within each shift phase 157.2 to 177.2 ps, against 100 ps (run 30; run 29 read 178.9 ps and run 23 214.1 ps), each taken as the latest late against the earliest early arrival, with no credit for the clock path that two pins share; the late arrivals alone spread 70.6 ps. A pin's late arrival lies about 110 to 130 ps after its own early one, from the 5% derates on a path of about 700 ps (`runs/top_clock.rst`, on run 23).
 * Hold buffers take 15.43% of the top's cell area against 8% (run 30, 15,639 buffers; run 29 16.33%, run 23 19.21%). In run 23, 46% of them served the ports' first registers and output pins, whose hold checks bear about 70 ps of derate on the reference register's clock path, since the port delay's reference and the register share no clock path that earns credit, and a quarter the result merge's slots and row copies, which take beats across phase groups (`runs/top_hold.rst`). The routed ECO's last step takes back hold buffers where every mode's hold slack allows (186 in run 30, 693 in run 29); the rest have no such slack. Runs 24 to 26 tried delay cells, hold repair on the routed layout alone and group 0's clock nearer the port, none taken.
 * At 60 and 70 dB above the noise, 20-bit matrix entries leave some covariance matrices indefinite (45 and 60 failed pivots in 512 cells of the error run). In the model, 24-bit entries meet no failed pivot at 60 dB in 4,096 cells but still fail 84 of 4,096 cells at 70 dB, where truncating the entries leaves indefinite matrices; 26 bits, or 24 bits rounded to nearest (3 of 16,384 cells), would remove nearly all of them (`runs/numerics_study.rst`). No RTL was built at another width.
-* The bench's runs take 80 s together in the lane's whole sign-off of run 14 and 99 s in the top's of run 30, above the 40 s that the command advises, because the workload needs two 1,024-cell pulses a beam.
-* Two mutant survivors have no test that kills them: a write address bit of the matrix store's `max_first`, which shows only through the power-up value of the never-written `max_first[6]` (all ones in the mutant check), in a cell whose entries all lie below 2^18 and that meets a pivot at or below zero, and builder entry 11's keep bit stuck at 1 (`normal_keep[24]` in the check's netlist), seen only with a pivot at or below zero. Pulses that the model finds for them, put in a copy of the vector folder, failed `cases` on hand-made copies of each mutant and passed on the RTL, but no such case is in `tests/cases` yet. A run from random register values that caught the first in some lanes was tried and not taken, since it would override the mutant check's own start state. Five more (the packer's slot write, the sequencer's `last_flag`, the SRAM wrapper's `read_pending`, `s3_sel` and the `settle` reset) were each made by hand, passed every run, and are argued from the RTL to change no port, without a proof (`doc/verification.rst`).
+* The bench's runs take 80 s together in the lane's whole sign-off of run 14 and 99 s in the top's of run 30, and 87 s and 84 s with the cases of `3fbf53a`, above the 40 s that the command advises, because the workload needs two 1,024-cell pulses a beam.
+* Five mutant survivors (the packer's slot write, the sequencer's `last_flag`, the SRAM wrapper's `read_pending`, `s3_sel` and the `settle` reset) were each made by hand, passed every run, and are argued from the RTL to change no port, without a proof (`doc/verification.rst`). The two that had no test, `max_first`'s write address bit and builder entry 11's keep bit (`normal_keep[24]`), are caught by `small_wave` and `far_entry`; `small_wave` shows a never-written `max_first[6]` only at power-up values of -2 and above (the mutant check starts it at -1).
 * The result packer drops a result that reaches it full, and its `in_ready` drives nothing. Only the sequencer's `x_hold` timing and the solver's schedule keep that from happening (pass-2 results came at least 116 cycles apart in every run), and no assertion in the bench checks it.
 * The reset assertion at `beam_ready`, `result_valid` and `reg_ack` passes the synchronizers' asynchronous set pins, where the sign-off's timer finds no path from the reset ports, so func mode does not bound it.
 
