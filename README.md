@@ -21,7 +21,7 @@ A model study (`runs/numerics_study.rst`) found that 24-bit matrix entries, the 
 The own targets still missed are the core clock skew across the hierarchy (177.9 ps) and the top's hold-buffer share (15.43%).
 The shift workload reads 0.027% of drop in the lane at 5.95 mW (run 14) and 0.664% at the top at 81.99 mW (run 30).
 Two generated cases, `far_entry` and `small_wave`, now catch the two mutant survivors that had no test: the command's lock, design, bench, coverage, mutant and gate-level checks, run alone at both levels on the bench of `3fbf53a` with the netlists of lane run 14 and top run 30, all pass, with mutants 30 of 30 and 19 of 20 at the lane and 29 of 30 and 17 of 20 at the top. The whole sign-offs above ran on the bench before these cases.
-A local run of `.ci/run` passed on `424d66b` on a clean clone in 20.6 minutes.
+A local run of `.ci/run` passed on `28debab` on a clean clone in 18.8 minutes.
 Each figure below names its run; `runs/README.rst` gives the commit of every run.
 
 ## Targets and results
