@@ -28,7 +28,7 @@ netlists passed every chain, but the sign-off's structure check failed::
 In the final DEF the pin ``scan_out[0]`` stood on ``net2412``, and a second net named ``scan_out[0]`` joined the
 lane's scan output buffer to a repair buffer. A netlist read by name joins the two, which gives each of the 648
 lane-driven outputs a second driver and a loop through the gate. The top's own 46 chains end on nets named after
-their flip-flops and were not affected. The run was stopped after that check.
+their flip-flops and were not affected. The run was stopped once that check had failed.
 
 Run 30
 ------
@@ -47,7 +47,7 @@ DEF then holds one net ``scan_out[0]``, from a repair buffer to the pin.
      - hold at FF
      - cell area
      - cells placed
-   * - top 29 (no gates)
+   * - top 28 and 29 (no gates)
      - +134.7
      - -3.4
      - -79.2
@@ -103,6 +103,22 @@ the same. ``make top-ir-spread`` on run 30 read 0.924% on VDD and 0.779% on VSS 
 99 s, and the mutant check caught 28 of 30 and 17 of 20, with the survivors of run 29. The shift workload
 (``signoff/entiat_apc_shift.toml``, power and drop alone) read 81.99 mW and 0.664% on VDD and 0.589% on VSS
 (run 29: 82.11 mW, 0.656% and 0.600%).
+
+New cases against the mutant survivors
+---------------------------------------
+
+Two cases that the model generates, ``far_entry`` and ``small_wave`` (``doc/verification.rst``), were added to the
+bench's ``cases`` run at commit ``3fbf53a`` for the two mutant survivors that had no test. The command's lock,
+design, bench, coverage, mutant and gate-level checks then ran alone at both levels (``--only``, 4 cores each, own
+output folders) on the netlists of lane run 14 and top run 30::
+
+   apc_lane:   PASS mutants 30 of 30 caught (1 others proved equivalent, 1 set aside); 19 of 20 caught
+               PASS gatesim 20 of 20; the runs took 87 s in all
+   entiat_apc: PASS mutants 29 of 30 caught; 17 of 20 caught; PASS gatesim 20 of 20; the runs took 84 s in all
+
+``small_wave`` caught the lane's ``max_first`` survivor (``sample 0 I -1 Q 10304, expected I 2547 Q 7684``) and
+``far_entry`` the top's ``normal_keep[24]``. The survivors left are the five argued in ``doc/verification.rst``.
+No other check was run on the new bench.
 
 What was not done: the lane was not built again, and the lane's pictures and the top's are redrawn from lane run 14
 and top run 30. The gates' effect on the hold buffers and the skew is not separated from the new placement's.

@@ -22,7 +22,7 @@ The own targets still missed are the core clock skew across the hierarchy (177.9
 The shift workload reads 0.027% of drop in the lane at 5.95 mW (run 14) and 0.664% at the top at 81.99 mW (run 30).
 Two generated cases, `far_entry` and `small_wave`, now catch the two mutant survivors that had no test: the command's lock, design, bench, coverage, mutant and gate-level checks, run alone at both levels on the bench of `3fbf53a` with the netlists of lane run 14 and top run 30, all pass, with mutants 30 of 30 and 19 of 20 at the lane and 29 of 30 and 17 of 20 at the top. The whole sign-offs above ran on the bench before these cases.
 A local run of `.ci/run` passed on `28debab` on a clean clone in 18.8 minutes.
-Each figure below names its run; `runs/README.rst` gives the commit of every run.
+The figures of lane run 14 and top run 30 come from the files of commit `424d66b`, those of the two new cases from `3fbf53a`, and the RTL, constraints and flow have not changed since. Each figure below names its run; `runs/README.rst` gives the commit of every run.
 
 ## Targets and results
 
