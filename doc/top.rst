@@ -217,7 +217,8 @@ The stages have no reset and no enable, so ``elem_out`` follows ``elem_in`` four
 Test clocks
 -----------
 
-A two-bit counter on ``test_clk`` counts while ``test_mode`` is high and is held at 0 while it is low.
+A two-bit counter on ``test_clk`` counts while ``test_mode`` is high and is cleared asynchronously while it is low, so it is 0 whenever a test mode is entered, even though ``test_clk`` is stopped in functional mode.
+Its flip-flops are the kit's ``DFFASRHQNx1_ASAP7_75t_R``, instantiated because synthesis may not use that cell.
 Four clock gates (``u_gate0`` to ``u_gate3``, the kit's ``ICGx1_ASAP7_75t_R`` in ``apc_clock_gate``) latch their enables while ``test_clk`` is low.
 In shift, gate ``k`` is enabled while the counter is ``k``, so it passes the ``test_clk`` pulse that ends that cycle.
 In capture every gate is enabled while the counter is 0.
@@ -230,7 +231,8 @@ The muxes have no glitch filter, so a change of ``test_mode`` can cut a clock pu
 Stop ``test_clk`` while ``test_mode`` or ``scan_en`` changes, and reset the design after returning to functional mode.
 
 ``test_phase`` comes from a register on ``test_clk`` and is high while the counter is 0, which is the ``test_clk`` cycle that ends with phase 0's rising edge.
-In functional mode it stays high. The register is part of the counter and lies outside the scan chains.
+The register is set asynchronously while ``test_mode`` is low, so ``test_phase`` is high in functional mode and the first ``test_clk`` pulse after entering shift fires phase 0 (in capture, the capture edge).
+The register is part of the counter and lies outside the scan chains.
 
 Resets
 ------

@@ -12,26 +12,42 @@ module apc_test_clocks (
 );
 
   logic [1:0] count;
+  logic [1:0] count_n;
+  logic [1:0] count_next;
   logic       phase_flag;
+  logic       phase_flag_n;
   logic [3:0] gate_enable;
   logic [3:0] shift_clk;
 
-  // Count test_clk cycles, held at 0 in functional mode
-  always_ff @(posedge test_clk) begin
-    if (test_mode) begin
-      count <= count + 2'd1;
-    end else begin
-      count <= 2'd0;
-    end
+  // Count test_clk cycles, cleared while test_mode is low
+  // test_clk may be stopped in functional mode, so the clear must be asynchronous. Synthesis may not
+  // use the kit's flip-flop with reset and set pins, so it is instantiated; it holds the count inverted.
+  assign count_next = count + 2'd1;
+
+  for (genvar index = 0; index < 2; index++) begin : g_count
+    DFFASRHQNx1_ASAP7_75t_R u_count (
+      .CLK    (test_clk),
+      .D      (count_next[index]),
+      .RESETN (test_mode),
+      .SETN   (1'b1),
+      .QN     (count_n[index])
+    );
   end
 
-  // Flag the cycle that ends with the rising edge of phase 0
-  always_ff @(posedge test_clk) begin
-    phase_flag <= ~test_mode | (count == 2'd3);
-  end
+  assign count = ~count_n;
 
-  // Show the flag only in test mode
-  // The flag has no reset and test_clk may be stopped in functional mode, so it can stay unknown there.
+  // Flag the cycle that ends with the rising edge of phase 0, set while test_mode is low
+  DFFASRHQNx1_ASAP7_75t_R u_phase_flag (
+    .CLK    (test_clk),
+    .D      (count == 2'd3),
+    .RESETN (1'b1),
+    .SETN   (test_mode),
+    .QN     (phase_flag_n)
+  );
+
+  assign phase_flag = ~phase_flag_n;
+
+  // Show the flag high in functional mode from power-up
   assign test_phase = phase_flag | ~test_mode;
 
   // Open one gate a cycle in shift, and every gate together in capture

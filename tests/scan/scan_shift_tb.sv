@@ -273,15 +273,15 @@ module scan_shift_tb #(
     shifts = pattern_length + longest + 1;
 
 `ifdef SCAN_TOP
-    // Clear the test-clock counter in functional mode, then enter shift with the clock stopped
-    repeat (4) begin
-      #(TEST_PERIOD / 2) test_clk = 1'b1;
-      #(TEST_PERIOD / 2) test_clk = 1'b0;
-    end
+    // Enter shift with test_clk stopped, where the counter must be at 0 since power-up
     #(TEST_PERIOD);
     test_mode = 1'b1;
     scan_en   = 1'b1;
     #(TEST_PERIOD);
+    if (test_phase !== 1'b1) begin
+      $error("SCAN SHIFT FAIL: test_phase is %b before the first test_clk pulse in shift", test_phase);
+      $finish;
+    end
     test_clk_running = 1'b1;
     repeat (16) begin
       @(negedge test_clk);

@@ -67,7 +67,8 @@ if [ -z "${TESTS:-}" ] || [[ " $TESTS " == *" lint "* ]]; then
   fi
 fi
 
-# Build and run each test
+# Build and run each test, with the project's cell models, since Verilator steps the kit's flip-flop models
+# one after another on an edge
 for test in ${TESTS:-${order[@]}}; do
   if [ "$test" = lint ]; then
     continue
@@ -86,7 +87,7 @@ for test in ${TESTS:-${order[@]}}; do
   rm -rf "$work"
   if ! verilator --binary --timing -Wno-SPECIFYIGN --timescale 1ns/1ps \
       --threads 1 --build-jobs "$threads" --Mdir "$work" --top-module "$test" \
-      "$build/kit.vlt" "${kit_models[@]}" "${files[@]}" "$here/$test.sv" \
+      "$build/kit.vlt" "$repo/tb/models/asap7_cells.sv" "${files[@]}" "$here/$test.sv" \
       > "$work.build.log" 2>&1; then
     echo "  build failed, see $work.build.log"
     tail -20 "$work.build.log"

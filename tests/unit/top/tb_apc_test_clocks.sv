@@ -8,8 +8,8 @@ module tb_apc_test_clocks;
   logic       clk = 1'b0;
   logic       reg_clk = 1'b0;
   logic       test_clk = 1'b0;
-  logic       test_clk_run = 1'b1;
-  logic       test_mode = 1'b0;
+  logic       test_clk_run = 1'b0;
+  logic       test_mode = 1'b1;
   logic       scan_en = 1'b0;
   logic [3:0] clk_group;
   logic       port_clk;
@@ -51,9 +51,14 @@ module tb_apc_test_clocks;
   end
 
   // Check test_phase just before each test_clk edge against phase 0's rise
+  // The kit's flip-flop models update in the edge's own time step, so a delayed copy is read at the edge.
+  logic phase_before;
+
+  assign #0.1 phase_before = test_phase;
+
   always @(posedge test_clk) begin
     logic flag;
-    flag = test_phase;
+    flag = phase_before;
     test_edges++;
     #0.01;
     if (test_mode) begin
@@ -87,20 +92,59 @@ module tb_apc_test_clocks;
     end
   endtask
 
-  // Stop test_clk low, change the mode, and start it again
+  // Stop test_clk low, change the mode, and start test_clk again in the test modes
   task automatic set_mode(input logic mode, input logic shift);
-    @(negedge test_clk);
-    test_clk_run = 1'b0;
+    if (test_clk_run) begin
+      @(negedge test_clk);
+      test_clk_run = 1'b0;
+    end
     #5;
     test_mode = mode;
     scan_en = shift;
     #5;
+    test_clk_run = mode;
+  endtask
+
+  // Run test_clk for a number of pulses from a stop, then stop it low
+  task automatic run_pulses(input int pulses);
     test_clk_run = 1'b1;
+    repeat (pulses) @(posedge test_clk);
+    @(negedge test_clk);
+    test_clk_run = 1'b0;
+  endtask
+
+  // Enter a test mode with test_clk stopped and check the groups that the first pulse clocks
+  task automatic check_first_pulse(input logic shift, input string what);
+    logic [3:0] expected;
+    logic [3:0] seen;
+    logic       flag;
+    #5;
+    test_mode = 1'b1;
+    #5;
+    scan_en = shift;
+    #5;
+    clear_counts();
+    flag = test_phase;
+    test_clk_run = 1'b1;
+    @(posedge test_clk);
+    #0.01;
+    for (int group = 0; group < 4; group++) begin
+      seen[group] = (rises[group] == 1);
+    end
+    expected = shift ? 4'b0001 : 4'b1111;
+    check($sformatf("%s: first test_clk pulse clocks groups %b, expected %b", what, seen, expected), seen == expected);
+    check($sformatf("%s: test_phase is high before the first pulse", what), flag == 1'b1);
+    @(negedge test_clk);
+    test_clk_run = 1'b0;
   endtask
 
   initial begin
     real start;
     real rise_time [4];
+
+    // Drop test_mode just after time 0, since a simulator applies the asynchronous clear only on an edge
+    #1;
+    test_mode = 1'b0;
 
     $display("tb_apc_test_clocks: functional mode");
     clear_counts();
@@ -151,6 +195,37 @@ module tb_apc_test_clocks;
     clear_counts();
     #100;
     check("group clocks follow clk again", rises[0] == 100 && rises[3] == 100);
+
+    // Leave shift with the counter at 2, run functional mode with test_clk stopped, and enter again
+    $display("tb_apc_test_clocks: shift entered again after leaving it with the counter at 2");
+    scan_en = 1'b1;
+    #5;
+    test_mode = 1'b1;
+    #5;
+    run_pulses(6);
+    #5;
+    scan_en = 1'b0;
+    #5;
+    test_mode = 1'b0;
+    #100;
+    check_first_pulse(1'b1, "shift after func");
+
+    $display("tb_apc_test_clocks: capture entered again after leaving shift with the counter at 2");
+    #5;
+    test_mode = 1'b1;
+    #5;
+    scan_en = 1'b1;
+    #5;
+    run_pulses(2);
+    #5;
+    scan_en = 1'b0;
+    #5;
+    test_mode = 1'b0;
+    #100;
+    check_first_pulse(1'b0, "capture after func");
+    #5;
+    test_mode = 1'b0;
+    #5;
 
     if (errors != 0) begin
       $fatal(1, "FAIL tb_apc_test_clocks: %0d errors", errors);
