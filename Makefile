@@ -56,6 +56,11 @@ unit:
 	tests/unit/top/run.sh
 .PHONY: unit
 
+# Lane assertions, each quiet before reset and firing on its own conflict after it
+assertions:
+	BUILD_DIR=$(BUILD_DIR) tests/assertions/run.sh
+.PHONY: assertions
+
 # Top-level testbench, every run
 bench:
 	tb/run_bench.sh
@@ -88,7 +93,7 @@ early: $(LANE)/place/apc_lane.def $(TOP)/synth/entiat_apc.v
 
 # What CI runs on every landing
 # Scan shift of the placed lane and four-state reset of both levels, each with its bad case
-verify-ci: scan-shift-lane scan-shift-lane-bad xcheck xcheck-bad
+verify-ci: scan-shift-lane scan-shift-lane-bad xcheck xcheck-bad assertions
 .PHONY: verify-ci
 
 # The function checks of each level run beside the layout checks; each log is shown when all have ended.

@@ -254,7 +254,7 @@ ASAP7's scan flip-flop has only an inverted output, and the router adds inverter
 At the top, a port that feeds a lane is followed into the lane's chain and back out, with the length and polarity that the lane's trace found.
 
 The testbench sets ``test_mode`` and ``scan_en`` with the clocks stopped.
-At the lane it shifts on ``clk`` at 10 ns. At the top it first clears the test-clock counter in functional mode and then runs ``test_clk`` at 2.5 ns,
+At the lane it shifts on ``clk`` at 10 ns. At the top it enters shift with ``test_clk`` stopped since power-up, requires ``test_phase`` high before the first pulse, and then runs ``test_clk`` at 2.5 ns,
 so the four phases come from the design's own counter and gates.
 Each chain gets a pattern twice as long as the longest chain, in pairs of equal bits for the first half and random bits after that.
 Every bit must come back after exactly as many shifts as the chain has flip-flops, with the chain's polarity and never unknown.
@@ -295,6 +295,15 @@ target                    time   result (scan shift on the final netlists of lan
 ``xcheck-top``            0.2 s  passes (it found ``test_phase`` unknown before that output was gated by ``test_mode``)
 ``xcheck-bad``            0.4 s  both bad cases refused
 ========================= ====== ===================================================================
+
+Lane assertions
+---------------
+
+Three immediate assertions in the lane's RTL check invariants that no port shows at once:
+a sample bank is never written and read in one cycle (``apc_lane``), neither power SRAM is (``apc_power``), and no result is offered to a full result packer (``apc_sequencer``).
+Each is enabled only after the lane has seen ``rst_n`` low, because at the top a lane's ``rst_n`` comes from a column stage without reset and can start high.
+They are built only in simulation (outside ``SYNTHESIS``), so the netlists do not contain them, and they run in every bench run on the RTL and in the top's gate-level runs, whose lanes are RTL.
+``make assertions`` (``tests/assertions``, in CI) forces each conflict for eight cycles before any reset, where no assertion may fire, and for one cycle after reset, where its own assertion must fire once; a run without a conflict must pass.
 
 What is not checked
 -------------------

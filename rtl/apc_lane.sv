@@ -237,6 +237,23 @@ module apc_lane #(
     assign bank_addr[bank] = bank_wr[bank] ? bank_wr_row : sample_row;
   end
 
+`ifndef SYNTHESIS
+  // Check the bank ports once the lane has been reset
+  // At the top the lane's rst_n comes from a register without reset, so it can start high.
+  bit bank_checks;
+
+  initial bank_checks = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bank_checks <= 1'b1;
+    end else if (bank_checks) begin
+      assert (!(bank_wr[0] && bank_rd[0]) && !(bank_wr[1] && bank_rd[1]))
+        else $error("sample bank written and read in one cycle");
+    end
+  end
+`endif
+
   // Sample bank A
   apc_sram_256x64 u_sram0 (
     .clk       (clk),

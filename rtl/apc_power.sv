@@ -379,6 +379,23 @@ module apc_power (
   assign power1_addr  = write1 ? wr_row : power_row;
   assign power1_wdata = wr_word;
 
+`ifndef SYNTHESIS
+  // Check once the lane has been reset that a read never meets a write
+  // A pass reads one SRAM and writes the other. At the top the lane's rst_n can start high.
+  bit port_checks;
+
+  initial port_checks = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      port_checks <= 1'b1;
+    end else if (port_checks) begin
+      assert (!(write0 && read0) && !(write1 && read1))
+        else $error("power SRAM written and read in one cycle");
+    end
+  end
+`endif
+
   // Follow reads to the read registers
   always_ff @(posedge clk) begin
     if (!rst_n) begin

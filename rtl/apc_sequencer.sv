@@ -145,6 +145,23 @@ module apc_sequencer (
     .out_data  (pack_out_data)
   );
 
+`ifndef SYNTHESIS
+  // Check once the lane has been reset that no result meets a full packer
+  // At the top the lane's rst_n can start high.
+  bit pack_checks;
+
+  initial pack_checks = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pack_checks <= 1'b1;
+    end else if (pack_checks) begin
+      assert (!pack_in_valid || pack_in_ready)
+        else $error("result offered to a full packer");
+    end
+  end
+`endif
+
   // Queue the last-beat flags of beats inside the packer
   assign beat_end  = pack_in_valid & (x_cell[2:0] == 3'd7);
   assign beat_last = (x_cell == 10'(pulse_cells - 11'd1));
