@@ -214,5 +214,7 @@ port           direction width meaning
 In ``shift`` and ``capture`` each lane's ``clk`` and the top's registers are clocked by one of four 100 MHz phases made from ``test_clk``.
 Phase ``k`` clocks lanes ``k`` and ``k+4`` and the top's registers over their column. In ``shift`` the phases rise 2.5 ns apart, in ``capture`` together.
 ``test_clk`` must be stopped while ``test_mode`` or ``scan_en`` changes.
+In ``shift`` and ``capture``, change ``rst_n`` and ``reg_rst_n`` only while ``test_clk`` is stopped low, at least 2.5 ns after its last edge, and start ``test_clk`` again no sooner than 40 ns after the change.
+The design's timing guarantees that the change has reached every register it resets by then.
 Each scan chain lies in one phase, and its ``scan_in`` and ``scan_out`` are timed against that phase, which ``test_phase`` shows at the boundary.
 The chain and phase of every scan port are listed in the hand-off view of the chains.

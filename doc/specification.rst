@@ -99,7 +99,8 @@ Each is asserted asynchronously and released through a two-stage synchronizer in
 and the logic uses the synchronized reset synchronously, so that every functional register can be a scan flip-flop
 (no ASAP7 scan flip-flop has an asynchronous reset).
 ``rst_n`` also has a synchronizer in the ``reg_clk`` domain, which holds the register port's acknowledge low and keeps a request that is held through a core reset, so that it is performed exactly once.
-In the test modes each synchronized reset is replaced by its reset port, so that the tester controls it.
+In the test modes the core's and the register port's reset synchronizers are replaced by their reset ports, so that the tester controls those resets directly.
+The top's three link reset synchronizers (``u_beam_dist.u_link_reset``, ``u_result_merge.u_link_reset`` and ``u_result_merge.u_link_gate``) are not bypassed. In the test modes they still assert with ``rst_n`` and release through their own stages on phase 0 and phase 3 edges after it rises, as in functional mode: on the beam side the beam pin register, the pulse tracking and the gating of ``beam_ready``, and on the result side the gating of ``result_valid`` and the result output slot and link registers.
 The reset synchronizers and the test-clock counter are the only registers outside the scan chains.
 
 Timing budgets

@@ -62,6 +62,7 @@ module entiat_apc_tb;
   localparam real REG_HALF = 10.0;
   localparam real TEST_HALF = 1.25;
   localparam real TEST_PERIOD = 2.0 * TEST_HALF;
+  localparam real RESET_SETTLE = 40.0;
   localparam real MARGIN_NS = 50.0;
 
   // design ports
@@ -996,11 +997,11 @@ module entiat_apc_tb;
   endtask
 
   // Check each reset change in the test modes against test_clk. There a reset port drives the flip-flops'
-  // resets directly, and the shift constraints give it a whole shift cycle only because the tester holds
-  // test_clk around the change, so no test_clk edge may come within one test_clk period either side.
+  // resets directly, so Interface asks for test_clk stopped from one test_clk period before the change
+  // until 40 ns after it.
   always @(test_clk) begin
     if (reset_change_open) begin
-      assert ($realtime - reset_change_time >= TEST_PERIOD - 0.001)
+      assert ($realtime - reset_change_time >= RESET_SETTLE - 0.001)
       else fail($sformatf("test_clk moved %0.3f ns after %s changed in a test mode", $realtime - reset_change_time,
                           reset_change_port));
       reset_change_open = 0;
@@ -2216,7 +2217,7 @@ module entiat_apc_tb;
     rst_n = 1'b1;
     #1.3;
     reg_rst_n = 1'b1;
-    #3.3;
+    #40.3;
     test_clock_cycles("shift", shift_cycles);
 
     note("shift: capture mode, entered with test_clk stopped");
@@ -2238,8 +2239,8 @@ module entiat_apc_tb;
       core_reset_release();
       reg_reset_release();
     join
-    note($sformatf("shift: %0d reset changes in the test modes, each with test_clk held %0.1f ns either side",
-                   reset_changes_checked, TEST_PERIOD));
+    note($sformatf("shift: %0d reset changes in the test modes, each with test_clk held %0.1f ns before and %0.1f ns after",
+                   reset_changes_checked, TEST_PERIOD, RESET_SETTLE));
     check_core_on = 1;
     check_elem_on = 1;
     check_reg_on = 1;

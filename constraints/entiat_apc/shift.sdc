@@ -67,9 +67,9 @@ set_output_delay {*}$phase1 -max 4000 [get_ports {reg_ack reg_rdata*}]
 set_output_delay {*}$phase1 -min 0 [get_ports {reg_ack reg_rdata*}]
 
 # Resets in shift
-# In the test modes each reset port stands in for its synchronized reset, and the tester changes it only
-# while test_clk is held, so in shift its paths into the other phases get a whole shift cycle. The bench
-# asserts that no test_clk edge comes within a test_clk period of a reset change in the test modes.
+# In the test modes a reset port drives the core's and the port's resets directly. Interface has the tester
+# change it only while test_clk is stopped, and start test_clk again no sooner than 40 ns after the change,
+# so its paths get four shift cycles, and hold is checked at the launch edge. The bench asserts that rule.
 set_multicycle_path -setup 4 -from [get_ports {rst_n reg_rst_n}]
 set_multicycle_path -hold 3 -from [get_ports {rst_n reg_rst_n}]
 
