@@ -43,7 +43,7 @@ A pulse of ``B`` beats holds ``N = 8B`` range cells.
 
 Each lane buffers two pulses: one being processed and one being received.
 When a beat arrives for a lane whose buffers are both taken, it waits at the input and stalls the link for every beam until that lane frees a buffer.
-Senders that must not stall one beam behind another keep at most one pulse ahead of each lane.
+Senders that must not stall one beam behind another keep at most two pulses of each beam in flight, counting a pulse from its first beat taken at the beam pins until its last result beat is taken at the result pins.
 
 Result link (east edge)
 -----------------------
@@ -97,7 +97,7 @@ The handshake has four phases:
 4. The design drops ``reg_ack``. The next request is taken only after that.
 
 The inputs must stay stable from the rise of ``reg_req`` until ``reg_ack`` is seen high.
-An access takes about six ``reg_clk`` cycles from ``reg_req`` to ``reg_ack``. A commit that waits (below) takes longer.
+An access takes five ``reg_clk`` cycles from the edge after which ``reg_req`` rises to the edge that first sees ``reg_ack`` high, and a commit that need not wait takes six. A commit that waits (below) takes longer.
 
 Registers
 ---------
@@ -118,9 +118,10 @@ address     name                    access reset      contents
 The configuration words are those of *Lane units and number formats*: ``CFG0`` to ``CFG7`` hold the waveform ``s[0]`` to ``s[7]``,
 ``CFG8`` the noise power and ``CFG9`` the power floor.
 Their reset values are 0 for ``CFG0`` to ``CFG7`` and 0x00000001 for ``CFG8`` and ``CFG9``, in both sets and in every lane.
+``CFG`` and ``ACTIVE`` keep all 32 bits of each word.
 
 ``STATUS`` bits 15:8 are set for every beam at a commit, and bit ``8+k`` clears within four ``clk`` cycles after lane ``k`` takes the commit with its marked pulse's first beat.
-``STATUS`` bit ``k`` is high while lane ``k`` holds a pulse, from its first accepted beat until its last result beat has left the lane.
+``STATUS`` bit ``k`` rises at the ((``k`` mod 4) + 4)th ``clk`` edge after lane ``k`` takes a pulse's first beat and falls at the ((``k`` mod 4) + 4)th edge after the pulse's last result beat leaves the lane.
 ``ERROR`` bit ``k`` is set when lane ``k`` meets a pivot at or below zero. A write of 1 in the same cycle as a new event leaves the bit set.
 
 Configuration commit
@@ -168,7 +169,7 @@ When the first beat of a pulse is accepted by the lane, that bank's set is loade
 This load is the moment the lane takes a commit.
 A lane accepts a beat at most every second cycle, since a beat is written to its bank in two cycles, and it offers a result beat at most every second cycle.
 A configuration word applies to a pulse whose first beat transfers at a later edge than the word. At the same edge the old value is used.
-``stat_busy`` rises two cycles after the first beat transfers and falls three cycles after the last result beat transfers.
+``stat_busy`` rises at the second ``clk`` edge after the edge at which the first beat transfers, and falls at the second edge after the edge at which the last result beat transfers.
 The lane's link inputs are registered at its pins and its outputs come from registers.
 The lane uses ``rst_n`` synchronously: from the first edge at which ``rst_n`` is low, ``beam_ready`` and ``result_valid`` are low, and a beat taken at that edge is dropped with the rest of the lane's state.
 The top gates its own link ports with its reset synchronizers, so that outside the design no transfer completes once ``rst_n`` has fallen.
@@ -184,8 +185,8 @@ Resets
 * The element bus keeps running.
 * ``reg_ack`` goes low when ``rst_n`` falls and stays low until the core leaves reset.
   A request held high through the reset completes afterwards, exactly once.
-  If its acknowledge had reached the port before the reset, the access is not performed again, and ``reg_ack`` rises after the reset (a read then returns the data read before).
-  Otherwise the access is performed after the reset. A write that the core performed just before the reset, whose acknowledge had not yet reached the port, is undone by the reset and performed again.
+  If its acknowledge had crossed to the port's clock before the reset, which is one ``reg_clk`` cycle before ``reg_ack`` rises, the access is not performed again, and ``reg_ack`` rises after the reset (a read then returns the data read before).
+  Otherwise the access is performed after the reset. A write that the core performed just before the reset, whose acknowledge had not yet crossed, is undone by the reset and performed again.
   A request raised while ``rst_n`` is low is performed after the reset.
 
 ``reg_rst_n`` alone:

@@ -21,6 +21,7 @@ Matrix entry (``cfloat``)
    Normalizing a wider two's complement value truncates toward minus infinity (an arithmetic right shift).
    A value whose parts are each 0 or -1 normalizes to zero.
    An exponent above 127 saturates both mantissas to the largest magnitude with their signs, and an exponent below -128 gives zero.
+   A part that is zero stays zero.
    Real entries (the diagonal and ``D``) have ``Q = 0``.
    The solver's results ``x(l)`` use the same format.
 

@@ -23,12 +23,13 @@ The multiplier's third pipeline stage aligns the product to it by an arithmetic 
 (to the left when positive), and the addend that opens an accumulation is aligned the same way.
 The aligned value is therefore ``floor(P * 2^(Ea + Eb - F))``.
 An aligned input must fit ``[-2^54, 2^54)``. A non-zero product shifted left by more than 14 places, or a non-zero addend by more than 34,
-saturates to ``2^54 - 1`` or ``-2^54`` with its sign. Shorter shifts always fit, so the rule depends on the shift alone.
+saturates to ``2^54 - 1`` or ``-2^54`` with its sign. Each part saturates on its own, and a part that is zero stays zero.
+Shorter shifts always fit, so the rule depends on the shift alone.
 
 The accumulator is 58 bits of two's complement and adds one aligned input a cycle without saturation.
 No accumulation has more than eight inputs, so the sum of saturated inputs still fits and the accumulator cannot wrap.
 At the end the accumulator is normalized with its exponent ``F`` to a ``cfloat``.
-A pivot ``D_j`` keeps the real part only (``Q = 0``).
+A pivot ``D_j`` keeps the real part only: its imaginary part is set to zero before the accumulator is normalized.
 
 =========================================== ====================================================
 accumulation                                accumulator exponent ``F``

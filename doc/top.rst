@@ -114,14 +114,14 @@ state            action
 ``COMMIT_WAIT``  Waits until no marked beat is in flight and the broadcast after reset has ended. The link runs.
 ``COMMIT_HOLD``  Raises ``commit_hold``. The pins can still take a beat at edges ``h`` and ``h+1``, and none after.
 ``COMMIT_CHECK`` At ``h+2``, returns to ``COMMIT_WAIT`` and drops the hold if one of those beats was marked. Else copies the shadow set to the committed set.
-``COMMIT_SEND``  Sends words 0 to 9 on ``cfg_valid``, ``cfg_addr`` and ``cfg_data`` at edges ``h+3`` to ``h+12``. At ``h+13`` marks every beam pending, drops the hold and acknowledges.
+``COMMIT_SEND``  Sends words 0 to 9 on ``cfg_valid``, ``cfg_addr`` and ``cfg_data`` at edges ``h+3`` to ``h+12``, then waits four cycles. At ``h+17`` marks every beam pending, drops the hold and acknowledges.
 ================ ============================================================================================
 
-The last word reaches the pin registers of the lanes of column ``k`` at ``h+15+k``, and the first marked beat can reach them at ``h+17+k`` at the earliest.
+The last word reaches the pin registers of the lanes of column ``k`` at ``h+15+k``, and the first marked beat can reach them at ``h+21+k`` at the earliest.
 A lane that loads its pulse's set one cycle after its pin register takes the first beat therefore sees the whole new set.
 Because the hold spans the broadcast, no lane takes a marked beat while its committed words are changing, so no pulse can load a torn set.
 
-The link is held for 13 cycles in a commit that finds no marked beat in flight.
+The link is held for 17 cycles in a commit that finds no marked beat in flight, and the beam pins take no beat at edges ``h+2`` to ``h+18``.
 A commit that has to wait does not hold the link while it waits, and a marked beat that slips in during the first two cycles of a hold sends the commit back to waiting.
 Each retry uses up a pending mark, so a commit retries at most eight times.
 
@@ -144,7 +144,7 @@ Constrain both groups of paths with a maximum delay of one core period rather th
 port state      action
 =============== ================================================================================
 ``PORT_IDLE``   Starts a request when ``reg_req`` is high, the core's acknowledge is low and the core is out of reset as seen on the port clock.
-``PORT_WAIT``   Waits for the core's acknowledge, then takes the read data and enters ``PORT_DONE``. A core reset before the acknowledge withdraws the request.
+``PORT_WAIT``   Waits for the core's acknowledge, then takes the read data and enters ``PORT_DONE``. A core reset before the acknowledge has crossed withdraws the request.
 ``PORT_DONE``   Drives ``reg_ack`` until ``reg_req`` falls. This state survives a core reset and acts as the completed flag.
 =============== ================================================================================
 
@@ -158,7 +158,6 @@ core state      action
 
 ``reg_ack`` is ``PORT_DONE`` gated by two synchronized resets on the port clock, one of ``reg_rst_n`` and one of ``rst_n``.
 Both synchronizers assert as their reset port falls, so ``reg_ack`` drops at once.
-An access takes 5 ``reg_clk`` cycles from ``reg_req`` to ``reg_ack``, and a commit that need not wait about 14 core cycles more.
 
 The reset cases are these:
 
@@ -166,12 +165,12 @@ The reset cases are these:
 reset         port state      outcome
 ============= =============== ==================================================================================
 ``rst_n``     ``PORT_IDLE``   A request raised during the reset starts when the port sees the core leave reset.
-``rst_n``     ``PORT_WAIT``   The port withdraws the request, and the core waits in ``DRAIN`` until it is low. After the reset the port starts the request again, and the core performs it once.
+``rst_n``     ``PORT_WAIT``   A core reset before the acknowledge has crossed withdraws the request, and the core waits in ``DRAIN`` until it is low. After the reset the port starts the request again, and the core performs it once.
 ``rst_n``     ``PORT_DONE``   ``reg_ack`` is low during the reset and rises after it. The access is not repeated, and a read returns the data read before.
 ``reg_rst_n`` any             ``reg_ack`` drops at once and the port returns to ``PORT_IDLE``. An access that the core has taken completes there, and its acknowledge is dropped unseen. A request still high after the reset is a new request, which waits for the core.
 ============= =============== ==================================================================================
 
-An access counts as performed when its acknowledge has reached the port.
+An access counts as performed when its acknowledge has crossed to the port's clock.
 If ``rst_n`` falls after the core has performed an access but before the acknowledge has crossed, the access is performed again after the reset.
 The reset has returned every register that an access can change to its reset value, so the first performance leaves no trace.
 
@@ -197,7 +196,7 @@ The output slot holds the beat until a link register notes the transfer, so the 
 A beat that a lane of column ``k`` (0 to 2) hands over at edge ``t`` is offered on the link from edge ``t+7-2k`` at the earliest, and one from lane 3 or 7 from edge ``t+1``.
 
 ``result_valid`` is the link's valid register gated by ``u_link_gate``.
-``result_id``, ``result_last`` and ``result_exp`` are cleared at reset, and ``result_data`` is unknown until the first beat after power-up.
+While ``result_valid`` is low, ``result_data``, ``result_id``, ``result_last`` and ``result_exp`` are free.
 
 Element pipeline
 ----------------

@@ -314,7 +314,7 @@ What is not checked
 * The matrices of ``saturate`` are not positive definite after saturation, and 96 of the 256 pivots of its adaptive passes are at or below zero. The case checks the results bit for bit, but they have no meaning.
 * ``beam_ready`` is sampled once a cycle, so its independence of ``beam_valid`` within a cycle is not checked.
 * Every pulse ends with ``beam_last``. The end of a pulse at its 128th beat without ``beam_last`` is not exercised.
-* A ``reg_rst_n`` during a commit, a write of 1 to ``ERROR`` in the same cycle as a new zero pivot, and the access time of about six ``reg_clk`` cycles are not checked.
+* A ``reg_rst_n`` during a commit, a write of 1 to ``ERROR`` in the same cycle as a new zero pivot, and the access time of five ``reg_clk`` cycles are not checked.
 * ``reg_ack``, ``beam_ready`` and ``result_valid`` are checked 1 ps after the reset input falls, in a simulation without delays.
 * The element bus's unknown output in the four cycles after power-up cannot be seen in two-state simulation.
 * Throughput is measured only with ``result_ready`` held high.
