@@ -3,8 +3,8 @@
 import os
 
 # APC_CF_MANT overrides the mantissa for error runs only. The RTL, the
-# testbench and the committed cases are built for 20 bits.
-CF_MANT = int(os.environ.get("APC_CF_MANT", "20"))
+# testbench and the committed cases are built for the default.
+CF_MANT = int(os.environ.get("APC_CF_MANT", "26"))
 CF_EXP_BITS = 8
 if CF_MANT < 18 or 2 * CF_MANT + CF_EXP_BITS > 64:
     raise ValueError("no %d-bit mantissa: 18 bits is the least, and two mantissas and the exponent"
@@ -12,6 +12,8 @@ if CF_MANT < 18 or 2 * CF_MANT + CF_EXP_BITS > 64:
 CF_EXP_MIN = -128
 CF_EXP_MAX = 127
 CF_MAG = CF_MANT - 1
+CF_BITS = 2 * CF_MANT + CF_EXP_BITS
+CF_DIGITS = (CF_BITS + 3) // 4
 
 PF_MANT = 10
 PF_EXP_MIN = -512

@@ -3,8 +3,8 @@
 import random
 import sys
 
-from apc_numerics import PF_ZERO, cf_normalize, cf_value, pf_normalize, pf_value
-from apc_power_model import (decode_row, encode_row, floor_of, floored_power, pack_beat,
+from apc_numerics import CF_MAG, PF_ZERO, cf_normalize, cf_value, pf_normalize, pf_value
+from apc_power_model import (POWER_TRUNC, decode_row, encode_row, floor_of, floored_power, pack_beat,
                              power_of, row_value, unpack_beat)
 
 failures = 0
@@ -60,7 +60,7 @@ def floor_survives(row_function):
     survives = True
     for trial in range(5000):
         floor = floor_of(random.randint(1, 0xFFFF) | ((random.randint(-60, 40) & 0xFF) << 16))
-        entries = [cf_normalize(random.randint(-2 ** 19, 2 ** 19), random.randint(-2 ** 19, 2 ** 19),
+        entries = [cf_normalize(random.randint(-2 ** CF_MAG, 2 ** CF_MAG), random.randint(-2 ** CF_MAG, 2 ** CF_MAG),
                                 random.randint(-60, 30)) for cell in range(4)]
         powers = [floored_power(entry, floor) for entry in entries]
         decoded = row_function(powers, floor)
@@ -89,8 +89,9 @@ error = step_survives(real_row, 70.0)
 check("70 dB step keeps its order of magnitude", error < 0.5, "error %.4f" % error)
 
 # power of a result
-for entry, expected in [((1 << 18, 0, 0), 2.0 ** 36), (((1 << 19) - 1, 0, -10), (2047 * 256.0) ** 2 * 2 ** -20),
-                        ((0, 0, -128), 0.0), ((-(1 << 19), -(1 << 19), 5), 2 * (2.0 ** 19 * 32) ** 2)]:
+for entry, expected in [((1 << (CF_MAG - 1), 0, 0), 2.0 ** (2 * CF_MAG - 2)),
+                        (((1 << CF_MAG) - 1, 0, -10), (2047 * 2.0 ** POWER_TRUNC) ** 2 * 2 ** -20),
+                        ((0, 0, -128), 0.0), ((-(1 << CF_MAG), -(1 << CF_MAG), 5), 2 * (2.0 ** CF_MAG * 32) ** 2)]:
     got = pf_value(power_of(entry))
     check("power of %s" % (entry,), abs(got - expected) <= expected * 2 ** -9, "%g %g" % (got, expected))
 
@@ -98,7 +99,7 @@ for entry, expected in [((1 << 18, 0, 0), 2.0 ** 36), (((1 << 19) - 1, 0, -10), 
 beat_ok = True
 for trial in range(2000):
     top = random.randint(-40, 20)
-    entries = [cf_normalize(random.randint(-2 ** 19, 2 ** 19), random.randint(-2 ** 19, 2 ** 19),
+    entries = [cf_normalize(random.randint(-2 ** CF_MAG, 2 ** CF_MAG), random.randint(-2 ** CF_MAG, 2 ** CF_MAG),
                             top - random.randint(0, 12)) for cell in range(8)]
     result_exp, data = pack_beat(entries)
     values = unpack_beat(result_exp, data)

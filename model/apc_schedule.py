@@ -35,6 +35,8 @@ import argparse
 import random
 import sys
 
+import apc_numerics as numerics
+
 SIZE = 8
 MAC_LATENCY = 8
 RECIP_LATENCY = 11
@@ -573,8 +575,8 @@ FLOP_CELLS = 2.0
 READ_CELLS = 0.5
 SOURCE_CELLS = 1.0
 GATE_CELLS = 2.0
-REAL_BITS = 28
-COMPLEX_BITS = 48
+REAL_BITS = numerics.CF_EXP_BITS + numerics.CF_MANT
+COMPLEX_BITS = numerics.CF_BITS
 
 
 def builder_entry(column, row):

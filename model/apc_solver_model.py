@@ -21,7 +21,7 @@ solve_cell(matrix, rho, wave, samples)
 
    * ``entries``: the 36 normalized cfloat entries of ``C(l)``, lower triangle
      in row-major order, ``(0,0), (1,0), (1,1), (2,0), ..., (7,7)``. An
-     imaginary mantissa may be ``2^CF_MAG`` (``2^19`` at 20 bits), the exact
+     imaginary mantissa may be ``2^CF_MAG`` (``2^25`` at 26 bits), the exact
      conjugate of ``-2^CF_MAG``.
      ``entry_index(i, j)`` gives the position of ``(i, j)`` for ``i >= j``.
    * ``offset``: the exponent that the store subtracted from every entry,
@@ -46,8 +46,8 @@ solve_cell_detail(...)
 ``ACC_WIDTH`` is the accumulator width. The three functions above take it as
 ``width``, so that the error run can try others.
 
-Every width below follows from ``CF_MANT`` in ``apc_numerics``. At 20 bits
-they are the widths of the RTL.
+Every width below follows from ``CF_MANT`` in ``apc_numerics``. At its
+default of 26 bits they are the widths of the RTL.
 """
 
 try:
@@ -195,6 +195,18 @@ def sample_cfloat(sample):
     return (real << shift, imag << shift, -shift)
 
 
+def wave_addend(sample):
+    """s_1 to s_7 as the z substitution's addends: the sample at the top of the mantissa.
+
+    A raw 16-bit addend would need a left shift past the aligner's addend limit
+    above 23 bits. At the top of the mantissa it needs no longer shift than a
+    normalized sample, and it aligns to the same value.
+    """
+    real, imag = sample
+    pad = CF_MANT - 16
+    return (real << pad, imag << pad, -pad)
+
+
 def real_part(entry):
     return cf_normalize(entry[0], 0, entry[2])
 
@@ -282,10 +294,7 @@ def solve_cell_detail(matrix, rho, wave, samples, width=ACC_WIDTH):
     n = SIZE
     diag_exp = [entries[entry_index(j, j)][2] for j in range(n)]
     noise_exp = noise_exponent(noise, offset)
-    # The RTL takes s_1 to s_7 raw as (I, Q, 0). Normalizing them aligns to the
-    # same value at 20 bits, and above 23 bits keeps a 16-bit addend from
-    # needing a longer left shift than the aligner's addend limit allows.
-    s = [sample_cfloat(wave[k]) for k in range(n)]
+    s = [sample_cfloat(wave[0])] + [wave_addend(wave[k]) for k in range(1, n)]
     y = [sample_cfloat(samples[k]) for k in range(n)]
 
     L = {}
