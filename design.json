@@ -1,6 +1,7 @@
 {
   "top": "entiat_apc",
   "files": [
+    "rtl/apc_numerics_pkg.sv",
     "rtl/apc_solver_schedule_pkg.sv",
     "rtl/apc_beam_dist.sv",
     "rtl/apc_clock_gate.sv",

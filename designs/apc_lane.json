@@ -1,6 +1,7 @@
 {
   "top": "apc_lane",
   "files": [
+    "rtl/apc_numerics_pkg.sv",
     "rtl/apc_solver_schedule_pkg.sv",
     "rtl/apc_clock_gate.sv",
     "rtl/apc_cmac.sv",

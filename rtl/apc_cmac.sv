@@ -1,6 +1,8 @@
 // Complex multiply-accumulator
 
-module apc_cmac #(
+module apc_cmac
+    import apc_numerics_pkg::*;
+#(
     parameter int TAG_BITS = 20
 ) (
     input  logic                clk,
@@ -9,9 +11,9 @@ module apc_cmac #(
     input  logic                test_enable,
 
     input  logic                issue_valid,
-    input  logic [49:0]         operand_a,
-    input  logic [49:0]         operand_b,
-    input  logic [49:0]         operand_c,
+    input  logic [OPERAND_BITS-1:0] operand_a,
+    input  logic [OPERAND_BITS-1:0] operand_b,
+    input  logic [OPERAND_BITS-1:0] operand_c,
     input  logic                has_addend,
     input  logic                conj_a,
     input  logic                conj_c,
@@ -26,62 +28,66 @@ module apc_cmac #(
     input  logic [TAG_BITS-1:0] tag_in,
 
     output logic                result_valid,
-    output logic [47:0]         result_value,
+    output logic [CF_BITS-1:0]  result_value,
     output logic [TAG_BITS-1:0] tag_out
 );
 
-    localparam int ACC_BITS = 58;
-    localparam int INPUT_BITS = 54;
-    localparam int PRODUCT_SHIFT_MAX = 14;
-    localparam int ADDEND_SHIFT_MAX = 34;
+    localparam int INPUT_BITS = ACC_BITS - 4;
+    localparam int PRODUCT_BITS = 2 * CF_MANT;
+    localparam int PRODUCT_SHIFT_MAX = INPUT_BITS - PRODUCT_BITS;
+    localparam int ADDEND_SHIFT_MAX = INPUT_BITS - CF_MANT;
+    localparam int LOW_BITS = CF_MANT / 2;
+    localparam int HIGH_BITS = CF_MANT - LOW_BITS;
+    localparam int PARTIAL_BITS = CF_MANT + HIGH_BITS;
+    localparam int LENGTH_BITS = $clog2(ACC_BITS);
 
     // Operand fields
-    logic signed [19:0] a_real;
-    logic signed [19:0] a_imag;
-    logic signed [19:0] b_real;
-    logic signed [19:0] b_imag;
+    logic signed [CF_MANT-1:0] a_real;
+    logic signed [CF_MANT-1:0] a_imag;
+    logic signed [CF_MANT-1:0] b_real;
+    logic signed [CF_MANT-1:0] b_imag;
     logic signed [9:0]  a_exp;
     logic signed [9:0]  b_exp;
-    logic signed [19:0] c_real;
-    logic signed [19:0] c_imag;
+    logic signed [CF_MANT-1:0] c_real;
+    logic signed [CF_MANT-1:0] c_imag;
     logic signed [9:0]  c_exp;
 
     // Operands are forced to zero in shift, so scan data does not ripple through the multipliers.
-    assign a_real = scan_en ? '0 : operand_a[19:0];
-    assign a_imag = scan_en ? '0 : operand_a[39:20];
-    assign b_real = scan_en ? '0 : operand_b[19:0];
-    assign b_imag = scan_en ? '0 : operand_b[39:20];
-    assign a_exp = operand_a[49:40];
-    assign b_exp = operand_b[49:40];
-    assign c_real = operand_c[19:0];
-    assign c_imag = operand_c[39:20];
-    assign c_exp = operand_c[49:40];
+    assign a_real = scan_en ? '0 : operand_a[CF_MANT-1:0];
+    assign a_imag = scan_en ? '0 : operand_a[2*CF_MANT-1:CF_MANT];
+    assign b_real = scan_en ? '0 : operand_b[CF_MANT-1:0];
+    assign b_imag = scan_en ? '0 : operand_b[2*CF_MANT-1:CF_MANT];
+    assign a_exp = operand_a[OPERAND_BITS-1 -: 10];
+    assign b_exp = operand_b[OPERAND_BITS-1 -: 10];
+    assign c_real = operand_c[CF_MANT-1:0];
+    assign c_imag = operand_c[2*CF_MANT-1:CF_MANT];
+    assign c_exp = operand_c[OPERAND_BITS-1 -: 10];
 
     // Stage 1: partial products and shift amounts
     // Each multiplier operand is split into a signed high half and an unsigned low half, so that stage 1
-    // holds eight 20 x 10 products and stage 2 adds them. This keeps the multiplier within one cycle.
-    logic signed [9:0]  b_real_high;
-    logic signed [10:0] b_real_low;
-    logic signed [9:0]  b_imag_high;
-    logic signed [10:0] b_imag_low;
+    // holds eight 26 x 13 products and stage 2 adds them. This keeps the multiplier within one cycle.
+    logic signed [HIGH_BITS-1:0] b_real_high;
+    logic signed [LOW_BITS:0]    b_real_low;
+    logic signed [HIGH_BITS-1:0] b_imag_high;
+    logic signed [LOW_BITS:0]    b_imag_low;
 
-    assign b_real_high = b_real[19:10];
-    assign b_real_low = {1'b0, b_real[9:0]};
-    assign b_imag_high = b_imag[19:10];
-    assign b_imag_low = {1'b0, b_imag[9:0]};
+    assign b_real_high = b_real[CF_MANT-1:LOW_BITS];
+    assign b_real_low = {1'b0, b_real[LOW_BITS-1:0]};
+    assign b_imag_high = b_imag[CF_MANT-1:LOW_BITS];
+    assign b_imag_low = {1'b0, b_imag[LOW_BITS-1:0]};
 
-    logic signed [29:0] p1_rr_high;
-    logic signed [29:0] p1_rr_low;
-    logic signed [29:0] p1_ii_high;
-    logic signed [29:0] p1_ii_low;
-    logic signed [29:0] p1_ri_high;
-    logic signed [29:0] p1_ri_low;
-    logic signed [29:0] p1_ir_high;
-    logic signed [29:0] p1_ir_low;
+    logic signed [PARTIAL_BITS-1:0] p1_rr_high;
+    logic signed [PARTIAL_BITS-1:0] p1_rr_low;
+    logic signed [PARTIAL_BITS-1:0] p1_ii_high;
+    logic signed [PARTIAL_BITS-1:0] p1_ii_low;
+    logic signed [PARTIAL_BITS-1:0] p1_ri_high;
+    logic signed [PARTIAL_BITS-1:0] p1_ri_low;
+    logic signed [PARTIAL_BITS-1:0] p1_ir_high;
+    logic signed [PARTIAL_BITS-1:0] p1_ir_low;
     logic signed [12:0] p1_product_shift;
     logic signed [12:0] p1_addend_shift;
-    logic signed [20:0] p1_c_real;
-    logic signed [20:0] p1_c_imag;
+    logic signed [CF_MANT:0] p1_c_real;
+    logic signed [CF_MANT:0] p1_c_imag;
     logic signed [11:0] p1_result_exp;
     logic               p1_valid;
     logic               p1_conj;
@@ -106,14 +112,14 @@ module apc_cmac #(
     end
 
     always_ff @(posedge clk) begin
-        p1_rr_high <= 30'(a_real * b_real_high);
-        p1_rr_low <= 30'(a_real * b_real_low);
-        p1_ii_high <= 30'(a_imag * b_imag_high);
-        p1_ii_low <= 30'(a_imag * b_imag_low);
-        p1_ri_high <= 30'(a_real * b_imag_high);
-        p1_ri_low <= 30'(a_real * b_imag_low);
-        p1_ir_high <= 30'(a_imag * b_real_high);
-        p1_ir_low <= 30'(a_imag * b_real_low);
+        p1_rr_high <= PARTIAL_BITS'(a_real * b_real_high);
+        p1_rr_low <= PARTIAL_BITS'(a_real * b_real_low);
+        p1_ii_high <= PARTIAL_BITS'(a_imag * b_imag_high);
+        p1_ii_low <= PARTIAL_BITS'(a_imag * b_imag_low);
+        p1_ri_high <= PARTIAL_BITS'(a_real * b_imag_high);
+        p1_ri_low <= PARTIAL_BITS'(a_real * b_imag_low);
+        p1_ir_high <= PARTIAL_BITS'(a_imag * b_real_high);
+        p1_ir_low <= PARTIAL_BITS'(a_imag * b_real_low);
         p1_conj <= conj_a;
         p1_negate <= negate;
         p1_use_addend <= has_addend & first & ~single;
@@ -135,21 +141,22 @@ module apc_cmac #(
         p1_addend_shift <= 13'(c_exp) - 13'(acc_exp);
 
         // conjugate the addend before alignment, so truncation sees the negated value
-        p1_c_real <= 21'(c_real);
-        p1_c_imag <= conj_c ? -21'(c_imag) : 21'(c_imag);
+        p1_c_real <= (CF_MANT + 1)'(c_real);
+        p1_c_imag <= conj_c ? -(CF_MANT + 1)'(c_imag) : (CF_MANT + 1)'(c_imag);
     end
 
     // Stage 2: add the halves and combine the four products
-    function automatic logic signed [40:0] joined(input logic signed [29:0] high, input logic signed [29:0] low);
-        return (41'(high) <<< 10) + 41'(low);
+    function automatic logic signed [PRODUCT_BITS:0] joined(input logic signed [PARTIAL_BITS-1:0] high,
+                                                           input logic signed [PARTIAL_BITS-1:0] low);
+        return ((PRODUCT_BITS + 1)'(high) <<< LOW_BITS) + (PRODUCT_BITS + 1)'(low);
     endfunction
 
-    logic signed [40:0] m1_sum_real;
-    logic signed [40:0] m1_sum_imag;
+    logic signed [PRODUCT_BITS:0] m1_sum_real;
+    logic signed [PRODUCT_BITS:0] m1_sum_imag;
     logic signed [12:0] m1_product_shift;
     logic signed [12:0] m1_addend_shift;
-    logic signed [20:0] m1_c_real;
-    logic signed [20:0] m1_c_imag;
+    logic signed [CF_MANT:0] m1_c_real;
+    logic signed [CF_MANT:0] m1_c_imag;
     logic signed [11:0] m1_result_exp;
     logic               m1_valid;
     logic               m1_negate;
@@ -193,20 +200,20 @@ module apc_cmac #(
     end
 
     // Stage 3: negate and align
-    logic signed [40:0] product_real;
-    logic signed [40:0] product_imag;
+    logic signed [PRODUCT_BITS:0] product_real;
+    logic signed [PRODUCT_BITS:0] product_imag;
 
     assign product_real = m1_negate ? -m1_sum_real : m1_sum_real;
     assign product_imag = m1_negate ? -m1_sum_imag : m1_sum_imag;
 
-    function automatic logic signed [INPUT_BITS:0] align_product(input logic signed [40:0] value,
+    function automatic logic signed [INPUT_BITS:0] align_product(input logic signed [PRODUCT_BITS:0] value,
                                                                  input logic signed [12:0] shift);
         logic signed [INPUT_BITS+PRODUCT_SHIFT_MAX:0] placed;
         logic [6:0] right;
         if (shift > 13'(PRODUCT_SHIFT_MAX)) begin
             if (value == '0) begin
                 align_product = '0;
-            end else if (value[40]) begin
+            end else if (value[PRODUCT_BITS]) begin
                 align_product = {1'b1, {INPUT_BITS{1'b0}}};
             end else begin
                 align_product = {1'b0, {INPUT_BITS{1'b1}}};
@@ -215,7 +222,7 @@ module apc_cmac #(
             // place the value at the largest left shift, then shift right
             placed = (INPUT_BITS + PRODUCT_SHIFT_MAX + 1)'(value) <<< PRODUCT_SHIFT_MAX;
             if (shift < -13'sd60) begin
-                right = 7'd74;
+                right = 7'(PRODUCT_SHIFT_MAX + 60);
             end else begin
                 right = 7'(13'(PRODUCT_SHIFT_MAX) - shift);
             end
@@ -223,14 +230,14 @@ module apc_cmac #(
         end
     endfunction
 
-    function automatic logic signed [INPUT_BITS:0] align_addend(input logic signed [20:0] value,
+    function automatic logic signed [INPUT_BITS:0] align_addend(input logic signed [CF_MANT:0] value,
                                                                 input logic signed [12:0] shift);
         logic signed [INPUT_BITS+ADDEND_SHIFT_MAX:0] placed;
         logic [6:0] right;
         if (shift > 13'(ADDEND_SHIFT_MAX)) begin
             if (value == '0) begin
                 align_addend = '0;
-            end else if (value[20]) begin
+            end else if (value[CF_MANT]) begin
                 align_addend = {1'b1, {INPUT_BITS{1'b0}}};
             end else begin
                 align_addend = {1'b0, {INPUT_BITS{1'b1}}};
@@ -238,7 +245,7 @@ module apc_cmac #(
         end else begin
             placed = (INPUT_BITS + ADDEND_SHIFT_MAX + 1)'(value) <<< ADDEND_SHIFT_MAX;
             if (shift < -13'sd60) begin
-                right = 7'd94;
+                right = 7'(ADDEND_SHIFT_MAX + 60);
             end else begin
                 right = 7'(13'(ADDEND_SHIFT_MAX) - shift);
             end
@@ -353,13 +360,13 @@ module apc_cmac #(
     end
 
     // Stage 5: magnitude bits
-    function automatic logic [5:0] magnitude_bits(input logic signed [ACC_BITS-1:0] value);
+    function automatic logic [LENGTH_BITS-1:0] magnitude_bits(input logic signed [ACC_BITS-1:0] value);
         logic [ACC_BITS-2:0] folded;
         folded = value[ACC_BITS-2:0] ^ {(ACC_BITS-1){value[ACC_BITS-1]}};
         magnitude_bits = '0;
         for (int bit_index = 0; bit_index < ACC_BITS - 1; bit_index++) begin
             if (folded[bit_index]) begin
-                magnitude_bits = 6'(bit_index + 1);
+                magnitude_bits = LENGTH_BITS'(bit_index + 1);
             end
         end
     endfunction
@@ -367,11 +374,11 @@ module apc_cmac #(
     logic signed [ACC_BITS-1:0] n1_real;
     logic signed [ACC_BITS-1:0] n1_imag;
     logic signed [11:0]         n1_exp;
-    logic [5:0]                 n1_length;
+    logic [LENGTH_BITS-1:0]     n1_length;
     logic                       n1_valid;
     logic [TAG_BITS-1:0]        n1_tag;
-    logic [5:0]                 length_real;
-    logic [5:0]                 length_imag;
+    logic [LENGTH_BITS-1:0]     length_real;
+    logic [LENGTH_BITS-1:0]     length_imag;
 
     assign length_real = magnitude_bits(a3_real);
     assign length_imag = magnitude_bits(a3_imag);
@@ -393,27 +400,30 @@ module apc_cmac #(
     end
 
     // Stage 6: normalize to a cfloat
-    // One right shift of the value placed 19 bits up serves both directions. Each part then fits
-    // 20 bits, so its low 20 bits alone tell zero and sign.
-    logic signed [19:0]         part_real;
-    logic signed [19:0]         part_imag;
+    // One right shift of the value placed CF_MAG bits up serves both directions. Each part then fits
+    // CF_MANT bits, so its low CF_MANT bits alone tell zero and sign.
+    logic signed [CF_MANT-1:0]  part_real;
+    logic signed [CF_MANT-1:0]  part_imag;
     logic signed [11:0]         normal_exp;
-    logic signed [19:0]         out_real;
-    logic signed [19:0]         out_imag;
+    logic signed [CF_MANT-1:0]  out_real;
+    logic signed [CF_MANT-1:0]  out_imag;
     logic [7:0]                 out_exp;
 
+    localparam logic signed [CF_MANT-1:0] MANT_MAX = {1'b0, {CF_MAG{1'b1}}};
+    localparam logic signed [CF_MANT-1:0] MANT_MIN = {1'b1, {CF_MAG{1'b0}}};
+
     always_comb begin
-        part_real = 20'(((ACC_BITS + 19)'(n1_real) <<< 19) >>> n1_length);
-        part_imag = 20'(((ACC_BITS + 19)'(n1_imag) <<< 19) >>> n1_length);
-        normal_exp = n1_exp + 12'(n1_length) - 12'sd19;
+        part_real = CF_MANT'(((ACC_BITS + CF_MAG)'(n1_real) <<< CF_MAG) >>> n1_length);
+        part_imag = CF_MANT'(((ACC_BITS + CF_MAG)'(n1_imag) <<< CF_MAG) >>> n1_length);
+        normal_exp = n1_exp + 12'(n1_length) - 12'(CF_MAG);
 
         if (n1_length == '0 || normal_exp < -12'sd128) begin
             out_real = '0;
             out_imag = '0;
             out_exp = 8'h80;
         end else if (normal_exp > 12'sd127) begin
-            out_real = (part_real == '0) ? '0 : (part_real[19] ? 20'h80000 : 20'h7ffff);
-            out_imag = (part_imag == '0) ? '0 : (part_imag[19] ? 20'h80000 : 20'h7ffff);
+            out_real = (part_real == '0) ? '0 : (part_real[CF_MANT-1] ? MANT_MIN : MANT_MAX);
+            out_imag = (part_imag == '0) ? '0 : (part_imag[CF_MANT-1] ? MANT_MIN : MANT_MAX);
             out_exp = 8'h7f;
         end else begin
             out_real = part_real;

@@ -1,6 +1,8 @@
 // Lane covariance builder
 
-module apc_covariance (
+module apc_covariance
+  import apc_numerics_pkg::*;
+(
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,
@@ -19,10 +21,10 @@ module apc_covariance (
   input  logic [79:0]  power_cells,
 
   output logic         col_init,
-  output logic [47:0]  col_noise,
-  output logic         col_valid,
-  input  logic         col_ready,
-  output logic [383:0] col_entry,
+  output logic [CF_BITS-1:0]   col_noise,
+  output logic                 col_valid,
+  input  logic                 col_ready,
+  output logic [8*CF_BITS-1:0] col_entry,
   output logic [19:0]  col_rho,
   output logic [11:0]  col_cell
 );
@@ -37,8 +39,11 @@ module apc_covariance (
   localparam logic [2:0] OFFER  = 3'd7;
 
   localparam logic signed [9:0]  EXP_NONE = -10'sd512;
-  localparam logic signed [9:0]  SIGMA_SHIFT = 10'sd22;
+  localparam logic signed [9:0]  SIGMA_SHIFT = 10'(41 - CF_MAG);
   localparam logic [3:0]         SIGMA_TERM = 4'd8;
+
+  // sigma^2 takes the power slot as 512, so its waveform term carries the rest of SIGMA_SHIFT
+  localparam int                 SIGMA_PAD = 41 - CF_MAG - 9;
 
   // control
   logic [2:0]         state;
@@ -58,7 +63,7 @@ module apc_covariance (
   // power window and noise
   logic [9:0]         rho_mant [8];
   logic signed [9:0]  rho_exp [8];
-  logic [18:0]        sigma_mant;
+  logic [CF_MAG-1:0]  sigma_mant;
   logic signed [7:0]  sigma_exp;
   logic signed [9:0]  sigma_term_exp;
 
@@ -139,10 +144,10 @@ module apc_covariance (
   logic               norm_go;
   logic [2:0]         norm_slot;
   logic signed [9:0]  finish_exp [2];
-  logic [47:0]        normal_entry;
+  logic [CF_BITS-1:0] normal_entry;
   logic               column_done;
-  logic [47:0]        column [7];
-  logic [19:0]        last_re;
+  logic [CF_BITS-1:0] column [7];
+  logic [CF_MANT-1:0] last_re;
   logic [7:0]         last_exp;
 
   // decode the pass
@@ -347,7 +352,7 @@ module apc_covariance (
   assign wave_term = op_part ? 33'(product_left) - 33'(product_right) : 33'(product_left) + 33'(product_right);
 
   always_ff @(posedge clk) begin
-    s1_wave <= op_sigma ? signed'({1'b0, sigma_mant, 13'd0}) : wave_term;
+    s1_wave <= op_sigma ? signed'({1'b0, sigma_mant, {SIGMA_PAD{1'b0}}}) : wave_term;
     s1_mant <= op_mant;
     s1_shift <= op_shift;
     s1_part <= op_part;
@@ -427,19 +432,19 @@ module apc_covariance (
       end
     end
     if (column_done) begin
-      last_re <= normal_entry[19:0];
-      last_exp <= normal_entry[47:40];
+      last_re <= normal_entry[CF_MANT-1:0];
+      last_exp <= normal_entry[CF_BITS-1 -: 8];
     end
   end
 
   // drive the column
   for (genvar slot = 0; slot < 7; slot++) begin : g_column
-    assign col_entry[48 * slot +: 48] = column[slot];
+    assign col_entry[CF_BITS * slot +: CF_BITS] = column[slot];
   end
-  assign col_entry[383:336] = {last_exp, 20'd0, last_re};
+  assign col_entry[8*CF_BITS-1 -: CF_BITS] = {last_exp, CF_MANT'(0), last_re};
 
   assign col_init = state == INIT;
-  assign col_noise = {sigma_exp, 20'd0, 1'b0, sigma_mant};
+  assign col_noise = {sigma_exp, CF_MANT'(0), 1'b0, sigma_mant};
   assign col_valid = state == OFFER;
   assign col_rho = {rho_exp[0], rho_mant[0]};
   assign col_cell = fetch_cell - 12'sd7;

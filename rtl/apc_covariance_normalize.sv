@@ -1,16 +1,19 @@
 // Sum to cfloat
 
-module apc_covariance_normalize (
+module apc_covariance_normalize
+  import apc_numerics_pkg::*;
+(
   input  logic signed [45:0] sum_re,
   input  logic signed [45:0] sum_im,
   input  logic signed [9:0]  sum_exp,
-  output logic [47:0]        entry
+  output logic [CF_BITS-1:0] entry
 );
 
   localparam logic signed [10:0] EXP_MAX = 11'sd127;
   localparam logic signed [10:0] EXP_MIN = -11'sd128;
-  localparam logic [19:0]        MANT_MAX = 20'h7FFFF;
-  localparam logic [19:0]        MANT_MIN = 20'h80000;
+  localparam logic [CF_MANT-1:0] MANT_MAX = {1'b0, {CF_MAG{1'b1}}};
+  localparam logic [CF_MANT-1:0] MANT_MIN = {1'b1, {CF_MAG{1'b0}}};
+  localparam int                 DROPPED = 46 - CF_MANT;
 
   logic [44:0]        magnitude;
   logic [44:0]        search [7];
@@ -18,13 +21,13 @@ module apc_covariance_normalize (
   logic signed [45:0] moved_im [7];
   logic [5:0]         zeros;
   logic signed [10:0] exponent;
-  logic [19:0]        mant_re;
-  logic [19:0]        mant_im;
+  logic [CF_MANT-1:0] mant_re;
+  logic [CF_MANT-1:0] mant_im;
   logic               empty;
   logic               above;
   logic               below;
-  logic [19:0]        out_re;
-  logic [19:0]        out_im;
+  logic [CF_MANT-1:0] out_re;
+  logic [CF_MANT-1:0] out_im;
   logic [7:0]         out_exp;
 
   // magnitude bits of either part
@@ -42,10 +45,10 @@ module apc_covariance_normalize (
     assign moved_im[step + 1] = zeros[5 - step] ? moved_im[step] <<< Width : moved_im[step];
   end
 
-  // keep 19 magnitude bits
-  assign mant_re = moved_re[6][45:26];
-  assign mant_im = moved_im[6][45:26];
-  assign exponent = 11'(sum_exp) + 11'sd26 - signed'(11'(zeros));
+  // keep CF_MAG magnitude bits
+  assign mant_re = moved_re[6][45:DROPPED];
+  assign mant_im = moved_im[6][45:DROPPED];
+  assign exponent = 11'(sum_exp) + 11'(DROPPED) - signed'(11'(zeros));
 
   // saturate or flush outside the exponent range
   assign empty = !search[6][44];
@@ -61,8 +64,8 @@ module apc_covariance_normalize (
       out_im = '0;
       out_exp = 8'h80;
     end else if (above) begin
-      out_re = mant_re == '0 ? '0 : (mant_re[19] ? MANT_MIN : MANT_MAX);
-      out_im = mant_im == '0 ? '0 : (mant_im[19] ? MANT_MIN : MANT_MAX);
+      out_re = mant_re == '0 ? '0 : (mant_re[CF_MANT-1] ? MANT_MIN : MANT_MAX);
+      out_im = mant_im == '0 ? '0 : (mant_im[CF_MANT-1] ? MANT_MIN : MANT_MAX);
       out_exp = 8'h7F;
     end
   end

@@ -1,6 +1,8 @@
 // Pulse-compression lane
 
-module apc_lane #(
+module apc_lane
+  import apc_numerics_pkg::*;
+#(
   parameter int SOLVER_MACS = 2,
   parameter int SCAN_CHAINS = 81
 ) (
@@ -71,9 +73,9 @@ module apc_lane #(
 
   // Columns
   logic         col_init;
-  logic [47:0]  col_noise;
+  logic [CF_BITS-1:0]  col_noise;
   logic         col_valid;
-  logic [383:0] col_entry;
+  logic [8*CF_BITS-1:0] col_entry;
   logic [19:0]  col_rho;
   logic [11:0]  col_cell;
   logic         col_ready;
@@ -81,7 +83,7 @@ module apc_lane #(
   // Results
   logic         x_valid;
   logic [9:0]   x_cell;
-  logic [47:0]  x_value;
+  logic [CF_BITS-1:0]  x_value;
   logic         x_hold;
   logic         zero_pivot;
 

@@ -1,6 +1,7 @@
 // Solver matrix store
 
 module apc_matrix_store
+    import apc_numerics_pkg::*;
     import apc_solver_schedule_pkg::*;
 #(
     parameter int SOLVER_MACS = 2
@@ -11,9 +12,9 @@ module apc_matrix_store
 
     // columns from the builder
     input  logic        col_init,
-    input  logic [47:0] col_noise,
+    input  logic [CF_BITS-1:0] col_noise,
     input  logic        col_valid,
-    input  logic [383:0] col_entry,
+    input  logic [8*CF_BITS-1:0] col_entry,
     input  logic [19:0] col_rho,
     // bit 10 is never set for a cell of a pulse, which has at most 1,024 cells
     /* verilator lint_off UNUSEDSIGNAL */
@@ -35,21 +36,21 @@ module apc_matrix_store
     input  logic [6:0]  read_c [2],
     input  logic [255:0] wave,
     input  logic        matched_select [2],
-    input  logic [49:0] matched_a [2],
-    input  logic [49:0] matched_b [2],
-    output logic [49:0] operand_a [2],
-    output logic [49:0] operand_b [2],
-    output logic [49:0] operand_c [2],
+    input  logic [OPERAND_BITS-1:0] matched_a [2],
+    input  logic [OPERAND_BITS-1:0] matched_b [2],
+    output logic [OPERAND_BITS-1:0] operand_a [2],
+    output logic [OPERAND_BITS-1:0] operand_b [2],
+    output logic [OPERAND_BITS-1:0] operand_c [2],
 
     // pivot read for the reciprocal
     input  logic [6:0]  pivot_register,
-    output logic [19:0] pivot_mantissa,
+    output logic [CF_MANT-1:0] pivot_mantissa,
     output logic [7:0]  pivot_exp,
 
     // results from MAC 0, MAC 1 and the reciprocal
     input  logic        write_valid [3],
     input  logic [6:0]  write_register [3],
-    input  logic [47:0] write_value [3],
+    input  logic [CF_BITS-1:0] write_value [3],
 
     // per copy values for the accumulator exponents
     output logic [63:0] copy_diag_exp [2],
@@ -59,6 +60,9 @@ module apc_matrix_store
 
     localparam int ENTRIES = 36;
     localparam int LOAD_CODES = SAMPLE_LOAD + 8;
+    localparam int EXP_TOP = CF_BITS - 1;
+    localparam int MANT_BITS = 2 * CF_MANT;
+    localparam logic [CF_BITS-1:0] ZERO_ENTRY = {8'h80, MANT_BITS'(0)};
 
     function automatic int entry_index(input int column, input int row);
         return column * (column + 1) / 2 + row;
@@ -76,7 +80,7 @@ module apc_matrix_store
     endfunction
 
     // A 16-bit sample as an exact normalized cfloat
-    function automatic logic [47:0] sample_cfloat(input logic [31:0] word);
+    function automatic logic [CF_BITS-1:0] sample_cfloat(input logic [31:0] word);
         logic signed [15:0] real_part;
         logic signed [15:0] imag_part;
         logic [14:0] folded;
@@ -91,16 +95,16 @@ module apc_matrix_store
                 length = bit_index + 1;
             end
         end
-        shift = 19 - length;
+        shift = CF_MAG - length;
         if (real_part == '0 && imag_part == '0) begin
-            sample_cfloat = {8'h80, 40'h0};
+            sample_cfloat = ZERO_ENTRY;
         end else begin
-            sample_cfloat = {8'(-shift), 20'(20'(imag_part) <<< shift), 20'(20'(real_part) <<< shift)};
+            sample_cfloat = {8'(-shift), CF_MANT'(CF_MANT'(imag_part) <<< shift), CF_MANT'(CF_MANT'(real_part) <<< shift)};
         end
     endfunction
 
     // Builder copy: upper triangle, entry (row, column) at entry_index(column, row)
-    logic [47:0] builder [ENTRIES];
+    logic [CF_BITS-1:0] builder [ENTRIES];
     logic [19:0] builder_rho;
     logic [9:0]  builder_cell;
     logic [7:0]  builder_noise_exp;
@@ -132,10 +136,10 @@ module apc_matrix_store
         if (col_init) begin
             for (int column = 0; column < 8; column++) begin
                 for (int row = 0; row <= column; row++) begin
-                    builder[entry_index(column, row)] <= (row == column) ? col_noise : {8'h80, 40'h0};
+                    builder[entry_index(column, row)] <= (row == column) ? col_noise : ZERO_ENTRY;
                 end
             end
-            builder_noise_exp <= col_noise[47:40];
+            builder_noise_exp <= col_noise[EXP_TOP -: 8];
         end else if (column_take) begin
             for (int column = 0; column < 7; column++) begin
                 for (int row = 0; row <= column; row++) begin
@@ -143,7 +147,7 @@ module apc_matrix_store
                 end
             end
             for (int row = 0; row < 8; row++) begin
-                builder[entry_index(7, row)] <= col_entry[48*row +: 48];
+                builder[entry_index(7, row)] <= col_entry[CF_BITS*row +: CF_BITS];
             end
             builder_rho <= col_rho;
             builder_cell <= col_cell[9:0];
@@ -152,11 +156,12 @@ module apc_matrix_store
 
     // Diagonal entries are real, so their imaginary parts are never read
     // The builder always delivers them with Q = 0, and these bits then need no flops.
-    logic [47:0] builder_value [ENTRIES];
+    logic [CF_BITS-1:0] builder_value [ENTRIES];
 
     always_comb begin
         for (int entry = 0; entry < ENTRIES; entry++) begin
-            builder_value[entry] = diagonal(entry) ? {builder[entry][47:40], 20'h0, builder[entry][19:0]} : builder[entry];
+            builder_value[entry] = diagonal(entry) ? {builder[entry][EXP_TOP -: 8], CF_MANT'(0), builder[entry][CF_MANT-1:0]}
+                                                   : builder[entry];
         end
     end
 
@@ -171,8 +176,8 @@ module apc_matrix_store
 
     always_ff @(posedge clk) begin
         for (int group = 0; group < 9; group++) begin
-            max_first[group] <= larger(larger(builder[4*group][47:40], builder[4*group+1][47:40]),
-                                       larger(builder[4*group+2][47:40], builder[4*group+3][47:40]));
+            max_first[group] <= larger(larger(builder[4*group][EXP_TOP -: 8], builder[4*group+1][EXP_TOP -: 8]),
+                                       larger(builder[4*group+2][EXP_TOP -: 8], builder[4*group+3][EXP_TOP -: 8]));
         end
         for (int group = 0; group < 3; group++) begin
             max_second[group] <= larger(larger(max_first[3*group], max_first[3*group+1]), max_first[3*group+2]);
@@ -189,10 +194,10 @@ module apc_matrix_store
     logic [7:0] normal_exp [ENTRIES];
     logic       normal_keep [ENTRIES];
 
-    function automatic logic [8:0] normal_exponent(input logic [47:0] entry, input logic signed [7:0] offset);
+    function automatic logic [8:0] normal_exponent(input logic [CF_BITS-1:0] entry, input logic signed [7:0] offset);
         logic signed [8:0] exponent;
-        exponent = 9'(signed'(entry[47:40])) - 9'(offset);
-        if (entry[39:0] == '0 || exponent < -9'sd128) begin
+        exponent = 9'(signed'(entry[EXP_TOP -: 8])) - 9'(offset);
+        if (entry[MANT_BITS-1:0] == '0 || exponent < -9'sd128) begin
             normal_exponent = {1'b0, 8'h80};
         end else begin
             normal_exponent = {1'b1, exponent[7:0]};
@@ -205,14 +210,14 @@ module apc_matrix_store
         end
     end
 
-    function automatic logic [47:0] normal_entry(input logic [39:0] mantissas, input logic [7:0] exponent,
-                                                 input logic keep);
-        return {exponent, keep ? mantissas : 40'h0};
+    function automatic logic [CF_BITS-1:0] normal_entry(input logic [MANT_BITS-1:0] mantissas, input logic [7:0] exponent,
+                                                        input logic keep);
+        return {exponent, keep ? mantissas : MANT_BITS'(0)};
     endfunction
 
     // Take the waveform sample converted and the cell's samples raw, a cycle ahead of the hand-off
     // s_0 stays fixed through the pulse, so the MACs read it here as z_0 of every cell.
-    logic [47:0] converted_wave;
+    logic [CF_BITS-1:0] converted_wave;
     logic [31:0] held_sample [8];
 
     always_ff @(posedge clk) begin
@@ -223,11 +228,11 @@ module apc_matrix_store
     end
 
     // Hand-off values by load code
-    logic [47:0] load_value [LOAD_CODES];
+    logic [CF_BITS-1:0] load_value [LOAD_CODES];
 
     always_comb begin
         for (int entry = 0; entry < ENTRIES; entry++) begin
-            load_value[entry] = normal_entry(builder_value[entry][39:0], normal_exp[entry], normal_keep[entry]);
+            load_value[entry] = normal_entry(builder_value[entry][MANT_BITS-1:0], normal_exp[entry], normal_keep[entry]);
         end
         for (int tap = 0; tap < 8; tap++) begin
             load_value[SAMPLE_LOAD + tap] = sample_cfloat(held_sample[tap]);
@@ -242,7 +247,7 @@ module apc_matrix_store
     localparam logic [REGISTERS-1:0] REAL = (SOLVER_MACS == 1) ? REAL_MACS1 : REAL_MACS2;
     localparam logic [1:0][REGISTERS-1:0][7:0] LOADS = (SOLVER_MACS == 1) ? LOADS_MACS1 : LOADS_MACS2;
 
-    logic [47:0] register_value [REGISTERS];
+    logic [CF_BITS-1:0] register_value [REGISTERS];
 
     for (genvar index = 0; index < REGISTERS; index++) begin : g_register
         localparam logic [7:0] LOAD0 = LOADS[0][index];
@@ -254,9 +259,9 @@ module apc_matrix_store
 
         if (USED) begin : g_used
             logic        take [5];
-            logic [47:0] offer [5];
+            logic [CF_BITS-1:0] offer [5];
             logic        enable;
-            logic [47:0] incoming;
+            logic [CF_BITS-1:0] incoming;
             logic        register_clk;
 
             // loads for copy 0 and copy 1, then MAC 0, MAC 1 and the reciprocal
@@ -290,13 +295,13 @@ module apc_matrix_store
                         end
                     end
                 end else if (SHARED_LOAD && LOAD0 != NO_LOAD) begin
-                    incoming = {48{take[0] | take[1]}} & offer[0];
+                    incoming = {CF_BITS{take[0] | take[1]}} & offer[0];
                     for (int port = 0; port < 3; port++) begin
-                        incoming = incoming | ({48{take[port + 2]}} & offer[port + 2]);
+                        incoming = incoming | ({CF_BITS{take[port + 2]}} & offer[port + 2]);
                     end
                 end else begin
                     for (int source = 0; source < 5; source++) begin
-                        incoming = incoming | ({48{take[source]}} & offer[source]);
+                        incoming = incoming | ({CF_BITS{take[source]}} & offer[source]);
                     end
                 end
             end
@@ -311,16 +316,16 @@ module apc_matrix_store
             // real registers keep the exponent and the real part
             if (REAL[index]) begin : g_real
                 logic [7:0]  exponent;
-                logic [19:0] mantissa;
+                logic [CF_MANT-1:0] mantissa;
 
                 always_ff @(posedge register_clk) begin
-                    exponent <= incoming[47:40];
-                    mantissa <= incoming[19:0];
+                    exponent <= incoming[EXP_TOP -: 8];
+                    mantissa <= incoming[CF_MANT-1:0];
                 end
 
-                assign register_value[index] = {exponent, 20'h0, mantissa};
+                assign register_value[index] = {exponent, CF_MANT'(0), mantissa};
             end else begin : g_complex
-                logic [47:0] value;
+                logic [CF_BITS-1:0] value;
 
                 always_ff @(posedge register_clk) begin
                     value <= incoming;
@@ -357,7 +362,7 @@ module apc_matrix_store
         always_ff @(posedge copy_clk) begin
             rho <= builder_rho;
             offset <= builder_max;
-            noise_exp <= 10'(signed'(builder_noise_exp)) + 10'sd18 - 10'(builder_max);
+            noise_exp <= 10'(signed'(builder_noise_exp)) + 10'(CF_MAG - 1) - 10'(builder_max);
             for (int diag = 0; diag < 8; diag++) begin
                 diag_exp[8*diag +: 8] <= normal_exp[entry_index(diag, diag)];
             end
@@ -369,19 +374,26 @@ module apc_matrix_store
         assign copy_diag_exp[copy] = diag_exp;
     end
 
+    // Waveform addends s_1 to s_7
+    // A raw 16-bit sample would need a left shift past the aligner's addend limit, so each sample sits at the
+    // top of its mantissa, with the exponent that keeps its value.
+    localparam int WAVE_PAD = CF_MANT - 16;
+    localparam logic [9:0] WAVE_EXP = -10'(WAVE_PAD);
+
     // Operand selection
     // Level 1 picks the source, from the sources that the program reads on that MAC and port, or takes the
     // matched-filter operands in their place. Level 2 only registers it for the multipliers.
     localparam logic [1:0][2:0][SOURCES-1:0] READS = (SOLVER_MACS == 1) ? READS_MACS1 : READS_MACS2;
 
-    function automatic logic [49:0] widen(input logic [47:0] entry);
-        return {{2{entry[47]}}, entry};
+    function automatic logic [OPERAND_BITS-1:0] widen(input logic [CF_BITS-1:0] entry);
+        return {{2{entry[EXP_TOP]}}, entry};
     endfunction
 
-    function automatic logic [49:0] select_source(input logic [6:0] code, input logic [SOURCES-1:0] allowed,
-                                                  input logic [47:0] registers [REGISTERS], input logic [19:0] rho [2],
-                                                  input logic [255:0] wave_words, input logic [47:0] first_wave);
-        logic [49:0] chosen;
+    function automatic logic [OPERAND_BITS-1:0] select_source(input logic [6:0] code, input logic [SOURCES-1:0] allowed,
+                                                            input logic [CF_BITS-1:0] registers [REGISTERS],
+                                                            input logic [19:0] rho [2], input logic [255:0] wave_words,
+                                                            input logic [CF_BITS-1:0] first_wave);
+        logic [OPERAND_BITS-1:0] chosen;
         chosen = '0;
         for (int index = 0; index < REGISTERS; index++) begin
             if (allowed[index] && code == 7'(index)) begin
@@ -390,8 +402,7 @@ module apc_matrix_store
         end
         for (int tap = 0; tap < 8; tap++) begin
             if (allowed[WAVE_SOURCE + tap] && code == 7'(WAVE_SOURCE + tap)) begin
-                chosen = chosen | {10'h0, {{4{wave_words[32*tap+31]}}, wave_words[32*tap+16 +: 16]},
-                                          {{4{wave_words[32*tap+15]}}, wave_words[32*tap +: 16]}};
+                chosen = chosen | {WAVE_EXP, wave_words[32*tap+16 +: 16], WAVE_PAD'(0), wave_words[32*tap +: 16], WAVE_PAD'(0)};
             end
         end
         if (allowed[CONVERTED_SOURCE] && code == 7'(CONVERTED_SOURCE)) begin
@@ -399,16 +410,16 @@ module apc_matrix_store
         end
         for (int copy = 0; copy < 2; copy++) begin
             if (allowed[RHO_SOURCE + copy] && code == 7'(RHO_SOURCE + copy)) begin
-                chosen = chosen | {rho[copy][19:10], 20'h0, 10'h0, rho[copy][9:0]};
+                chosen = chosen | {rho[copy][19:10], CF_MANT'(0), (CF_MANT - 10)'(0), rho[copy][9:0]};
             end
         end
         return chosen;
     endfunction
 
     for (genvar mac = 0; mac < 2; mac++) begin : g_read
-        logic [49:0] level_a;
-        logic [49:0] level_b;
-        logic [49:0] level_c;
+        logic [OPERAND_BITS-1:0] level_a;
+        logic [OPERAND_BITS-1:0] level_b;
+        logic [OPERAND_BITS-1:0] level_c;
 
         always_ff @(posedge clk) begin
             if (matched_select[mac]) begin
@@ -431,8 +442,8 @@ module apc_matrix_store
         pivot_exp = '0;
         for (int index = 0; index < REGISTERS; index++) begin
             if (PIVOTS[index] && pivot_register == 7'(index)) begin
-                pivot_mantissa = pivot_mantissa | register_value[index][19:0];
-                pivot_exp = pivot_exp | register_value[index][47:40];
+                pivot_mantissa = pivot_mantissa | register_value[index][CF_MANT-1:0];
+                pivot_exp = pivot_exp | register_value[index][EXP_TOP -: 8];
             end
         end
     end

@@ -1,6 +1,8 @@
 // Lane power estimator
 
-module apc_power (
+module apc_power
+  import apc_numerics_pkg::*;
+(
   input  logic        clk,
   input  logic        rst_n,
 
@@ -14,7 +16,7 @@ module apc_power (
   input  logic [9:0]  x_cell,
   // The power needs only the upper 12 bits of each mantissa.
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [47:0] x_value,
+  input  logic [CF_BITS-1:0] x_value,
   /* verilator lint_on UNUSEDSIGNAL */
 
   input  logic        power_rd,
@@ -169,9 +171,9 @@ module apc_power (
     if (x_valid) begin
       s1_cell <= x_cell;
       s1_sel  <= pass_sel;
-      s1_real <= x_value[19:8];
-      s1_imag <= x_value[39:28];
-      s1_exp  <= x_value[47:40];
+      s1_real <= x_value[CF_MANT-1 -: POWER_KEEP_BITS];
+      s1_imag <= x_value[2*CF_MANT-1 -: POWER_KEEP_BITS];
+      s1_exp  <= x_value[CF_BITS-1 -: 8];
     end
   end
 
@@ -190,7 +192,7 @@ module apc_power (
       s2_sel     <= s1_sel;
       s2_real_sq <= 23'(24'(s1_real * s1_real));
       s2_imag_sq <= 23'(24'(s1_imag * s1_imag));
-      s2_exp     <= 10'(s1_exp) * 10'sd2 + 10'sd16;
+      s2_exp     <= 10'(s1_exp) * 10'sd2 + 10'(2 * POWER_TRUNC);
     end
   end
 

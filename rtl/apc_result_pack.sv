@@ -1,12 +1,14 @@
 // Result beat packer
 
-module apc_result_pack (
+module apc_result_pack
+  import apc_numerics_pkg::*;
+(
   input  logic         clk,
   input  logic         rst_n,
 
   input  logic         in_valid,
   output logic         in_ready,
-  input  logic [47:0]  in_value,
+  input  logic [CF_BITS-1:0] in_value,
 
   output logic         out_valid,
   input  logic         out_ready,
@@ -15,12 +17,12 @@ module apc_result_pack (
 );
 
   localparam logic signed [7:0] EXP_ZERO   = -8'sd128;
-  localparam logic signed [7:0] HEADROOM   = 8'sd4;
+  localparam logic signed [7:0] HEADROOM   = 8'(CF_MAG - 15);
   localparam logic signed [7:0] COMMON_MIN = -8'sd32;
   localparam logic signed [7:0] COMMON_MAX = 8'sd31;
 
   // collection
-  logic [47:0]        slot [8];
+  logic [CF_BITS-1:0] slot [8];
   logic [3:0]         fill_count;
   logic signed [7:0]  fill_max;
 
@@ -30,12 +32,12 @@ module apc_result_pack (
   logic [2:0]         select_index;
   logic               select_last;
   logic signed [7:0]  select_common;
-  logic [47:0]        select_value;
+  logic [CF_BITS-1:0] select_value;
   logic               scale_valid;
   logic [2:0]         scale_index;
   logic               scale_last;
   logic signed [7:0]  scale_common;
-  logic [47:0]        scale_value;
+  logic [CF_BITS-1:0] scale_value;
 
   logic signed [7:0]  in_exp;
   logic signed [7:0]  common;
@@ -43,7 +45,7 @@ module apc_result_pack (
 
   // Take results until eight are held
   assign in_ready = fill_count != 4'd8;
-  assign in_exp   = in_value[47:40];
+  assign in_exp   = in_value[CF_BITS-1 -: 8];
 
   // Convert when the output register is free
   assign convert_start = (fill_count == 4'd8) && !select_valid && !scale_valid && (!out_valid || out_ready);
@@ -126,27 +128,27 @@ module apc_result_pack (
   // Scale both mantissas to 16 bits, saturating
   always_comb begin
     for (int part = 0; part < 2; part++) begin
-      logic signed [19:0] value;
+      logic signed [CF_MANT-1:0] value;
       logic signed [8:0]  shift;
       logic [4:0]         length;
       logic               overflow;
       logic [15:0]        shifted;
 
-      value = scale_value[20 * part +: 20];
-      shift = 9'(scale_common) - 9'(signed'(scale_value[47:40]));
+      value = scale_value[CF_MANT * part +: CF_MANT];
+      shift = 9'(scale_common) - 9'(signed'(scale_value[CF_BITS-1 -: 8]));
 
       // Count magnitude bits
       length = 5'd0;
-      for (int bit_index = 0; bit_index < 19; bit_index++) begin
-        if (value[bit_index] != value[19]) begin
+      for (int bit_index = 0; bit_index < CF_MAG; bit_index++) begin
+        if (value[bit_index] != value[CF_MANT-1]) begin
           length = 5'(bit_index + 1);
         end
       end
 
-      overflow = (value != 20'sd0) && (10'(signed'({5'd0, length})) > 10'sd15 + 10'(shift));
+      overflow = (value != '0) && (10'(signed'({5'd0, length})) > 10'sd15 + 10'(shift));
 
-      if (shift >= 9'sd19) begin
-        shifted = 16'(value >>> 19);
+      if (shift >= 9'(CF_MAG)) begin
+        shifted = 16'(value >>> CF_MAG);
       end else if (shift >= 9'sd0) begin
         shifted = 16'(value >>> shift);
       end else if (shift >= -9'sd15) begin
@@ -156,7 +158,7 @@ module apc_result_pack (
       end
 
       if (overflow) begin
-        scaled[16 * part +: 16] = value[19] ? 16'h8000 : 16'h7FFF;
+        scaled[16 * part +: 16] = value[CF_MANT-1] ? 16'h8000 : 16'h7FFF;
       end else begin
         scaled[16 * part +: 16] = shifted;
       end

@@ -1,6 +1,8 @@
 // Lane pass sequencer
 
-module apc_sequencer (
+module apc_sequencer
+  import apc_numerics_pkg::*;
+(
   input  logic         clk,
   input  logic         rst_n,
 
@@ -24,7 +26,7 @@ module apc_sequencer (
 
   input  logic         x_valid,
   input  logic [9:0]   x_cell,
-  input  logic [47:0]  x_value,
+  input  logic [CF_BITS-1:0] x_value,
   output logic         x_hold,
   input  logic         zero_pivot,
 

@@ -1,6 +1,7 @@
 // Lane solver
 
 module apc_solver
+    import apc_numerics_pkg::*;
     import apc_solver_schedule_pkg::*;
 #(
     parameter int SOLVER_MACS = 2
@@ -24,9 +25,9 @@ module apc_solver
 
     // columns from the builder
     input  logic         col_init,
-    input  logic [47:0]  col_noise,
+    input  logic [CF_BITS-1:0] col_noise,
     input  logic         col_valid,
-    input  logic [383:0] col_entry,
+    input  logic [8*CF_BITS-1:0] col_entry,
     input  logic [19:0]  col_rho,
     input  logic [11:0]  col_cell,
     output logic         col_ready,
@@ -34,7 +35,7 @@ module apc_solver
     // results
     output logic         x_valid,
     output logic [9:0]   x_cell,
-    output logic [47:0]  x_value,
+    output logic [CF_BITS-1:0] x_value,
     input  logic         x_hold,
     output logic         zero_pivot
 );
@@ -42,6 +43,10 @@ module apc_solver
     localparam int PERIOD = (SOLVER_MACS == 1) ? PERIOD_MACS1 : PERIOD_MACS2;
     localparam int SINGLE_TAP = MATCHED_FRAME - 1;
     localparam int TAG_BITS = 10;
+
+    // Accumulator exponents: a sum's bound less the fraction bits, where |s|^2 and |y|^2 stay below 2^34
+    localparam int FRACTION_BITS = ACC_BITS - 8;
+    localparam int VECTOR_BITS = 34;
 
     // Rule codes of the program
     localparam logic [2:0] RULE_FACTOR = 3'd1;
@@ -194,22 +199,22 @@ module apc_solver
     logic [6:0]  read_a [2];
     logic [6:0]  read_b [2];
     logic [6:0]  read_c [2];
-    logic [49:0] store_a [2];
-    logic [49:0] store_b [2];
-    logic [49:0] store_c [2];
+    logic [OPERAND_BITS-1:0] store_a [2];
+    logic [OPERAND_BITS-1:0] store_b [2];
+    logic [OPERAND_BITS-1:0] store_c [2];
     logic        pivot_copy;
     logic [6:0]  pivot_register;
-    logic [19:0] pivot_mantissa;
+    logic [CF_MANT-1:0] pivot_mantissa;
     logic [7:0]  pivot_exp;
     logic        write_valid [3];
     logic [6:0]  write_register [3];
-    logic [47:0] write_value [3];
+    logic [CF_BITS-1:0] write_value [3];
     logic [63:0] copy_diag_exp [2];
     logic [9:0]  copy_noise_exp [2];
     logic [7:0]  copy_offset [2];
     logic        matched_select [2];
-    logic [49:0] matched_a [2];
-    logic [49:0] matched_b [2];
+    logic [OPERAND_BITS-1:0] matched_a [2];
+    logic [OPERAND_BITS-1:0] matched_b [2];
 
     // Open every clock gate in both test modes, so that scan reaches every flop
     // test_mode is high in shift and in capture, so scan_en is left off the gates. Synthesis built the
@@ -482,11 +487,11 @@ module apc_solver
     localparam int KIND_SUM = 8;
     localparam int KIND_POWER = 9;
 
-    logic [47:0] matched_sum [2];
-    logic [19:0] power_mantissa;
+    logic [CF_BITS-1:0] matched_sum [2];
+    logic [CF_MANT-1:0] power_mantissa;
     logic [7:0]  power_exp;
     logic        power_ready;
-    logic [47:0] wave_recip;
+    logic [CF_BITS-1:0] wave_recip;
 
     // Issue: level 1 of the store and the exponents of each copy
     logic        issue_valid [2];
@@ -516,12 +521,12 @@ module apc_solver
     logic        stage1_matched [2];
     logic [1:0]  stage1_kind [2];
 
-    function automatic logic [49:0] raw_sample(input logic [31:0] word);
-        return {10'h0, {{4{word[31]}}, word[31:16]}, {{4{word[15]}}, word[15:0]}};
+    function automatic logic [OPERAND_BITS-1:0] raw_sample(input logic [31:0] word);
+        return {10'h0, CF_MANT'(signed'(word[31:16])), CF_MANT'(signed'(word[15:0]))};
     endfunction
 
-    function automatic logic [49:0] widen(input logic [47:0] value);
-        return {{2{value[47]}}, value};
+    function automatic logic [OPERAND_BITS-1:0] widen(input logic [CF_BITS-1:0] value);
+        return {{2{value[CF_BITS-1]}}, value};
     endfunction
 
     always_ff @(posedge clk) begin
@@ -593,11 +598,11 @@ module apc_solver
         logic signed [11:0] larger;
         logic signed [11:0] half;
         larger = (exp_i > exp_j) ? 12'(exp_i) : 12'(exp_j);
-        half = (12'(exp_i) + 12'sd54 - 12'(noise_exp)) >>> 1;
+        half = (12'(exp_i) + 12'(CF_MAG + VECTOR_BITS + 1) - 12'(noise_exp)) >>> 1;
         case (rule)
-            RULE_FACTOR: accumulator_exp = larger - 12'sd30;
-            RULE_SUBST: accumulator_exp = half - 12'sd49;
-            RULE_OUTPUT: accumulator_exp = -12'sd15 - 12'(noise_exp);
+            RULE_FACTOR: accumulator_exp = larger + 12'(CF_MAG + 1 - FRACTION_BITS);
+            RULE_SUBST: accumulator_exp = half + 12'(1 - FRACTION_BITS);
+            RULE_OUTPUT: accumulator_exp = 12'(VECTOR_BITS + 1 - FRACTION_BITS) - 12'(noise_exp);
             default: accumulator_exp = '0;
         endcase
     endfunction
@@ -627,7 +632,7 @@ module apc_solver
 
     // Multiply-accumulators
     logic              result_valid [2];
-    logic [47:0]       result_value [2];
+    logic [CF_BITS-1:0] result_value [2];
     logic [TAG_BITS-1:0] result_tag [2];
 
     for (genvar mac = 0; mac < 2; mac++) begin : g_mac
@@ -670,10 +675,10 @@ module apc_solver
     localparam int RECIP_POWER_BIT = 7;
 
     logic        recip_valid;
-    logic [47:0] recip_value;
+    logic [CF_BITS-1:0] recip_value;
     logic        recip_zero;
     logic [7:0]  recip_tag;
-    logic [19:0] recip_mantissa;
+    logic [CF_MANT-1:0] recip_mantissa;
     logic [7:0]  recip_exp;
 
     assign recip_mantissa = power_ready ? power_mantissa : pivot_mantissa;
@@ -726,7 +731,7 @@ module apc_solver
     logic recip_clk;
 
     for (genvar mac = 0; mac < 2; mac++) begin : g_sum
-        logic [47:0] sum;
+        logic [CF_BITS-1:0] sum;
 
         assign sum_take[mac] = result_valid[mac] & result_tag[mac][KIND_SUM];
 
@@ -762,8 +767,8 @@ module apc_solver
     );
 
     always_ff @(posedge power_clk) begin
-        power_mantissa <= result_value[0][19:0];
-        power_exp <= result_value[0][47:40];
+        power_mantissa <= result_value[0][CF_MANT-1:0];
+        power_exp <= result_value[0][CF_BITS-1 -: 8];
     end
 
     always_ff @(posedge recip_clk) begin

@@ -6,7 +6,7 @@ import sys
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "..", "model"))
 
-from apc_numerics import CF_ZERO, PF_ZERO, cf_normalize, cf_value, pf_normalize, pf_value
+from apc_numerics import CF_MAG, CF_ZERO, PF_ZERO, cf_normalize, cf_value, pf_normalize, pf_value
 from apc_covariance_model import (NOISE_FLOOR, column_terms, init_noise, initial_matrix, new_column,
                                   pass_columns, samples, shift_in, wave_products)
 
@@ -76,9 +76,9 @@ def within_bound(entry, terms, exact):
 cases = [
     (0, NOISE_FLOOR),
     (noise_word(1, 0), NOISE_FLOOR),
-    (noise_word(3, -1), (3 << 17, 0, -18)),
+    (noise_word(3, -1), (3 << (CF_MAG - 2), 0, -(CF_MAG - 1))),
     (noise_word(5, -20), NOISE_FLOOR),
-    (noise_word(0xFFFF, 127), (0xFFFF << 3, 0, 124)),
+    (noise_word(0xFFFF, 127), (0xFFFF << (CF_MAG - 16), 0, 127 + 16 - CF_MAG)),
     (noise_word(1000, 0) | 0xFF000000, cf_normalize(1000, 0, 0)),
 ]
 for word, expected in cases:
@@ -133,7 +133,7 @@ check("full-scale column with NOISE zero", column[7] == cf_normalize(8 * 1023 * 
 
 # exponent range ends
 high = new_column([(1023, 200)] * 8, full, 0)
-check("entries above the cfloat range saturate", all(entry[2] == 127 for entry in high[:7]) and high[7] == ((1 << 19) - 1, 0, 127))
+check("entries above the cfloat range saturate", all(entry[2] == 127 for entry in high[:7]) and high[7] == ((1 << CF_MAG) - 1, 0, 127))
 low = new_column([(1023, -400)] * 8, full, 0)
 check("entries below the cfloat range flush", all(entry == CF_ZERO for entry in low[:7]) and low[7] == NOISE_FLOOR)
 

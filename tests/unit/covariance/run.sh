@@ -7,7 +7,7 @@ here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
 build=${COVARIANCE_BUILD:-/var/cache/entiat-apc/covariance}
 threads=2
-rtl=("$root/rtl/apc_covariance.sv" "$root/rtl/apc_covariance_normalize.sv" "$root/rtl/apc_covariance_noise.sv")
+rtl=("$root/rtl/apc_numerics_pkg.sv" "$root/rtl/apc_covariance.sv" "$root/rtl/apc_covariance_normalize.sv" "$root/rtl/apc_covariance_noise.sv")
 
 passed=0
 failed=0

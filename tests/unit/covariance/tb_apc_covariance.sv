@@ -2,6 +2,8 @@
 
 module tb_apc_covariance;
 
+  import apc_numerics_pkg::*;
+
   localparam int MAX_CELLS = 1024;
   localparam int MAX_COLUMNS = MAX_CELLS + 7;
   localparam int IDLE_CYCLES = 200;
@@ -25,10 +27,10 @@ module tb_apc_covariance;
   logic [7:0]   power_row;
   logic [79:0]  power_cells;
   logic         col_init;
-  logic [47:0]  col_noise;
+  logic [CF_BITS-1:0]  col_noise;
   logic         col_valid;
   logic         col_ready;
-  logic [383:0] col_entry;
+  logic [8*CF_BITS-1:0] col_entry;
   logic [19:0]  col_rho;
   logic [11:0]  col_cell;
 
@@ -66,12 +68,12 @@ module tb_apc_covariance;
   logic [31:0] case_noise;
   logic [31:0] case_wave [8];
   logic [19:0] powers [MAX_CELLS];
-  logic [47:0] expected_noise;
+  logic [CF_BITS-1:0] expected_noise;
   int          expected_count;
   int          expected_cell [MAX_COLUMNS];
   logic [19:0] expected_rho [MAX_COLUMNS];
-  logic [47:0] expected_entry [MAX_COLUMNS][8];
-  logic [47:0] expected_matrix [8][8];
+  logic [CF_BITS-1:0] expected_entry [MAX_COLUMNS][8];
+  logic [CF_BITS-1:0] expected_matrix [8][8];
   logic        matrix_given;
   int          stop_mode;
   int          stop_count;
@@ -101,13 +103,13 @@ module tb_apc_covariance;
   assign power_cells = power_due[2] ? power_pipe[2] : filler;
 
   // matrix store stand-in
-  logic [47:0] store [8][8];
+  logic [CF_BITS-1:0] store [8][8];
 
   always @(posedge clk) begin
     if (col_init) begin
       for (int i = 0; i < 8; i++) begin
         for (int j = 0; j < 8; j++) begin
-          store[i][j] <= i == j ? col_noise : {8'h80, 40'd0};
+          store[i][j] <= i == j ? col_noise : {8'h80, (2 * CF_MANT)'(0)};
         end
       end
     end else if (col_valid && col_ready && !pass_start) begin
@@ -117,7 +119,7 @@ module tb_apc_covariance;
         end
       end
       for (int i = 0; i < 8; i++) begin
-        store[i][7] <= col_entry[48 * i +: 48];
+        store[i][7] <= col_entry[CF_BITS * i +: CF_BITS];
       end
     end
   end
@@ -140,8 +142,8 @@ module tb_apc_covariance;
     int          row;
     int          col;
     logic [19:0] rho;
-    logic [47:0] entry [8];
-    logic [47:0] value;
+    logic [CF_BITS-1:0] entry [8];
+    logic [CF_BITS-1:0] value;
     string       mode;
     bit          started;
     found = 0;
@@ -225,7 +227,7 @@ module tb_apc_covariance;
 
   // stimulus and checks
   logic         stalled;
-  logic [383:0] stalled_entry;
+  logic [8*CF_BITS-1:0] stalled_entry;
   logic [19:0]  stalled_rho;
   logic [11:0]  stalled_cell;
 
@@ -241,9 +243,9 @@ module tb_apc_covariance;
       fail($sformatf("column %0d: rho %05x, expected %05x", index, col_rho, expected_rho[index]));
     end
     for (int i = 0; i < 8; i++) begin
-      if (col_entry[48 * i +: 48] !== expected_entry[index][i]) begin
+      if (col_entry[CF_BITS * i +: CF_BITS] !== expected_entry[index][i]) begin
         fail($sformatf("column %0d (cell %0d) entry %0d: %012x, expected %012x", index, expected_cell[index], i,
-                       col_entry[48 * i +: 48], expected_entry[index][i]));
+                       col_entry[CF_BITS * i +: CF_BITS], expected_entry[index][i]));
       end
     end
     columns_checked++;

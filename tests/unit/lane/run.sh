@@ -23,7 +23,7 @@ done
 
 rtl="$root/rtl"
 sources_ingress="$rtl/models/fakeram_256x64.sv $rtl/apc_sram_256x64.sv $rtl/apc_ingress.sv"
-sources_lane="$rtl/apc_solver_schedule_pkg.sv $sources_ingress $rtl/apc_sequencer.sv $rtl/apc_result_pack.sv
+sources_lane="$rtl/apc_numerics_pkg.sv $rtl/apc_solver_schedule_pkg.sv $sources_ingress $rtl/apc_sequencer.sv $rtl/apc_result_pack.sv
   $rtl/apc_power.sv $rtl/apc_covariance_noise.sv $rtl/apc_covariance_normalize.sv $rtl/apc_covariance.sv
   $rtl/apc_cmac.sv $rtl/apc_reciprocal.sv $rtl/apc_solver_program.sv $rtl/apc_clock_gate.sv $rtl/apc_matrix_store.sv
   $rtl/apc_solver.sv $rtl/apc_lane.sv"

@@ -8,7 +8,7 @@ import sys
 here = os.path.dirname(os.path.abspath(__file__))
 sys.path.insert(0, os.path.join(here, "..", "..", "..", "model"))
 
-from apc_numerics import CF_ZERO, cf_normalize, cf_pack, pf_pack  # noqa: E402
+from apc_numerics import CF_DIGITS, CF_MAG, CF_ZERO, cf_normalize, cf_pack, pf_pack  # noqa: E402
 from apc_power_model import decode_row, pack_beat, power_rows  # noqa: E402
 
 READ_LATENCY = 3
@@ -23,9 +23,9 @@ def random_result(rng, top):
     if kind < 0.10:
         return (rng.randint(-5, 5), rng.randint(-5, 5), rng.randint(-128, 127))
     if kind < 0.15:
-        return cf_normalize(rng.randint(-2 ** 19, 2 ** 19), rng.randint(-2 ** 19, 2 ** 19), rng.randint(-128, 127))
+        return cf_normalize(rng.randint(-2 ** CF_MAG, 2 ** CF_MAG), rng.randint(-2 ** CF_MAG, 2 ** CF_MAG), rng.randint(-128, 127))
     exponent = top - rng.choice([0, 0, 1, 3, 6, 8, 10, 12, 16, 20, 30])
-    return cf_normalize(rng.randint(-2 ** 19, 2 ** 19), rng.randint(-2 ** 19, 2 ** 19), max(exponent, -128))
+    return cf_normalize(rng.randint(-2 ** CF_MAG, 2 ** CF_MAG), rng.randint(-2 ** CF_MAG, 2 ** CF_MAG), max(exponent, -128))
 
 
 def random_floor(rng):
@@ -60,8 +60,8 @@ class Power:
             for index, (control, floor, cell, value, row) in enumerate(self.lines):
                 expected = self.checks.get(index)
                 check = 1 if expected is not None else 0
-                out.write("%02x %08x %03x %012x %02x %x %020x\n" % (
-                    control, floor, cell, value, row, check, expected if check else 0))
+                out.write("%02x %08x %03x %0*x %02x %x %020x\n" % (
+                    control, floor, cell, CF_DIGITS, value, row, check, expected if check else 0))
                 self.count += check
 
 
@@ -129,12 +129,12 @@ def pack_vectors(folder, seed):
         top = rng.choice([rng.randint(-60, 40), rng.randint(-128, 127)])
         cases.append([random_result(rng, top) for index in range(8)])
     cases.append([CF_ZERO] * 8)
-    cases.append([((1 << 19) - 1, -(1 << 19), 127)] * 8)
+    cases.append([((1 << CF_MAG) - 1, -(1 << CF_MAG), 127)] * 8)
     cases.append([(1, -1, -128)] * 8)
-    cases.append([(-1, 0, 20)] + [CF_ZERO] * 6 + [((1 << 18), 5, 36)])
+    cases.append([(-1, 0, 20)] + [CF_ZERO] * 6 + [((1 << (CF_MAG - 1)), 5, 36)])
     with open(os.path.join(folder, "pack_in.vec"), "w") as out:
         for entries in cases:
-            out.writelines("%012x\n" % cf_pack(entry) for entry in entries)
+            out.writelines("%0*x\n" % (CF_DIGITS, cf_pack(entry)) for entry in entries)
     with open(os.path.join(folder, "pack_out.vec"), "w") as out:
         for entries in cases:
             result_exp, data = pack_beat(entries)

@@ -12,8 +12,9 @@ tests=${*:-power result_pack}
 command -v verilator >/dev/null || { echo "power: verilator not found"; echo "0 passed, 1 failed"; exit 1; }
 command -v python3 >/dev/null || { echo "power: python3 not found"; echo "0 passed, 1 failed"; exit 1; }
 
-sources_power="$root/rtl/models/fakeram_256x64.sv $root/rtl/apc_sram_256x64.sv $root/rtl/apc_power.sv"
-sources_result_pack="$root/rtl/apc_result_pack.sv"
+package="$root/rtl/apc_numerics_pkg.sv"
+sources_power="$package $root/rtl/models/fakeram_256x64.sv $root/rtl/apc_sram_256x64.sv $root/rtl/apc_power.sv"
+sources_result_pack="$package $root/rtl/apc_result_pack.sv"
 vectors_power=power.vec
 vectors_result_pack=.
 
@@ -43,7 +44,7 @@ for name in $tests; do
 
   # Lint the unit alone
   echo "power: linting $name"
-  if ! verilator --lint-only -Wall --top-module "apc_$name" $(echo "$sources" | tr ' ' '\n' | grep "apc_$name.sv") \
+  if ! verilator --lint-only -Wall --top-module "apc_$name" "$package" $(echo "$sources" | tr ' ' '\n' | grep "apc_$name.sv") \
        >"$out/lint.log" 2>&1; then
     cat "$out/lint.log"
     echo "power: $name is not lint clean"

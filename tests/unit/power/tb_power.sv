@@ -4,6 +4,8 @@
 
 module tb_power;
 
+  import apc_numerics_pkg::*;
+
   logic        clk = 1'b0;
   logic        rst_n = 1'b0;
 
@@ -14,7 +16,7 @@ module tb_power;
   logic        power_rd_sel = 1'b0;
   logic        x_valid = 1'b0;
   logic [9:0]  x_cell = '0;
-  logic [47:0] x_value = '0;
+  logic [CF_BITS-1:0] x_value = '0;
   logic        power_rd = 1'b0;
   logic [7:0]  power_row = '0;
   logic [79:0] power_cells;
@@ -76,7 +78,7 @@ module tb_power;
     logic [7:0]  control;
     logic [31:0] floor_word;
     logic [9:0]  cell_index;
-    logic [47:0] value;
+    logic [CF_BITS-1:0] value;
     logic [7:0]  row;
     logic        check;
     logic [79:0] expected;

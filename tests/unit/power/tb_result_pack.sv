@@ -4,17 +4,19 @@
 
 module tb_result_pack;
 
+  import apc_numerics_pkg::*;
+
   logic         clk = 1'b0;
   logic         rst_n = 1'b0;
   logic         in_valid = 1'b0;
   logic         in_ready;
-  logic [47:0]  in_value = '0;
+  logic [CF_BITS-1:0]  in_value = '0;
   logic         out_valid;
   logic         out_ready = 1'b0;
   logic [5:0]   out_exp;
   logic [255:0] out_data;
 
-  logic [47:0]  results [$];
+  logic [CF_BITS-1:0]  results [$];
   logic [5:0]   expected_exp [$];
   logic [255:0] expected_data [$];
 
@@ -46,7 +48,7 @@ module tb_result_pack;
   // Read the results and the beats they give
   task automatic load(string folder);
     int          file;
-    logic [47:0] value;
+    logic [CF_BITS-1:0] value;
     logic [7:0]  beat_exp;
     logic [255:0] beat_data;
     file = $fopen({folder, "/pack_in.vec"}, "r");
@@ -107,7 +109,7 @@ module tb_result_pack;
       end
 
       in_valid  = results.size() > 0 && $urandom_range(0, 99) >= gap_share;
-      in_value  = in_valid ? results[0] : 48'd0;
+      in_value  = in_valid ? results[0] : '0;
       out_ready = $urandom_range(0, 99) < ready_share;
       take      = in_valid && in_ready;
 

@@ -33,14 +33,15 @@ def write_case(name, kind, wave, samples, noise, columns, expected, pivots):
     lines = [HEADER]
     lines.append(f"kind {kind} cells {len(samples)} columns {len(columns)} pivots {pivots}")
     lines.append("wave " + " ".join(f"{sample_word(w):08x}" for w in wave))
-    lines.append(f"noise {numerics.cf_pack(noise):012x}")
+    digits = numerics.CF_DIGITS
+    lines.append(f"noise {numerics.cf_pack(noise):0{digits}x}")
     for sample in samples:
         lines.append(f"sample {sample_word(sample):08x}")
     for cell, rho, column in columns:
-        entries = " ".join(f"{numerics.cf_pack(entry):012x}" for entry in column)
+        entries = " ".join(f"{numerics.cf_pack(entry):0{digits}x}" for entry in column)
         lines.append(f"column {cell & 0xFFF:03x} {numerics.pf_pack(rho):05x} {entries}")
     for value in expected:
-        lines.append(f"result {numerics.cf_pack(value):012x}")
+        lines.append(f"result {numerics.cf_pack(value):0{digits}x}")
     with open(os.path.join(CASES, name + ".txt"), "w") as handle:
         handle.write("\n".join(lines) + "\n")
     print(f"  {name}: {len(samples)} cells, {len(columns)} columns, {pivots} zero pivots")
@@ -139,12 +140,13 @@ def zero_pivot_case(name, seed):
 
 
 def conjugate_edge_case(name, seed):
-    """Off-diagonal builder entries with Q = -2^19, whose conjugate needs the 21st bit."""
+    """Off-diagonal builder entries with Q = -2^CF_MAG, whose conjugate needs one bit more than the mantissa."""
     rng = np.random.default_rng(seed)
     wave = error_run.make_wave(rng)
     cells = 16
     samples = [(int(rng.integers(-3000, 3000)), int(rng.integers(-3000, 3000))) for _ in range(cells)]
-    noise = (1 << 18, 0, -10)
+    top = 1 << numerics.CF_MAG
+    noise = (top >> 1, 0, -10)
     builder = [numerics.CF_ZERO] * 36
     for j in range(SIZE):
         builder[solver.entry_index(j, j)] = noise
@@ -154,10 +156,10 @@ def conjugate_edge_case(name, seed):
     for cell in range(-SIZE + 1, cells):
         column = []
         for row in range(SIZE - 1):
-            real = int(rng.integers(-(1 << 19), 1 << 19))
-            imag = -(1 << 19) if (row + cell) % 3 == 0 else int(rng.integers(-(1 << 19), 1 << 19))
+            real = int(rng.integers(-top, top))
+            imag = -top if (row + cell) % 3 == 0 else int(rng.integers(-top, top))
             column.append((real, imag, -9 - row))
-        column.append(((1 << 18) + int(rng.integers(0, 1 << 18)), 0, 0))
+        column.append(((top >> 1) + int(rng.integers(0, top >> 1)), 0, 0))
         cell_rho = numerics.pf_normalize(int(rng.integers(512, 1024)), -20) if cell >= 0 else numerics.PF_ZERO
         columns.append((cell, cell_rho, column))
         shifted = list(builder)

@@ -7,6 +7,7 @@ build=${SOLVER_BUILD:-/var/cache/entiat-apc/solver}
 cores=${SOLVER_CORES:-12-14}
 here=$root/tests/unit/solver
 sources=(
+    "$root/rtl/apc_numerics_pkg.sv"
     "$root/rtl/apc_solver_schedule_pkg.sv"
     "$root/rtl/apc_solver_program.sv"
     "$root/rtl/apc_cmac.sv"

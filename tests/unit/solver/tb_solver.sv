@@ -2,6 +2,8 @@
 
 module tb_solver;
 
+    import apc_numerics_pkg::*;
+
     parameter int SOLVER_MACS = 2;
     localparam int MAX_CELLS = 1024;
     localparam int MAX_COLUMNS = MAX_CELLS + 7;
@@ -21,15 +23,15 @@ module tb_solver;
     logic [7:0]   sample_row;
     logic [127:0] sample_data;
     logic         col_init = 1'b0;
-    logic [47:0]  col_noise = '0;
+    logic [CF_BITS-1:0]  col_noise = '0;
     logic         col_valid = 1'b0;
-    logic [383:0] col_entry = '0;
+    logic [8*CF_BITS-1:0] col_entry = '0;
     logic [19:0]  col_rho = '0;
     logic [11:0]  col_cell = '0;
     logic         col_ready;
     logic         x_valid;
     logic [9:0]   x_cell;
-    logic [47:0]  x_value;
+    logic [CF_BITS-1:0]  x_value;
     logic         x_hold = 1'b0;
     logic         zero_pivot;
 
@@ -70,9 +72,9 @@ module tb_solver;
     logic [31:0] samples [MAX_CELLS];
     logic [11:0] column_cell [MAX_COLUMNS];
     logic [19:0] column_rho [MAX_COLUMNS];
-    logic [383:0] column_entry [MAX_COLUMNS];
-    logic [47:0] expected [MAX_CELLS];
-    logic [47:0] noise_value;
+    logic [8*CF_BITS-1:0] column_entry [MAX_COLUMNS];
+    logic [CF_BITS-1:0] expected [MAX_CELLS];
+    logic [CF_BITS-1:0] noise_value;
 
     task automatic read_case(input string path);
         int handle;
@@ -82,7 +84,7 @@ module tb_solver;
         string line;
         string word;
         logic [31:0] wave_word [8];
-        logic [47:0] entry [8];
+        logic [CF_BITS-1:0] entry [8];
         logic [11:0] cell_word;
         logic [19:0] rho;
         handle = $fopen(path, "r");
@@ -130,7 +132,7 @@ module tb_solver;
                 column_cell[column_count] = cell_word;
                 column_rho[column_count] = rho;
                 for (int row = 0; row < 8; row++) begin
-                    column_entry[column_count][48*row +: 48] = entry[row];
+                    column_entry[column_count][CF_BITS*row +: CF_BITS] = entry[row];
                 end
                 column_count++;
             end else if (word == "result") begin
