@@ -1,6 +1,8 @@
 // Lane pass sequencer
 
-module apc_sequencer (
+module apc_sequencer
+  import apc_numerics_pkg::*;
+(
   input  logic         clk,
   input  logic         rst_n,
 
@@ -24,7 +26,7 @@ module apc_sequencer (
 
   input  logic         x_valid,
   input  logic [9:0]   x_cell,
-  input  logic [47:0]  x_value,
+  input  logic [CF_BITS-1:0] x_value,
   output logic         x_hold,
   input  logic         zero_pivot,
 
@@ -53,7 +55,10 @@ module apc_sequencer (
   logic         final_pass;
 
   logic         pack_in_valid;
+  // The solver's schedule keeps the packer from filling, so its in_ready is left unread.
+  /* verilator lint_off UNUSEDSIGNAL */
   logic         pack_in_ready;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic         pack_out_valid;
   logic         pack_out_ready;
   logic [5:0]   pack_out_exp;
