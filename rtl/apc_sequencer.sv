@@ -55,10 +55,7 @@ module apc_sequencer
   logic         final_pass;
 
   logic         pack_in_valid;
-  // The solver's schedule keeps the packer from filling, so its in_ready is left unread.
-  /* verilator lint_off UNUSEDSIGNAL */
   logic         pack_in_ready;
-  /* verilator lint_on UNUSEDSIGNAL */
   logic         pack_out_valid;
   logic         pack_out_ready;
   logic [5:0]   pack_out_exp;
