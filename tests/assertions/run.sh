@@ -7,10 +7,10 @@ root=$(cd "$here/../.." && pwd)
 build=${BUILD_DIR:-$root/build}/assertions
 rtl="$root/rtl"
 
-sources="$rtl/apc_solver_schedule_pkg.sv $rtl/models/fakeram_256x64.sv $rtl/apc_sram_256x64.sv $rtl/apc_ingress.sv
-  $rtl/apc_sequencer.sv $rtl/apc_result_pack.sv $rtl/apc_power.sv $rtl/apc_covariance_noise.sv
-  $rtl/apc_covariance_normalize.sv $rtl/apc_covariance.sv $rtl/apc_cmac.sv $rtl/apc_reciprocal.sv
-  $rtl/apc_solver_program.sv $rtl/apc_clock_gate.sv $rtl/apc_matrix_store.sv $rtl/apc_solver.sv $rtl/apc_lane.sv"
+# Take the lane's files from its design description
+sources=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
+  "$root/designs/apc_lane.json") || { echo "assertions: designs/apc_lane.json unreadable"; exit 1; }
+sources="$(cd "$root" && for file in $sources; do printf '%s ' "$root/$file"; done) $rtl/models/fakeram_256x64.sv"
 models="$root/tb/models/asap7_cells.sv"
 
 if ! command -v verilator >/dev/null; then
