@@ -31,10 +31,12 @@ check-model:
 	cd model && $(PYTHON) apc_lane_model_test.py
 	cd model && $(PYTHON) apc_top_model_test.py
 	$(PYTHON) model/gen_cases.py --check
+	$(PYTHON) model/gen_accuracy_cases.py --check
 .PHONY: check-model
 
 cases:
 	$(PYTHON) model/gen_cases.py
+	$(PYTHON) model/gen_accuracy_cases.py
 .PHONY: cases
 
 error-run:
