@@ -10,7 +10,7 @@ module entiat_apc_tb;
   localparam int MAX_BEATS = 128;
   localparam int CFG_WORDS = 10;
   localparam int RING = 64;
-  localparam int CASES = 50;
+  localparam int CASES = 54;
   localparam int CLASSES = CASES + 1;
   localparam int MAX_ERRORS = 20;
 
@@ -44,6 +44,10 @@ module entiat_apc_tb;
   localparam int DIAG_WALK = 47;
   localparam int FAR_ENTRY = 48;
   localparam int SMALL_WAVE = 49;
+  localparam int ACCURACY0 = 50;
+  localparam int ACCURACY_CASES = 4;
+  localparam int CELLS = 8 * MAX_BEATS;
+  localparam real TRUTH_UNIT = 2.0 ** -48;
 
   localparam int EXPECT_NONE = -1;
   localparam int EXPECT_ZERO = -2;
@@ -142,6 +146,9 @@ module entiat_apc_tb;
   logic [31:0] case_cfg [CASES * CFG_WORDS];
   logic [255:0] case_pulse [CASES * MAX_BEATS];
   logic [263:0] case_result [CASES * MAX_BEATS];
+  logic [191:0] case_truth [ACCURACY_CASES * CELLS];
+  int accuracy_judged [ACCURACY_CASES];
+  int accuracy_outside [ACCURACY_CASES];
   logic [31:0] single_word [1];
   bit case_present [CASES];
   int case_beats [CASES];
@@ -231,6 +238,7 @@ module entiat_apc_tb;
   int resolved_new;
   bit error_expected [LANES];
   bit error_unsure [LANES];
+  bit error_open [LANES];
 
   // commit marks as the bench knows them
   int pend_state [LANES];
@@ -304,6 +312,10 @@ module entiat_apc_tb;
       DIAG_WALK: return "diag_walk";
       FAR_ENTRY: return "far_entry";
       SMALL_WAVE: return "small_wave";
+      ACCURACY0: return "accuracy55";
+      ACCURACY0 + 1: return "accuracy60";
+      ACCURACY0 + 2: return "accuracy70";
+      ACCURACY0 + 3: return "accuracy_ext55";
       default: begin
         if (index >= NOISE_BIT0 && index < NOISE_BIT0 + NOISE_BITS)
           return $sformatf("noise_bit%0d", index - NOISE_BIT0);
@@ -312,6 +324,10 @@ module entiat_apc_tb;
         return "none";
       end
     endcase
+  endfunction
+
+  function automatic bit is_accuracy(int index);
+    return index >= ACCURACY0 && index < ACCURACY0 + ACCURACY_CASES;
   endfunction
 
   function automatic logic [31:0] reset_word(int word);
@@ -396,6 +412,10 @@ module entiat_apc_tb;
       fail($sformatf("%s gives %0d beats", path, beats));
       return;
     end
+    if (is_accuracy(index)) begin
+      load_accuracy_case(index, folder, beats);
+      return;
+    end
     path = {folder, "/error.hex"};
     found = hex_lines(path, 0);
     if (found != 1) begin
@@ -430,6 +450,44 @@ module entiat_apc_tb;
     for (int beat = 0; beat < beats; beat++)
       if (case_result[index * MAX_BEATS + beat][263:262] != 2'b00) begin
         fail($sformatf("%s beat %0d has an exponent above 63", path, beat));
+        return;
+      end
+    case_beats[index] = beats;
+    case_present[index] = 1;
+  endtask
+
+  // An accuracy case holds per cell the double-precision result and its allowance instead of result beats,
+  // and whether the lane flags a zero pivot is left open.
+  task automatic load_accuracy_case(int index, string folder, int beats);
+    string path;
+    int found;
+    int base;
+    case_error[index] = 0;
+    path = {folder, "/config.hex"};
+    found = hex_lines(path, 8);
+    if (found != CFG_WORDS) begin
+      fail(file_problem(path, found, CFG_WORDS));
+      return;
+    end
+    $readmemh(path, case_cfg, index * CFG_WORDS, index * CFG_WORDS + CFG_WORDS - 1);
+    path = {folder, "/pulse.hex"};
+    found = hex_lines(path, 64);
+    if (found != beats) begin
+      fail(file_problem(path, found, beats));
+      return;
+    end
+    $readmemh(path, case_pulse, index * MAX_BEATS, index * MAX_BEATS + beats - 1);
+    path = {folder, "/truth.hex"};
+    found = hex_lines(path, 48);
+    if (found != 8 * beats) begin
+      fail(file_problem(path, found, 8 * beats));
+      return;
+    end
+    base = (index - ACCURACY0) * CELLS;
+    $readmemh(path, case_truth, base, base + 8 * beats - 1);
+    for (int cell_number = 0; cell_number < 8 * beats; cell_number++)
+      if ($signed(case_truth[base + cell_number][63:0]) <= 0) begin
+        fail($sformatf("%s cell %0d has an allowance of zero or less", path, cell_number));
         return;
       end
     case_beats[index] = beats;
@@ -600,7 +658,8 @@ module entiat_apc_tb;
     sb_first_result_time[lane][slot] = -1.0;
     sb_tail[lane]++;
     pulse_seq[lane]++;
-    if (expect_case_error(old_expect) || (commit_in_flight && expect_case_error(new_expect)))
+    if (expect_case_error(old_expect) || (commit_in_flight && expect_case_error(new_expect)) ||
+        is_accuracy(old_expect) || (commit_in_flight && is_accuracy(new_expect)))
       error_unsure[lane] = 1;
 
     // follow the commit mark of this beam
@@ -661,11 +720,14 @@ module entiat_apc_tb;
       pend_changes[lane]++;
     end
 
-    // compare against every set the pulse may have taken
+    // compare against every set the pulse may have taken, and judge accuracy cases cell by cell
     mask = sb_match[lane][slot];
     for (int choice = 0; choice < 2; choice++)
-      if (mask[choice] && expected_beat(sb_expect[lane][slot][choice], beat) != got)
+      if (mask[choice] && !is_accuracy(sb_expect[lane][slot][choice]) &&
+          expected_beat(sb_expect[lane][slot][choice], beat) != got)
         mask[choice] = 1'b0;
+    if (mask[0] && is_accuracy(sb_expect[lane][slot][0]))
+      judge_accuracy(sb_expect[lane][slot][0], lane, beat, exponent, data);
     if (mask == 0 && !sb_reported[lane][slot]) begin
       int shown;
       shown = sb_match[lane][slot][0] ? 0 : 1;
@@ -686,9 +748,54 @@ module entiat_apc_tb;
       retire_pulse(lane, slot);
   endtask
 
+  // Decode each result of the beat as (I + jQ) * 2^(result_exp - 32) and judge it against the double-precision
+  // result of its cell.
+  task automatic judge_accuracy(int index, int lane, int beat, logic [5:0] exponent, logic [255:0] data);
+    real scale;
+    scale = 2.0 ** (real'(exponent) - 32.0);
+    for (int sample = 0; sample < 8; sample++) begin
+      int cell_number;
+      logic [191:0] truth;
+      real real_part;
+      real imag_part;
+      real truth_real;
+      real truth_imag;
+      real allowance;
+      real error;
+      cell_number = 8 * beat + sample;
+      truth = case_truth[(index - ACCURACY0) * CELLS + cell_number];
+      real_part = real'($signed(data[32 * sample +: 16])) * scale;
+      imag_part = real'($signed(data[32 * sample + 16 +: 16])) * scale;
+      truth_real = real'($signed(truth[191:128])) * TRUTH_UNIT;
+      truth_imag = real'($signed(truth[127:64])) * TRUTH_UNIT;
+      allowance = real'($signed(truth[63:0])) * TRUTH_UNIT;
+      error = $sqrt((real_part - truth_real) ** 2 + (imag_part - truth_imag) ** 2);
+      accuracy_judged[index - ACCURACY0]++;
+      if (!(error <= allowance)) begin
+        accuracy_outside[index - ACCURACY0]++;
+        $display("%s FAIL accuracy: %s on beam %0d cell %0d reads %.3e (%.3e, %.3e), double precision %.3e (%.3e, %.3e), error %.3e, allowance %.3e",
+                 now_text(), case_name(index), lane, cell_number, $sqrt(real_part ** 2 + imag_part ** 2), real_part, imag_part,
+                 $sqrt(truth_real ** 2 + truth_imag ** 2), truth_real, truth_imag, error, allowance);
+      end
+    end
+  endtask
+
   task automatic retire_pulse(int lane, int slot);
     int mask;
     mask = sb_match[lane][slot];
+
+    // report an accuracy case once its last beat is judged
+    if (mask[0] && is_accuracy(sb_expect[lane][slot][0])) begin
+      int index;
+      index = sb_expect[lane][slot][0] - ACCURACY0;
+      error_open[lane] = 1;
+      if (accuracy_outside[index] != 0)
+        fail($sformatf("accuracy: %s on beam %0d has %0d of %0d cells outside the allowance", case_name(index + ACCURACY0),
+                       lane, accuracy_outside[index], accuracy_judged[index]));
+      else
+        note($sformatf("accuracy: %s on beam %0d has every one of %0d cells within the allowance",
+                       case_name(index + ACCURACY0), lane, accuracy_judged[index]));
+    end
 
     // a pulse in a commit window takes one set, and a beam never goes back to the old one
     if (sb_window[lane][slot] && mask != 0) begin
@@ -735,6 +842,7 @@ module entiat_apc_tb;
       beam_took_new[lane] = 0;
       error_expected[lane] = 0;
       error_unsure[lane] = 0;
+      error_open[lane] = 0;
       last_retire_time[lane] = $realtime;
     end
     offer_held = 0;
@@ -1117,8 +1225,10 @@ module entiat_apc_tb;
     end
     if (address == ADDR_ERROR)
       for (int lane = 0; lane < LANES; lane++)
-        if (data[lane])
+        if (data[lane]) begin
           error_expected[lane] = 0;
+          error_open[lane] = 0;
+        end
     port_drop($sformatf("a write of %s", address_name(address)));
   endtask
 
@@ -1268,7 +1378,7 @@ module entiat_apc_tb;
     port_read(ADDR_ERROR, data);
     for (int lane = 0; lane < LANES; lane++) begin
       wanted[lane] = error_expected[lane];
-      known[lane] = !error_unsure[lane];
+      known[lane] = !error_unsure[lane] && (!error_open[lane] || error_expected[lane]);
     end
     note($sformatf("ERROR 0x%02h %s", data[7:0], what));
     if (((data[7:0] ^ wanted) & known) != 0 || data[31:8] != 0)
@@ -2063,6 +2173,13 @@ module entiat_apc_tb;
     for (int bit_index = 0; bit_index < NOISE_BITS - 1; bit_index++)
       for (int lane = 1; lane < LANES; lane++)
         add_new_job(job_lane, job_case, lane, length_case(bit_index));
+
+    // Send the accuracy cases on beams 4 to 7 while beam 0 works through its own queue, since each takes about
+    // 32,000 cycles and beams 1 to 7 are otherwise idle then.
+    for (int index = 0; index < ACCURACY_CASES; index++) begin
+      require_case(ACCURACY0 + index);
+      add_new_job(job_lane, job_case, 4 + index, ACCURACY0 + index);
+    end
     add_new_job(job_lane, job_case, 0, TAP7);
     add_new_job(job_lane, job_case, 0, DIAG_WALK);
     add_new_job(job_lane, job_case, 0, FAR_ENTRY);
@@ -2073,6 +2190,10 @@ module entiat_apc_tb;
     send_jobs(job_lane, job_case);
     check_status("with the cases running");
     wait_drained("the cases");
+    for (int index = 0; index < ACCURACY_CASES; index++)
+      if (accuracy_judged[index] != 8 * case_beats[ACCURACY0 + index])
+        fail($sformatf("accuracy: %0d cells of %s judged, not %0d", accuracy_judged[index], case_name(ACCURACY0 + index),
+                       8 * case_beats[ACCURACY0 + index]));
     check_error_register("after the cases");
 
     note("cases: ERROR clears only where ones are written");
@@ -2322,6 +2443,7 @@ module entiat_apc_tb;
       beam_took_new[lane] = 0;
       error_expected[lane] = 0;
       error_unsure[lane] = 0;
+      error_open[lane] = 0;
       pend_state[lane] = PEND_CLEAR;
       pend_since[lane] = 0.0;
       pend_clear_at[lane] = -1.0;
@@ -2341,6 +2463,10 @@ module entiat_apc_tb;
       case_present[index] = 0;
       case_beats[index] = 0;
       case_error[index] = 0;
+    end
+    for (int index = 0; index < ACCURACY_CASES; index++) begin
+      accuracy_judged[index] = 0;
+      accuracy_outside[index] = 0;
     end
   endtask
 
