@@ -610,6 +610,7 @@ module entiat_apc_tb;
 
   // The test clock toggles only while test_clock_on is set, and always stops low.
   bit test_clock_on;
+  int test_count;
 
   task automatic run_test_clock();
     #0.613;
@@ -2230,42 +2231,42 @@ module entiat_apc_tb;
         fail($sformatf("beam %0d finished %0d pulses, not 2", lane, completions[lane]));
   endtask
 
-  // Run test_clk in the present test mode and check test_phase and the element bus.
-  // In shift, check only that elem_out moves after the edge of phase 3, because the stages are scan
-  // flip-flops that carry chain data in the netlist.
+  // Run test_clk in the present test mode and check test_phase and the element bus against the bench's own
+  // copy of the test-clock counter, which is held at 0 while test_mode is low and counts test_clk pulses while
+  // it is high. In shift, pulse p passes gate k where k is the count before it; in capture every gate passes
+  // it where that count is 0. In shift, check only that elem_out moves after the edge of phase 3, because the
+  // stages are scan flip-flops that carry chain data in the netlist.
   task automatic test_clock_cycles(string mode, int cycles);
     logic [511:0] captured [$];
     logic [511:0] previous;
     logic [511:0] seen;
     logic [511:0] value;
     bit capture;
-    int since_high;
+    int gate;
     int highs;
     int moves;
     int checked;
 
     capture = mode == "capture";
-    since_high = -1;
     highs = 0;
     moves = 0;
     checked = 0;
-    previous = '0;
+    note($sformatf("%s: test_clk starts at count %0d, test_phase %b", mode, test_count, test_phase));
+    previous = elem_out;
     test_clock_on = 1;
     for (int count = 0; count < cycles; count++) begin
       @(negedge test_clk);
       seen = elem_out;
+      gate = test_count;
+      test_count = (test_count + 1) % 4;
 
-      // test_phase is high in one test_clk cycle in four
-      if (test_phase) begin
-        if (since_high >= 0 && since_high != 4)
-          fail($sformatf("%s: test_phase high %0d test_clk cycles after the last time, not 4", mode, since_high));
-        since_high = 0;
+      // test_phase is high in the cycle that ends with the edge of phase 0
+      if (test_phase !== (test_count == 0))
+        fail($sformatf("%s: test_phase is %b after test_clk pulse %0d, which %s", mode, test_phase, count + 1,
+                       capture ? (gate == 0 ? "is a capture edge" : "is no capture edge") :
+                                 $sformatf("is phase %0d", gate)));
+      if (test_phase === 1'b1)
         highs++;
-      end
-      if (since_high >= 0)
-        since_high++;
-      if (since_high > 4)
-        fail($sformatf("%s: test_phase stayed low for more than three test_clk cycles", mode));
 
       // compare elem_out
       if (capture && captured.size() >= 4) begin
@@ -2282,9 +2283,11 @@ module entiat_apc_tb;
         end
         checked++;
       end
-      if (!capture && count > 0 && seen != previous) begin
-        if (!test_phase)
-          fail("shift: elem_out changed in a test_clk cycle that does not follow phase 3");
+      if (seen != previous) begin
+        if (capture && gate != 0)
+          fail($sformatf("capture: elem_out changed after test_clk pulse %0d, which is no capture edge", count + 1));
+        if (!capture && gate != 3)
+          fail($sformatf("shift: elem_out changed after test_clk pulse %0d, which is phase %0d, not 3", count + 1, gate));
         moves++;
       end
       previous = seen;
@@ -2295,29 +2298,24 @@ module entiat_apc_tb;
       for (int word = 0; word < 16; word++)
         value[32 * word +: 32] = $urandom;
       elem_in = value;
-      if (capture && test_phase)
+      if (capture && test_count == 0)
         captured.push_back(value);
       if (count % 100 == 99)
         note($sformatf("%s: %0d test_clk cycles, test_phase high %0d times", mode, count + 1, highs));
     end
     test_clock_on = 0;
 
-    if (highs < cycles / 4 - 1)
-      fail($sformatf("%s: test_phase was high %0d times in %0d test_clk cycles", mode, highs, cycles));
     if (capture && checked < cycles - 20)
       fail($sformatf("capture: elem_out checked in only %0d of %0d test_clk cycles", checked, cycles));
-    if (!capture && moves == 0)
-      fail("shift: elem_out never changed");
-    note($sformatf("%s: elem_out %s", mode, capture ? $sformatf("checked in %0d cycles, %0d capture edges", checked,
-                                                                 captured.size()) :
-                                                      $sformatf("moved after %0d phase 3 edges", moves)));
+    if (moves == 0)
+      fail($sformatf("%s: elem_out never changed", mode));
+    note($sformatf("%s: %0d test_clk pulses, elem_out %s", mode, cycles,
+                   capture ? $sformatf("checked in %0d cycles, %0d capture edges", checked, captured.size()) :
+                             $sformatf("moved %0d times", moves)));
   endtask
 
-  task automatic test_shift();
-    int list [$];
-
-    require_case(SHORT_A);
-    note("shift: entering shift mode with test_clk stopped");
+  // Enter a test mode from functional mode with test_clk stopped: test_mode first, then scan_en for shift.
+  task automatic enter_test_mode(bit shift);
     check_core_on = 0;
     check_elem_on = 0;
     check_reg_on = 0;
@@ -2326,8 +2324,28 @@ module entiat_apc_tb;
     elem_on_test_clk = 1;
     test_mode = 1'b1;
     #1.9;
-    scan_en = 1'b1;
+    if (shift)
+      scan_en = 1'b1;
     #3.3;
+  endtask
+
+  // Leave the test modes with test_clk stopped low: scan_en first, then test_mode.
+  task automatic leave_test_mode();
+    #3.1;
+    scan_en = 1'b0;
+    #2.3;
+    test_mode = 1'b0;
+    test_count = 0;
+    scan_in = '0;
+    elem_on_test_clk = 0;
+  endtask
+
+  task automatic test_shift();
+    int list [$];
+
+    require_case(SHORT_A);
+    note("shift: entering shift mode from power-up with test_clk stopped, whose first pulse must be phase 0");
+    enter_test_mode(1);
 
     // pulse both resets in shift with test_clk held
     note("shift: rst_n and reg_rst_n pulsed with test_clk held");
@@ -2346,11 +2364,27 @@ module entiat_apc_tb;
     #2.3;
     test_clock_cycles("capture", capture_cycles);
 
+    // Leave shift with the counter at 2 and run the design in functional mode. A counter that is cleared only
+    // by test_clk edges would then open gate 2 on the first pulse of the next shift.
+    note("shift: functional mode, then shift left with the counter at 2");
+    leave_test_mode();
+    wait_cycles(100);
+    enter_test_mode(1);
+    test_clock_cycles("shift", 6);
+    leave_test_mode();
+    note("shift: functional mode with test_clk stopped");
+    wait_cycles(200);
+    note("shift: shift mode entered again, whose first pulse must be phase 0");
+    enter_test_mode(1);
+    test_clock_cycles("shift", 8);
+    leave_test_mode();
+    wait_cycles(200);
+    note("shift: capture mode entered from functional mode, whose first pulse must be a capture edge");
+    enter_test_mode(0);
+    test_clock_cycles("capture", 8);
+
     note("shift: leaving the test modes with test_clk stopped");
-    #3.1;
-    test_mode = 1'b0;
-    scan_in = '0;
-    elem_on_test_clk = 0;
+    leave_test_mode();
     #5.7;
     core_reset_assert();
     reg_reset_assert();
@@ -2400,6 +2434,7 @@ module entiat_apc_tb;
     errors = 0;
     cycle = 0;
     test_clock_on = 0;
+    test_count = 0;
     scan_noise_cycles = 0;
     test_clk_edge_time = -1.0e6;
     reset_change_open = 0;
