@@ -25,7 +25,9 @@ The kit's own Verilog files model their flip-flops with user-defined primitives,
 A two-stage reset synchronizer built from them releases an edge early, and every run then fails its reset-release check.
 The sign-off tool models kit cells from their Liberty functions, as ``tb/models/asap7_cells.sv`` does.
 
-Runs that are known to fail stand in ``signoff/pending``, one a line with the reason. No run of the bench fails now.
+Runs that are known to fail stand in ``signoff/pending``, one a line with the reason.
+Two runs fail on the present RTL: ``cases``, whose accuracy cases need wider matrix entries in the lane,
+and ``shift``, whose test-clock counter keeps its count through functional mode (see *Accuracy against double precision* and *Test-clock counter*).
 
 Plusargs
 --------
@@ -62,6 +64,7 @@ Because a lane's results depend only on its pulse and its set, the bench may sen
 It writes and commits a case's set before sending its pulse, and records which set each pulse took from the time that its first beat was taken at the pins.
 The result monitor compares every result beat bit for bit (``result_exp`` and ``result_data``), with ``result_last`` on the last beat and the beats of each beam in order.
 A pulse sent under a set whose waveform words are all zero is expected to give zero results and ``result_exp`` 0, since every filter is then zero.
+The accuracy cases are the exception. Their results are judged cell by cell against double precision, not bit for bit (see *Accuracy against double precision*).
 
 A pulse taken at the pins while a commit is in flight (between ``reg_req`` and the bench seeing ``reg_ack``) may show either set, but all of its beats must show the same one, and once a beam has shown the new set it must never show the old one again.
 
@@ -138,8 +141,11 @@ Runs
        The ``NOISE`` mantissa sweeps ``noise_bit0`` to ``noise_bit15`` and ``noise_half0`` to ``noise_half15`` on beams 1 to 7, one commit each.
        Every beam also takes, for each of bits 0 to 14, the sweep case in which a mantissa length off by four shows:
        ``noise_half`` for bits 0 to 2 and 7 to 10 and ``noise_bit`` for the others. Beam 0 takes them after ``storm``.
+       The accuracy cases ``accuracy55``, ``accuracy60``, ``accuracy70`` and ``accuracy_ext55`` on beams 4 to 7, one each, while beam 0 takes its last cases,
+       every result cell within its allowance of double precision.
        ``ERROR`` shows exactly the lanes whose case meets a zero pivot, and clears only where ones are written, also for half of the set bits.
-     - R2, R3, S1
+       The accuracy cases leave a lane's bit open, because the reference does not say whether the lane meets a zero pivot.
+     - R2, R3, S1, result accuracy
      - 18 s
    * - twopulse
      - ``short_a`` then ``short_b`` on beam 0, the reverse on beam 1, and ``short_c`` then ``short_a`` on beam 2, each pair back to back.
@@ -149,6 +155,9 @@ Runs
      - Shift mode entered and left with ``test_clk`` stopped, 400 ``test_clk`` cycles of random ``scan_in`` and ``elem_in``,
        ``test_phase`` high in exactly one cycle in four, and ``elem_out`` moving only after the edge of phase 3.
        Then 100 cycles of capture mode, with ``test_phase`` as in shift and ``elem_out`` equal to ``elem_in`` of four capture edges before.
+       Then shift left with the counter at 2, 200 cycles of functional mode with ``test_clk`` stopped,
+       8 pulses of shift and, after functional mode again, 8 pulses of capture entered from functional mode.
+       Every pulse is checked against the bench's own counter (see *Test-clock counter*).
        A short case exact after both resets.
        Its activity is the shift workload for power.
      - R8, S5, element bus
@@ -159,6 +168,8 @@ The runs take about 100 s together (100.2 s in ``tb/run_bench.sh`` at ``0aeb38e`
 The workload cannot be shorter without losing its figure, because ``pulse_cycles`` needs two back-to-back 1,024-cell pulses on every beam.
 The checks of the test modes add no measurable time. The one-beat ``NOISE`` cases on beams 1 to 7 run beside ``storm``,
 but the 16 that lane 0 takes after ``storm`` add about 67,000 cycles to ``cases``, and the final-pass stall and its pulses add about 23,000 to ``backpressure``.
+The accuracy cases run on beams 4 to 7 while beam 0 works through those 16, so they add only the commits of their four sets, about 4,400 cycles (174,833 in all).
+The second shift and capture add about 600 cycles to ``shift``.
 
 Each check of the bench was seen to fail once: against a behavioural stand-in of the top with one fault at a time
 (element latency of five on one bit, a period of three on ``test_phase``, ungated ``beam_ready``, a repeated access, sets kept through ``rst_n``, sets lost at ``reg_rst_n``, a wrong ID, an aliased ``COMMIT``, ``ERROR`` set by writes, a commit taken by buffered pulses, writes reaching the committed set, a commit waiting for idle beams, a commit not waiting for a marked pulse, a stalled beat that changes, a result that depends on the previous pulse, ``result_last`` one beat early and busy bits stuck at 0),
@@ -296,6 +307,75 @@ target                    time   result (scan shift on the final netlists of lan
 ``xcheck-bad``            0.4 s  both bad cases refused
 ========================= ====== ===================================================================
 
+Accuracy against double precision
+---------------------------------
+
+The lane must keep weak echoes beside a storm core visible across the 70 dB between the core and the noise floor.
+The accuracy cases check this against the double-precision reference, ``rmmse`` in ``model/apc_reference.py``, whose second adaptive pass gives the truth ``x_dp`` of each cell.
+A result ``x`` passes when ``|x - x_dp| <= 0.1 |x_dp| + a0``, where ``a0`` is the amplitude that an echo at the noise level gives at the results
+(``echo_amplitude(0, wave)`` in ``model/apc_scenes.py``, 1.18e-4 for a waveform of amplitude 12,000).
+This holds whether or not the lane flags a zero pivot.
+
+==================== ===== ==================================================================================================
+case                 beats pulse
+==================== ===== ==================================================================================================
+``accuracy55``          16 scene 0 of the error run at 55 dB: point echo in cell 32 and a storm core in cells 64 to 79 at 55 dB, an echo 10 dB above the noise in cell 82
+``accuracy60``          16 the same scene at 60 dB
+``accuracy70``          16 the same scene at 70 dB
+``accuracy_ext55``      16 the external 55 dB scene of ``tests/fixtures/scene55``, which raises no error flag in the 20-bit lane
+==================== ===== ==================================================================================================
+
+Every scene has the eight-chip polyphase waveform of amplitude 12,000, ``NOISE`` 0x00000002, ``FLOOR`` 0x00D80001 and Gaussian noise of 1 LSB r.m.s. in each part.
+``model/gen_accuracy_cases.py`` writes the four folders, and ``make check-model`` compares them with a fresh run, with ``truth.hex`` allowed 16 units of 2^-48.
+It uses only the double-precision reference, so the cases stay valid when the lane's word lengths change.
+Each folder holds ``config.hex``, ``pulse.hex`` and ``beats.hex`` as the other cases do, and ``truth.hex`` in place of ``result.hex``.
+``truth.hex`` has one line a cell with three signed 64-bit fields in units of 2^-48: the real part of ``x_dp``, its imaginary part and the allowance.
+The bench decodes each result as *Interface* gives, ``(I + jQ) * 2^(result_exp - 32)``, and prints a ``FAIL accuracy:`` line for every cell outside its allowance,
+with the case, beam, cell, result, truth and allowance. Each case then fails the run once with the count of such cells.
+
+On the present 20-bit RTL, ``cases`` fails on all four (``tb/run_bench.sh cases`` at the commit that adds this section). The failing cells are those beside the point echo:
+
+================== ======= ====================================================== ===================================================
+case               outside cells                                                  worst
+================== ======= ====================================================== ===================================================
+``accuracy55``     14      24, 25, 27 to 37 and 39                                cell 32 reads 4.8e9 where double precision gives 6.6e-2
+``accuracy60``     15      24, 26 to 39                                           cell 32 reads 2.2e10 where double precision gives 0.118
+``accuracy70``     10      24, 27 to 34 and 38                                    cell 32 reads 3.8e10 where double precision gives 0.373
+``accuracy_ext55`` 5       27, 30, 33, 34 and 35                                  cell 35 reads 1.2e-3 where double precision gives 3.2e-5
+================== ======= ====================================================== ===================================================
+
+Every cell of the storm cores and of the weak echo beside them passes. The lane model gives the same failing cells.
+The run also fails on a vector folder with a short ``truth.hex``, an unreadable line in one and an accuracy case missing,
+and ``make check-model`` fails when a field of a committed ``truth.hex`` is changed.
+In the model, 26-bit matrix entries bring every cell of the four cases within its allowance, and 24-bit entries do so at 55 and 60 dB but not at 70 dB,
+where 7 to 14 cells still fail in each of six scenes.
+
+Test-clock counter
+------------------
+
+*Specification*, Clocks and modes, holds the two-bit counter on ``test_clk`` at 0 while ``test_mode`` is low, so the first ``test_clk`` pulse after entering a test mode must always fire phase 0 in shift and be the capture edge in capture.
+The bench keeps its own copy of that counter: 0 while ``test_mode`` is low, one count a ``test_clk`` pulse while it is high.
+After each pulse, at the falling edge of ``test_clk``, it checks two things at the ports.
+
+* ``test_phase`` is high exactly when the bench's count is 0, which is the cycle that ends with the edge of phase 0.
+* ``elem_out`` changes only after a pulse of phase 3 in shift, where element stage 4 is clocked, and only after a capture edge in capture.
+
+The shift run enters shift straight from power-up, so its first pulse must be phase 0 whatever the counter's power-up state, as the gate-level runs start from random states.
+It then leaves shift with the counter at 2 (six pulses), runs the design in functional mode with ``test_clk`` stopped, and enters shift again and later capture.
+The mode inputs change only with ``test_clk`` stopped low: ``test_mode`` before ``scan_en`` on the way in, ``scan_en`` before ``test_mode`` on the way out.
+
+On the present RTL the counter keeps its count through functional mode, so the first pulse of the second shift passes gate 2:
+
+.. code-block:: text
+
+   FAIL shift: test_phase is 1 after test_clk pulse 2, which is phase 1
+   FAIL shift: elem_out changed after test_clk pulse 2, which is phase 1, not 3
+   FAIL capture: test_phase is 1 after test_clk pulse 2, which is no capture edge
+   FAIL capture: elem_out changed after test_clk pulse 3, which is no capture edge
+
+The entry from power-up passes with registers at zero, the bench's default. With ``+verilator+rand+reset+1`` the first pulse passes gate 3,
+and with ``+verilator+rand+reset+2`` and seeds 3 and 5 gates 2 and 1, and the run fails at the first phase 3 edge.
+
 What is not checked
 -------------------
 
@@ -314,3 +394,7 @@ What is not checked
   so a stale ``max_first[6]`` of -3 or below would not be caught. The mutant check's power-up value of -1 is.
   The case relies on group 6's write taking precedence when the mutant sends it to address 4.
 * Only ``far_entry`` has an entry ``(1, 4)`` more than 2^128 below the largest.
+* The accuracy cases run on lanes 4 to 7, so the lane's own sign-off, whose netlist stands in ``u_lane0``, simulates them only in RTL lanes.
+  On beam 0 they would add about 130,000 cycles to ``cases``.
+* ``ERROR`` is not judged for a lane after an accuracy case until ones are written to its bit.
+* ``test_phase`` is not checked before the first ``test_clk`` pulse of a test mode, where it comes from a register that ``test_clk`` has not yet clocked in that mode.
