@@ -349,6 +349,7 @@ The run also fails on a vector folder with a short ``truth.hex``, an unreadable 
 and ``make check-model`` fails when a field of a committed ``truth.hex`` is changed.
 In the model, 26-bit matrix entries bring every cell of the four cases within its allowance, and 24-bit entries do so at 55 and 60 dB but not at 70 dB,
 where 7 to 14 cells still fail in each of six scenes.
+With the RTL's 26-bit matrix entries of ``03b5f2b`` merged, every cell of the four cases lies within its allowance and ``cases`` passes.
 
 Test-clock counter
 ------------------
