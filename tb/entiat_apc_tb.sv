@@ -10,7 +10,7 @@ module entiat_apc_tb;
   localparam int MAX_BEATS = 128;
   localparam int CFG_WORDS = 10;
   localparam int RING = 64;
-  localparam int CASES = 50;
+  localparam int CASES = 54;
   localparam int CLASSES = CASES + 1;
   localparam int MAX_ERRORS = 20;
 
@@ -44,6 +44,10 @@ module entiat_apc_tb;
   localparam int DIAG_WALK = 47;
   localparam int FAR_ENTRY = 48;
   localparam int SMALL_WAVE = 49;
+  localparam int ACCURACY0 = 50;
+  localparam int ACCURACY_CASES = 4;
+  localparam int CELLS = 8 * MAX_BEATS;
+  localparam real TRUTH_UNIT = 2.0 ** -48;
 
   localparam int EXPECT_NONE = -1;
   localparam int EXPECT_ZERO = -2;
@@ -143,6 +147,9 @@ module entiat_apc_tb;
   logic [31:0] case_cfg [CASES * CFG_WORDS];
   logic [255:0] case_pulse [CASES * MAX_BEATS];
   logic [263:0] case_result [CASES * MAX_BEATS];
+  logic [191:0] case_truth [ACCURACY_CASES * CELLS];
+  int accuracy_judged [ACCURACY_CASES];
+  int accuracy_outside [ACCURACY_CASES];
   logic [31:0] single_word [1];
   bit case_present [CASES];
   int case_beats [CASES];
@@ -232,6 +239,7 @@ module entiat_apc_tb;
   int resolved_new;
   bit error_expected [LANES];
   bit error_unsure [LANES];
+  bit error_open [LANES];
 
   // commit marks as the bench knows them
   int pend_state [LANES];
@@ -305,6 +313,10 @@ module entiat_apc_tb;
       DIAG_WALK: return "diag_walk";
       FAR_ENTRY: return "far_entry";
       SMALL_WAVE: return "small_wave";
+      ACCURACY0: return "accuracy55";
+      ACCURACY0 + 1: return "accuracy60";
+      ACCURACY0 + 2: return "accuracy70";
+      ACCURACY0 + 3: return "accuracy_ext55";
       default: begin
         if (index >= NOISE_BIT0 && index < NOISE_BIT0 + NOISE_BITS)
           return $sformatf("noise_bit%0d", index - NOISE_BIT0);
@@ -313,6 +325,10 @@ module entiat_apc_tb;
         return "none";
       end
     endcase
+  endfunction
+
+  function automatic bit is_accuracy(int index);
+    return index >= ACCURACY0 && index < ACCURACY0 + ACCURACY_CASES;
   endfunction
 
   function automatic logic [31:0] reset_word(int word);
@@ -397,6 +413,10 @@ module entiat_apc_tb;
       fail($sformatf("%s gives %0d beats", path, beats));
       return;
     end
+    if (is_accuracy(index)) begin
+      load_accuracy_case(index, folder, beats);
+      return;
+    end
     path = {folder, "/error.hex"};
     found = hex_lines(path, 0);
     if (found != 1) begin
@@ -431,6 +451,44 @@ module entiat_apc_tb;
     for (int beat = 0; beat < beats; beat++)
       if (case_result[index * MAX_BEATS + beat][263:262] != 2'b00) begin
         fail($sformatf("%s beat %0d has an exponent above 63", path, beat));
+        return;
+      end
+    case_beats[index] = beats;
+    case_present[index] = 1;
+  endtask
+
+  // An accuracy case holds per cell the double-precision result and its allowance instead of result beats,
+  // and whether the lane flags a zero pivot is left open.
+  task automatic load_accuracy_case(int index, string folder, int beats);
+    string path;
+    int found;
+    int base;
+    case_error[index] = 0;
+    path = {folder, "/config.hex"};
+    found = hex_lines(path, 8);
+    if (found != CFG_WORDS) begin
+      fail(file_problem(path, found, CFG_WORDS));
+      return;
+    end
+    $readmemh(path, case_cfg, index * CFG_WORDS, index * CFG_WORDS + CFG_WORDS - 1);
+    path = {folder, "/pulse.hex"};
+    found = hex_lines(path, 64);
+    if (found != beats) begin
+      fail(file_problem(path, found, beats));
+      return;
+    end
+    $readmemh(path, case_pulse, index * MAX_BEATS, index * MAX_BEATS + beats - 1);
+    path = {folder, "/truth.hex"};
+    found = hex_lines(path, 48);
+    if (found != 8 * beats) begin
+      fail(file_problem(path, found, 8 * beats));
+      return;
+    end
+    base = (index - ACCURACY0) * CELLS;
+    $readmemh(path, case_truth, base, base + 8 * beats - 1);
+    for (int cell_number = 0; cell_number < 8 * beats; cell_number++)
+      if ($signed(case_truth[base + cell_number][63:0]) <= 0) begin
+        fail($sformatf("%s cell %0d has an allowance of zero or less", path, cell_number));
         return;
       end
     case_beats[index] = beats;
@@ -553,6 +611,7 @@ module entiat_apc_tb;
 
   // The test clock toggles only while test_clock_on is set, and always stops low.
   bit test_clock_on;
+  int test_count;
 
   task automatic run_test_clock();
     #0.613;
@@ -601,7 +660,8 @@ module entiat_apc_tb;
     sb_first_result_time[lane][slot] = -1.0;
     sb_tail[lane]++;
     pulse_seq[lane]++;
-    if (expect_case_error(old_expect) || (commit_in_flight && expect_case_error(new_expect)))
+    if (expect_case_error(old_expect) || (commit_in_flight && expect_case_error(new_expect)) ||
+        is_accuracy(old_expect) || (commit_in_flight && is_accuracy(new_expect)))
       error_unsure[lane] = 1;
 
     // follow the commit mark of this beam
@@ -662,11 +722,14 @@ module entiat_apc_tb;
       pend_changes[lane]++;
     end
 
-    // compare against every set the pulse may have taken
+    // compare against every set the pulse may have taken, and judge accuracy cases cell by cell
     mask = sb_match[lane][slot];
     for (int choice = 0; choice < 2; choice++)
-      if (mask[choice] && expected_beat(sb_expect[lane][slot][choice], beat) != got)
+      if (mask[choice] && !is_accuracy(sb_expect[lane][slot][choice]) &&
+          expected_beat(sb_expect[lane][slot][choice], beat) != got)
         mask[choice] = 1'b0;
+    if (mask[0] && is_accuracy(sb_expect[lane][slot][0]))
+      judge_accuracy(sb_expect[lane][slot][0], lane, beat, exponent, data);
     if (mask == 0 && !sb_reported[lane][slot]) begin
       int shown;
       shown = sb_match[lane][slot][0] ? 0 : 1;
@@ -687,9 +750,54 @@ module entiat_apc_tb;
       retire_pulse(lane, slot);
   endtask
 
+  // Decode each result of the beat as (I + jQ) * 2^(result_exp - 32) and judge it against the double-precision
+  // result of its cell.
+  task automatic judge_accuracy(int index, int lane, int beat, logic [5:0] exponent, logic [255:0] data);
+    real scale;
+    scale = 2.0 ** (real'(exponent) - 32.0);
+    for (int sample = 0; sample < 8; sample++) begin
+      int cell_number;
+      logic [191:0] truth;
+      real real_part;
+      real imag_part;
+      real truth_real;
+      real truth_imag;
+      real allowance;
+      real error;
+      cell_number = 8 * beat + sample;
+      truth = case_truth[(index - ACCURACY0) * CELLS + cell_number];
+      real_part = real'($signed(data[32 * sample +: 16])) * scale;
+      imag_part = real'($signed(data[32 * sample + 16 +: 16])) * scale;
+      truth_real = real'($signed(truth[191:128])) * TRUTH_UNIT;
+      truth_imag = real'($signed(truth[127:64])) * TRUTH_UNIT;
+      allowance = real'($signed(truth[63:0])) * TRUTH_UNIT;
+      error = $sqrt((real_part - truth_real) ** 2 + (imag_part - truth_imag) ** 2);
+      accuracy_judged[index - ACCURACY0]++;
+      if (!(error <= allowance)) begin
+        accuracy_outside[index - ACCURACY0]++;
+        $display("%s FAIL accuracy: %s on beam %0d cell %0d reads %.3e (%.3e, %.3e), double precision %.3e (%.3e, %.3e), error %.3e, allowance %.3e",
+                 now_text(), case_name(index), lane, cell_number, $sqrt(real_part ** 2 + imag_part ** 2), real_part, imag_part,
+                 $sqrt(truth_real ** 2 + truth_imag ** 2), truth_real, truth_imag, error, allowance);
+      end
+    end
+  endtask
+
   task automatic retire_pulse(int lane, int slot);
     int mask;
     mask = sb_match[lane][slot];
+
+    // report an accuracy case once its last beat is judged
+    if (mask[0] && is_accuracy(sb_expect[lane][slot][0])) begin
+      int index;
+      index = sb_expect[lane][slot][0] - ACCURACY0;
+      error_open[lane] = 1;
+      if (accuracy_outside[index] != 0)
+        fail($sformatf("accuracy: %s on beam %0d has %0d of %0d cells outside the allowance", case_name(index + ACCURACY0),
+                       lane, accuracy_outside[index], accuracy_judged[index]));
+      else
+        note($sformatf("accuracy: %s on beam %0d has every one of %0d cells within the allowance",
+                       case_name(index + ACCURACY0), lane, accuracy_judged[index]));
+    end
 
     // a pulse in a commit window takes one set, and a beam never goes back to the old one
     if (sb_window[lane][slot] && mask != 0) begin
@@ -736,6 +844,7 @@ module entiat_apc_tb;
       beam_took_new[lane] = 0;
       error_expected[lane] = 0;
       error_unsure[lane] = 0;
+      error_open[lane] = 0;
       last_retire_time[lane] = $realtime;
     end
     offer_held = 0;
@@ -1118,8 +1227,10 @@ module entiat_apc_tb;
     end
     if (address == ADDR_ERROR)
       for (int lane = 0; lane < LANES; lane++)
-        if (data[lane])
+        if (data[lane]) begin
           error_expected[lane] = 0;
+          error_open[lane] = 0;
+        end
     port_drop($sformatf("a write of %s", address_name(address)));
   endtask
 
@@ -1269,7 +1380,7 @@ module entiat_apc_tb;
     port_read(ADDR_ERROR, data);
     for (int lane = 0; lane < LANES; lane++) begin
       wanted[lane] = error_expected[lane];
-      known[lane] = !error_unsure[lane];
+      known[lane] = !error_unsure[lane] && (!error_open[lane] || error_expected[lane]);
     end
     note($sformatf("ERROR 0x%02h %s", data[7:0], what));
     if (((data[7:0] ^ wanted) & known) != 0 || data[31:8] != 0)
@@ -2064,6 +2175,13 @@ module entiat_apc_tb;
     for (int bit_index = 0; bit_index < NOISE_BITS - 1; bit_index++)
       for (int lane = 1; lane < LANES; lane++)
         add_new_job(job_lane, job_case, lane, length_case(bit_index));
+
+    // Send the accuracy cases on beams 4 to 7 while beam 0 works through its own queue, since each takes about
+    // 32,000 cycles and beams 1 to 7 are otherwise idle then.
+    for (int index = 0; index < ACCURACY_CASES; index++) begin
+      require_case(ACCURACY0 + index);
+      add_new_job(job_lane, job_case, 4 + index, ACCURACY0 + index);
+    end
     add_new_job(job_lane, job_case, 0, TAP7);
     add_new_job(job_lane, job_case, 0, DIAG_WALK);
     add_new_job(job_lane, job_case, 0, FAR_ENTRY);
@@ -2074,6 +2192,10 @@ module entiat_apc_tb;
     send_jobs(job_lane, job_case);
     check_status("with the cases running");
     wait_drained("the cases");
+    for (int index = 0; index < ACCURACY_CASES; index++)
+      if (accuracy_judged[index] != 8 * case_beats[ACCURACY0 + index])
+        fail($sformatf("accuracy: %0d cells of %s judged, not %0d", accuracy_judged[index], case_name(ACCURACY0 + index),
+                       8 * case_beats[ACCURACY0 + index]));
     check_error_register("after the cases");
 
     note("cases: ERROR clears only where ones are written");
@@ -2110,42 +2232,42 @@ module entiat_apc_tb;
         fail($sformatf("beam %0d finished %0d pulses, not 2", lane, completions[lane]));
   endtask
 
-  // Run test_clk in the present test mode and check test_phase and the element bus.
-  // In shift, check only that elem_out moves after the edge of phase 3, because the stages are scan
-  // flip-flops that carry chain data in the netlist.
+  // Run test_clk in the present test mode and check test_phase and the element bus against the bench's own
+  // copy of the test-clock counter, which is held at 0 while test_mode is low and counts test_clk pulses while
+  // it is high. In shift, pulse p passes gate k where k is the count before it; in capture every gate passes
+  // it where that count is 0. In shift, check only that elem_out moves after the edge of phase 3, because the
+  // stages are scan flip-flops that carry chain data in the netlist.
   task automatic test_clock_cycles(string mode, int cycles);
     logic [511:0] captured [$];
     logic [511:0] previous;
     logic [511:0] seen;
     logic [511:0] value;
     bit capture;
-    int since_high;
+    int gate;
     int highs;
     int moves;
     int checked;
 
     capture = mode == "capture";
-    since_high = -1;
     highs = 0;
     moves = 0;
     checked = 0;
-    previous = '0;
+    note($sformatf("%s: test_clk starts at count %0d, test_phase %b", mode, test_count, test_phase));
+    previous = elem_out;
     test_clock_on = 1;
     for (int count = 0; count < cycles; count++) begin
       @(negedge test_clk);
       seen = elem_out;
+      gate = test_count;
+      test_count = (test_count + 1) % 4;
 
-      // test_phase is high in one test_clk cycle in four
-      if (test_phase) begin
-        if (since_high >= 0 && since_high != 4)
-          fail($sformatf("%s: test_phase high %0d test_clk cycles after the last time, not 4", mode, since_high));
-        since_high = 0;
+      // test_phase is high in the cycle that ends with the edge of phase 0
+      if (test_phase !== (test_count == 0))
+        fail($sformatf("%s: test_phase is %b after test_clk pulse %0d, which %s", mode, test_phase, count + 1,
+                       capture ? (gate == 0 ? "is a capture edge" : "is no capture edge") :
+                                 $sformatf("is phase %0d", gate)));
+      if (test_phase === 1'b1)
         highs++;
-      end
-      if (since_high >= 0)
-        since_high++;
-      if (since_high > 4)
-        fail($sformatf("%s: test_phase stayed low for more than three test_clk cycles", mode));
 
       // compare elem_out
       if (capture && captured.size() >= 4) begin
@@ -2162,9 +2284,11 @@ module entiat_apc_tb;
         end
         checked++;
       end
-      if (!capture && count > 0 && seen != previous) begin
-        if (!test_phase)
-          fail("shift: elem_out changed in a test_clk cycle that does not follow phase 3");
+      if (seen != previous) begin
+        if (capture && gate != 0)
+          fail($sformatf("capture: elem_out changed after test_clk pulse %0d, which is no capture edge", count + 1));
+        if (!capture && gate != 3)
+          fail($sformatf("shift: elem_out changed after test_clk pulse %0d, which is phase %0d, not 3", count + 1, gate));
         moves++;
       end
       previous = seen;
@@ -2175,29 +2299,24 @@ module entiat_apc_tb;
       for (int word = 0; word < 16; word++)
         value[32 * word +: 32] = $urandom;
       elem_in = value;
-      if (capture && test_phase)
+      if (capture && test_count == 0)
         captured.push_back(value);
       if (count % 100 == 99)
         note($sformatf("%s: %0d test_clk cycles, test_phase high %0d times", mode, count + 1, highs));
     end
     test_clock_on = 0;
 
-    if (highs < cycles / 4 - 1)
-      fail($sformatf("%s: test_phase was high %0d times in %0d test_clk cycles", mode, highs, cycles));
     if (capture && checked < cycles - 20)
       fail($sformatf("capture: elem_out checked in only %0d of %0d test_clk cycles", checked, cycles));
-    if (!capture && moves == 0)
-      fail("shift: elem_out never changed");
-    note($sformatf("%s: elem_out %s", mode, capture ? $sformatf("checked in %0d cycles, %0d capture edges", checked,
-                                                                 captured.size()) :
-                                                      $sformatf("moved after %0d phase 3 edges", moves)));
+    if (moves == 0)
+      fail($sformatf("%s: elem_out never changed", mode));
+    note($sformatf("%s: %0d test_clk pulses, elem_out %s", mode, cycles,
+                   capture ? $sformatf("checked in %0d cycles, %0d capture edges", checked, captured.size()) :
+                             $sformatf("moved %0d times", moves)));
   endtask
 
-  task automatic test_shift();
-    int list [$];
-
-    require_case(SHORT_A);
-    note("shift: entering shift mode with test_clk stopped");
+  // Enter a test mode from functional mode with test_clk stopped: test_mode first, then scan_en for shift.
+  task automatic enter_test_mode(bit shift);
     check_core_on = 0;
     check_elem_on = 0;
     check_reg_on = 0;
@@ -2206,8 +2325,28 @@ module entiat_apc_tb;
     elem_on_test_clk = 1;
     test_mode = 1'b1;
     #1.9;
-    scan_en = 1'b1;
+    if (shift)
+      scan_en = 1'b1;
     #3.3;
+  endtask
+
+  // Leave the test modes with test_clk stopped low: scan_en first, then test_mode.
+  task automatic leave_test_mode();
+    #3.1;
+    scan_en = 1'b0;
+    #2.3;
+    test_mode = 1'b0;
+    test_count = 0;
+    scan_in = '0;
+    elem_on_test_clk = 0;
+  endtask
+
+  task automatic test_shift();
+    int list [$];
+
+    require_case(SHORT_A);
+    note("shift: entering shift mode from power-up with test_clk stopped, whose first pulse must be phase 0");
+    enter_test_mode(1);
 
     // pulse both resets in shift with test_clk held
     note("shift: rst_n and reg_rst_n pulsed with test_clk held");
@@ -2226,11 +2365,27 @@ module entiat_apc_tb;
     #2.3;
     test_clock_cycles("capture", capture_cycles);
 
+    // Leave shift with the counter at 2 and run the design in functional mode. A counter that is cleared only
+    // by test_clk edges would then open gate 2 on the first pulse of the next shift.
+    note("shift: functional mode, then shift left with the counter at 2");
+    leave_test_mode();
+    wait_cycles(100);
+    enter_test_mode(1);
+    test_clock_cycles("shift", 6);
+    leave_test_mode();
+    note("shift: functional mode with test_clk stopped");
+    wait_cycles(200);
+    note("shift: shift mode entered again, whose first pulse must be phase 0");
+    enter_test_mode(1);
+    test_clock_cycles("shift", 8);
+    leave_test_mode();
+    wait_cycles(200);
+    note("shift: capture mode entered from functional mode, whose first pulse must be a capture edge");
+    enter_test_mode(0);
+    test_clock_cycles("capture", 8);
+
     note("shift: leaving the test modes with test_clk stopped");
-    #3.1;
-    test_mode = 1'b0;
-    scan_in = '0;
-    elem_on_test_clk = 0;
+    leave_test_mode();
     #5.7;
     core_reset_assert();
     reg_reset_assert();
@@ -2280,6 +2435,7 @@ module entiat_apc_tb;
     errors = 0;
     cycle = 0;
     test_clock_on = 0;
+    test_count = 0;
     scan_noise_cycles = 0;
     test_clk_edge_time = -1.0e6;
     reset_change_open = 0;
@@ -2323,6 +2479,7 @@ module entiat_apc_tb;
       beam_took_new[lane] = 0;
       error_expected[lane] = 0;
       error_unsure[lane] = 0;
+      error_open[lane] = 0;
       pend_state[lane] = PEND_CLEAR;
       pend_since[lane] = 0.0;
       pend_clear_at[lane] = -1.0;
@@ -2342,6 +2499,10 @@ module entiat_apc_tb;
       case_present[index] = 0;
       case_beats[index] = 0;
       case_error[index] = 0;
+    end
+    for (int index = 0; index < ACCURACY_CASES; index++) begin
+      accuracy_judged[index] = 0;
+      accuracy_outside[index] = 0;
     end
   endtask
 
