@@ -52,10 +52,17 @@ from = ["u_regs.core_ack", "u_regs.port_req"]
 reason = "request and acknowledge of the register port's four-phase handshake, each through a two-stage synchronizer"
 
 [[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_beam_dist.u_link_reset.u_stage0", "u_beam_dist.u_link_reset.u_stage1", "u_result_merge.u_link_reset.u_stage0", "u_result_merge.u_link_reset.u_stage1"]
+modes = ["shift", "capture"]
+reason = "the link reset synchronizers are not bypassed in the test modes, so the core reset, which there is rst_n itself, enters phase 0 and phase 3 only through them"
+
+[[crossing]]
 scheme = "other"
 from = ["rst_n", "reg_rst_n"]
 modes = ["shift", "capture"]
-reason = "in the test modes every reset synchronizer is bypassed, so that the tester drives each reset directly while the clocks stand"
+reason = "in the test modes the core's and the register port's reset synchronizers are bypassed, so that the tester drives those resets directly while test_clk is stopped; the link synchronizers are checked by the entry above"
 
 [[crossing]]
 scheme = "reset"
