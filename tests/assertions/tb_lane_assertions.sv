@@ -7,7 +7,7 @@ module tb_lane_assertions;
 
   logic         clk = 1'b0;
   logic         rst_n = 1'b1;
-  logic [80:0]  scan_out;
+  logic [95:0]  scan_out;
   logic [255:0] result_data;
   logic [5:0]   result_exp;
   logic         beam_ready;

@@ -5,7 +5,7 @@ module tb_lane #(
 );
 
   localparam int PULSES = 4;
-  localparam int SCAN_CHAINS = 81;
+  localparam int SCAN_CHAINS = 96;
 
   logic                   clk = 1'b0;
   logic                   rst_n = 1'b0;
