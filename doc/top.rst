@@ -33,9 +33,9 @@ Group ``k`` is ``clk`` in functional mode and shift phase ``k`` in the test mode
 The register port and the control stages run on group 1, but the placer puts them in the south strip over column 0, next to the register pins (run 13).
 With a region over column 1 (run 14b), the beam link's column 1 registers missed placed setup by up to 578 ps, so the register port stays where the placer puts it.
 The port clock is ``reg_clk`` in functional mode and shift phase 1 in the test modes.
-The lanes' scan chains come out on ``scan_in`` and ``scan_out`` bits ``81k`` to ``81k+80`` for lane ``k``.
-The top's own 46 chains use bits 648 to 693, which are tied low in the RTL until the chains are stitched after placement.
-The stitching script then puts an AND gate with ``scan_en`` in front of each of the 694 ``scan_out`` pins.
+The lanes' scan chains come out on ``scan_in`` and ``scan_out`` bits ``96k`` to ``96k+95`` for lane ``k``.
+The top's own 46 chains use bits 768 to 813, which are tied low in the RTL until the chains are stitched after placement.
+The stitching script then puts an AND gate with ``scan_en`` in front of each of the 814 ``scan_out`` pins.
 ``constraints/entiat_apc/scan_phases.tcl`` gives the phase of every scan port, and the stitching listing is the hand-off view of the chains.
 
 Register stages in the strips
@@ -64,8 +64,7 @@ register port                   port     82    port state, held request, read da
 
 The groups then hold 2,030, 2,578 (with the port), 1,664 and 2,191 scan registers, 8,463 in all.
 The phases take 11, 14, 9 and 12 chains, so that every top chain holds 182 to 185 registers.
-Each lane has 81 chains of 189 to 190 registers, so the longest chain of the design is 4.4% longer than the shortest.
-With 80 chains a lane (191 to 192) no whole number of chains brought phase 3's 2,191 registers within 5% of the lanes' chains (12 chains give 182 or 183, 11 give 199 or 200).
+Each lane has 96 chains of 184 to 185 registers, so the longest chain of the design is 1.6% longer than the shortest.
 Moving registers between groups would change which column's phase clocks them, which the floorplan ties to where they stand.
 The two row control stages hold equal values by design, and synthesis must keep them apart, because each drives its own row of lanes.
 
