@@ -147,14 +147,15 @@ def case_list():
     # largest entry on each diagonal in turn, from one strong sample in cell 8
     # The pulse must also give pivots at or below zero in a cell whose diagonal 6 alone is largest. Only the fixed
     # reciprocal of such a pivot makes a result depend on the store's offset, so under a one-chip waveform, whose
-    # pivots stay positive, an offset that misses diagonal 6 is never seen.
+    # pivots stay positive, an offset that misses diagonal 6 is never seen. These chips were found by a search of
+    # the model with that offset fault, since the pivots of one cell and its results change with every chip.
     rng = np.random.default_rng(116)
-    wave = [0] * 4 + [scenes.sample_word(complex(-118, -92)), 0, scenes.sample_word(complex(4027, 6793)), 0x7FFF]
+    wave = [0] * 4 + [scenes.sample_word(complex(265, -144)), 0, scenes.sample_word(complex(-7931, -10148)), 0x7FFF]
     words = [scenes.sample_word(complex(*rng.integers(-8, 8, 2))) for cell in range(16)]
-    words[8] = scenes.sample_word(complex(-7000, 26000))
+    words[8] = scenes.sample_word(complex(19133, 28573))
     cases.append(("diag_walk", "chips in taps 4, 6 and 7 and one strong sample in cell 8, so that the largest entry "
-                  "steps from diagonal 7 to diagonal 0 over cells 1 to 9, and cell 3 of pass 2 has diagonal 6 alone "
-                  "largest and pivots at or below zero",
+                  "steps from diagonal 7 to diagonal 0 over cells 1 to 9 of pass 2, and cell 3 of pass 2 has diagonal 6 "
+                  "alone largest and pivots at or below zero",
                   scenes.config_words(wave), words))
 
     # entry (1, 4) far below the largest, from chips in taps 1, 4 and 7 under a floor of about 2^-89
@@ -172,15 +173,17 @@ def case_list():
                   "of cells 0 to 2 in pass 2 lies 2^139 below the largest entry",
                   scenes.config_words(wave, noise=0x00000001, floor=0x0098A2D5), words))
 
-    # every matrix entry below 2^18, from a waveform of one to six LSB per part and NOISE and FLOOR at reset
-    # The largest exponent of pass 2 is -3, so a stale group maximum of -2 or more raises the store's offset.
-    # The change reaches a result only through the fixed reciprocal of a pivot at or below zero (cell 0).
+    # every matrix entry below 2^12, from a waveform of one LSB per part and NOISE and FLOOR at reset
+    # The largest exponent of pass 2 is -13, so a stale group maximum of -12 or more raises the store's offset.
+    # The change reaches a result only through the fixed reciprocal of a pivot at or below zero (cell 0), and
+    # only where the product with that reciprocal does not saturate. A search of the model with that fault
+    # found this pulse, which shows every stale maximum from -12 up.
     wave = [scenes.sample_word(value) for value in
-            (complex(3, -1), complex(-1, 0), complex(1, 0), complex(1, 0), complex(-4, 0), 0, 0, complex(-3, 0))]
+            (complex(1, 0), complex(1, 0), complex(-1, 1), complex(1, 0), 0, complex(1, -1), complex(1, 1), 0)]
     words = [0] * 8
-    words[1] = scenes.sample_word(complex(69, 228))
-    cases.append(("small_wave", "waveform of one to six LSB per part with NOISE and FLOOR at reset, so that every "
-                  "entry lies below 2^18 and cells 0 to 3 of pass 2 meet pivots at or below zero",
+    words[0] = scenes.sample_word(complex(214, -47))
+    cases.append(("small_wave", "waveform of one LSB per part with NOISE and FLOOR at reset, so that every "
+                  "entry lies below 2^12 and cells 0 to 5 of pass 2 meet pivots at or below zero",
                   scenes.config_words(wave, noise=0x00000001, floor=0x00000001), words))
 
     # one pulse under each NOISE mantissa 1 << k
