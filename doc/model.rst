@@ -40,7 +40,7 @@ A pulse runs as follows:
 
 The builder's copy holds the upper triangle (column 7 is the new column, entry ``(i,7)``), and the solver takes the lower triangle.
 The model forms each lower entry ``C[j][i]`` as the exact conjugate ``(I, -Q, E)`` of the upper entry ``C[i][j]``, without renormalization, as the store does.
-An upper entry with ``Q = -2^19`` therefore gives ``Q = 2^19`` below the diagonal, which the solver's MAC takes without loss.
+An upper entry with ``Q = -2^25`` therefore gives ``Q = 2^25`` below the diagonal, which the solver's MAC takes without loss.
 
 Top
 ---
@@ -95,8 +95,8 @@ An error of 0 dB means that the model gave zero.
 You can set the mantissa of a run with ``APC_CF_MANT`` (for example ``APC_CF_MANT=24``), pick levels with ``--levels`` and the solver's accumulator with ``--width``.
 ``model/pivot_probe.py`` sorts the cells that meet a zero pivot by cause. ``runs/numerics_study.rst`` records both at 18 to 26 bits.
 
-The figures below come from ``python3 model/error_run.py --stages``, which is 16 scenes of 128 cells with the unit-gain matched filter.
-The matched filter agrees with the reference to -101.6 dB or better at every level, since its sums are exact and only the normalization of each sum,
+The figures below come from ``python3 model/error_run.py --stages`` (``make error-run``) at ``9509332``, which is 16 scenes of 128 cells with the unit-gain matched filter.
+The matched filter agrees with the reference to -138.4 dB or better at every level, since its sums are exact and only the normalization of each sum,
 the reciprocal and the final product round it.
 
 The first adaptive pass follows the reference at every level:
@@ -104,14 +104,14 @@ The first adaptive pass follows the reference at every level:
 ======== ========= ========= ========= =========
 level    point     core      weak      noise
 ======== ========= ========= ========= =========
-0 dB     -72.9     -59.7     -85.3     -70.6
-10 dB    -90.6     -69.5     -83.7     -71.8
-20 dB    -105.6    -74.0     -87.7     -69.8
-30 dB    -104.3    -75.3     -71.0     -67.0
-40 dB    -99.8     -74.4     -69.4     -69.0
-50 dB    -99.3     -72.8     -57.4     -69.0
-60 dB    -96.4     -70.9     -64.2     -42.9
-70 dB    -89.8     -74.0     -66.5     -30.7
+0 dB     -73.1     -59.6     -86.2     -70.5
+10 dB    -90.4     -69.2     -83.2     -71.9
+20 dB    -105.7    -74.4     -87.2     -69.8
+30 dB    -105.4    -75.2     -71.5     -66.8
+40 dB    -114.8    -74.4     -68.9     -69.0
+50 dB    -113.1    -73.0     -57.2     -69.0
+60 dB    -124.7    -70.5     -64.0     -67.9
+70 dB    -115.4    -75.3     -66.8     -44.9
 ======== ========= ========= ========= =========
 
 The second pass gives the lane's results:
@@ -119,33 +119,20 @@ The second pass gives the lane's results:
 ======== ========= ========= ========= =========
 level    point     core      weak      noise
 ======== ========= ========= ========= =========
-0 dB     -63.5     -11.3     -84.5     -66.5
-10 dB    -84.0     -61.2     -82.7     -68.0
+0 dB     -63.5     -11.3     -83.2     -66.5
+10 dB    -84.0     -60.5     -81.0     -68.0
 20 dB    -87.4     -72.0     -82.9     -66.5
-30 dB    -89.0     -70.7     -68.7     -63.2
-40 dB    -73.5     -73.6     -64.4     -65.4
-50 dB    -46.8     -75.4     -52.3     -64.4
-60 dB    225.5     -74.7     -54.3     -46.3
-70 dB    235.2     -69.5     -64.6     -36.1
+30 dB    -92.3     -70.7     -68.7     -63.2
+40 dB    -88.7     -73.6     -64.4     -65.4
+50 dB    -88.9     -75.4     -52.6     -64.4
+60 dB    -85.5     -74.7     -54.3     -61.4
+70 dB    -85.6     -69.5     -65.0     -48.6
 ======== ========= ========= ========= =========
 
 The core's -11.3 dB at 0 dB is a relative error at a cell whose reference result is 76 dB below a 0 dB echo,
 because the second pass suppresses it. Its absolute error is 87 dB below a 0 dB echo.
-
-Up to 50 dB no pivot at or below zero is seen.
-Above that the 20-bit entries limit the lane, as the solver's numerics page describes.
-An isolated point echo of 60 or 70 dB gives matrices that are no longer positive definite after rounding, and their pivots come out at or below zero:
-
-======== =========== =====================================================
-level    zero pivots cells that meet one, of 512 in both adaptive passes
-======== =========== =====================================================
-0-50 dB  0           0
-60 dB    45          19
-70 dB    60          22
-======== =========== =====================================================
-
-The result of such a cell has no meaning, which gives the point column's errors above 200 dB, and the lane reports the pulse on ``stat_error``.
-The central cells of the storm core are not affected.
+No pivot at or below zero is seen at any level, in either adaptive pass.
+*Specification*, Accuracy, gives the bound that the lane's results meet against the reference.
 
 Test vectors
 ------------

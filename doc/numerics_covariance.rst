@@ -65,11 +65,11 @@ Entry ``i`` of the column is the sum of exact terms, each an integer pair times 
 term                integer part               exponent              present
 =================== ========================== ===================== ==================
 power ``k``         ``M_k * W[i][k]``          ``E_k``               ``k = 0..i``
-noise               ``I_sigma * 2^22``         ``E_sigma - 22``      entry 7 only
+noise               ``I_sigma * 2^16``         ``E_sigma - 16``      entry 7 only
 =================== ========================== ===================== ==================
 
 Here ``rho(l+k) = M_k * 2^E_k`` as read from the power unit and ``sigma^2 = I_sigma * 2^E_sigma`` as below.
-The factor ``2^22`` places the 19-bit noise mantissa at the top of the 41 magnitude bits that a product can fill.
+The factor ``2^16`` places the 25-bit noise mantissa at the top of the 41 magnitude bits that a product can fill.
 ``M_k`` need not be normalized. A power with ``M_k = 0`` is zero, whatever its exponent.
 
 The entry's exponent ``E`` is the largest exponent among its nonzero terms.
@@ -92,14 +92,14 @@ over the nonzero terms with their exponents ``e``. The terms at exponent ``E`` a
 A shift of 41 or more leaves 0 or -1.
 
 The sum never overflows its 46-bit accumulator.
-``|M_k| <= 1023`` and ``|Re W|, |Im W| <= 2^31`` give ``|M_k * W| <= 1023 * 2^31 < 2^41``, and the noise term is below ``2^19 * 2^22 = 2^41``.
+``|M_k| <= 1023`` and ``|Re W|, |Im W| <= 2^31`` give ``|M_k * W| <= 1023 * 2^31 < 2^41``, and the noise term is below ``2^25 * 2^16 = 2^41``.
 An aligned term therefore lies in ``-2^41`` to ``2^41 - 1``, an entry has at most nine terms, and ``9 * 2^41 < 2^45``.
 
 Normalization
 -------------
 
 The entry is ``normalize(A_re, A_im, E)`` by the rules of *Lane units and number formats*.
-It keeps 19 magnitude bits, truncates toward minus infinity, saturates above exponent 127 and gives zero below -128.
+It keeps 25 magnitude bits, truncates toward minus infinity, saturates above exponent 127 and gives zero below -128.
 Note that a sum of -1 in both parts, or -1 and 0, has no magnitude bits under those rules and also gives zero.
 Entry (7,7) has ``Q = 0``.
 
@@ -112,17 +112,17 @@ The builder takes ``sigma^2 = max(normalize(mantissa * 2^exponent), 1.0)``.
 The floor of 1.0 is one LSB of the builder's scale, which is the scale of the products ``W``, one sample LSB squared.
 It keeps ``C(l)`` at or above the identity in those units, so that a ``NOISE`` of zero still gives a positive definite matrix.
 The reset value of ``NOISE`` (``0x00000001``) gives exactly the floor.
-As a ``cfloat`` the floor is ``I = 2^18``, ``E = -18``, and a normalized ``NOISE`` is floored exactly when its exponent is below -18.
+As a ``cfloat`` the floor is ``I = 2^24``, ``E = -24``, and a normalized ``NOISE`` is floored exactly when its exponent is below -24.
 The largest ``NOISE`` gives ``0xFFFF * 2^127``, which is inside the ``cfloat`` range.
 
 =============== ===================== ================================
 ``NOISE``       ``sigma^2``           ``col_noise`` as ``(I, Q, E)``
 =============== ===================== ================================
-``0x00000000``  1.0 (floor)           ``(262144, 0, -18)``
-``0x00000001``  1.0                   ``(262144, 0, -18)``
-``0x00FF0003``  1.5                   ``(393216, 0, -18)``
-``0x00EC0005``  1.0 (floor)           ``(262144, 0, -18)``
-``0x007FFFFF``  ``65535 * 2^127``     ``(524280, 0, 124)``
+``0x00000000``  1.0 (floor)           ``(16777216, 0, -24)``
+``0x00000001``  1.0                   ``(16777216, 0, -24)``
+``0x00FF0003``  1.5                   ``(25165824, 0, -24)``
+``0x00EC0005``  1.0 (floor)           ``(16777216, 0, -24)``
+``0x007FFFFF``  ``65535 * 2^127``     ``(33553920, 0, 118)``
 =============== ===================== ================================
 
 ``col_noise`` keeps this value through the pass, and every column's entry (7,7) adds the same ``sigma^2``.

@@ -2,8 +2,8 @@ Solver numerics and schedule
 ============================
 
 The solver computes every result of the lane on one or two complex multiply-accumulators (MACs) and one reciprocal unit.
-Matrix entries and intermediate values are ``cfloat`` numbers with 20-bit mantissas and their own exponent
-(see *Lane units and number formats*), while each accumulation runs in a 58-bit fixed-point accumulator
+Matrix entries and intermediate values are ``cfloat`` numbers with 26-bit mantissas and their own exponent
+(see *Lane units and number formats*), while each accumulation runs in a 64-bit fixed-point accumulator
 whose exponent is fixed before the accumulation starts.
 This page gives the rules bit for bit, so that you can reproduce every result of the solver.
 The value model ``model/apc_solver_model.py`` implements them, and the unit testbench compares the RTL with it.
@@ -14,19 +14,19 @@ Multiply-accumulate
 
 An operand is a ``cfloat`` ``(I, Q, E)``.
 Samples and waveform samples enter as ``(I, Q, 0)`` and ``rho`` as ``(M, 0, E)``, without normalization.
-The MAC forms the exact product ``P = a b`` or ``P = conj(a) b`` of the 20-bit mantissas,
+The MAC forms the exact product ``P = a b`` or ``P = conj(a) b`` of the 26-bit mantissas,
 negated for a subtracted term, with exponent ``Ea + Eb``.
-Each part of ``P`` has at most 40 magnitude bits, and an addend's mantissa at most 20.
+Each part of ``P`` has at most 52 magnitude bits, and an addend's mantissa at most 26.
 
 Every accumulation has an accumulator exponent ``F``, the weight of the accumulator's least significant bit.
 The multiplier's third pipeline stage aligns the product to it by an arithmetic shift of ``Ea + Eb - F`` places
 (to the left when positive), and the addend that opens an accumulation is aligned the same way.
 The aligned value is therefore ``floor(P * 2^(Ea + Eb - F))``.
-An aligned input must fit ``[-2^54, 2^54)``. A non-zero product shifted left by more than 14 places, or a non-zero addend by more than 34,
-saturates to ``2^54 - 1`` or ``-2^54`` with its sign. Each part saturates on its own, and a part that is zero stays zero.
+An aligned input must fit ``[-2^60, 2^60)``. A non-zero product shifted left by more than 8 places, or a non-zero addend by more than 34,
+saturates to ``2^60 - 1`` or ``-2^60`` with its sign. Each part saturates on its own, and a part that is zero stays zero.
 Shorter shifts always fit, so the rule depends on the shift alone.
 
-The accumulator is 58 bits of two's complement and adds one aligned input a cycle without saturation.
+The accumulator is 64 bits of two's complement and adds one aligned input a cycle without saturation.
 No accumulation has more than eight inputs, so the sum of saturated inputs still fits and the accumulator cannot wrap.
 At the end the accumulator is normalized with its exponent ``F`` to a ``cfloat``.
 A pivot ``D_j`` keeps the real part only: its imaginary part is set to zero before the accumulator is normalized.
@@ -36,18 +36,18 @@ accumulation                                accumulator exponent ``F``
 =========================================== ====================================================
 single product                              ``Ea + Eb`` (the product is taken exactly)
 matched filter and ``|s|^2``                0 (exact integer sum)
-``a_ij`` (``i > j``) and ``D_j``            ``max(e_i, e_j) + 20 - 50``
-``z_j`` and ``u_j``                         ``1 + ceil((e_j + 53 - n) / 2) - 50``
-output sum ``t``                            ``35 - n - 50``
+``a_ij`` (``i > j``) and ``D_j``            ``max(e_i, e_j) + 26 - 56``
+``z_j`` and ``u_j``                         ``1 + ceil((e_j + 59 - n) / 2) - 56``
+output sum ``t``                            ``35 - n - 56``
 =========================================== ====================================================
 
 Here ``e_i`` is the exponent of the diagonal entry ``C_ii`` as the solver receives it,
-and ``n = E_noise + 18 - offset``, where ``E_noise`` is the exponent of ``col_noise`` and ``offset`` the store's normalization offset.
+and ``n = E_noise + 24 - offset``, where ``E_noise`` is the exponent of ``col_noise`` and ``offset`` the store's normalization offset.
 ``2^n`` is then a lower bound of ``sigma^2`` in the solver's scale.
-Each rule has the form ``F = B - 50``, where ``2^B`` bounds the exact value of every partial sum.
+Each rule has the form ``F = B - 56``, where ``2^B`` bounds the exact value of every partial sum.
 This leaves a factor of 16 below the saturation level for rounding.
-Because every operand of an accumulation is normalized, its product exceeds ``2^(36 + Ea + Eb)`` in magnitude,
-so a product within the bound is never shifted left by more than 14 places, and an addend within it never by more than 32.
+Because every operand of an accumulation is normalized, its product exceeds ``2^(48 + Ea + Eb)`` in magnitude,
+so a product within the bound is never shifted left by more than 8 places, and an addend within it never by more than 32.
 
 Matrix hand-off
 ---------------
@@ -57,13 +57,14 @@ and subtracts it from the exponent of every non-zero entry. An exponent that fal
 A zero entry stays zero, and an all-zero matrix has ``offset = -128``.
 The largest entry of the cell copy then has exponent 0, and every entry's mantissa is unchanged.
 The builder delivers the upper triangle, and the solver's entry ``(i, j)`` below the diagonal is the exact conjugate ``(I, -Q, E)`` of the builder's ``(j, i)``.
-Its imaginary mantissa can therefore be ``2^19``, which the MAC takes without loss.
+Its imaginary mantissa can therefore be ``2^25``, which the MAC takes without loss.
 The store keeps ``offset``, ``col_noise``, ``col_rho`` and the diagonal exponents ``e_i`` with the cell copy.
 
 The store also converts the samples ``y(l) .. y(l+7)`` and the waveform sample ``s_0`` to exact normalized ``cfloat`` values:
-a non-zero sample ``(I, Q)`` becomes ``(I 2^k, Q 2^k, -k)`` with ``k = 19 - max(bitlen(I), bitlen(Q))``, and zero stays zero.
-Note that a sample ``(-1, -1)`` becomes ``(-2^19, -2^19, -19)`` here, whereas the general normalization turns an accumulator whose parts are both 0 or -1 into zero.
-The waveform samples ``s_1 .. s_7`` enter the substitution ``z`` as raw addends ``(I, Q, 0)``.
+a non-zero sample ``(I, Q)`` becomes ``(I 2^k, Q 2^k, -k)`` with ``k = 25 - max(bitlen(I), bitlen(Q))``, and zero stays zero.
+Note that a sample ``(-1, -1)`` becomes ``(-2^25, -2^25, -25)`` here, whereas the general normalization turns an accumulator whose parts are both 0 or -1 into zero.
+The waveform samples ``s_1 .. s_7`` enter the substitution ``z`` as addends at the top of the mantissa, ``(I 2^10, Q 2^10, -10)``.
+They align to the same values as raw samples, but a raw 16-bit addend would need a left shift beyond the aligner's limit of 34.
 
 Matched filter
 --------------
@@ -71,13 +72,13 @@ Matched filter
 The matched filter has unit gain, ``x0(l) = s^H y(l) R_s``, where ``R_s`` is the reciprocal of the real value ``|s|^2``.
 At the start of each matched-filter pass (``pass_kind`` 0) the solver forms ``|s|^2 = sum over k of conj(s_k) s_k``
 as one accumulation of eight exact products with ``F = 0``, and normalizes its real part to a ``cfloat`` ``(m, 0, E)``.
-``R_s`` then follows the pivot's rule (see *Reciprocal*), ``R_s = normalize(floor(2^37 / m), 0, -37 - E)``.
+``R_s`` then follows the pivot's rule (see *Reciprocal*), ``R_s = normalize(floor(2^49 / m), 0, -49 - E)``.
 
 For each cell the sum ``S(l) = sum over k of conj(s_k) y(l+k)`` is formed in the same way and normalized once to a ``cfloat``.
 The result is the single product ``x0(l) = S(l) R_s``, rounded as every single product is.
 Each product is below ``2^31`` in each part, so both sums are exact before they are normalized.
 
-When ``|s|^2`` is 0 (the reset waveform), ``R_s`` takes the value ``(2^19 - 1, 0, 127)`` of a pivot at zero,
+When ``|s|^2`` is 0 (the reset waveform), ``R_s`` takes the value ``(2^25 - 1, 0, 127)`` of a pivot at zero,
 and every ``S(l)`` and so every ``x0(l)`` is zero. A matched-filter pass never raises ``zero_pivot``.
 
 Adaptive cell
@@ -115,28 +116,28 @@ because ``C^-1 = L^-H D^-1 L^-1`` and the offset scaled ``C`` by ``2^-offset``.
 Reciprocal
 ----------
 
-A positive pivot ``D = (m, 0, E)`` has ``2^18 <= m < 2^19``.
-Its reciprocal is ``R = normalize(floor(2^37 / m), 0, -37 - E)``.
-The quotient lies in ``(2^18, 2^19]``, so ``R`` keeps 19 significant bits.
-A pivot at or below zero sets ``R = (2^19 - 1, 0, 127)``, the largest positive value, and raises ``zero_pivot`` for one cycle.
+A positive pivot ``D = (m, 0, E)`` has ``2^24 <= m < 2^25``.
+Its reciprocal is ``R = normalize(floor(2^49 / m), 0, -49 - E)``.
+The quotient lies in ``(2^24, 2^25]``, so ``R`` keeps 25 significant bits.
+A pivot at or below zero sets ``R = (2^25 - 1, 0, 127)``, the largest positive value, and raises ``zero_pivot`` for one cycle.
 The cell's result is then not meaningful, and the lane reports it on ``stat_error``.
 
 Accumulator bounds
 ------------------
 
 Take a Hermitian matrix ``C >= sigma^2 I`` in the solver's scale and exact arithmetic.
-Every diagonal entry satisfies ``C_ii < 2^(e_i + 19)`` and ``C_ii >= sigma^2 >= 2^n``.
+Every diagonal entry satisfies ``C_ii < 2^(e_i + 25)`` and ``C_ii >= sigma^2 >= 2^n``.
 
 Factorization.
 Because ``C_ii = D_i + sum(k < i) |L_ik|^2 D_k`` with every term positive, each ``|L_ik|^2 D_k <= C_ii``.
 By the Cauchy-Schwarz inequality every partial sum of ``L_ik conj(L_jk) D_k`` over ``k`` is at most ``sqrt(C_ii C_jj)`` in magnitude,
-and so is ``|C_ij|``. Each part of every partial sum of ``a_ij`` is therefore below ``2 max(C_ii, C_jj) < 2^(max(e_i, e_j) + 20)``.
+and so is ``|C_ij|``. Each part of every partial sum of ``a_ij`` is therefore below ``2 max(C_ii, C_jj) < 2^(max(e_i, e_j) + 26)``.
 The pivot's partial sums lie between ``D_j > 0`` and ``C_jj``.
 
 Substitutions.
 Let ``S = s^H C^-1 s = sum |z_k|^2 / D_k``. Then ``S <= |s|^2 / sigma^2 < 2^(34 - n)``, since eight 16-bit complex samples give ``|s|^2 < 2^34``.
 By the Cauchy-Schwarz inequality every partial sum of ``L_jk z_k`` is at most ``sqrt(C_jj S)``, and ``|s_j| <= |s| <= sqrt(C_jj S)``
-because ``C_jj >= sigma^2``. Every partial sum of ``z_j`` is thus below ``2 sqrt(2^(e_j + 19) 2^(34 - n))``, which is at most ``2^B`` for the table's ``B``.
+because ``C_jj >= sigma^2``. Every partial sum of ``z_j`` is thus below ``2 sqrt(2^(e_j + 25) 2^(34 - n))``, which is at most ``2^B`` for the table's ``B``.
 The same holds for ``u_j`` with ``y`` in place of ``s``.
 
 Output.
@@ -144,13 +145,13 @@ Every partial sum of ``conj(z_i) u_i / D_i`` is at most ``sqrt(S Y)`` with ``Y =
 
 In every accumulation the exact partial sums stay a factor of 16 below the saturation level.
 The solver's own values differ from the exact ones by their rounding, so a matrix that is barely positive definite
-(for example one whose entries were rounded beside an echo more than 55 dB above the noise) can still drive an input into saturation or a pivot below zero.
+(for example one whose entries were rounded beside an echo 70 dB above the noise) can still drive an input into saturation or a pivot below zero.
 The accumulator never wraps in that case, and a pivot at or below zero is reported.
 
 Word lengths
 ------------
 
-The accumulator width was chosen by an error run of the value model against double precision (``tests/unit/solver/error_run.py``).
+The accumulator width follows from an error run of the value model against double precision (``tests/unit/solver/error_run.py``).
 The run builds profiles of 96 cells from an eight-chip polyphase waveform of amplitude 12,000 and noise of 3 LSB r.m.s. in each part.
 Each profile holds a point echo, a second echo 25 dB weaker 11 cells later and a tapered storm core of 24 cells,
 with the peak 0 to 70 dB above the noise in 10 dB steps, four profiles a step.
@@ -160,25 +161,26 @@ The error of a cell is ``|x - x_ref| / max(|x_ref|, A0)``, where ``A0`` is the a
 The table gives the median, the 99th percentile and the largest error over the cells whose rounded matrix is positive definite,
 for accumulators of ``W`` bits with ``F = B - (W - 8)``.
 
-======= ============================== ============================== ============================== =====================
-peak    ``W = 50``                     ``W = 54``                     ``W = 58``                     indefinite matrices
-======= ============================== ============================== ============================== =====================
-0 dB    9.5e-7, 6.9e-6, 8.5e-6         8.8e-7, 5.4e-6, 7.6e-6         8.8e-7, 5.4e-6, 7.6e-6         0 of 384
-20 dB   1.3e-6, 4.5e-5, 9.9e-5         1.2e-6, 4.5e-5, 9.9e-5         1.1e-6, 4.5e-5, 9.9e-5         0 of 384
-40 dB   1.8e-6, 4.8e-3, 8.8e-3         1.6e-6, 4.8e-3, 8.8e-3         1.5e-6, 4.8e-3, 8.8e-3         0 of 384
-50 dB   1.9e-6, 5.4e-1, 5.4e+9         1.7e-6, 5.4e-1, 5.4e+9         1.6e-6, 5.4e-1, 5.4e+9         0 of 384
-60 dB   1.3e-6, 1.9e-2, 1.4e-1         1.2e-6, 1.9e-2, 1.4e-1         1.1e-6, 1.9e-2, 1.4e-1         45 of 384
-70 dB   1.3e-6, 3.0e-2, 6.5e-2         1.2e-6, 3.0e-2, 6.5e-2         1.2e-6, 3.0e-2, 6.5e-2         51 of 384
-======= ============================== ============================== ============================== =====================
+======= ======================== ======================== ======================== ======================== ==========
+peak    ``W = 56``               ``W = 60``               ``W = 64``               ``W = 68``               indefinite
+======= ======================== ======================== ======================== ======================== ==========
+0 dB    1.4e-8, 1.0e-7, 1.4e-7   1.4e-8, 9.4e-8, 1.2e-7   1.3e-8, 9.4e-8, 1.2e-7   1.3e-8, 9.4e-8, 1.2e-7   0 of 384
+20 dB   1.9e-8, 6.0e-7, 1.7e-6   1.8e-8, 5.6e-7, 1.7e-6   1.8e-8, 5.6e-7, 1.7e-6   1.8e-8, 5.6e-7, 1.7e-6   0 of 384
+40 dB   2.7e-8, 6.5e-5, 1.3e-4   2.5e-8, 6.5e-5, 1.3e-4   2.5e-8, 6.5e-5, 1.3e-4   2.5e-8, 6.5e-5, 1.3e-4   0 of 384
+50 dB   3.4e-8, 7.2e-4, 1.4e-3   3.0e-8, 7.2e-4, 1.4e-3   2.7e-8, 7.2e-4, 1.4e-3   2.7e-8, 7.2e-4, 1.4e-3   0 of 384
+60 dB   5.8e-8, 7.3e-3, 1.5e-2   3.5e-8, 7.3e-3, 1.5e-2   2.9e-8, 7.3e-3, 1.5e-2   2.5e-8, 7.3e-3, 1.5e-2   0 of 384
+70 dB   2.8e-8, 2.1e+6, 6.8e+6   2.5e-8, 2.1e+6, 6.8e+6   2.4e-8, 2.1e+6, 6.8e+6   2.4e-8, 2.1e+6, 6.8e+6   13 of 384
+======= ======================== ======================== ======================== ======================== ==========
 
-A 62-bit accumulator gave the same figures as 58 bits to two digits, so 58 bits is where the accumulator stops adding to the error of the 20-bit intermediate values.
-Above the median the error does not depend on the width. It comes from the 20-bit rounding of ``L``, ``D`` and the substitutions
-in matrices whose condition number approaches ``2^19``.
-At 50 dB one cell's computed pivot came out at or below zero although its rounded matrix was positive definite, which gives the largest error of that row.
+The figures come from ``python3 tests/unit/solver/error_run.py --widths 56,60,64,68 --seeds 4`` at ``9509332``.
+Above the median the error does not depend on the width. It comes from the 26-bit rounding of ``L``, ``D`` and the substitutions.
+A 68-bit accumulator changes only the median at 60 dB, so 64 bits adds little to the error of the 26-bit intermediate values.
 
-Note that the 20-bit entries limit the lane beside strong echoes.
-Truncating an entry of a matrix whose largest eigenvalue is 60 dB above ``sigma^2`` moves its smallest eigenvalue by several ``sigma^2``,
-so in the run 45 of 384 cells at 60 dB and 51 of 384 at 70 dB received an indefinite matrix, and some of their pivots come out at or below zero.
+Note that the run's strongest profiles still reach the limit of the 26-bit entries.
+At 70 dB 13 of the 384 truncated matrices are indefinite, and in 10 cells whose truncated matrix is positive definite a pivot still comes out at or below zero,
+which gives the 99th percentile and the largest error of that row.
+These profiles are harsher than the lane's own scenes, whose builder sums the entries from powers of the pass before.
+The lane's error run (see *Reference model*) meets no zero pivot at 0 to 70 dB.
 The solver cannot repair such a matrix. It reports the pivot and delivers a result without meaning for that cell.
 
 Schedule
@@ -203,9 +205,9 @@ hand-off to the first read of the copy       1
 The eight MAC cycles are two levels of registered operand selection in the store, the multiplier's partial products,
 their addition together with the combination of the four products, the negation and alignment of the product,
 the accumulator, the magnitude count and the normalization, which writes the store.
-The multiplier splits each multiplier mantissa into a signed high half and an unsigned low half of 10 bits,
-so its first stage forms eight 20 x 10 products and its second stage adds them. The result is the exact product, as before the split.
-The reciprocal takes one cycle to read the pivot and ten radix-4 steps of two quotient bits each,
+The multiplier splits each multiplier mantissa into a signed high half and an unsigned low half of 13 bits,
+so its first stage forms eight 26 x 13 products and its second stage adds them. The result is the exact product, as before the split.
+The reciprocal takes one cycle to read the pivot and ten radix-8 steps of three quotient bits each,
 and at most two pivots may issue within any ten cycles.
 Each MAC keeps one accumulator for each cell copy, so terms of the two cells can alternate on one MAC,
 while the terms of one cell's accumulation stay in order on one MAC with no other accumulation of that cell between them.
@@ -286,11 +288,11 @@ Values that no operation reads (the builder's ``C_10`` and the helper ``v_7,6``)
 =============== ========= ======== ============================
 ``SOLVER_MACS`` registers bits     read inputs on the MAC ports
 =============== ========= ======== ============================
-2               94        4,132    238
-1               76        3,408    126
+2               94        5,146    238
+1               76        4,248    126
 =============== ========= ======== ============================
 
-A register that holds only ``C_jj``, ``D_j`` or ``R_j`` stores the exponent and the real part (28 bits).
+A register that holds only ``C_jj``, ``D_j`` or ``R_j`` stores the exponent and the real part (34 bits).
 The builder always delivers its diagonal with ``Q = 0``, so the store keeps no imaginary part for the builder's diagonal either.
 
 Each register is wired only to the sources that write it: the hand-off with one builder entry or sample for each copy, MAC 0, MAC 1 and the reciprocal.
@@ -333,10 +335,10 @@ case                    cells   contents                                       c
 ``matched_zero``        16      the reset waveform, ``|s|^2 = 0``              4.47 / 9.00
 ``matched_full``        1,024   random samples and waveform                    4.50 / not run
 ``adaptive_small``      48      echoes 40 dB above the noise                   116.00 / 213.00
-``adaptive_strong``     64      echoes 70 dB above the noise, 33 zero pivots   116.00 / 213.00
+``adaptive_strong``     64      echoes 70 dB above the noise, 9 zero pivots    116.00 / 213.00
 ``adaptive_full``       1,024   echoes 30 dB above the noise                   116.00 / not run
 ``zero_pivot``          8       negative pivots, 48 of them                    116.00 / 213.00
-``conjugate_edge``      16      builder entries with ``Q = -2^19``             116.00 / 213.00
+``conjugate_edge``      16      builder entries with ``Q = -2^25``             116.00 / 213.00
 ======================= ======= ============================================== ============================
 
 A 1,024-cell adaptive pass took 118,916 cycles from ``pass_start`` to ``pass_done`` and the matched-filter pass 4,638,
