@@ -47,6 +47,27 @@ Because ``C(l+1)`` restricted to rows and columns 0 to 6 equals ``C(l)`` restric
 each cell shifts the matrix and computes only its new last column, 36 products of ``rho`` with waveform terms.
 A lane runs one matched-filter pass and two adaptive passes, and sends the second adaptive pass's results.
 
+Accuracy
+--------
+
+Matrix entries, intermediate values and results inside the lane are complex floating-point numbers with 26-bit mantissas and 8-bit exponents,
+and the solver accumulates in 64 bits. The numerics pages derive each width and give the rules bit for bit.
+For echoes 0 to 70 dB above the noise, every result ``x`` of a pulse must lie within ``0.1 |x_dp| + a0`` of the double-precision result ``x_dp`` of the same samples and set,
+where ``a0`` is the amplitude that an echo at the noise level gives at the results. This holds whether or not the lane flags a zero pivot.
+
+``python3 model/accuracy_run.py --seeds 64 --levels L`` at ``9509332`` judged the bit-accurate lane model on 64 scenes of 128 cells a level
+(the error run's scene of *Reference model*: a point echo and a storm core at the level, and an echo 10 dB above the noise beside the core).
+No cell of the 81,920 lay outside its allowance. The worst cell of each level used this fraction of it:
+
+======== ======= ======= ======= ======= ======= ======= ======= ======= ======= =======
+level    0 dB    10 dB   20 dB   30 dB   40 dB   50 dB   55 dB   60 dB   65 dB   70 dB
+======== ======= ======= ======= ======= ======= ======= ======= ======= ======= =======
+worst    0.0009  0.0012  0.0045  0.0062  0.012   0.029   0.074   0.057   0.29    0.95
+======== ======= ======= ======= ======= ======= ======= ======= ======= ======= =======
+
+The margin is small at 70 dB, so the bound is not met with room above that level.
+The testbench's accuracy cases check the same bound on the RTL (see *Verification*).
+
 Throughput
 ----------
 
