@@ -2,7 +2,8 @@ Mantissa width and zero pivots
 ==============================
 
 A matrix entry is a ``cfloat`` with one 8-bit exponent and ``CF_MANT``-bit two's complement mantissas for I and Q.
-The RTL is built for 20 bits, and the architecture allows 18 to 24. At 20 bits the error run
+The RTL was built for 20 bits when this study was made, and the architecture allowed 18 to 24.
+Since ``03b5f2b`` the RTL is built for 26 bits (``CF_MANT`` in ``rtl/apc_numerics_pkg.sv``). At 20 bits the error run
 (``model/error_run.py``) meets pivots at or below zero beside echoes 60 and 70 dB above the noise.
 This study asked whether a longer mantissa removes them and, where it does not, what does.
 
@@ -12,8 +13,8 @@ Parametric model
 From commit ``ba12b8c`` every width of the value model that depends on the mantissa is derived from ``CF_MANT``.
 You can pick the mantissa for a run with the environment variable ``APC_CF_MANT``, for example
 ``APC_CF_MANT=24 python3 error_run.py`` in ``model/``. The model accepts 18 bits up to the 28 that still fit the
-64-bit store word. Without the variable it is the 20-bit model, and its error run prints the same output as
-commit ``6a0790d``, byte for byte.
+64-bit store word. Without the variable it was then the 20-bit model, and its error run printed the same output as
+commit ``6a0790d``, byte for byte. Since ``5452c62`` the default is 26 bits.
 
 =========================== =========================== ================== ======== ========
 constant                    file                        rule               20 bits  24 bits
@@ -162,15 +163,14 @@ Because the cause is the entries' rounding, neither the accumulator nor the reci
 Not checked
 -----------
 
-* The RTL and the testbench stay at 20 bits (``apc_cmac.sv`` has 58 accumulator bits and shift limits of 14 and 34),
-  and no simulation was run at any other width.
+* During the study the RTL and the testbench stayed at 20 bits, and no simulation was run at any other width.
+  The RTL has been at 26 bits since ``03b5f2b`` (``apc_cmac.sv`` with 64 accumulator bits and shift limits of 8 and 34).
 * At 20 bits the normalized ``s_1`` to ``s_7`` match the raw addends by the argument above, and the error run,
-  ``gen_cases.py --check`` and the solver, builder and power unit case generators give identical output. The
-  solver's numerics page still describes the raw addends.
+  ``gen_cases.py --check`` and the solver, builder and power unit case generators give identical output.
 * Rounding to nearest and loading exist only as trial changes in the probe. Their logic and timing were not looked at,
   and loading was tried at 24 bits only.
 * The one-off runs that put a constant back were made with a script that is not kept.
 * Only the error run's scene was used (polyphase waveform, ``NOISE`` of 2.0, levels to 70 dB).
-  The solver's own error run (``tests/unit/solver/error_run.py``) was not rerun.
+  The solver's own error run (``tests/unit/solver/error_run.py``) was not rerun in the study. Its run at 26 bits is in the solver's numerics page.
 * The core error of -11.3 dB at 0 dB is the same from 18 to 26 bits, so it does not come from the mantissa, and it
   was not looked into.
