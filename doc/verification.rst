@@ -26,8 +26,7 @@ A two-stage reset synchronizer built from them releases an edge early, and every
 The sign-off tool models kit cells from their Liberty functions, as ``tb/models/asap7_cells.sv`` does.
 
 Runs that are known to fail stand in ``signoff/pending``, one a line with the reason.
-Two runs fail on the present RTL: ``cases``, whose accuracy cases need wider matrix entries in the lane,
-and ``shift``, whose test-clock counter keeps its count through functional mode (see *Accuracy against double precision* and *Test-clock counter*).
+``cases`` and ``shift`` both pass on the 26-bit RTL at ``1500d56`` (26.7 s and 1 s), so neither is known to fail now.
 
 Plusargs
 --------
@@ -137,7 +136,7 @@ Runs
        and whose cell 3 in pass 2 has diagonal 6 alone largest together with pivots at or below zero.
        ``far_entry`` and ``small_wave`` on all eight beams after ``diag_walk``, in the order of ``tap7``.
        In ``far_entry`` entry ``(1, 4)`` of cells 0 to 2 lies 2^139 below the largest entry in pass 2, and the store drops it.
-       In ``small_wave`` every matrix entry lies below 2^18 (largest exponent -3 in pass 2), and cells 0 to 3 of pass 2 meet pivots at or below zero.
+       In ``small_wave`` every matrix entry lies below 2^12 (largest exponent -13 in pass 2), and cells 0 to 5 of pass 2 meet pivots at or below zero.
        The ``NOISE`` mantissa sweeps ``noise_bit0`` to ``noise_bit15`` and ``noise_half0`` to ``noise_half15`` on beams 1 to 7, one commit each.
        Every beam also takes, for each of bits 0 to 14, the sweep case in which a mantissa length off by four shows:
        ``noise_half`` for bits 0 to 2 and 7 to 10 and ``noise_bit`` for the others. Beam 0 takes them after ``storm``.
@@ -194,14 +193,18 @@ sequencer's ``hold_q`` tied to 0                          backpressure ``time-ou
 ``larger`` always its left input in ``max_first``, lane 0 cases        ``tap7`` on beam 0: ``result_exp 63, expected 0``
 ``NOISE`` length off by four for bit 5 in lane 3          cases        ``noise_bit5`` on beam 3: ``result_exp 5, expected 0``
 ``NOISE`` length off by four for bit 9 in lane 0          cases        ``noise_half9`` on beam 0: ``sample 0 I 1576 Q -1424, expected I 754 Q -533``
-group 6 of ``max_first`` takes its left input, lane 7     cases        ``diag_walk`` on beam 7: ``sample 3 I 3414 Q -25919, expected I 0 Q -1``
+group 6 of ``max_first`` takes its left input            cases        ``diag_walk`` on every beam: ``sample 3 I -136 Q 62, expected I 0 Q 0``
 ``normal_keep`` of builder entry 11 stuck at 1, lane 5    cases        ``far_entry`` on beam 5: ``sample 0 I -1 Q -1, expected I 0 Q 0``
-write of ``max_first[6]`` sent to ``max_first[4]``        cases        ``small_wave`` on every beam: ``sample 0 I -1 Q 10304, expected I 2547 Q 7684``
+write of ``max_first[6]`` sent to ``max_first[4]``        cases        ``small_wave`` on every beam: ``sample 0 I -32768 Q 32767, expected I -32768 Q -32768``
 ========================================================= ============ =============================================================================
 
 The mutant of group 6 changes only the offset of a cell whose diagonal 6 alone is largest, which it lowers by that entry's margin over the next.
-The reciprocal of a positive pivot follows the offset, but a pivot at or below zero takes the fixed value ``(2^19 - 1, 0, 127)``,
-so only such a pivot can make a result depend on the offset. ``diag_walk`` therefore gives that cell pivots at or below zero.
+The reciprocal of a positive pivot follows the offset, but a pivot at or below zero takes the fixed value ``(2^25 - 1, 0, 127)``,
+so only such a pivot can make a result depend on the offset, and only where its products with that value do not saturate.
+``diag_walk`` therefore gives that cell pivots at or below zero (cell 3 of pass 2, two of them).
+Both mutants of ``max_first`` were made by hand in all eight lanes of a copy of the RTL, and ``cases`` with the vectors of ``1500d56`` failed on every beam with the lines above.
+``model/store_fault_probe.py`` runs both cases with these faults in the lane model and fails when either case stops showing its fault.
+It failed on the cases written for 20-bit entries, which at 26 bits showed neither.
 Under a one-chip waveform every pivot stays positive, and a pulse that walks the largest entry over the diagonals that way leaves the mutant unseen.
 
 The following mutants change no port under the inputs that *Interface* allows, and no test is written for them.
@@ -239,14 +242,14 @@ Both are seen only together with a pivot at or below zero, so each case comes fr
 * The write of ``max_first[6]`` sent to ``max_first[4]`` (Yosys's write port of group 6, address bit 1).
   The offset then misses group 4, entries ``(1, 5)`` to ``(4, 5)``, which are off the diagonal and never hold the largest exponent alone,
   and takes the power-up value of ``max_first[6]``, which is never written.
-  That value changes the results only where it lies above the largest exponent of a cell's matrix, which is at least -18 since ``sigma^2`` is at least 1.0.
-  In the model a value of 3 or more changes ``echo60``, ``adjacent`` and ``pivot``, and values of 2 and below change none of the earlier cases.
+  That value changes the results only where it lies above the largest exponent of a cell's matrix, which is at least -24 since ``sigma^2`` is at least 1.0.
+  In the model no case but ``small_wave`` and ``diag_walk`` shows a value below 93 (``python3 model/store_fault_probe.py --all``).
   The mutant check starts every register without a reset value at all ones, which gives -1 here.
-  ``small_wave`` (a waveform of one to six LSB per part, one sample in cell 1, ``NOISE`` and ``FLOOR`` at reset) shows every value of -2 and above in the model.
+  ``small_wave`` (a waveform of one LSB per part, one sample in cell 0, ``NOISE`` and ``FLOOR`` at reset) has its largest exponent at -13 in pass 2,
+  and in the model it shows every value from -12 to 90 and from 103 up, whichever write takes precedence at address 4.
+  ``diag_walk`` shows every value from 23 up, so every value from -12 up is seen by one of the two.
   The mutant was made by hand in all eight lanes, with group 6's write taking precedence at address 4,
   and ``cases`` was run both with unreset registers at zero and with ``+verilator+rand+reset+1``. Both runs fail on every beam.
-  A power-up value of -3 or below is not seen by any case.
-  If group 4's write took precedence instead, the offset would miss group 6 and still take -1, and the model shows no change in ``small_wave`` for that form.
 
 Scan shift simulation
 ---------------------
@@ -375,9 +378,9 @@ What is not checked
 * The element bus's unknown output in the four cycles after power-up cannot be seen in two-state simulation.
 * Throughput is measured only with ``result_ready`` held high.
 * No case shows a pulse under two sets other than ``wave_old`` and ``wave_new``, so a commit in mid-traffic is checked with that pulse only.
-* Only ``small_wave`` has a cell with a pivot at or below zero whose entries all lie below 2^18, and its largest exponent is -3,
-  so a stale ``max_first[6]`` of -3 or below would not be caught. The mutant check's power-up value of -1 is.
-  The case relies on group 6's write taking precedence when the mutant sends it to address 4.
+* Only ``small_wave`` has a cell with a pivot at or below zero whose entries all lie below 2^12, and its largest exponent is -13,
+  so a stale ``max_first[6]`` of -13 or below changes no offset and is not caught.
+  The mutant check's power-up value of -1 and the bench's 0 are caught.
 * Only ``far_entry`` has an entry ``(1, 4)`` more than 2^128 below the largest.
 * The accuracy cases run on lanes 4 to 7, so the lane's own sign-off, whose netlist stands in ``u_lane0``, simulates them only in RTL lanes.
   On beam 0 they would add about 130,000 cycles to ``cases``.
