@@ -193,7 +193,7 @@ sequencer's ``hold_q`` tied to 0                          backpressure ``time-ou
 ``larger`` always its left input in ``max_first``, lane 0 cases        ``tap7`` on beam 0: ``result_exp 63, expected 0``
 ``NOISE`` length off by four for bit 5 in lane 3          cases        ``noise_bit5`` on beam 3: ``result_exp 5, expected 0``
 ``NOISE`` length off by four for bit 9 in lane 0          cases        ``noise_half9`` on beam 0: ``sample 0 I 1576 Q -1424, expected I 754 Q -533``
-group 6 of ``max_first`` takes its left input            cases        ``diag_walk`` on every beam: ``sample 3 I -136 Q 62, expected I 0 Q 0``
+group 6 of ``max_first`` takes its left input             cases        ``diag_walk`` on every beam: ``sample 3 I -136 Q 62, expected I 0 Q 0``
 ``normal_keep`` of builder entry 11 stuck at 1, lane 5    cases        ``far_entry`` on beam 5: ``sample 0 I -1 Q -1, expected I 0 Q 0``
 write of ``max_first[6]`` sent to ``max_first[4]``        cases        ``small_wave`` on every beam: ``sample 0 I -32768 Q 32767, expected I -32768 Q -32768``
 ========================================================= ============ =============================================================================
