@@ -61,8 +61,9 @@ reason = "the link reset synchronizers are not bypassed in the test modes, so th
 [[crossing]]
 scheme = "other"
 from = ["rst_n", "reg_rst_n"]
+to = ["u_core_reset.*", "u_regs.*", "u_control_north.*", "u_control_south.*", "g_row[0].g_column[0].u_stage.*", "g_row[1].g_column[0].u_stage.*"]
 modes = ["shift", "capture"]
-reason = "in the test modes the core's and the register port's reset synchronizers are bypassed, so that the tester drives those resets directly while test_clk is stopped; the link synchronizers are checked by the entry above"
+reason = "in the test modes the core's and the register port's reset synchronizers are bypassed, so that the tester drives those resets directly while test_clk is stopped: the registers that they reset and the synchronizers' own stages"
 
 [[crossing]]
 scheme = "reset"
