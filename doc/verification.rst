@@ -299,11 +299,11 @@ While the reset is asserted, ``beam_ready`` and ``result_valid`` must also be lo
 Each run must fail and name an unknown link or port output.
 
 ========================= ====== ===================================================================
-target                    time   result (scan shift on the final netlists of lane run 14 and top run 30, reset on the RTL of ``14876d1``)
+target                    time   result (scan shift on the final netlists of lane run 15 and top run 31, reset on the RTL of ``4b56559``)
 ========================= ====== ===================================================================
-``scan-shift-lane``       2 s    81 chains of 189 to 190 flip-flops pass, 65 of them inverting
+``scan-shift-lane``       3 s    96 chains of 184 to 185 flip-flops pass
 ``scan-shift-lane-bad``   5 s    chain 7 refused by the trace and the simulation, no other chain (placed lane of run 10)
-``scan-shift-top``        3 s    694 chains of 182 to 190 flip-flops pass through their scan output gates, 648 through the lanes and 46 of the top's own, 544 inverting
+``scan-shift-top``        8 s    814 chains of 182 to 185 flip-flops pass through their scan output gates, 768 through the lanes and 46 of the top's own
 ``scan-gate-case``        0.1 s  both chains of the gated case pass, and the copy's gate enabled from ``test_mode`` is refused
 ``xcheck-lane``           0.2 s  passes
 ``xcheck-top``            0.2 s  passes (it found ``test_phase`` unknown before that output was gated by ``test_mode``)

@@ -76,6 +76,10 @@ run level RTL                                       stage              WNS     T
 30a top   scan output gates, not taken              hold ECO, routed   +20.1   0         +11.2 0        8,568 um2  73,754 placed
 30  top   scan output gates, port nets named        hold ECO, routed   +42.9   0         +15.1 0        8,509 um2  72,129 placed
 30  top   run 30, whole sign-off                    sign-off           +39.8   0         +13.9 0 DRC    8,509 um2  21,950 synthesized
+15a lane  26-bit entries, 81 chains                 hold ECO, routed   +10.4   0         +13.7 n/a      15,421 um2 83,952 synthesized
+15  lane  26-bit entries, 96 chains, new outline    detailed placement -61.4   -4,515    +2.5  n/a      14,435 um2 84,967 synthesized
+15  lane  run 15                                    hold ECO, routed   +15.8   0         +14.1 n/a      15,356 um2 102,119 placed
+31  top   lane run 15, new outline, counter clear   hold ECO, routed   +28.8   0         +11.6 0        9,086 um2  79,103 placed
 === ===== ========================================= ================== ======= ========= ===== ======== ========== =========================
 
 Run 10 is at commit ``7bee871``. Lane run 11 is at ``0197adb``, top runs 11a and 11b at ``0945aa9`` and ``c9c67d5`` and top run 11 at ``af44c12``; lane run 12 has the RTL of ``5881068`` and the outline of ``9a286c2``; top run 12 is at ``9fd5c51`` and top run 13 at ``cb79d06``, both with lane run 12. Top runs 14 to 17 are at commits ``beb6c8d`` (14a), ``01f848a`` (14), ``01f848a`` with the
@@ -84,7 +88,9 @@ placed in worktrees from ``beb6c8d`` with the settings named. Lane run 13 is at 
 ``49f71f5`` before they were committed, and run 23 is at ``49f71f5``, all with lane run 13. Run 24 ran in a clone of ``5dbe8a6`` with the settings that its record names. Runs 25 and 26 ran in a clone of ``f4898ea`` and ``e1395b4``, likewise. Lane run 14 and top run 27 ran on ``fb4fd49`` with the changes that their record names, not committed; lane run 14 was
 built again, with the same figures, and top runs 28 and 29 placed on it, in a clone of ``efbf090`` with the changes of
 their record, which run 29's commit holds. Top runs 30a and 30 were placed on lane run 14 in a clone of ``4a44c15`` with
-the changes of their record, which run 30's commit holds. The records below give the cause and the fix of each run
+the changes of their record, which run 30's commit holds. Lane runs 15a and 15 and top run 31 ran on this machine in the
+main checkout: run 15a at ``3977de2``, stopped for its chain lengths, and lane run 15 and top run 31 at ``4b56559``,
+with the top's bump points of ``aa65607``, which only the drop check reads. The records below give the cause and the fix of each run
 that decided something.
 
 * ``lane_size.rst``: runs 4 to 10, the lane's size and outline.
@@ -106,5 +112,7 @@ that decided something.
   merge's arbiter, run 28 held the arbiter in a region, and run 29 took back hold buffers from the ports' paths.
 * ``scan_out_gate.rst``: top runs 30a and 30, an AND gate with ``scan_en`` in front of every scan output in place of the
   func mode's multicycle paths to them, and the whole sign-off of run 30.
+* ``entries_26bit.rst``: lane runs 15a and 15 and top run 31, the 26-bit matrix entries, 96 scan chains a lane, the
+  test-clock counter's asynchronous clear, the lane assertions and the test-mode reset rule, with their sign-offs.
 * ``numerics_study.rst``: the value model's error run at mantissas of 18 to 26 bits, where its zero pivots at 70 dB
   come from, and what removes them. It is a model run, not a run of the flow.

@@ -1,0 +1,91 @@
+26-bit matrix entries, test-clock counter, lane assertions and test-mode resets (lane run 15, top run 31)
+========================================================================================================
+
+Lane run 15 and top run 31 lay out both levels once for four changes, and both levels then ran their whole
+sign-off. All runs were made at four threads on the machine of this record.
+
+Results beside strong echoes
+----------------------------
+
+Beside a point echo 55 to 70 dB above the noise the 20-bit lane gave false echoes. The 20-bit mantissas,
+truncated toward minus infinity where the builder's entries and the solver's values are formed, left C(l)
+indefinite or barely positive definite; a pivot at or below zero then took the saturated reciprocal and gave
+results of 1e9 and more, and a barely positive one gave silent errors 20 dB above the noise. The matrix entries
+and every solver value now have 26-bit mantissas (60-bit entries in the 64-bit store word), with every derived
+width following ``CF_MANT`` in ``rtl/apc_numerics_pkg.sv`` and in the model. The reciprocal takes radix-8 steps so
+that it still gives its quotient in ten steps and the schedule stays at 116 cycles a cell.
+
+The bench's accuracy cases judge every result against double precision (``doc/verification.rst``). On the
+20-bit RTL of ``288abf6`` the ``cases`` run failed on all four, in the cells beside the point echo:
+
+================== ======= ====================================================
+case               outside worst cell
+================== ======= ====================================================
+``accuracy55``     14      cell 32 reads 4.8e9 where double precision gives 6.6e-2
+``accuracy60``     15      cell 32 reads 2.2e10 where double precision gives 0.118
+``accuracy70``     10      cell 32 reads 3.8e10 where double precision gives 0.373
+``accuracy_ext55`` 5       cell 35 reads 1.2e-3 where double precision gives 3.2e-5
+================== ======= ====================================================
+
+On the 26-bit RTL every cell of the four lies within its allowance. ``model/accuracy_run.py`` exits 1 at
+``APC_CF_MANT=20`` (197 bad cells in 8 scenes a level) and finds none in 64 scenes a level at 26 bits.
+
+The widening costs size. The lane's synthesis grew as follows (``make synth-lane``, four threads):
+
+============ ======== ========
+unit         20 bits  26 bits
+============ ======== ========
+covariance   6,992    7,336
+sequencer    3,965    4,395
+solver       26,520   34,629
+store        24,267   28,720
+lane         70,494   83,952
+registers    15,325   17,671
+============ ======== ========
+
+The lane is over the sign-off's synthesized-cell bar of 72,000, which stands open in ``signoff/pending``. The
+outline was frozen again from this synthesis at 53% (209.196 x 166.590 um die, against 197.964 x 155.520), and the
+top's from the new abstract (912.816 x 456.570 um, against 867.888 x 434.160).
+
+At 81 chains a lane the 26-bit lane's chains held 218 to 219 flip-flops, 17% above the top's own 182 to 185.
+With 96 chains a lane they hold 184 to 185 (the scan trace of lane run 15), so the design's chains are within
+1.6% of one another. The second synthesis, with the wider scan ports, drew 84,967 cells.
+
+Lane run 15 placed at setup WNS -61.4 ps with ideal clocks; the clock tree's repair took it to met, and after
+routing and the hold ECO it has setup +15.8 ps and hold +14.1 ps in the layout's own view, with 102,119 cells,
+15,355.8 um2 of cells and 57.48% utilization. Its own targets: SLVT 12.9%, hold buffers 4.01% of the cell area
+(7,734), core clock skew 72.9 ps.
+
+Test-clock counter
+------------------
+
+The counter and the flag behind ``test_phase`` were cleared only by a ``test_clk`` edge while ``test_mode`` was
+low, and ``test_clk`` is stopped in functional mode, so they kept their count from one test session to the next.
+They are now the kit's flip-flops with reset and set pins, cleared and set asynchronously while ``test_mode`` is
+low. The unit test and the bench's ``shift`` run leave shift with the counter at 2 and enter shift and capture
+again after functional mode. On the old RTL the unit test saw the first pulse clock group 2 (shift) and no group
+(capture), and the bench's ``shift`` run failed with::
+
+   FAIL shift: test_phase is 1 after test_clk pulse 2, which is phase 1
+   FAIL shift: elem_out changed after test_clk pulse 2, which is phase 1, not 3
+   FAIL capture: test_phase is 1 after test_clk pulse 2, which is no capture edge
+   FAIL capture: elem_out changed after test_clk pulse 3, which is no capture edge
+
+Entered straight from power-up, the old RTL passed from a start of zeros and failed from all ones (gate 3) and
+from two random starts (gates 2 and 1). Both pass on the new RTL.
+
+Lane assertions
+---------------
+
+The bank-port, power-SRAM and packer assertions, dropped earlier because they fired in the top's gate-level runs
+before the core reset reached a lane, are back, each enabled by a simulation-only flag that the lane's reset sets.
+``make assertions`` forces each conflict before and after reset: on the RTL without the assertions its three bad
+cases failed, and on the present RTL each assertion fires once, after reset.
+
+Test-mode resets
+----------------
+
+*Interface* now states the tester's rule for ``rst_n`` and ``reg_rst_n`` in the test modes (``test_clk`` stopped,
+2.5 ns after its last edge and 40 ns before its next), which the shift constraints' four-cycle multicycle rests on,
+and the bench asserts 40 ns. The crossing check's test-mode entry for the reset ports was narrowed so that the
+three link reset synchronizers, which the test modes do not bypass, are judged as reset crossings.

@@ -93,7 +93,7 @@ Lane run 14 and top run 30 were built at the makefile's default of four threads 
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model checks; sign-off function checks at both levels (lock, design, bench, coverage, mutants), beside the lane flow through placement with the floorplan check and the layout-targets and flat-timing bad cases, the GDS date-fixing script's bad case, the scan trace's gate case, equivalence of the placed lane to its RTL, scan shift of the placed lane, four-state reset of both levels, early sign-off of both levels |
+| `make ci` | the test command: model checks; sign-off function checks at both levels (lock, design, bench, coverage, mutants), beside the lane flow through placement with the floorplan check and the layout-targets and flat-timing bad cases, the GDS date-fixing script's bad case, the scan trace's gate case, equivalence of the placed lane to its RTL, scan shift of the placed lane, four-state reset of both levels, the lane assertions' cases, early sign-off of both levels |
 | `make check-model` | reference model tests, and the committed vectors against a fresh run |
 | `make unit` | unit testbenches of the lane's units and of the top |
 | `make bench` | the top-level testbench, every run |
@@ -105,6 +105,8 @@ Lane run 14 and top run 30 were built at the makefile's default of four threads 
 | `make handoff` | the hand-off views of both levels in `build/handoff/`: GDS, LEF, Liberty at each corner, netlists, SPEF, constraints by mode, and the scan chain and phase listings |
 | `make scan-shift-lane`, `make scan-shift-top` | shift a pattern through every scan chain and check every bit at every `scan_out`, on the placed netlists, or the final ones with `SCAN_STAGE=final` |
 | `make xcheck` | reset each level's RTL from unknown state and check that no control output stays unknown |
+| `make assertions` | force each of the lane's three assertions' conflicts before and after reset: none may fire before, each must fire once after |
+| `python3 model/accuracy_run.py` | the bit-accurate lane model against double precision on the error run's scenes, within 0.1 of each result plus a noise-level echo |
 | `make signoff` | every level to GDS, then the sign-off command at each level, the shift workload's power and drop, and the own checks |
 | `make top-channels` | the channels between the lanes of the final top against 12 um |
 | `make top-ir-spread` | the top's static drop with each lane's power spread over tiles of its outline, from the sign-off's instance power (`TOP_POWER_FILE`); it stands in for the command's drop check at the top |
