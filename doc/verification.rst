@@ -227,6 +227,10 @@ Each was made by hand in a copy of the RTL, in the instance that the mutant chec
 * A reset value of 2 for ``settle`` in the matrix store (line 115). ``settle`` is seen only through ``matrix_ready`` (line 183), which is low while ``builder_full`` is low.
   ``builder_full`` is reset low and rises only at a column take, which also clears ``settle``.
 
+The mutant check of the 26-bit lane has one more survivor, the lost reset of the reciprocal's ``busy`` flag (``apc_reciprocal.sv`` line 95).
+A unit that powers up busy counts to its last step within ten cycles of reset and then offers one result under its power-up tag, long before a pulse's first pivot.
+Where that result goes was not traced, it was not made by hand, and no test shows it.
+
 Two mutants of the matrix store's normalization changed no result of the earlier cases, and ``far_entry`` and ``small_wave`` were written for them.
 The reference model was run with each fault on 2,000 random pulses of one to three beats with random waveforms, ``NOISE`` and ``FLOOR`` words.
 The fault of ``max_first`` above changes 62 of them, and these two change none.

@@ -80,6 +80,8 @@ run level RTL                                       stage              WNS     T
 15  lane  26-bit entries, 96 chains, new outline    detailed placement -61.4   -4,515    +2.5  n/a      14,435 um2 84,967 synthesized
 15  lane  run 15                                    hold ECO, routed   +15.8   0         +14.1 n/a      15,356 um2 102,119 placed
 31  top   lane run 15, new outline, counter clear   hold ECO, routed   +28.8   0         +11.6 0        9,086 um2  79,103 placed
+15  lane  run 15, whole sign-off, not finished      sign-off, partial  +21.9   0         +13.8 n/a      15,356 um2 84,626 synthesized
+31  top   run 31, timing checks alone               sign-off, partial  +57.1   0         +51.9 n/a      9,086 um2  22,180 synthesized
 === ===== ========================================= ================== ======= ========= ===== ======== ========== =========================
 
 Run 10 is at commit ``7bee871``. Lane run 11 is at ``0197adb``, top runs 11a and 11b at ``0945aa9`` and ``c9c67d5`` and top run 11 at ``af44c12``; lane run 12 has the RTL of ``5881068`` and the outline of ``9a286c2``; top run 12 is at ``9fd5c51`` and top run 13 at ``cb79d06``, both with lane run 12. Top runs 14 to 17 are at commits ``beb6c8d`` (14a), ``01f848a`` (14), ``01f848a`` with the

@@ -1,5 +1,5 @@
 26-bit matrix entries, test-clock counter, lane assertions and test-mode resets (lane run 15, top run 31)
-========================================================================================================
+=========================================================================================================
 
 Lane run 15 and top run 31 lay out both levels once for four changes, and both levels then ran their whole
 sign-off. All runs were made at four threads on the machine of this record.
@@ -89,3 +89,42 @@ Test-mode resets
 2.5 ns after its last edge and 40 ns before its next), which the shift constraints' four-cycle multicycle rests on,
 and the bench asserts 40 ns. The crossing check's test-mode entry for the reset ports was narrowed so that the
 three link reset synchronizers, which the test modes do not bypass, are judged as reset crossings.
+
+Top run 31
+----------
+
+Top run 31 placed the top's RTL with the counter's clear on the abstract of lane run 15, in the new outline. The placed
+setup repair took it from -595.5 ps to -3.6 ps; after the clock tree, routing, the hold ECO in func, shift and capture,
+and the trim of 307 hold buffers, it has setup +28.8 ps and hold +11.6 ps in the layout's own view, 79,103 cells and
+9,085.6 um2 of cells. Flat timing with the lanes' netlists and parasitics met 12 of 12 checks (func setup +2.1 ps at SS,
+hold +11.6 ps at FF, 306,242 endpoints). The scan shift of the final netlists passed 814 of 814 chains, with
+``test_phase`` high before the first pulse. The own targets read SLVT 2.5%, hold buffers 16.25% (17,600) and core clock
+skew 226.5 ps (158.2 to 184.3 ps within the phases), the last two open and both worse than run 30's 15.43% and 177.9 ps;
+the late arrivals alone spread 129.1 ps against run 30's 70.6 ps. Their cause in the larger outline was not looked into.
+
+The first narrowing of the crossing check's test-mode entry put a reset entry for the link synchronizers ahead of it.
+A crossing run on run 31 then took the link synchronizers' four stages as reset crossings and listed what the other
+entry still took, all behind the bypassed core, port and port-core synchronizers. The entry now names those registers,
+and the crossing check passed 10 of 10 items.
+
+Sign-off runs
+-------------
+
+The lane's first whole sign-off, at 81 chains, was stopped when its chain lengths were seen. Its second was killed by
+the kernel for memory after 20 minutes, beside the top's layout run, flat timing and a crossing run of the top. The third, at
+``1660179`` with six jobs, passed placement, design, structure, grid, LVS, macros, equivalence, crossings, parasitics,
+electrical, slack (func setup +21.9 ps at SS, hold +13.8 ps at FF), corners, bench, coverage, clocks, sdc, constrained
+and exceptions, and was open on its size (84,626 cells by its count, against 72,000). Its gate-level runs did not end:
+the workload on the final netlist ran past the 100-minute time-out from the all-ones start and seed 1, where lane run
+14's took about 52 minutes, and the one-pulse power workload had run 44 minutes when it and the remaining gate-level runs
+were stopped to free the machine for the checks that could still end. «LANE_END»
+
+The bench's runs took 225 s together in that run, and 233 s and 207 s in the local CI run's function checks of the
+lane and the top, against 80 to 99 s for the 20-bit lane. The local CI run of ``a8a9040`` passed in 43.3 minutes, most
+of it the mutant checks: lane 29 of 30 and 19 of 20, top 29 of 30 and 17 of 20, with a new survivor, the lost reset of
+the reciprocal's ``busy`` flag.
+
+The top's whole sign-off was not run. Partial runs at ``a8a9040`` passed slack, electrical, clocks, corners, parasitics,
+sdc, constrained and exceptions (func setup +57.1 ps at SS and hold +51.9 ps at FF, with the lanes as their Liberty
+views), and lock, size, structure, design, equivalence, RTL, placement, grid, macros, LVS and routing. «TOP_END» The top's
+gate-level runs, power and static drop, the shift workloads of both levels and ``make top-ir-spread`` were not run.

@@ -9,87 +9,86 @@ It is built in ASAP7 for 1.0 GHz at SS (0.63 V, 100 C): eight hardened lanes wit
 
 ![Entiat-APC routed](doc/images/entiat_apc_routed.png)
 
-*The top routed to GDS (run 30 in `runs/`): lanes 0 to 3 in the north row, 4 to 7 mirrored in the south row, the M8 and M9 power straps over everything.
-The routed lane (run 14) is in `doc/images/apc_lane_routed.png`.*
+*The top routed to GDS (run 31 in `runs/`): lanes 0 to 3 in the north row, 4 to 7 mirrored in the south row, the M8 and M9 power straps over everything.
+The routed lane (run 15) is in `doc/images/apc_lane_routed.png`.*
 
-**State: not signed off.** The lane is signed off, the top is open on one check of the command.
-Lane run 14 passed its whole sign-off on the files of the commit that adds it: SIGNOFF PASS, all 27 checks, setup +23.6 ps, hold +14.0 ps, mutants 29 of 30 and 19 of 20, power 59.33 mW and static drop 0.273% against its 0.5% share (`runs/lane_signoff.rst`). Its `report.json` is kept in `signoff/reports/`, where the top's levels check reads it.
-The top (run 30, with lane run 14) passed its whole sign-off in every check but the static drop: SIGNOFF OPEN, 28 passed, with func setup +39.8 ps and hold +13.9 ps, mutants 28 of 30 and 17 of 20 (`runs/scan_out_gate.rst`). The drop check reads 3.11% against 1.9% because it feeds each lane's whole current in at one node at the lane's centre, as it did on runs 23 and 29 and again with the command's version 1.6d; that row stays open with a reason that starts with `tool:`, and the own spread check (`make top-ir-spread`, 0.924% on run 30) stands in.
-Run 30 puts an AND gate with `scan_en` in front of each of the top's 694 scan outputs, so that every `scan_out` is low outside shift, and the func mode's multicycle paths to the scan outputs, which had no proof, are gone.
-Each lane has 81 scan chains (lane run 14), which brings every chain within 5% of the others (4.4%); the RTL change that this took is the scan port width alone.
-A model study (`runs/numerics_study.rst`) found that 24-bit matrix entries, the longest the specification allows, clear every failed pivot at 60 dB, but not at 70 dB, where the entries' truncation leaves indefinite matrices; the RTL keeps 20 bits.
-The own targets still missed are the core clock skew across the hierarchy (177.9 ps) and the top's hold-buffer share (15.43%).
-The shift workload reads 0.027% of drop in the lane at 5.95 mW (run 14) and 0.664% at the top at 81.99 mW (run 30).
-Two generated cases, `far_entry` and `small_wave`, now catch the two mutant survivors that had no test: the command's lock, design, bench, coverage, mutant and gate-level checks, run alone at both levels on the bench of `3fbf53a` with the netlists of lane run 14 and top run 30, all pass, with mutants 30 of 30 and 19 of 20 at the lane and 29 of 30 and 17 of 20 at the top. The whole sign-offs above ran on the bench before these cases.
-A local run of `.ci/run` passed on `28debab` on a clean clone in 18.8 minutes.
-The figures of lane run 14 and top run 30 come from the files of commit `424d66b`, those of the two new cases from `3fbf53a`, and the RTL, constraints and flow have not changed since. Each figure below names its run; `runs/README.rst` gives the commit of every run.
+**State: not signed off.** Both levels were laid out again (lane run 15, top run 31) for the 26-bit matrix entries, the test-clock counter, the lane assertions and the test-mode reset rule, and neither whole sign-off finished on them.
+The lane's whole sign-off (commit `1660179`) passed every check that it finished but its size, which is open, and stopped on its gate-level and power runs: the workload on the final netlist ran past the command's 100-minute time-out from two of four starts, since the 26-bit lane simulates far more slowly, and the remaining gate-level and power simulations were stopped unfinished, so it wrote no report.
+The top ran its timing, electrical and layout checks alone («TOP_PARTIAL»); its bench, coverage and mutants ran in CI, and its gate-level runs, power and static drop were not run on run 31.
+The kept lane report in `signoff/reports/` is still that of lane run 14 (20-bit RTL) and does not match run 15.
+
+The lane's matrix entries and solver values have 26-bit mantissas, because the 20-bit ones left C(l) indefinite or barely positive definite beside echoes 55 to 70 dB above the noise and gave false echoes there.
+In the bit-accurate model every result of 64 scenes a level at 0 to 70 dB lies within 0.1 of the double-precision result plus the amplitude of a noise-level echo (the worst at 70 dB uses 0.95 of that allowance), and the bench's four accuracy cases, among them an external 55 dB scene, judge the RTL and the netlists the same way.
+The widening costs size: the lane synthesizes to 84,967 cells against the sign-off's bar of 72,000, which stands open, and both outlines were frozen again (lane 209.196 x 166.590 um at 53%, top 912.816 x 456.570 um), with 96 scan chains a lane so that every chain of the design holds 182 to 185 flip-flops.
+The test-clock counter is cleared asynchronously while `test_mode` is low, so the first `test_clk` pulse of a test session always fires phase 0 (or the capture edge); the lane's three assertions are back, enabled once the lane has been reset; *Interface* gives the tester's rule for the reset ports in the test modes, which the shift constraints rest on; and the crossing check judges the three link reset synchronizers that the test modes keep.
+All figures below come from lane run 15 and top run 31 (`runs/entries_26bit.rst`), built at commit `4b56559` with the bump points of `aa65607`; the lane's whole sign-off ran at `1660179` and the top's partial runs at `a8a9040`.
+A local run of `.ci/run` passed on `a8a9040` on a clean clone in 43.3 minutes, most of it the mutant checks of both levels, since the bench's runs now take over 200 s together.
+Earlier runs are listed in `runs/README.rst`; no ECO script or patch of an earlier layout stands outside the flow that `make` runs.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock | 1.0 GHz at SS, 3% setup uncertainty, 5% derates | lane: sign-off setup +23.6 ps, hold +14.0 ps in every mode and corner. Top: sign-off setup +39.8 ps and hold +13.9 ps, every mode and corner met | lane run 14, top run 30 |
-| placed timing | within about 5% of the period at SS | top: -436.2 ps after detailed placement, +32.3 ps after the placed setup repair, ideal clocks | top run 30 |
-| flat timing | every mode at SS and FF across the hierarchy | 12 of 12 met: func setup +16.0 ps at SS, hold +14.1 ps at FF, on 268,484 endpoints (`make flat-timing`) | top run 30 with lane run 14 |
-| pulse interval | at most 285,714 cycles (3.5 kHz) | 243,702 cycles (`FIGURE pulse_cycles`, 2 MACs), on the RTL and on the final netlists | whole sign-offs of lane run 14 and top run 30 |
-| testbench | every run passes | 10 of 10 runs pass at both levels on the RTL, and on the synthesized and final netlists of each level from three random starts and all ones (20 of 20 at each level) | whole sign-offs of lane run 14 and top run 30 |
-| mutants | 26 of 30, and 14 of 20 in control | lane 30 of 30 and 19 of 20; top 29 of 30 and 17 of 20, with the cases `far_entry` and `small_wave`. The 5 survivors left are argued to change no port, without proof (open) | the command's function checks and gate-level runs on `3fbf53a`, against the netlists of lane run 14 and top run 30 |
-| coverage | 90% of lines and branches | lane 99.53% of lines, 99.39% of branches; top 98.94% of lines, 98.84% of branches; both in CI | whole sign-offs of lane run 14 and top run 30 |
-| lane size | 24,000 cells planned; limit 48,000, synthesized at most 72,000 | 70,488 cells synthesized; 83,459 placed, 12,703 um2 of cells and 4,213 um2 of SRAM | run 14 |
-| top size | 12,000 cells planned; limit 24,000, synthesized at most 36,000 | 21,950 cells (lanes as blocks, sign-off's count); 72,129 placed, 8,509 um2 of cells | runs 29 and 30 |
-| lane utilization | 53% | the outline of run 13, set at 52.99%; run 14 54.38% placed, 56.33% routed | runs 13 and 14 |
-| outlines | lane from its first synthesis with scan; top 2:1, channels at most 12 um | lane 197.964 x 155.520 um; top 867.888 x 434.160 um, 11.988 um channels between columns and 10.8 um between the rows (`make top-channels`, 9 of 9) | runs 13, 23 and 30 |
-| SLVT cells | at most 35% | lane 10.8%, top 2.2% of its own cells | runs 14 and 30 |
-| hold buffers | under 8% of cell area | lane 3.55% (5,650 buffers); top 15.43% (15,639 buffers, 1,312.5 um2), open; run 23 had 19.21%, and 46% of its hold buffers served the ports' first registers and output pins (`runs/top_hold.rst`) | runs 14 and 30 |
-| core clock skew | within 100 ps at each level, across the hierarchy and within each shift phase; phase windows apart | lane 69.6 ps; across the hierarchy 177.9 ps and 157.2 to 177.2 ps within each phase, open, each the latest late against the earliest early arrival; the late arrivals alone spread 70.6 ps; the four phase windows do not overlap (`make layout-targets-top`) | runs 14 and 30 |
-| scan chains | at most 250 flops, within 5%, one partition and one phase | lane 81 chains of 189 to 190, top 46 of 182 to 185: 4.4% apart, judged by the scan trace of the final netlists (`runs/scan_balance.rst`); every top `scan_out` leaves through a gate with `scan_en` | runs 14 and 30 |
-| routing | lane M6, top M7, power on M8 and M9 | both routed with no router violation; routing, DRC and LVS checks of the command pass at both levels | runs 14 and 30 |
-| static IR drop | 0.5% lane, 1.9% top, at the workload's power; shift workload with the SRAMs at 0.1 mW too | lane: 0.175% on VDD and 0.273% on VSS at 59.33 mW (run 14). Top: the command reads 3.11% with each lane's current at one node (tool row, run 30); spread over each lane's outline 0.924% on VDD and 0.779% on VSS at 518.5 mW (`make top-ir-spread`). Shift workload: lane 0.027% at 5.95 mW (run 14); top 0.664% on VDD and 0.589% on VSS at 81.99 mW | lane run 14, top run 30 |
+| clock | 1.0 GHz at SS, 3% setup uncertainty, 5% derates | lane: sign-off setup +21.9 ps at SS and hold +13.8 ps at FF in every mode and corner (whole run, timing checks finished). Top, lanes as their Liberty views: setup +57.1 ps at SS, hold +51.9 ps at FF, every mode and corner met (partial run) | lane run 15, top run 31 |
+| placed timing | within about 5% of the period at SS | lane -61.4 ps after detailed placement, ideal clocks, met after the clock tree's repair; top -595.5 ps after detailed placement, -3.6 ps after the placed setup repair | lane run 15, top run 31 |
+| flat timing | every mode at SS and FF across the hierarchy | 12 of 12 met: func setup +2.1 ps at SS, hold +11.6 ps at FF, on 306,242 endpoints (`make flat-timing`) | top run 31 with lane run 15 |
+| accuracy | every result within 0.1 of double precision plus a noise-level echo, 0 to 70 dB | no cell outside in 64 scenes a level (81,920 cells, `model/accuracy_run.py`); the four accuracy cases pass in the bench | model at `9509332`; the bench's `cases` run in the local CI run of `a8a9040` |
+| pulse interval | at most 285,714 cycles (3.5 kHz) | 243,702 cycles (`FIGURE pulse_cycles`, 2 MACs) on the RTL | the bench at `4b56559` |
+| testbench | every run passes | 10 of 10 runs pass at both levels on the RTL; on the lane's netlists the `regs` runs passed from three starts, the `workload` runs ran past the 100-minute time-out, and the rest were stopped unfinished (open); the top's netlists were not simulated | the lane's whole sign-off of run 15 and the local CI run of `a8a9040` |
+| mutants | 26 of 30, and 14 of 20 in control | lane 29 of 30 and 19 of 20; top 29 of 30 and 17 of 20. The 6 survivors are listed, 5 argued to change no port without proof and one not traced (open) | the command's function checks in the local CI run of `a8a9040` |
+| coverage | 90% of lines and branches | lane 99.54% of lines, 99.08% of branches; top 99.04% of lines, 98.66% of branches; both in CI | the local CI run of `a8a9040` |
+| lane size | 24,000 cells planned; limit 48,000, synthesized at most 72,000 | 84,967 cells synthesized (84,626 by the sign-off's count), open; 102,119 placed, 15,356 um2 of cells and 4,213 um2 of SRAM | run 15 |
+| top size | 12,000 cells planned; limit 24,000, synthesized at most 36,000 | 22,180 cells synthesized with the lanes as blocks; 79,103 placed, 9,086 um2 of cells | run 31 |
+| lane utilization | 53% | the outline set at 53.03% from the synthesis of run 15a; run 15 54.78% placed, 57.48% routed | runs 15a and 15 |
+| outlines | lane from its first synthesis with scan; top 2:1, channels at most 12 um | lane 209.196 x 166.590 um; top 912.816 x 456.570 um, 10.8 to 11.988 um channels (`make top-channels`, 9 of 9) | runs 15 and 31 |
+| SLVT cells | at most 35% | lane 12.9%, top 2.5% of its own cells | runs 15 and 31 |
+| hold buffers | under 8% of cell area | lane 4.01% (7,734 buffers); top 16.25% (17,600 buffers, 1,475.9 um2), open, after the routed ECO took back 307 | runs 15 and 31 |
+| core clock skew | within 100 ps at each level, across the hierarchy and within each shift phase; phase windows apart | lane 72.9 ps; across the hierarchy 226.5 ps and 158.2 to 184.3 ps within each phase, open, each the latest late against the earliest early arrival; the late arrivals alone spread 129.1 ps, and 52.4 to 68.2 ps within a phase; the four phase windows do not overlap (`make layout-targets-top`) | runs 15 and 31 |
+| scan chains | at most 250 flops, within 5%, one partition and one phase | lane 96 chains of 184 to 185, top 46 of 182 to 185: 1.6% apart, judged by the scan trace of the final netlists; every top `scan_out` leaves through a gate with `scan_en` | runs 15 and 31 |
+| routing | lane M6, top M7, power on M8 and M9 | both routed with no router violation; the command's routing and LVS checks pass at both levels, and its DRC «DRC» | runs 15 and 31 |
+| static IR drop | 0.5% lane, 1.9% top, at the workload's power; shift workload with the SRAMs at 0.1 mW too | not measured on runs 15 and 31: the lane's power run was stopped unfinished and the top's was not run. Lane run 14 read 0.175% and 0.273%, and top run 30 0.924% and 0.779% spread over the lanes' outlines (3.11% in the command's own analysis, a `tool:` row) | runs 15 and 31 |
 
 ## RTL freeze
 
-The RTL is frozen at commit `fcebfdd`, the last change of the RTL, which dropped two lane assertions that the top's gate-level runs fired from random start states (before it, `c9ae673` gave the top 46 scan chains).
-At freeze the lane synthesizes to 70,867 cells with 15,325 registers and six 256 x 64 SRAMs (12,908 um2 of cells and 4,213 um2 of SRAM routed, run 12),
-the top to 21,954 cells with 8,479 registers with the lanes as blocks, on the lane outline of 197.964 x 155.520 um and the top outline of 867.888 x 434.160 um.
-From here on a change of the RTL needs a reason from a report, a review or a failing test, stated in its commit.
-The one change since freeze gives each lane 81 scan chains instead of 80 (`SCAN_CHAINS`, `LANE_SCAN_CHAINS`), for the chain spread of 5.5% against 5% that `signoff/pending` held (`runs/scan_balance.rst`); it widens the scan ports and changes no function.
-The known reason that may call for one is the word length of the matrix entries at 60 and 70 dB (`numerics_60db` in `signoff/pending`), for which `runs/numerics_study.rst` gives the model's figures at 18 to 26 bits.
+The RTL was frozen at commit `fcebfdd`. Since then it has changed for four reasons, each from a failing test:
+the 26-bit mantissas of the matrix entries and solver values (`03b5f2b`, from the accuracy cases and the model's error run), the test-clock counter's asynchronous clear (`8c91b11`, from the bench's and the unit test's second entry into shift), the three lane assertions, which are simulation-only (`9ea4d7b`), and the scan port widths of 81 and then 96 chains a lane (`SCAN_CHAINS`, `LANE_SCAN_CHAINS`), for the chain balance.
+The lane now synthesizes to 84,967 cells with 17,671 registers and six 256 x 64 SRAMs, the top to 22,180 cells with 8,479 registers with the lanes as blocks.
+A further change of the RTL needs a reason from a report, a review or a failing test, stated in its commit.
 
 ## What is closed and what is open
 
 Closed:
-the specification, interface and review table (`doc/`); the bit-accurate reference model with its error run and the cycle-accurate solver schedule (`model/`);
-the full RTL of both levels (`rtl/`), frozen; unit testbenches of every unit (`tests/unit/`); the top-level testbench, which passes every run, with coverage and mutants of both levels in CI (`tb/`);
-constraints by mode (`constraints/`); synthesis, floorplans, power grids, scan swap and stitching, placement, clock trees, routing, hold and setup ECOs and GDS of both levels (`flow/`, `Makefile.flow`);
+the specification, interface and review table (`doc/`), with the accuracy that the lane meets over 0 to 70 dB; the bit-accurate reference model with its error run, accuracy run and the cycle-accurate solver schedule (`model/`);
+the full RTL of both levels (`rtl/`) with 26-bit matrix entries; unit testbenches of every unit (`tests/unit/`); the top-level testbench, which passes every run, with its accuracy cases against double precision and its test-clock counter checks, and coverage and mutants of both levels in CI (`tb/`);
+the lane's three assertions, enabled once the lane has been reset, with their forced cases in CI (`make assertions`);
+constraints by mode (`constraints/`), with the tester's rule for the reset ports in the test modes stated in *Interface*; synthesis, floorplans, power grids, scan swap and stitching, placement, clock trees, routing, hold and setup ECOs and GDS of both levels (`flow/`, `Makefile.flow`);
 the lane abstract written from the routed lane, a corner a session, and the netlist views of both levels;
-the whole sign-off of both levels in every mode, with records in `runs/` and figures in `runs/signoff.csv`;
-the top's placed timing (+32.3 ps after the placed setup repair, run 30), its row channel (10.8 um), and its func setup, slew limit and port skew in the sign-off (run 30);
-the floorplan check (`scripts/check_floorplan.py`), the layout-targets check (`scripts/layout_targets.py`), the flat timing judge (`scripts/flat_timing.py`), the channel check (`scripts/top_channels.py`) and the spread drop judge (`scripts/ir_spread.py`), each of which fails as it should on its bad case;
 flat timing across the hierarchy in every mode at SS and FF, and the top's own clock, cell and phase-window measurements from it (`make flat-timing`, `make layout-targets-top`);
+the floorplan check, the layout-targets check, the flat timing judge, the channel check and the spread drop judge (`scripts/`), each of which fails as it should on its bad case;
 the equivalence check of the placed lane against its RTL (`make equiv-lane`, in CI);
 the scan shift simulation of the placed netlists in CI and of the final netlists at sign-off, and the four-state reset simulation of both levels, each with its bad case;
-the lane's whole sign-off: SIGNOFF PASS on run 14, kept as `signoff/reports/apc_lane.report.json`;
-the top's whole sign-off on run 30, in which every check passes but the static drop (SIGNOFF OPEN on the `tool:` row);
-the scan output gates, which hold every top `scan_out` low outside shift in place of the func mode's multicycle paths to them, with the chain trace's bad case `make scan-gate-case` in CI;
-the scan chain balance: 81 chains a lane bring the design's chains within 4.4% of one another, which the scan trace judges against 5% (`scripts/scan_chains.py`, with a bad case).
+the scan output gates, which hold every top `scan_out` low outside shift, with the chain trace's bad case `make scan-gate-case` in CI;
+the scan chain balance: 96 chains a lane bring the design's chains within 1.6% of one another, which the scan trace judges against 5%;
+the crossing check in the test modes, which takes the three link reset synchronizers as reset crossings and lists only the registers behind the bypassed synchronizers under its test-mode entry.
 
 Open, each with its figure in `signoff/pending` and its cause in `runs/`:
 
-* The top's static drop as the command reads it, 3.11% on VDD and 2.79% on VSS against 1.9% (whole sign-off of run 30, as of runs 23 and 29, and again with the command's version 1.6d): it feeds each lane's whole current in at one node at the lane's centre. This stays open as a row whose reason starts with `tool:`; the own check `make top-ir-spread`, which spreads each lane's power over 8 x 8 tiles of its outline, stands in and reads 0.924% (run 30). Its tiles share a lane's power evenly, not by the lane's own power map.
-* Core clock skew across the hierarchy is 177.9 ps and within each shift phase 157.2 to 177.2 ps, against 100 ps (run 30; run 29 read 178.9 ps and run 23 214.1 ps), each taken as the latest late against the earliest early arrival, with no credit for the clock path that two pins share; the late arrivals alone spread 70.6 ps. A pin's late arrival lies about 110 to 130 ps after its own early one, from the 5% derates on a path of about 700 ps (`runs/top_clock.rst`, on run 23).
-* Hold buffers take 15.43% of the top's cell area against 8% (run 30, 15,639 buffers; run 29 16.33%, run 23 19.21%). In run 23, 46% of them served the ports' first registers and output pins, whose hold checks bear about 70 ps of derate on the reference register's clock path, since the port delay's reference and the register share no clock path that earns credit, and a quarter the result merge's slots and row copies, which take beats across phase groups (`runs/top_hold.rst`). The routed ECO's last step takes back hold buffers where every mode's hold slack allows (186 in run 30, 693 in run 29); the rest have no such slack. Runs 24 to 26 tried delay cells, hold repair on the routed layout alone and group 0's clock nearer the port, none taken.
-* At 60 and 70 dB above the noise, 20-bit matrix entries leave some covariance matrices indefinite (45 and 60 failed pivots in 512 cells of the error run). In the model, 24-bit entries meet no failed pivot at 60 dB in 4,096 cells but still fail 84 of 4,096 cells at 70 dB, where truncating the entries leaves indefinite matrices; 26 bits, or 24 bits rounded to nearest (3 of 16,384 cells), would remove nearly all of them (`runs/numerics_study.rst`). No RTL was built at another width.
-* The bench's runs take 80 s together in the lane's whole sign-off of run 14 and 99 s in the top's of run 30, and 87 s and 84 s with the cases of `3fbf53a`, above the 40 s that the command advises, because the workload needs two 1,024-cell pulses a beam.
-* Five mutant survivors (the packer's slot write, the sequencer's `last_flag`, the SRAM wrapper's `read_pending`, `s3_sel` and the `settle` reset) were each made by hand, passed every run, and are argued from the RTL to change no port, without a proof (`doc/verification.rst`). The two that had no test, `max_first`'s write address bit and builder entry 11's keep bit (`normal_keep[24]`), are caught by `small_wave` and `far_entry`; `small_wave` shows a never-written `max_first[6]` only at power-up values of -2 and above (the mutant check starts it at -1).
-* The result packer drops a result that reaches it full, and its `in_ready` drives nothing. Only the sequencer's `x_hold` timing and the solver's schedule keep that from happening (pass-2 results came at least 116 cycles apart in every run), and no assertion in the bench checks it.
-* The reset assertion at `beam_ready`, `result_valid` and `reg_ack` passes the synchronizers' asynchronous set pins, where the sign-off's timer finds no path from the reset ports, so func mode does not bound it.
+* The lane's size: 84,967 synthesized cells (84,626 by the sign-off's count) against the bar of 72,000, from the 26-bit entries (`apc_lane:size:cells`). A lane that is open leaves the top open on its levels check (`entiat_apc:levels`).
+* The whole sign-offs of lane run 15 and top run 31 (`apc_lane:gatesim`, `apc_lane:power`, `apc_lane:ir` and the top's unrun checks): the gate-level workload of the 26-bit lane runs past the command's time-out, so gate-level simulation, power and static drop of both levels, the shift workload and `make top-ir-spread` were not measured on the new layouts. The top's static drop in the command's own analysis stays a `tool:` row (`entiat_apc:ir`, 3.11% on run 30).
+* Core clock skew across the hierarchy is 226.5 ps and within each shift phase 158.2 to 184.3 ps, against 100 ps (run 31; run 30 read 177.9 ps), each taken as the latest late against the earliest early arrival; the late arrivals alone spread 129.1 ps. A pin's late arrival lies about 110 to 130 ps after its own early one, from the 5% derates on a path of about 800 ps (`runs/top_clock.rst`, on run 23).
+* Hold buffers take 16.25% of the top's cell area against 8% (run 31, 17,600 buffers; run 30 15.43%). In run 23, 46% of them served the ports' first registers and output pins, whose hold checks bear about 70 ps of derate on the reference register's clock path, and a quarter the result merge's slots and row copies (`runs/top_hold.rst`). The routed ECO's last step takes back hold buffers where every mode's hold slack allows (307 in run 31).
+* The bench's runs take 225 s together in the lane's whole sign-off of run 15, and 233 s and 207 s in the local CI run's function checks of the lane and the top, against the 40 s that the command advises (`bench_runtime`): the workload needs two 1,024-cell pulses a beam, and the 26-bit RTL simulates more slowly than the 20-bit one did (80 to 99 s).
+* Six mutant survivors (`mutant_survivors`): the reciprocal's lost `busy` reset, which no test catches and whose stray result after reset was not traced, and the packer's `in_ready`, the SRAM wrapper's `read_pending`, the sequencer's `last_flag` pop, `s3_sel` and the `settle` reset value, each argued from the RTL to change no port, without proof (`doc/verification.rst`). `diag_walk` and `small_wave` again catch the `max_first` faults at 26 bits (`model/store_fault_probe.py`).
+* The solver's own error run, with covariance profiles harsher than the lane's scenes, still meets indefinite truncated matrices and pivots at or below zero at 70 dB (`solver_profiles_70db`); the worst cell of the lane model's 64 scenes at 70 dB uses 0.95 of the accuracy bound.
+* The result packer drops a result that reaches it full, and its `in_ready` drives no logic. The sequencer's assertion now reports such a result in every simulation of the RTL lanes; only the sequencer's `x_hold` timing and the solver's schedule keep it from happening.
+* The reset assertion at `beam_ready`, `result_valid` and `reg_ack` passes the synchronizers' asynchronous set pins, where the sign-off's timer finds no path from the reset ports, so func mode does not bound it (`reset_assertion`).
 
 ## Using the repository
 
 The project needs the machine's `signoff` command (the project's sign-off; only `SIGNOFF PASS` is signed off), Verilator, OpenROAD and OpenROAD-flow-scripts in `$FLOW_HOME`,
 the ASAP7 kit that the flow's platform holds, Python 3 with NumPy, and the synthesis, layout, simulation and equivalence tools that `tools/README.rst` lists.
 `build/` holds every result. It may be a link to a folder elsewhere.
-Lane run 14 and top run 30 were built at the makefile's default of four threads (`NUM_CORES=4`): final DEFs MD5 `7e0aa5476107ae25c14633a8457218fa` (lane) and `bd0a3e3a26d84ba9dcbbc1635a82c997` (top). Lane run 13 and top runs 23 and 29 were too. Each stage's content stamp holds the thread count, so a build at another count redoes every stage; on the machine of the lane's third whole sign-off, builds at 2, 3 and 4 threads gave the same final DEFs, and the lane's GDS at 3 and 4 threads byte for byte. The GDS of each level carries no dates (`scripts/gds_fixed_dates.py`), so a rebuild gives the same file and the lane's kept sign-off report (`signoff/reports/`) stays valid for it.
+Lane run 15 and top run 31 were built at the makefile's default of four threads (`NUM_CORES=4`): final DEFs MD5 `3f939fbbf34cb3498770282c8b850925` (lane) and `e13c55a06dd944292cd02fd1dd27416f` (top), GDS `6a9fde549f92e31dec46f31bef654aa8` and `3b2e30134876b1eac5c8d04854404fcf`; the local CI run of `a8a9040` rebuilt the lane to the same cell count. Each stage's content stamp holds the thread count, so a build at another count redoes every stage. The GDS of each level carries no dates (`scripts/gds_fixed_dates.py`), so a rebuild gives the same file and the lane's kept sign-off report (`signoff/reports/`) stays valid for it.
 
 | command | what it does |
 |---|---|
