@@ -117,7 +117,7 @@ electrical, slack (func setup +21.9 ps at SS, hold +13.8 ps at FF), corners, ben
 and exceptions, and was open on its size (84,626 cells by its count, against 72,000). Its gate-level runs did not end:
 the workload on the final netlist ran past the 100-minute time-out from the all-ones start and seed 1, where lane run
 14's took about 52 minutes, and the one-pulse power workload had run 44 minutes when it and the remaining gate-level runs
-were stopped to free the machine for the checks that could still end. «LANE_END»
+were stopped to free the machine for the checks that could still end. Its routing and DRC checks then passed too (6 of 6 and 3 of 3). Its mutant and RTL checks and the rest of its gate-level runs had not ended when the session's work was landed, so it wrote no report.
 
 The bench's runs took 225 s together in that run, and 233 s and 207 s in the local CI run's function checks of the
 lane and the top, against 80 to 99 s for the 20-bit lane. The local CI run of ``a8a9040`` passed in 43.3 minutes, most
@@ -126,5 +126,5 @@ the reciprocal's ``busy`` flag.
 
 The top's whole sign-off was not run. Partial runs at ``a8a9040`` passed slack, electrical, clocks, corners, parasitics,
 sdc, constrained and exceptions (func setup +57.1 ps at SS and hold +51.9 ps at FF, with the lanes as their Liberty
-views), and lock, size, structure, design, equivalence, RTL, placement, grid, macros, LVS and routing. «TOP_END» The top's
+views), and lock, size, structure, design, equivalence, RTL, placement, grid, macros, LVS and routing. Crossings passed in a run of their own. Its DRC had reached 90 of 847 windows when it was stopped, so that the lane's DRC could end. The top's
 gate-level runs, power and static drop, the shift workloads of both levels and ``make top-ir-spread`` were not run.

@@ -13,12 +13,12 @@ It is built in ASAP7 for 1.0 GHz at SS (0.63 V, 100 C): eight hardened lanes wit
 The routed lane (run 15) is in `doc/images/apc_lane_routed.png`.*
 
 **State: not signed off.** Both levels were laid out again (lane run 15, top run 31) for the 26-bit matrix entries, the test-clock counter, the lane assertions and the test-mode reset rule, and neither whole sign-off finished on them.
-The lane's whole sign-off (commit `1660179`) passed every check that it finished but its size, which is open, and stopped on its gate-level and power runs: the workload on the final netlist ran past the command's 100-minute time-out from two of four starts, since the 26-bit lane simulates far more slowly, and the remaining gate-level and power simulations were stopped unfinished, so it wrote no report.
-The top ran its timing, electrical and layout checks alone («TOP_PARTIAL»); its bench, coverage and mutants ran in CI, and its gate-level runs, power and static drop were not run on run 31.
+The lane's whole sign-off (commit `1660179`) passed every check that it finished (DRC, LVS, routing, timing in every mode and corner, equivalence, crossings, bench and coverage among them) but its size, which is open, and stopped on its gate-level and power runs: the workload on the final netlist ran past the command's 100-minute time-out from two of four starts, since the 26-bit lane simulates far more slowly, and the remaining gate-level and power simulations were stopped unfinished, so it wrote no report.
+The top ran its timing, electrical and layout checks alone: every mode and corner met (setup +57.1 ps at SS, hold +51.9 ps at FF, with the lanes as their Liberty views), and lock, size, structure, design, equivalence, RTL, placement, grid, macros, LVS, routing and crossings passed, while its DRC reached 90 of 847 windows and was stopped; its bench, coverage and mutants ran in CI, and its gate-level runs, power and static drop were not run on run 31.
 The kept lane report in `signoff/reports/` is still that of lane run 14 (20-bit RTL) and does not match run 15.
 
 The lane's matrix entries and solver values have 26-bit mantissas, because the 20-bit ones left C(l) indefinite or barely positive definite beside echoes 55 to 70 dB above the noise and gave false echoes there.
-In the bit-accurate model every result of 64 scenes a level at 0 to 70 dB lies within 0.1 of the double-precision result plus the amplitude of a noise-level echo (the worst at 70 dB uses 0.95 of that allowance), and the bench's four accuracy cases, among them an external 55 dB scene, judge the RTL and the netlists the same way.
+In the bit-accurate model every result of 64 scenes a level at 0 to 70 dB lies within 0.1 of the double-precision result plus the amplitude of a noise-level echo (the worst at 70 dB uses 0.95 of that allowance), and the bench's four accuracy cases, among them an external 55 dB scene, judge the RTL the same way on lanes 4 to 7.
 The widening costs size: the lane synthesizes to 84,967 cells against the sign-off's bar of 72,000, which stands open, and both outlines were frozen again (lane 209.196 x 166.590 um at 53%, top 912.816 x 456.570 um), with 96 scan chains a lane so that every chain of the design holds 182 to 185 flip-flops.
 The test-clock counter is cleared asynchronously while `test_mode` is low, so the first `test_clk` pulse of a test session always fires phase 0 (or the capture edge); the lane's three assertions are back, enabled once the lane has been reset; *Interface* gives the tester's rule for the reset ports in the test modes, which the shift constraints rest on; and the crossing check judges the three link reset synchronizers that the test modes keep.
 All figures below come from lane run 15 and top run 31 (`runs/entries_26bit.rst`), built at commit `4b56559` with the bump points of `aa65607`; the lane's whole sign-off ran at `1660179` and the top's partial runs at `a8a9040`.
@@ -45,7 +45,7 @@ Earlier runs are listed in `runs/README.rst`; no ECO script or patch of an earli
 | hold buffers | under 8% of cell area | lane 4.01% (7,734 buffers); top 16.25% (17,600 buffers, 1,475.9 um2), open, after the routed ECO took back 307 | runs 15 and 31 |
 | core clock skew | within 100 ps at each level, across the hierarchy and within each shift phase; phase windows apart | lane 72.9 ps; across the hierarchy 226.5 ps and 158.2 to 184.3 ps within each phase, open, each the latest late against the earliest early arrival; the late arrivals alone spread 129.1 ps, and 52.4 to 68.2 ps within a phase; the four phase windows do not overlap (`make layout-targets-top`) | runs 15 and 31 |
 | scan chains | at most 250 flops, within 5%, one partition and one phase | lane 96 chains of 184 to 185, top 46 of 182 to 185: 1.6% apart, judged by the scan trace of the final netlists; every top `scan_out` leaves through a gate with `scan_en` | runs 15 and 31 |
-| routing | lane M6, top M7, power on M8 and M9 | both routed with no router violation; the command's routing and LVS checks pass at both levels, and its DRC «DRC» | runs 15 and 31 |
+| routing | lane M6, top M7, power on M8 and M9 | both routed with no router violation; the command's routing and LVS checks pass at both levels, and its DRC passes at the lane; the top's DRC reached 90 of 847 windows and was stopped (open) | runs 15 and 31 |
 | static IR drop | 0.5% lane, 1.9% top, at the workload's power; shift workload with the SRAMs at 0.1 mW too | not measured on runs 15 and 31: the lane's power run was stopped unfinished and the top's was not run. Lane run 14 read 0.175% and 0.273%, and top run 30 0.924% and 0.779% spread over the lanes' outlines (3.11% in the command's own analysis, a `tool:` row) | runs 15 and 31 |
 
 ## RTL freeze
