@@ -114,9 +114,10 @@ The lane's first whole sign-off, at 81 chains, was stopped when its chain length
 the kernel for memory after 20 minutes, beside the top's layout run, flat timing and a crossing run of the top. The third, at
 ``1660179`` with six jobs, passed placement, design, structure, grid, LVS, macros, equivalence, crossings, parasitics,
 electrical, slack (func setup +21.9 ps at SS, hold +13.8 ps at FF), corners, bench, coverage, clocks, sdc, constrained
-and exceptions, and was open on its size (84,626 cells by its count, against 72,000). Its gate-level runs did not end:
-the workload on the final netlist ran past the 100-minute time-out from the all-ones start and seed 1, where lane run
-14's took about 52 minutes, and the one-pulse power workload had run 44 minutes when it and the remaining gate-level runs
+and exceptions, and was open on its size (84,626 cells by its count, against 72,000). Of its 80 gate-level runs, 38 passed and none
+failed. The workload on the final netlist ended without a verdict at the 100-minute time-out from the all-ones start
+and seed 1, where lane run 14's took about 52 minutes (the synthesized netlist's workload from seed 1 passed in 42
+minutes of CPU), and the one-pulse power workload had run 44 minutes when it and 40 remaining gate-level runs
 were stopped to free the machine for the checks that could still end. Its routing and DRC checks then passed too (6 of 6 and 3 of 3). Its mutant and RTL checks and the rest of its gate-level runs had not ended when the session's work was landed, so it wrote no report.
 
 The bench's runs took 225 s together in that run, and 233 s and 207 s in the local CI run's function checks of the
@@ -128,3 +129,30 @@ The top's whole sign-off was not run. Partial runs at ``a8a9040`` passed slack, 
 sdc, constrained and exceptions (func setup +57.1 ps at SS and hold +51.9 ps at FF, with the lanes as their Liberty
 views), and lock, size, structure, design, equivalence, RTL, placement, grid, macros, LVS and routing. Crossings passed in a run of their own. Its DRC had reached 90 of 847 windows when it was stopped, so that the lane's DRC could end. The top's
 gate-level runs, power and static drop, the shift workloads of both levels and ``make top-ir-spread`` were not run.
+
+Excerpt of the lane's whole sign-off log (run 15, ``1660179``), as it stood when the work was landed::
+
+   OPEN  size         1 of 2 items passed, 109 s
+           fail cells: 84626 cells (at most 72000), buffers and ties aside; 48000 planned
+   PASS  lvs          7 of 7 items passed, 829 s
+   PASS  equiv        6 of 6 items passed, 1114 s
+   PASS  crossings    4 of 4 items passed, 1560 s
+   PASS  slack        54 of 54 items passed, 1627 s
+   PASS  bench        13 of 13 items passed, 2791 s
+           note: the runs took 225 s in all; over 40 s makes gatesim and mutants slow
+   PASS  clocks       15 of 15 items passed, 5061 s
+   ERROR power        0 of 1 items passed, 8890 s
+   ERROR ir           0 of 1 items passed, 8890 s
+   PASS  routing      6 of 6 items passed, 10033 s
+   PASS  drc          3 of 3 items passed, 10513 s
+
+The power and ir lines are the power run stopped by hand. Excerpt of the top's partial runs (run 31, ``a8a9040``)::
+
+   PASS  slack        72 of 72 items passed, 1623 s
+   PASS  clocks       42 of 42 items passed, 6008 s
+   PASS  sdc          31 of 31 items passed, 6013 s
+   SIGNOFF PARTIAL entiat_apc (not signed off): 8 passed
+   PASS  rtl          6 of 6 items passed, 116 s
+   PASS  lvs          7 of 7 items passed, 2317 s
+   PASS  routing      6 of 6 items passed, 2417 s
+   PASS  crossings    10 of 10 items passed, 133 s

@@ -13,7 +13,7 @@ It is built in ASAP7 for 1.0 GHz at SS (0.63 V, 100 C): eight hardened lanes wit
 The routed lane (run 15) is in `doc/images/apc_lane_routed.png`.*
 
 **State: not signed off.** Both levels were laid out again (lane run 15, top run 31) for the 26-bit matrix entries, the test-clock counter, the lane assertions and the test-mode reset rule, and neither whole sign-off finished on them.
-The lane's whole sign-off (commit `1660179`) passed every check that it finished (DRC, LVS, routing, timing in every mode and corner, equivalence, crossings, bench and coverage among them) but its size, which is open, and stopped on its gate-level and power runs: the workload on the final netlist ran past the command's 100-minute time-out from two of four starts, since the 26-bit lane simulates far more slowly, and the remaining gate-level and power simulations were stopped unfinished, so it wrote no report.
+The lane's whole sign-off (commit `1660179`) passed every check that it finished (DRC, LVS, routing, timing in every mode and corner, equivalence, crossings, bench and coverage among them) but its size, which is open, and stopped on its gate-level and power runs: 38 of its 80 gate-level runs passed and none failed, but the workload on the final netlist ended without a verdict at the command's 100-minute time-out from two of four starts (the synthesized netlist's workload from seed 1 passed in 42 minutes of CPU), and the other gate-level runs and the power run were stopped unfinished, so it wrote no report.
 The top ran its timing, electrical and layout checks alone: every mode and corner met (setup +57.1 ps at SS, hold +51.9 ps at FF, with the lanes as their Liberty views), and lock, size, structure, design, equivalence, RTL, placement, grid, macros, LVS, routing and crossings passed, while its DRC reached 90 of 847 windows and was stopped; its bench, coverage and mutants ran in CI, and its gate-level runs, power and static drop were not run on run 31.
 The kept lane report in `signoff/reports/` is still that of lane run 14 (20-bit RTL) and does not match run 15.
 
@@ -30,11 +30,11 @@ Earlier runs are listed in `runs/README.rst`; no ECO script or patch of an earli
 | target | specification | measured | run |
 |---|---|---|---|
 | clock | 1.0 GHz at SS, 3% setup uncertainty, 5% derates | lane: sign-off setup +21.9 ps at SS and hold +13.8 ps at FF in every mode and corner (whole run, timing checks finished). Top, lanes as their Liberty views: setup +57.1 ps at SS, hold +51.9 ps at FF, every mode and corner met (partial run) | lane run 15, top run 31 |
-| placed timing | within about 5% of the period at SS | lane -61.4 ps after detailed placement, ideal clocks, met after the clock tree's repair; top -595.5 ps after detailed placement, -3.6 ps after the placed setup repair | lane run 15, top run 31 |
+| placed timing | within about 5% of the period at SS | lane -61.4 ps after detailed placement, ideal clocks, met after the clock tree's repair; top -595.5 ps before and -3.6 ps after the placed setup repair | lane run 15, top run 31 |
 | flat timing | every mode at SS and FF across the hierarchy | 12 of 12 met: func setup +2.1 ps at SS, hold +11.6 ps at FF, on 306,242 endpoints (`make flat-timing`) | top run 31 with lane run 15 |
 | accuracy | every result within 0.1 of double precision plus a noise-level echo, 0 to 70 dB | no cell outside in 64 scenes a level (81,920 cells, `model/accuracy_run.py`); the four accuracy cases pass in the bench | model at `9509332`; the bench's `cases` run in the local CI run of `a8a9040` |
 | pulse interval | at most 285,714 cycles (3.5 kHz) | 243,702 cycles (`FIGURE pulse_cycles`, 2 MACs) on the RTL | the bench at `4b56559` |
-| testbench | every run passes | 10 of 10 runs pass at both levels on the RTL; on the lane's netlists the `regs` runs passed from three starts, the `workload` runs ran past the 100-minute time-out, and the rest were stopped unfinished (open); the top's netlists were not simulated | the lane's whole sign-off of run 15 and the local CI run of `a8a9040` |
+| testbench | every run passes | 10 of 10 runs pass at both levels on the RTL. On the lane's netlists 38 of 80 gate-level runs passed and none failed: the final netlist's workload ended without a verdict at the 100-minute time-out from two starts, and the other 40 were stopped unfinished (open); the top's netlists were not simulated | the lane's whole sign-off of run 15 and the local CI run of `a8a9040` |
 | mutants | 26 of 30, and 14 of 20 in control | lane 29 of 30 and 19 of 20; top 29 of 30 and 17 of 20. The 6 survivors are listed, 5 argued to change no port without proof and one not traced (open) | the command's function checks in the local CI run of `a8a9040` |
 | coverage | 90% of lines and branches | lane 99.54% of lines, 99.08% of branches; top 99.04% of lines, 98.66% of branches; both in CI | the local CI run of `a8a9040` |
 | lane size | 24,000 cells planned; limit 48,000, synthesized at most 72,000 | 84,967 cells synthesized (84,626 by the sign-off's count), open; 102,119 placed, 15,356 um2 of cells and 4,213 um2 of SRAM | run 15 |
