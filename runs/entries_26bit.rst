@@ -87,8 +87,7 @@ Test-mode resets
 
 *Interface* now states the tester's rule for ``rst_n`` and ``reg_rst_n`` in the test modes (``test_clk`` stopped,
 2.5 ns after its last edge and 40 ns before its next), which the shift constraints' four-cycle multicycle rests on,
-and the bench asserts 40 ns. The crossing check's test-mode entry for the reset ports was narrowed so that the
-three link reset synchronizers, which the test modes do not bypass, are judged as reset crossings.
+and the bench asserts 40 ns. The crossing check's narrowed test-mode entry is described under top run 31.
 
 Top run 31
 ----------
