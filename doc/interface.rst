@@ -97,7 +97,7 @@ The handshake has four phases:
 4. The design drops ``reg_ack``. The next request is taken only after that.
 
 The inputs must stay stable from the rise of ``reg_req`` until ``reg_ack`` is seen high.
-An access takes five ``reg_clk`` cycles from the edge after which ``reg_req`` rises to the edge that first sees ``reg_ack`` high, and a commit that need not wait takes six. A commit that waits (below) takes longer.
+An access takes five ``reg_clk`` cycles from the edge after which ``reg_req`` rises to the edge that first sees ``reg_ack`` high, and a commit that need not wait takes six. A request raised in the first ``reg_clk`` cycle after ``rst_n`` or ``reg_rst_n`` rises takes up to seven. A commit that waits (below) takes longer.
 
 Registers
 ---------
