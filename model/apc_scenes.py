@@ -35,6 +35,27 @@ def random_wave(rng, amplitude=WAVE_AMPLITUDE):
     return [sample_word(chip) for chip in chips]
 
 
+def binary_wave(signs, amplitude=WAVE_AMPLITUDE):
+    """Real binary phase code of eight chips, one sign a chip, as sample words."""
+    return [sample_word(complex(amplitude * sign, 0)) for sign in signs]
+
+
+def random_binary_wave(rng, amplitude=WAVE_AMPLITUDE):
+    """Real binary phase code of eight random signs."""
+    return binary_wave(rng.choice((-1, 1), TAPS), amplitude)
+
+
+def random_real_wave(rng, amplitude=WAVE_AMPLITUDE):
+    """Eight real chips of random sign and magnitude."""
+    chips = amplitude * rng.uniform(0.3, 1.0, TAPS) * rng.choice((-1, 1), TAPS)
+    return [sample_word(complex(chip, 0)) for chip in chips]
+
+
+# The 7-chip Barker code with one more chip, and the same with its last three chips changed
+BARKER8 = (1, 1, 1, -1, -1, 1, -1, 1)
+BARKER8_ALT = (1, 1, 1, -1, -1, -1, 1, -1)
+
+
 def config_words(wave, noise=NOISE_WORD, floor=FLOOR_WORD):
     return list(wave) + [noise, floor]
 

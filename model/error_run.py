@@ -39,10 +39,21 @@ def db(value):
     return 20 * math.log10(value) if value > 0 else -math.inf
 
 
-def scene(level, seed, cells):
+# Kinds of waveform: how each draws its eight chips from the scene's generator
+WAVES = {
+    "polyphase": lambda rng: scenes.polyphase_wave(rng.uniform(0, 2 * math.pi)),
+    "barker": lambda rng: scenes.binary_wave(scenes.BARKER8),
+    "barker_alt": lambda rng: scenes.binary_wave(scenes.BARKER8_ALT),
+    "binary": scenes.random_binary_wave,
+    "real": scenes.random_real_wave,
+    "complex": scenes.random_wave,
+}
+
+
+def scene(level, seed, cells, wave_kind="polyphase"):
     """A point echo, and a storm core with a weak echo just past its edge."""
     rng = np.random.default_rng(1000 * level + seed)
-    wave = scenes.polyphase_wave(rng.uniform(0, 2 * math.pi))
+    wave = WAVES[wave_kind](rng)
     amplitude = np.zeros(cells, complex)
     point = cells // 4
     scenes.point_echo(amplitude, point, level, wave, rng)
