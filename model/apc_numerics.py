@@ -4,7 +4,7 @@ import os
 
 # APC_CF_MANT overrides the mantissa for error runs only. The RTL, the
 # testbench and the committed cases are built for the default.
-CF_MANT = int(os.environ.get("APC_CF_MANT", "26"))
+CF_MANT = int(os.environ.get("APC_CF_MANT", "28"))
 CF_EXP_BITS = 8
 if CF_MANT < 18 or 2 * CF_MANT + CF_EXP_BITS > 64:
     raise ValueError("no %d-bit mantissa: 18 bits is the least, and two mantissas and the exponent"

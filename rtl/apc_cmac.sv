@@ -65,7 +65,7 @@ module apc_cmac
 
     // Stage 1: partial products and shift amounts
     // Each multiplier operand is split into a signed high half and an unsigned low half, so that stage 1
-    // holds eight 26 x 13 products and stage 2 adds them. This keeps the multiplier within one cycle.
+    // holds eight CF_MANT x CF_MANT/2 products (28 x 14) and stage 2 adds them. This keeps the multiplier within one cycle.
     logic signed [HIGH_BITS-1:0] b_real_high;
     logic signed [LOW_BITS:0]    b_real_low;
     logic signed [HIGH_BITS-1:0] b_imag_high;

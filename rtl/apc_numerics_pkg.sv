@@ -5,7 +5,7 @@
 package apc_numerics_pkg;
 
     // cfloat: 8-bit exponent over two's complement I and Q mantissas
-    localparam int CF_MANT = 26;
+    localparam int CF_MANT = 28;
     localparam int CF_MAG = CF_MANT - 1;
     localparam int CF_EXP_BITS = 8;
     localparam int CF_BITS = 2 * CF_MANT + CF_EXP_BITS;

@@ -20,8 +20,8 @@ module apc_reciprocal
     output logic [TAG_BITS-1:0] recip_tag
 );
 
-    // floor(2^49 / m) in ten radix-8 steps, from the remainder 2^19.
-    // Radix 8 gives the 26 quotient bits in the ten steps that the schedule allows for a reciprocal.
+    // floor(2^(2 CF_MAG - 1) / m) in ten radix-8 steps (2^53 / m from the remainder 2^23 at 28 bits).
+    // Radix 8 gives up to 30 quotient bits in the ten steps that the schedule allows for a reciprocal.
     // Two units take the pivots in turn and step in place. The schedules keep at most two pivots within
     // any ten cycles, so a pivot always finds a unit that is free or gives its result in that cycle.
     localparam int STEPS = 10;
