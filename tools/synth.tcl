@@ -24,6 +24,12 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
+# Gate the clocks of registers that share an enable
+# The gates' test pins come out tied low, and the layout's scan swap ties them to test_mode.
+if {$env(SYNTH_CLOCK_GATE) ne ""} {
+  set_clock_gating -cells $env(SYNTH_CLOCK_GATE) -min_bits 4
+}
+
 # Keep the units apart for counting
 # Each name goes as a pattern of its own length, which matches only that module but, unlike a name, is no
 # error where the level does not instantiate it.

@@ -5,9 +5,9 @@ SYNTH_SCRIPT := tools/synth.tcl
 SYNTH_EFFORT ?= medium
 PNR_EXE := /usr/local/bin/laypnr
 
-# synthesis of one level: $(call synthesize,TOP,SOURCES,SDC,NETLIST,REPORTS,KEEP,BLACKBOXES,DONT_USE)
+# synthesis of one level: $(call synthesize,TOP,SOURCES,SDC,NETLIST,REPORTS,KEEP,BLACKBOXES,DONT_USE,CLOCK_GATE)
 synthesize = SYNTH_TOP='$(1)' SYNTH_SOURCES='$(2)' SYNTH_SDC='$(3)' SYNTH_NETLIST='$(4)' SYNTH_REPORTS='$(5)' \
-	SYNTH_KEEP='$(6)' SYNTH_BLACKBOXES='$(7)' SYNTH_DONT_USE='$(8)' SYNTH_LIBS='$(SYNTH_LIBS)' \
+	SYNTH_KEEP='$(6)' SYNTH_BLACKBOXES='$(7)' SYNTH_DONT_USE='$(8)' SYNTH_CLOCK_GATE='$(9)' SYNTH_LIBS='$(SYNTH_LIBS)' \
 	SYNTH_THREADS=$(NUM_CORES) SYNTH_EFFORT=$(SYNTH_EFFORT) $(SYNTH_TOOL) $(SYNTH_SCRIPT)
 
 # the estimate at the end of a synthesis log: $(call synth_summary,LOG)
