@@ -51,3 +51,40 @@ foreach inst [lsort [$block getInsts]] {
   incr swapped
 }
 utl::info FLW 913 "swapped $swapped flops for scan flops, $plain stay plain"
+
+# Tie the test pins of the clock gates that synthesis added to test_mode
+# Synthesis leaves them on a tie-low cell. In shift and capture every gate must pass the clock, as the
+# gates of the RTL do, whose test pins already follow test_mode.
+set mode_term [$block findBTerm test_mode]
+set opened 0
+if {$mode_term ne "NULL"} {
+  set mode_net [$mode_term getNet]
+  foreach inst [lsort [$block getInsts]] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set test_pin [$inst findITerm SE]
+    set net [$test_pin getNet]
+    if {$net eq "NULL"} continue
+    set tied 0
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal] && [string match TIELO* [[[$other getInst] getMaster] getName]]} {
+        set tied 1
+      }
+    }
+    if {!$tied} continue
+    $test_pin disconnect
+    $test_pin connect $mode_net
+    incr opened
+  }
+
+  # Drop the tie cells left without a load
+  foreach inst [lsort [$block getInsts]] {
+    if {![string match TIELO* [[$inst getMaster] getName]]} continue
+    set out [$inst findITerm L]
+    set net [$out getNet]
+    if {$net ne "NULL" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+    }
+  }
+}
+utl::info FLW 914 "tied the test pins of $opened clock gates to test_mode"
