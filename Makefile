@@ -68,6 +68,11 @@ bench:
 	tb/run_bench.sh
 .PHONY: bench
 
+# Two pulses a beam: the steady-state interval must not exceed the one-pulse latency that the workload run reports
+throughput:
+	BENCH_BUILD=$(BUILD_DIR)/throughput tb/run_bench.sh "+test=workload +pulses=2"
+.PHONY: throughput
+
 # ---------------------------------------------------------------- sign-off
 
 SIGNOFF_OUT := $(BUILD_DIR)/signoff
@@ -94,8 +99,9 @@ early: $(LANE)/place/apc_lane.def $(TOP)/synth/entiat_apc.v
 .PHONY: early
 
 # What CI runs on every landing
-# Scan shift of the placed lane and four-state reset of both levels, each with its bad case
-verify-ci: scan-shift-lane scan-shift-lane-bad xcheck xcheck-bad assertions
+# Scan shift of the placed lane and four-state reset of both levels, each with its bad case, the lane's
+# assertions, and the two-pulse workload against the one-pulse latency
+verify-ci: scan-shift-lane scan-shift-lane-bad xcheck xcheck-bad assertions throughput
 .PHONY: verify-ci
 
 # The function checks of each level run beside the layout checks; each log is shown when all have ended.

@@ -73,7 +73,7 @@
     ],
     "seconds": 60,
     "plusargs": [
-      "+test=workload",
+      "+test=workload +pulses=1",
       "+test=regs",
       "+test=commit",
       "+test=rst_core",

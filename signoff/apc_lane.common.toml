@@ -2,10 +2,9 @@
 include = "signoff/apc_lane.limits.toml"
 design = "designs/apc_lane.json"
 
-# The workload needs two full pulses, about 490,000 cycles. The routed lane's gate simulation, with
-# all eight lanes as netlists, runs at about 159 ns of simulated time a second on one core without other
-# load (52 minutes for the workload), and the toggle-counting run at about 57 ns a second (73 minutes for
-# one pulse); patience 5 makes the command's 20 and 40 minute time-outs 100 and 200 minutes.
+# The workload run takes one 1,024-cell pulse a beam, about 245,000 cycles, with all eight lanes as
+# netlists in the gate simulation, and the toggle-counting run is slower still; patience 5 makes the
+# command's 20 and 40 minute time-outs 100 and 200 minutes.
 patience = 5
 
 [files]

@@ -2,8 +2,8 @@
 include = ["signoff/entiat_apc.limits.toml", "signoff/entiat_apc.bumps.toml"]
 design = "design.json"
 
-# The workload needs two full pulses, about 490,000 cycles, which the routed netlist does not finish
-# within the command's own time-out.
+# The workload run takes one 1,024-cell pulse a beam, about 245,000 cycles, which the routed netlist
+# does not finish within the command's own time-out.
 patience = 3
 
 [files]

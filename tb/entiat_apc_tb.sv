@@ -10,7 +10,7 @@ module entiat_apc_tb;
   localparam int MAX_BEATS = 128;
   localparam int CFG_WORDS = 10;
   localparam int RING = 64;
-  localparam int CASES = 54;
+  localparam int CASES = 58;
   localparam int CLASSES = CASES + 1;
   localparam int MAX_ERRORS = 20;
 
@@ -45,7 +45,7 @@ module entiat_apc_tb;
   localparam int FAR_ENTRY = 48;
   localparam int SMALL_WAVE = 49;
   localparam int ACCURACY0 = 50;
-  localparam int ACCURACY_CASES = 4;
+  localparam int ACCURACY_CASES = 8;
   localparam int CELLS = 8 * MAX_BEATS;
   localparam real TRUTH_UNIT = 2.0 ** -48;
 
@@ -233,6 +233,7 @@ module entiat_apc_tb;
   int pulse_seq [LANES];
   int completions [LANES];
   longint completion_cycle [LANES][$];
+  longint first_beat_cycle [LANES][$];
   real last_retire_time [LANES];
   bit beam_took_new [LANES];
   int resolved_old;
@@ -317,6 +318,10 @@ module entiat_apc_tb;
       ACCURACY0 + 1: return "accuracy60";
       ACCURACY0 + 2: return "accuracy70";
       ACCURACY0 + 3: return "accuracy_ext55";
+      ACCURACY0 + 4: return "accuracy_barker_alt67";
+      ACCURACY0 + 5: return "accuracy_binary70";
+      ACCURACY0 + 6: return "accuracy_ext_barker70";
+      ACCURACY0 + 7: return "accuracy_ext_barker70_flagged";
       default: begin
         if (index >= NOISE_BIT0 && index < NOISE_BIT0 + NOISE_BITS)
           return $sformatf("noise_bit%0d", index - NOISE_BIT0);
@@ -913,6 +918,7 @@ module entiat_apc_tb;
         int lane;
         lane = offer_lane;
         if (send_beat[lane] == 0) begin
+          first_beat_cycle[lane].push_back(cycle);
           void'(send_queue[lane].pop_front());
           scoreboard_push(lane, send_case[lane]);
           outstanding[lane]++;
@@ -1665,14 +1671,23 @@ module entiat_apc_tb;
         note($sformatf("workload: beam %0d interval %0d cycles", lane,
                        completion_cycle[lane][count - 1] - completion_cycle[lane][count - 2]));
     end
-    // one pulse a beam gives the activity for power, but no interval
-    if (completion_cycle[0].size() >= 2)
-      $display("FIGURE pulse_cycles %0d",
-               completion_cycle[0][completion_cycle[0].size() - 1] - completion_cycle[0][completion_cycle[0].size() - 2]);
-    else if (pulses_per_beam >= 2 || completion_cycle[0].size() < pulses_per_beam)
-      fail("workload: beam 0 finished fewer than two pulses");
-    else
-      note("workload: one pulse a beam, so no interval is measured");
+    // The latency of beam 0's first pulse, from the transfer of its first beat to that of its last result beat,
+    // bounds the steady-state interval from above. Two pulses a beam check that bound against the interval.
+    if (completion_cycle[0].size() < pulses_per_beam || first_beat_cycle[0].size() == 0) begin
+      fail($sformatf("workload: beam 0 finished %0d of %0d pulses", completion_cycle[0].size(), pulses_per_beam));
+    end else begin
+      longint latency;
+      latency = completion_cycle[0][0] - first_beat_cycle[0][0];
+      note($sformatf("workload: beam 0 latency %0d cycles", latency));
+      if (completion_cycle[0].size() >= 2) begin
+        longint interval;
+        interval = completion_cycle[0][completion_cycle[0].size() - 1] - completion_cycle[0][completion_cycle[0].size() - 2];
+        $display("FIGURE pulse_interval %0d", interval);
+        if (interval > latency)
+          fail($sformatf("workload: beam 0 interval %0d cycles exceeds the latency %0d of its first pulse", interval, latency));
+      end
+      $display("FIGURE pulse_cycles %0d", latency);
+    end
   endtask
 
   task automatic test_regs();
@@ -2176,11 +2191,11 @@ module entiat_apc_tb;
       for (int lane = 1; lane < LANES; lane++)
         add_new_job(job_lane, job_case, lane, length_case(bit_index));
 
-    // Send the accuracy cases on beams 4 to 7 while beam 0 works through its own queue, since each takes about
-    // 32,000 cycles and beams 1 to 7 are otherwise idle then.
+    // Send the accuracy cases on beams 4 to 7, two a beam, while beam 0 works through its own queue, since each
+    // takes about 32,000 cycles and beams 1 to 7 are otherwise idle then.
     for (int index = 0; index < ACCURACY_CASES; index++) begin
       require_case(ACCURACY0 + index);
-      add_new_job(job_lane, job_case, 4 + index, ACCURACY0 + index);
+      add_new_job(job_lane, job_case, 4 + index % 4, ACCURACY0 + index);
     end
     add_new_job(job_lane, job_case, 0, TAP7);
     add_new_job(job_lane, job_case, 0, DIAG_WALK);

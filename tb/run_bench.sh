@@ -72,7 +72,11 @@ fi
 echo "run_bench: built in $(( $(date +%s) - start )) s"
 
 # pick the runs named on the command line (such as regs or commit), or every run
+# An argument that begins with + is taken as a run of its own, such as "+test=workload +pulses=2".
 selected=()
+for wanted in "$@"; do
+  [[ "$wanted" == +* ]] && selected+=("$wanted")
+done
 for entry in "${runs[@]}"; do
   name=$(echo "$entry" | sed 's/^+//; s/ +/,/g')
   if [ $# -eq 0 ]; then
