@@ -20,9 +20,18 @@ CELLS = 128
 SCALE_BITS = 48
 LIMIT = 1 << 63
 
-# level in dB and seed of each scene of model/error_run.py
-SCENES = ((55, 0), (60, 0), (70, 0))
-FIXTURE = "scene55"
+# kind of waveform, level in dB and seed of each scene of model/error_run.py
+# The two binary-code scenes are the first of the accuracy run's 64 a level that the 26-bit lane fails.
+SCENES = (("polyphase", 55, 0), ("polyphase", 60, 0), ("polyphase", 70, 0), ("barker_alt", 67, 0), ("binary", 70, 1))
+
+# fixture folder, case name and what the pulse holds
+FIXTURES = (
+    ("scene55", "accuracy_ext55", "external 55 dB scene of tests/fixtures/scene55, with a point echo in cell 32"),
+    ("barker70_c", "accuracy_ext_barker70",
+     "external 70 dB scene of tests/fixtures/barker70_c under the real code + + + - - + - +, with a point echo in cell 32"),
+    ("barker70_d", "accuracy_ext_barker70_flagged",
+     "external 70 dB scene of tests/fixtures/barker70_d under the real code + + + - - - + -, with a point echo in cell 32"),
+)
 
 
 def hex_words(path, digits):
@@ -39,25 +48,25 @@ def hex_words(path, digits):
     return words
 
 
-def scene_case(level, seed):
-    wave, amplitude, echoes = scene(level, seed, CELLS)
+def scene_case(kind, level, seed):
+    wave, amplitude, echoes = scene(level, seed, CELLS, kind)
     rng = np.random.default_rng(7 + 1000 * level + seed)
     beats = scenes.beats_of(scenes.received(amplitude, wave, rng))
     purpose = ("point echo in cell %d and a storm core of 16 cells from cell %d, both %d dB above the noise, "
-               "and an echo 10 dB above the noise in cell %d (model/error_run.py scene %d)" % (
-                   echoes["point"][0], echoes["core"][0] - 4, level, echoes["weak"][0], seed))
-    return "accuracy%d" % level, purpose, scenes.config_words(wave), beats
+               "and an echo 10 dB above the noise in cell %d, under the %s waveform (model/error_run.py scene %d)" % (
+                   echoes["point"][0], echoes["core"][0] - 4, level, echoes["weak"][0], kind, seed))
+    name = "accuracy%d" % level if kind == "polyphase" else "accuracy_%s%d" % (kind, level)
+    return name, purpose, scenes.config_words(wave), beats
 
 
-def fixture_case(root):
-    folder = os.path.join(root, "tests", "fixtures", FIXTURE)
+def fixture_case(root, fixture, name, purpose):
+    folder = os.path.join(root, "tests", "fixtures", fixture)
     config = hex_words(os.path.join(folder, "config.hex"), 8)
     beats = hex_words(os.path.join(folder, "pulse.hex"), 64)
     if len(config) != 10 or len(beats) != CELLS // 8:
         raise ValueError("fixture %s has %d configuration words and %d beats, not 10 and %d" % (
-            FIXTURE, len(config), len(beats), CELLS // 8))
-    purpose = "external 55 dB scene of tests/fixtures/%s, with a point echo in cell 32" % FIXTURE
-    return "accuracy_ext55", purpose, config, beats
+            fixture, len(config), len(beats), CELLS // 8))
+    return name, purpose, config, beats
 
 
 def truth_lines(config, beats):
@@ -142,8 +151,8 @@ def main():
     parser.add_argument("--check", action="store_true", help="compare with the cases in --out instead of writing them")
     args = parser.parse_args()
 
-    cases = [scene_case(level, seed) for level, seed in SCENES]
-    cases.append(fixture_case(root))
+    cases = [scene_case(kind, level, seed) for kind, level, seed in SCENES]
+    cases += [fixture_case(root, *fixture) for fixture in FIXTURES]
     target = tempfile.mkdtemp(prefix="accuracy.") if args.check else args.out
     for name, purpose, config, beats in cases:
         truth, noise_echo = write_case(target, name, purpose, config, beats)
