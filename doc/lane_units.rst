@@ -13,14 +13,14 @@ Samples and waveform
    A 32-bit sample word is ``{Q[15:0], I[15:0]}``.
 
 Matrix entry (``cfloat``)
-   A complex value ``(I + jQ) * 2^E`` with signed 26-bit mantissas ``I`` and ``Q`` and a signed 8-bit exponent ``E``.
-   It is packed as ``{E[7:0], Q[25:0], I[25:0]}``, 60 bits.
-   A normalized entry has ``max(bitlen(I), bitlen(Q)) = 25``, where ``bitlen(v)`` is the number of magnitude bits of ``v``
+   A complex value ``(I + jQ) * 2^E`` with signed 28-bit mantissas ``I`` and ``Q`` and a signed 8-bit exponent ``E``.
+   It is packed as ``{E[7:0], Q[27:0], I[27:0]}``, 64 bits.
+   A normalized entry has ``max(bitlen(I), bitlen(Q)) = 27``, where ``bitlen(v)`` is the number of magnitude bits of ``v``
    (``v`` for ``v >= 0``, ``~v`` for ``v < 0``).
    Zero is ``I = Q = 0`` with ``E = -128``.
    Normalizing a wider two's complement value truncates toward minus infinity (an arithmetic right shift).
    A value whose parts are each 0 or -1 normalizes to zero.
-   An exponent above 127 saturates both mantissas to the largest magnitude with their signs (``2^25 - 1`` or ``-2^25``, with ``E = 127``),
+   An exponent above 127 saturates both mantissas to the largest magnitude with their signs (``2^27 - 1`` or ``-2^27``, with ``E = 127``),
    and an exponent below -128 gives zero.
    A part that is zero stays zero.
    Real entries (the diagonal and ``D``) have ``Q = 0``.
@@ -96,7 +96,7 @@ Power reads (``apc_covariance`` to ``apc_power``)
 
 Columns (``apc_covariance`` to ``apc_matrix_store``)
    ``col_init`` loads the builder's copy with ``sigma^2 I`` given as ``col_noise`` (a real ``cfloat``).
-   ``col_valid`` with ``col_entry`` (eight ``cfloat``, entry ``(i,7)`` in bits ``60i+59:60i``) shifts the builder's copy
+   ``col_valid`` with ``col_entry`` (eight ``cfloat``, entry ``(i,7)`` in bits ``64i+63:64i``) shifts the builder's copy
    (``C[i][j] <= C[i+1][j+1]``) and writes the new last column.
    ``col_rho`` (a ``pfloat``) is the power of the cell whose matrix this column completes, and ``col_cell`` (signed 12 bits) that cell.
    ``col_ready`` from the store allows the next column. The builder sends priming columns for cells -7 to -1 and then one column per cell.

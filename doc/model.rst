@@ -40,7 +40,7 @@ A pulse runs as follows:
 
 The builder's copy holds the upper triangle (column 7 is the new column, entry ``(i,7)``), and the solver takes the lower triangle.
 The model forms each lower entry ``C[j][i]`` as the exact conjugate ``(I, -Q, E)`` of the upper entry ``C[i][j]``, without renormalization, as the store does.
-An upper entry with ``Q = -2^25`` therefore gives ``Q = 2^25`` below the diagonal, which the solver's MAC takes without loss.
+An upper entry with ``Q = -2^27`` therefore gives ``Q = 2^27`` below the diagonal, which the solver's MAC takes without loss.
 
 Top
 ---
@@ -62,7 +62,7 @@ These commands check the model's own parts. Each of the first three also runs a 
 command                                   checks
 ========================================= ============================================================
 ``python3 model/apc_power_model_test.py`` floor, row encoding, the 50 dB step and result beats. The 14-bit format and an encoder without the floor code must fail
-``python3 model/apc_lane_model_test.py``  bank rows, beat count, and one adaptive pass against double precision on the same powers (-89.9 dB). A lower triangle without the conjugate must fail
+``python3 model/apc_lane_model_test.py``  bank rows, beat count, and one adaptive pass against double precision on the same powers (-140.0 dB). A lower triangle without the conjugate must fail
 ``python3 model/apc_top_model_test.py``   commit rule, shadow and active sets, steering, the 128-beat limit and ``ERROR``. A model that takes the set at the last beat must fail
 ``python3 model/gen_cases.py --check``    the committed cases against a fresh run of the model
 ========================================= ============================================================
@@ -95,7 +95,7 @@ An error of 0 dB means that the model gave zero.
 You can set the mantissa of a run with ``APC_CF_MANT`` (for example ``APC_CF_MANT=24``), pick levels with ``--levels`` and the solver's accumulator with ``--width``.
 ``model/pivot_probe.py`` sorts the cells that meet a zero pivot by cause. ``runs/numerics_study.rst`` records both at 18 to 26 bits.
 
-The figures below come from ``python3 model/error_run.py --stages`` (``make error-run``) at ``9509332``, which is 16 scenes of 128 cells with the unit-gain matched filter.
+The figures below were taken with 26-bit mantissas at ``9509332``, from ``python3 model/error_run.py --stages`` (``make error-run``) over 16 scenes of 128 cells with the unit-gain matched filter.
 The matched filter agrees with the reference to -138.4 dB or better at every level, since its sums are exact and only the normalization of each sum,
 the reciprocal and the final product round it.
 
@@ -131,7 +131,7 @@ level    point     core      weak      noise
 
 The core's -11.3 dB at 0 dB is a relative error at a cell whose reference result is 76 dB below a 0 dB echo,
 because the second pass suppresses it. Its absolute error is 87 dB below a 0 dB echo.
-No pivot at or below zero is seen at any level, in either adaptive pass.
+No pivot at or below zero was seen at any level, in either adaptive pass.
 *Specification*, Accuracy, gives the bound that the lane's results meet against the reference.
 
 Test vectors

@@ -65,11 +65,11 @@ Entry ``i`` of the column is the sum of exact terms, each an integer pair times 
 term                integer part               exponent              present
 =================== ========================== ===================== ==================
 power ``k``         ``M_k * W[i][k]``          ``E_k``               ``k = 0..i``
-noise               ``I_sigma * 2^16``         ``E_sigma - 16``      entry 7 only
+noise               ``I_sigma * 2^14``         ``E_sigma - 14``      entry 7 only
 =================== ========================== ===================== ==================
 
 Here ``rho(l+k) = M_k * 2^E_k`` as read from the power unit and ``sigma^2 = I_sigma * 2^E_sigma`` as below.
-The factor ``2^16`` places the 25-bit noise mantissa at the top of the 41 magnitude bits that a product can fill.
+The factor ``2^14`` places the 27-bit noise mantissa at the top of the 41 magnitude bits that a product can fill.
 ``M_k`` need not be normalized. A power with ``M_k = 0`` is zero, whatever its exponent.
 
 The entry's exponent ``E`` is the largest exponent among its nonzero terms.
@@ -92,14 +92,14 @@ over the nonzero terms with their exponents ``e``. The terms at exponent ``E`` a
 A shift of 41 or more leaves 0 or -1.
 
 The sum never overflows its 46-bit accumulator.
-``|M_k| <= 1023`` and ``|Re W|, |Im W| <= 2^31`` give ``|M_k * W| <= 1023 * 2^31 < 2^41``, and the noise term is below ``2^25 * 2^16 = 2^41``.
+``|M_k| <= 1023`` and ``|Re W|, |Im W| <= 2^31`` give ``|M_k * W| <= 1023 * 2^31 < 2^41``, and the noise term is below ``2^27 * 2^14 = 2^41``.
 An aligned term therefore lies in ``-2^41`` to ``2^41 - 1``, an entry has at most nine terms, and ``9 * 2^41 < 2^45``.
 
 Normalization
 -------------
 
 The entry is ``normalize(A_re, A_im, E)`` by the rules of *Lane units and number formats*.
-It keeps 25 magnitude bits, truncates toward minus infinity, saturates above exponent 127 and gives zero below -128.
+It keeps 27 magnitude bits, truncates toward minus infinity, saturates above exponent 127 and gives zero below -128.
 Note that a sum of -1 in both parts, or -1 and 0, has no magnitude bits under those rules and also gives zero.
 Entry (7,7) has ``Q = 0``.
 
@@ -112,17 +112,17 @@ The builder takes ``sigma^2 = max(normalize(mantissa * 2^exponent), 1.0)``.
 The floor of 1.0 is one LSB of the builder's scale, which is the scale of the products ``W``, one sample LSB squared.
 It keeps ``C(l)`` at or above the identity in those units, so that a ``NOISE`` of zero still gives a positive definite matrix.
 The reset value of ``NOISE`` (``0x00000001``) gives exactly the floor.
-As a ``cfloat`` the floor is ``I = 2^24``, ``E = -24``, and a normalized ``NOISE`` is floored exactly when its exponent is below -24.
+As a ``cfloat`` the floor is ``I = 2^26``, ``E = -26``, and a normalized ``NOISE`` is floored exactly when its exponent is below -26.
 The largest ``NOISE`` gives ``0xFFFF * 2^127``, which is inside the ``cfloat`` range.
 
 =============== ===================== ================================
 ``NOISE``       ``sigma^2``           ``col_noise`` as ``(I, Q, E)``
 =============== ===================== ================================
-``0x00000000``  1.0 (floor)           ``(16777216, 0, -24)``
-``0x00000001``  1.0                   ``(16777216, 0, -24)``
-``0x00FF0003``  1.5                   ``(25165824, 0, -24)``
-``0x00EC0005``  1.0 (floor)           ``(16777216, 0, -24)``
-``0x007FFFFF``  ``65535 * 2^127``     ``(33553920, 0, 118)``
+``0x00000000``  1.0 (floor)           ``(67108864, 0, -26)``
+``0x00000001``  1.0                   ``(67108864, 0, -26)``
+``0x00FF0003``  1.5                   ``(100663296, 0, -26)``
+``0x00EC0005``  1.0 (floor)           ``(67108864, 0, -26)``
+``0x007FFFFF``  ``65535 * 2^127``     ``(134215680, 0, 116)``
 =============== ===================== ================================
 
 ``col_noise`` keeps this value through the pass, and every column's entry (7,7) adds the same ``sigma^2``.
@@ -135,7 +135,7 @@ Each aligned term is below its exact value by less than one unit of ``2^E``, and
 so ``A`` is below the exact sum by less than ``8 * 2^E`` in each part.
 Normalization truncates by less than one LSB of the result. The -1 case above can leave a result up to ``2^E`` above the exact value.
 With normalized powers and waveform samples of magnitude 2^14 or more, the leading term of a nonzero entry is at least ``2^36`` units of ``2^E``.
-The alignment error is then far below the ``cfloat``'s own truncation, and in the model's test every entry lies within 1.4 LSB of its exact value.
+The alignment error is then far below the ``cfloat``'s own truncation, and in the model's test every entry lies within 1.41 LSB of its exact value.
 
 Timing
 ------

@@ -12,13 +12,13 @@ Power of a result
 
 For a result ``x = (I + jQ) * 2^E`` the power unit keeps the upper 12 bits of each mantissa, squares them exactly and truncates the sum to a ``pfloat``::
 
-   Ih = I >>> 14, Qh = Q >>> 14           (arithmetic shifts)
+   Ih = I >>> 16, Qh = Q >>> 16           (arithmetic shifts)
    P  = Ih*Ih + Qh*Qh                      (at most 2^23)
-   power = normalize(P * 2^(2E + 28))      (10-bit mantissa, truncated)
+   power = normalize(P * 2^(2E + 32))      (10-bit mantissa, truncated)
 
 The power is therefore truncated, not exact.
 For a normalized result the cut mantissas keep at least 11 magnitude bits, so the power is within 0.02 dB of ``|x|^2``, which is far below the resolution the filter needs.
-The ``cfloat`` zero gives the ``pfloat`` zero, and every other result gives a power with an exponent between -237 and 296, inside the ``pfloat`` range.
+The ``cfloat`` zero gives the ``pfloat`` zero, and every other result gives a power with an exponent between -233 and 300, inside the ``pfloat`` range.
 
 Floor
 -----
@@ -74,15 +74,15 @@ A beat carries results ``8b`` to ``8b+7`` with one exponent.
 Each result is ``(I + jQ) * 2^(result_exp - 32)``, with 16-bit two's complement ``I`` and ``Q`` and a 6-bit unsigned ``result_exp``.
 For ``cfloat`` inputs ``(I_k, Q_k, E_k)`` the packer computes:
 
-1. ``e = max(E_k) + 10``, limited to -32 to 31, and ``result_exp = e + 32``.
-   The 10 moves a normalized 26-bit mantissa to 16 bits.
+1. ``e = max(E_k) + 12``, limited to -32 to 31, and ``result_exp = e + 32``.
+   The 12 moves a normalized 28-bit mantissa to 16 bits.
 2. For each result the shift ``t = e - E_k`` and the 16-bit mantissas ``I_k * 2^-t`` and ``Q_k * 2^-t``.
    A right shift is arithmetic and truncates toward minus infinity, so a small negative mantissa can become -1.
    A value that does not fit in 16 bits saturates to 32,767 or -32,768 with its sign.
 
 Saturation happens only at the ends of the exponent range.
-When the largest ``E_k`` is above 21 the exponent stops at 63 and the largest results saturate.
-When it is below -42 the exponent stops at 0 and the results lose their low bits, and a beat of eight zeros has ``result_exp = 0``.
+When the largest ``E_k`` is above 19 the exponent stops at 63 and the largest results saturate.
+When it is below -44 the exponent stops at 0 and the results lose their low bits, and a beat of eight zeros has ``result_exp = 0``.
 Inside a beat a result keeps ``15 - (E_max - E_k)`` magnitude bits, so results 90 dB below the largest of their beat read as zero or -1.
 
 Power unit ports
@@ -100,7 +100,7 @@ port              direction width meaning
 ``power_rd_sel``  in        1     SRAM that ``power_rd`` reads, taken with each read
 ``x_valid``       in        1     one result, at most one a cycle
 ``x_cell``        in        10    its cell. The four cells of a row arrive in order, ``4r+3`` last
-``x_value``       in        60    the result as a ``cfloat``
+``x_value``       in        64    the result as a ``cfloat``
 ``power_rd``      in        1     read row ``power_row``
 ``power_row``     in        8     row to read
 ``power_cells``   out       80    the four decoded ``pfloat`` values, three cycles after ``power_rd``
@@ -129,7 +129,7 @@ port              direction width meaning
 ================= ========= ===== ===================================================================
 ``in_valid``      in        1     a result is offered
 ``in_ready``      out       1     an offered result is taken at this edge. It never depends on ``in_valid``
-``in_value``      in        60    the result as a ``cfloat``
+``in_value``      in        64    the result as a ``cfloat``
 ``out_valid``     out       1     a beat is offered, from a register
 ``out_ready``     in        1     an offered beat is taken at this edge
 ``out_exp``       out       6     ``result_exp``, from a register

@@ -2,8 +2,8 @@ Solver numerics and schedule
 ============================
 
 The solver computes every result of the lane on one or two complex multiply-accumulators (MACs) and one reciprocal unit.
-Matrix entries and intermediate values are ``cfloat`` numbers with 26-bit mantissas and their own exponent
-(see *Lane units and number formats*), while each accumulation runs in a 64-bit fixed-point accumulator
+Matrix entries and intermediate values are ``cfloat`` numbers with 28-bit mantissas and their own exponent
+(see *Lane units and number formats*), while each accumulation runs in a 66-bit fixed-point accumulator
 whose exponent is fixed before the accumulation starts.
 This page gives the rules bit for bit, so that you can reproduce every result of the solver.
 The value model ``model/apc_solver_model.py`` implements them, and the unit testbench compares the RTL with it.
@@ -14,19 +14,19 @@ Multiply-accumulate
 
 An operand is a ``cfloat`` ``(I, Q, E)``.
 Samples and waveform samples enter as ``(I, Q, 0)`` and ``rho`` as ``(M, 0, E)``, without normalization.
-The MAC forms the exact product ``P = a b`` or ``P = conj(a) b`` of the 26-bit mantissas,
+The MAC forms the exact product ``P = a b`` or ``P = conj(a) b`` of the 28-bit mantissas,
 negated for a subtracted term, with exponent ``Ea + Eb``.
-Each part of ``P`` has at most 52 magnitude bits, and an addend's mantissa at most 26.
+Each part of ``P`` has at most 56 magnitude bits, and an addend's mantissa at most 28.
 
 Every accumulation has an accumulator exponent ``F``, the weight of the accumulator's least significant bit.
 The multiplier's third pipeline stage aligns the product to it by an arithmetic shift of ``Ea + Eb - F`` places
 (to the left when positive), and the addend that opens an accumulation is aligned the same way.
 The aligned value is therefore ``floor(P * 2^(Ea + Eb - F))``.
-An aligned input must fit ``[-2^60, 2^60)``. A non-zero product shifted left by more than 8 places, or a non-zero addend by more than 34,
-saturates to ``2^60 - 1`` or ``-2^60`` with its sign. Each part saturates on its own, and a part that is zero stays zero.
+An aligned input must fit ``[-2^62, 2^62)``. A non-zero product shifted left by more than 6 places, or a non-zero addend by more than 34,
+saturates to ``2^62 - 1`` or ``-2^62`` with its sign. Each part saturates on its own, and a part that is zero stays zero.
 Shorter shifts always fit, so the rule depends on the shift alone.
 
-The accumulator is 64 bits of two's complement and adds one aligned input a cycle without saturation.
+The accumulator is 66 bits of two's complement and adds one aligned input a cycle without saturation.
 No accumulation has more than eight inputs, so the sum of saturated inputs still fits and the accumulator cannot wrap.
 At the end the accumulator is normalized with its exponent ``F`` to a ``cfloat``.
 A pivot ``D_j`` keeps the real part only: its imaginary part is set to zero before the accumulator is normalized.
@@ -36,18 +36,18 @@ accumulation                                accumulator exponent ``F``
 =========================================== ====================================================
 single product                              ``Ea + Eb`` (the product is taken exactly)
 matched filter and ``|s|^2``                0 (exact integer sum)
-``a_ij`` (``i > j``) and ``D_j``            ``max(e_i, e_j) + 26 - 56``
-``z_j`` and ``u_j``                         ``1 + ceil((e_j + 59 - n) / 2) - 56``
-output sum ``t``                            ``35 - n - 56``
+``a_ij`` (``i > j``) and ``D_j``            ``max(e_i, e_j) + 28 - 58``
+``z_j`` and ``u_j``                         ``1 + ceil((e_j + 61 - n) / 2) - 58``
+output sum ``t``                            ``35 - n - 58``
 =========================================== ====================================================
 
 Here ``e_i`` is the exponent of the diagonal entry ``C_ii`` as the solver receives it,
-and ``n = E_noise + 24 - offset``, where ``E_noise`` is the exponent of ``col_noise`` and ``offset`` the store's normalization offset.
+and ``n = E_noise + 26 - offset``, where ``E_noise`` is the exponent of ``col_noise`` and ``offset`` the store's normalization offset.
 ``2^n`` is then a lower bound of ``sigma^2`` in the solver's scale.
-Each rule has the form ``F = B - 56``, where ``2^B`` bounds the exact value of every partial sum.
+Each rule has the form ``F = B - 58``, where ``2^B`` bounds the exact value of every partial sum.
 This leaves a factor of 16 below the saturation level for rounding.
-Because every operand of an accumulation is normalized, its product exceeds ``2^(48 + Ea + Eb)`` in magnitude,
-so a product within the bound is never shifted left by more than 8 places, and an addend within it never by more than 32.
+Because every operand of an accumulation is normalized, its product exceeds ``2^(52 + Ea + Eb)`` in magnitude,
+so a product within the bound is never shifted left by more than 6 places, and an addend within it never by more than 32.
 
 Matrix hand-off
 ---------------
@@ -57,13 +57,13 @@ and subtracts it from the exponent of every non-zero entry. An exponent that fal
 A zero entry stays zero, and an all-zero matrix has ``offset = -128``.
 The largest entry of the cell copy then has exponent 0, and every entry's mantissa is unchanged.
 The builder delivers the upper triangle, and the solver's entry ``(i, j)`` below the diagonal is the exact conjugate ``(I, -Q, E)`` of the builder's ``(j, i)``.
-Its imaginary mantissa can therefore be ``2^25``, which the MAC takes without loss.
+Its imaginary mantissa can therefore be ``2^27``, which the MAC takes without loss.
 The store keeps ``offset``, ``col_noise``, ``col_rho`` and the diagonal exponents ``e_i`` with the cell copy.
 
 The store also converts the samples ``y(l) .. y(l+7)`` and the waveform sample ``s_0`` to exact normalized ``cfloat`` values:
-a non-zero sample ``(I, Q)`` becomes ``(I 2^k, Q 2^k, -k)`` with ``k = 25 - max(bitlen(I), bitlen(Q))``, and zero stays zero.
-Note that a sample ``(-1, -1)`` becomes ``(-2^25, -2^25, -25)`` here, whereas the general normalization turns an accumulator whose parts are both 0 or -1 into zero.
-The waveform samples ``s_1 .. s_7`` enter the substitution ``z`` as addends at the top of the mantissa, ``(I 2^10, Q 2^10, -10)``.
+a non-zero sample ``(I, Q)`` becomes ``(I 2^k, Q 2^k, -k)`` with ``k = 27 - max(bitlen(I), bitlen(Q))``, and zero stays zero.
+Note that a sample ``(-1, -1)`` becomes ``(-2^27, -2^27, -27)`` here, whereas the general normalization turns an accumulator whose parts are both 0 or -1 into zero.
+The waveform samples ``s_1 .. s_7`` enter the substitution ``z`` as addends at the top of the mantissa, ``(I 2^12, Q 2^12, -12)``.
 They align to the same values as raw samples, but a raw 16-bit addend would need a left shift beyond the aligner's limit of 34.
 
 Matched filter
@@ -72,13 +72,13 @@ Matched filter
 The matched filter has unit gain, ``x0(l) = s^H y(l) R_s``, where ``R_s`` is the reciprocal of the real value ``|s|^2``.
 At the start of each matched-filter pass (``pass_kind`` 0) the solver forms ``|s|^2 = sum over k of conj(s_k) s_k``
 as one accumulation of eight exact products with ``F = 0``, and normalizes its real part to a ``cfloat`` ``(m, 0, E)``.
-``R_s`` then follows the pivot's rule (see *Reciprocal*), ``R_s = normalize(floor(2^49 / m), 0, -49 - E)``.
+``R_s`` then follows the pivot's rule (see *Reciprocal*), ``R_s = normalize(floor(2^53 / m), 0, -53 - E)``.
 
 For each cell the sum ``S(l) = sum over k of conj(s_k) y(l+k)`` is formed in the same way and normalized once to a ``cfloat``.
 The result is the single product ``x0(l) = S(l) R_s``, rounded as every single product is.
 Each product is below ``2^31`` in each part, so both sums are exact before they are normalized.
 
-When ``|s|^2`` is 0 (the reset waveform), ``R_s`` takes the value ``(2^25 - 1, 0, 127)`` of a pivot at zero,
+When ``|s|^2`` is 0 (the reset waveform), ``R_s`` takes the value ``(2^27 - 1, 0, 127)`` of a pivot at zero,
 and every ``S(l)`` and so every ``x0(l)`` is zero. A matched-filter pass never raises ``zero_pivot``.
 
 Adaptive cell
@@ -116,28 +116,28 @@ because ``C^-1 = L^-H D^-1 L^-1`` and the offset scaled ``C`` by ``2^-offset``.
 Reciprocal
 ----------
 
-A positive pivot ``D = (m, 0, E)`` has ``2^24 <= m < 2^25``.
-Its reciprocal is ``R = normalize(floor(2^49 / m), 0, -49 - E)``.
-The quotient lies in ``(2^24, 2^25]``, so ``R`` keeps 25 significant bits.
-A pivot at or below zero sets ``R = (2^25 - 1, 0, 127)``, the largest positive value, and raises ``zero_pivot`` for one cycle.
+A positive pivot ``D = (m, 0, E)`` has ``2^26 <= m < 2^27``.
+Its reciprocal is ``R = normalize(floor(2^53 / m), 0, -53 - E)``.
+The quotient lies in ``(2^26, 2^27]``, so ``R`` keeps 27 significant bits.
+A pivot at or below zero sets ``R = (2^27 - 1, 0, 127)``, the largest positive value, and raises ``zero_pivot`` for one cycle.
 The cell's result is then not meaningful, and the lane reports it on ``stat_error``.
 
 Accumulator bounds
 ------------------
 
 Take a Hermitian matrix ``C >= sigma^2 I`` in the solver's scale and exact arithmetic.
-Every diagonal entry satisfies ``C_ii < 2^(e_i + 25)`` and ``C_ii >= sigma^2 >= 2^n``.
+Every diagonal entry satisfies ``C_ii < 2^(e_i + 27)`` and ``C_ii >= sigma^2 >= 2^n``.
 
 Factorization.
 Because ``C_ii = D_i + sum(k < i) |L_ik|^2 D_k`` with every term positive, each ``|L_ik|^2 D_k <= C_ii``.
 By the Cauchy-Schwarz inequality every partial sum of ``L_ik conj(L_jk) D_k`` over ``k`` is at most ``sqrt(C_ii C_jj)`` in magnitude,
-and so is ``|C_ij|``. Each part of every partial sum of ``a_ij`` is therefore below ``2 max(C_ii, C_jj) < 2^(max(e_i, e_j) + 26)``.
+and so is ``|C_ij|``. Each part of every partial sum of ``a_ij`` is therefore below ``2 max(C_ii, C_jj) < 2^(max(e_i, e_j) + 28)``.
 The pivot's partial sums lie between ``D_j > 0`` and ``C_jj``.
 
 Substitutions.
 Let ``S = s^H C^-1 s = sum |z_k|^2 / D_k``. Then ``S <= |s|^2 / sigma^2 < 2^(34 - n)``, since eight 16-bit complex samples give ``|s|^2 < 2^34``.
 By the Cauchy-Schwarz inequality every partial sum of ``L_jk z_k`` is at most ``sqrt(C_jj S)``, and ``|s_j| <= |s| <= sqrt(C_jj S)``
-because ``C_jj >= sigma^2``. Every partial sum of ``z_j`` is thus below ``2 sqrt(2^(e_j + 25) 2^(34 - n))``, which is at most ``2^B`` for the table's ``B``.
+because ``C_jj >= sigma^2``. Every partial sum of ``z_j`` is thus below ``2 sqrt(2^(e_j + 27) 2^(34 - n))``, which is at most ``2^B`` for the table's ``B``.
 The same holds for ``u_j`` with ``y`` in place of ``s``.
 
 Output.
@@ -151,7 +151,8 @@ The accumulator never wraps in that case, and a pivot at or below zero is report
 Word lengths
 ------------
 
-The accumulator width follows from an error run of the value model against double precision (``tests/unit/solver/error_run.py``).
+The accumulator width follows from an error run of the value model against double precision (``tests/unit/solver/error_run.py``),
+made with 26-bit mantissas.
 The run builds profiles of 96 cells from an eight-chip polyphase waveform of amplitude 12,000 and noise of 3 LSB r.m.s. in each part.
 Each profile holds a point echo, a second echo 25 dB weaker 11 cells later and a tapered storm core of 24 cells,
 with the peak 0 to 70 dB above the noise in 10 dB steps, four profiles a step.
@@ -174,13 +175,15 @@ peak    ``W = 56``               ``W = 60``               ``W = 64``            
 
 The figures come from ``python3 tests/unit/solver/error_run.py --widths 56,60,64,68 --seeds 4`` at ``9509332``.
 Above the median the error does not depend on the width. It comes from the 26-bit rounding of ``L``, ``D`` and the substitutions.
-A 68-bit accumulator changes only the median at 60 dB, so 64 bits adds little to the error of the 26-bit intermediate values.
+A 68-bit accumulator changes only the median at 60 dB, so 64 bits added little to the error of the 26-bit intermediate values.
+The accumulator grows one bit for each bit of the mantissa (``ACC_BITS = CF_MANT + 38``), which keeps its LSB as far below a result's LSB,
+so it is 66 bits with 28-bit mantissas.
 
-Note that the run's strongest profiles still reach the limit of the 26-bit entries.
-At 70 dB 13 of the 384 truncated matrices are indefinite, and in 10 cells whose truncated matrix is positive definite a pivot still comes out at or below zero,
+Note that the run's strongest profiles reached the limit of the 26-bit entries.
+At 70 dB 13 of the 384 truncated matrices were indefinite, and in 10 cells whose truncated matrix was positive definite a pivot still came out at or below zero,
 which gives the 99th percentile and the largest error of that row.
 These profiles are harsher than the lane's own scenes, whose builder sums the entries from powers of the pass before.
-The lane's error run (see *Reference model*) meets no zero pivot at 0 to 70 dB.
+The lane's error run (see *Reference model*) met no zero pivot at 0 to 70 dB with 26-bit mantissas.
 The solver cannot repair such a matrix. It reports the pivot and delivers a result without meaning for that cell.
 
 Schedule
@@ -205,8 +208,8 @@ hand-off to the first read of the copy       1
 The eight MAC cycles are two levels of registered operand selection in the store, the multiplier's partial products,
 their addition together with the combination of the four products, the negation and alignment of the product,
 the accumulator, the magnitude count and the normalization, which writes the store.
-The multiplier splits each multiplier mantissa into a signed high half and an unsigned low half of 13 bits,
-so its first stage forms eight 26 x 13 products and its second stage adds them. The result is the exact product, as before the split.
+The multiplier splits each multiplier mantissa into a signed high half and an unsigned low half of 14 bits,
+so its first stage forms eight 28 x 14 products and its second stage adds them. The result is the exact product, as before the split.
 The reciprocal takes one cycle to read the pivot and ten radix-8 steps of three quotient bits each,
 and at most two pivots may issue within any ten cycles.
 Each MAC keeps one accumulator for each cell copy, so terms of the two cells can alternate on one MAC,
@@ -288,11 +291,11 @@ Values that no operation reads (the builder's ``C_10`` and the helper ``v_7,6``)
 =============== ========= ======== ============================
 ``SOLVER_MACS`` registers bits     read inputs on the MAC ports
 =============== ========= ======== ============================
-2               94        5,146    238
-1               76        4,248    126
+2               94        5,484    238
+1               76        4,528    126
 =============== ========= ======== ============================
 
-A register that holds only ``C_jj``, ``D_j`` or ``R_j`` stores the exponent and the real part (34 bits).
+A register that holds only ``C_jj``, ``D_j`` or ``R_j`` stores the exponent and the real part (36 bits).
 The builder always delivers its diagonal with ``Q = 0``, so the store keeps no imaginary part for the builder's diagonal either.
 
 Each register is wired only to the sources that write it: the hand-off with one builder entry or sample for each copy, MAC 0, MAC 1 and the reciprocal.
@@ -335,10 +338,10 @@ case                    cells   contents                                       c
 ``matched_zero``        16      the reset waveform, ``|s|^2 = 0``              4.47 / 9.00
 ``matched_full``        1,024   random samples and waveform                    4.50 / not run
 ``adaptive_small``      48      echoes 40 dB above the noise                   116.00 / 213.00
-``adaptive_strong``     64      echoes 70 dB above the noise, 9 zero pivots    116.00 / 213.00
+``adaptive_strong``     64      echoes 70 dB above the noise, no zero pivot    116.00 / 213.00
 ``adaptive_full``       1,024   echoes 30 dB above the noise                   116.00 / not run
 ``zero_pivot``          8       negative pivots, 48 of them                    116.00 / 213.00
-``conjugate_edge``      16      builder entries with ``Q = -2^25``             116.00 / 213.00
+``conjugate_edge``      16      builder entries with ``Q = -2^27``             116.00 / 213.00
 ======================= ======= ============================================== ============================
 
 A 1,024-cell adaptive pass took 118,916 cycles from ``pass_start`` to ``pass_done`` and the matched-filter pass 4,638,

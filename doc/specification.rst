@@ -50,8 +50,8 @@ A lane runs one matched-filter pass and two adaptive passes, and sends the secon
 Accuracy
 --------
 
-Matrix entries, intermediate values and results inside the lane are complex floating-point numbers with 26-bit mantissas and 8-bit exponents,
-and the solver accumulates in 64 bits. The numerics pages derive each width and give the rules bit for bit.
+Matrix entries, intermediate values and results inside the lane are complex floating-point numbers with 28-bit mantissas and 8-bit exponents,
+and the solver accumulates in 66 bits. The numerics pages derive each width and give the rules bit for bit.
 For echoes 0 to 70 dB above the noise, every result ``x`` of a pulse must lie within ``0.1 |x_dp| + a0`` of the double-precision result ``x_dp`` of the same samples and set,
 where ``a0`` is the amplitude that an echo at the noise level gives at the results. This holds whether or not the lane flags a zero pivot.
 

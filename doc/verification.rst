@@ -26,7 +26,7 @@ A two-stage reset synchronizer built from them releases an edge early, and every
 The sign-off tool models kit cells from their Liberty functions, as ``tb/models/asap7_cells.sv`` does.
 
 Runs that are known to fail stand in ``signoff/pending``, one a line with the reason.
-``cases`` and ``shift`` both pass on the 26-bit RTL at ``1500d56`` (26.7 s and 1 s), so neither is known to fail now.
+``cases`` and ``shift`` both passed on the 26-bit RTL at ``1500d56`` (26.7 s and 1 s).
 
 Plusargs
 --------
@@ -129,14 +129,16 @@ Runs
      - element bus
      - 1 s
    * - cases
-     - ``storm``, ``echo60``, ``adjacent``, ``zero``, ``noise0``, ``len1`` and ``pivot`` on beams 0 to 6, each under its own set.
+     - ``storm``, ``echo60``, ``adjacent``, ``zero``, ``noise0`` and ``len1`` on beams 0 to 5, each under its own set.
+       ``pivot`` would follow on beam 6, but the model writes it only when its echo 70 dB above the noise gives a pivot at or below zero,
+       which it does not with 28-bit mantissas, so the bench notes the case as missing.
        ``saturate`` on all eight beams, whose full-scale samples and high ``FLOOR`` saturate the covariance entries off the diagonal.
        ``tap7`` on all eight beams, whose first two cells have one diagonal entry about 2^130 above every other entry.
        ``diag_walk`` on all eight beams after ``tap7``, whose largest matrix entry moves over every diagonal in turn,
-       and whose cell 3 in pass 2 has diagonal 6 alone largest together with pivots at or below zero.
+       and whose cells 2 and 4 in pass 2 have diagonal 6 alone largest.
        ``far_entry`` and ``small_wave`` on all eight beams after ``diag_walk``, in the order of ``tap7``.
        In ``far_entry`` entry ``(1, 4)`` of cells 0 to 2 lies 2^139 below the largest entry in pass 2, and the store drops it.
-       In ``small_wave`` every matrix entry lies below 2^12 (largest exponent -13 in pass 2), and cells 0 to 5 of pass 2 meet pivots at or below zero.
+       In ``small_wave`` every matrix entry lies below 2^12 (largest exponent -15 in pass 2), and cells 0 to 5 of pass 2 meet pivots at or below zero.
        The ``NOISE`` mantissa sweeps ``noise_bit0`` to ``noise_bit15`` and ``noise_half0`` to ``noise_half15`` on beams 1 to 7, one commit each.
        Every beam also takes, for each of bits 0 to 14, the sweep case in which a mantissa length off by four shows:
        ``noise_half`` for bits 0 to 2 and 7 to 10 and ``noise_bit`` for the others. Beam 0 takes them after ``storm``.
@@ -184,7 +186,7 @@ Mutants
 
 The sign-off's mutant check runs the bench on copies of the RTL with one change each.
 A mutant that passes every run is met with a better test, and the design is never changed to remove one.
-Each check below was seen to fail on a copy of the RTL with the mutant made by hand, and to pass on the RTL.
+Each check below was seen to fail on a copy of the RTL with the mutant made by hand, and to pass on the RTL, before the mantissas grew to 28 bits.
 
 ========================================================= ============ =============================================================================
 mutant                                                    run          failure
@@ -199,12 +201,14 @@ write of ``max_first[6]`` sent to ``max_first[4]``        cases        ``small_w
 ========================================================= ============ =============================================================================
 
 The mutant of group 6 changes only the offset of a cell whose diagonal 6 alone is largest, which it lowers by that entry's margin over the next.
-The reciprocal of a positive pivot follows the offset, but a pivot at or below zero takes the fixed value ``(2^25 - 1, 0, 127)``,
+The reciprocal of a positive pivot follows the offset, but a pivot at or below zero takes the fixed value ``(2^27 - 1, 0, 127)``,
 so only such a pivot can make a result depend on the offset, and only where its products with that value do not saturate.
-``diag_walk`` therefore gives that cell pivots at or below zero (cell 3 of pass 2, two of them).
+``diag_walk`` was written to give that cell pivots at or below zero, and with 26-bit mantissas cell 3 of pass 2 had two of them.
+With 28-bit mantissas ``diag_walk`` meets no pivot at or below zero, and the lane model no longer shows this mutant in it,
+so the mutant of group 6 is not covered until a new case is found.
 Both mutants of ``max_first`` were made by hand in all eight lanes of a copy of the RTL, and ``cases`` with the vectors of ``1500d56`` failed on every beam with the lines above.
 ``model/store_fault_probe.py`` runs both cases with these faults in the lane model and fails when either case stops showing its fault.
-It failed on the cases written for 20-bit entries, which at 26 bits showed neither.
+It failed on the cases written for 20-bit entries, which at 26 bits showed neither, and it fails on ``diag_walk`` with 28-bit mantissas.
 Under a one-chip waveform every pivot stays positive, and a pulse that walks the largest entry over the diagonals that way leaves the mutant unseen.
 
 The following mutants change no port under the inputs that *Interface* allows, and no test is written for them.
@@ -232,7 +236,7 @@ A unit that powers up busy counts to its last step within ten cycles of reset an
 Where that result goes was not traced, it was not made by hand, and no test shows it.
 
 Two mutants of the matrix store's normalization changed no result of the earlier cases, and ``far_entry`` and ``small_wave`` were written for them.
-The reference model was run with each fault on 2,000 random pulses of one to three beats with random waveforms, ``NOISE`` and ``FLOOR`` words.
+The reference model with 26-bit mantissas was run with each fault on 2,000 random pulses of one to three beats with random waveforms, ``NOISE`` and ``FLOOR`` words.
 The fault of ``max_first`` above changes 62 of them, and these two change none.
 Both are seen only together with a pivot at or below zero, so each case comes from a search of the model over pulses shaped for its fault.
 
@@ -246,12 +250,12 @@ Both are seen only together with a pivot at or below zero, so each case comes fr
 * The write of ``max_first[6]`` sent to ``max_first[4]`` (Yosys's write port of group 6, address bit 1).
   The offset then misses group 4, entries ``(1, 5)`` to ``(4, 5)``, which are off the diagonal and never hold the largest exponent alone,
   and takes the power-up value of ``max_first[6]``, which is never written.
-  That value changes the results only where it lies above the largest exponent of a cell's matrix, which is at least -24 since ``sigma^2`` is at least 1.0.
+  That value changes the results only where it lies above the largest exponent of a cell's matrix, which is at least -26 since ``sigma^2`` is at least 1.0.
   In the model no case but ``small_wave`` and ``diag_walk`` shows a value below 93 (``python3 model/store_fault_probe.py --all``).
   The mutant check starts every register without a reset value at all ones, which gives -1 here.
-  ``small_wave`` (a waveform of one LSB per part, one sample in cell 0, ``NOISE`` and ``FLOOR`` at reset) has its largest exponent at -13 in pass 2,
-  and in the model it shows every value from -12 to 90 and from 103 up, whichever write takes precedence at address 4.
-  ``diag_walk`` shows every value from 23 up, so every value from -12 up is seen by one of the two.
+  ``small_wave`` (a waveform of one LSB per part, one sample in cell 0, ``NOISE`` and ``FLOOR`` at reset) has its largest exponent at -15 in pass 2,
+  and in the model it shows every value from -14 to 86 and from 102 up, whichever write takes precedence at address 4.
+  ``diag_walk`` shows every value from 86 up, so every value from -14 up is seen by one of the two.
   The mutant was made by hand in all eight lanes, with group 6's write taking precedence at address 4,
   and ``cases`` was run both with unreset registers at zero and with ``+verilator+rand+reset+1``. Both runs fail on every beam.
 
@@ -382,8 +386,8 @@ What is not checked
 * The element bus's unknown output in the four cycles after power-up cannot be seen in two-state simulation.
 * Throughput is measured only with ``result_ready`` held high.
 * No case shows a pulse under two sets other than ``wave_old`` and ``wave_new``, so a commit in mid-traffic is checked with that pulse only.
-* Only ``small_wave`` has a cell with a pivot at or below zero whose entries all lie below 2^12, and its largest exponent is -13,
-  so a stale ``max_first[6]`` of -13 or below changes no offset and is not caught.
+* Only ``small_wave`` has a cell with a pivot at or below zero whose entries all lie below 2^12, and its largest exponent is -15,
+  so a stale ``max_first[6]`` of -15 or below changes no offset and is not caught.
   The mutant check's power-up value of -1 and the bench's 0 are caught.
 * Only ``far_entry`` has an entry ``(1, 4)`` more than 2^128 below the largest.
 * The accuracy cases run on lanes 4 to 7, so the lane's own sign-off, whose netlist stands in ``u_lane0``, simulates them only in RTL lanes.
