@@ -55,17 +55,25 @@ and the solver accumulates in 66 bits. The numerics pages derive each width and 
 For echoes 0 to 70 dB above the noise, every result ``x`` of a pulse must lie within ``0.1 |x_dp| + a0`` of the double-precision result ``x_dp`` of the same samples and set,
 where ``a0`` is the amplitude that an echo at the noise level gives at the results. This holds whether or not the lane flags a zero pivot.
 
-``python3 model/accuracy_run.py --seeds 64 --levels L`` at ``9509332`` judged the bit-accurate lane model on 64 scenes of 128 cells a level
-(the error run's scene of *Reference model*: a point echo and a storm core at the level, and an echo 10 dB above the noise beside the core).
-No cell of the 81,920 lay outside its allowance. The worst cell of each level used this fraction of it:
+``python3 model/accuracy_run.py --seeds 64 --jobs 3`` at ``b2417ff`` judged the bit-accurate lane model on 64 scenes of 128 cells
+for each level and kind of waveform (the error run's scene of *Reference model*: a point echo and a storm core at the level, and an echo 10 dB above the noise beside the core).
+The waveforms are the polyphase code, two real 8-chip binary codes, and random binary, random real and random complex codes, all of amplitude 12,000.
+No cell of the 491,520 lay outside its allowance, and none met a zero pivot. The worst cell of each level used this fraction of it:
 
-======== ======= ======= ======= ======= ======= ======= ======= ======= ======= =======
-level    0 dB    10 dB   20 dB   30 dB   40 dB   50 dB   55 dB   60 dB   65 dB   70 dB
-======== ======= ======= ======= ======= ======= ======= ======= ======= ======= =======
-worst    0.0009  0.0012  0.0045  0.0062  0.012   0.029   0.074   0.057   0.29    0.95
-======== ======= ======= ======= ======= ======= ======= ======= ======= ======= =======
+================ ====== ====== ====== ====== ====== ====== ====== ====== ====== ======
+waveform         0 dB   10 dB  20 dB  30 dB  40 dB  50 dB  60 dB  65 dB  67 dB  70 dB
+================ ====== ====== ====== ====== ====== ====== ====== ====== ====== ======
+polyphase        0.0009 0.001  0.005  0.006  0.012  0.029  0.057  0.29   0.22   0.35
+``+++--+-+``     0.0009 0.002  0.004  0.007  0.015  0.032  0.14   0.38   0.7    0.76
+``+++---+-``     0.001  0.003  0.004  0.011  0.014  0.035  0.17   0.39   0.53   0.82
+random binary    0.001  0.004  0.011  0.012  0.024  0.079  0.3    0.47   0.47   0.65
+random real      0.001  0.003  0.006  0.008  0.032  0.029  0.098  0.29   0.23   0.51
+random complex   0.001  0.002  0.005  0.01   0.018  0.038  0.065  0.13   0.17   0.25
+================ ====== ====== ====== ====== ====== ====== ====== ====== ====== ======
 
-The margin is small at 70 dB, so the bound is not met with room above that level.
+Real binary codes come nearest to the bound, because their shifted copies are close to dependent and leave ``C(l)`` nearly singular beside a strong point echo.
+The same run at 60 to 70 dB failed the bound with 26-bit mantissas under each binary code at 70 dB, under two of them at 67 dB and in one random real scene at 70 dB,
+and with 27-bit mantissas under two binary codes at 70 dB.
 The testbench's accuracy cases check the same bound on the RTL (see *Verification*).
 
 Throughput
@@ -79,7 +87,9 @@ so the solver interleaves two cells, which share one register file for their mat
 The matched-filter pass takes 9 complex products a cell (eight for the sum and one for the unit-gain scaling), 4,637 cycles for 1,024 cells on two multiply-accumulators.
 A pass primes the builder over cells -7 to -1, so a pulse takes about ``4,637 + 2 x (1,024 + 7) x T`` cycles,
 where ``T`` is the number of cycles a cell. The schedule gives ``T = 116`` with two multiply-accumulators, 243,829 cycles a pulse, and ``T = 213`` with one, 448,447 cycles, which misses the limit. ``SOLVER_MACS`` is therefore 2.
-The cycle-accurate schedule is in the solver's numerics page, and the measured figure is the workload run's ``FIGURE pulse_cycles``.
+The cycle-accurate schedule is in the solver's numerics page.
+The workload run sends one 1,024-cell pulse a beam and reports as ``FIGURE pulse_cycles`` beam 0's latency, from the transfer of its first beat to that of its last result beat.
+The latency bounds the steady-state interval from above, and ``make throughput`` sends two pulses a beam and checks that the interval between their last result beats does not exceed it.
 
 Clocks and modes
 ----------------
