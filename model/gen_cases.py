@@ -117,11 +117,13 @@ def case_list():
                   scenes.config_words(wave_new, noise=0x00000005, floor=0x00E00003), words))
 
     # zero pivot from an isolated echo far above the noise
+    # Of the half-dB steps from 70 to 87.5 dB, only 85.5 dB gives this echo a zero pivot in the 28-bit lane.
+    # The level lies above the accuracy bound's range but below the samples' full scale.
     rng = np.random.default_rng(111)
     wave = scenes.polyphase_wave(1.5)
     amplitude = np.zeros(16, complex)
-    scenes.point_echo(amplitude, 6, 70, wave, rng)
-    cases.append(("pivot", "isolated echo 70 dB above the noise, whose rounded matrices give pivots at or below zero",
+    scenes.point_echo(amplitude, 6, 85.5, wave, rng)
+    cases.append(("pivot", "isolated echo 85.5 dB above the noise, whose truncated matrices give a pivot at or below zero",
                   scenes.config_words(wave), scenes.received(amplitude, wave, rng)))
 
     # one beat
@@ -147,15 +149,16 @@ def case_list():
     # largest entry on each diagonal in turn, from one strong sample in cell 8
     # The pulse must also give pivots at or below zero in a cell whose diagonal 6 alone is largest. Only the fixed
     # reciprocal of such a pivot makes a result depend on the store's offset, so under a one-chip waveform, whose
-    # pivots stay positive, an offset that misses diagonal 6 is never seen. These chips were found by a search of
-    # the model with that offset fault, since the pivots of one cell and its results change with every chip.
-    rng = np.random.default_rng(116)
-    wave = [0] * 4 + [scenes.sample_word(complex(265, -144)), 0, scenes.sample_word(complex(-7931, -10148)), 0x7FFF]
+    # pivots stay positive, an offset that misses diagonal 6 is never seen. These chips, the strong sample and the
+    # seed were found by a search of the model with that offset fault, since the pivots of one cell and its results
+    # change with every chip.
+    rng = np.random.default_rng(34412)
+    wave = [0] * 4 + [scenes.sample_word(complex(-1052, 890)), 0, scenes.sample_word(complex(-6085, 22695)), 0x7FFF]
     words = [scenes.sample_word(complex(*rng.integers(-8, 8, 2))) for cell in range(16)]
-    words[8] = scenes.sample_word(complex(19133, 28573))
+    words[8] = scenes.sample_word(complex(28071, -14574))
     cases.append(("diag_walk", "chips in taps 4, 6 and 7 and one strong sample in cell 8, so that the largest entry "
-                  "steps from diagonal 7 to diagonal 0 over cells 1 to 9 of pass 2, and cell 3 of pass 2 has diagonal 6 "
-                  "alone largest and pivots at or below zero",
+                  "steps from diagonal 7 to diagonal 0 over cells 6 to 13 of pass 2, and cell 7 of pass 2 has diagonal 6 "
+                  "alone largest and two pivots at or below zero",
                   scenes.config_words(wave), words))
 
     # entry (1, 4) far below the largest, from chips in taps 1, 4 and 7 under a floor of about 2^-89
