@@ -133,7 +133,7 @@ Runs
        ``saturate`` on all eight beams, whose full-scale samples and high ``FLOOR`` saturate the covariance entries off the diagonal.
        ``tap7`` on all eight beams, whose first two cells have one diagonal entry about 2^130 above every other entry.
        ``diag_walk`` on all eight beams after ``tap7``, whose largest matrix entry moves over every diagonal in turn,
-       and whose cell 3 in pass 2 has diagonal 6 alone largest together with pivots at or below zero.
+       and whose cell 7 in pass 2 has diagonal 6 alone largest together with pivots at or below zero.
        ``far_entry`` and ``small_wave`` on all eight beams after ``diag_walk``, in the order of ``tap7``.
        In ``far_entry`` entry ``(1, 4)`` of cells 0 to 2 lies 2^139 below the largest entry in pass 2, and the store drops it.
        In ``small_wave`` every matrix entry lies below 2^12 (largest exponent -13 in pass 2), and cells 0 to 5 of pass 2 meet pivots at or below zero.
@@ -201,7 +201,7 @@ write of ``max_first[6]`` sent to ``max_first[4]``        cases        ``small_w
 The mutant of group 6 changes only the offset of a cell whose diagonal 6 alone is largest, which it lowers by that entry's margin over the next.
 The reciprocal of a positive pivot follows the offset, but a pivot at or below zero takes the fixed value ``(2^25 - 1, 0, 127)``,
 so only such a pivot can make a result depend on the offset, and only where its products with that value do not saturate.
-``diag_walk`` therefore gives that cell pivots at or below zero (cell 3 of pass 2, two of them).
+``diag_walk`` therefore gives that cell pivots at or below zero (cell 7 of pass 2, two of them).
 Both mutants of ``max_first`` were made by hand in all eight lanes of a copy of the RTL, and ``cases`` with the vectors of ``1500d56`` failed on every beam with the lines above.
 ``model/store_fault_probe.py`` runs both cases with these faults in the lane model and fails when either case stops showing its fault.
 It failed on the cases written for 20-bit entries, which at 26 bits showed neither.
@@ -250,8 +250,8 @@ Both are seen only together with a pivot at or below zero, so each case comes fr
   In the model no case but ``small_wave`` and ``diag_walk`` shows a value below 93 (``python3 model/store_fault_probe.py --all``).
   The mutant check starts every register without a reset value at all ones, which gives -1 here.
   ``small_wave`` (a waveform of one LSB per part, one sample in cell 0, ``NOISE`` and ``FLOOR`` at reset) has its largest exponent at -13 in pass 2,
-  and in the model it shows every value from -12 to 90 and from 103 up, whichever write takes precedence at address 4.
-  ``diag_walk`` shows every value from 23 up, so every value from -12 up is seen by one of the two.
+  and in the model it shows every value from -14 to 86 and from 102 up, whichever write takes precedence at address 4.
+  ``diag_walk`` shows every value from 4 up, so every value from -14 up is seen by one of the two.
   The mutant was made by hand in all eight lanes, with group 6's write taking precedence at address 4,
   and ``cases`` was run both with unreset registers at zero and with ``+verilator+rand+reset+1``. Both runs fail on every beam.
 
