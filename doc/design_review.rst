@@ -30,7 +30,7 @@ Whether each run passes today is in the README's table of results.
      - 18-bit fixed-point entries give a pivot of 1.42 for 7.86 beside a 60 dB echo, and zero at 70 dB.
      - high
      - An exponent for each matrix entry with 28-bit mantissas, products aligned in the multiplier pipeline, and a saturating reciprocal that raises ``stat_error``.
-     - ``model/error_run.py`` over 0 to 70 dB; cases ``echo60``, ``zero``, ``noise0``, ``saturate``, ``far_entry`` and ``small_wave`` in ``test=cases``
+     - ``model/error_run.py`` over 0 to 70 dB; cases ``echo60``, ``zero``, ``noise0``, ``pivot``, ``saturate``, ``far_entry`` and ``small_wave`` in ``test=cases``
    * - R4
      - The builder shifts a matrix that the solver has overwritten, or the previous pass's last matrix.
      - medium

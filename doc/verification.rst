@@ -129,9 +129,8 @@ Runs
      - element bus
      - 1 s
    * - cases
-     - ``storm``, ``echo60``, ``adjacent``, ``zero``, ``noise0`` and ``len1`` on beams 0 to 5, each under its own set.
-       ``pivot`` would follow on beam 6, but the model writes it only when its echo 70 dB above the noise gives a pivot at or below zero,
-       which it does not with 28-bit mantissas, so the bench notes the case as missing.
+     - ``storm``, ``echo60``, ``adjacent``, ``zero``, ``noise0``, ``len1`` and ``pivot`` on beams 0 to 6, each under its own set.
+       ``pivot`` holds an isolated echo 85.5 dB above the noise, above the specified range, whose truncated matrices give a pivot at or below zero.
        ``saturate`` on all eight beams, whose full-scale samples and high ``FLOOR`` saturate the covariance entries off the diagonal.
        ``tap7`` on all eight beams, whose first two cells have one diagonal entry about 2^130 above every other entry.
        ``diag_walk`` on all eight beams after ``tap7``, whose largest matrix entry moves over every diagonal in turn,
@@ -142,8 +141,9 @@ Runs
        The ``NOISE`` mantissa sweeps ``noise_bit0`` to ``noise_bit15`` and ``noise_half0`` to ``noise_half15`` on beams 1 to 7, one commit each.
        Every beam also takes, for each of bits 0 to 14, the sweep case in which a mantissa length off by four shows:
        ``noise_half`` for bits 0 to 2 and 7 to 10 and ``noise_bit`` for the others. Beam 0 takes them after ``storm``.
-       The accuracy cases ``accuracy55``, ``accuracy60``, ``accuracy70`` and ``accuracy_ext55`` on beams 4 to 7, one each, while beam 0 takes its last cases,
-       every result cell within its allowance of double precision.
+       The eight accuracy cases on beams 4 to 7, two each, while beam 0 takes its last cases, every result cell within its allowance of double precision:
+       ``accuracy55``, ``accuracy60`` and ``accuracy70`` (polyphase code), ``accuracy_barker_alt67`` and ``accuracy_binary70`` (real binary codes),
+       and the external scenes ``accuracy_ext55``, ``accuracy_ext_barker70`` and ``accuracy_ext_barker70_flagged``.
        ``ERROR`` shows exactly the lanes whose case meets a zero pivot, and clears only where ones are written, also for half of the set bits.
        The accuracy cases leave a lane's bit open, because the reference does not say whether the lane meets a zero pivot.
      - R2, R3, S1, result accuracy
