@@ -151,8 +151,7 @@ The accumulator never wraps in that case, and a pivot at or below zero is report
 Word lengths
 ------------
 
-The accumulator width follows from an error run of the value model against double precision (``tests/unit/solver/error_run.py``),
-made with 26-bit mantissas.
+The accumulator width follows from an error run of the value model against double precision (``tests/unit/solver/error_run.py``).
 The run builds profiles of 96 cells from an eight-chip polyphase waveform of amplitude 12,000 and noise of 3 LSB r.m.s. in each part.
 Each profile holds a point echo, a second echo 25 dB weaker 11 cells later and a tapered storm core of 24 cells,
 with the peak 0 to 70 dB above the noise in 10 dB steps, four profiles a step.
@@ -163,28 +162,23 @@ The table gives the median, the 99th percentile and the largest error over the c
 for accumulators of ``W`` bits with ``F = B - (W - 8)``.
 
 ======= ======================== ======================== ======================== ======================== ==========
-peak    ``W = 56``               ``W = 60``               ``W = 64``               ``W = 68``               indefinite
+peak    ``W = 58``               ``W = 62``               ``W = 66``               ``W = 70``               indefinite
 ======= ======================== ======================== ======================== ======================== ==========
-0 dB    1.4e-8, 1.0e-7, 1.4e-7   1.4e-8, 9.4e-8, 1.2e-7   1.3e-8, 9.4e-8, 1.2e-7   1.3e-8, 9.4e-8, 1.2e-7   0 of 384
-20 dB   1.9e-8, 6.0e-7, 1.7e-6   1.8e-8, 5.6e-7, 1.7e-6   1.8e-8, 5.6e-7, 1.7e-6   1.8e-8, 5.6e-7, 1.7e-6   0 of 384
-40 dB   2.7e-8, 6.5e-5, 1.3e-4   2.5e-8, 6.5e-5, 1.3e-4   2.5e-8, 6.5e-5, 1.3e-4   2.5e-8, 6.5e-5, 1.3e-4   0 of 384
-50 dB   3.4e-8, 7.2e-4, 1.4e-3   3.0e-8, 7.2e-4, 1.4e-3   2.7e-8, 7.2e-4, 1.4e-3   2.7e-8, 7.2e-4, 1.4e-3   0 of 384
-60 dB   5.8e-8, 7.3e-3, 1.5e-2   3.5e-8, 7.3e-3, 1.5e-2   2.9e-8, 7.3e-3, 1.5e-2   2.5e-8, 7.3e-3, 1.5e-2   0 of 384
-70 dB   2.8e-8, 2.1e+6, 6.8e+6   2.5e-8, 2.1e+6, 6.8e+6   2.4e-8, 2.1e+6, 6.8e+6   2.4e-8, 2.1e+6, 6.8e+6   13 of 384
+0 dB    3.8e-9, 2.7e-8, 3.6e-8   3.8e-9, 2.5e-8, 3.1e-8   3.8e-9, 2.5e-8, 3.1e-8   3.8e-9, 2.5e-8, 3.1e-8   0 of 384
+20 dB   5.0e-9, 1.6e-7, 4.6e-7   4.3e-9, 1.6e-7, 4.6e-7   4.2e-9, 1.6e-7, 4.6e-7   4.2e-9, 1.6e-7, 4.6e-7   0 of 384
+40 dB   7.2e-9, 1.6e-5, 3.8e-5   7.1e-9, 1.6e-5, 3.8e-5   6.7e-9, 1.6e-5, 3.8e-5   6.7e-9, 1.6e-5, 3.8e-5   0 of 384
+50 dB   6.9e-9, 1.6e-4, 3.3e-4   6.5e-9, 1.6e-4, 3.3e-4   6.2e-9, 1.6e-4, 3.3e-4   6.2e-9, 1.6e-4, 3.3e-4   0 of 384
+60 dB   2.4e-8, 2.0e-3, 3.3e-3   8.8e-9, 2.0e-3, 3.3e-3   8.2e-9, 2.0e-3, 3.3e-3   6.2e-9, 2.0e-3, 3.3e-3   0 of 384
+70 dB   9.0e-8, 2.1e-2, 6.4e-2   1.0e-8, 2.1e-2, 6.4e-2   7.0e-9, 2.1e-2, 6.4e-2   6.7e-9, 2.1e-2, 6.4e-2   0 of 384
 ======= ======================== ======================== ======================== ======================== ==========
 
-The figures come from ``python3 tests/unit/solver/error_run.py --widths 56,60,64,68 --seeds 4`` at ``9509332``.
-Above the median the error does not depend on the width. It comes from the 26-bit rounding of ``L``, ``D`` and the substitutions.
-A 68-bit accumulator changes only the median at 60 dB, so 64 bits added little to the error of the 26-bit intermediate values.
-The accumulator grows one bit for each bit of the mantissa (``ACC_BITS = CF_MANT + 38``), which keeps its LSB as far below a result's LSB,
-so it is 66 bits with 28-bit mantissas.
+The figures come from ``python3 tests/unit/solver/error_run.py --widths 58,62,66,70 --seeds 4`` with 28-bit mantissas at ``ff8905e``.
+Above the median the error does not depend on the width. It comes from the 28-bit rounding of ``L``, ``D`` and the substitutions.
+A 70-bit accumulator changes only the median, so the 66-bit accumulator (``ACC_BITS = CF_MANT + 38``) adds little to the error of the intermediate values.
 
-Note that the run's strongest profiles reached the limit of the 26-bit entries.
-At 70 dB 13 of the 384 truncated matrices were indefinite, and in 10 cells whose truncated matrix was positive definite a pivot still came out at or below zero,
-which gives the 99th percentile and the largest error of that row.
-These profiles are harsher than the lane's own scenes, whose builder sums the entries from powers of the pass before.
-The lane's error run (see *Reference model*) met no zero pivot at 0 to 70 dB with 26-bit mantissas.
-The solver cannot repair such a matrix. It reports the pivot and delivers a result without meaning for that cell.
+No truncated matrix of the run is indefinite, and no cell meets a pivot at or below zero at any level.
+With 26-bit mantissas the same run had 13 indefinite matrices of 384 at 70 dB and 10 more cells with a pivot at or below zero.
+The solver cannot repair an indefinite matrix. It reports the pivot and delivers a result without meaning for that cell.
 
 Schedule
 --------
