@@ -37,7 +37,7 @@ plusarg                default          use
 ``+test=NAME``         ``workload``     the run
 ``+period_ns=N``       1.0              period of ``clk``
 ``+seed=N``            1                seed of ``$urandom``
-``+pulses=N``          2                pulses a beam in ``workload``
+``+pulses=N``          2                pulses a beam in ``workload`` (the listed run gives 1)
 ``+shift_cycles=N``    400              ``test_clk`` cycles in ``shift``
 ``+capture_cycles=N``  100              ``test_clk`` cycles in ``capture``
 ``+watchdog_cycles=N`` see below        ``clk`` cycles before the run is stopped as hung
@@ -85,11 +85,13 @@ Runs
      - covers
      - time
    * - workload
-     - Two pulses of the 1,024-cell case ``workload`` on each of the eight beams back to back, every beat compared.
-       Prints ``FIGURE pulse_cycles N``, the cycles between the last result beats of beam 0's last two pulses.
+     - One pulse of the 1,024-cell case ``workload`` on each of the eight beams (``+test=workload +pulses=1``), every beat compared.
+       Prints ``FIGURE pulse_cycles N``, beam 0's latency from the transfer of its first beat to that of its last result beat,
+       which bounds the steady-state interval from above. With ``+pulses=2`` (``make throughput``, in CI) the run also prints
+       ``FIGURE pulse_interval N``, the cycles between the last result beats of beam 0's two pulses, and fails if it exceeds the latency.
        Its activity is the functional workload for power.
      - R1, throughput
-     - 52 s
+     - 47 s
    * - regs
      - Reset value of every register, ID, read-only registers ignoring writes, ``ERROR`` ignoring writes of ones while clear,
        every bit of ``CFG0`` to ``CFG9`` in a random pattern and its complement, ``ACTIVE`` unchanged until a commit and equal to the shadow set after it,
@@ -165,8 +167,10 @@ Runs
      - 1 s
 
 The times were measured on the RTL at about 10,000 ``clk`` cycles a second.
-The runs take about 100 s together (100.2 s in ``tb/run_bench.sh`` at ``0aeb38e``, three runs at a time), against the 40 s that the sign-off tool aims at, and ``workload`` alone needs about 490,000 cycles (48 s).
-The workload cannot be shorter without losing its figure, because ``pulse_cycles`` needs two back-to-back 1,024-cell pulses on every beam.
+The runs take 140.6 s together on the 28-bit RTL (``tb/run_bench.sh`` at ``ff8905e``, four runs at a time), against the 40 s that the sign-off tool aims at, and ``workload`` alone needs about 250,000 cycles (47 s).
+The workload cannot be shorter without losing its figure, because ``pulse_cycles`` needs one whole 1,024-cell pulse on every beam.
+On that RTL ``workload`` reads a latency of 247,783 cycles and ``make throughput`` an interval of 243,702 cycles.
+A copy of the bench whose latency was taken 5,000 cycles short failed ``make throughput`` as it should (interval 243,702 against 242,783).
 The checks of the test modes add no measurable time. The one-beat ``NOISE`` cases on beams 1 to 7 run beside ``storm``,
 but the 16 that lane 0 takes after ``storm`` add about 67,000 cycles to ``cases``, and the final-pass stall and its pulses add about 23,000 to ``backpressure``.
 The accuracy cases run on beams 4 to 7 while beam 0 works through those 16, so they add only the commits of their four sets, about 4,400 cycles (174,833 in all).
