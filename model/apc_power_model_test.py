@@ -3,7 +3,7 @@
 import random
 import sys
 
-from apc_numerics import CF_MAG, PF_ZERO, cf_normalize, cf_value, pf_normalize, pf_value
+from apc_numerics import CF_MAG, CF_MANT, PF_ZERO, cf_normalize, cf_value, pf_normalize, pf_value
 from apc_power_model import (POWER_TRUNC, decode_row, encode_row, floor_of, floored_power, pack_beat,
                              power_of, row_value, unpack_beat)
 
@@ -98,7 +98,8 @@ for entry, expected in [((1 << (CF_MAG - 1), 0, 0), 2.0 ** (2 * CF_MAG - 2)),
 # result beat
 beat_ok = True
 for trial in range(2000):
-    top = random.randint(-40, 20)
+    # the largest exponent that packs without saturating, 21 at 26 bits and 19 at 28
+    top = random.randint(-40, 47 - CF_MANT)
     entries = [cf_normalize(random.randint(-2 ** CF_MAG, 2 ** CF_MAG), random.randint(-2 ** CF_MAG, 2 ** CF_MAG),
                             top - random.randint(0, 12)) for cell in range(8)]
     result_exp, data = pack_beat(entries)

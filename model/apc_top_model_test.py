@@ -108,11 +108,12 @@ check("the 128th beat ends a pulse", len(top.results[2]) == 128 and top.results[
 check("the 129th beat opens the next pulse", top.open_pulse[2] is not None and top.read(REG_STATUS) & 0x04)
 
 # zero pivot sets ERROR, and a write of 1 clears it
+# The echo of the pivot case, 85.5 dB above the noise, still meets a pivot at or below zero with 28-bit entries.
 top = Top()
 rng = np.random.default_rng(111)
 wave = scenes.polyphase_wave(1.5)
 amplitude = np.zeros(16, complex)
-scenes.point_echo(amplitude, 6, 70, wave, rng)
+scenes.point_echo(amplitude, 6, 85.5, wave, rng)
 write_set(top, scenes.config_words(wave))
 top.write(REG_COMMIT, 1)
 pivot_beats = scenes.beats_of(scenes.received(amplitude, wave, rng))
