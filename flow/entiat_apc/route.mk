@@ -2,7 +2,7 @@
 
 # Clock tree
 # The lanes' views carry their own clock latency, which the tree allows for at their clock pins.
-export PRE_CTS_TCL = $(FLOW_SCRIPTS)/pre_cts.tcl
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/top_pre_cts.tcl
 export CTS_ARGS = -max_skew 40 -max_sink_slew 60
 
 # Global routing
