@@ -3,7 +3,10 @@
 # Clock tree
 # The lanes' views carry their own clock latency, which the tree allows for at their clock pins.
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/top_pre_cts.tcl
-export CTS_ARGS = -max_skew 40 -max_sink_slew 60
+# Buffers of one family only: with the trunks priced on M6 and M7 the tree builder mixed in inverters and
+# left the phase groups 34 ps apart at its own estimate (run 32a).
+CLOCK_BUFFERS = $(foreach drive,2 3 4 4f 5 6f 8 10 12 12f 16f 24,BUFx$(drive)_ASAP7_75t_R)
+export CTS_ARGS = -max_skew 40 -max_sink_slew 60 -buf_list {$(CLOCK_BUFFERS)}
 
 # Global routing
 # Setup and design-rule repair wait for the routed layout's ECO, which times extracted wires. In run 21 the
