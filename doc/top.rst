@@ -24,7 +24,8 @@ instance            module                          place                       
 ``u_regs``          ``apc_regs``                    south strip, placed freely          group 1 (core side), port clock (port side)
 ``u_control_north`` ``apc_top_control_stage``       south strip, by the register port   group 1
 ``u_control_south`` ``apc_top_control_stage``       south strip, by the register port   group 1
-``u_test_clocks``   ``apc_test_clocks``             south strip                         ``test_clk``
+``u_test_clocks``   ``apc_test_clocks``             south strip, by the clock pins at   ``test_clk``
+                                                    the middle of the south edge
 ``u_core_reset``    ``apc_reset_sync``              south strip                         group 1
 ``u_lane0-7``       ``apc_lane``                    lane ``k`` in column ``k mod 4``    group ``k mod 4``
 =================== =============================== =================================== ==========================================

@@ -38,4 +38,7 @@ set_io_pin_constraint -region right:$north_band -pin_names [bits elem_out 0 255]
 set_io_pin_constraint -region right:$south_band -pin_names [bits elem_out 256 511]
 
 # South edge
-set_io_pin_constraint -region bottom:* -pin_names [port_names {clk rst_n reg_* test_clk test_mode scan_en scan_in* scan_out* test_phase}]
+# The clock ports sit at the middle, so that the phase groups' trunks to the outer lane columns are equal.
+set die_middle [expr {0.5 * [[$block getDieArea] dx] / $dbu}]
+set_io_pin_constraint -region bottom:[expr {$die_middle - 5}]-[expr {$die_middle + 5}] -pin_names {clk test_clk}
+set_io_pin_constraint -region bottom:* -pin_names [port_names {rst_n reg_* test_mode scan_en scan_in* scan_out* test_phase}]
