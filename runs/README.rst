@@ -84,6 +84,7 @@ run level RTL                                       stage              WNS     T
 31  top   run 31, timing checks alone               sign-off, partial  +57.1   0         +51.9 n/a      9,086 um2  22,180 synthesized
 32a top   run 31 placed, clock trunks on M6 and M7  hold ECO, routed   +18.8   0         +11.8 0        9,125 um2  79,807 placed
 32  top   run 32a, clock tree of buffers alone      hold ECO, routed   +33.7   0         +12.2 0        9,086 um2  79,389 placed
+33  top   run 32, clock pins at the south middle    hold ECO, routed   +19.1   0         +10.7 0        9,154 um2  80,192 placed
 === ===== ========================================= ================== ======= ========= ===== ======== ========== =========================
 
 Run 10 is at commit ``7bee871``. Lane run 11 is at ``0197adb``, top runs 11a and 11b at ``0945aa9`` and ``c9c67d5`` and top run 11 at ``af44c12``; lane run 12 has the RTL of ``5881068`` and the outline of ``9a286c2``; top run 12 is at ``9fd5c51`` and top run 13 at ``cb79d06``, both with lane run 12. Top runs 14 to 17 are at commits ``beb6c8d`` (14a), ``01f848a`` (14), ``01f848a`` with the
@@ -95,7 +96,7 @@ their record, which run 29's commit holds. Top runs 30a and 30 were placed on la
 the changes of their record, which run 30's commit holds. Lane runs 15a and 15 and top run 31 ran on this machine in the
 main checkout: run 15a at ``3977de2``, stopped for its chain lengths, and lane run 15 and top run 31 at ``4b56559``,
 with the top's bump points of ``aa65607``, which only the drop check reads. Top runs 32a and 32 ran in a worktree on run 31's placement and lane run 15,
-at ``0eebe1c`` and ``b120940``. The records below give the cause and the fix of each run
+at ``0eebe1c`` and ``b120940``, and top run 33 there at ``f58f95f``, placed again. The records below give the cause and the fix of each run
 that decided something.
 
 * ``lane_size.rst``: runs 4 to 10, the lane's size and outline.
@@ -119,8 +120,8 @@ that decided something.
   func mode's multicycle paths to them, and the whole sign-off of run 30.
 * ``entries_26bit.rst``: lane runs 15a and 15 and top run 31, the 26-bit matrix entries, 96 scan chains a lane, the
   test-clock counter's asynchronous clear, the lane assertions and the test-mode reset rule, with their sign-offs.
-* ``top_clock_run32.rst``: top runs 32a and 32 on run 31's placement, why run 31's clock tree came apart in routing
-  in the larger outline, and the clock trunks on M6 and M7 and the buffer list that took its skew from 226.5 to
-  186.5 ps; the hold buffers stayed at 16.39%.
+* ``top_clock_run32.rst``: top runs 32a to 33, why run 31's clock tree came apart in routing in the larger outline,
+  and the clock trunks on M6 and M7, the buffer list and the clock pins at the middle of the south edge, which took
+  the skew from 226.5 to 177.3 ps and the hold buffers from 16.25% to 15.12%.
 * ``numerics_study.rst``: the value model's error run at mantissas of 18 to 26 bits, where its zero pivots at 70 dB
   come from, and what removes them. It is a model run, not a run of the flow.
