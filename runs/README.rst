@@ -96,7 +96,7 @@ their record, which run 29's commit holds. Top runs 30a and 30 were placed on la
 the changes of their record, which run 30's commit holds. Lane runs 15a and 15 and top run 31 ran on this machine in the
 main checkout: run 15a at ``3977de2``, stopped for its chain lengths, and lane run 15 and top run 31 at ``4b56559``,
 with the top's bump points of ``aa65607``, which only the drop check reads. Top runs 32a and 32 ran in a worktree on run 31's placement and lane run 15,
-at ``0eebe1c`` and ``b120940``, and top run 33 there at ``f58f95f``, placed again. The records below give the cause and the fix of each run
+at ``a71fd64`` and ``301bc40``, and top run 33 there at ``4b53a1c``, placed again. The records below give the cause and the fix of each run
 that decided something.
 
 * ``lane_size.rst``: runs 4 to 10, the lane's size and outline.

@@ -10,9 +10,9 @@ the lanes' own clock latency from their timing views.
 Top run 31, the first in the 912.816 x 456.570 um outline, read a core clock skew of 226.5 ps across the hierarchy
 against 177.9 ps on run 30, with the late arrivals spread over 129.1 ps against 70.6 ps, and hold buffers at 16.25%
 of the cell area against 15.43%. Runs 32a and 32 were built from run 31's placement (the same ``3_place.odb``) and lane
-run 15, at 4 threads, in a worktree at ``415aab4`` with the changes of commits ``0eebe1c`` (32a) and ``b120940`` (32).
-Run 32 was built twice, the second time at ``b120940`` itself, and gave the same targets, flat
-timing and cell figures. Run 33 placed the top again from its synthesis at ``f58f95f``, with the clock ports moved. The figures come from ``make flat-timing`` and ``make layout-targets-top`` on the final layouts, and the arrivals at
+run 15, at 4 threads, in a worktree at ``415aab4`` with the changes of commits ``a71fd64`` (32a) and ``301bc40`` (32).
+Run 32 was built twice, the second time at ``301bc40`` itself, and gave the same targets, flat
+timing and cell figures. Run 33 placed the top again from its synthesis at ``4b53a1c``, with the clock ports moved. The figures come from ``make flat-timing`` and ``make layout-targets-top`` on the final layouts, and the arrivals at
 the lanes' clock pins from a probe session of the stage databases (func at SS, early arrivals).
 
 Cause
