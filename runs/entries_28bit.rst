@@ -1,0 +1,126 @@
+28-bit matrix entries, clock gates and the one-pulse workload (lane runs 16 and 17, top runs 34a and 34)
+========================================================================================================
+
+Lane runs 16 and 17 and top runs 34a and 34 lay out both levels for the 28-bit matrix entries, the lane's inferred
+clock gates, the frozen outlines that follow from them and the top's clock tree of runs 32a to 33
+(``top_clock_run32.rst``). All runs were made at four threads in the main checkout.
+
+Results beside point echoes under real binary codes
+---------------------------------------------------
+
+The 26-bit lane gave false echoes beside point echoes 67 to 70 dB above the noise when the waveform was a real
+binary code. The two external scenes of ``tests/fixtures/barker70_c`` and ``barker70_d`` show it: the first meets no
+zero pivot, yet cell 31 reads 1.14e-3 where double precision gives 3.8e-6 (9.7 times the allowance); the second meets
+seven pivots at or below zero, and cell 32 reads 5.4e10 where double precision gives 0.373. A real code's shifted
+copies are close to dependent, so C(l) beside a strong point echo is nearly singular, and the entries truncated to
+26 bits leave it indefinite or barely positive definite. The accuracy run had used polyphase scenes only.
+
+``model/accuracy_run.py`` now draws its scenes under six kinds of waveform (polyphase, the two 8-chip real codes of the
+fixtures, random binary, random real and random complex) at 0 to 70 dB with 65 and 67 dB added. At 60 to 70 dB with
+64 scenes a level and kind (``--seeds 64 --levels 60 65 67 70``):
+
+============ ================================ ================================ ================================
+kind         26 bits                          27 bits                          28 bits
+============ ================================ ================================ ================================
+polyphase    no cell out, worst 0.95 (70 dB)  no cell out, worst 0.35          no cell out, worst 0.35
++++--+-+     25 scenes out at 70 dB           no cell out, worst 0.83          no cell out, worst 0.76
++++---+-     10 at 67 dB, 64 at 70 dB         14 scenes out at 70 dB           no cell out, worst 0.82
+binary       5 at 67 dB, 13 at 70 dB          5 scenes out at 70 dB            no cell out, worst 0.65
+real         1 scene out at 70 dB (1.21)      no cell out, worst 0.51          no cell out, worst 0.51
+complex      no cell out, worst 0.31          no cell out, worst 0.25          no cell out, worst 0.25
+============ ================================ ================================ ================================
+
+The matrix entries and every solver value now have 28-bit mantissas, the most that the 64-bit store word holds
+(``CF_MANT`` in ``rtl/apc_numerics_pkg.sv`` and ``model/apc_numerics.py``; every width follows it, and the reciprocal's ten
+radix-8 steps give up to 30 quotient bits). Truncation toward minus infinity stays. The whole accuracy run at 28 bits
+(``--seeds 64 --jobs 3`` at ``b2417ff``, 0 to 70 dB, 491,520 cells) finds no cell outside the bound and no zero pivot;
+the specification's Accuracy section gives the table. The solver's own error run (``tests/unit/solver/error_run.py``),
+which had 13 indefinite matrices of 384 and 10 more zero-pivot cells at 70 dB with 26 bits, has none at 28 bits.
+
+The bench judges four more accuracy cases against double precision: the two fixtures and the accuracy run's first
+failing scenes of the alternate code at 67 dB and of a random binary code at 70 dB. On the 26-bit RTL (the bench of
+``9a05dd2`` with ``CF_MANT = 26``) the ``cases`` run failed all four, and on the 28-bit RTL it passes every cell:
+
+================================= ======= ==========================================
+case                              26-bit  28-bit
+================================= ======= ==========================================
+``accuracy_barker_alt67``         1 cell  every one of 128 cells within the allowance
+``accuracy_binary70``             8 cells every one of 128
+``accuracy_ext_barker70``         1 cell  every one of 128
+``accuracy_ext_barker70_flagged`` 11 cells every one of 128 (no error flag)
+================================= ======= ==========================================
+
+At 28 bits the 70 dB echo of the ``pivot`` case and the chips of ``diag_walk`` no longer meet a zero pivot. The model
+found them again: ``pivot`` is an isolated echo 85.5 dB above the noise, outside the specified range, and ``diag_walk``
+has new chips so that cell 7 of pass 2 has diagonal 6 alone largest with pivots at or below zero
+(``model/store_fault_probe.py``: STORE FAULTS PASS).
+
+Size
+----
+
+Synthesis of the lane (``make synth-lane``, four threads):
+
+================ ======== ======== ==================
+unit             26 bits  28 bits  28 bits, gated
+================ ======== ======== ==================
+covariance       7,463    7,490    7,057
+ingress          4,405    4,259    2,694
+power            3,221    3,181    2,774
+sequencer        4,447    4,584    3,097
+solver           35,388   37,587   37,392
+store            28,727   30,392   29,704
+lane             84,967   88,811   83,716
+================ ======== ======== ==================
+
+The 28-bit lane grew by 3,844 cells. Synthesis now turns the enables of registers that share one into clock gates
+(``ICGx1``, at least four bits a gate; 1,181 gates beside the RTL's 106), which saves 5,095 cells of hold multiplexers; the
+scan swap ties the new gates' test pins to ``test_mode``, and the equivalence check of the placed lane proves the
+gated netlist equal to the RTL. High synthesis effort gave the same netlist, and the kit's smallest cells (``xp``)
+made the store and the solver larger. The sign-off counts 83,382 cells against the bar of 72,000, which stays open:
+the register file of three 8 x 8 matrices of 64-bit entries takes 9,350 flip-flops and 29,704 cells, and each
+multiply-accumulator about 13,500, which the plan's architecture fixes.
+
+Lane runs 16 and 17
+-------------------
+
+Lane run 16 placed the gated 28-bit lane in the outline of run 15. It placed at setup -129.2 ps with ideal clocks (the
+reciprocal's start from the pivot read) and met after the clock tree; after routing and the hold ECO it read setup
++15.6 ps, 103,533 cells and clock skew 90.2 ps. The floorplan check then read 54.34% utilization after the floorplan
+against 53.0 +- 1.0%, so the outline was frozen again at 53.01% (211.572 x 169.020 um die) and the lane laid out once
+more as run 17:
+
+=================== ============ ============
+figure              run 16       run 17
+=================== ============ ============
+setup WNS (layout)  +15.6 ps     +17.9 ps
+cells               103,533      107,284
+utilization         59.08%       58.50%
+SLVT                12.6%        14.3%
+hold buffers        4.67%        6.29% (12,801)
+core clock skew     90.2 ps      118.0 ps
+clock insertion     209.5-299.7  301.1-419.1
+=================== ============ ============
+
+Run 17's clock tree has nine levels and 2,738 buffers, and its tree builder read 349.3 to 387.4 ps of latency and
+97.6 ps between registers with derates; the gates sit 201.6 ps before their last registers. The skew over 100 ps is
+open. A trial of the tree with buffers alone (no inverters) read 388.8 to 412.0 ps and 88.3 ps at the tree builder's
+estimate, and was not taken further.
+
+Top runs 34a and 34
+-------------------
+
+Top run 34a placed the top on the abstract of lane run 16 with the clock settings of run 31; flat timing met 11 of
+12 checks (func setup at SS -0.2 ps on one endpoint), and the targets read skew 211.5 ps and hold buffers 17.94%
+(19,216). It was not taken. Top run 34 placed the top on the abstract of lane run 17 in the outline that follows from
+it (922.320 x 461.160 um) with the clock trunks on M6 and M7, the buffer list and the clock ports at the middle of the
+south edge of runs 32a to 33.
+
+Workload
+--------
+
+The gate-level workload of two 1,024-cell pulses a beam ran past the sign-off command's time-out on the 26-bit lane.
+The workload run now sends one pulse a beam and reports beam 0's latency, from the transfer of its first beat to that
+of its last result beat, as ``FIGURE pulse_cycles``: 247,783 cycles on the 28-bit RTL. The latency bounds the
+steady-state interval from above; ``make throughput`` (in CI) sends two pulses a beam, reads the interval (243,702
+cycles) and fails if it exceeds the latency. A copy of the bench whose latency was taken 5,000 cycles short failed it.
+The bench's runs take 140.6 s together on the RTL, against 198.8 s with two pulses.
