@@ -163,7 +163,7 @@ Every lane signal pin is on the outer edge (north in orientation R0). The link l
 
 The top is a 2:1 rectangle. Its lanes form two rows of four. The north row (lanes 0 to 3) is in orientation R0, and the south row (lanes 4 to 7) is mirrored (MX), so every lane's pins face its row's strip.
 For a lane of ``w x h`` um, the top is ``(4w + 3c + 2e) x (2h + c + 2n)`` with channels ``c`` of 12 um, west and east strips ``e`` of 20 um and north and south strips ``n`` of about 55 um.
-With the plan's lane of 148 x 105 um this is 668 x 334 um. The lane of 70,873 cells is 197.964 x 155.520 um, which gives a top of 867.888 x 434.160 um.
+With the plan's lane of 148 x 105 um this is 668 x 334 um. The lane of 83,716 cells (28-bit entries, clock gates) is 211.572 x 169.020 um, which gives a top of 922.320 x 461.160 um.
 The channels are at the plan's limit of 12 um because at 10 um the channel between lanes 4 and 5 held fewer tracks than the nets that had to cross it.
 A strip carries about 800 horizontal signals (256 beam, 256 result, 256 element and control). M4 and M6 give about 36 horizontal tracks a micron, so a 55 um strip is about 40% used.
 The west edge holds 774 signal pins and the east edge 780, about 0.43 um apart.
