@@ -34,6 +34,23 @@ for {set index 0} {[$block findBTerm "scan_out\[$index\]"] ne "NULL"} {incr inde
   [$gate findITerm A] connect $chain_end
   [$gate findITerm B] connect $enable
   [$gate findITerm Y] connect $gated
+
+  # Seed the gate at its chain end
+  # Pin placement runs before global placement, and with the gates still unplaced it put all 814 scan_out
+  # pins within 150 um of the middle of the south edge. The north row's chains then crossed both lane rows
+  # through the middle channel, which global routing could not fit.
+  foreach iterm [$chain_end getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      if {$found} {
+        $gate setLocation [expr {round($x)}] [expr {round($y)}]
+        $gate setPlacementStatus PLACED
+      }
+    }
+  }
+  if {[$gate getPlacementStatus] ne "PLACED"} {
+    utl::error FLW 935 "no placed driver at the end of the chain of scan_out\[$index\]"
+  }
   incr gate_count
 }
 utl::info FLW 933 "gated $gate_count scan outputs with scan_en"
