@@ -109,11 +109,36 @@ estimate, and was not taken further.
 Top runs 34a and 34
 -------------------
 
-Top run 34a placed the top on the abstract of lane run 16 with the clock settings of run 31; flat timing met 11 of
-12 checks (func setup at SS -0.2 ps on one endpoint), and the targets read skew 211.5 ps and hold buffers 17.94%
-(19,216). It was not taken. Top run 34 placed the top on the abstract of lane run 17 in the outline that follows from
-it (922.320 x 461.160 um) with the clock trunks on M6 and M7, the buffer list and the clock ports at the middle of the
-south edge of runs 32a to 33.
+Top run 34a placed the top on the abstract of lane run 16, in run 31's outline and with run 31's clock settings. Flat
+timing met 11 of 12 checks (func setup at SS -0.2 ps on one endpoint), and the targets read skew 211.5 ps and hold
+buffers 17.94% (19,216). It was not taken, since the lane's outline changed.
+
+Top run 34 placed the top on the abstract of lane run 17 in the outline that follows from it (922.320 x 461.160 um),
+with the clock settings of run 33 (``top_clock_run32.rst``). Global routing ended with overflow (GRT-0116)::
+
+   [INFO GRT-9011] Tightest area (453.7, 54.7) (456.0, 57.0) um: 118% of what detailed routing can fill; 0.9% of the die is above 100%.
+   [WARNING GRT-1285] 1162 nets must cross the edge of the area from (454.3, 54.1) to (468.0, 222.3) um, but at these
+   settings the router counts 1074 tracks across it, so the route can't finish. Macros there: u_lane5, u_lane6.
+
+The same placement with the clock ports at their old place, and with a placement density of 0.36 in place of 0.40,
+overflowed too (2,368 and 2,242 nets across the middle channel). About 2,280 repair buffers sat in that channel. A
+probe of the placed database traced them to two causes:
+
+* The scan stitching created the 814 scan output gates unplaced, and pin placement, which runs before global
+  placement, put every ``scan_out`` pin within 150 um of the middle of the south edge. The north row's chains then
+  crossed both lane rows through the middle channel. Run 33 had the same pile-up.
+* The result merge's output slot, whose bits take both rows' copies and the beats of lanes 3 and 7, left the east
+  side strip (run 33) for the north and south strips over column 3, so its 526 cross-row signals went through the
+  lane channels.
+
+The stitching now seeds each scan output gate at its chain end before pin placement
+(``flow/scripts/top_scan_stitch.tcl``), so that the pins spread under their chains. On the same placement the global
+route's congestion fell from 15,177 to 3,694 tracks, but the channel between lanes 6 and 7 still overflowed (1,083
+nets across 1,038 tracks). A region that held the output slot's 263 data registers and their logic in the east strip
+let global routing finish with 3 gcell edges over, and detailed routing ended with no violation at setup -173.7 ps
+(global route -269.0 ps); the hold ECO in shift then added 1,796 design-rule buffers and 1,720 hold buffers, against
+373 and 1,367 on run 33, and its incremental routing overflowed (GRT-0232). That region was not taken. The top has no
+routed layout on lane run 17, so its skew, hold buffers, flat timing and sign-off on the new outline are not measured.
 
 Workload
 --------
