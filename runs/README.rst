@@ -85,6 +85,10 @@ run level RTL                                       stage              WNS     T
 32a top   run 31 placed, clock trunks on M6 and M7  hold ECO, routed   +18.8   0         +11.8 0        9,125 um2  79,807 placed
 32  top   run 32a, clock tree of buffers alone      hold ECO, routed   +33.7   0         +12.2 0        9,086 um2  79,389 placed
 33  top   run 32, clock pins at the south middle    hold ECO, routed   +19.1   0         +10.7 0        9,154 um2  80,192 placed
+16  lane  28-bit entries, clock gates               hold ECO, routed   +15.6   0         +14.5 0        15,897 um2 103,533 placed
+17  lane  run 16, outline at 53% again              hold ECO, routed   +17.9   0         +13.5 0        16,228 um2 107,284 placed
+34a top   lane run 16, run 31's outline             hold ECO, routed   +17.9   0         +10.2 0        9,190 um2  80,475 placed
+34  top   lane run 17, new outline                  global route       n/a     n/a       n/a   0.9% die n/a        n/a
 === ===== ========================================= ================== ======= ========= ===== ======== ========== =========================
 
 Run 10 is at commit ``7bee871``. Lane run 11 is at ``0197adb``, top runs 11a and 11b at ``0945aa9`` and ``c9c67d5`` and top run 11 at ``af44c12``; lane run 12 has the RTL of ``5881068`` and the outline of ``9a286c2``; top run 12 is at ``9fd5c51`` and top run 13 at ``cb79d06``, both with lane run 12. Top runs 14 to 17 are at commits ``beb6c8d`` (14a), ``01f848a`` (14), ``01f848a`` with the
@@ -95,7 +99,7 @@ built again, with the same figures, and top runs 28 and 29 placed on it, in a cl
 their record, which run 29's commit holds. Top runs 30a and 30 were placed on lane run 14 in a clone of ``4a44c15`` with
 the changes of their record, which run 30's commit holds. Lane runs 15a and 15 and top run 31 ran on this machine in the
 main checkout: run 15a at ``3977de2``, stopped for its chain lengths, and lane run 15 and top run 31 at ``4b56559``,
-with the top's bump points of ``aa65607``, which only the drop check reads. Top runs 32a and 32 ran in a worktree on run 31's placement and lane run 15,
+with the top's bump points of ``aa65607``, which only the drop check reads. Lane runs 16 and 17 and top runs 34a and 34 ran in the main checkout: lane run 16 at ``c18044a``, top run 34a at ``b278a6a``, lane run 17 at ``ba57a99`` and top run 34 at ``4b53a1c``, with the trials of its record in a worktree. Top runs 32a and 32 ran in a worktree on run 31's placement and lane run 15,
 at ``a71fd64`` and ``301bc40``, and top run 33 there at ``4b53a1c``, placed again. The records below give the cause and the fix of each run
 that decided something.
 
@@ -120,6 +124,8 @@ that decided something.
   func mode's multicycle paths to them, and the whole sign-off of run 30.
 * ``entries_26bit.rst``: lane runs 15a and 15 and top run 31, the 26-bit matrix entries, 96 scan chains a lane, the
   test-clock counter's asynchronous clear, the lane assertions and the test-mode reset rule, with their sign-offs.
+* ``entries_28bit.rst``: lane runs 16 and 17 and top runs 34a and 34, the 28-bit matrix entries for real binary codes,
+  the lane's clock gates and outline, the one-pulse workload, and the top's global-route overflow in the new outline.
 * ``top_clock_run32.rst``: top runs 32a to 33, why run 31's clock tree came apart in routing in the larger outline,
   and the clock trunks on M6 and M7, the buffer list and the clock pins at the middle of the south edge, which took
   the skew from 226.5 to 177.3 ps and the hold buffers from 16.25% to 15.12%.
