@@ -9,78 +9,71 @@ It is built in ASAP7 for 1.0 GHz at SS (0.63 V, 100 C): eight hardened lanes wit
 
 ![Entiat-APC routed](doc/images/entiat_apc_routed.png)
 
-*The top routed to GDS (run 31 in `runs/`): lanes 0 to 3 in the north row, 4 to 7 mirrored in the south row, the M8 and M9 power straps over everything.
-The routed lane (run 15) is in `doc/images/apc_lane_routed.png`.*
+*The top routed to GDS (run 31 in `runs/`, with the 26-bit lane of run 15): lanes 0 to 3 in the north row, 4 to 7 mirrored in the south row, the M8 and M9 power straps over everything.
+The routed lane of the current RTL (run 17) is in `doc/images/apc_lane_routed.png`.*
 
-**State: not signed off.** Both levels were laid out again (lane run 15, top run 31) for the 26-bit matrix entries, the test-clock counter, the lane assertions and the test-mode reset rule, and neither whole sign-off finished on them.
-The lane's whole sign-off (commit `1660179`) passed every check that it finished (DRC, LVS, routing, timing in every mode and corner, equivalence, crossings, bench and coverage among them) but its size, which is open, and stopped on its gate-level and power runs: 38 of its 80 gate-level runs passed and none failed, but the workload on the final netlist ended without a verdict at the command's 100-minute time-out from two of four starts (the synthesized netlist's workload from seed 1 passed in 42 minutes of CPU), and the other gate-level runs and the power run were stopped unfinished, so it wrote no report.
-The top ran its timing, electrical and layout checks alone: every mode and corner met (setup +57.1 ps at SS, hold +51.9 ps at FF, with the lanes as their Liberty views), and lock, size, structure, design, equivalence, RTL, placement, grid, macros, LVS, routing and crossings passed, while its DRC reached 90 of 847 windows and was stopped; its bench, coverage and mutants ran in CI, and its gate-level runs, power and static drop were not run on run 31.
-The kept lane report in `signoff/reports/` is still that of lane run 14 (20-bit RTL) and does not match run 15.
-
-The lane's matrix entries and solver values have 26-bit mantissas, because the 20-bit ones left C(l) indefinite or barely positive definite beside echoes 55 to 70 dB above the noise and gave false echoes there.
-In the bit-accurate model every result of 64 scenes a level at 0 to 70 dB lies within 0.1 of the double-precision result plus the amplitude of a noise-level echo (the worst at 70 dB uses 0.95 of that allowance), and the bench's four accuracy cases, among them an external 55 dB scene, judge the RTL the same way on lanes 4 to 7.
-The widening costs size: the lane synthesizes to 84,967 cells against the sign-off's bar of 72,000, which stands open, and both outlines were frozen again (lane 209.196 x 166.590 um at 53%, top 912.816 x 456.570 um), with 96 scan chains a lane so that every chain of the design holds 182 to 185 flip-flops.
-The test-clock counter is cleared asynchronously while `test_mode` is low, so the first `test_clk` pulse of a test session always fires phase 0 (or the capture edge); the lane's three assertions are back, enabled once the lane has been reset; *Interface* gives the tester's rule for the reset ports in the test modes, which the shift constraints rest on; and the crossing check judges the three link reset synchronizers that the test modes keep.
-All figures below come from lane run 15 and top run 31 (`runs/entries_26bit.rst`), built at commit `4b56559` with the bump points of `aa65607`; the lane's whole sign-off ran at `1660179` and the top's partial runs at `a8a9040`.
-A local run of `.ci/run` passed on `a8a9040` on a clean clone in 43.3 minutes, most of it the mutant checks of both levels, since the bench's runs now take over 200 s together.
+**State: not signed off.** The lane's matrix entries and solver values now have 28-bit mantissas, because the 26-bit ones gave false echoes beside point echoes 67 to 70 dB above the noise under real binary phase codes; synthesis gates the clocks of the lane's registers that share an enable; and the lane was laid out again in a new outline at 53% (lane run 17, 211.572 x 169.020 um).
+@LANE_SIGNOFF@
+The top has no routed layout on the current lane: in the top's new outline (922.320 x 461.160 um) global routing overflows in the channels between the lanes (top run 34, `runs/entries_28bit.rst`), so its timing, flat timing, skew, hold buffers and sign-off are not measured on the current design.
+The top's clock tree was mended on the 26-bit lane (top run 33, `runs/top_clock_run32.rst`): skew 177.3 ps and hold buffers 15.12%, against run 30's 177.9 ps and 15.43%.
+The lane synthesizes to 83,716 cells (83,382 by the sign-off's count) against the bar of 72,000, which stays open, since the plan's register file and two multiply-accumulators take most of it.
+The workload run now sends one 1,024-cell pulse a beam and reports its latency, which bounds the pulse interval, so that it finishes on the netlists; `make throughput` checks the interval against it.
+Lane figures come from lane run 17 at `ba57a99`; the top's last routed figures from top run 33 (lane run 15, 26-bit) and top run 31.
 Earlier runs are listed in `runs/README.rst`; no ECO script or patch of an earlier layout stands outside the flow that `make` runs.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock | 1.0 GHz at SS, 3% setup uncertainty, 5% derates | lane: sign-off setup +21.9 ps at SS and hold +13.8 ps at FF in every mode and corner (whole run, timing checks finished). Top, lanes as their Liberty views: setup +57.1 ps at SS, hold +51.9 ps at FF, every mode and corner met (partial run) | lane run 15, top run 31 |
-| placed timing | within about 5% of the period at SS | lane -61.4 ps after detailed placement, ideal clocks, met after the clock tree's repair; top -595.5 ps before and -3.6 ps after the placed setup repair | lane run 15, top run 31 |
-| flat timing | every mode at SS and FF across the hierarchy | 12 of 12 met: func setup +2.1 ps at SS, hold +11.6 ps at FF, on 306,242 endpoints (`make flat-timing`) | top run 31 with lane run 15 |
-| accuracy | every result within 0.1 of double precision plus a noise-level echo, 0 to 70 dB | no cell outside in 64 scenes a level (81,920 cells, `model/accuracy_run.py`); the four accuracy cases pass in the bench | model at `9509332`; the bench's `cases` run in the local CI run of `a8a9040` |
-| pulse interval | at most 285,714 cycles (3.5 kHz) | 243,702 cycles (`FIGURE pulse_cycles`, 2 MACs) on the RTL | the bench at `4b56559` |
-| testbench | every run passes | 10 of 10 runs pass at both levels on the RTL. On the lane's netlists 38 of 80 gate-level runs passed and none failed: the final netlist's workload ended without a verdict at the 100-minute time-out from two starts, and the other 40 were stopped unfinished (open); the top's netlists were not simulated | the lane's whole sign-off of run 15 and the local CI run of `a8a9040` |
-| mutants | 26 of 30, and 14 of 20 in control | lane 29 of 30 and 19 of 20; top 29 of 30 and 17 of 20. The 6 survivors are listed, 5 argued to change no port without proof and one not traced (open) | the command's function checks in the local CI run of `a8a9040` |
-| coverage | 90% of lines and branches | lane 99.54% of lines, 99.08% of branches; top 99.04% of lines, 98.66% of branches; both in CI | the local CI run of `a8a9040` |
-| lane size | 24,000 cells planned; limit 48,000, synthesized at most 72,000 | 84,967 cells synthesized (84,626 by the sign-off's count), open; 102,119 placed, 15,356 um2 of cells and 4,213 um2 of SRAM | run 15 |
-| top size | 12,000 cells planned; limit 24,000, synthesized at most 36,000 | 22,180 cells synthesized with the lanes as blocks; 79,103 placed, 9,086 um2 of cells | run 31 |
-| lane utilization | 53% | the outline set at 53.03% from the synthesis of run 15a; run 15 54.78% placed, 57.48% routed | runs 15a and 15 |
-| outlines | lane from its first synthesis with scan; top 2:1, channels at most 12 um | lane 209.196 x 166.590 um; top 912.816 x 456.570 um, 10.8 to 11.988 um channels (`make top-channels`, 9 of 9) | runs 15 and 31 |
-| SLVT cells | at most 35% | lane 12.9%, top 2.5% of its own cells | runs 15 and 31 |
-| hold buffers | under 8% of cell area | lane 4.01% (7,734 buffers); top 16.25% (17,600 buffers, 1,475.9 um2), open, after the routed ECO took back 307 | runs 15 and 31 |
-| core clock skew | within 100 ps at each level, across the hierarchy and within each shift phase; phase windows apart | lane 72.9 ps; across the hierarchy 226.5 ps and 158.2 to 184.3 ps within each phase, open, each the latest late against the earliest early arrival; the late arrivals alone spread 129.1 ps, and 52.4 to 68.2 ps within a phase; the four phase windows do not overlap (`make layout-targets-top`) | runs 15 and 31 |
-| scan chains | at most 250 flops, within 5%, one partition and one phase | lane 96 chains of 184 to 185, top 46 of 182 to 185: 1.6% apart, judged by the scan trace of the final netlists; every top `scan_out` leaves through a gate with `scan_en` | runs 15 and 31 |
-| routing | lane M6, top M7, power on M8 and M9 | both routed with no router violation; the command's routing and LVS checks pass at both levels, and its DRC passes at the lane; the top's DRC reached 90 of 847 windows and was stopped (open) | runs 15 and 31 |
-| static IR drop | 0.5% lane, 1.9% top, at the workload's power; shift workload with the SRAMs at 0.1 mW too | not measured on runs 15 and 31: the lane's power run was stopped unfinished and the top's was not run. Lane run 14 read 0.175% and 0.273%, and top run 30 0.924% and 0.779% spread over the lanes' outlines (3.11% in the command's own analysis, a `tool:` row) | runs 15 and 31 |
+| clock | 1.0 GHz at SS, 3% setup uncertainty, 5% derates | lane: @LANE_SLACK@ Top: not routed on the current lane | lane run 17 |
+| placed timing | within about 5% of the period at SS | lane -96.6 ps after detailed placement with ideal clocks, met (+24.1 ps) after the clock tree's repair | lane run 17 |
+| flat timing | every mode at SS and FF across the hierarchy | not measured on the current lane (no routed top); 12 of 12 on top run 33 with lane run 15 (func setup +16.4 ps at SS, hold +10.7 ps at FF) | top run 33 |
+| accuracy | every result within 0.1 of double precision plus a noise-level echo, 0 to 70 dB | no cell outside, and no zero pivot, in 64 scenes a level and kind of waveform (six kinds: polyphase, two 8-chip real codes, random binary, real and complex; 491,520 cells, `model/accuracy_run.py`); the worst cell uses 0.82 of its allowance (alternate binary code, 70 dB). The bench's eight accuracy cases, four of them under binary codes, pass on the RTL | model at `b2417ff`; the bench at `ff8905e` |
+| pulse interval | at most 285,714 cycles (3.5 kHz) | latency of one 1,024-cell pulse 247,783 cycles (`FIGURE pulse_cycles`), interval of two 243,702 cycles (`make throughput`), 2 MACs, on the RTL | the bench at `ff8905e` |
+| testbench | every run passes | 10 of 10 runs pass on the RTL (140.6 s together). @LANE_GATESIM@ | `tb/run_bench.sh` at `ff8905e`; the lane's whole sign-off |
+| mutants | 26 of 30, and 14 of 20 in control | @LANE_MUTANTS@ | the lane's whole sign-off |
+| coverage | 90% of lines and branches | @LANE_COVERAGE@ | the lane's whole sign-off |
+| lane size | 24,000 cells planned; limit 48,000, synthesized at most 72,000 | 83,716 cells synthesized (83,382 by the sign-off's count), open; 107,284 placed, 16,228 um2 of cells and 4,213 um2 of SRAM | lane run 17 |
+| top size | 12,000 cells planned; limit 24,000, synthesized at most 36,000 | 22,132 cells synthesized with the lanes as blocks | top run 34 |
+| lane utilization | 53% | the outline set at 53.01% from the 28-bit synthesis; 52.95% after floorplan, scan swap and taps (the floorplan check), 58.50% routed | lane run 17 |
+| outlines | lane from its first synthesis with scan; top 2:1, channels at most 12 um | lane 211.572 x 169.020 um; top 922.320 x 461.160 um with 12 um channels, not routed | lane run 17, top run 34 |
+| SLVT cells | at most 35% | lane 14.3%; top not routed on the current lane (2.5% on run 31) | lane run 17 |
+| hold buffers | under 8% of cell area | lane 6.29% (12,801 buffers); top 15.12% on run 33 (lane run 15), open, not measured on the current lane | lane run 17, top run 33 |
+| core clock skew | within 100 ps at each level, across the hierarchy and within each shift phase; phase windows apart | lane 118.0 ps (insertion 301.1 to 419.1 ps), open; across the hierarchy 177.3 ps and 154.2 to 171.1 ps within each phase on top run 33 (lane run 15), open, each the latest late against the earliest early arrival; the phase windows do not overlap | lane run 17, top run 33 |
+| scan chains | at most 250 flops, within 5%, one partition and one phase | lane 96 chains of 191 to 192 (the floorplan check); the top's 46 chains held 182 to 185 on run 31, 5.5% below the lane's, open until the top is laid out again | lane run 17 |
+| routing | lane M6, top M7, power on M8 and M9 | lane routed with no router violation@LANE_ROUTING@; the top's global route overflows in the new outline (open) | lane run 17, top run 34 |
+| static IR drop | 0.5% lane, 1.9% top, at the workload's power; shift workload with the SRAMs at 0.1 mW too | @LANE_IR@ The top's was not measured on the current lane (0.924% and 0.779% spread over the lanes' outlines on run 30, and 3.11% in the command's own analysis, a `tool:` row) | lane run 17 |
 
 ## RTL freeze
 
-The RTL was frozen at commit `fcebfdd`. Since then it has changed for four reasons, each from a failing test:
-the 26-bit mantissas of the matrix entries and solver values (`03b5f2b`, from the accuracy cases and the model's error run), the test-clock counter's asynchronous clear (`8c91b11`, from the bench's and the unit test's second entry into shift), the three lane assertions, which are simulation-only (`9ea4d7b`), and the scan port widths of 81 and then 96 chains a lane (`SCAN_CHAINS`, `LANE_SCAN_CHAINS`), for the chain balance.
-The lane now synthesizes to 84,967 cells with 17,671 registers and six 256 x 64 SRAMs, the top to 22,180 cells with 8,479 registers with the lanes as blocks.
+The RTL was frozen at commit `fcebfdd`. Since then it has changed for five reasons, each from a failing test:
+the 26-bit and then 28-bit mantissas of the matrix entries and solver values (`03b5f2b` and `b2417ff`, from the accuracy cases and the accuracy run under real binary codes), the test-clock counter's asynchronous clear (`8c91b11`, from the bench's and the unit test's second entry into shift), the three lane assertions, which are simulation-only (`9ea4d7b`), and the scan port widths of 81 and then 96 chains a lane (`SCAN_CHAINS`, `LANE_SCAN_CHAINS`), for the chain balance.
+The lane now synthesizes to 83,716 cells with 18,427 registers, 1,287 clock gates and six 256 x 64 SRAMs.
 A further change of the RTL needs a reason from a report, a review or a failing test, stated in its commit.
 
 ## What is closed and what is open
 
 Closed:
-the specification, interface and review table (`doc/`), with the accuracy that the lane meets over 0 to 70 dB; the bit-accurate reference model with its error run, accuracy run and the cycle-accurate solver schedule (`model/`);
-the full RTL of both levels (`rtl/`) with 26-bit matrix entries; unit testbenches of every unit (`tests/unit/`); the top-level testbench, which passes every run, with its accuracy cases against double precision and its test-clock counter checks, and coverage and mutants of both levels in CI (`tb/`);
+the specification, interface and review table (`doc/`), with the accuracy that the lane meets over 0 to 70 dB under six kinds of waveform; the bit-accurate reference model with its error run, accuracy run and the cycle-accurate solver schedule (`model/`);
+the full RTL of both levels (`rtl/`) with 28-bit matrix entries; unit testbenches of every unit (`tests/unit/`); the top-level testbench, which passes every run, with its accuracy cases against double precision (among them the external binary-code scenes of `tests/fixtures/`), its one-pulse workload and two-pulse throughput check, and its test-clock counter checks (`tb/`);
 the lane's three assertions, enabled once the lane has been reset, with their forced cases in CI (`make assertions`);
-constraints by mode (`constraints/`), with the tester's rule for the reset ports in the test modes stated in *Interface*; synthesis, floorplans, power grids, scan swap and stitching, placement, clock trees, routing, hold and setup ECOs and GDS of both levels (`flow/`, `Makefile.flow`);
-the lane abstract written from the routed lane, a corner a session, and the netlist views of both levels;
-flat timing across the hierarchy in every mode at SS and FF, and the top's own clock, cell and phase-window measurements from it (`make flat-timing`, `make layout-targets-top`);
+constraints by mode (`constraints/`); synthesis with the lane's clock gates, floorplans, power grids, scan swap and stitching, placement, clock trees, routing, hold and setup ECOs and GDS of the lane, and of the top up to global routing (`flow/`, `Makefile.flow`);
+the lane abstract written from the routed lane, a corner a session;
 the floorplan check, the layout-targets check, the flat timing judge, the channel check and the spread drop judge (`scripts/`), each of which fails as it should on its bad case;
-the equivalence check of the placed lane against its RTL (`make equiv-lane`, in CI);
-the scan shift simulation of the placed netlists in CI and of the final netlists at sign-off, and the four-state reset simulation of both levels, each with its bad case;
-the scan output gates, which hold every top `scan_out` low outside shift, with the chain trace's bad case `make scan-gate-case` in CI;
-the scan chain balance: 96 chains a lane bring the design's chains within 1.6% of one another, which the scan trace judges against 5%;
-the crossing check in the test modes, which takes the three link reset synchronizers as reset crossings and lists only the registers behind the bypassed synchronizers under its test-mode entry.
+the equivalence check of the placed lane against its RTL, with the clock gates (`make equiv-lane`, in CI);
+the scan shift simulation of the placed lane in CI, and the four-state reset simulation of both levels, each with its bad case;
+the scan output gates, which hold every top `scan_out` low outside shift, now seeded at their chain ends before pin placement.
 
 Open, each with its figure in `signoff/pending` and its cause in `runs/`:
 
-* The lane's size: 84,967 synthesized cells (84,626 by the sign-off's count) against the bar of 72,000, from the 26-bit entries (`apc_lane:size:cells`). A lane that is open leaves the top open on its levels check (`entiat_apc:levels`).
-* The whole sign-offs of lane run 15 and top run 31 (`apc_lane:gatesim`, `apc_lane:power`, `apc_lane:ir` and the top's unrun checks): the gate-level workload of the 26-bit lane runs past the command's time-out, so gate-level simulation, power and static drop of both levels, the shift workload and `make top-ir-spread` were not measured on the new layouts. The top's static drop in the command's own analysis stays a `tool:` row (`entiat_apc:ir`, 3.11% on run 30).
-* Core clock skew across the hierarchy is 226.5 ps and within each shift phase 158.2 to 184.3 ps, against 100 ps (run 31; run 30 read 177.9 ps), each taken as the latest late against the earliest early arrival; the late arrivals alone spread 129.1 ps. A pin's late arrival lies about 110 to 130 ps after its own early one, from the 5% derates on a path of about 800 ps (`runs/top_clock.rst`, on run 23).
-* Hold buffers take 16.25% of the top's cell area against 8% (run 31, 17,600 buffers; run 30 15.43%). In run 23, 46% of them served the ports' first registers and output pins, whose hold checks bear about 70 ps of derate on the reference register's clock path, and a quarter the result merge's slots and row copies (`runs/top_hold.rst`). The routed ECO's last step takes back hold buffers where every mode's hold slack allows (307 in run 31).
-* The bench's runs take 225 s together in the lane's whole sign-off of run 15, and 233 s and 207 s in the local CI run's function checks of the lane and the top, against the 40 s that the command advises (`bench_runtime`): the workload needs two 1,024-cell pulses a beam, and the 26-bit RTL simulates more slowly than the 20-bit one did (80 to 99 s).
-* Six mutant survivors (`mutant_survivors`): the reciprocal's lost `busy` reset, which no test catches and whose stray result after reset was not traced, and the packer's `in_ready`, the SRAM wrapper's `read_pending`, the sequencer's `last_flag` pop, `s3_sel` and the `settle` reset value, each argued from the RTL to change no port, without proof (`doc/verification.rst`). `diag_walk` and `small_wave` again catch the `max_first` faults at 26 bits (`model/store_fault_probe.py`).
-* The solver's own error run, with covariance profiles harsher than the lane's scenes, still meets indefinite truncated matrices and pivots at or below zero at 70 dB (`solver_profiles_70db`); the worst cell of the lane model's 64 scenes at 70 dB uses 0.95 of the accuracy bound.
-* The result packer drops a result that reaches it full, and its `in_ready` drives no logic. The sequencer's assertion now reports such a result in every simulation of the RTL lanes; only the sequencer's `x_hold` timing and the solver's schedule keep it from happening.
+* The top's layout on the current lane: global routing overflows in the channels between the lanes in the new outline (top run 34). Seeding the scan output gates at their chain ends cut the congestion from 15,177 to 3,694 tracks; a region for the result merge's output slot let global routing finish but the hold ECO's rerouting overflowed, and it was not taken. Until the top routes, its timing, skew, hold buffers, scan balance, drop and whole sign-off are not measured on the 28-bit lane (`entiat_apc:levels`).
+* The lane's size: 83,382 cells by the sign-off's count against the bar of 72,000 (`apc_lane:size:cells`).
+@LANE_OPEN@
+* The lane's core clock skew is 118.0 ps against 100 ps in run 17 (90.2 ps in run 16, the same netlist in the old outline).
+* The top's core clock skew, 177.3 ps across the hierarchy on run 33, and its hold buffers, 15.12%, are at run 30's figures but over 100 ps and 8% (`top_clock_skew`, `top_hold_buffers`).
+* The bench's runs take 161 s together in the lane's whole sign-off, against the 40 s that the command advises (`bench_runtime`).
+* Mutant survivors (`mutant_survivors`): the reciprocal's lost `busy` reset, which no test catches, and the packer's `in_ready`, the SRAM wrapper's `read_pending`, the sequencer's `last_flag` pop, `s3_sel` and the `settle` reset value, each argued from the RTL to change no port, without proof (`doc/verification.rst`).
+* The result packer drops a result that reaches it full, and its `in_ready` drives no logic. The sequencer's assertion reports such a result in every simulation of the RTL lanes; only the sequencer's `x_hold` timing and the solver's schedule keep it from happening.
 * The reset assertion at `beam_ready`, `result_valid` and `reg_ack` passes the synchronizers' asynchronous set pins, where the sign-off's timer finds no path from the reset ports, so func mode does not bound it (`reset_assertion`).
 
 ## Using the repository
@@ -88,11 +81,11 @@ Open, each with its figure in `signoff/pending` and its cause in `runs/`:
 The project needs the machine's `signoff` command (the project's sign-off; only `SIGNOFF PASS` is signed off), Verilator, OpenROAD and OpenROAD-flow-scripts in `$FLOW_HOME`,
 the ASAP7 kit that the flow's platform holds, Python 3 with NumPy, and the synthesis, layout, simulation and equivalence tools that `tools/README.rst` lists.
 `build/` holds every result. It may be a link to a folder elsewhere.
-Lane run 15 and top run 31 were built at the makefile's default of four threads (`NUM_CORES=4`): final DEFs MD5 `3f939fbbf34cb3498770282c8b850925` (lane) and `e13c55a06dd944292cd02fd1dd27416f` (top), GDS `6a9fde549f92e31dec46f31bef654aa8` and `3b2e30134876b1eac5c8d04854404fcf`; the local CI run of `a8a9040` rebuilt the lane to the same cell count. Each stage's content stamp holds the thread count, so a build at another count redoes every stage. The GDS of each level carries no dates (`scripts/gds_fixed_dates.py`), so a rebuild gives the same file and the lane's kept sign-off report (`signoff/reports/`) stays valid for it.
+Lane run 17 was built at the makefile's default of four threads (`NUM_CORES=4`): final DEF MD5 `df4920c7bdb710396248bbf1680958be`, GDS `e907c92b04edff328190aabe0199c771`. Each stage's content stamp holds the thread count, so a build at another count redoes every stage. The GDS of each level carries no dates (`scripts/gds_fixed_dates.py`), so a rebuild gives the same file and a kept sign-off report (`signoff/reports/`) stays valid for it. `make all` stops at the top's global routing until the top routes in its new outline.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model checks; sign-off function checks at both levels (lock, design, bench, coverage, mutants), beside the lane flow through placement with the floorplan check and the layout-targets and flat-timing bad cases, the GDS date-fixing script's bad case, the scan trace's gate case, equivalence of the placed lane to its RTL, scan shift of the placed lane, four-state reset of both levels, the lane assertions' cases, early sign-off of both levels |
+| `make ci` | the test command: model checks; sign-off function checks at both levels (lock, design, bench, coverage, mutants), beside the lane flow through placement with the floorplan check and the layout-targets and flat-timing bad cases, the GDS date-fixing script's bad case, the scan trace's gate case, equivalence of the placed lane to its RTL, scan shift of the placed lane, four-state reset of both levels, the lane assertions' cases, the two-pulse throughput check, early sign-off of both levels |
 | `make check-model` | reference model tests, and the committed vectors against a fresh run |
 | `make unit` | unit testbenches of the lane's units and of the top |
 | `make bench` | the top-level testbench, every run |
@@ -105,7 +98,8 @@ Lane run 15 and top run 31 were built at the makefile's default of four threads 
 | `make scan-shift-lane`, `make scan-shift-top` | shift a pattern through every scan chain and check every bit at every `scan_out`, on the placed netlists, or the final ones with `SCAN_STAGE=final` |
 | `make xcheck` | reset each level's RTL from unknown state and check that no control output stays unknown |
 | `make assertions` | force each of the lane's three assertions' conflicts before and after reset: none may fire before, each must fire once after |
-| `python3 model/accuracy_run.py` | the bit-accurate lane model against double precision on the error run's scenes, within 0.1 of each result plus a noise-level echo |
+| `python3 model/accuracy_run.py --jobs N` | the bit-accurate lane model against double precision on the error run's scenes under six kinds of waveform, within 0.1 of each result plus a noise-level echo |
+| `make throughput` | the workload with two pulses a beam: the interval between beam 0's last result beats must not exceed the latency of its first pulse |
 | `make signoff` | every level to GDS, then the sign-off command at each level, the shift workload's power and drop, and the own checks |
 | `make top-channels` | the channels between the lanes of the final top against 12 um |
 | `make top-ir-spread` | the top's static drop with each lane's power spread over tiles of its outline, from the sign-off's instance power (`TOP_POWER_FILE`); it stands in for the command's drop check at the top |
