@@ -13,7 +13,7 @@ It is built in ASAP7 for 1.0 GHz at SS (0.63 V, 100 C): eight hardened lanes wit
 The routed lane of the current RTL (run 17) is in `doc/images/apc_lane_routed.png`.*
 
 **State: not signed off.** The lane's matrix entries and solver values now have 28-bit mantissas, because the 26-bit ones gave false echoes beside point echoes 67 to 70 dB above the noise under real binary phase codes; synthesis gates the clocks of the lane's registers that share an enable; and the lane was laid out again in a new outline at 53% (lane run 17, 211.572 x 169.020 um).
-@LANE_SIGNOFF@
+The lane's whole sign-off of run 17 (at `5e6e9eb`, five jobs) had not ended when the session's time ran out, and was stopped: every check that had finished passed but the size, which is open (lock, design, structure, grid, placement, equivalence, crossings, LVS, macros, bench, coverage, electrical, parasitics, slack and corners), and the gate-level runs, power, static drop, DRC, routing, RTL, mutants and the timing audits were still running, so it wrote no report. The synthesized netlist's one-pulse workload passed from all its starts in about 28 minutes each, where the two-pulse one of the 26-bit lane ran past the command's time-out. The kept lane report in `signoff/reports/` is still that of lane run 14 (20-bit RTL) and does not match run 17.
 The top has no routed layout on the current lane: in the top's new outline (922.320 x 461.160 um) global routing overflows in the channels between the lanes (top run 34, `runs/entries_28bit.rst`), so its timing, flat timing, skew, hold buffers and sign-off are not measured on the current design.
 The top's clock tree was mended on the 26-bit lane (top run 33, `runs/top_clock_run32.rst`): skew 177.3 ps and hold buffers 15.12%, against run 30's 177.9 ps and 15.43%.
 The lane synthesizes to 83,716 cells (83,382 by the sign-off's count) against the bar of 72,000, which stays open, since the plan's register file and two multiply-accumulators take most of it.
@@ -25,14 +25,14 @@ Earlier runs are listed in `runs/README.rst`; no ECO script or patch of an earli
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock | 1.0 GHz at SS, 3% setup uncertainty, 5% derates | lane: @LANE_SLACK@ Top: not routed on the current lane | lane run 17 |
+| clock | 1.0 GHz at SS, 3% setup uncertainty, 5% derates | lane: the sign-off's slack check passed in every mode and corner: setup +26.7 ps at SS and hold +13.3 ps at FF in func (unfinished whole run). Top: not routed on the current lane | lane run 17 |
 | placed timing | within about 5% of the period at SS | lane -96.6 ps after detailed placement with ideal clocks, met (+24.1 ps) after the clock tree's repair | lane run 17 |
 | flat timing | every mode at SS and FF across the hierarchy | not measured on the current lane (no routed top); 12 of 12 on top run 33 with lane run 15 (func setup +16.4 ps at SS, hold +10.7 ps at FF) | top run 33 |
 | accuracy | every result within 0.1 of double precision plus a noise-level echo, 0 to 70 dB | no cell outside, and no zero pivot, in 64 scenes a level and kind of waveform (six kinds: polyphase, two 8-chip real codes, random binary, real and complex; 491,520 cells, `model/accuracy_run.py`); the worst cell uses 0.82 of its allowance (alternate binary code, 70 dB). The bench's eight accuracy cases, four of them under binary codes, pass on the RTL | model at `b2417ff`; the bench at `ff8905e` |
 | pulse interval | at most 285,714 cycles (3.5 kHz) | latency of one 1,024-cell pulse 247,783 cycles (`FIGURE pulse_cycles`), interval of two 243,702 cycles (`make throughput`), 2 MACs, on the RTL | the bench at `ff8905e` |
-| testbench | every run passes | 10 of 10 runs pass on the RTL (140.6 s together). @LANE_GATESIM@ | `tb/run_bench.sh` at `ff8905e`; the lane's whole sign-off |
-| mutants | 26 of 30, and 14 of 20 in control | @LANE_MUTANTS@ | the lane's whole sign-off |
-| coverage | 90% of lines and branches | @LANE_COVERAGE@ | the lane's whole sign-off |
+| testbench | every run passes | 10 of 10 runs pass on the RTL (140.6 s together). In the lane's unfinished whole sign-off the synthesized netlist's workload passed from every start, and the remaining gate-level runs had not ended (open) | `tb/run_bench.sh` at `ff8905e`; the lane's whole sign-off |
+| mutants | 26 of 30, and 14 of 20 in control | top 29 of 30 and 17 of 20 (four survivors named in `doc/verification.rst`), in a run of the top's function checks; the lane's mutants had not ended in its unfinished sign-off | the top's function checks at `93f629e` |
+| coverage | 90% of lines and branches | top 98.94% of lines and 98.57% of branches; the lane's coverage check passed in its unfinished whole sign-off | the top's function checks at `93f629e`; the lane's whole sign-off |
 | lane size | 24,000 cells planned; limit 48,000, synthesized at most 72,000 | 83,716 cells synthesized (83,382 by the sign-off's count), open; 107,284 placed, 16,228 um2 of cells and 4,213 um2 of SRAM | lane run 17 |
 | top size | 12,000 cells planned; limit 24,000, synthesized at most 36,000 | 22,132 cells synthesized with the lanes as blocks | top run 34 |
 | lane utilization | 53% | the outline set at 53.01% from the 28-bit synthesis; 52.95% after floorplan, scan swap and taps (the floorplan check), 58.50% routed | lane run 17 |
@@ -41,8 +41,8 @@ Earlier runs are listed in `runs/README.rst`; no ECO script or patch of an earli
 | hold buffers | under 8% of cell area | lane 6.29% (12,801 buffers); top 15.12% on run 33 (lane run 15), open, not measured on the current lane | lane run 17, top run 33 |
 | core clock skew | within 100 ps at each level, across the hierarchy and within each shift phase; phase windows apart | lane 118.0 ps (insertion 301.1 to 419.1 ps), open; across the hierarchy 177.3 ps and 154.2 to 171.1 ps within each phase on top run 33 (lane run 15), open, each the latest late against the earliest early arrival; the phase windows do not overlap | lane run 17, top run 33 |
 | scan chains | at most 250 flops, within 5%, one partition and one phase | lane 96 chains of 191 to 192 (the floorplan check); the top's 46 chains held 182 to 185 on run 31, 5.5% below the lane's, open until the top is laid out again | lane run 17 |
-| routing | lane M6, top M7, power on M8 and M9 | lane routed with no router violation@LANE_ROUTING@; the top's global route overflows in the new outline (open) | lane run 17, top run 34 |
-| static IR drop | 0.5% lane, 1.9% top, at the workload's power; shift workload with the SRAMs at 0.1 mW too | @LANE_IR@ The top's was not measured on the current lane (0.924% and 0.779% spread over the lanes' outlines on run 30, and 3.11% in the command's own analysis, a `tool:` row) | lane run 17 |
+| routing | lane M6, top M7, power on M8 and M9 | lane routed with no router violation; the top's global route overflows in the new outline (open) | lane run 17, top run 34 |
+| static IR drop | 0.5% lane, 1.9% top, at the workload's power; shift workload with the SRAMs at 0.1 mW too | Not measured on lane run 17: its power run had not ended when the sign-off was stopped (lane run 14 read 0.175% and 0.273%). The top's was not measured on the current lane (0.924% and 0.779% spread over the lanes' outlines on run 30, and 3.11% in the command's own analysis, a `tool:` row) | lane run 17 |
 
 ## RTL freeze
 
@@ -68,10 +68,10 @@ Open, each with its figure in `signoff/pending` and its cause in `runs/`:
 
 * The top's layout on the current lane: global routing overflows in the channels between the lanes in the new outline (top run 34). Seeding the scan output gates at their chain ends cut the congestion from 15,177 to 3,694 tracks; a region for the result merge's output slot let global routing finish but the hold ECO's rerouting overflowed, and it was not taken. Until the top routes, its timing, skew, hold buffers, scan balance, drop and whole sign-off are not measured on the 28-bit lane (`entiat_apc:levels`).
 * The lane's size: 83,382 cells by the sign-off's count against the bar of 72,000 (`apc_lane:size:cells`).
-@LANE_OPEN@
+* The lane's whole sign-off of run 17 did not end within the session (`apc_lane:gatesim`, `apc_lane:power`, `apc_lane:ir`): its gate-level runs, power, drop, DRC, routing, RTL, mutants and timing audits were still running.
 * The lane's core clock skew is 118.0 ps against 100 ps in run 17 (90.2 ps in run 16, the same netlist in the old outline).
 * The top's core clock skew, 177.3 ps across the hierarchy on run 33, and its hold buffers, 15.12%, are at run 30's figures but over 100 ps and 8% (`top_clock_skew`, `top_hold_buffers`).
-* The bench's runs take 161 s together in the lane's whole sign-off, against the 40 s that the command advises (`bench_runtime`).
+* The bench's runs take 143 s together in the lane's whole sign-off, against the 40 s that the command advises (`bench_runtime`).
 * Mutant survivors (`mutant_survivors`): the reciprocal's lost `busy` reset, which no test catches, and the packer's `in_ready`, the SRAM wrapper's `read_pending`, the sequencer's `last_flag` pop, `s3_sel` and the `settle` reset value, each argued from the RTL to change no port, without proof (`doc/verification.rst`).
 * The result packer drops a result that reaches it full, and its `in_ready` drives no logic. The sequencer's assertion reports such a result in every simulation of the RTL lanes; only the sequencer's `x_hold` timing and the solver's schedule keep it from happening.
 * The reset assertion at `beam_ready`, `result_valid` and `reg_ack` passes the synchronizers' asynchronous set pins, where the sign-off's timer finds no path from the reset ports, so func mode does not bound it (`reset_assertion`).
