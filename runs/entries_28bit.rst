@@ -149,3 +149,36 @@ of its last result beat, as ``FIGURE pulse_cycles``: 247,783 cycles on the 28-bi
 steady-state interval from above; ``make throughput`` (in CI) sends two pulses a beam, reads the interval (243,702
 cycles) and fails if it exceeds the latency. A copy of the bench whose latency was taken 5,000 cycles short failed it.
 The bench's runs take 140.6 s together on the RTL, against 198.8 s with two pulses.
+
+Sign-off
+--------
+
+The lane's whole sign-off of run 17 (``signoff run signoff/apc_lane.toml -j 5 --record``) ran at ``5e6e9eb``. A first
+start with ``-j 6`` beside the top's layout runs and function checks was killed by the kernel for memory after 24
+minutes, and a start before it was stopped because its power workload still named the two-pulse run. The run had not
+ended when the session's time ran out and was stopped, so it wrote no report. The checks that had ended::
+
+   PASS  lock, placement, design, structure, grid, equiv, crossings, lvs, macros, coverage, bench, electrical,
+         parasitics, slack, corners
+   OPEN  size         1 of 2 items passed, 76 s
+         fail cells: 83382 cells (at most 72000), buffers and ties aside; 48000 planned [open: ...]
+   PASS  bench        13 of 13 items passed, 2041 s
+         note: the runs took 143 s in all; over 40 s makes gatesim and mutants slow
+
+The slack check read setup +26.7 ps at SS and hold +13.3 ps at FF in func (the worst paths of its reports). Of the
+gate-level runs, those on the synthesized netlist that had ended passed, among them the one-pulse workload from
+all four starts in 1,527 to 1,955 s (128 to 163 ns of simulated time a second): 16 runs had passed and none failed.
+On the final netlist only two ``regs`` runs had ended, both passed, and they ran at 24 to 28 ns a second, five to
+six times slower than on the synthesized netlist, so its four workload starts, which had run 75 minutes, could not
+end within the command's 100-minute time-out. On the 26-bit lane of run 15 the final netlist ran about 2.4 times
+slower than the synthesized one; the trees of the 1,181 new clock gates are the likely cause of the rest, which was
+not tested. The power run's toggle counting on the final netlist had run 96 minutes, and DRC, routing, RTL, mutants
+and the timing audits had not ended.
+
+The top's function checks (``make function-checks-top`` at ``93f629e``) passed: bench 15 of 15, coverage 98.94% of
+lines and 98.57% of branches, mutants 29 of 30 and 17 of 20 in control, with the four survivors that
+``doc/verification.rst`` argues. The top's whole sign-off was not run, because the top has no routed layout on lane
+run 17. The parts of CI were run one by one on this work: the model checks, the lane flow through placement with the
+floorplan check and its bad cases (at six threads), equivalence of the placed lane (86 s), scan shift of the placed
+lane and its bad case, four-state reset and its bad case, the assertions, ``make throughput``, the early sign-off of
+both levels and the judges' bad cases. A whole ``.ci/run`` on a clean clone was not run.

@@ -13,7 +13,7 @@ It is built in ASAP7 for 1.0 GHz at SS (0.63 V, 100 C): eight hardened lanes wit
 The routed lane of the current RTL (run 17) is in `doc/images/apc_lane_routed.png`.*
 
 **State: not signed off.** The lane's matrix entries and solver values now have 28-bit mantissas, because the 26-bit ones gave false echoes beside point echoes 67 to 70 dB above the noise under real binary phase codes; synthesis gates the clocks of the lane's registers that share an enable; and the lane was laid out again in a new outline at 53% (lane run 17, 211.572 x 169.020 um).
-The lane's whole sign-off of run 17 (at `5e6e9eb`, five jobs) had not ended when the session's time ran out, and was stopped: every check that had finished passed but the size, which is open (lock, design, structure, grid, placement, equivalence, crossings, LVS, macros, bench, coverage, electrical, parasitics, slack and corners), and the gate-level runs, power, static drop, DRC, routing, RTL, mutants and the timing audits were still running, so it wrote no report. The synthesized netlist's one-pulse workload passed from all its starts in about 28 minutes each, where the two-pulse one of the 26-bit lane ran past the command's time-out. The kept lane report in `signoff/reports/` is still that of lane run 14 (20-bit RTL) and does not match run 17.
+The lane's whole sign-off of run 17 (at `5e6e9eb`, five jobs) had not ended when the session's time ran out, and was stopped: every check that had finished passed but the size, which is open (lock, design, structure, grid, placement, equivalence, crossings, LVS, macros, bench, coverage, electrical, parasitics, slack and corners), and the gate-level runs, power, static drop, DRC, routing, RTL, mutants and the timing audits were still running, so it wrote no report. The synthesized netlist's one-pulse workload passed from all four starts in 25 to 33 minutes, where the two-pulse one of the 26-bit lane ran past the command's time-out, but the final netlist simulates five to six times slower (24 to 28 ns a second), so its workload cannot end within the command's 100-minute time-out; the trees of the lane's new clock gates are the likely cause, which was not tested. The kept lane report in `signoff/reports/` is still that of lane run 14 (20-bit RTL) and does not match run 17.
 The top has no routed layout on the current lane: in the top's new outline (922.320 x 461.160 um) global routing overflows in the channels between the lanes (top run 34, `runs/entries_28bit.rst`), so its timing, flat timing, skew, hold buffers and sign-off are not measured on the current design.
 The top's clock tree was mended on the 26-bit lane (top run 33, `runs/top_clock_run32.rst`): skew 177.3 ps and hold buffers 15.12%, against run 30's 177.9 ps and 15.43%.
 The lane synthesizes to 83,716 cells (83,382 by the sign-off's count) against the bar of 72,000, which stays open, since the plan's register file and two multiply-accumulators take most of it.
@@ -30,7 +30,7 @@ Earlier runs are listed in `runs/README.rst`; no ECO script or patch of an earli
 | flat timing | every mode at SS and FF across the hierarchy | not measured on the current lane (no routed top); 12 of 12 on top run 33 with lane run 15 (func setup +16.4 ps at SS, hold +10.7 ps at FF) | top run 33 |
 | accuracy | every result within 0.1 of double precision plus a noise-level echo, 0 to 70 dB | no cell outside, and no zero pivot, in 64 scenes a level and kind of waveform (six kinds: polyphase, two 8-chip real codes, random binary, real and complex; 491,520 cells, `model/accuracy_run.py`); the worst cell uses 0.82 of its allowance (alternate binary code, 70 dB). The bench's eight accuracy cases, four of them under binary codes, pass on the RTL | model at `b2417ff`; the bench at `ff8905e` |
 | pulse interval | at most 285,714 cycles (3.5 kHz) | latency of one 1,024-cell pulse 247,783 cycles (`FIGURE pulse_cycles`), interval of two 243,702 cycles (`make throughput`), 2 MACs, on the RTL | the bench at `ff8905e` |
-| testbench | every run passes | 10 of 10 runs pass on the RTL (140.6 s together). In the lane's unfinished whole sign-off the synthesized netlist's workload passed from every start, and the remaining gate-level runs had not ended (open) | `tb/run_bench.sh` at `ff8905e`; the lane's whole sign-off |
+| testbench | every run passes | 10 of 10 runs pass on the RTL (140.6 s together). In the lane's unfinished whole sign-off 16 runs on the synthesized netlist passed (the workload from all four starts) and none failed; on the final netlist 2 had passed, and its workload runs five to six times slower than on the synthesized one and cannot end within the command's time-out (open) | `tb/run_bench.sh` at `ff8905e`; the lane's whole sign-off |
 | mutants | 26 of 30, and 14 of 20 in control | top 29 of 30 and 17 of 20 (four survivors named in `doc/verification.rst`), in a run of the top's function checks; the lane's mutants had not ended in its unfinished sign-off | the top's function checks at `93f629e` |
 | coverage | 90% of lines and branches | top 98.94% of lines and 98.57% of branches; the lane's coverage check passed in its unfinished whole sign-off | the top's function checks at `93f629e`; the lane's whole sign-off |
 | lane size | 24,000 cells planned; limit 48,000, synthesized at most 72,000 | 83,716 cells synthesized (83,382 by the sign-off's count), open; 107,284 placed, 16,228 um2 of cells and 4,213 um2 of SRAM | lane run 17 |
@@ -68,7 +68,7 @@ Open, each with its figure in `signoff/pending` and its cause in `runs/`:
 
 * The top's layout on the current lane: global routing overflows in the channels between the lanes in the new outline (top run 34). Seeding the scan output gates at their chain ends cut the congestion from 15,177 to 3,694 tracks; a region for the result merge's output slot let global routing finish but the hold ECO's rerouting overflowed, and it was not taken. Until the top routes, its timing, skew, hold buffers, scan balance, drop and whole sign-off are not measured on the 28-bit lane (`entiat_apc:levels`).
 * The lane's size: 83,382 cells by the sign-off's count against the bar of 72,000 (`apc_lane:size:cells`).
-* The lane's whole sign-off of run 17 did not end within the session (`apc_lane:gatesim`, `apc_lane:power`, `apc_lane:ir`): its gate-level runs, power, drop, DRC, routing, RTL, mutants and timing audits were still running.
+* The lane's whole sign-off of run 17 did not end within the session (`apc_lane:gatesim`, `apc_lane:power`, `apc_lane:ir`): its gate-level runs, power, drop, DRC, routing, RTL, mutants and timing audits were still running. The final netlist's gate-level workload runs at 24 to 28 ns of simulated time a second against 128 to 163 on the synthesized netlist, so it cannot end within the command's time-out; the lane's new clock gates are the likely cause, not yet tested.
 * The lane's core clock skew is 118.0 ps against 100 ps in run 17 (90.2 ps in run 16, the same netlist in the old outline).
 * The top's core clock skew, 177.3 ps across the hierarchy on run 33, and its hold buffers, 15.12%, are at run 30's figures but over 100 ps and 8% (`top_clock_skew`, `top_hold_buffers`).
 * The bench's runs take 143 s together in the lane's whole sign-off, against the 40 s that the command advises (`bench_runtime`).
