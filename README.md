@@ -17,7 +17,7 @@ The lane's whole sign-off of run 17 (at `5e6e9eb`, five jobs) had not ended when
 The top has no routed layout on the current lane: in the top's new outline (922.320 x 461.160 um) global routing overflows in the channels between the lanes (top run 34, `runs/entries_28bit.rst`), so its timing, flat timing, skew, hold buffers and sign-off are not measured on the current design.
 The top's clock tree was mended on the 26-bit lane (top run 33, `runs/top_clock_run32.rst`): skew 177.3 ps and hold buffers 15.12%, against run 30's 177.9 ps and 15.43%.
 The lane synthesizes to 83,716 cells (83,382 by the sign-off's count) against the bar of 72,000, which stays open, since the plan's register file and two multiply-accumulators take most of it.
-The workload run now sends one 1,024-cell pulse a beam and reports its latency, which bounds the pulse interval, so that it finishes on the netlists; `make throughput` checks the interval against it.
+The workload run now sends one 1,024-cell pulse a beam and reports its latency, which bounds the pulse interval, so that it finishes on the synthesized netlist (the final netlist simulates too slowly, open); `make throughput` checks the interval against it.
 Lane figures come from lane run 17 at `ba57a99`; the top's last routed figures from top run 33 (lane run 15, 26-bit) and top run 31.
 Earlier runs are listed in `runs/README.rst`; no ECO script or patch of an earlier layout stands outside the flow that `make` runs.
 
