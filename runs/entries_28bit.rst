@@ -153,9 +153,10 @@ The bench's runs take 140.6 s together on the RTL, against 198.8 s with two puls
 Sign-off
 --------
 
-The lane's whole sign-off of run 17 (``signoff run signoff/apc_lane.toml -j 5 --record``) ran at ``5e6e9eb``. A first
-start with ``-j 6`` beside the top's layout runs and function checks was killed by the kernel for memory after 24
-minutes, and a start before it was stopped because its power workload still named the two-pulse run. The run had not
+The lane's whole sign-off of run 17 (``signoff run signoff/apc_lane.toml -j 5 --record``) ran at ``5e6e9eb``. Three
+earlier starts did not count: on lane run 16 one was stopped because its power workload still named the two-pulse
+run and the next because the lane's outline was frozen again, and the first start on run 17, with ``-j 6`` beside the
+top's layout runs and function checks, was killed by the kernel for memory after 24 minutes. The run had not
 ended when the session's time ran out and was stopped, so it wrote no report. The checks that had ended::
 
    PASS  lock, placement, design, structure, grid, equiv, crossings, lvs, macros, coverage, bench, electrical,

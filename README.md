@@ -26,7 +26,7 @@ Earlier runs are listed in `runs/README.rst`; no ECO script or patch of an earli
 | target | specification | measured | run |
 |---|---|---|---|
 | clock | 1.0 GHz at SS, 3% setup uncertainty, 5% derates | lane: the sign-off's slack check passed in every mode and corner: setup +26.7 ps at SS and hold +13.3 ps at FF in func (unfinished whole run). Top: not routed on the current lane | lane run 17 |
-| placed timing | within about 5% of the period at SS | lane -96.6 ps after detailed placement with ideal clocks, met (+24.1 ps) after the clock tree's repair | lane run 17 |
+| placed timing | within about 5% of the period at SS | lane -96.6 ps after detailed placement with ideal clocks, about twice the 5% aimed at; met (+24.1 ps) after the clock tree's repair | lane run 17 |
 | flat timing | every mode at SS and FF across the hierarchy | not measured on the current lane (no routed top); 12 of 12 on top run 33 with lane run 15 (func setup +16.4 ps at SS, hold +10.7 ps at FF) | top run 33 |
 | accuracy | every result within 0.1 of double precision plus a noise-level echo, 0 to 70 dB | no cell outside, and no zero pivot, in 64 scenes a level and kind of waveform (six kinds: polyphase, two 8-chip real codes, random binary, real and complex; 491,520 cells, `model/accuracy_run.py`); the worst cell uses 0.82 of its allowance (alternate binary code, 70 dB). The bench's eight accuracy cases, four of them under binary codes, pass on the RTL | model at `b2417ff`; the bench at `ff8905e` |
 | pulse interval | at most 285,714 cycles (3.5 kHz) | latency of one 1,024-cell pulse 247,783 cycles (`FIGURE pulse_cycles`), interval of two 243,702 cycles (`make throughput`), 2 MACs, on the RTL | the bench at `ff8905e` |
@@ -40,7 +40,7 @@ Earlier runs are listed in `runs/README.rst`; no ECO script or patch of an earli
 | SLVT cells | at most 35% | lane 14.3%; top not routed on the current lane (2.5% on run 31) | lane run 17 |
 | hold buffers | under 8% of cell area | lane 6.29% (12,801 buffers); top 15.12% on run 33 (lane run 15), open, not measured on the current lane | lane run 17, top run 33 |
 | core clock skew | within 100 ps at each level, across the hierarchy and within each shift phase; phase windows apart | lane 118.0 ps (insertion 301.1 to 419.1 ps), open; across the hierarchy 177.3 ps and 154.2 to 171.1 ps within each phase on top run 33 (lane run 15), open, each the latest late against the earliest early arrival; the phase windows do not overlap | lane run 17, top run 33 |
-| scan chains | at most 250 flops, within 5%, one partition and one phase | lane 96 chains of 191 to 192 (the floorplan check); the top's 46 chains held 182 to 185 on run 31, 5.5% below the lane's, open until the top is laid out again | lane run 17 |
+| scan chains | at most 250 flops, within 5%, one partition and one phase | lane 96 chains of 191 to 192 (the floorplan check); the top's 46 chains held 182 to 185 on run 31, so the lane's longest chain is 5.5% above the top's shortest against 5%, open until the top is laid out again | lane run 17 |
 | routing | lane M6, top M7, power on M8 and M9 | lane routed with no router violation; the top's global route overflows in the new outline (open) | lane run 17, top run 34 |
 | static IR drop | 0.5% lane, 1.9% top, at the workload's power; shift workload with the SRAMs at 0.1 mW too | Not measured on lane run 17: its power run had not ended when the sign-off was stopped (lane run 14 read 0.175% and 0.273%). The top's was not measured on the current lane (0.924% and 0.779% spread over the lanes' outlines on run 30, and 3.11% in the command's own analysis, a `tool:` row) | lane run 17 |
 
