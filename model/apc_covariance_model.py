@@ -18,10 +18,13 @@ The lane model uses two functions of this module:
 ``initial_matrix`` and ``shift_in`` follow the builder's copy in the matrix store.
 """
 
-from apc_numerics import CF_MAG, CF_ZERO, PF_MANT, PF_ZERO, cf_normalize, sample_unpack, sign_extend
+from apc_numerics import CF_MAG, CF_ZERO, PF_MANT, PF_ZERO, bitlen, cf_normalize, sample_unpack, sign_extend
 
 TAPS = 8
 LAST = TAPS - 1
+
+# magnitude bits of a full-scale sample part
+SAMPLE_MAG = 15
 
 # a power term M_k * W is below 2^10 * 2^31
 TERM_BITS = PF_MANT + 31
@@ -56,6 +59,12 @@ def wave_products(wave):
     return products
 
 
+def product_shift(wave):
+    """Twice the left shift that brings the waveform's largest sample part to SAMPLE_MAG magnitude bits."""
+    length = max(bitlen(part) for pair in samples(wave) for part in pair)
+    return 2 * (SAMPLE_MAG - length)
+
+
 def init_noise(noise_word):
     """sigma^2 from the NOISE word: unsigned mantissa 15:0, signed exponent 23:16."""
     mantissa = noise_word & 0xFFFF
@@ -79,13 +88,13 @@ def sum_terms(terms):
     return cf_normalize(total_re, total_im, top)
 
 
-def column_terms(row, rho_window, products, sigma):
-    """The exact terms of entry (row, 7): M_k * W[row][k] at exponent E_k, and sigma^2 on the diagonal."""
+def column_terms(row, rho_window, products, sigma, shift=0):
+    """The exact terms of entry (row, 7): M_k * W[row][k] * 2^shift at exponent E_k - shift, and sigma^2 on the diagonal."""
     terms = []
     for tap in range(row + 1):
         mantissa, exponent = rho_window[tap]
         re, im = products[row, tap]
-        terms.append((mantissa * re, mantissa * im, exponent))
+        terms.append((mantissa * (re << shift), mantissa * (im << shift), exponent - shift))
     if row == LAST:
         terms.append((sigma[0] << SIGMA_SHIFT, 0, sigma[2] - SIGMA_SHIFT))
     return terms
@@ -95,8 +104,9 @@ def new_column(rho_window, wave, noise):
     if len(rho_window) != TAPS:
         raise ValueError("the power window has %d cells, not 8" % len(rho_window))
     products = wave_products(wave)
+    shift = product_shift(wave)
     sigma = init_noise(noise)
-    return [sum_terms(column_terms(row, rho_window, products, sigma)) for row in range(TAPS)]
+    return [sum_terms(column_terms(row, rho_window, products, sigma, shift)) for row in range(TAPS)]
 
 
 def rho_at(powers, cell):

@@ -67,6 +67,11 @@ module apc_covariance
   logic signed [7:0]  sigma_exp;
   logic signed [9:0]  sigma_term_exp;
 
+  // waveform scale
+  logic [14:0]        wave_bits;
+  logic [3:0]         lead_zeros;
+  logic [3:0]         wave_shift;
+
   // issue
   logic [2:0]         tap;
   logic               sigma_slot;
@@ -78,6 +83,8 @@ module apc_covariance
   logic [2:0]         index_b;
   logic [31:0]        sample_a;
   logic [31:0]        sample_b;
+  logic [31:0]        scaled_a;
+  logic [31:0]        scaled_b;
   logic signed [9:0]  term_exp;
   logic signed [10:0] distance;
   logic [5:0]         shift_amount;
@@ -143,7 +150,7 @@ module apc_covariance
   logic signed [45:0] acc_im;
   logic               norm_go;
   logic [2:0]         norm_slot;
-  logic signed [9:0]  finish_exp [2];
+  logic signed [10:0] finish_exp [2];
   logic [CF_BITS-1:0] normal_entry;
   logic               column_done;
   logic [CF_BITS-1:0] column [7];
@@ -171,7 +178,30 @@ module apc_covariance
     .sigma_exp  (sigma_exp)
   );
 
-  assign sigma_term_exp = 10'(sigma_exp) - SIGMA_SHIFT;
+  // find the largest sample part's magnitude bits
+  always_comb begin
+    wave_bits = '0;
+    for (int half = 0; half < 16; half++) begin
+      wave_bits |= wave[16 * half +: 15] ^ {15{wave[16 * half + 15]}};
+    end
+  end
+
+  always_comb begin
+    lead_zeros = 4'd15;
+    for (int position = 0; position < 15; position++) begin
+      if (wave_bits[position]) begin
+        lead_zeros = 4'(14 - position);
+      end
+    end
+  end
+
+  // scale the waveform products by 2^(2 wave_shift)
+  // Power terms keep their exponents, so sigma^2 moves up by the same amount and the entry comes down at the end.
+  // The waveform and NOISE are held through the pulse, and both registers settle before the first term issues.
+  always_ff @(posedge clk) begin
+    wave_shift <= lead_zeros;
+    sigma_term_exp <= 10'(sigma_exp) - SIGMA_SHIFT + 10'({wave_shift, 1'b0});
+  end
 
   // sequence the pass
   always_ff @(posedge clk) begin
@@ -305,7 +335,7 @@ module apc_covariance
   // Its sum is normalized five cycles later, and entry i+2 leaves ten or more cycles later, so two registers are enough.
   always_ff @(posedge clk) begin
     if (state == ISSUE && entry_end) begin
-      finish_exp[entry[0]] <= entry_exp;
+      finish_exp[entry[0]] <= 11'(entry_exp) - 11'({wave_shift, 1'b0});
     end
   end
 
@@ -322,6 +352,10 @@ module apc_covariance
   assign sample_a = wave[32 * index_a +: 32];
   assign sample_b = wave[32 * index_b +: 32];
 
+  // shift both parts of each sample up to full scale
+  assign scaled_a = {16'(sample_a[31:16] << wave_shift), 16'(sample_a[15:0] << wave_shift)};
+  assign scaled_b = {16'(sample_b[31:16] << wave_shift), 16'(sample_b[15:0] << wave_shift)};
+
   // find the shift to the entry's exponent
   assign term_exp = sigma_slot ? sigma_term_exp : rho_exp[tap];
   assign distance = 11'(entry_exp) - 11'(term_exp);
@@ -329,10 +363,10 @@ module apc_covariance
 
   // register the operands, real part then imaginary part
   always_ff @(posedge clk) begin
-    op_left <= signed'(part ? sample_a[31:16] : sample_a[15:0]);
-    op_right <= signed'(part ? sample_a[15:0] : sample_a[31:16]);
-    op_b_re <= signed'(sample_b[15:0]);
-    op_b_im <= signed'(sample_b[31:16]);
+    op_left <= signed'(part ? scaled_a[31:16] : scaled_a[15:0]);
+    op_right <= signed'(part ? scaled_a[15:0] : scaled_a[31:16]);
+    op_b_re <= signed'(scaled_b[15:0]);
+    op_b_im <= signed'(scaled_b[31:16]);
     op_mant <= sigma_slot ? 10'd512 : rho_mant[tap];
     op_shift <= shift_amount;
     op_sigma <= sigma_slot;

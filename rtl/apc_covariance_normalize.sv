@@ -5,7 +5,7 @@ module apc_covariance_normalize
 (
   input  logic signed [45:0] sum_re,
   input  logic signed [45:0] sum_im,
-  input  logic signed [9:0]  sum_exp,
+  input  logic signed [10:0] sum_exp,
   output logic [CF_BITS-1:0] entry
 );
 
@@ -48,7 +48,7 @@ module apc_covariance_normalize
   // keep CF_MAG magnitude bits
   assign mant_re = moved_re[6][45:DROPPED];
   assign mant_im = moved_im[6][45:DROPPED];
-  assign exponent = 11'(sum_exp) + 11'(DROPPED) - signed'(11'(zeros));
+  assign exponent = sum_exp + 11'(DROPPED) - signed'(11'(zeros));
 
   // saturate or flush outside the exponent range
   assign empty = !search[6][44];

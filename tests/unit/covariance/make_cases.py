@@ -144,6 +144,14 @@ def build_cases():
         case.add_pass(1, wave, noise_word(1, 0), powers, ready=80)
     cases.append(case)
 
+    case = Case("small_amplitude", "storm cores under waveforms of amplitude 1 to 3,000, scaled to full scale")
+    rng = random.Random(108)
+    for amplitude in (1, 100, 300, 3000):
+        case.add_pass(1, chirp(amplitude + 0.5, 0.43, 0.1 * amplitude), noise_word(2, 0),
+                      storm_powers(rng, 24, 12, 70, 0), ready=90)
+    case.add_pass(2, [(0, -1)] * 4 + [(-1, 0)] * 4, noise_word(1, 0), storm_powers(rng, 16, 9, 60, 0))
+    cases.append(case)
+
     case = Case("extremes", "full-scale samples, saturating and flushed entries, unnormalized and odd zero powers")
     rng = random.Random(105)
     full = [(-32768, -32768)] * 8

@@ -8,7 +8,7 @@ sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."
 
 from apc_numerics import CF_MAG, CF_ZERO, PF_ZERO, cf_normalize, cf_value, pf_normalize, pf_value
 from apc_covariance_model import (NOISE_FLOOR, column_terms, init_noise, initial_matrix, new_column,
-                                  pass_columns, samples, shift_in, wave_products)
+                                  pass_columns, product_shift, samples, shift_in, wave_products)
 
 passed = 0
 failed = 0
@@ -115,13 +115,51 @@ for trial in range(3000):
             exact += cf_value(sigma)
         entry = column[row]
         if -128 < entry[2] < 127:
-            bounded &= within_bound(entry, column_terms(row, window, products, sigma), exact)
+            terms = column_terms(row, window, products, sigma, product_shift(wave))
+            bounded &= within_bound(entry, terms, exact)
             if max(abs(re) for re, im in wave) > 16000 and exact != 0:
                 worst = max(worst, abs(cf_value(entry) - exact) * 2.0 ** -entry[2])
     diagonal_real &= column[7][1] == 0 and cf_value(column[7]).real >= 1.0
 check("entries stay within the truncation bound", bounded)
 check("full-scale waveforms: entries within 2 output LSBs of exact", worst < 2.0, "worst %.3g LSB" % worst)
 check("entry (7,7) is real and at least 1.0", diagonal_real)
+
+# scaled products fill the multiplier's range
+rng = random.Random(15)
+lengths = set()
+for trial in range(500):
+    amplitude = rng.choice([1, 2, 100, 300, 12000, 32767])
+    wave = random_wave(rng, amplitude)
+    wave[rng.randrange(8)] = (rng.choice([amplitude, -amplitude - 1]), 0)
+    shift = product_shift(wave)
+    parts = [part << shift for product in wave_products(wave).values() for part in product]
+    lengths.add(max(abs(part) for part in parts).bit_length())
+check("the largest scaled product has 29 to 32 magnitude bits", lengths <= {29, 30, 31, 32}, "%s" % sorted(lengths))
+check("an all-zero waveform takes the largest shift", product_shift([(0, 0)] * 8) == 30)
+
+# small waveforms keep the precision of full-scale ones
+rng = random.Random(14)
+worst = {}
+for trial in range(2000):
+    amplitude = rng.choice([1, 30, 100, 300, 1000, 3000])
+    wave = random_wave(rng, amplitude)
+    wave[rng.randrange(8)] = (amplitude, -amplitude - 1)
+    top = rng.randint(-300, 280)
+    window = [random_power(rng, top - rng.choice([0, 8, 40, 200]), top, 0.0) for tap in range(8)]
+    noise = noise_word(rng.randint(0, 0xFFFF), rng.randint(-128, 127))
+    column = new_column(window, wave, noise)
+    sigma = init_noise(noise)
+    products = wave_products(wave)
+    for row in range(8):
+        exact = sum((pf_value(window[tap]) * complex(*products[row, tap]) for tap in range(row + 1)), 0j)
+        if row == 7:
+            exact += cf_value(sigma)
+        entry = column[row]
+        if -128 < entry[2] < 127 and exact != 0:
+            error = abs(cf_value(entry) - exact) * 2.0 ** -entry[2]
+            worst[amplitude] = max(worst.get(amplitude, 0.0), error)
+check("waveforms of amplitude 1 to 3,000: entries within 2 output LSBs of exact", max(worst.values()) < 2.0,
+      ", ".join("%d: %.3g LSB" % (amplitude, error) for amplitude, error in sorted(worst.items())))
 
 # largest sums fit the accumulator
 full = [(-32768, -32768)] * 8
