@@ -22,8 +22,8 @@ LEVELS = sorted(set(error_run.LEVELS) | {65, 67})
 
 def scene_run(job):
     """Ratio of error to allowance in every cell of one scene, and its zero pivots."""
-    kind, level, seed, cells = job
-    wave, amplitude, _ = error_run.scene(level, seed, cells, kind)
+    kind, level, seed, cells, wave_amplitude = job
+    wave, amplitude, _ = error_run.scene(level, seed, cells, kind, wave_amplitude)
     rng = np.random.default_rng(7 + 1000 * level + seed)
     beats = scenes.beats_of(scenes.received(amplitude, wave, rng))
     detail = run_pulse(scenes.config_words(wave), beats)
@@ -44,15 +44,20 @@ def main():
     parser.add_argument("--levels", type=int, nargs="+", default=LEVELS, help="levels in dB")
     parser.add_argument("--waves", nargs="+", default=list(error_run.WAVES), choices=list(error_run.WAVES),
                         help="kinds of waveform")
+    parser.add_argument("--amplitude", type=int, default=scenes.WAVE_AMPLITUDE,
+                        help="amplitude of the waveform's chips, 1 to 32,767")
     parser.add_argument("--jobs", type=int, default=1, help="scenes run side by side")
     args = parser.parse_args()
     if args.cells % 8 or args.cells < 64:
         parser.error("--cells must be a multiple of 8 and at least 64")
+    if not 1 <= args.amplitude <= 32767:
+        parser.error("--amplitude must lie in 1 to 32,767")
 
-    print("accuracy run: %d-bit mantissas, %d scenes of %d cells a level and kind of waveform" % (
-        numerics.CF_MANT, args.seeds, args.cells))
+    print("accuracy run: %d-bit mantissas, %d scenes of %d cells a level and kind of waveform, waveform amplitude %d" % (
+        numerics.CF_MANT, args.seeds, args.cells, args.amplitude))
     print("a cell passes within %.1f |x_ref| + A0, A0 the amplitude of an echo at the noise level" % RELATIVE)
-    jobs = [(kind, level, seed, args.cells) for kind in args.waves for level in args.levels for seed in range(args.seeds)]
+    jobs = [(kind, level, seed, args.cells, args.amplitude)
+            for kind in args.waves for level in args.levels for seed in range(args.seeds)]
     results = {}
     with multiprocessing.Pool(args.jobs) as pool:
         for job, ratio, pivots in pool.imap(scene_run, jobs, chunksize=4):
@@ -63,7 +68,7 @@ def main():
             scenes_bad = cells_bad = flagged = 0
             worst = 0.0
             for seed in range(args.seeds):
-                ratio, pivots = results[(kind, level, seed, args.cells)]
+                ratio, pivots = results[(kind, level, seed, args.cells, args.amplitude)]
                 bad = np.flatnonzero(ratio > 1.0)
                 for cell in bad:
                     print("  %s, level %d dB, scene %d, cell %d: error %.3g of its allowance%s" % (

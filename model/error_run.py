@@ -41,19 +41,19 @@ def db(value):
 
 # Kinds of waveform: how each draws its eight chips from the scene's generator
 WAVES = {
-    "polyphase": lambda rng: scenes.polyphase_wave(rng.uniform(0, 2 * math.pi)),
-    "barker": lambda rng: scenes.binary_wave(scenes.BARKER8),
-    "barker_alt": lambda rng: scenes.binary_wave(scenes.BARKER8_ALT),
+    "polyphase": lambda rng, amplitude: scenes.polyphase_wave(rng.uniform(0, 2 * math.pi), amplitude),
+    "barker": lambda rng, amplitude: scenes.binary_wave(scenes.BARKER8, amplitude),
+    "barker_alt": lambda rng, amplitude: scenes.binary_wave(scenes.BARKER8_ALT, amplitude),
     "binary": scenes.random_binary_wave,
     "real": scenes.random_real_wave,
     "complex": scenes.random_wave,
 }
 
 
-def scene(level, seed, cells, wave_kind="polyphase"):
+def scene(level, seed, cells, wave_kind="polyphase", wave_amplitude=scenes.WAVE_AMPLITUDE):
     """A point echo, and a storm core with a weak echo just past its edge."""
     rng = np.random.default_rng(1000 * level + seed)
-    wave = WAVES[wave_kind](rng)
+    wave = WAVES[wave_kind](rng, wave_amplitude)
     amplitude = np.zeros(cells, complex)
     point = cells // 4
     scenes.point_echo(amplitude, point, level, wave, rng)
