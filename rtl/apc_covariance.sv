@@ -68,9 +68,11 @@ module apc_covariance
   logic signed [9:0]  sigma_term_exp;
 
   // waveform scale
+  logic [14:0]        magnitude_bits;
   logic [14:0]        wave_bits;
   logic [3:0]         lead_zeros;
   logic [3:0]         wave_shift;
+  logic signed [7:0]  noise_exp;
 
   // issue
   logic [2:0]         tap;
@@ -180,9 +182,9 @@ module apc_covariance
 
   // find the largest sample part's magnitude bits
   always_comb begin
-    wave_bits = '0;
+    magnitude_bits = '0;
     for (int half = 0; half < 16; half++) begin
-      wave_bits |= wave[16 * half +: 15] ^ {15{wave[16 * half + 15]}};
+      magnitude_bits |= wave[16 * half +: 15] ^ {15{wave[16 * half + 15]}};
     end
   end
 
@@ -197,10 +199,13 @@ module apc_covariance
 
   // scale the waveform products by 2^(2 wave_shift)
   // Power terms keep their exponents, so sigma^2 moves up by the same amount and the entry comes down at the end.
-  // The waveform and NOISE are held through the pulse, and both registers settle before the first term issues.
+  // The waveform and NOISE arrive late through the configuration banks but are held through the pulse, so each
+  // step takes a register of its own. sigma_term_exp settles three cycles after them, before the first term issues.
   always_ff @(posedge clk) begin
+    wave_bits <= magnitude_bits;
     wave_shift <= lead_zeros;
-    sigma_term_exp <= 10'(sigma_exp) - SIGMA_SHIFT + 10'({wave_shift, 1'b0});
+    noise_exp <= sigma_exp;
+    sigma_term_exp <= 10'(noise_exp) - SIGMA_SHIFT + 10'({wave_shift, 1'b0});
   end
 
   // sequence the pass
