@@ -164,6 +164,10 @@ def case_list():
     # entry (1, 4) far below the largest, from chips in taps 1, 4 and 7 under a floor of about 2^-89
     # A mantissa kept there adds at most -1 at the LSB of a(4,1), which changes a result only where a part
     # would otherwise round to zero, here sample 0 of the result.
+    # The pulse was found when the builder truncated small products: pass 1 then met pivots at or below zero, and
+    # the largest entry of pass 2 reached 2^95 units, 2^139 above entry (1, 4). With the products at full scale
+    # it meets no such pivot, the gap is 2^47, and the store's fault of an entry kept far below the largest is
+    # no longer shown.
     wave = [0] * 8
     wave[1] = scenes.sample_word(complex(333, 0))
     wave[4] = scenes.sample_word(complex(3, 3))
@@ -173,20 +177,21 @@ def case_list():
     words[4] = scenes.sample_word(complex(72, 114))
     words[5] = scenes.sample_word(complex(-200, 31349))
     cases.append(("far_entry", "chips in taps 1, 4 and 7 with FLOOR 0x0098A2D5 (about 2^-89), so that entry (1, 4) "
-                  "of cells 0 to 2 in pass 2 lies 2^139 below the largest entry",
+                  "of cells 0 to 2 in pass 2 lies 2^47 below the largest entry",
                   scenes.config_words(wave, noise=0x00000001, floor=0x0098A2D5), words))
 
     # every matrix entry below 2^12, from a waveform of one LSB per part and NOISE and FLOOR at reset
     # The largest exponent of pass 2 is -13, so a stale group maximum of -12 or more raises the store's offset.
-    # The change reaches a result only through the fixed reciprocal of a pivot at or below zero (cell 0), and
-    # only where the product with that reciprocal does not saturate. A search of the model with that fault
-    # found this pulse, which shows every stale maximum from -12 up.
+    # The change reaches a result only through the fixed reciprocal of a pivot at or below zero, and only where
+    # the product with that reciprocal does not saturate. A search of the model with that fault found this pulse
+    # when the builder truncated small products, which gave its pivots. With the products at full scale it meets
+    # none, and model/store_fault_probe.py fails on it.
     wave = [scenes.sample_word(value) for value in
             (complex(1, 0), complex(1, 0), complex(-1, 1), complex(1, 0), 0, complex(1, -1), complex(1, 1), 0)]
     words = [0] * 8
     words[0] = scenes.sample_word(complex(214, -47))
     cases.append(("small_wave", "waveform of one LSB per part with NOISE and FLOOR at reset, so that every "
-                  "entry lies below 2^12 and cells 0 to 5 of pass 2 meet pivots at or below zero",
+                  "entry lies below 2^12",
                   scenes.config_words(wave, noise=0x00000001, floor=0x00000001), words))
 
     # one pulse under each NOISE mantissa 1 << k
