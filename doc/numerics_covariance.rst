@@ -56,6 +56,19 @@ With 16-bit samples, ``Re W`` lies in -2^31 + 2^16 to 2^31 and ``Im W`` in -2^31
 The builder forms each product from the waveform words when it needs it instead of holding all 36, which would take 2,376 register bits.
 The diagonal products ``W[7][k] = |s[7-k]|^2`` are real, so entry (7,7) has no imaginary part to compute.
 
+Every product is scaled to full scale before the sum.
+Let ``b`` be the number of magnitude bits of the waveform's largest part, the largest bit length of the 16 values ``Re s[n]`` and ``Im s[n]``
+in two's complement (-1 and 0 have none, 32,767 and -32,768 have 15). The builder shifts both parts of every sample left by ``15 - b``,
+so each product is ``W[i][k] * 2^S`` with
+
+.. code-block:: text
+
+   S = 2 (15 - b),   0 <= S <= 30
+
+A part of magnitude at most ``2^b`` stays within 16 bits after the shift, so the scaled products keep the ranges above and the multiplier keeps its width.
+The largest sample part is at least ``2^(b-1)`` in magnitude, so the largest scaled product, a diagonal one, lies between ``2^28`` and ``2^31``.
+``S`` depends on the waveform alone, so the builder finds it once a pulse.
+
 Terms of an entry
 -----------------
 
@@ -64,7 +77,7 @@ Entry ``i`` of the column is the sum of exact terms, each an integer pair times 
 =================== ========================== ===================== ==================
 term                integer part               exponent              present
 =================== ========================== ===================== ==================
-power ``k``         ``M_k * W[i][k]``          ``E_k``               ``k = 0..i``
+power ``k``         ``M_k * W[i][k] * 2^S``    ``E_k - S``           ``k = 0..i``
 noise               ``I_sigma * 2^14``         ``E_sigma - 14``      entry 7 only
 =================== ========================== ===================== ==================
 
@@ -92,7 +105,7 @@ over the nonzero terms with their exponents ``e``. The terms at exponent ``E`` a
 A shift of 41 or more leaves 0 or -1.
 
 The sum never overflows its 46-bit accumulator.
-``|M_k| <= 1023`` and ``|Re W|, |Im W| <= 2^31`` give ``|M_k * W| <= 1023 * 2^31 < 2^41``, and the noise term is below ``2^27 * 2^14 = 2^41``.
+``|M_k| <= 1023`` and ``|Re W|, |Im W| <= 2^31`` after scaling give ``|M_k * W * 2^S| <= 1023 * 2^31 < 2^41``, and the noise term is below ``2^27 * 2^14 = 2^41``.
 An aligned term therefore lies in ``-2^41`` to ``2^41 - 1``, an entry has at most nine terms, and ``9 * 2^41 < 2^45``.
 
 Normalization
@@ -134,14 +147,23 @@ Only the alignment and the normalization lose bits.
 Each aligned term is below its exact value by less than one unit of ``2^E``, and at least one term of the entry is exact,
 so ``A`` is below the exact sum by less than ``8 * 2^E`` in each part.
 Normalization truncates by less than one LSB of the result. The -1 case above can leave a result up to ``2^E`` above the exact value.
-With normalized powers and waveform samples of magnitude 2^14 or more, the leading term of a nonzero entry is at least ``2^36`` units of ``2^E``.
-The alignment error is then far below the ``cfloat``'s own truncation, and in the model's test every entry lies within 1.41 LSB of its exact value.
+
+The scaling makes this bound the same at every waveform amplitude.
+If the leading term is power ``k``, then ``E = E_k - S`` and ``M_k >= 512``, so the alignment error is below ``2^-6 rho(l+k) 2^-S``.
+Since ``|s_max|^2 >= 2^(28-S)`` for the largest sample, that is below ``2^-34 rho(l+k) |s_max|^2``, the scale of the entries that the strongest cell of the window adds.
+Without the scaling the bound was ``2^-6 rho(l+k)``, which is ``2^-33`` of that scale at amplitude 12,000 but ``2^-19`` at amplitude 100,
+where an entry kept only the 24 or so bits of ``M_k W`` and the matrices beside strong echoes were no longer positive definite.
+When the leading term's product comes from the largest samples, its integer part is at least ``2^37`` units of ``2^E``,
+and the alignment error is far below the ``cfloat``'s own truncation.
+In the model's test every entry lies within 1.41 LSB of its exact value, for waveforms of amplitude 1 to 3,000 as at full scale.
 
 Timing
 ------
 
 The builder issues one part of one term a cycle through a pipeline of five stages
-(operands, waveform product, power product, alignment, accumulation) and normalizes each entry in the cycle after its last term is added.
+(operands shifted by ``15 - b``, waveform product, power product, alignment, accumulation) and normalizes each entry in the cycle after its last term is added.
+The waveform and ``NOISE`` reach the builder late in the cycle through the lane's configuration banks, so ``b``, ``S`` and the noise term's exponent
+each take a register. They settle three cycles after the waveform and ``NOISE``, which are held through the pulse, and the first term issues seven cycles after ``pass_start``.
 Entries 0 to 6 take two cycles a term, for the real and the imaginary part, and entry 7 takes one cycle a term with the noise term,
 so the column's terms take 65 cycles.
 
@@ -171,5 +193,5 @@ function                                result
                                         from the powers of cells ``l`` to ``l+7`` and the waveform
 ======================================= ========================================================================
 
-``pass_columns`` gives the whole sequence of a pass, and ``shift_in`` follows the store's builder copy.
+``product_shift(wave)`` gives ``S``, ``pass_columns`` the whole sequence of a pass, and ``shift_in`` follows the store's builder copy.
 You can run the model's checks against a double-precision reference with ``python3 tests/unit/covariance/model_test.py``.

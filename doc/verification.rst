@@ -138,8 +138,9 @@ Runs
        ``diag_walk`` on all eight beams after ``tap7``, whose largest matrix entry moves over every diagonal in turn,
        and whose cell 7 in pass 2 has diagonal 6 alone largest together with pivots at or below zero.
        ``far_entry`` and ``small_wave`` on all eight beams after ``diag_walk``, in the order of ``tap7``.
-       In ``far_entry`` entry ``(1, 4)`` of cells 0 to 2 lies 2^139 below the largest entry in pass 2, and the store drops it.
-       In ``small_wave`` every matrix entry lies below 2^12 (largest exponent -15 in pass 2), and cells 0 to 5 of pass 2 meet pivots at or below zero.
+       In ``far_entry`` entry ``(1, 4)`` of cells 0 to 2 lies 2^47 below the largest entry in pass 2.
+       In ``small_wave`` every matrix entry lies below 2^12 (largest exponent -15 in pass 2).
+       Neither meets a pivot at or below zero since the builder scales the waveform products to full scale (see below).
        The ``NOISE`` mantissa sweeps ``noise_bit0`` to ``noise_bit15`` and ``noise_half0`` to ``noise_half15`` on beams 1 to 7, one commit each.
        Every beam also takes, for each of bits 0 to 14, the sweep case in which a mantissa length off by four shows:
        ``noise_half`` for bits 0 to 2 and 7 to 10 and ``noise_bit`` for the others. Beam 0 takes them after ``storm``.
@@ -238,6 +239,12 @@ A unit that powers up busy counts to its last step within ten cycles of reset an
 Where that result goes was not traced, it was not made by hand, and no test shows it.
 
 Two mutants of the matrix store's normalization changed no result of the earlier cases, and ``far_entry`` and ``small_wave`` were written for them.
+Both cases met their pivots at or below zero only because the builder then kept no more bits of an entry than its leading term's ``M_k W`` had,
+which under a waveform of one to a few hundred LSB truncated the matrices far enough to make them indefinite.
+Since the builder scales the products to full scale (*Covariance columns*), neither case meets such a pivot, the largest entry of ``far_entry``'s pass 2 fell from 2^95 to 2^3 units,
+and neither shows its mutant any more: ``model/store_fault_probe.py`` fails on ``small_wave``, and ``far_entry`` was not run with its fault.
+A search of the model over about 5,500 random pulses of ``small_wave``'s form (chips of -1 to 1, one or two strong samples) found 88 with pivots at or below zero, none of which showed the fault at power-up values -1 and 0.
+Both mutants are open until new cases show them. The paragraphs below tell how the cases were found.
 The reference model with 26-bit mantissas was run with each fault on 2,000 random pulses of one to three beats with random waveforms, ``NOISE`` and ``FLOOR`` words.
 The fault of ``max_first`` above changes 62 of them, and these two change none.
 Both are seen only together with a pivot at or below zero, so each case comes from a search of the model over pulses shaped for its fault.
@@ -388,10 +395,8 @@ What is not checked
 * The element bus's unknown output in the four cycles after power-up cannot be seen in two-state simulation.
 * Throughput is measured only with ``result_ready`` held high.
 * No case shows a pulse under two sets other than ``wave_old`` and ``wave_new``, so a commit in mid-traffic is checked with that pulse only.
-* Only ``small_wave`` has a cell with a pivot at or below zero whose entries all lie below 2^12, and its largest exponent is -15,
-  so a stale ``max_first[6]`` of -15 or below changes no offset and is not caught.
-  The mutant check's power-up value of -1 and the bench's 0 are caught.
-* Only ``far_entry`` has an entry ``(1, 4)`` more than 2^128 below the largest.
+* No case has a cell with a pivot at or below zero whose entries all lie below 2^12, so a stale ``max_first[6]`` is not caught (``small_wave`` no longer shows it).
+* No case has an entry ``(1, 4)`` more than 2^128 below the largest since ``far_entry``'s gap fell to 2^47.
 * The accuracy cases run on lanes 4 to 7, so the lane's own sign-off, whose netlist stands in ``u_lane0``, simulates them only in RTL lanes.
   On beam 0 they would add about 130,000 cycles to ``cases``.
 * ``ERROR`` is not judged for a lane after an accuracy case until ones are written to its bit.
