@@ -134,6 +134,45 @@ because the second pass suppresses it. Its absolute error is 87 dB below a 0 dB 
 No pivot at or below zero was seen at any level, in either adaptive pass.
 *Specification*, Accuracy, gives the bound that the lane's results meet against the reference.
 
+Accuracy run
+------------
+
+``python3 model/accuracy_run.py`` runs the error run's scene under six kinds of waveform and judges every result of pass 2 by the bound of *Specification*, Accuracy,
+``|x - x_dp| <= 0.1 |x_dp| + a0``.
+The kinds are the polyphase code, the real codes ``+++--+-+`` and ``+++---+-``, and random binary, random real and random complex codes,
+and the levels are 0 to 70 dB in steps of 10 dB, with 65 and 67 dB.
+``--amplitude`` sets the amplitude of the waveform's chips (12,000 by default), ``--seeds`` the scenes at each level and kind, and ``--jobs`` the scenes run side by side.
+The echoes are set against the noise, so a smaller waveform gives samples of the same size, larger results and a larger ``a0``.
+
+The table gives ``python3 model/accuracy_run.py --seeds 64 --amplitude A --jobs 4`` at ``13ed47e``, 491,520 cells at each amplitude.
+No cell lay outside its allowance, and no pivot was at or below zero. The last column gives the largest share of its allowance that a cell used.
+
+========= ========= ======== ================================
+amplitude cells     outside  worst cell
+========= ========= ======== ================================
+100       491,520   0        0.70, ``+++---+-`` at 70 dB
+300       491,520   0        0.75, ``+++---+-`` at 70 dB
+1,000     491,520   0        0.73, ``+++--+-+`` at 70 dB
+3,000     491,520   0        0.82, ``+++---+-`` at 70 dB
+12,000    491,520   0        0.82, ``+++---+-`` at 70 dB
+32,767    491,520   0        0.75, ``+++--+-+`` at 70 dB
+========= ========= ======== ================================
+
+The builder kept no more bits of an entry than its leading term's ``M_k W`` had before it scaled the waveform products (*Covariance columns*).
+The same run with ``--seeds 16`` at ``538f232`` but with that rule (``model/apc_covariance_model.py`` of ``5ee6609``), 122,880 cells at each amplitude, failed at small amplitudes:
+
+========= ======== ================ ================ ==================== ==========
+amplitude outside  scenes outside   scenes flagged   levels with a fail   worst cell
+========= ======== ================ ================ ==================== ==========
+100       3,127    258 of 960       240              60 to 70 dB          7.0e13
+300       259      28 of 960        22               65 to 70 dB          6.7e13
+1,000     1        1 of 960         0                70 dB                1.13
+3,000     0        0 of 960         0                none                 0.70
+========= ======== ================ ================ ==================== ==========
+
+At 70 dB alone that is 930 cells at amplitude 100 and 240 at amplitude 300. The current rule passes the same 16 scenes at every amplitude.
+A flagged scene met a pivot at or below zero, and its results there are far from the reference.
+
 Test vectors
 ------------
 

@@ -55,7 +55,7 @@ and the solver accumulates in 66 bits. The numerics pages derive each width and 
 For echoes 0 to 70 dB above the noise, every result ``x`` of a pulse must lie within ``0.1 |x_dp| + a0`` of the double-precision result ``x_dp`` of the same samples and set,
 where ``a0`` is the amplitude that an echo at the noise level gives at the results. This holds whether or not the lane flags a zero pivot.
 
-``python3 model/accuracy_run.py --seeds 64 --jobs 3`` at ``b2417ff`` judged the bit-accurate lane model on 64 scenes of 128 cells
+``python3 model/accuracy_run.py --seeds 64 --jobs 4`` at ``13ed47e`` judged the bit-accurate lane model on 64 scenes of 128 cells
 for each level and kind of waveform (the error run's scene of *Reference model*: a point echo and a storm core at the level, and an echo 10 dB above the noise beside the core).
 The waveforms are the polyphase code, two real 8-chip binary codes, and random binary, random real and random complex codes, all of amplitude 12,000.
 No cell of the 491,520 lay outside its allowance, and none met a zero pivot. The worst cell of each level used this fraction of it:
@@ -63,16 +63,19 @@ No cell of the 491,520 lay outside its allowance, and none met a zero pivot. The
 ================ ====== ====== ====== ====== ====== ====== ====== ====== ====== ======
 waveform         0 dB   10 dB  20 dB  30 dB  40 dB  50 dB  60 dB  65 dB  67 dB  70 dB
 ================ ====== ====== ====== ====== ====== ====== ====== ====== ====== ======
-polyphase        0.0009 0.001  0.005  0.006  0.012  0.029  0.057  0.29   0.22   0.35
-``+++--+-+``     0.0009 0.002  0.004  0.007  0.015  0.032  0.14   0.38   0.7    0.76
-``+++---+-``     0.001  0.003  0.004  0.011  0.014  0.035  0.17   0.39   0.53   0.82
-random binary    0.001  0.004  0.011  0.012  0.024  0.079  0.3    0.47   0.47   0.65
-random real      0.001  0.003  0.006  0.008  0.032  0.029  0.098  0.29   0.23   0.51
-random complex   0.001  0.002  0.005  0.01   0.018  0.038  0.065  0.13   0.17   0.25
+polyphase        0.0009 0.0012 0.0045 0.0062 0.012  0.029  0.057  0.29   0.22   0.35
+``+++--+-+``     0.0009 0.0018 0.0037 0.0072 0.015  0.032  0.14   0.38   0.7    0.76
+``+++---+-``     0.0011 0.0029 0.0038 0.011  0.014  0.035  0.17   0.39   0.53   0.82
+random binary    0.0014 0.0044 0.011  0.012  0.024  0.079  0.3    0.47   0.47   0.65
+random real      0.0011 0.003  0.0059 0.0079 0.032  0.029  0.098  0.29   0.23   0.51
+random complex   0.0012 0.0019 0.005  0.0095 0.018  0.038  0.065  0.13   0.17   0.25
 ================ ====== ====== ====== ====== ====== ====== ====== ====== ====== ======
 
+The same run at amplitudes 100, 300, 1,000, 3,000 and 32,767 also has no cell outside its allowance and no zero pivot (*Reference model*, Accuracy run).
+It needs the covariance builder to scale the waveform products to full scale. Without that scaling it failed at amplitudes 100 to 1,000.
+
 Real binary codes come nearest to the bound, because their shifted copies are close to dependent and leave ``C(l)`` nearly singular beside a strong point echo.
-The same run at 60 to 70 dB failed the bound with 26-bit mantissas under each binary code at 70 dB, under two of them at 67 dB and in one random real scene at 70 dB,
+Before that scaling, the same run at 60 to 70 dB failed the bound with 26-bit mantissas under each binary code at 70 dB, under two of them at 67 dB and in one random real scene at 70 dB,
 and with 27-bit mantissas under two binary codes at 70 dB.
 The testbench's accuracy cases check the same bound on the RTL (see *Verification*).
 

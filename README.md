@@ -16,7 +16,7 @@ The routed lane of the current RTL (run 17) is in `doc/images/apc_lane_routed.pn
 The lane's whole sign-off of run 17 (at `5e6e9eb`, five jobs) had not ended when the session's time ran out, and was stopped: every check that had finished passed but the size, which is open (lock, design, structure, grid, placement, equivalence, crossings, LVS, macros, bench, coverage, electrical, parasitics, slack and corners), and the gate-level runs, power, static drop, DRC, routing, RTL, mutants and the timing audits were still running, so it wrote no report. The synthesized netlist's one-pulse workload passed from all four starts in 25 to 33 minutes, where the two-pulse one of the 26-bit lane ran past the command's time-out, but the final netlist simulates five to six times slower (24 to 28 ns a second), so its workload cannot end within the command's 100-minute time-out; the trees of the lane's new clock gates are the likely cause, which was not tested. The kept lane report in `signoff/reports/` is still that of lane run 14 (20-bit RTL) and does not match run 17.
 The top has no routed layout on the current lane: in the top's new outline (922.320 x 461.160 um) global routing overflows in the channels between the lanes (top run 34, `runs/entries_28bit.rst`), so its timing, flat timing, skew, hold buffers and sign-off are not measured on the current design.
 The top's clock tree was mended on the 26-bit lane (top run 33, `runs/top_clock_run32.rst`): skew 177.3 ps and hold buffers 15.12%, against run 30's 177.9 ps and 15.43%.
-The lane synthesizes to 83,716 cells (83,382 by the sign-off's count) against the bar of 72,000, which stays open, since the plan's register file and two multiply-accumulators take most of it.
+The lane synthesizes to 83,997 cells with the covariance builder's scaled waveform products (83,716 at lane run 17, 83,382 by the sign-off's count) against the bar of 72,000, which stays open, since the plan's register file and two multiply-accumulators take most of it.
 The workload run now sends one 1,024-cell pulse a beam and reports its latency, which bounds the pulse interval, so that it finishes on the synthesized netlist (the final netlist simulates too slowly, open); `make throughput` checks the interval against it.
 Lane figures come from lane run 17 at `ba57a99`; the top's last routed figures from top run 33 (lane run 15, 26-bit) and top run 31.
 Earlier runs are listed in `runs/README.rst`; no ECO script or patch of an earlier layout stands outside the flow that `make` runs.
@@ -28,7 +28,7 @@ Earlier runs are listed in `runs/README.rst`; no ECO script or patch of an earli
 | clock | 1.0 GHz at SS, 3% setup uncertainty, 5% derates | lane: the sign-off's slack check passed in every mode and corner: setup +26.7 ps at SS and hold +13.3 ps at FF in func (unfinished whole run). Top: not routed on the current lane | lane run 17 |
 | placed timing | within about 5% of the period at SS | lane -96.6 ps after detailed placement with ideal clocks, about twice the 5% aimed at; met (+24.1 ps) after the clock tree's repair | lane run 17 |
 | flat timing | every mode at SS and FF across the hierarchy | not measured on the current lane (no routed top); 12 of 12 on top run 33 with lane run 15 (func setup +16.4 ps at SS, hold +10.7 ps at FF) | top run 33 |
-| accuracy | every result within 0.1 of double precision plus a noise-level echo, 0 to 70 dB | no cell outside, and no zero pivot, in 64 scenes a level and kind of waveform (six kinds: polyphase, two 8-chip real codes, random binary, real and complex; 491,520 cells, `model/accuracy_run.py`); the worst cell uses 0.82 of its allowance (alternate binary code, 70 dB). The bench's eight accuracy cases, four of them under binary codes, pass on the RTL | model at `b2417ff`; the bench at `ff8905e` |
+| accuracy | every result within 0.1 of double precision plus a noise-level echo, 0 to 70 dB | no cell outside, and no zero pivot, in 64 scenes a level and kind of waveform (six kinds: polyphase, two 8-chip real codes, random binary, real and complex; 491,520 cells, `model/accuracy_run.py`) at each of the waveform amplitudes 100, 300, 1,000, 3,000, 12,000 and 32,767; the worst cell uses 0.82 of its allowance (alternate binary code, 70 dB, at 3,000 and 12,000). Before the builder scaled its waveform products, amplitudes 100 to 1,000 failed. The bench's eight accuracy cases, four of them under binary codes, pass on the RTL | model at `13ed47e`; the bench at `119e456` |
 | pulse interval | at most 285,714 cycles (3.5 kHz) | latency of one 1,024-cell pulse 247,783 cycles (`FIGURE pulse_cycles`), interval of two 243,702 cycles (`make throughput`), 2 MACs, on the RTL | the bench at `ff8905e` |
 | testbench | every run passes | 10 of 10 runs pass on the RTL (140.6 s together). In the lane's unfinished whole sign-off 16 runs on the synthesized netlist passed (the workload from all four starts) and none failed; on the final netlist 2 had passed, and its workload runs five to six times slower than on the synthesized one and cannot end within the command's time-out (open) | `tb/run_bench.sh` at `ff8905e`; the lane's whole sign-off |
 | mutants | 26 of 30, and 14 of 20 in control | top 29 of 30 and 17 of 20 (four survivors named in `doc/verification.rst`), in a run of the top's function checks; the lane's mutants had not ended in its unfinished sign-off | the top's function checks at `93f629e` |
@@ -46,9 +46,9 @@ Earlier runs are listed in `runs/README.rst`; no ECO script or patch of an earli
 
 ## RTL freeze
 
-The RTL was frozen at commit `fcebfdd`. Since then it has changed for five reasons, each from a failing test:
-the 26-bit and then 28-bit mantissas of the matrix entries and solver values (`03b5f2b` and `b2417ff`, from the accuracy cases and the accuracy run under real binary codes), the test-clock counter's asynchronous clear (`8c91b11`, from the bench's and the unit test's second entry into shift), the three lane assertions, which are simulation-only (`9ea4d7b`), and the scan port widths of 81 and then 96 chains a lane (`SCAN_CHAINS`, `LANE_SCAN_CHAINS`), for the chain balance.
-The lane now synthesizes to 83,716 cells with 18,427 registers, 1,287 clock gates and six 256 x 64 SRAMs.
+The RTL was frozen at commit `fcebfdd`. Since then it has changed for six reasons, each from a failing test:
+the 26-bit and then 28-bit mantissas of the matrix entries and solver values (`03b5f2b` and `b2417ff`, from the accuracy cases and the accuracy run under real binary codes), the test-clock counter's asynchronous clear (`8c91b11`, from the bench's and the unit test's second entry into shift), the three lane assertions, which are simulation-only (`9ea4d7b`), the scan port widths of 81 and then 96 chains a lane (`SCAN_CHAINS`, `LANE_SCAN_CHAINS`), for the chain balance, and the covariance builder's waveform products scaled to full scale (`ff429ab` and `119e456`, from false echoes beside strong echoes under waveforms of small amplitude).
+The lane now synthesizes to 83,997 cells with 18,466 registers, 1,287 clock gates and six 256 x 64 SRAMs (83,716 and 18,427 before the scaling, as lane run 17 was laid out).
 A further change of the RTL needs a reason from a report, a review or a failing test, stated in its commit.
 
 ## What is closed and what is open
