@@ -10,7 +10,7 @@ module entiat_apc_tb;
   localparam int MAX_BEATS = 128;
   localparam int CFG_WORDS = 10;
   localparam int RING = 64;
-  localparam int CASES = 58;
+  localparam int CASES = 65;
   localparam int CLASSES = CASES + 1;
   localparam int MAX_ERRORS = 20;
 
@@ -45,7 +45,7 @@ module entiat_apc_tb;
   localparam int FAR_ENTRY = 48;
   localparam int SMALL_WAVE = 49;
   localparam int ACCURACY0 = 50;
-  localparam int ACCURACY_CASES = 8;
+  localparam int ACCURACY_CASES = 15;
   localparam int CELLS = 8 * MAX_BEATS;
   localparam real TRUTH_UNIT = 2.0 ** -48;
 
@@ -322,6 +322,13 @@ module entiat_apc_tb;
       ACCURACY0 + 5: return "accuracy_binary70";
       ACCURACY0 + 6: return "accuracy_ext_barker70";
       ACCURACY0 + 7: return "accuracy_ext_barker70_flagged";
+      ACCURACY0 + 8: return "accuracy60_a100";
+      ACCURACY0 + 9: return "accuracy70_a150";
+      ACCURACY0 + 10: return "accuracy_barker_alt70_a300";
+      ACCURACY0 + 11: return "accuracy_barker_alt70_a500";
+      ACCURACY0 + 12: return "accuracy_real70_a300";
+      ACCURACY0 + 13: return "accuracy_ext_barker70_a300";
+      ACCURACY0 + 14: return "accuracy_ext65_a100";
       default: begin
         if (index >= NOISE_BIT0 && index < NOISE_BIT0 + NOISE_BITS)
           return $sformatf("noise_bit%0d", index - NOISE_BIT0);
