@@ -140,12 +140,12 @@ Runs
        ``far_entry`` and ``small_wave`` on all eight beams after ``diag_walk``, in the order of ``tap7``.
        In ``far_entry`` entry ``(1, 4)`` of cells 0 to 2 lies 2^139 below the largest entry in pass 2, and the store drops it.
        In ``small_wave`` every matrix entry lies below 2^12 (largest exponent -15 in pass 2), and cells 0 to 5 of pass 2 meet pivots at or below zero.
-       The ``NOISE`` mantissa sweeps ``noise_bit0`` to ``noise_bit15`` and ``noise_half0`` to ``noise_half15`` on beams 1 to 7, one commit each.
+       The ``NOISE`` mantissa sweeps ``noise_bit0`` to ``noise_bit15`` and ``noise_half0`` to ``noise_half15`` on beams 1 to 7.
        Every beam also takes, for each of bits 0 to 14, the sweep case in which a mantissa length off by four shows:
        ``noise_half`` for bits 0 to 2 and 7 to 10 and ``noise_bit`` for the others. Beam 0 takes them after ``storm``.
-       The eight accuracy cases on beams 4 to 7, two each, while beam 0 takes its last cases, every result cell within its allowance of double precision:
-       ``accuracy55``, ``accuracy60`` and ``accuracy70`` (polyphase code), ``accuracy_barker_alt67`` and ``accuracy_binary70`` (real binary codes),
-       and the external scenes ``accuracy_ext55``, ``accuracy_ext_barker70`` and ``accuracy_ext_barker70_flagged``.
+       The fifteen accuracy cases on beams 1 to 7 in turn, every result cell within its allowance of double precision (see *Accuracy against double precision*).
+       Each beam takes its own cases in the order listed, and a case waits only for its own beam to have room.
+       The beam with the most work left is served first, and otherwise a case under the committed set goes first, so one commit serves every beam that waits for that set.
        ``ERROR`` shows exactly the lanes whose case meets a zero pivot, and clears only where ones are written, also for half of the set bits.
        The accuracy cases leave a lane's bit open, because the reference does not say whether the lane meets a zero pivot.
      - R2, R3, S1, result accuracy
@@ -338,17 +338,39 @@ A result ``x`` passes when ``|x - x_dp| <= 0.1 |x_dp| + a0``, where ``a0`` is th
 (``echo_amplitude(0, wave)`` in ``model/apc_scenes.py``, 1.18e-4 for a waveform of amplitude 12,000).
 This holds whether or not the lane flags a zero pivot.
 
-==================== ===== ==================================================================================================
-case                 beats pulse
-==================== ===== ==================================================================================================
-``accuracy55``          16 scene 0 of the error run at 55 dB: point echo in cell 32 and a storm core in cells 64 to 79 at 55 dB, an echo 10 dB above the noise in cell 82
-``accuracy60``          16 the same scene at 60 dB
-``accuracy70``          16 the same scene at 70 dB
-``accuracy_ext55``      16 the external 55 dB scene of ``tests/fixtures/scene55``
-==================== ===== ==================================================================================================
+Each case holds beats 1 to 7 (cells 8 to 63) of a 16-beat scene with a point echo in cell 32, so the echo lies in cell 24 of the pulse.
+The results of cells 22 to 42 of the scene then depend on exactly the samples that they depend on in the whole pulse,
+and every cell that a lane has failed in these scenes lies among them, beside the point echo.
+The storm core from cell 64 and the weak echo beside it are left out, since no lane has failed there. The model's accuracy run judges them.
+Each case was chosen to fail on a lane whose numbers fell short, as the table gives.
+``python3 model/gen_accuracy_cases.py --lane`` judges the bit-accurate lane model on every case and lists the cells outside the allowance,
+and ``APC_CF_MANT=26`` or ``APC_CF_MANT=20`` in its environment gives the older lanes.
 
-Every scene has the eight-chip polyphase waveform of amplitude 12,000, ``NOISE`` 0x00000002, ``FLOOR`` 0x00D80001 and Gaussian noise of 1 LSB r.m.s. in each part.
-``model/gen_accuracy_cases.py`` writes the four folders, and ``make check-model`` compares them with a fresh run, with ``truth.hex`` allowed 16 units of 2^-48.
+================================= ============================================================ ============================================================================
+case                              scene                                                        fails on (cells of the pulse outside the allowance, pivots at or below zero)
+================================= ============================================================ ============================================================================
+``accuracy55``                    error-run scene 0 at 55 dB, polyphase code, amplitude 12,000 20-bit lane (14 cells, 17 pivots)
+``accuracy60``                    the same scene at 60 dB                                      20-bit lane (15 cells, 21 pivots)
+``accuracy70``                    the same scene at 70 dB                                      20-bit lane (10 cells, 27 pivots)
+``accuracy_ext55``                the external scene of ``tests/fixtures/scene55``             20-bit lane (5 cells, no pivot)
+``accuracy_barker_alt67``         scene 0 at 67 dB, code + + + - - - + -, amplitude 12,000     26-bit lane (cell 25, no pivot)
+``accuracy_binary70``             scene 1 at 70 dB, random binary code, amplitude 12,000       26-bit lane (8 cells, 1 pivot)
+``accuracy_ext_barker70``         the external scene of ``tests/fixtures/barker70_c``          26-bit lane (cell 23, no pivot)
+``accuracy_ext_barker70_flagged`` the external scene of ``tests/fixtures/barker70_d``          26-bit lane (11 cells, 7 pivots)
+``accuracy60_a100``               scene 0 at 60 dB, polyphase code, amplitude 100              28-bit lane (cell 25, no pivot)
+``accuracy70_a150``               scene 0 at 70 dB, polyphase code, amplitude 150              28-bit lane (9 cells, 10 pivots)
+``accuracy_barker_alt70_a300``    scene 1 at 70 dB, code + + + - - - + -, amplitude 300        28-bit lane (13 cells, 9 pivots)
+``accuracy_barker_alt70_a500``    scene 0 at 70 dB, code + + + - - - + -, amplitude 500        28-bit lane (6 cells, 1 pivot)
+``accuracy_real70_a300``          scene 2 at 70 dB, random real code, amplitude 300            28-bit lane (cell 22, no pivot)
+``accuracy_ext_barker70_a300``    the external scene of ``tests/fixtures/barker70_e``          28-bit lane (cell 23, no pivot)
+``accuracy_ext65_a100``           the external scene of ``tests/fixtures/polyphase65_f``       28-bit lane (8 cells, 4 pivots)
+================================= ============================================================ ============================================================================
+
+Every scene has ``NOISE`` 0x00000002, ``FLOOR`` 0x00D80001 and Gaussian noise of 1 LSB r.m.s. in each part.
+The scene numbers are those of ``model/error_run.py``, whose echoes scale with the waveform, so a scene of small amplitude keeps the levels of its samples above the noise.
+The last seven cases fail on the current RTL, whose matrix entries keep too few bits when the waveform's amplitude is small.
+They must pass once the covariance builder is mended, and until then the ``cases`` run fails on them.
+``model/gen_accuracy_cases.py`` writes the fifteen folders, and ``make check-model`` compares them with a fresh run, with ``truth.hex`` allowed 16 units of 2^-48.
 It uses only the double-precision reference, so the cases stay valid when the lane's word lengths change.
 Each folder holds ``config.hex``, ``pulse.hex`` and ``beats.hex`` as the other cases do, and ``truth.hex`` in place of ``result.hex``.
 ``truth.hex`` has one line a cell with three signed 64-bit fields in units of 2^-48: the real part of ``x_dp``, its imaginary part and the allowance.
@@ -375,7 +397,7 @@ The mode inputs change only with ``test_clk`` stopped low: ``test_mode`` before 
 What is not checked
 -------------------
 
-* The accuracy cases run on lanes 4 to 7, so the lane's own gate-level runs, which put the netlist in lane 0, do not see them, and ``ERROR`` is not judged after them.
+* The accuracy cases run on lanes 1 to 7, so the lane's own gate-level runs, which put the netlist in lane 0, do not see them, and ``ERROR`` is not judged after them.
 * ``test_phase`` before the first ``test_clk`` pulse after power-up is not checked by the bench, since a two-state start gives the counter's asynchronous set no edge. The top's scan shift simulation checks it in four states.
 * ``scan_out`` is not compared. The RTL has no chains, so the shift run checks only ``test_phase``, the element bus and the design after the test modes. The scan shift simulation of the netlist checks the chains.
 * *Interface* gives the element bus's latency in ``clk`` edges only. In ``shift`` its stages are scan flip-flops, which carry chain data in the netlist, so no latency from ``elem_in`` is checked there. The bench checks only that ``elem_out`` moves after the edge of phase 3, which the netlist must meet too.
@@ -392,7 +414,8 @@ What is not checked
   so a stale ``max_first[6]`` of -15 or below changes no offset and is not caught.
   The mutant check's power-up value of -1 and the bench's 0 are caught.
 * Only ``far_entry`` has an entry ``(1, 4)`` more than 2^128 below the largest.
-* The accuracy cases run on lanes 4 to 7, so the lane's own sign-off, whose netlist stands in ``u_lane0``, simulates them only in RTL lanes.
-  On beam 0 they would add about 130,000 cycles to ``cases``.
+* The accuracy cases run on lanes 1 to 7, so the lane's own sign-off, whose netlist stands in ``u_lane0``, simulates them only in RTL lanes.
+  Beam 0 already holds the longest queue (``storm``, then its own ``NOISE`` sweep), so on beam 0 they would lengthen ``cases`` by about 220,000 cycles.
+* The accuracy cases hold no storm core, and no weak echo beside one. The model's accuracy run judges those cells.
 * ``ERROR`` is not judged for a lane after an accuracy case until ones are written to its bit.
 * ``test_phase`` is not checked before the first ``test_clk`` pulse of a test mode, where it comes from a register that ``test_clk`` has not yet clocked in that mode.

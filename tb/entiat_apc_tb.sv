@@ -625,12 +625,23 @@ module entiat_apc_tb;
   bit test_clock_on;
   int test_count;
 
+  // While stopped, the clock sleeps instead of waking every half period, and it resumes on the same grid of
+  // edges. Each wake evaluates the design's triggers, which took about 6% of every run.
   task automatic run_test_clock();
+    realtime stopped_at;
+    realtime waited;
     #0.613;
     forever begin
       #TEST_HALF;
       if (test_clock_on || test_clk)
         test_clk = ~test_clk;
+      else begin
+        stopped_at = $realtime;
+        wait (test_clock_on);
+        waited = $realtime - stopped_at;
+        #(TEST_HALF * $ceil(waited / TEST_HALF) - waited);
+        test_clk = 1'b1;
+      end
     end
   endtask
 
@@ -1464,17 +1475,81 @@ module entiat_apc_tb;
     end
   endtask
 
-  // Send pulses in order, each under its own case's set, committing a set only when it changes.
+  // Send the jobs, each under its own case's set. A beam takes its jobs in list order, and a job waits only for
+  // its own beam to have room. The beam with the most work left goes first whenever it has room, since it sets
+  // the run's length; otherwise a job under the committed set goes first, so that commits are not repeated.
   // Each pulse's first beat is taken before the next commit, so that it keeps its set.
+  function automatic bit lane_has_room(int lane);
+    return send_queue[lane].size() == 0 && send_beat[lane] < 0 && outstanding[lane] < ahead_limit[lane] &&
+           !(offer_held && offer_lane == lane);
+  endfunction
+
   task automatic traffic_jobs();
-    for (int job = 0; job < job_lanes.size(); job++) begin
-      int target;
-      port_use_set_of(job_cases[job]);
-      target = accepted_pulses[job_lanes[job]] + send_queue[job_lanes[job]].size() + 1;
-      note($sformatf("sending %s (%0d beats) on beam %0d", case_name(job_cases[job]), case_beats[job_cases[job]],
-                     job_lanes[job]));
-      enqueue(job_lanes[job], job_cases[job]);
-      traffic_accepted(job_lanes[job], target, case_name(job_cases[job]));
+    bit started [$];
+    int left;
+    longint idle_since;
+    foreach (job_lanes[job])
+      started.push_back(1'b0);
+    left = job_lanes.size();
+    idle_since = cycle;
+    while (left > 0) begin
+      int next_job [LANES];
+      int work [LANES];
+      int busiest;
+      int chosen;
+
+      // find each beam's next job and the work left on it, one beat more a pulse for its fixed latency
+      foreach (next_job[lane]) begin
+        next_job[lane] = -1;
+        work[lane] = 0;
+      end
+      foreach (job_lanes[job])
+        if (!started[job]) begin
+          if (next_job[job_lanes[job]] < 0)
+            next_job[job_lanes[job]] = job;
+          work[job_lanes[job]] += case_beats[job_cases[job]] + 1;
+        end
+      busiest = 0;
+      foreach (work[lane])
+        if (work[lane] > work[busiest])
+          busiest = lane;
+
+      // pick a job
+      chosen = -1;
+      if (lane_has_room(busiest))
+        chosen = next_job[busiest];
+      else
+        foreach (next_job[lane])
+          if (next_job[lane] >= 0 && lane_has_room(lane)) begin
+            bit committed;
+            committed = cfg_class[job_cases[next_job[lane]]] == committed_class;
+            if (chosen < 0 || (committed && cfg_class[job_cases[chosen]] != committed_class) ||
+                (committed == (cfg_class[job_cases[chosen]] == committed_class) && work[lane] > work[job_lanes[chosen]]))
+              chosen = next_job[lane];
+          end
+      if (chosen < 0) begin
+        @(negedge clk);
+        if (cycle - idle_since > watchdog_cycles)
+          fatal($sformatf("time-out: %0d jobs never found room on their beams", left));
+        continue;
+      end
+
+      // commit its set if needed, send it and wait for its first beat
+      begin
+        int lane;
+        int index;
+        int target;
+        lane = job_lanes[chosen];
+        index = job_cases[chosen];
+        port_use_set_of(index);
+        target = accepted_pulses[lane] + 1;
+        note($sformatf("sending %s (%0d beats) on beam %0d", case_name(index), case_beats[index], lane));
+        enqueue(lane, index);
+        traffic_accepted(lane, target, case_name(index));
+      end
+      started[chosen] = 1;
+      left--;
+      idle_since = cycle;
     end
   endtask
 
@@ -2005,7 +2080,7 @@ module entiat_apc_tb;
 
     note("rst_reg: traffic on every beam, then reg_rst_n alone during a read");
     commit_set(set);
-    start_traffic(traffic, 4);
+    start_traffic(traffic, 2);
     for (int lane = 0; lane < LANES; lane++)
       wait_accepted(lane, 1, "its first pulse");
     reg_raise(1'b0, ADDR_STATUS, '0);
@@ -2198,11 +2273,10 @@ module entiat_apc_tb;
       for (int lane = 1; lane < LANES; lane++)
         add_new_job(job_lane, job_case, lane, length_case(bit_index));
 
-    // Send the accuracy cases on beams 4 to 7, two a beam, while beam 0 works through its own queue, since each
-    // takes about 32,000 cycles and beams 1 to 7 are otherwise idle then.
+    // accuracy cases on beams 1 to 7 in turn, while beam 0 works through storm and its own queue
     for (int index = 0; index < ACCURACY_CASES; index++) begin
       require_case(ACCURACY0 + index);
-      add_new_job(job_lane, job_case, 4 + index % 4, ACCURACY0 + index);
+      add_new_job(job_lane, job_case, 1 + index % (LANES - 1), ACCURACY0 + index);
     end
     add_new_job(job_lane, job_case, 0, TAP7);
     add_new_job(job_lane, job_case, 0, DIAG_WALK);
