@@ -91,20 +91,20 @@ Runs
        ``FIGURE pulse_interval N``, the cycles between the last result beats of beam 0's two pulses, and fails if it exceeds the latency.
        Its activity is the functional workload for power.
      - R1, throughput
-     - 47 s
+     - 50 s
    * - regs
      - Reset value of every register, ID, read-only registers ignoring writes, ``ERROR`` ignoring writes of ones while clear,
        every bit of ``CFG0`` to ``CFG9`` in a random pattern and its complement, ``ACTIVE`` unchanged until a commit and equal to the shadow set after it,
        ``COMMIT`` reading 0, marks of idle beams, and 18 unlisted addresses reading 0 and changing nothing (including aliases of ``COMMIT`` and ``CFG0``).
      - register table
-     - 3 s
+     - 6 s
    * - commit
      - ``wave_old`` and ``wave_new``: a commit in mid-traffic on all eight beams, with two pulses a beam taken before it.
        A configuration write while a marked pulse is buffered in lane 0 behind another.
        A commit while a marked pulse waits at the pins behind a full lane, which must wait for the lane.
        A commit and writes with beam 7 idle, which must not wait, and beam 7 then taking the newest set.
      - R5, S3, S4, commit rule
-     - 9 s
+     - 15 s
    * - rst_core
      - ``rst_n`` alone in mid-traffic: port outputs low from the falling edge until the second rising edge after release,
        lanes empty and every set at reset values afterwards.
@@ -113,7 +113,7 @@ Runs
        A beat offered on the edge where ``rst_n`` falls.
        A beat and a request in the first cycle of each domain after reset, the beat under the reset set.
      - R6, S2, reset rules
-     - 3 s
+     - 5 s
    * - rst_reg
      - ``reg_rst_n`` alone in mid-traffic during a read and while ``reg_ack`` is high for a write:
        ``reg_ack`` low, lanes running with every result exact, the sets kept, and a read in the first ``reg_clk`` cycle after release.
@@ -125,7 +125,7 @@ Runs
        so every lane must hold its final pass. Its results must be complete within 25,000 cycles of the stall's start.
        Results exact and in order, and a stalled beat and its sideband unchanged.
      - link rules
-     - 5 s
+     - 9 s
    * - elem
      - The element bus across a 23 ns core reset and a 41 ns register-port reset.
      - element bus
@@ -149,11 +149,11 @@ Runs
        ``ERROR`` shows exactly the lanes whose case meets a zero pivot, and clears only where ones are written, also for half of the set bits.
        The accuracy cases leave a lane's bit open, because the reference does not say whether the lane meets a zero pivot.
      - R2, R3, S1, result accuracy
-     - 18 s
+     - 29 s
    * - twopulse
      - ``short_a`` then ``short_b`` on beam 0, the reverse on beam 1, and ``short_c`` then ``short_a`` on beam 2, each pair back to back.
      - R4
-     - 3 s
+     - 6 s
    * - shift
      - Shift mode entered and left with ``test_clk`` stopped, 400 ``test_clk`` cycles of random ``scan_in`` and ``elem_in``,
        ``test_phase`` high in exactly one cycle in four, and ``elem_out`` moving only after the edge of phase 3.
@@ -164,17 +164,51 @@ Runs
        A short case exact after both resets.
        Its activity is the shift workload for power.
      - R8, S5, element bus
-     - 1 s
+     - 2 s
 
-The times were measured on the RTL at about 10,000 ``clk`` cycles a second.
-The runs take 140.6 s together on the 28-bit RTL (``tb/run_bench.sh`` at ``ff8905e``, four runs at a time), against the 40 s that the sign-off tool aims at, and ``workload`` alone needs about 250,000 cycles (47 s).
-The workload cannot be shorter without losing its figure, because ``pulse_cycles`` needs one whole 1,024-cell pulse on every beam.
-On that RTL ``workload`` reads a latency of 247,783 cycles and ``make throughput`` an interval of 243,702 cycles.
-A copy of the bench whose latency was taken 5,000 cycles short failed ``make throughput`` as it should (interval 243,702 against 242,783).
-The checks of the test modes add no measurable time. The one-beat ``NOISE`` cases on beams 1 to 7 run beside ``storm``,
-but the 16 that lane 0 takes after ``storm`` add about 67,000 cycles to ``cases``, and the final-pass stall and its pulses add about 23,000 to ``backpressure``.
-The accuracy cases run on beams 4 to 7 while beam 0 works through those 16, so they add only the commits of their four sets, about 4,400 cycles (174,833 in all).
-The second shift and capture add about 600 cycles to ``shift``.
+The times in the table are those of the sign-off's bench check (``signoff run signoff/apc_lane.toml --only bench``), which starts every run at once in Verilator
+and adds up each run's own time, at about 5,000 ``clk`` cycles a second a run.
+
+================= =============== ======== =============== ========
+run               cycles, before  s        cycles, after   s
+================= =============== ======== =============== ========
+workload          249,000         54.0     249,000         50.0
+cases             180,000         38.0     142,000         28.8
+commit            83,000          19.0     83,000          14.9
+backpressure      52,000          14.0     52,000          9.6
+regs              27,000          6.4      27,000          5.0
+rst_core          25,000          5.6      25,000          5.0
+rst_reg           25,000          6.9      15,000          2.7
+twopulse          26,000          6.7      24,000          4.3
+shift             9,000           2.2      9,000           1.6
+elem              5,000           1.4      5,000           0.9
+all               681,000         154.1    631,000         122.7
+================= =============== ======== =============== ========
+
+"Before" is the bench at ``5ee6609`` with eight 16-beat accuracy cases, "after" the bench with fifteen 7-beat ones, measured one after the other on a shared machine.
+The sign-off's own notes read 148 s and 122 s for the two, and 143 s in the whole sign-off of lane run 17.
+The machine was busier during the first, so part of the difference in seconds is load, and the cycles are the firmer comparison.
+The runs stay above the 40 s that the sign-off advises, and above 99 s, for three reasons.
+
+* ``workload`` needs one whole 1,024-cell pulse on every beam for ``pulse_cycles`` and for the power workload, about 250,000 cycles.
+  On the 28-bit RTL it reads a latency of 247,783 cycles and ``make throughput`` an interval of 243,702 cycles.
+  A copy of the bench whose latency was taken 5,000 cycles short failed ``make throughput`` as it should (interval 243,702 against 242,783).
+* ``cases`` is as long as beam 0's queue, which the lane's gate-level runs see in their netlist lane:
+  ``storm`` (32 beats, about 62,000 cycles), then ``saturate``, ``tap7``, ``diag_walk``, ``far_entry``, ``small_wave`` and the 15 one-beat ``NOISE`` cases,
+  each one-beat pulse taking about 3,400 cycles. Every other beam takes the same 20 cases, and beside them the accuracy cases and the rest of the sweep.
+* ``commit`` sends the 4-beat ``wave_old`` on beam 0 four times in a row, and three times on every beam before that, because each commit is checked with pulses in flight.
+
+Four changes took the time down, and none of them drops a check.
+
+* The job sender lets a case wait only for its own beam, serves the beam with the most work left first, and otherwise keeps to the committed set.
+  It used to send the jobs strictly in order, so a case for a full beam held every case behind it, and beam 0 stood idle for about 45,000 cycles.
+* The accuracy cases hold 7 beats instead of 16 (see *Accuracy against double precision*).
+* ``rst_reg`` sends two pulses a beam instead of four, which still keeps every lane busy through both resets of ``reg_rst_n``.
+* ``test_clk``'s generator sleeps while the clock is stopped, where it woke every 1.25 ns before. Those wakes took about 6% of every run in the simulator's evaluation.
+
+A further cut would drop checks. Without the per-beam ``NOISE`` sweep on beams 1 to 7, and with ``storm`` on a beam of its own, ``cases`` would take about 100,000 cycles,
+but a fault in the ``NOISE`` conversion of one of those lanes would then be seen for only four or five of the 15 mantissa lengths.
+The checks of the test modes add no measurable time, and the second shift and capture add about 600 cycles to ``shift``.
 
 Each check of the bench was seen to fail once: against a behavioural stand-in of the top with one fault at a time
 (element latency of five on one bit, a period of three on ``test_phase``, ungated ``beam_ready``, a repeated access, sets kept through ``rst_n``, sets lost at ``reg_rst_n``, a wrong ID, an aliased ``COMMIT``, ``ERROR`` set by writes, a commit taken by buffered pulses, writes reaching the committed set, a commit waiting for idle beams, a commit not waiting for a marked pulse, a stalled beat that changes, a result that depends on the previous pulse, ``result_last`` one beat early and busy bits stuck at 0),
@@ -370,6 +404,8 @@ Every scene has ``NOISE`` 0x00000002, ``FLOOR`` 0x00D80001 and Gaussian noise of
 The scene numbers are those of ``model/error_run.py``, whose echoes scale with the waveform, so a scene of small amplitude keeps the levels of its samples above the noise.
 The last seven cases fail on the current RTL, whose matrix entries keep too few bits when the waveform's amplitude is small.
 They must pass once the covariance builder is mended, and until then the ``cases`` run fails on them.
+On the RTL of ``5ee6609`` the bench finds exactly the cells that the lane model lists (1, 9, 13, 6, 1, 1 and 8 cells in the order of the table) and nothing else fails.
+On the builder that scales the waveform products (``13ed47e``) every one of the fifteen cases passes, in the lane model and in the bench, and so does ``cases``.
 ``model/gen_accuracy_cases.py`` writes the fifteen folders, and ``make check-model`` compares them with a fresh run, with ``truth.hex`` allowed 16 units of 2^-48.
 It uses only the double-precision reference, so the cases stay valid when the lane's word lengths change.
 Each folder holds ``config.hex``, ``pulse.hex`` and ``beats.hex`` as the other cases do, and ``truth.hex`` in place of ``result.hex``.
