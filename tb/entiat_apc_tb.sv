@@ -2226,14 +2226,14 @@ module entiat_apc_tb;
       job_case.push_back(order[index]);
     end
 
-    // saturated matrices in every lane, beam 0 last because storm holds it longest
+    // saturated matrices in every lane
     require_case(SATURATE);
     for (int lane = LANES - 1; lane >= 0; lane--) begin
       job_lane.push_back(lane);
       job_case.push_back(SATURATE);
     end
 
-    // one diagonal entry far above the rest, on beams 1 to 7 before the sweeps and on beam 0 after them
+    // one diagonal entry far above the rest, on every beam, beam 0's after storm
     require_case(TAP7);
     for (int lane = 1; lane < LANES; lane++) begin
       job_lane.push_back(lane);
@@ -2267,8 +2267,7 @@ module entiat_apc_tb;
     end
 
     // Give every lane the sweep case that sees each mantissa length, since a fault in one lane's noise
-    // conversion shows only in that lane's pulses. Take the beams in turn so that they fill together, and
-    // beam 0 last, whose pulses then wait behind storm without holding the other beams.
+    // conversion shows only in that lane's pulses.
     for (int bit_index = 0; bit_index < NOISE_BITS - 1; bit_index++)
       for (int lane = 1; lane < LANES; lane++)
         add_new_job(job_lane, job_case, lane, length_case(bit_index));
