@@ -140,7 +140,7 @@ Runs
        ``far_entry`` and ``small_wave`` on all eight beams after ``diag_walk``, in the order of ``tap7``.
        In ``far_entry`` entry ``(1, 4)`` of cells 0 to 2 lies 2^139 below the largest entry in pass 2, and the store drops it.
        In ``small_wave`` every matrix entry lies below 2^12 (largest exponent -15 in pass 2), and cells 0 to 5 of pass 2 meet pivots at or below zero.
-       The ``NOISE`` mantissa sweeps ``noise_bit0`` to ``noise_bit15`` and ``noise_half0`` to ``noise_half15`` on beams 1 to 7.
+       The ``NOISE`` mantissa sweeps ``noise_bit0`` to ``noise_bit15`` and ``noise_half0`` to ``noise_half15`` on beams 1 to 7, one commit each.
        Every beam also takes, for each of bits 0 to 14, the sweep case in which a mantissa length off by four shows:
        ``noise_half`` for bits 0 to 2 and 7 to 10 and ``noise_bit`` for the others. Beam 0 takes them after ``storm``.
        The fifteen accuracy cases on beams 1 to 7 in turn, every result cell within its allowance of double precision (see *Accuracy against double precision*).
