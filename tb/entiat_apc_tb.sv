@@ -10,7 +10,7 @@ module entiat_apc_tb;
   localparam int MAX_BEATS = 128;
   localparam int CFG_WORDS = 10;
   localparam int RING = 64;
-  localparam int CASES = 58;
+  localparam int CASES = 65;
   localparam int CLASSES = CASES + 1;
   localparam int MAX_ERRORS = 20;
 
@@ -45,7 +45,7 @@ module entiat_apc_tb;
   localparam int FAR_ENTRY = 48;
   localparam int SMALL_WAVE = 49;
   localparam int ACCURACY0 = 50;
-  localparam int ACCURACY_CASES = 8;
+  localparam int ACCURACY_CASES = 15;
   localparam int CELLS = 8 * MAX_BEATS;
   localparam real TRUTH_UNIT = 2.0 ** -48;
 
@@ -322,6 +322,13 @@ module entiat_apc_tb;
       ACCURACY0 + 5: return "accuracy_binary70";
       ACCURACY0 + 6: return "accuracy_ext_barker70";
       ACCURACY0 + 7: return "accuracy_ext_barker70_flagged";
+      ACCURACY0 + 8: return "accuracy60_a100";
+      ACCURACY0 + 9: return "accuracy70_a150";
+      ACCURACY0 + 10: return "accuracy_barker_alt70_a300";
+      ACCURACY0 + 11: return "accuracy_barker_alt70_a500";
+      ACCURACY0 + 12: return "accuracy_real70_a300";
+      ACCURACY0 + 13: return "accuracy_ext_barker70_a300";
+      ACCURACY0 + 14: return "accuracy_ext65_a100";
       default: begin
         if (index >= NOISE_BIT0 && index < NOISE_BIT0 + NOISE_BITS)
           return $sformatf("noise_bit%0d", index - NOISE_BIT0);
@@ -618,12 +625,23 @@ module entiat_apc_tb;
   bit test_clock_on;
   int test_count;
 
+  // While stopped, the clock sleeps instead of waking every half period, and it resumes on the same grid of
+  // edges. Each wake evaluates the design's triggers, which took about 6% of every run.
   task automatic run_test_clock();
+    realtime stopped_at;
+    realtime waited;
     #0.613;
     forever begin
       #TEST_HALF;
       if (test_clock_on || test_clk)
         test_clk = ~test_clk;
+      else begin
+        stopped_at = $realtime;
+        wait (test_clock_on);
+        waited = $realtime - stopped_at;
+        #(TEST_HALF * $ceil(waited / TEST_HALF) - waited);
+        test_clk = 1'b1;
+      end
     end
   endtask
 
@@ -1457,17 +1475,81 @@ module entiat_apc_tb;
     end
   endtask
 
-  // Send pulses in order, each under its own case's set, committing a set only when it changes.
+  // Send the jobs, each under its own case's set. A beam takes its jobs in list order, and a job waits only for
+  // its own beam to have room. The beam with the most work left goes first whenever it has room, since it sets
+  // the run's length; otherwise a job under the committed set goes first, so that commits are not repeated.
   // Each pulse's first beat is taken before the next commit, so that it keeps its set.
+  function automatic bit lane_has_room(int lane);
+    return send_queue[lane].size() == 0 && send_beat[lane] < 0 && outstanding[lane] < ahead_limit[lane] &&
+           !(offer_held && offer_lane == lane);
+  endfunction
+
   task automatic traffic_jobs();
-    for (int job = 0; job < job_lanes.size(); job++) begin
-      int target;
-      port_use_set_of(job_cases[job]);
-      target = accepted_pulses[job_lanes[job]] + send_queue[job_lanes[job]].size() + 1;
-      note($sformatf("sending %s (%0d beats) on beam %0d", case_name(job_cases[job]), case_beats[job_cases[job]],
-                     job_lanes[job]));
-      enqueue(job_lanes[job], job_cases[job]);
-      traffic_accepted(job_lanes[job], target, case_name(job_cases[job]));
+    bit started [$];
+    int left;
+    longint idle_since;
+    foreach (job_lanes[job])
+      started.push_back(1'b0);
+    left = job_lanes.size();
+    idle_since = cycle;
+    while (left > 0) begin
+      int next_job [LANES];
+      int work [LANES];
+      int busiest;
+      int chosen;
+
+      // find each beam's next job and the work left on it, one beat more a pulse for its fixed latency
+      foreach (next_job[lane]) begin
+        next_job[lane] = -1;
+        work[lane] = 0;
+      end
+      foreach (job_lanes[job])
+        if (!started[job]) begin
+          if (next_job[job_lanes[job]] < 0)
+            next_job[job_lanes[job]] = job;
+          work[job_lanes[job]] += case_beats[job_cases[job]] + 1;
+        end
+      busiest = 0;
+      foreach (work[lane])
+        if (work[lane] > work[busiest])
+          busiest = lane;
+
+      // pick a job
+      chosen = -1;
+      if (lane_has_room(busiest))
+        chosen = next_job[busiest];
+      else
+        foreach (next_job[lane])
+          if (next_job[lane] >= 0 && lane_has_room(lane)) begin
+            bit committed;
+            committed = cfg_class[job_cases[next_job[lane]]] == committed_class;
+            if (chosen < 0 || (committed && cfg_class[job_cases[chosen]] != committed_class) ||
+                (committed == (cfg_class[job_cases[chosen]] == committed_class) && work[lane] > work[job_lanes[chosen]]))
+              chosen = next_job[lane];
+          end
+      if (chosen < 0) begin
+        @(negedge clk);
+        if (cycle - idle_since > watchdog_cycles)
+          fatal($sformatf("time-out: %0d jobs never found room on their beams", left));
+        continue;
+      end
+
+      // commit its set if needed, send it and wait for its first beat
+      begin
+        int lane;
+        int index;
+        int target;
+        lane = job_lanes[chosen];
+        index = job_cases[chosen];
+        port_use_set_of(index);
+        target = accepted_pulses[lane] + 1;
+        note($sformatf("sending %s (%0d beats) on beam %0d", case_name(index), case_beats[index], lane));
+        enqueue(lane, index);
+        traffic_accepted(lane, target, case_name(index));
+      end
+      started[chosen] = 1;
+      left--;
+      idle_since = cycle;
     end
   endtask
 
@@ -1998,7 +2080,7 @@ module entiat_apc_tb;
 
     note("rst_reg: traffic on every beam, then reg_rst_n alone during a read");
     commit_set(set);
-    start_traffic(traffic, 4);
+    start_traffic(traffic, 2);
     for (int lane = 0; lane < LANES; lane++)
       wait_accepted(lane, 1, "its first pulse");
     reg_raise(1'b0, ADDR_STATUS, '0);
@@ -2144,14 +2226,14 @@ module entiat_apc_tb;
       job_case.push_back(order[index]);
     end
 
-    // saturated matrices in every lane, beam 0 last because storm holds it longest
+    // saturated matrices in every lane
     require_case(SATURATE);
     for (int lane = LANES - 1; lane >= 0; lane--) begin
       job_lane.push_back(lane);
       job_case.push_back(SATURATE);
     end
 
-    // one diagonal entry far above the rest, on beams 1 to 7 before the sweeps and on beam 0 after them
+    // one diagonal entry far above the rest, on every beam, beam 0's after storm
     require_case(TAP7);
     for (int lane = 1; lane < LANES; lane++) begin
       job_lane.push_back(lane);
@@ -2185,17 +2267,15 @@ module entiat_apc_tb;
     end
 
     // Give every lane the sweep case that sees each mantissa length, since a fault in one lane's noise
-    // conversion shows only in that lane's pulses. Take the beams in turn so that they fill together, and
-    // beam 0 last, whose pulses then wait behind storm without holding the other beams.
+    // conversion shows only in that lane's pulses.
     for (int bit_index = 0; bit_index < NOISE_BITS - 1; bit_index++)
       for (int lane = 1; lane < LANES; lane++)
         add_new_job(job_lane, job_case, lane, length_case(bit_index));
 
-    // Send the accuracy cases on beams 4 to 7, two a beam, while beam 0 works through its own queue, since each
-    // takes about 32,000 cycles and beams 1 to 7 are otherwise idle then.
+    // accuracy cases on beams 1 to 7 in turn, while beam 0 works through storm and its own queue
     for (int index = 0; index < ACCURACY_CASES; index++) begin
       require_case(ACCURACY0 + index);
-      add_new_job(job_lane, job_case, 4 + index % 4, ACCURACY0 + index);
+      add_new_job(job_lane, job_case, 1 + index % (LANES - 1), ACCURACY0 + index);
     end
     add_new_job(job_lane, job_case, 0, TAP7);
     add_new_job(job_lane, job_case, 0, DIAG_WALK);
