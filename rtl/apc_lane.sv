@@ -4,7 +4,7 @@ module apc_lane
   import apc_numerics_pkg::*;
 #(
   parameter int SOLVER_MACS = 2,
-  parameter int SCAN_CHAINS = 96
+  parameter int SCAN_CHAINS = 100
 ) (
   input  logic                   clk,
   input  logic                   rst_n,

@@ -1,7 +1,7 @@
 // Entiat-APC top level
 
 module entiat_apc #(
-  localparam int LANE_SCAN_CHAINS = 96,
+  localparam int LANE_SCAN_CHAINS = 100,
   localparam int TOP_SCAN_CHAINS  = 46,
   localparam int SCAN_CHAINS      = 8 * LANE_SCAN_CHAINS + TOP_SCAN_CHAINS
 ) (

@@ -6,7 +6,7 @@ module entiat_apc_tb;
 
   localparam int LANES = 8;
   // Keep this equal to the top's SCAN_CHAINS, since the bench may not read the design's parameters.
-  localparam int SCAN_CHAINS = 8 * 96 + 46;
+  localparam int SCAN_CHAINS = 8 * 100 + 46;
   localparam int MAX_BEATS = 128;
   localparam int CFG_WORDS = 10;
   localparam int RING = 64;

@@ -3,7 +3,7 @@
 `timescale 1ns/1ps
 
 module scan_shift_tb #(
-  parameter int SCAN_CHAINS = 96
+  parameter int SCAN_CHAINS = 100
 );
 
   localparam real SHIFT_PERIOD = 10.0;

@@ -5,7 +5,7 @@ module tb_lane #(
 );
 
   localparam int PULSES = 4;
-  localparam int SCAN_CHAINS = 96;
+  localparam int SCAN_CHAINS = 100;
 
   logic                   clk = 1'b0;
   logic                   rst_n = 1'b0;
