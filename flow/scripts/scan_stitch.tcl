@@ -134,24 +134,52 @@ foreach item $items {
   incr flop_total [llength $item]
 }
 
-# Order each phase's flops in a serpentine
+# Order each phase's flops in a serpentine, one clock net at a time
 # After the first global placement flops are taken band by band of rows, in alternate directions, so
-# that each chain covers a compact patch.
+# that each chain covers a compact patch. The flops behind one clock gate follow one another, and the
+# gates' groups follow the serpentine by their centres. A chain that passes from one gated clock to
+# another at every flop made the lane's gate-level simulation five to six times slower, since the
+# simulator keeps the old value of every flop that a flop on another clock reads.
+proc serpentine_key {x y band} {
+  set row [expr {$y / $band}]
+  list $row [expr {$row % 2 ? -$x : $x}]
+}
+
 proc serpentine {items band} {
-  set keyed {}
+  array set members {}
+  array set sum_x {}
+  array set sum_y {}
+  array set count {}
   foreach item $items {
-    set sum_x 0
-    set sum_y 0
+    set item_x 0
+    set item_y 0
     foreach inst $item {
       set box [$inst getBBox]
-      incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
-      incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+      incr item_x [expr {([$box xMin] + [$box xMax]) / 2}]
+      incr item_y [expr {([$box yMin] + [$box yMax]) / 2}]
     }
-    set x [expr {$sum_x / [llength $item]}]
-    set row [expr {($sum_y / [llength $item]) / $band}]
-    lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] $item]
+    set x [expr {$item_x / [llength $item]}]
+    set y [expr {$item_y / [llength $item]}]
+    set clock_net [[[lindex $item 0] findITerm CLK] getNet]
+    set clock [expr {$clock_net eq "NULL" ? "" : [$clock_net getName]}]
+    lappend members($clock) [list {*}[serpentine_key $x $y $band] $item]
+    set sum_x($clock) [expr {[info exists sum_x($clock)] ? $sum_x($clock) + $x : $x}]
+    set sum_y($clock) [expr {[info exists sum_y($clock)] ? $sum_y($clock) + $y : $y}]
+    incr count($clock)
   }
-  lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $entry 2}
+  set groups {}
+  foreach clock [array names members] {
+    set centre [serpentine_key [expr {$sum_x($clock) / $count($clock)}] [expr {$sum_y($clock) / $count($clock)}] $band]
+    lappend groups [list {*}$centre $clock]
+  }
+  set ordered {}
+  foreach group [lsort -integer -index 0 [lsort -integer -index 1 [lsort -index 2 $groups]]] {
+    set clock [lindex $group 2]
+    foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $members($clock)]] {
+      lappend ordered [lindex $entry 2]
+    }
+  }
+  return $ordered
 }
 
 # Cut into chains of equal length
