@@ -4,7 +4,11 @@
 # At 10 um, 868 nets had to cross the channel between lanes 4 and 5, which held 878 tracks, and global
 # routing stopped.
 set channel 12.0
-set side_strip 20.0
+
+# Side strips of 30 um
+# The result merge's output slot and arbiter sit in the east strip, where both rows' result buses meet.
+# At 20 um the routed top's ECO piled its buffers there and its rerouting overflowed (top run 35).
+set side_strip 30.0
 set margin 1.08
 set site_width 0.054
 set row_height 0.27

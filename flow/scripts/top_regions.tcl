@@ -154,3 +154,27 @@ if {[llength $arbiter_roots] == 0} {
 set arbiter_cells [concat [lmap inst $arbiter_roots {$inst getName}] [fanin_cone $arbiter_roots 400]]
 pin_region out_arbiter [lmap name $arbiter_cells {string map {\\ {} \[ \\\[ \] \\\]} $name}] \
   [expr {$x_max - $side}] [expr {$middle + $reach}] $x_max [expr {$middle + 3 * $reach}]
+
+# Keep the output slot's data path in the east strip above the arbiter
+# Each bit takes both rows' copies and the beats of lanes 3 and 7, so half of its sources cross the lane rows
+# wherever it sits. Left free, the slot settled in the north and south strips over column 3, and those 526
+# crossings filled the channel between lanes 6 and 7. From the east strip they run up the strip instead.
+# Split into a box on each side of the arbiter, the slot drew its sources along the whole strip, which then
+# overflowed.
+set slot_roots {}
+foreach inst [$block getInsts] {
+  if {[regexp {^u_result_merge\.u_out\.slot_data} [string map {\\ {}} [$inst getName]]]} {
+    lappend slot_roots $inst
+  }
+}
+if {[llength $slot_roots] == 0} {
+  utl::error FLW 944 "no data register of the output slot"
+}
+set slot_cells [lmap inst $slot_roots {$inst getName}]
+foreach name [fanin_cone $slot_roots 2000] {
+  if {$name ni $arbiter_cells} {
+    lappend slot_cells $name
+  }
+}
+pin_region out_slot [lmap name $slot_cells {string map {\\ {} \[ \\\[ \] \\\]} $name}] \
+  [expr {$x_max - $side}] [expr {$middle + 3 * $reach}] $x_max $north_low
