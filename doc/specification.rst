@@ -165,8 +165,9 @@ which holds their address, data and read registers.
 Every lane signal pin is on the outer edge (north in orientation R0). The link logic lies along the outer edge, and the matrix store lies between the two multiply-accumulators in the middle.
 
 The top is a 2:1 rectangle. Its lanes form two rows of four. The north row (lanes 0 to 3) is in orientation R0, and the south row (lanes 4 to 7) is mirrored (MX), so every lane's pins face its row's strip.
-For a lane of ``w x h`` um, the top is ``(4w + 3c + 2e) x (2h + c + 2n)`` with channels ``c`` of 12 um, west and east strips ``e`` of 20 um and north and south strips ``n`` of about 55 um.
-With the plan's lane of 148 x 105 um this is 668 x 334 um. The lane of 83,716 cells (28-bit entries, clock gates) is 211.572 x 169.020 um, which gives a top of 922.320 x 461.160 um.
+For a lane of ``w x h`` um, the top is ``(4w + 3c + 2e) x (2h + c + 2n)`` with channels ``c`` of 12 um, west and east strips ``e`` of 30 um and north and south strips ``n`` of about 60 um.
+The plan's side strips of about 20 um were widened to 30 um, because the east strip holds the result merge's output slot and arbiter, where both rows' result buses meet, and at 20 um the routed top's ECO overflowed there.
+The lane of 83,962 cells (28-bit entries, clock gates, scaled waveform products) keeps the outline of 211.572 x 169.020 um, which gives a top of 942.300 x 471.150 um.
 The channels are at the plan's limit of 12 um because at 10 um the channel between lanes 4 and 5 held fewer tracks than the nets that had to cross it.
 A strip carries about 800 horizontal signals (256 beam, 256 result, 256 element and control). M4 and M6 give about 36 horizontal tracks a micron, so a 55 um strip is about 40% used.
 The west edge holds 774 signal pins and the east edge 780, about 0.43 um apart.

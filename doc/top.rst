@@ -65,8 +65,7 @@ register port                   port     82    port state, held request, read da
 
 The groups then hold 2,030, 2,578 (with the port), 1,664 and 2,191 scan registers, 8,463 in all.
 The phases take 11, 14, 9 and 12 chains, so that every top chain holds 182 to 185 registers.
-With the 26-bit lane of run 15 each lane had 96 chains of 184 to 185 registers, so the longest chain of the design was 1.6% longer than the shortest.
-The 28-bit lane with clock gates (run 17) has 96 chains of 191 to 192 registers, 5.5% above the top's shortest, so the balance needs more lane chains once the top is laid out again.
+Each lane has 100 chains of 184 to 185 registers (lane run 18), so the longest chain of the design is 1.6% longer than the shortest.
 Moving registers between groups would change which column's phase clocks them, which the floorplan ties to where they stand.
 The two row control stages hold equal values by design, and synthesis must keep them apart, because each drives its own row of lanes.
 

@@ -137,9 +137,7 @@ foreach item $items {
 # Order each phase's flops in a serpentine, one clock net at a time
 # After the first global placement flops are taken band by band of rows, in alternate directions, so
 # that each chain covers a compact patch. The flops behind one clock gate follow one another, and the
-# gates' groups follow the serpentine by their centres. A chain that passes from one gated clock to
-# another at every flop made the lane's gate-level simulation five to six times slower, since the
-# simulator keeps the old value of every flop that a flop on another clock reads.
+# gates' groups follow the serpentine by their centres.
 proc serpentine_key {x y band} {
   set row [expr {$y / $band}]
   list $row [expr {$row % 2 ? -$x : $x}]
