@@ -15,12 +15,8 @@ export CTS_ARGS = -max_skew 40 -max_sink_slew 60 -buf_list {$(CLOCK_BUFFERS)}
 # ECO's rerouting stalled on 5,300 violations. Run 20, whose global-route repair stalled on one path,
 # reached -1.2 ps after the ECO.
 export SKIP_INCREMENTAL_REPAIR = 1
-# Design rules alone are repaired on the global routes, with the test-mode nets switching and margins for
-# the detours of detailed routing, so that the ECO finds few. Top run 35 left them all to the ECO, which
-# found 1,287 slew violations in shift and overflowed with its 1,796 buffers.
-export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/top_post_grt.tcl
-export TOP_GRT_SLEW_MARGIN = 20
-export TOP_GRT_CAP_MARGIN = 20
+# The hook after global routing ends the repair's crosstalk cures, which no limit asks for, before the ECO.
+export POST_GLOBAL_ROUTE_TCL = $(abspath $(FLOW_SCRIPTS)/../../tools/top_post_grt.tcl)
 
 # Finishing
 # The platform gives M8 and M9 no resistance, which stops the final report's drop analysis.
