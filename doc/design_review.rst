@@ -3,6 +3,7 @@ Design review
 
 The plan was reviewed before design work by reviewers who had no part in it, working concrete cases through it (R1 to R9).
 A second reading of the plan and the requirements added cases S1 to S5.
+Case L1 was found in a layout run, not by a review, and its change of the floorplan has not been reviewed.
 Each row gives the failing case, its severity, the fix in this design and the test or run that covers it.
 Runs named ``test=NAME`` are the top-level testbench's runs, described in *Verification*.
 Whether each run passes today is in the README's table of results.
@@ -86,3 +87,8 @@ Whether each run passes today is in the README's table of results.
      - medium
      - Output ``test_phase`` shows phase 0 at the boundary, scan ports are timed against their phase, and ``test_clk`` is stopped while ``test_mode`` changes.
      - ``test=shift``; constraints of the test modes
+   * - L1
+     - With the 28-bit lane, the east strip of about 20 um holds the output slot and arbiter where both rows' result buses meet, and the routed top's ECO overflowed there (top runs 35a to 35c).
+     - high
+     - West and east strips of 30 um, so the top grows to 942.300 x 471.150 um, still 2:1, with channels of 12 um.
+     - top run 36; ``make top-channels``

@@ -78,16 +78,26 @@ foreach row {0 1} y_low [list $north_low [expr {$y_min + $half}]] y_high [list [
   }
 }
 
-# Keep the result link's reset register halfway up the east strip and its synchronizer over column 3
-# The register's loads follow the result pins along the whole east edge, so from the middle no load is more
-# than half the edge away. The synchronizer and its hold stages take the south strip's outer half at the
-# west end of column 3, about 400 um from the core reset at the south pins and from the register, since
+# Keep the core reset synchronizer at the middle of the south strip
+# Its stages drive every column stage and the result link's synchronizer over column 3. Left free, it stood
+# 475 um west of that synchronizer, whose recovery then missed by 30.7 ps over 30 buffers (top run 36d).
+set die_middle [expr {($x_min + $x_max) / 2}]
+pin_region core_reset [list "u_core_reset.*"] [expr {$die_middle - $reach}] $y_min [expr {$die_middle + $reach}] \
+  [expr {$y_min + $half}]
+
+# Keep the result link's reset register just below the middle of the east strip and its synchronizer over
+# column 3
+# The register's loads follow the result pins along the whole east edge, so near the middle no load is much
+# more than half the edge away. It stays clear of the middle channel's east end, where both rows' result
+# buses enter the strip: beside it the routed ECO's buffers left 268 router violations (top run 37).
+# The synchronizer and its hold stages take the south strip's outer half at the west end of column 3,
+# about 250 um from the core reset at the middle of the south strip and 450 um from the register, since
 # each of the two legs has one cycle; at the east strip's south end, 650 um from the core reset, its
 # recovery missed by 104 ps (run 15). The gating synchronizer of result_valid stays beside the register
 # and the pin.
 set middle [expr {($y_min + $y_max) / 2}]
 pin_region link_reset [list "u_result_merge.link_rst_n*" "u_result_merge.u_link_gate.*"] [expr {$x_max - $side}] \
-  [expr {$middle - $reach}] $x_max [expr {$middle + $reach}]
+  [expr {$middle - 3 * $reach}] $x_max [expr {$middle - $reach}]
 set column3 [[$block findInst u_lane7] getBBox]
 pin_region link_sync [list "u_result_merge.u_link_reset.*" "u_result_merge.link_hold*"] [$column3 xMin] $y_min \
   [expr {[$column3 xMin] + 2 * $reach}] [expr {$y_min + $half}]
