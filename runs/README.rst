@@ -89,6 +89,20 @@ run level RTL                                       stage              WNS     T
 17  lane  run 16, outline at 53% again              hold ECO, routed   +17.9   0         +13.5 0        16,228 um2 107,284 placed
 34a top   lane run 16, run 31's outline             hold ECO, routed   +17.9   0         +10.2 0        9,190 um2  80,475 placed
 34  top   lane run 17, new outline                  global route       n/a     n/a       n/a   0.9% die n/a        n/a
+18  lane  scaled products, 100 chains, new tree     detailed placement -18.7   -286.4    +2.6  n/a      14,896 um2 97,171 placed
+18  lane  run 18                                    hold ECO, routed   +12.3   0         +14.3 0        15,814 um2 102,877 placed
+18  lane  sign-off of the routed lane               sign-off, partial  +19.6   0         +14.1 n/a      15,814 um2 83,606 synthesized
+35a top   lane run 17, output slot in the east      hold ECO, routed   failed  n/a       n/a   GRT-0232 n/a        1,796 + 1,720 ECO buffers
+35b top   run 35a, test nets repaired after tree    hold ECO, routed   failed  n/a       n/a   GRT-0232 n/a        1,533 + 1,700 ECO buffers
+35c top   run 35b, 30 um side strips                hold ECO, routed   failed  n/a       n/a   3,878    n/a        1,275 + 1,236 ECO buffers
+36a top   lane run 18, repair on global routes      global route       failed  n/a       n/a   21,803   n/a        8,451 buffers
+36b top   run 36a without margins                   global route       failed  n/a       n/a   90,388   n/a        27,443 buffers
+36c top   run 36b, crosstalk cures off              global route       failed  n/a       n/a   7,381    n/a        1,863 buffers
+36d top   no repair on global routes, cures off     hold ECO, routed   -30.7   -698.2    +38.1 0        9,121 um2  78,992 placed
+37  top   run 36d, core reset at the middle         hold ECO, routed   failed  n/a       n/a   268      n/a        n/a
+38  top   run 37, 40 um side strips                 detailed route     -460.9  -89,217   +15.9 n/a      n/a        stopped
+39  top   run 37, link reset below the channel      hold ECO, routed   +28.9   0         +16.2 0        8,942 um2  78,153 placed
+40  top   run 39, column pitch rounded down         hold ECO, routed   -373.3  n/a       +11.8 n/a      n/a        stopped
 === ===== ========================================= ================== ======= ========= ===== ======== ========== =========================
 
 Run 10 is at commit ``7bee871``. Lane run 11 is at ``0197adb``, top runs 11a and 11b at ``0945aa9`` and ``c9c67d5`` and top run 11 at ``af44c12``; lane run 12 has the RTL of ``5881068`` and the outline of ``9a286c2``; top run 12 is at ``9fd5c51`` and top run 13 at ``cb79d06``, both with lane run 12. Top runs 14 to 17 are at commits ``beb6c8d`` (14a), ``01f848a`` (14), ``01f848a`` with the
@@ -100,7 +114,11 @@ their record, which run 29's commit holds. Top runs 30a and 30 were placed on la
 the changes of their record, which run 30's commit holds. Lane runs 15a and 15 and top run 31 ran on this machine in the
 main checkout: run 15a at ``3977de2``, stopped for its chain lengths, and lane run 15 and top run 31 at ``4b56559``,
 with the top's bump points of ``aa65607``, which only the drop check reads. Lane runs 16 and 17 and top runs 34a and 34 ran in the main checkout: lane run 16 at ``c18044a``, top run 34a at ``b278a6a``, lane run 17 at ``ba57a99`` and top run 34 at ``4b53a1c``, with the trials of its record in a worktree. Top runs 32a and 32 ran in a worktree on run 31's placement and lane run 15,
-at ``a71fd64`` and ``301bc40``, and top run 33 there at ``4b53a1c``, placed again. The records below give the cause and the fix of each run
+at ``a71fd64`` and ``301bc40``, and top run 33 there at ``4b53a1c``, placed again. Lane run 18 ran in the main checkout at ``7b9026a``
+and its whole sign-off started there. Top runs 35a to 35c ran in a worktree on lane run 17 with the changes that their
+record names, top runs 36a to 36d in the main checkout on lane run 18 between ``8ebb2f3`` and ``e7e392e`` (36d at
+``e7e392e``), and top runs 37 to 40 in worktrees from ``e7e392e`` with the region changes of ``dcdd144`` (run 39 with its
+code, before its comments were edited) and, for run 40, a column pitch rounded down. The records below give the cause and the fix of each run
 that decided something.
 
 * ``lane_size.rst``: runs 4 to 10, the lane's size and outline.
@@ -126,6 +144,8 @@ that decided something.
   test-clock counter's asynchronous clear, the lane assertions and the test-mode reset rule, with their sign-offs.
 * ``entries_28bit.rst``: lane runs 16 and 17 and top runs 34a and 34, the 28-bit matrix entries for real binary codes,
   the lane's clock gates and outline, the one-pulse workload, and the top's global-route overflow in the new outline.
+* ``small_amplitude.rst``: lane run 18 and top runs 35a to 40, the covariance builder's scaled waveform products,
+  the lane's clock tree and scan chains, the slow gate-level runs of the final lane, and the top's east strip.
 * ``top_clock_run32.rst``: top runs 32a to 33, why run 31's clock tree came apart in routing in the larger outline,
   and the clock trunks on M6 and M7, the buffer list and the clock pins at the middle of the south edge, which took
   the skew from 226.5 to 177.3 ps and the hold buffers from 16.25% to 15.12%.

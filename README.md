@@ -9,70 +9,71 @@ It is built in ASAP7 for 1.0 GHz at SS (0.63 V, 100 C): eight hardened lanes wit
 
 ![Entiat-APC routed](doc/images/entiat_apc_routed.png)
 
-*The top routed to GDS (run 31 in `runs/`, with the 26-bit lane of run 15): lanes 0 to 3 in the north row, 4 to 7 mirrored in the south row, the M8 and M9 power straps over everything.
-The routed lane of the current RTL (run 17) is in `doc/images/apc_lane_routed.png`.*
+*The top routed to GDS on the current lane (top run 39 in `runs/`, with lane run 18): lanes 0 to 3 in the north row, 4 to 7 mirrored in the south row, the M8 and M9 power straps over everything.
+The routed lane is in `doc/images/apc_lane_routed.png`.*
 
-**State: not signed off.** The lane's matrix entries and solver values now have 28-bit mantissas, because the 26-bit ones gave false echoes beside point echoes 67 to 70 dB above the noise under real binary phase codes; synthesis gates the clocks of the lane's registers that share an enable; and the lane was laid out again in a new outline at 53% (lane run 17, 211.572 x 169.020 um).
-The lane's whole sign-off of run 17 (at `5e6e9eb`, five jobs) had not ended when the session's time ran out, and was stopped: every check that had finished passed but the size, which is open (lock, design, structure, grid, placement, equivalence, crossings, LVS, macros, bench, coverage, electrical, parasitics, slack and corners), and the gate-level runs, power, static drop, DRC, routing, RTL, mutants and the timing audits were still running, so it wrote no report. The synthesized netlist's one-pulse workload passed from all four starts in 25 to 33 minutes, where the two-pulse one of the 26-bit lane ran past the command's time-out, but the final netlist simulates five to six times slower (24 to 28 ns a second), so its workload cannot end within the command's 100-minute time-out; the trees of the lane's new clock gates are the likely cause, which was not tested. The kept lane report in `signoff/reports/` is still that of lane run 14 (20-bit RTL) and does not match run 17.
-The top has no routed layout on the current lane: in the top's new outline (922.320 x 461.160 um) global routing overflows in the channels between the lanes (top run 34, `runs/entries_28bit.rst`), so its timing, flat timing, skew, hold buffers and sign-off are not measured on the current design.
-The top's clock tree was mended on the 26-bit lane (top run 33, `runs/top_clock_run32.rst`): skew 177.3 ps and hold buffers 15.12%, against run 30's 177.9 ps and 15.43%.
-The lane synthesizes to 83,997 cells with the covariance builder's scaled waveform products (83,716 at lane run 17, 83,382 by the sign-off's count) against the bar of 72,000, which stays open, since the plan's register file and two multiply-accumulators take most of it.
-The workload run now sends one 1,024-cell pulse a beam and reports its latency, which bounds the pulse interval, so that it finishes on the synthesized netlist (the final netlist simulates too slowly, open); `make throughput` checks the interval against it.
-Lane figures come from lane run 17 at `ba57a99`; the top's last routed figures from top run 33 (lane run 15, 26-bit) and top run 31.
+**State: not signed off.** The covariance builder now scales the waveform products to full scale before it sums them, because under waveforms of small amplitude its entries kept too few bits and gave false echoes beside strong echoes; the model and the RTL agree bit for bit, and the accuracy run finds no cell outside the bound at waveform amplitudes 100 to 32,767.
+Both levels were laid out again: lane run 18 (100 scan chains of 184 to 185 flip-flops, a shallower clock tree) and top run 39, the first routed top on the 28-bit lane, in an outline of 942.300 x 471.150 um with 30 um side strips.
+The lane's whole sign-off of run 18 ran for the rest of the session and did not end: every check that ended passed but the size (lock, design, structure, grid, placement, equivalence, crossings, LVS, parasitics, electrical, slack, corners, bench, macros), and the gate-level runs, power, drop, DRC, routing, RTL, mutants and coverage had not ended. Its final netlist simulates five to six times slower than the synthesized one, because each scan flip-flop reads the one before it, so its one-pulse workload cannot end within the command's time-out (open, cause and a partial mend in `runs/small_amplitude.rst`).
+The top's whole sign-off was not run. Top run 39 meets 10 of 12 flat timing checks (func setup -6.7 ps at SS on one endpoint, func hold -0.3 ps at FF on three), and two channels a row are 12.204 um against 12 um.
+The lane synthesizes to 83,962 cells (83,606 by the sign-off's count) against the bar of 72,000, which stays open.
+Lane figures come from lane run 18 (built at `7b9026a`) and the top's from top run 39 (the flow of `dcdd144`); the kept lane report in `signoff/reports/` is still that of lane run 14 (20-bit RTL) and does not match run 18.
 Earlier runs are listed in `runs/README.rst`; no ECO script or patch of an earlier layout stands outside the flow that `make` runs.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock | 1.0 GHz at SS, 3% setup uncertainty, 5% derates | lane: the sign-off's slack check passed in every mode and corner: setup +26.7 ps at SS and hold +13.3 ps at FF in func (unfinished whole run). Top: not routed on the current lane | lane run 17 |
-| placed timing | within about 5% of the period at SS | lane -96.6 ps after detailed placement with ideal clocks, about twice the 5% aimed at; met (+24.1 ps) after the clock tree's repair | lane run 17 |
-| flat timing | every mode at SS and FF across the hierarchy | not measured on the current lane (no routed top); 12 of 12 on top run 33 with lane run 15 (func setup +16.4 ps at SS, hold +10.7 ps at FF) | top run 33 |
-| accuracy | every result within 0.1 of double precision plus a noise-level echo, 0 to 70 dB | no cell outside, and no zero pivot, in 64 scenes a level and kind of waveform (six kinds: polyphase, two 8-chip real codes, random binary, real and complex; 491,520 cells, `model/accuracy_run.py`) at each of the waveform amplitudes 100, 300, 1,000, 3,000, 12,000 and 32,767; the worst cell uses 0.82 of its allowance (alternate binary code, 70 dB, at 3,000 and 12,000). Before the builder scaled its waveform products, amplitudes 100 to 1,000 failed. The bench's eight accuracy cases, four of them under binary codes, pass on the RTL | model at `13ed47e`; the bench at `119e456` |
-| pulse interval | at most 285,714 cycles (3.5 kHz) | latency of one 1,024-cell pulse 247,783 cycles (`FIGURE pulse_cycles`), interval of two 243,702 cycles (`make throughput`), 2 MACs, on the RTL | the bench at `ff8905e` |
-| testbench | every run passes | 10 of 10 runs pass on the RTL (140.6 s together). In the lane's unfinished whole sign-off 16 runs on the synthesized netlist passed (the workload from all four starts) and none failed; on the final netlist 2 had passed, and its workload runs five to six times slower than on the synthesized one and cannot end within the command's time-out (open) | `tb/run_bench.sh` at `ff8905e`; the lane's whole sign-off |
-| mutants | 26 of 30, and 14 of 20 in control | top 29 of 30 and 17 of 20 (four survivors named in `doc/verification.rst`), in a run of the top's function checks; the lane's mutants had not ended in its unfinished sign-off | the top's function checks at `93f629e` |
-| coverage | 90% of lines and branches | top 98.94% of lines and 98.57% of branches; the lane's coverage check passed in its unfinished whole sign-off | the top's function checks at `93f629e`; the lane's whole sign-off |
-| lane size | 24,000 cells planned; limit 48,000, synthesized at most 72,000 | 83,716 cells synthesized (83,382 by the sign-off's count), open; 107,284 placed, 16,228 um2 of cells and 4,213 um2 of SRAM | lane run 17 |
-| top size | 12,000 cells planned; limit 24,000, synthesized at most 36,000 | 22,132 cells synthesized with the lanes as blocks | top run 34 |
-| lane utilization | 53% | the outline set at 53.01% from the 28-bit synthesis; 52.95% after floorplan, scan swap and taps (the floorplan check), 58.50% routed | lane run 17 |
-| outlines | lane from its first synthesis with scan; top 2:1, channels at most 12 um | lane 211.572 x 169.020 um; top 922.320 x 461.160 um with 12 um channels, not routed | lane run 17, top run 34 |
-| SLVT cells | at most 35% | lane 14.3%; top not routed on the current lane (2.5% on run 31) | lane run 17 |
-| hold buffers | under 8% of cell area | lane 6.29% (12,801 buffers); top 15.12% on run 33 (lane run 15), open, not measured on the current lane | lane run 17, top run 33 |
-| core clock skew | within 100 ps at each level, across the hierarchy and within each shift phase; phase windows apart | lane 118.0 ps (insertion 301.1 to 419.1 ps), open; across the hierarchy 177.3 ps and 154.2 to 171.1 ps within each phase on top run 33 (lane run 15), open, each the latest late against the earliest early arrival; the phase windows do not overlap | lane run 17, top run 33 |
-| scan chains | at most 250 flops, within 5%, one partition and one phase | lane 96 chains of 191 to 192 (the floorplan check); the top's 46 chains held 182 to 185 on run 31, so the lane's longest chain is 5.5% above the top's shortest against 5%, open until the top is laid out again | lane run 17 |
-| routing | lane M6, top M7, power on M8 and M9 | lane routed with no router violation; the top's global route overflows in the new outline (open) | lane run 17, top run 34 |
-| static IR drop | 0.5% lane, 1.9% top, at the workload's power; shift workload with the SRAMs at 0.1 mW too | Not measured on lane run 17: its power run had not ended when the sign-off was stopped (lane run 14 read 0.175% and 0.273%). The top's was not measured on the current lane (0.924% and 0.779% spread over the lanes' outlines on run 30, and 3.11% in the command's own analysis, a `tool:` row) | lane run 17 |
+| clock | 1.0 GHz at SS, 3% setup uncertainty, 5% derates | lane: the sign-off's slack check passed in every mode and corner, func setup +19.6 ps at SS and hold +14.1 ps at FF. Top: the layout's own timer reads setup +28.9 ps at SS; the sign-off was not run | lane run 18, top run 39 |
+| placed timing | within about 5% of the period at SS | lane -18.7 ps after detailed placement with ideal clocks, within 5%; top -206 ps at global routing, met after the routed ECO | lane run 18, top run 39 |
+| flat timing | every mode at SS and FF across the hierarchy | 10 of 12: func setup -6.7 ps at SS (one endpoint) and func hold -0.3 ps at FF (three endpoints) miss; shift and capture meet | top run 39 |
+| accuracy | every result within 0.1 of double precision plus a noise-level echo, 0 to 70 dB | no cell outside, and no zero pivot, in 64 scenes a level and kind of waveform (six kinds, 491,520 cells) at each of the waveform amplitudes 100, 300, 1,000, 3,000, 12,000 and 32,767; the worst cell uses 0.82 of its allowance. Before the builder scaled its products, amplitudes 100 to 1,000 failed. The bench's fifteen accuracy cases, seven of them at amplitudes 100 to 500, pass on the RTL | model at `13ed47e`; the bench at `d27a50a` |
+| pulse interval | at most 285,714 cycles (3.5 kHz) | latency of one 1,024-cell pulse 247,783 cycles (`FIGURE pulse_cycles`), interval of two 243,702 cycles (`make throughput`), 2 MACs, on the RTL | `make throughput` at `d27a50a` |
+| testbench | every run passes | 10 of 10 runs pass on the RTL, 118 s together in the lane's sign-off, against 80 to 99 s before the 28-bit widening (open). The gate-level runs of lane run 18 had not ended | the lane's sign-off of run 18 |
+| mutants | 26 of 30, and 14 of 20 in control | top 29 of 30 and 17 of 20 in the top's function checks at `93f629e`; not run on the current RTL outside CI, and the lane's mutants had not ended in its sign-off | the top's function checks at `93f629e` |
+| coverage | 90% of lines and branches | top 98.94% of lines and 98.57% of branches at `93f629e`; not measured on the current RTL outside CI | the top's function checks at `93f629e` |
+| lane size | 24,000 cells planned; limit 48,000, synthesized at most 72,000 | 83,962 cells synthesized (83,606 by the sign-off's count), open; 102,877 placed, 15,814 um2 of cells and 4,213 um2 of SRAM | lane run 18 |
+| top size | 12,000 cells planned; limit 24,000, synthesized at most 36,000 | 22,260 cells synthesized with the lanes as blocks; 78,153 placed | top run 39 |
+| lane utilization | 53% | 53.05% after floorplan, scan swap and taps (the floorplan check), 57.31% routed | lane run 18 |
+| outlines | lane from its first synthesis with scan; top 2:1, channels at most 12 um | lane 211.572 x 169.020 um; top 942.300 x 471.150 um with 30 um side strips (the plan's 20 um overflowed, `doc/design_review.rst` L1); channels 11.772 um and, two a row, 12.204 um (open) | lane run 18, top run 39 |
+| SLVT cells | at most 35% | lane 15.5%, top 2.3%, whole design 14.3% | lane run 18, top run 39 |
+| hold buffers | under 8% of cell area | lane 3.16% (6,249 buffers); top 14.95% (15,871), open | lane run 18, top run 39 |
+| core clock skew | within 100 ps at each level, across the hierarchy and within each shift phase; phase windows apart | lane 103.9 ps (insertion 331.1 to 435.0 ps), open; across the hierarchy 201.3 ps and 176.1 to 206.7 ps within each phase, open, each the latest late against the earliest early arrival; the phase windows do not overlap | lane run 18, top run 39 |
+| scan chains | at most 250 flops, within 5%, one partition and one phase | lane 100 chains of 184 to 185 (the floorplan check), top 46 chains of 182 to 185, within 1.6% | lane run 18, top run 39 |
+| routing | lane M6, top M7, power on M8 and M9 | both levels routed with no router violation | lane run 18, top run 39 |
+| static IR drop | 0.5% lane, 1.9% top, at the workload's power; shift workload with the SRAMs at 0.1 mW too | not measured on the current design: the lane's power run had not ended, and the top's sign-off was not run (lane run 14 read 0.175% and 0.273%) | lane run 14 |
 
 ## RTL freeze
 
 The RTL was frozen at commit `fcebfdd`. Since then it has changed for six reasons, each from a failing test:
-the 26-bit and then 28-bit mantissas of the matrix entries and solver values (`03b5f2b` and `b2417ff`, from the accuracy cases and the accuracy run under real binary codes), the test-clock counter's asynchronous clear (`8c91b11`, from the bench's and the unit test's second entry into shift), the three lane assertions, which are simulation-only (`9ea4d7b`), the scan port widths of 81 and then 96 chains a lane (`SCAN_CHAINS`, `LANE_SCAN_CHAINS`), for the chain balance, and the covariance builder's waveform products scaled to full scale (`ff429ab` and `119e456`, from false echoes beside strong echoes under waveforms of small amplitude).
-The lane now synthesizes to 83,997 cells with 18,466 registers, 1,287 clock gates and six 256 x 64 SRAMs (83,716 and 18,427 before the scaling, as lane run 17 was laid out).
+the 26-bit and then 28-bit mantissas of the matrix entries and solver values (`03b5f2b` and `b2417ff`, from the accuracy cases and the accuracy run under real binary codes), the test-clock counter's asynchronous clear (`8c91b11`, from the bench's and the unit test's second entry into shift), the three lane assertions, which are simulation-only (`9ea4d7b`), the scan port widths of 81, 96 and then 100 chains a lane (`SCAN_CHAINS`, `LANE_SCAN_CHAINS`, the last in `d27a50a`), for the chain balance, and the covariance builder's waveform products scaled to full scale (`ff429ab` and `119e456`, from false echoes beside strong echoes under waveforms of small amplitude).
+The lane now synthesizes to 83,962 cells with 18,466 registers, 1,287 clock gates and six 256 x 64 SRAMs.
 A further change of the RTL needs a reason from a report, a review or a failing test, stated in its commit.
 
 ## What is closed and what is open
 
 Closed:
-the specification, interface and review table (`doc/`), with the accuracy that the lane meets over 0 to 70 dB under six kinds of waveform; the bit-accurate reference model with its error run, accuracy run and the cycle-accurate solver schedule (`model/`);
-the full RTL of both levels (`rtl/`) with 28-bit matrix entries; unit testbenches of every unit (`tests/unit/`); the top-level testbench, which passes every run, with its accuracy cases against double precision (among them the external binary-code scenes of `tests/fixtures/`), its one-pulse workload and two-pulse throughput check, and its test-clock counter checks (`tb/`);
+the specification, interface and review table (`doc/`), with the accuracy that the lane meets over 0 to 70 dB under six kinds of waveform at waveform amplitudes 100 to 32,767; the bit-accurate reference model with its error run, accuracy run and the cycle-accurate solver schedule (`model/`);
+the full RTL of both levels (`rtl/`) with 28-bit matrix entries and scaled waveform products; unit testbenches of every unit (`tests/unit/`); the top-level testbench, which passes every run, with its accuracy cases against double precision (among them the external scenes of `tests/fixtures/`), its one-pulse workload and two-pulse throughput check, and its test-clock counter checks (`tb/`);
 the lane's three assertions, enabled once the lane has been reset, with their forced cases in CI (`make assertions`);
-constraints by mode (`constraints/`); synthesis with the lane's clock gates, floorplans, power grids, scan swap and stitching, placement, clock trees, routing, hold and setup ECOs and GDS of the lane, and of the top up to global routing (`flow/`, `Makefile.flow`);
+constraints by mode (`constraints/`); synthesis with the lane's clock gates, floorplans, power grids, scan swap and stitching, placement, clock trees, routing, hold and setup ECOs and GDS of both levels (`flow/`, `Makefile.flow`);
 the lane abstract written from the routed lane, a corner a session;
 the floorplan check, the layout-targets check, the flat timing judge, the channel check and the spread drop judge (`scripts/`), each of which fails as it should on its bad case;
 the equivalence check of the placed lane against its RTL, with the clock gates (`make equiv-lane`, in CI);
 the scan shift simulation of the placed lane in CI, and the four-state reset simulation of both levels, each with its bad case;
-the scan output gates, which hold every top `scan_out` low outside shift, now seeded at their chain ends before pin placement.
+the scan chain balance: every chain of the design holds 182 to 185 flip-flops.
 
 Open, each with its figure in `signoff/pending` and its cause in `runs/`:
 
-* The top's layout on the current lane: global routing overflows in the channels between the lanes in the new outline (top run 34). Seeding the scan output gates at their chain ends cut the congestion from 15,177 to 3,694 tracks; a region for the result merge's output slot let global routing finish but the hold ECO's rerouting overflowed, and it was not taken. Until the top routes, its timing, skew, hold buffers, scan balance, drop and whole sign-off are not measured on the 28-bit lane (`entiat_apc:levels`).
-* The lane's size: 83,382 cells by the sign-off's count against the bar of 72,000 (`apc_lane:size:cells`).
-* The lane's whole sign-off of run 17 did not end within the session (`apc_lane:gatesim`, `apc_lane:power`, `apc_lane:ir`): its gate-level runs, power, drop, DRC, routing, RTL, mutants and timing audits were still running. The final netlist's gate-level workload runs at 24 to 28 ns of simulated time a second against 128 to 163 on the synthesized netlist, so it cannot end within the command's time-out; the lane's new clock gates are the likely cause, not yet tested.
-* The lane's core clock skew is 118.0 ps against 100 ps in run 17 (90.2 ps in run 16, the same netlist in the old outline).
-* The top's core clock skew, 177.3 ps across the hierarchy on run 33, and its hold buffers, 15.12%, are at run 30's figures but over 100 ps and 8% (`top_clock_skew`, `top_hold_buffers`).
-* The bench's runs take 143 s together in the lane's whole sign-off, against the 40 s that the command advises (`bench_runtime`).
+* The whole sign-off of both levels (`entiat_apc:levels`). The lane's of run 18 did not end within the session; the top's was not run.
+* The lane's final netlist simulates five to six times slower than the synthesized one in the gate-level runs, so its one-pulse workload and the toggle-counting run for power cannot end within the command's time-outs (`apc_lane:gatesim`, `apc_lane:power`, `apc_lane:ir`). Each scan flip-flop's SI reads the one before it, and the simulator then orders the chains 185 steps deep; a stitch order by logic level recovered about half of the speed in a trial and was not laid out (`runs/small_amplitude.rst`).
+* The lane's size: 83,606 cells by the sign-off's count against the bar of 72,000 (`apc_lane:size:cells`). A trial with three-product MACs and a refined register allocation reached 78,125 and was not taken; the bar needs a further change of the solver's architecture.
+* The lane's core clock skew, 103.9 ps against 100 ps (`lane_clock_skew`).
+* The top's flat timing (func setup -6.7 ps, func hold -0.3 ps), its core clock skew, 201.3 ps across the hierarchy, and its hold buffers, 14.95% (`top_clock_skew`, `top_hold_buffers`).
+* Two channels a row of the top are 12.204 um against 12 um, from the lanes' column grid (`top_channels`).
+* The bench's runs take 118 s together in the lane's sign-off, against the 80 to 99 s before the widening and the 40 s that the command advises (`bench_runtime`).
 * Mutant survivors (`mutant_survivors`): the reciprocal's lost `busy` reset, which no test catches, and the packer's `in_ready`, the SRAM wrapper's `read_pending`, the sequencer's `last_flag` pop, `s3_sel` and the `settle` reset value, each argued from the RTL to change no port, without proof (`doc/verification.rst`).
+* The store-fault cases `far_entry` and `small_wave` no longer reach the faults that they were written for, since the scaled products keep more bits (`doc/verification.rst`).
 * The result packer drops a result that reaches it full, and its `in_ready` drives no logic. The sequencer's assertion reports such a result in every simulation of the RTL lanes; only the sequencer's `x_hold` timing and the solver's schedule keep it from happening.
 * The reset assertion at `beam_ready`, `result_valid` and `reg_ack` passes the synchronizers' asynchronous set pins, where the sign-off's timer finds no path from the reset ports, so func mode does not bound it (`reset_assertion`).
 
@@ -81,7 +82,7 @@ Open, each with its figure in `signoff/pending` and its cause in `runs/`:
 The project needs the machine's `signoff` command (the project's sign-off; only `SIGNOFF PASS` is signed off), Verilator, OpenROAD and OpenROAD-flow-scripts in `$FLOW_HOME`,
 the ASAP7 kit that the flow's platform holds, Python 3 with NumPy, and the synthesis, layout, simulation and equivalence tools that `tools/README.rst` lists.
 `build/` holds every result. It may be a link to a folder elsewhere.
-Lane run 17 was built at the makefile's default of four threads (`NUM_CORES=4`): final DEF MD5 `df4920c7bdb710396248bbf1680958be`, GDS `e907c92b04edff328190aabe0199c771`. Each stage's content stamp holds the thread count, so a build at another count redoes every stage. The GDS of each level carries no dates (`scripts/gds_fixed_dates.py`), so a rebuild gives the same file and a kept sign-off report (`signoff/reports/`) stays valid for it. `make all` stops at the top's global routing until the top routes in its new outline.
+Lane run 18 was built at the makefile's default of four threads (`NUM_CORES=4`): final DEF MD5 `a00cd05a46df8d1ff66cd7fa36cee45f`, GDS `a6f2b37e9f010420b4c61693bf3a927a`; top run 39 gave final DEF MD5 `cacef947560a0c3cc8485ddbb3fdb2de` and GDS `b9403eaa0ee11e2efb6383feda08eb7a`. Each stage's content stamp holds the thread count, so a build at another count redoes every stage. The GDS of each level carries no dates (`scripts/gds_fixed_dates.py`), so a rebuild gives the same file and a kept sign-off report (`signoff/reports/`) stays valid for it.
 
 | command | what it does |
 |---|---|
