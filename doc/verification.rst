@@ -352,7 +352,7 @@ Each run must fail and name an unknown link or port output.
 ========================= ====== ===================================================================
 target                    time   result (scan shift on the final netlists of lane run 15 and top run 31, reset on the RTL of ``4b56559``)
 ========================= ====== ===================================================================
-``scan-shift-lane``       3 s    96 chains of 184 to 185 flip-flops pass; on the placed lane of run 17, 96 chains of 384 bits each pass
+``scan-shift-lane``       3 s    96 chains of 184 to 185 flip-flops pass; on the placed and the final lane of run 18, 100 chains of 370 bits each pass
 ``scan-shift-lane-bad``   5 s    chain 7 refused by the trace and the simulation, no other chain (placed lane of run 10)
 ``scan-shift-top``        8 s    814 chains of 182 to 185 flip-flops pass through their scan output gates, 768 through the lanes and 46 of the top's own
 ``scan-gate-case``        0.1 s  both chains of the gated case pass, and the copy's gate enabled from ``test_mode`` is refused
