@@ -27,8 +27,8 @@ Earlier runs are listed in `runs/README.rst`; no ECO script or patch of an earli
 | clock | 1.0 GHz at SS, 3% setup uncertainty, 5% derates | lane: the sign-off's slack check passed in every mode and corner, func setup +19.6 ps at SS and hold +14.1 ps at FF. Top: the layout's own timer reads setup +28.9 ps at SS; the sign-off was not run | lane run 18, top run 39 |
 | placed timing | within about 5% of the period at SS | lane -18.7 ps after detailed placement with ideal clocks, within 5%; top -206 ps at global routing, met after the routed ECO | lane run 18, top run 39 |
 | flat timing | every mode at SS and FF across the hierarchy | 10 of 12: func setup -6.7 ps at SS (one endpoint) and func hold -0.3 ps at FF (three endpoints) miss; shift and capture meet | top run 39 |
-| accuracy | every result within 0.1 of double precision plus a noise-level echo, 0 to 70 dB | no cell outside, and no zero pivot, in 64 scenes a level and kind of waveform (six kinds, 491,520 cells) at each of the waveform amplitudes 100, 300, 1,000, 3,000, 12,000 and 32,767; the worst cell uses 0.82 of its allowance. Before the builder scaled its products, amplitudes 100 to 1,000 failed. The bench's fifteen accuracy cases, seven of them at amplitudes 100 to 500, pass on the RTL | model at `13ed47e`; the bench at `d27a50a` |
-| pulse interval | at most 285,714 cycles (3.5 kHz) | latency of one 1,024-cell pulse 247,783 cycles (`FIGURE pulse_cycles`), interval of two 243,702 cycles (`make throughput`), 2 MACs, on the RTL | `make throughput` at `d27a50a` |
+| accuracy | every result within 0.1 of double precision plus a noise-level echo, 0 to 70 dB | no cell outside, and no zero pivot, in 64 scenes a level and kind of waveform (six kinds, 491,520 cells) at each of the waveform amplitudes 100, 300, 1,000, 3,000, 12,000 and 32,767; the worst cell uses 0.82 of its allowance. Before the builder scaled its products, amplitudes 100 to 1,000 failed. The bench's fifteen accuracy cases, seven of them at amplitudes 100 to 500, pass on the RTL | model at `13ed47e`; the bench in the lane's sign-off at `7b9026a` |
+| pulse interval | at most 285,714 cycles (3.5 kHz) | latency of one 1,024-cell pulse 247,783 cycles (`FIGURE pulse_cycles`), interval of two 243,702 cycles (`make throughput`), 2 MACs, on the RTL | `make throughput` at `7b9026a` |
 | testbench | every run passes | 10 of 10 runs pass on the RTL, 118 s together in the lane's sign-off, against 80 to 99 s before the 28-bit widening (open). The gate-level runs of lane run 18 had not ended | the lane's sign-off of run 18 |
 | mutants | 26 of 30, and 14 of 20 in control | top 29 of 30 and 17 of 20 in the top's function checks at `93f629e`; not run on the current RTL outside CI, and the lane's mutants had not ended in its sign-off | the top's function checks at `93f629e` |
 | coverage | 90% of lines and branches | top 98.94% of lines and 98.57% of branches at `93f629e`; not measured on the current RTL outside CI | the top's function checks at `93f629e` |
