@@ -101,7 +101,7 @@ run level RTL                                       stage              WNS     T
 36d top   no repair on global routes, cures off     hold ECO, routed   -30.7   -698.2    +38.1 0        9,121 um2  78,992 placed
 37  top   run 36d, core reset at the middle         hold ECO, routed   failed  n/a       n/a   268      n/a        n/a
 38  top   run 37, 40 um side strips                 detailed route     -460.9  -89,217   +15.9 n/a      n/a        stopped
-39  top   run 37, link reset below the channel      hold ECO, routed   +28.9   0         +16.2 0        8,942 um2  78,153 placed
+39  top   run 37, link reset below the channel      hold ECO, routed   +28.9   0         +16.2 0        8,947 um2  78,222 placed
 40  top   run 39, column pitch rounded down         hold ECO, routed   -373.3  n/a       +11.8 n/a      n/a        stopped
 === ===== ========================================= ================== ======= ========= ===== ======== ========== =========================
 
@@ -118,7 +118,7 @@ at ``a71fd64`` and ``301bc40``, and top run 33 there at ``4b53a1c``, placed agai
 and its whole sign-off started there. Top runs 35a to 35c ran in a worktree on lane run 17 with the changes that their
 record names, top runs 36a to 36d in the main checkout on lane run 18 between ``8ebb2f3`` and ``e7e392e`` (36d at
 ``e7e392e``), and top runs 37 to 40 in worktrees from ``e7e392e`` with the region changes of ``dcdd144`` (run 39 with its
-code, before its comments were edited) and, for run 40, a column pitch rounded down. The records below give the cause and the fix of each run
+code, before its comments were edited, and its last ECO round of ``9c85f24`` run on its routed database) and, for run 40, a column pitch rounded down. The records below give the cause and the fix of each run
 that decided something.
 
 * ``lane_size.rst``: runs 4 to 10, the lane's size and outline.

@@ -132,6 +132,11 @@ merge's output slot in the east strip let global routing finish, and the runs be
   stopped.
 * Top run 39 kept the 30 um strips and put the link reset register just below the middle channel's east end. Every ECO
   round routed.
+* Top run 39's layout then failed the sign-off's electrical check on 23 pins over the 0.32 ns slew limit at SS
+  (worst 0.406 ns): the ECO's last step takes hold buffers back from setup paths and repaired no design rules after
+  it. A last ECO round with the func constraints and no hold padding (``9c85f24``), run as a scripted stage on the
+  routed database, found 92 slew violations, resized 92 cells, added 69 buffers and routed with no violation. The
+  figures below are from after it.
 * Top run 40 rounded the lane column pitch down, so that every channel is 11.772 um, and the beam distributor's paths
   missed by 633 ps after placement; it was stopped, and the pitch stays as in run 39.
 
@@ -144,7 +149,7 @@ outline                        912.816 x 456.570 um            942.300 x 471.150
 layout setup at SS             +19.1 ps                        +28.9 ps
 flat timing                    12 of 12                        10 of 12: func setup -6.7 ps at SS (1
                                                                endpoint), func hold -0.3 ps at FF (3)
-hold buffers                   15.12%                          14.95% (15,871)
+hold buffers                   15.12%                          14.94% (15,871)
 core clock skew, hierarchy     177.3 ps                        201.3 ps (insertion 726.5 to 927.8 ps)
 skew within the shift phases   154.2 to 171.1 ps               176.1 to 206.7 ps
 channels                       at most 12 um                   11.772 um and 12.204 um, against 12.0

@@ -17,7 +17,7 @@ Both levels were laid out again: lane run 18 (100 scan chains of 184 to 185 flip
 The lane's whole sign-off of run 18 ran for the rest of the session and did not end: every check that ended passed but the size (lock, design, structure, grid, placement, equivalence, crossings, LVS, parasitics, electrical, slack, corners, bench, macros), and the gate-level runs, power, drop, DRC, routing, RTL, mutants and coverage had not ended. Its final netlist simulates five to six times slower than the synthesized one, because each scan flip-flop reads the one before it, so its one-pulse workload cannot end within the command's time-out (open, cause and a partial mend in `runs/small_amplitude.rst`).
 The top's whole sign-off was not run; in a run of its slack and electrical checks alone the slack check passed and the electrical check failed on 23 pins over the slew limit. Top run 39 meets 10 of 12 flat timing checks (func setup -6.7 ps at SS on one endpoint, func hold -0.3 ps at FF on three), and two channels a row are 12.204 um against 12 um.
 The lane synthesizes to 83,962 cells (83,606 by the sign-off's count) against the bar of 72,000, which stays open.
-Lane figures come from lane run 18 (built at `7b9026a`) and the top's from top run 39 (the flow of `dcdd144`); the kept lane report in `signoff/reports/` is still that of lane run 14 (20-bit RTL) and does not match run 18.
+Lane figures come from lane run 18 (built at `7b9026a`) and the top's from top run 39 (the flow of `9c85f24`); the kept lane report in `signoff/reports/` is still that of lane run 14 (20-bit RTL) and does not match run 18.
 Earlier runs are listed in `runs/README.rst`; no ECO script or patch of an earlier layout stands outside the flow that `make` runs.
 
 ## Targets and results
@@ -37,7 +37,7 @@ Earlier runs are listed in `runs/README.rst`; no ECO script or patch of an earli
 | lane utilization | 53% | 53.05% after floorplan, scan swap and taps (the floorplan check), 57.31% routed | lane run 18 |
 | outlines | lane from its first synthesis with scan; top 2:1, channels at most 12 um | lane 211.572 x 169.020 um; top 942.300 x 471.150 um with 30 um side strips (the plan's 20 um overflowed, `doc/design_review.rst` L1); channels 11.772 um and, two a row, 12.204 um (open) | lane run 18, top run 39 |
 | SLVT cells | at most 35% | lane 15.5%, top 2.3%, whole design 14.3% | lane run 18, top run 39 |
-| hold buffers | under 8% of cell area | lane 3.16% (6,249 buffers); top 14.95% (15,871), open | lane run 18, top run 39 |
+| hold buffers | under 8% of cell area | lane 3.16% (6,249 buffers); top 14.94% (15,871), open | lane run 18, top run 39 |
 | core clock skew | within 100 ps at each level, across the hierarchy and within each shift phase; phase windows apart | lane 103.9 ps (insertion 331.1 to 435.0 ps), open; across the hierarchy 201.3 ps and 176.1 to 206.7 ps within each phase, open, each the latest late against the earliest early arrival; the phase windows do not overlap | lane run 18, top run 39 |
 | scan chains | at most 250 flops, within 5%, one partition and one phase | lane 100 chains of 184 to 185 (the floorplan check), top 46 chains of 182 to 185, within 1.6% | lane run 18, top run 39 |
 | routing | lane M6, top M7, power on M8 and M9 | both levels routed with no router violation | lane run 18, top run 39 |
@@ -69,7 +69,7 @@ Open, each with its figure in `signoff/pending` and its cause in `runs/`:
 * The lane's final netlist simulates five to six times slower than the synthesized one in the gate-level runs, so its one-pulse workload and the toggle-counting run for power cannot end within the command's time-outs (`apc_lane:gatesim`, `apc_lane:power`, `apc_lane:ir`). Each scan flip-flop's SI reads the one before it, and the simulator then orders the chains 185 steps deep; a stitch order by logic level recovered about half of the speed in a trial and was not laid out (`runs/small_amplitude.rst`).
 * The lane's size: 83,606 cells by the sign-off's count against the bar of 72,000 (`apc_lane:size:cells`). A trial with three-product MACs and a refined register allocation reached 78,125 and was not taken; the bar needs a further change of the solver's architecture.
 * The lane's core clock skew, 103.9 ps against 100 ps (`lane_clock_skew`).
-* The top's flat timing (func setup -6.7 ps, func hold -0.3 ps), its core clock skew, 201.3 ps across the hierarchy, and its hold buffers, 14.95% (`top_clock_skew`, `top_hold_buffers`).
+* The top's flat timing (func setup -6.7 ps, func hold -0.3 ps), its core clock skew, 201.3 ps across the hierarchy, and its hold buffers, 14.94% (`top_clock_skew`, `top_hold_buffers`).
 * Two channels a row of the top are 12.204 um against 12 um, from the lanes' column grid (`top_channels`).
 * The top's sign-off electrical check fails on 23 pins over the 0.32 ns slew limit at SS (worst 0.406 ns), which the routed ECO's last step, taking hold buffers back from setup paths, may leave without a design-rule repair; not traced (`entiat_apc:electrical`).
 * The bench's runs take 118 s together in the lane's sign-off, against the 80 to 99 s before the widening and the 40 s that the command advises (`bench_runtime`).
@@ -83,7 +83,7 @@ Open, each with its figure in `signoff/pending` and its cause in `runs/`:
 The project needs the machine's `signoff` command (the project's sign-off; only `SIGNOFF PASS` is signed off), Verilator, OpenROAD and OpenROAD-flow-scripts in `$FLOW_HOME`,
 the ASAP7 kit that the flow's platform holds, Python 3 with NumPy, and the synthesis, layout, simulation and equivalence tools that `tools/README.rst` lists.
 `build/` holds every result. It may be a link to a folder elsewhere.
-Lane run 18 was built at the makefile's default of four threads (`NUM_CORES=4`): final DEF MD5 `a00cd05a46df8d1ff66cd7fa36cee45f`, GDS `a6f2b37e9f010420b4c61693bf3a927a`; top run 39 gave final DEF MD5 `cacef947560a0c3cc8485ddbb3fdb2de` and GDS `b9403eaa0ee11e2efb6383feda08eb7a`. Each stage's content stamp holds the thread count, so a build at another count redoes every stage. The GDS of each level carries no dates (`scripts/gds_fixed_dates.py`), so a rebuild gives the same file and a kept sign-off report (`signoff/reports/`) stays valid for it.
+Lane run 18 was built at the makefile's default of four threads (`NUM_CORES=4`): final DEF MD5 `a00cd05a46df8d1ff66cd7fa36cee45f`, GDS `a6f2b37e9f010420b4c61693bf3a927a`; top run 39 gave final DEF MD5 `1883fc4ba2b7c9e7e0ba19feb471f4a9` and GDS `49995f5d641b75e02f87fd9338ef1b77`. Each stage's content stamp holds the thread count, so a build at another count redoes every stage. The GDS of each level carries no dates (`scripts/gds_fixed_dates.py`), so a rebuild gives the same file and a kept sign-off report (`signoff/reports/`) stays valid for it.
 
 | command | what it does |
 |---|---|
