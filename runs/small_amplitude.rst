@@ -136,7 +136,8 @@ merge's output slot in the east strip let global routing finish, and the runs be
   (worst 0.406 ns): the ECO's last step takes hold buffers back from setup paths and repaired no design rules after
   it. A last ECO round with the func constraints and no hold padding (``9c85f24``), run as a scripted stage on the
   routed database, found 92 slew violations, resized 92 cells, added 69 buffers and routed with no violation. The
-  figures below are from after it.
+  sign-off's electrical check then read 6 pins over the limit at SS (worst 0.335 ns) and none at TT, and its slack
+  check passed (setup +22.2 ps, hold +2.9 ps, with the lane's timing views). The figures below are from after it.
 * Top run 40 rounded the lane column pitch down, so that every channel is 11.772 um, and the beam distributor's paths
   missed by 633 ps after placement; it was stopped, and the pitch stays as in run 39.
 
