@@ -165,7 +165,7 @@ Sign-off of lane run 18
 -----------------------
 
 The lane's whole sign-off of run 18 (``signoff run signoff/apc_lane.toml -j 4 --record``) started at ``7b9026a`` and had
-not ended when the session's time ran out; it wrote no report. The checks that had ended::
+not ended when it was stopped; it wrote no report. The checks that had ended::
 
    OPEN  size         1 of 2 items passed
          fail cells: 83606 cells (at most 72000), buffers and ties aside; 48000 planned

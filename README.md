@@ -14,7 +14,7 @@ The routed lane is in `doc/images/apc_lane_routed.png`.*
 
 **State: not signed off.** The covariance builder now scales the waveform products to full scale before it sums them, because under waveforms of small amplitude its entries kept too few bits and gave false echoes beside strong echoes; the model and the RTL agree bit for bit, and the accuracy run finds no cell outside the bound at waveform amplitudes 100 to 32,767.
 Both levels were laid out again: lane run 18 (100 scan chains of 184 to 185 flip-flops, a shallower clock tree) and top run 39, the first routed top on the 28-bit lane, in an outline of 942.300 x 471.150 um with 30 um side strips.
-The lane's whole sign-off of run 18 ran for the rest of the session and did not end: every check that ended passed but the size (lock, design, structure, grid, placement, equivalence, crossings, LVS, parasitics, electrical, slack, corners, bench, macros), and the gate-level runs, power, drop, DRC, routing, RTL, mutants and coverage had not ended. Its final netlist simulates five to six times slower than the synthesized one, because each scan flip-flop reads the one before it, so its one-pulse workload cannot end within the command's time-out (open, cause and a partial mend in `runs/small_amplitude.rst`).
+The lane's whole sign-off of run 18 was stopped before it ended: every check that ended passed but the size (lock, design, structure, grid, placement, equivalence, crossings, LVS, parasitics, electrical, slack, corners, bench, macros), and the gate-level runs, power, drop, DRC, routing, RTL, mutants and coverage had not ended. Its final netlist simulates five to six times slower than the synthesized one, because each scan flip-flop reads the one before it, so its one-pulse workload cannot end within the command's time-out (open, cause and a partial mend in `runs/small_amplitude.rst`).
 The top's whole sign-off was not run; in a run of its slack and electrical checks alone the slack check passed and the electrical check is open on 6 pins over the slew limit. Top run 39 meets 10 of 12 flat timing checks (func setup -6.7 ps at SS on one endpoint, func hold -0.3 ps at FF on three), and two channels a row are 12.204 um against 12 um.
 The lane synthesizes to 83,962 cells (83,606 by the sign-off's count) against the bar of 72,000, which stays open.
 Lane figures come from lane run 18 (built at `7b9026a`) and the top's from top run 39 (the flow of `9c85f24`); the kept lane report in `signoff/reports/` is still that of lane run 14 (20-bit RTL) and does not match run 18.
@@ -65,7 +65,7 @@ the scan chain balance: every chain of the design holds 182 to 185 flip-flops.
 
 Open, each with its figure in `signoff/pending` and its cause in `runs/`:
 
-* The whole sign-off of both levels (`entiat_apc:levels`). The lane's of run 18 did not end within the session; the top's was run for its slack and electrical checks alone.
+* The whole sign-off of both levels (`entiat_apc:levels`). The lane's of run 18 was stopped before it ended; the top's was run for its slack and electrical checks alone.
 * The lane's final netlist simulates five to six times slower than the synthesized one in the gate-level runs, so its one-pulse workload and the toggle-counting run for power cannot end within the command's time-outs (`apc_lane:gatesim`, `apc_lane:power`, `apc_lane:ir`). Each scan flip-flop's SI reads the one before it, and the simulator then orders the chains 185 steps deep; a stitch order by logic level recovered about half of the speed in a trial and was not laid out (`runs/small_amplitude.rst`).
 * The lane's size: 83,606 cells by the sign-off's count against the bar of 72,000 (`apc_lane:size:cells`). A trial with three-product MACs and a refined register allocation reached 78,125 and was not taken; the bar needs a further change of the solver's architecture.
 * The lane's core clock skew, 103.9 ps against 100 ps (`lane_clock_skew`).
