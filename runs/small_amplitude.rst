@@ -161,6 +161,15 @@ builder registers and the latest the lanes' register file or the top's result me
 82.4 ps. The lanes' columns are placed on a grid of 0.432 um, rounded up one by one, which leaves two channels of each
 row at 12.204 um with the 30 um strips. Top runs 36d to 40 did not reach a whole sign-off.
 
+The sign-off's slack and electrical checks of top run 39 after the design-rule round
+(``signoff run signoff/entiat_apc.toml --only slack,electrical``)::
+
+   OPEN  electrical   16 of 19 items passed
+         fail slew/func/SS: 6 pins over; worst rebuffer31124/A 0.3354 ns (at most 0.32)
+   PASS  slack        72 of 72 items passed
+         note: timed by the project's Liberty views as given, not flat: apc_lane
+   figures: period_ns=1 setup_slack_ns=0.022164 hold_slack_ns=0.002907
+
 Sign-off of lane run 18
 -----------------------
 

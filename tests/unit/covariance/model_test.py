@@ -94,6 +94,14 @@ exact_products = all(complex(*products[row, tap]) == pairs[row - tap] * pairs[7 
                      for row in range(8) for tap in range(row + 1))
 check("36 waveform products are exact", len(products) == 36 and exact_products)
 
+
+def exact_entry(row, window, products, sigma):
+    exact = sum((pf_value(window[tap]) * complex(*products[row, tap]) for tap in range(row + 1)), 0j)
+    if row == 7:
+        exact += cf_value(sigma)
+    return exact
+
+
 # columns against double precision
 rng = random.Random(12)
 worst = 0.0
@@ -110,9 +118,7 @@ for trial in range(3000):
     sigma = init_noise(noise)
     products = wave_products(wave)
     for row in range(8):
-        exact = sum((pf_value(window[tap]) * complex(*products[row, tap]) for tap in range(row + 1)), 0j)
-        if row == 7:
-            exact += cf_value(sigma)
+        exact = exact_entry(row, window, products, sigma)
         entry = column[row]
         if -128 < entry[2] < 127:
             terms = column_terms(row, window, products, sigma, product_shift(wave))
@@ -151,9 +157,7 @@ for trial in range(2000):
     sigma = init_noise(noise)
     products = wave_products(wave)
     for row in range(8):
-        exact = sum((pf_value(window[tap]) * complex(*products[row, tap]) for tap in range(row + 1)), 0j)
-        if row == 7:
-            exact += cf_value(sigma)
+        exact = exact_entry(row, window, products, sigma)
         entry = column[row]
         if -128 < entry[2] < 127 and exact != 0:
             error = abs(cf_value(entry) - exact) * 2.0 ** -entry[2]

@@ -14,7 +14,7 @@ The routed lane is in `doc/images/apc_lane_routed.png`.*
 
 **State: not signed off.** The covariance builder now scales the waveform products to full scale before it sums them, because under waveforms of small amplitude its entries kept too few bits and gave false echoes beside strong echoes; the model and the RTL agree bit for bit, and the accuracy run finds no cell outside the bound at waveform amplitudes 100 to 32,767.
 Both levels were laid out again: lane run 18 (100 scan chains of 184 to 185 flip-flops, a shallower clock tree) and top run 39, the first routed top on the 28-bit lane, in an outline of 942.300 x 471.150 um with 30 um side strips.
-The lane's whole sign-off of run 18 was stopped before it ended: every check that ended passed but the size (lock, design, structure, grid, placement, equivalence, crossings, LVS, parasitics, electrical, slack, corners, bench, macros), and the gate-level runs, power, drop, DRC, routing, RTL, mutants and coverage had not ended. Its final netlist simulates five to six times slower than the synthesized one, because each scan flip-flop reads the one before it, so its one-pulse workload cannot end within the command's time-out (open, cause and a partial mend in `runs/small_amplitude.rst`).
+The lane's whole sign-off of run 18 was stopped before it ended: every check that ended passed but the size (lock, design, structure, grid, placement, equivalence, crossings, LVS, parasitics, electrical, slack, corners, bench, macros), and the gate-level runs, power, drop, DRC, routing, RTL, mutants and coverage had not ended. Its final netlist simulates five to six times slower than the synthesized one, because each scan flip-flop reads the one before it, so its one-pulse workload cannot end within the command's time-out (open; the cause, and a stitch order that recovered about half of the speed in a trial, are in `runs/small_amplitude.rst`).
 The top's whole sign-off was not run; in a run of its slack and electrical checks alone the slack check passed and the electrical check is open on 6 pins over the slew limit. Top run 39 meets 10 of 12 flat timing checks (func setup -6.7 ps at SS on one endpoint, func hold -0.3 ps at FF on three), and two channels a row are 12.204 um against 12 um.
 The lane synthesizes to 83,962 cells (83,606 by the sign-off's count) against the bar of 72,000, which stays open.
 Lane figures come from lane run 18 (built at `7b9026a`) and the top's from top run 39 (the flow of `9c85f24`); the kept lane report in `signoff/reports/` is still that of lane run 14 (20-bit RTL) and does not match run 18.
@@ -25,7 +25,7 @@ Earlier runs are listed in `runs/README.rst`; no ECO script or patch of an earli
 | target | specification | measured | run |
 |---|---|---|---|
 | clock | 1.0 GHz at SS, 3% setup uncertainty, 5% derates | lane: the sign-off's slack check passed in every mode and corner, func setup +19.6 ps at SS and hold +14.1 ps at FF. Top: the sign-off's slack check passed (setup +22.2 ps, hold +2.9 ps, with the lane's timing views), but its electrical check is open on 6 pins whose slew reaches 0.335 ns against 0.32 ns at SS | lane run 18, top run 39 (`--only slack,electrical`) |
-| placed timing | within about 5% of the period at SS | lane -18.7 ps after detailed placement with ideal clocks, within 5%; top -206 ps at global routing, met after the routed ECO | lane run 18, top run 39 |
+| placed timing | within about 5% of the period at SS | lane -18.7 ps after detailed placement with ideal clocks, within 5%; top +50.2 ps after detailed placement, -144.7 ps at global routing with the built trees and +28.9 ps after the routed ECO | lane run 18, top run 39 |
 | flat timing | every mode at SS and FF across the hierarchy | 10 of 12: func setup -6.7 ps at SS (one endpoint) and func hold -0.3 ps at FF (three endpoints) miss; shift and capture meet | top run 39 |
 | accuracy | every result within 0.1 of double precision plus a noise-level echo, 0 to 70 dB | no cell outside, and no zero pivot, in 64 scenes a level and kind of waveform (six kinds, 491,520 cells) at each of the waveform amplitudes 100, 300, 1,000, 3,000, 12,000 and 32,767; the worst cell uses 0.82 of its allowance. Before the builder scaled its products, amplitudes 100 to 1,000 failed. The bench's fifteen accuracy cases, seven of them at amplitudes 100 to 500, pass on the RTL | model at `13ed47e`; the bench in the lane's sign-off at `7b9026a` |
 | pulse interval | at most 285,714 cycles (3.5 kHz) | latency of one 1,024-cell pulse 247,783 cycles (`FIGURE pulse_cycles`), interval of two 243,702 cycles (`make throughput`), 2 MACs, on the RTL | `make throughput` at `7b9026a` |
