@@ -61,7 +61,7 @@ settings                                    buffers  tree build  global route
 ``-max_skew 40`` (run 17)                   2,738    97.6 ps     134.4 ps
 ``-max_skew 40 -apply_ndr full``            2,738    97.6 ps     155.5 ps
 ``-max_skew 20``                            3,807    84.7 ps     111.2 ps
-``-max_skew 20 -load_ratio 1.0``            2,344    85.9 ps     105.7 ps
+``-max_skew 20 -max_sink_slew 90``          2,344    85.9 ps     105.7 ps
 =========================================== ======== =========== ==============
 
 The last was taken (``6c8dfa8``). Lane run 18 reads 103.9 ps (insertion 331.1 to 435.0 ps, early arrivals over

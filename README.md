@@ -33,10 +33,10 @@ Earlier runs are listed in `runs/README.rst`; no ECO script or patch of an earli
 | mutants | 26 of 30, and 14 of 20 in control | lane 27 of 30 and 19 of 20, top 29 of 30 and 17 of 20, in the function checks of both levels on the current RTL; the survivors are named in `signoff/pending` | the function checks at `7d0132d` |
 | coverage | 90% of lines and branches | lane 99.42% of lines and 98.98% of branches, top 98.95% and 98.58% | the function checks at `7d0132d` |
 | lane size | 24,000 cells planned; limit 48,000, synthesized at most 72,000 | 83,962 cells synthesized (83,606 by the sign-off's count), open; 102,877 placed, 15,814 um2 of cells and 4,213 um2 of SRAM | lane run 18 |
-| top size | 12,000 cells planned; limit 24,000, synthesized at most 36,000 | 22,260 cells synthesized with the lanes as blocks; 78,153 placed | top run 39 |
+| top size | 12,000 cells planned; limit 24,000, synthesized at most 36,000 | 22,260 cells synthesized with the lanes as blocks; 78,222 placed | top run 39 |
 | lane utilization | 53% | 53.05% after floorplan, scan swap and taps (the floorplan check), 57.31% routed | lane run 18 |
 | outlines | lane from its first synthesis with scan; top 2:1, channels at most 12 um | lane 211.572 x 169.020 um; top 942.300 x 471.150 um with 30 um side strips (the plan's 20 um overflowed, `doc/design_review.rst` L1); channels 11.772 um and, two a row, 12.204 um (open) | lane run 18, top run 39 |
-| SLVT cells | at most 35% | lane 15.5%, top 2.3%, whole design 14.3% | lane run 18, top run 39 |
+| SLVT cells | at most 35% | lane 15.5%, top 2.4%, whole design 14.3% | lane run 18, top run 39 |
 | hold buffers | under 8% of cell area | lane 3.16% (6,249 buffers); top 14.94% (15,871), open | lane run 18, top run 39 |
 | core clock skew | within 100 ps at each level, across the hierarchy and within each shift phase; phase windows apart | lane 103.9 ps (insertion 331.1 to 435.0 ps), open; across the hierarchy 201.3 ps and 176.1 to 206.7 ps within each phase, open, each the latest late against the earliest early arrival; the phase windows do not overlap | lane run 18, top run 39 |
 | scan chains | at most 250 flops, within 5%, one partition and one phase | lane 100 chains of 184 to 185 (the floorplan check), top 46 chains of 182 to 185, within 1.6% | lane run 18, top run 39 |
