@@ -61,10 +61,10 @@ settings                                    buffers  tree build  global route
 ``-max_skew 40`` (run 17)                   2,738    97.6 ps     134.4 ps
 ``-max_skew 40 -apply_ndr full``            2,738    97.6 ps     155.5 ps
 ``-max_skew 20``                            3,807    84.7 ps     111.2 ps
-``-max_skew 20 -max_sink_slew 90``          2,344    85.9 ps     105.7 ps
+``-max_skew 20``, load ratio 1.0            2,344    85.9 ps     105.7 ps
 =========================================== ======== =========== ==============
 
-The last was taken (``6c8dfa8``). Lane run 18 reads 103.9 ps (insertion 331.1 to 435.0 ps, early arrivals over
+The last, with a sink slew limit of 90 ps, was taken (``6c8dfa8``). Lane run 18 reads 103.9 ps (insertion 331.1 to 435.0 ps, early arrivals over
 44.1 ps), against 118.0 ps, and stays open. A repair of the routed tree evened nothing: its one round read 74.2 ps of
 tree skew against 65.7 ps and was undone.
 
